@@ -1,0 +1,589 @@
+Decoder
+=======
+
+The decoder turns the timing unit's metric words into records. Every channel has a
+small queue of metric words. Each cycle an allocator picks one queued channel and hands
+it to a free Viterbi engine, which reads the channel's path metrics from STATE, runs
+one trellis step and stores the metrics back. The engine that runs the last step of a
+reply stays with it, traces the whole reply back, checks its CRC and writes the record
+into the reply's survivor slot. The record stream then reads finished records out of
+the survivor banks in the order their tracebacks ended, so a slow host never holds up
+an engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``decoder``
+     - top, per-channel reply state, slot states, statistics, engine clock gates
+   * - ``metric_queues``
+     - 16 queues of 2 metric words, one clock gate per entry
+   * - ``decoder_alloc``
+     - two-level round-robin pick and engine choice, one cycle
+   * - ``decoder_xbar``
+     - STATE client, crossbar input register, survivor bank arbitration and registers
+   * - ``viterbi_engine``
+     - engine input register, add-compare-select, traceback, CRC, record write-back
+       (``NUM_ENGINES`` copies)
+   * - ``record_reader``
+     - list of finished records and the record stream
+
+``NUM_ENGINES`` is 4 by default and every value from 3 to 6 is tested.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, asynchronous reset
+   * - ``clear``
+     - in
+     - 1
+     - datapath reset or STATE sweep (see below)
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``metric_valid``, ``metric_channel``, ``metric_word``
+     - in
+     - 1, 4, 64
+     - one metric word, no back-pressure
+   * - ``state_req``, ``state_we``, ``state_addr``, ``state_wdata``, ``state_bm``
+     - out
+     - 1, 1, 6, 64, 64
+     - STATE request, held from a flop until granted, ``state_bm`` is all ones
+   * - ``state_gnt``, ``state_rdata``, ``state_rvalid``
+     - in
+     - 1, 64, 1
+     - grant, and read data two cycles after the granted cycle
+   * - ``surv_men``, ``surv_wen``, ``surv_ren``, ``surv_addr``, ``surv_din``,
+       ``surv_bm``
+     - out
+     - 2 of 1, 1, 1, 8, 32, 32
+     - survivor banks, bank ``b`` serves channels with ``c mod 2 = b``, all from flops
+   * - ``surv_dout``
+     - in
+     - 2 x 32
+     - read data, taken into a flop with no logic in front of it
+   * - ``rec_valid``, ``rec_data``, ``rec_last``
+     - out
+     - 1, 32, 1
+     - record words, ``rec_last`` with the status word
+   * - ``rec_ready``
+     - in
+     - 1
+     - a word moves when ``rec_valid`` and ``rec_ready`` are both high
+   * - ``stat_*``, ``traceback_done``, ``clear_done``
+     - out
+     - 1
+     - one-cycle pulses, see Statistics
+   * - ``traceback_cycles``, ``clear_cycles``
+     - out
+     - 16
+     - valid with their ``*_done`` pulse
+
+
+Metric path
+-----------
+
+A metric word is written into its channel's queue at the end of the cycle in which
+``metric_valid`` is high. A queue entry has its own clock gate and is written only by
+a push, so the 1,856 bits of storage need no multiplexer in front of them. The head is
+read through a 32-way select at crossbar entry. A word that finds its queue holding
+two words is lost and counted, even if a word leaves in the same cycle, which keeps
+the allocator's pops off the clock-gate enables.
+
+A channel can be picked when its queue is not empty and no step of it is in flight.
+The allocator keeps two round-robin pointers. The first level holds the ordinary
+steps and the steps that need no engine (below). The second level holds flagged last
+steps and is served only when the first level is empty. A last step holds its engine
+for a whole traceback, while an ordinary step frees it within a few cycles, so a
+channel that is still receiving never waits behind a row of tracebacks. The picked
+channel goes to the lowest-numbered idle engine. The pick, the engine choice and the
+path-metric read request are made in one cycle.
+
+The table follows one metric when STATE grants the request at once. Cycle G is the
+grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - G
+     - allocator picks the channel, the STATE request register is loaded
+   * - G+1
+     - ``state_req`` high for word 4c+3, granted
+   * - G+3
+     - ``state_rdata`` valid, taken with the queue head into the crossbar input
+       register, the queue entry is popped
+   * - G+4
+     - crossbar entry, the metric moves to the engine input register
+   * - G+5
+     - add-compare-select, the new path metrics and decisions are registered
+   * - G+6
+     - the decision write is arbitrated and loaded into the bank write register, and
+       the path-metric store is requested
+   * - G+7
+     - the bank write register drives the survivor bank, and the masked write takes
+       place at the end of the cycle
+
+From crossbar entry (G+4) to the bank write (G+7) is 4 cycles, against the limit of 6.
+STATE gives the decoder only 2 of every 8 cycles, so the read and the store may each
+wait up to 6 cycles for a grant. The channel stays locked until its store has been
+granted, so its next read always sees the stored metrics. The store of a reply's last
+step is left out, because the next reply starts from fixed metrics and never reads it.
+Reads of several engines are served in turn (stores first, then waiting reads by
+engine number, then the read of this cycle's grant), and one read returns a cycle at
+most, so two metrics never enter the crossbar in the same cycle and decision writes
+never meet.
+
+
+Trellis
+-------
+
+A state is the pair of half-bit levels of one bit's baseband symbol: S1 = (+,+),
+S2 = (+,-), S3 = (-,+) and S4 = (-,-), numbered 0 to 3 in the metric word and in the
+decision bits. For Miller the symbol is taken before the subcarrier. The branch metric
+of a state is the correlation of the bit with that symbol, so with c1 and c2 the first-
+and second-half correlations, S1 gets c1+c2, S2 c1-c2, S3 -c1+c2 and S4 -c1-c2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * -
+     - S1
+     - S2
+     - S3
+     - S4
+   * - FM0 predecessors
+     - S2, S4
+     - S2, S4
+     - S1, S3
+     - S1, S3
+   * - FM0 data bit
+     - 1
+     - 0
+     - 0
+     - 1
+   * - Miller predecessors
+     - S3, S4
+     - S1, S3
+     - S2, S4
+     - S1, S2
+   * - Miller data bit
+     - 0
+     - 1
+     - 1
+     - 0
+
+The start state of a reply is the state of the last preamble bit, as the timing unit
+sees it. For example an FM0 reply whose last preamble bit is (-,-) starts in S4, and a
+first data bit of 0 must then be S2, the only FM0 state of bit 0 that follows S4.
+
+.. list-table:: Metric word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 12:0, 25:13, 38:26, 51:39
+     - branch metrics of S1, S2, S3, S4, two's complement, -4096 to 4095
+   * - 52
+     - first step of a reply
+   * - 53
+     - last step of a reply
+   * - 54
+     - trellis, 0 for FM0 and 1 for Miller
+   * - 56:55
+     - start state (S1 to S4 as 0 to 3), read with ``first``
+   * - 57
+     - truncated, the reply was cut after 128 steps (read with ``last``)
+   * - 63:58
+     - zero, not stored
+
+Arithmetic
+----------
+
+Branch metrics are 13-bit two's complement (-4096 to 4095) and are sign-extended to
+16 bits. Path metrics are 16 bits and wrap. Two path metrics are compared by the sign
+of their 16-bit difference, which is exact while the spread of the four is below 2^15.
+For a state ``s`` with predecessors ``p`` (first listed) and ``q``::
+
+    d(s)       = 1 if (pm[p] - pm[q]) mod 2^16 >= 2^15, else 0   (ties keep p)
+    pm'(s)     = (pm[d ? q : p] + bm(s)) mod 2^16
+
+The predecessors are those of the Trellis section. The engine input register holds the
+four branch metrics and the path metrics. A step flagged ``first`` loads 0 for its
+start state and 0xE000 (-8192) for the other three instead of STATE's word, then
+applies its own branch metrics like any other step.
+
+The best end state is found from the metrics after the last step with the same
+compare, as ``max(max(S1, S2), max(S3, S4))`` with ties to the lower state. With 13-bit
+branch metrics the spread stays well inside the limit. The largest spread the model
+found over 2,300 replies of random, noisy and extreme (all -4096 or 4095) metrics is
+24,574, against 32,768.
+
+A decoded bit comes from the state of its step. For FM0, S1 and S4 give 1. For Miller,
+S2 and S3 give 1.
+
+
+Traceback and CRC
+-----------------
+
+The traceback reads the reply's decision words from the newest to the oldest, 8 steps
+a word, and takes one step a cycle: the decision bit of the current state selects its
+predecessor. There is one word register. The next word is requested when at most four
+steps of the current word are left, and it arrives three cycles after the bank accepts
+the read, just as the last of those steps is taken, so a reply of N steps takes about
+N cycles when the bank is not busy.
+
+The traceback produces bits last to first, while the air interface's CRC runs first to
+last. Because the CRC register is linear, we run it backwards. With A the CRC shift
+with a zero input bit and P = 0x1021, the register after N bits is::
+
+    crc(N) = A^N * 0xFFFF  xor  sum over k of  A^(N-1-k) * P * b(k)
+
+The engine keeps ``A^j * P`` and ``A^j * 0xFFFF`` in two 16-bit registers, starting at
+j = 0 with the newest bit, and adds the first into a sum whenever the decoded bit is 1.
+At the end the residue is the sum xor the second register. A reply passes when it is
+longer than 16 bits and the residue is 0x1D0F.
+
+Data words go into the slot while the traceback runs, so no engine holds a whole
+reply. Data word ``i`` (bits 32i to 32i+31) is complete once step 32i is done, and it
+is written to slot word 11+i. Words that lie past the reply's length are zero and are
+written first. The steps wait while a data word is written, which always happens right
+after a decision word has been used up, so the word read that may be in flight is not
+overwritten. Slot word 11+i holds steps 88+8i to 95+8i, which lie at or above step 32i
+for every i up to 3, so a data word only ever lands on decision words that have
+already been read. An assertion in the engine checks this. The status word goes to
+slot word 15 last.
+
+A 128-step reply takes about 150 cycles from the grant of its last step to the status
+write (148 to 152 in the testbench), against the budget of 280.
+
+
+Survivor slots and records
+--------------------------
+
+Channel ``c`` owns words ``(c >> 1) x 32`` to ``(c >> 1) x 32 + 31`` of bank ``c mod
+2``, which are two slots of 16 words.
+
+.. list-table:: Slot words
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Contents
+   * - 0 to 15
+     - decisions while the reply runs, step k at word k/8, bits 4(k mod 8) + s for
+       state s, written with the bit mask
+   * - 11 to 14
+     - record data words 0 to 3 after the traceback
+   * - 15
+     - record status word after the traceback (length, channel, CRC good, truncated)
+
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Meaning
+   * - free
+     - may take a new reply
+   * - busy
+     - a reply is being received or traced back in it
+   * - ready
+     - holds a record that has not been sent
+
+A reply takes a free slot (slot 0 first) when its first step is picked. If both slots
+are busy or ready, the reply is dropped and ``stat_drop`` pulses once, and its later
+steps are popped from the queue without an engine. A step that arrives without a reply
+under way is popped the same way, and a ``first`` step that arrives while a reply is
+under way restarts the reply in the same slot. These popped steps take the
+allocator's first level, so they never wait behind tracebacks.
+
+When a traceback ends, the engine asks to finish. One engine is accepted a cycle
+(lowest first), its slot becomes ready and its channel and slot join the record list,
+a 32-entry first-in first-out list. The list order is the order in which tracebacks
+finished.
+
+The record reader takes the oldest entry, reads the status word first and then data
+words 0 to 3, and sends data words 0 to 3 followed by the status word. It adds the
+sequence number, which counts every record sent since ``rst_n`` (aborted ones
+included) and is not cleared by ``clear``. The slot becomes free after the status
+word has moved.
+
+
+Arbitration
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Resource
+     - Order
+   * - survivor bank (one access a cycle)
+     - decision writes, then traceback reads and data and status writes (lower engine
+       first), then record reads
+   * - STATE requests
+     - stores (lower engine first), then waiting reads (lower engine first), then the
+       read of this cycle's grant
+   * - finished tracebacks
+     - one a cycle, lower engine first
+   * - allocator
+     - ordinary steps and popped steps in round-robin order, then last steps in their
+       own round-robin order
+
+
+Clear
+-----
+
+``clear`` is a synchronous reset of the receive path. From the cycle after it rises,
+the decoder makes no STATE or survivor access, because the request and bank
+registers are cleared by it. While it is high:
+
+* the queues are emptied, the engines return to idle and drop their work, and replies
+  under way are lost without a record or a count.
+* every slot is freed, and every record still in the list is discarded with one
+  ``stat_discard`` pulse per record, one record a cycle.
+* a record whose first word has already been offered on ``rec_valid`` is finished.
+  The word on offer stays until it moves, the remaining data words are sent as zero,
+  and the status word keeps its length, channel, CRC and truncated bits and has the
+  aborted bit set. It counts as sent.
+* a record that the reader has taken from the list but not yet offered is discarded
+  and counted like the others.
+
+After ``clear`` falls the decoder is idle and takes new metrics at once. The list is
+emptied even if ``clear`` lasts fewer cycles than it has entries.
+
+
+Statistics
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Pulses when
+   * - ``stat_record``
+     - the status word of a record moves, aborted records included
+   * - ``stat_drop``
+     - a reply's first step finds no free slot
+   * - ``stat_crc_error``
+     - a traceback of a reply longer than 16 bits ends with a bad residue
+   * - ``stat_discard``
+     - a record is discarded under ``clear`` (may pulse on many cycles in a row)
+   * - ``stat_queue_overflow``
+     - a metric word finds its queue full and is lost
+   * - ``traceback_done``
+     - a traceback ends, with ``traceback_cycles``
+   * - ``clear_done``
+     - a group of finished replies is all ready, with ``clear_cycles``
+
+``traceback_cycles`` counts from the grant of the last step (cycle 0) to the cycle in
+which the status word is written into the bank. ``clear_cycles`` measures groups of
+replies. The decoder counts the last steps that have entered a queue and whose records
+are not yet written (a dropped reply leaves the count when its last step is popped).
+The time runs from the cycle in which such a last step enters while the count is zero
+to the cycle in which the count returns to zero. Both saturate at 65,535.
+
+
+Assertions
+----------
+
+Every assertion runs in every simulation and stops it with ``$error``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Item
+     - Module
+     - Check
+   * - R1
+     - ``decoder_xbar``
+     - a decision write that was never refused lands within 6 cycles of the metric's
+       crossbar entry, counting both cycles
+   * - R3
+     - ``viterbi_engine``
+     - the spread of the path metrics read (or loaded as start metrics) and of the new
+       ones, worked out in full precision, is below 2^15
+   * - R7
+     - ``metric_queues``
+     - no metric word is lost to a full queue (``stat_queue_overflow`` also pulses)
+   * - R8
+     - ``decoder_xbar``
+     - an engine's first traceback read comes after its last-step decision write was
+       accepted
+   * - slot
+     - ``viterbi_engine``
+     - no data word is written over a decision word still to be read
+   * - STATE
+     - ``decoder_xbar``
+     - ``state_rvalid`` is high two cycles after each granted read
+   * - length
+     - ``decoder``
+     - no reply gets more than 128 steps
+
+
+Verification
+------------
+
+``model/decoder.py`` is bit-accurate through the path-metric arithmetic, the
+add-compare-select, the best-state choice, the traceback and the CRC, and it builds
+metric words from sampled FM0 and Miller symbol streams with Gaussian noise. Its
+scheduling is behavioural: it decides which records must appear, not when.
+``tests/units/decoder/gen_vectors.py`` writes the vectors, and
+``tests/units/decoder/run.sh`` builds the unit testbench in Verilator for each engine
+count and runs it. The testbench drives the metric words at the model's cycles, uses
+the kit's functional SRAM model for both banks and a STATE port that grants two of
+every eight cycles, and checks every record word for word against the model
+(sequence numbers by count), the drop, discard and abort counts, the traceback time
+and, where set, the clear time. The host side takes words at random, or holds
+``rec_ready`` low and then releases it.
+
+.. list-table:: Unit testbench runs
+   :header-rows: 1
+   :widths: 12 8 48 16 16
+
+   * - Run
+     - E
+     - Traffic
+     - Longest traceback
+     - Clear time
+   * - random
+     - 4
+     - random branch metrics, 2 replies a channel of 16 to 160 bits
+     - 144
+     - 145
+   * - fm0
+     - 4
+     - FM0 with noise, good and bad CRC
+     - 148
+     - 149
+   * - miller
+     - 4
+     - Miller 2, 4 and 8 with noise
+     - 148
+     - 207
+   * - short
+     - 4
+     - 1 to 20 bits, cut replies, stray steps
+     - 46
+     - 55
+   * - end16
+     - 4
+     - 16 replies of 128 bits ending together (limit 1,200)
+     - 147
+     - 615
+   * - end16_e3
+     - 3
+     - the same (limit 1,800)
+     - 147
+     - 885
+   * - end16_e5
+     - 5
+     - the same (limit 1,200)
+     - 151
+     - 589
+   * - end16_e6
+     - 6
+     - the same (limit 900)
+     - 152
+     - 467
+   * - mixed_e3
+     - 3
+     - 15 replies end together while channel 15 receives FM0 every 544 cycles
+     - 151
+     - 759
+   * - drop
+     - 4
+     - records held back, a third reply on one channel is dropped
+     - 56
+     - 137
+   * - clear
+     - 4
+     - clear after 2 records and 2 words while 8 replies still arrive or trace back,
+       17 records discarded, one aborted, then new traffic
+     - 96
+     - 127
+   * - overflow
+     - 4
+     - bad input, four metric words for one channel in four cycles
+     - R7 fires
+     -
+   * - bad_state
+     - 4
+     - bad input, STATE returns metrics spread by 2^15
+     - R3 fires
+     -
+
+All runs pass in Verilator and in the four-state simulator, where the clock gates use
+the kit's cell model. The short run also passes from three random start states of
+every flop. R1, R8 and the slot check cannot be reached from the ports, so they were
+seen to fail on changed copies of the engine (decision writes held back, a traceback
+read allowed ahead of the decision write, data words written 40 steps early). The
+STATE check failed with a port model that never raises ``state_rvalid``, and the
+length check with 131 steps on one channel. These copies are not kept.
+
+The allocator's two-level order is exercised by the mixed run but is not shown to be
+needed there, because a plain round robin would also keep that queue below overflow.
+The runs check the decoder alone, with metric words made by the model. The decoder
+together with the timing unit, the real STATE arbiter and the host link is left to the
+top-level testbench.
+
+
+Size and timing
+---------------
+
+Synthesis of ``decoder`` alone at the slow corner (1.08 V, 125 C), with the clock at
+7.352 ns and 0.22 ns uncertainty, gives these counts. They are estimates from the
+synthesis layout model, before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Engines
+     - Cells
+     - Registers
+     - Slack by estimate
+   * - 3
+     - 16,638
+     - 3,785
+     - 0.02 ns
+   * - 4
+     - 19,581
+     - 4,086
+     - 0.04 ns
+   * - 6
+     - 25,041
+     - 4,680
+     - 0.14 ns
+
+One engine adds about 2,800 cells and the rest of the decoder is about 8,200, of which
+the queues take 4,200. Most of an engine is its 300 flops and their load enables. When
+synthesis is left to insert clock gates of its own, the four-engine count falls to
+16,668. Synthesis trades spare time for area here and reports that a build for speed
+would leave about 2 ns at four engines, so the one-cycle add-compare-select and the
+one-cycle pick both fit the period. The longest paths are the add-compare-select (path
+metrics through the predecessor choice, the compare and the add), the best end state
+(two compares in a row) and the grant (queue state through the two-level pick to an
+engine's start).

@@ -1,0 +1,334 @@
+Channel unit
+============
+
+The channel unit turns each channel's complex samples into one real number per sample, the
+projected sample that the timing unit correlates. In a channel, a tag reply is a constant
+carrier plus a two-level backscatter, so the carrier-free samples lie along one line through
+the origin. We remove the carrier with a slow average, track the direction of that line from the
+I/Q covariance, and project every carrier-free sample onto it. The result is the tag's two-level
+signal with its amplitude, ready for the FM0 and Miller metrics.
+
+One unit serves all 16 channels. The filter bank delivers up to 16 samples per frame, which wait
+in a 16-entry buffer and are taken one per 8-cycle slot, so a full frame takes 128 of its 136
+cycles. Each channel keeps its estimates in three STATE words between samples.
+
+Operation
+---------
+
+A channel sample goes through four steps. The reference model (``model/channel.py``) holds the
+same arithmetic bit for bit, and the testbench compares the two.
+
+Carrier removal
+   The carrier estimate ``C`` has 9 fraction bits. The error ``e = x * 2^9 - C`` gives the
+   carrier-free sample ``d = e >> 9``, saturated to 16 bits, and the estimate moves by
+   ``e >> k`` (arithmetic shifts throughout). In steady state ``k`` is 9, a time constant of
+   512 samples (512 us).
+
+Covariance
+   We keep the two terms that the axis needs rather than II, QQ and IQ separately:
+   ``A = (dI^2 - dQ^2) / 2``, formed as ``(dI + dQ)(dI - dQ) >> 1``, and ``B = dI dQ``, which
+   is ``2 dI dQ / 2``. Both are leaky averages with shift 5 (32 samples), as
+   ``A += (product - A) >> 5``.
+
+Principal axis
+   The axis angle is ``theta = atan2(B, A) / 2``. ``A`` and ``B`` are scaled together by
+   0, 4, 8, 12 or 16 bits so that the larger fits in 16 bits, turned by half a turn if ``A``
+   is negative (ones' complement), and fed to an 8-step vectoring CORDIC (steps 0 to 7, angle
+   in units of 2^-16 of a turn). Halving the angle leaves two candidates half a turn apart,
+   and we keep the one within a quarter turn of the channel's previous axis. A positive dot
+   product with the previous axis is the same test, and it keeps the projected polarity from
+   flipping in the middle of a reply.
+
+Projection
+   The sample is rotated by minus the previous sample's axis. The top bits of the angle pick a
+   quarter-turn step (swap and ones' complement negation), and an 8-step rotation CORDIC
+   (steps 1 to 8, two guard bits) takes the remaining angle of at most 1/8 turn. The real part
+   is the projection. The 8 steps have a gain of 1.1644, which we take out with
+   ``x - x/8 - x/64`` (0.8594), so the projection has the tag's own amplitude to within 0.1%.
+   After the guard bits are dropped it is saturated to 16 bits.
+
+Using the previous sample's axis lets the projection run in parallel with the axis update. One
+sample of delay (1 us) is far below the time the axis needs to settle.
+
+For example, a channel whose tag sits at 30 degrees has ``A`` and ``B`` along 60 degrees, and the
+vectoring CORDIC returns about 10923 (60 degrees as 1/6 of 65536). Halving gives 5461 or
+5461 + 32768. If the previous axis was 5400 the first is kept, and if it was 38000 the second.
+
+Number formats
+~~~~~~~~~~~~~~
+
+=========================  ===========================  ====================================
+Quantity                   Format                       Note
+=========================  ===========================  ====================================
+Input sample I, Q          16-bit signed                from the filter bank
+Carrier estimate           25-bit signed, 9 fraction
+Carrier-free sample        16-bit signed                saturated, zero on a restart
+Covariance ``A``, ``B``    32-bit signed                ``A`` within 2^29, ``B`` within 2^30
+Angles                     16-bit unsigned              2^16 = one turn
+Vectoring CORDIC x, y      18-bit signed
+Rotation CORDIC x, y       19-bit signed                two guard bits
+Projected sample           16-bit signed                saturated
+=========================  ===========================  ====================================
+
+STATE words
+~~~~~~~~~~~
+
+Channel ``c`` uses words ``4c`` to ``4c + 2``. Word ``4c + 3`` holds the decoder's path metrics
+and is never touched by this unit. After a reset every word is zero, which reads as a channel
+with no history.
+
+=========  ========  ===================================================
+Word       Bits      Field
+=========  ========  ===================================================
+4c         24:0      carrier estimate, I
+4c         49:25     carrier estimate, Q
+4c         58:50     start-up count, saturating at 511
+4c         63:59     zero
+4c + 1     31:0      ``A``
+4c + 1     63:32     ``B``
+4c + 2     15:0      axis angle
+4c + 2     63:16     spare, not written (the write is masked)
+=========  ========  ===================================================
+
+Start-up and restart
+~~~~~~~~~~~~~~~~~~~~
+
+A shift of 9 cannot bring a zeroed estimate to the carrier within the 200 us of carrier that
+precedes a reply, so each channel counts its samples and uses ``k = bit_length(count)`` for
+the carrier and ``min(bit_length(count), 5)`` for the covariance. The first sample (count 0)
+sets the carrier estimate to the sample itself and the covariance to zero, and its
+carrier-free sample is zero. The estimate then behaves as a running mean, which is exact to
+within noise after a few samples, and reaches the steady shift at sample 256.
+
+A channel that is enabled after the unit has run keeps stale STATE words. The unit therefore
+watches the order of the channels: a channel number that is not above the previous one starts a
+new frame, and a channel that had no sample in the previous frame restarts as if its count were
+zero. A frame in which no channel is enabled at all is not seen, so a channel re-enabled after
+such a gap continues from its old estimates.
+
+Choice of constants
+~~~~~~~~~~~~~~~~~~~
+
+The carrier average must not follow the tag. An FM0 reply at 40 kHz holds one level for up to
+37.5 us (the preamble's violation bit), and FM0 and Miller stay within a bit of zero mean
+otherwise. With 512 samples the estimate moves by well under a tenth of the tag amplitude. The
+covariance average must settle within an FM0 pilot at 250 kHz, which is 48 samples, and 32
+samples is the longest average that does it with margin.
+
+We checked these with the model and the testbench's signal generator, over 100 replies (FM0 at
+40 and 250 kHz, Miller-2 and Miller-8 at 40 kHz, Miller-4 at 250 kHz) with the tag at twice the
+noise RMS and the carrier at 8 times the tag. The axis came within 15 degrees of the tag's own
+within 23 samples of the reply start and stayed within 12.7 degrees after 60. The carrier
+estimate stayed within 0.083 tag amplitudes of the true carrier during the replies. A
+covariance shift of 4 let the axis wander by up to 21 degrees late in a reply.
+
+Schedule
+--------
+
+A sample is taken from the buffer at the end of phase 7 and lives for three slots (ages 0 to 2).
+Every step sits at a fixed phase, so the three samples in flight never meet on a resource.
+
+=====  ====================================  =============================  ===================
+Phase  Age 0                                 Age 1                          Age 2
+=====  ====================================  =============================  ===================
+0      read carrier word                     multiply I Q, low half
+1      read axis word                        multiply I Q, high half,
+                                             covariance step of ``A``
+2      read covariance word,                 ``A`` updated                  covariance write
+       carrier word in                                                      data loaded
+3      axis word in, carrier error of I      covariance step of ``B``       covariance write
+4      covariance word in, carrier of I,     ``B`` updated
+       carrier error of Q
+5      carrier of Q, carrier-free sample     scaling for the vectoring
+       complete, carrier write data loaded   CORDIC
+6      carrier write, rotation CORDIC        projection out, vectoring      axis chosen,
+       loads, multiply (I+Q)(I-Q), low half  CORDIC loads                   axis write data
+                                                                            loaded
+7      multiply (I+Q)(I-Q), high half        ``proj_valid`` high            axis write
+=====  ====================================  =============================  ===================
+
+The rotation CORDIC steps from phase 6 of age 0 to phase 5 of age 1, and the vectoring CORDIC
+from phase 6 of age 1 to phase 5 of age 2.
+
+The unit reads STATE at phases 0 to 2 and writes it at phases 3 (covariance), 6 (carrier) and
+7 (axis). Phases 4 and 5 are left to the decoder, so in any 8 consecutive cycles the unit uses
+STATE at most 6 times. When the buffer is empty the phase counter waits at 7, which keeps that
+rule across idle gaps. A new sample of the same channel must start at least three slots after
+the previous one, because the previous axis is written in its third slot. Channels come at
+most once per frame, so this holds by a wide margin, and an assertion checks it.
+
+From ``channel_valid`` to ``proj_valid`` takes 17 cycles when the unit is idle. The last
+sample of a burst of 16 comes out 137 cycles after the first one entered.
+
+The one multiplier is a 17 x 10 array used four times per sample: the low 9 and the high 8 bits
+of the second operand for each of the two products, with the two partial products added a cycle
+later. The carrier datapath is also shared, with I one cycle ahead of Q.
+
+Interfaces
+----------
+
+=================  ===  =====  ==========================================================
+Port               Dir  Width  Function
+=================  ===  =====  ==========================================================
+``clk``            in   1      core clock
+``rst_n``          in   1      asynchronous reset, active low
+``clear``          in   1      datapath reset, synchronous, active high
+``scan_en``        in   1      test enable of the clock gates
+``channel_valid``  in   1      one sample from the filter bank
+``channel_index``  in   4      its channel
+``channel_i``      in   16     I, two's complement
+``channel_q``      in   16     Q, two's complement
+``state_req``      out  1      STATE request, always granted
+``state_we``       out  1      write
+``state_addr``     out  6      word address
+``state_wdata``    out  64     write data
+``state_bm``       out  64     write bit mask
+``state_rdata``    in   64     read data, valid with ``state_rvalid``
+``state_rvalid``   in   1      read data valid, two cycles after the request
+``proj_valid``     out  1      one projected sample
+``proj_channel``   out  4      its channel
+``proj_sample``    out  16     projected sample, two's complement
+=================  ===  =====  ==========================================================
+
+While ``clear`` is high the unit empties its buffer, drops the samples in flight and makes no
+STATE request. A request or a projection issued in the cycle before ``clear`` rose is still
+high in its first cycle. The STATE port drops such a request, and the timing unit is in
+``clear`` as well. Samples offered while ``clear`` is high are dropped.
+
+The whole unit runs on a clock gate that is open while the buffer holds a sample, a sample is
+offered or in flight, or ``clear`` is high. Each buffer entry has its own gate, opened for the
+write into it. Every flop has a reset, so no output is unknown after reset.
+
+STATE port
+----------
+
+``state_port`` shares the STATE macro between the channel unit and the decoder, and clears it
+after a reset. The channel client is always served. The decoder's request is granted in a cycle
+in which the channel client does not request and no reset or sweep is under way. The macro pins
+are a mux of the clients' request flops, so a granted request reaches the macro in its own cycle.
+The macro output is registered in the port, and ``rdata`` with ``rvalid`` is presented two
+cycles after the granted cycle, for the client to register. The channel unit requests at most 6
+of 8 cycles, and at most 6 in a row, so a decoder request waits at most 6 cycles.
+
+After ``rst_n`` and after ``dp_reset`` falls, the port writes zero to all 64 words, one per
+cycle. ``sweep_busy`` is high from the start of ``dp_reset`` (or the reset) until the sweep has
+written word 63, and no client is granted meanwhile. ``clear`` of the receive path is
+``dp_reset`` or ``sweep_busy``.
+
+=================  ===  =====  ==========================================================
+Port               Dir  Width  Function
+=================  ===  =====  ==========================================================
+``clk``            in   1      core clock
+``rst_n``          in   1      asynchronous reset, active low, starts a sweep
+``dp_reset``       in   1      datapath reset, followed by a sweep
+``ch_req``         in   1      channel unit request, granted whenever no sweep is busy
+``ch_we``          in   1      write
+``ch_addr``        in   6      word address
+``ch_wdata``       in   64     write data
+``ch_bm``          in   64     write bit mask
+``ch_rdata``       out  64     read data
+``ch_rvalid``      out  1      read data valid
+``dec_req``        in   1      decoder request, held until granted
+``dec_we``         in   1      write
+``dec_addr``       in   6      word address
+``dec_wdata``      in   64     write data
+``dec_bm``         in   64     write bit mask
+``dec_gnt``        out  1      grant, in the cycle of the access
+``dec_rdata``      out  64     read data
+``dec_rvalid``     out  1      read data valid
+``men``            out  1      macro enable
+``wen``            out  1      macro write enable
+``ren``            out  1      macro read enable
+``addr``           out  6      macro address
+``din``            out  64     macro write data
+``bm``             out  64     macro bit mask
+``dout``           in   64     macro read data
+``sweep_busy``     out  1      reset or sweep under way
+=================  ===  =====  ==========================================================
+
+The port asserts the slot rule in every simulation: the channel client requests in at most 6
+of any 8 consecutive cycles, the decoder is never granted in a channel cycle, and the channel
+client does not request during a reset or sweep after its first cycle.
+
+Verification
+------------
+
+The unit testbench (``tests/units/channel``) runs the channel unit, the STATE port and the
+macro's functional model together. A generator builds each channel from a carrier, a rotated
+FM0 or Miller reply at its own link frequency (within 5% of nominal) and Gaussian noise, feeds
+it through the model, and writes the stimulus, the expected projections and the final STATE
+contents. The testbench drives the samples as bursts, one frame every 136 cycles with random
+gaps, and checks:
+
+- every projection and its channel against the model, bit for bit,
+- the STATE words of every channel at the end of the run against the model,
+- that the sign of the projection follows the tag level after the first 48 samples of a reply,
+  in at least 90% of samples, with no 16-sample block of the opposite polarity,
+- a decoder stand-in that reads and writes the path-metric words at random, checking its read
+  data, its longest wait and that the channel unit never addresses those words.
+
+``run.sh`` builds the testbench in Verilator and runs it five times. The scenarios are:
+
+mixed
+   16 channels, FM0 and Miller-2, 4 and 8 at 40 to 250 kHz, tags of 150 to 3000 with carriers
+   of 2 to 8 times the tag, noise RMS at half the tag amplitude.
+restart
+   three channels, one of them off for 40 frames, and a datapath reset in the middle of a
+   reply, with samples in the buffer and in flight.
+extremes
+   a channel of full-scale noise (every saturation and the largest covariance scale), a carrier
+   near full scale with a tag of 3900, and a tag of 40.
+
+The gap is the largest random gap between samples of a burst, in cycles. The same five runs
+pass in the team's four-state simulator.
+
+=========  ====  ===  =======  =======  ==============  ======
+Scenario   Seed  Gap  Samples  Replies  Lowest          Result
+                                        agreement
+=========  ====  ===  =======  =======  ==============  ======
+mixed      1     2    19,200   16       97.9%           pass
+mixed      2     0    19,200   16       97.9%           pass
+restart    3     2    3,260    5        98.8%           pass
+restart    4     5    3,260    5        98.8%           pass
+extremes   5     1    2,800    3        98.8%           pass
+=========  ====  ===  =======  =======  ==============  ======
+
+In the restart runs the datapath reset drops 2 or 3 samples that were in the buffer or in
+flight, and the rest match. The decoder stand-in waited at most 6 cycles in every run.
+
+The checks were each seen to fail on a bad input: a projection one step off, one STATE bit
+flipped, and true levels inverted halfway through every reply. The assertions were seen to
+fire on a unit that requests in 7 of 8 cycles, a port that ignores the channel's request, a
+port that returns read data a cycle late, a frame that repeats a channel at once, and a frame
+of 22 samples, which overflows the buffer.
+
+The synthesized netlist of the unit, flat and with the kit's cell models, passes the same five
+runs in the four-state simulator, from an unknown start.
+
+The unit is not in the top-level testbench yet.
+
+Size and timing
+---------------
+
+Synthesized alone against the slow corner (1.08 V, 125 C) at 7.352 ns, the unit meets the
+clock by the synthesis estimate of layout, with the latest path from the phase counter into the
+rotation CORDIC. The figures are estimates before placement. The table keeps the module
+boundaries, and the flat netlist has 7,209 cells.
+
+==================  =======  ====================================================
+Module              Cells    Note
+==================  =======  ====================================================
+channel_buffer      1,256    576 entry flops, 16 clock gates
+channel_multiplier  860      17 x 10 array, two-pass
+cordic_rotate       640
+cordic_vector       620
+channel_unit        3,984    its own logic: control, carrier, covariance, scaling
+Total               7,377    1,374 registers
+state_port          508      64 of its 75 registers hold the read data
+==================  =======  ====================================================
+
+Where synthesis turns register enables into clock gates, the unit comes to 6,358 cells.
+
+This is above the plan's estimate of 5,000 cells. The buffer and the multiplier are most of the
+difference. A buffer of 8 entries would save about 600 cells, if the filter bank spreads its
+outputs over at least half the frame.

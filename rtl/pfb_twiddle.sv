@@ -146,8 +146,9 @@ module pfb_twiddle (
     // The FFT arithmetic keeps every result inside 19 bits. Elements of no frame hold unwritten
     // delay-line words, which a four-state simulator sees as unknown.
     always @(posedge clk) begin
-        if (rst_n && stage_valid[1] && stage_phase[1] == 2'd3 && !$isunknown({real_sum, imag_total})) begin
-            assert (real_sum[35:32] == {4{real_sum[32]}} && imag_total[35:32] == {4{imag_total[32]}})
+        if (rst_n && stage_valid[1] && stage_phase[1] == 2'd3) begin
+            assert ($isunknown({real_sum, imag_total})
+                    || (real_sum[35:32] == {4{real_sum[32]}} && imag_total[35:32] == {4{imag_total[32]}}))
                 else $error("pfb_twiddle: result does not fit 19 bits");
         end
         if (rst_n && in_valid) begin

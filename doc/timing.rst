@@ -1,0 +1,261 @@
+Timing unit
+===========
+
+The timing unit turns each channel's projected samples into branch metrics, one metric word
+per data bit. It finds the start of a reply, follows the tag's own link frequency through the
+reply, locates the first data bit from the preamble and correlates every bit with the four
+trellis states. The projected signal is two-level (the tag's backscatter) plus noise, with an
+unknown polarity, so all the unit needs is timing and a scale.
+
+Both encodings are built from half-periods of the link frequency, which we call chips. A chip
+is 2 samples at 250 kHz and 12.5 samples at 40 kHz, and every level change in FM0 and in
+Miller falls on a chip boundary. So one loop at the chip rate serves all four encodings. An FM0
+half-bit is one chip. A Miller-M half-bit is M chips with the subcarrier taken off, which is
+the sign (-1)^k of chip k.
+
+One unit serves all 16 channels. Samples arrive at most one per 8 cycles, and each runs
+through a fixed sequence of 13 cycles. A channel's loop state lives in three words of its PROJ
+between samples, and only its mode and the configuration of its current reply are kept in
+flops. The reference model is ``model/timing.py``. It holds the same arithmetic bit for bit,
+and the testbench compares the two word for word.
+
+
+Operation
+---------
+
+Chip loop
+~~~~~~~~~
+
+A phase accumulator counts in units of 1/256000 of a chip, so the nominal step per sample is
+``blf << 10`` (``blf`` is the link frequency in 2 kHz units). The loop adds a signed frequency
+offset to that step. A sample at phase ``p`` is added to the first half of the chip if
+``p < 128000`` and to the second half otherwise, and the chip ends with the sample that takes
+the phase to 256000 or beyond.
+
+At a chip end we compare the sign of the chip sum with the previous chip. If they differ, the
+window made of the previous chip's second half and this chip's first half straddles the
+transition, and its sum, signed by the previous chip, measures how late the transition came
+(``e = 2 A tau`` for amplitude ``A`` per sample and delay ``tau`` in samples). Two
+corrections turn this into a phase error in accumulator units:
+
+* ``e`` is divided by the chip amplitude average ``E``. We shift by the position of E's
+  leading one and multiply by 16/16, 13/16, 11/16 or 9/16 from the next two bits, the
+  reciprocals of the lower end of each quarter, so the ratio reads at most 25% high. It is
+  saturated to 10 bits with 8 fraction bits, which is about plus or minus one chip.
+* The window is only centred on the boundary between two samples, so we add the distance
+  from that point to the loop's own boundary: the phase of the first sample of the new chip
+  minus half a step, or minus nothing or a whole step when the two half-windows hold different
+  sample counts.
+
+The phase moves by the error shifted right by 2 while searching and by 3 while the last four
+half-bits look like pilot or a reply is under way. The frequency offset integrates the error
+shifted right by ``5 + 8 - L`` while the pilot shows and by ``8 + 8 - L`` in a reply, where
+``L`` is the position of the leading one of ``blf``. That makes the frequency gain nearly the
+same for every link frequency. The offset is held within ``blf << 6`` (6.25%), and while the
+search sees nothing it leaks back to zero by 1/8 at every chip.
+
+``E`` is an average of ``|chip|`` that rises by 1/4 and falls by 1/8 of the difference at every
+chip. It is frozen during a reply, so the metric scale stays the same for every bit.
+
+Half-bits and the Miller alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chip, with the subcarrier taken off for Miller, is added to a half-bit sum. In Miller the
+baseband can only change sign at a half-bit boundary, and in the pilot it does so every two
+half-bits. A 2-bit confidence counter rises when a sign change falls on the expected boundary
+and falls when one does not. A sign change elsewhere with the confidence at zero restarts the
+half-bit at that chip, so the alignment settles within the first bits of the pilot. It is frozen
+during a reply.
+
+Preamble search
+~~~~~~~~~~~~~~~
+
+The signs of the last 19 half-bits are kept in a shift register. The newest 16 must equal the
+pattern below or its inverse (the inverse sets the polarity flag), and a pilot count must reach
+12 for FM0 or 16 for Miller. The pilot count follows the half-bit that leaves the 16-bit window:
+it rises by one when that half-bit keeps the pilot's rhythm (the opposite sign of the one before
+it in FM0, of the one two before it in Miller) and falls by two otherwise.
+
+=========  =====================================  ====================================
+Encoding   Pattern, oldest first (+ is 1)         Last preamble bit, start state
+=========  =====================================  ====================================
+FM0        ``+-+-`` then ``++-+--+---++``         (+,+): S1, or S4 if inverted
+Miller     ``--++`` then ``---++++--++-``         (+,-): S2, or S3 if inverted
+=========  =====================================  ====================================
+
+The first four half-bits are the end of the pilot and the other twelve the preamble. A
+window one or more half-bits early or late differs from the pattern in at least two places, so
+no mismatch is tolerated. The configuration (encoding, link frequency, length) is taken from
+the registers whenever the search sees no pilot, so a reply keeps the configuration that held
+when its pilot began.
+
+Data bits and metric words
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the preamble, half-bits pair into bits. Each half-bit sum is shifted right by
+``max(0, leading_one(E) + log2(M) - 8)``, so that a clean bit gives ``|c1 + c2|`` between 512
+and 1024, and the two shifted sums ``c1`` and ``c2`` give the metric word:
+
+=========  ===============================  ==================================
+Bits       Field                            Value
+=========  ===============================  ==================================
+12:0       S1                               ``sat13(c1 + c2)``
+25:13      S2                               ``sat13(c1 - c2)``
+38:26      S3                               ``sat13(c2 - c1)``
+51:39      S4                               ``sat13(-c1 - c2)``
+52         first                            first data bit
+53         last                             bit ``CHANNEL_LENGTH``, or bit 128
+54         trellis                          1 for Miller
+56:55      start state                      with ``first`` only, else 0
+57         truncated                        with ``last`` at bit 128 when the length exceeds 128
+=========  ===============================  ==================================
+
+``sat13`` saturates to -4096..4095. For example, a Miller-4 channel with
+``E`` = 3000 (leading one at 11) shifts its half-bits by 5, so a clean bit of 8 chips of 3000
+gives ``c1 + c2`` = 24000 / 32 = 750. After the last bit the channel searches again and
+ignores the dummy 1.
+
+A channel whose ``channel_enable`` bit is low is held in idle, and ``clear`` puts every channel
+in idle and drops any sample under way. The first sample of an idle channel starts from zero
+state instead of reading PROJ.
+
+
+Schedule and memory
+-------------------
+
+=======  ========================================================================
+Cycle    Work
+=======  ========================================================================
+0        sample captured; mode of the channel read
+1 to 3   state words read from PROJ (skipped for an idle channel)
+4        history write, in the first free cycle
+5        state assembled from the read words; configuration chosen
+6 to 12  chip halves, phase, chip sums, error, ratio, half-bit, metric
+12       metric word out (``metric_valid`` in cycle 13)
+13       mode and configuration written; state to the write buffer
+14 on    three state writes in free cycles
+=======  ========================================================================
+
+All accesses go through one port shared by the two macros. State reads take fixed cycles, and
+the history write and the state writes fill the rest in that order. With samples at least 8
+cycles apart a frame needs at most 48 reads, 16 history writes and 48 state writes, and the
+write buffer is always empty before the next sample needs it (an assertion checks both
+spacing and buffer). Read data lands in flops on clocks gated by the read of the cycle before,
+with no logic in front.
+
+Channel ``c`` owns words ``(c >> 1) * 32`` to ``+31`` of ``PROJ[c mod 2]``:
+
+=========  ============================================================================
+Words      Content
+=========  ============================================================================
+0 to 27    the last 112 samples, four to a word, written with the bit mask; the search
+           works on the stream and never reads them back
+28 to 30   loop state (192 bits: phase, offset, chip halves and their sample counts,
+           decisions, amplitude, half-bit sum, Miller alignment, and the search window or
+           the first half-bit, bit count and polarity of the reply)
+31         unused
+=========  ============================================================================
+
+State words are read only when the channel's mode is not idle, and the mode leaves idle only
+through a write-back, so no word is read before it has been written since the last clear.
+
+Number formats
+~~~~~~~~~~~~~~
+
+======================  ==============  ==================================================
+Quantity                Format          Note
+======================  ==============  ==================================================
+Projected sample        16-bit signed   from the channel unit
+Chip phase              20-bit signed   256000 per chip
+Frequency offset        15-bit signed   limit ``blf << 6``
+Chip halves             20-bit signed   up to 11 samples
+Chip amplitude ``E``    20-bit          average of ``|chip|``
+Error ratio             10-bit signed   8 fraction bits
+Half-bit sum            24-bit signed   up to 8 chips
+Metric halves           24-bit signed   after the scale shift
+======================  ==============  ==================================================
+
+
+Ports
+-----
+
+=====================================  =====  ==================================================
+Port                                   Dir    Meaning
+=====================================  =====  ==================================================
+``clk``, ``rst_n``                     in     core clock, asynchronous reset
+``clear``                              in     datapath reset: every channel idle, no PROJ access
+``scan_en``                            in     test enable of the clock gates
+``proj_valid``, ``proj_channel``       in     one sample, at least 8 cycles after the previous
+``proj_sample``                        in     16-bit signed
+``channel_enable``                     in     low holds a channel idle
+``channel_encoding``                   in     0 FM0, 1 to 3 Miller 2, 4, 8
+``channel_blf``                        in     nominal link frequency in 2 kHz units, 20 to 125
+``channel_length``                     in     reply bits, 1 to 255
+``proj0_*``, ``proj1_*``               out    PROJ ports from flops, gated off while ``clear``
+``metric_valid``                       out    one cycle per data bit
+``metric_channel``, ``metric_word``    out    valid with ``metric_valid``
+=====================================  =====  ==================================================
+
+
+Verification
+------------
+
+``tests/units/timing/run.sh`` generates the stimulus, builds the testbench in Verilator and
+runs it. The generator synthesizes each channel at 16 MS/s (the chip levels of
+``model/tag.py``), adds white noise, filters with the filter bank's prototype
+(``model/prototype.py``) and keeps every sixteenth sample, which is the channel's response
+without the carrier. The noise is quoted as its RMS over the tag amplitude after that filter.
+A complex noise RMS of half the tag amplitude in the channel's 1 MHz leaves about 0.34 on one
+axis, because the prototype's noise bandwidth is 0.9 MHz, so 0.34 stands for the stated worst
+case. The testbench drives the samples frame by frame (136 cycles, one sample per 8 cycles),
+keeps PROJ in the kit's SRAM model, and checks every metric word against the model and every PROJ access
+(history position and mask, state words only, no read of an unwritten word, nothing during
+``clear``, at most 100 reads a frame). A second script decodes the logged metric words with the
+decoder's model and compares the bits with those sent.
+
+=========  ======================================================  ==========  =============
+Run        Content                                                 Metrics     Replies
+=========  ======================================================  ==========  =============
+clean      16 channels, all encodings, 40 to 250 kHz, offsets      match       51 of 51
+           -5%, 0, +5%, amplitudes 150 to 20000, noise 0.05
+control    cut at 128 bits, enable low and ``clear`` in a reply,    match       34 of 34
+           configuration change in a reply, 1- and 2-bit replies
+fm0        FM0 at 250 kHz (16 and 64 bits), 124 kHz (128 bits),    match       15 of 16
+           40 kHz (16 bits), noise 0.34
+miller     Miller-2 and Miller-4 at 250 kHz (64 and 128 bits,      match       21 of 24
+           two replies each), Miller-8 at 40 kHz, noise 0.34
+noise      noise only, RMS 2000                                    match       no false reply
+control    as control, with samples at random spacing of 8 cycles  match       34 of 34
++jitter    or more
+=========  ======================================================  ==========  =============
+
+A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The runs
+also pass in our four-state simulator.
+
+The failures are all at 250 kHz with 0.34 noise: three replies whose preamble was not found
+(FM0 at 0%, Miller-2 at -5%, Miller-4 at -5%) and a Miller-2 reply at 0% with one bit wrong.
+Almost every miss comes from a single wrong half-bit decision in the pattern or in the pilot
+just before it, because the search works on hard decisions, and at 2 samples a chip the
+decisions are the noisiest. Model runs of 32-bit replies (16 per case, offsets of -5%, 0 and
++5%, amplitude 2000) give these rates:
+
+==========================================  ==========  ==========  ==========  ==========
+Cases                                       noise 0.35  noise 0.3   noise 0.2   noise 0.15
+==========================================  ==========  ==========  ==========  ==========
+FM0, Miller-2 and Miller-4 at 250 kHz       96 of 112   106 of 112  111 of 112  112 of 112
+FM0 and Miller-8 at 124 kHz, FM0 and        64 of 64    64 of 64    64 of 64    64 of 64
+Miller-8 at 40 kHz
+==========================================  ==========  ==========  ==========  ==========
+
+At 0.35, 15 of the 16 failures are missed preambles. A search on soft half-bit values would
+close most of this gap, at the cost of more state per channel.
+
+0.15 is about the noise of the bench's workload. The rates depend on the channel response:
+with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz cases gave only 88 of
+112 at 0.3. In 2 s of noise alone on each of FM0, Miller-2 and Miller-4 at 250 kHz and
+Miller-8 and FM0 at 40 kHz, the model found no reply. The unit has not been run on a
+netlist, nor behind the RTL of the filter bank and the channel unit.
+
+A quick synthesis at the slow corner gives 7,580 cells (1,549 registers) with the clock met by
+0.04 ns in the synthesis estimate, against the 4,500 planned. The first version, with the loop
+state of all 16 channels in flops, gave 12,700.

@@ -1,0 +1,285 @@
+"""Timing unit model: one channel's projected samples to metric words, bit-accurate to rtl/timing_unit.sv."""
+
+PHASE_PERIOD = 256000
+PHASE_HALF = 128000
+
+MODE_IDLE = 0
+MODE_SEARCH = 1
+MODE_DATA = 2
+
+# Pilot tail and preamble as half-bit signs, oldest first (1 = positive)
+FM0_PATTERN = [1, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1]
+MILLER_PATTERN = [0, 0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 0]
+
+PILOT_NEEDED_FM0 = 12
+PILOT_NEEDED_MILLER = 16
+
+# Loop gains as right shifts
+PHASE_SHIFT_SEARCH = 2
+PHASE_SHIFT_LOCKED = 3
+PHASE_SHIFT_DATA = 3
+FREQUENCY_SHIFT_SEARCH = 5
+FREQUENCY_SHIFT_DATA = 8
+
+MAX_STEPS = 128
+
+# Amplitude average: quick to rise, slow to fall
+AMPLITUDE_ATTACK = 2
+AMPLITUDE_DECAY = 3
+
+
+def pattern_word(bits):
+    word = 0
+    for bit in bits:
+        word = (word << 1) | bit
+    return word
+
+
+FM0_WORD = pattern_word(FM0_PATTERN)
+MILLER_WORD = pattern_word(MILLER_PATTERN)
+
+
+def wrap(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        value -= 1 << width
+    return value
+
+
+def saturate(value, width):
+    top = (1 << (width - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def leading_one(value):
+    return value.bit_length() - 1 if value > 0 else 0
+
+
+class ChannelTiming:
+    """State of one channel, stepped once per projected sample."""
+
+    def __init__(self):
+        self.mode = MODE_IDLE
+
+    def restart(self, encoding, blf, length):
+        self.encoding = encoding
+        self.blf = blf
+        self.length = length
+        self.phase = 0
+        self.offset = 0
+        self.first_half = 0
+        self.second_half = 0
+        self.last_half = 0
+        self.first_count = 0
+        self.second_count = 0
+        self.last_count = 0
+        self.decision = 0
+        self.parity = 0
+        self.amplitude = 0
+        self.half_sum = 0
+        self.chip_count = 0
+        self.confidence = 0
+        self.subcarrier_sign = 0
+        self.window = 0
+        self.pilot = 0
+        self.first_metric = 0
+        self.bit_half = 0
+        self.bit_count = 0
+        self.polarity = 0
+        self.mode = MODE_SEARCH
+
+    def disable(self):
+        self.mode = MODE_IDLE
+
+    def step(self, sample, encoding, blf, length):
+        """Take one sample with the live configuration; return a metric word or None."""
+        if self.mode == MODE_IDLE:
+            self.restart(encoding, blf, length)
+        if self.mode == MODE_SEARCH and self.pilot == 0:
+            self.encoding = encoding
+            self.blf = blf
+            self.length = length
+        searching = self.mode == MODE_SEARCH
+        miller = self.encoding != 0
+        factor_log = self.encoding
+
+        # Accumulate into the chip halves
+        if self.phase < PHASE_HALF:
+            self.first_half = wrap(self.first_half + sample, 20)
+            self.first_count = min(self.first_count + 1, 15)
+        else:
+            self.second_half = wrap(self.second_half + sample, 20)
+            self.second_count = min(self.second_count + 1, 15)
+
+        # Advance the phase
+        nominal = self.blf << 10
+        phase = self.phase + nominal + self.offset
+        if phase < PHASE_PERIOD:
+            self.phase = wrap(phase, 20)
+            return None
+        phase -= PHASE_PERIOD
+
+        # Chip end
+        chip = wrap(self.first_half + self.second_half, 21)
+        decision = 1 if chip >= 0 else 0
+        across = self.last_half + self.first_half
+        error = across if self.decision else ~across
+        transition = decision != self.decision
+        ratio = self.ratio(error)
+
+        # Phase and frequency correction
+        frequency = nominal + self.offset
+        # The window is centred between the samples either side of the boundary only
+        # when both halves hold as many samples, so the count difference is taken out.
+        skew = 1 + max(-1, min(1, self.last_count - self.first_count))
+        delta = (ratio << 9) + phase - ((frequency * skew) >> 1)
+        pilot_like = self.pilot_like()
+        if searching:
+            phase_shift = PHASE_SHIFT_LOCKED if pilot_like else PHASE_SHIFT_SEARCH
+            frequency_shift = FREQUENCY_SHIFT_SEARCH
+        else:
+            phase_shift = PHASE_SHIFT_DATA
+            frequency_shift = FREQUENCY_SHIFT_DATA
+        if transition:
+            phase -= delta >> phase_shift
+        limit = self.blf << 6
+        if transition and (pilot_like or not searching):
+            step = delta >> (frequency_shift + 8 - leading_one(self.blf))
+            self.offset = max(-limit, min(limit, self.offset - step))
+        elif searching and self.pilot == 0:
+            self.offset -= self.offset >> 3
+        self.phase = wrap(phase, 20)
+
+        # Amplitude average
+        if searching:
+            magnitude = min(abs(chip), (1 << 20) - 1)
+            rate = AMPLITUDE_ATTACK if magnitude > self.amplitude else AMPLITUDE_DECAY
+            self.amplitude = self.amplitude - (self.amplitude >> rate) + (magnitude >> rate)
+
+        self.last_half = self.second_half
+        self.last_count = self.second_count
+        self.first_half = 0
+        self.second_half = 0
+        self.first_count = 0
+        self.second_count = 0
+        self.decision = decision
+
+        # Remove the subcarrier
+        subcarrier_chip = ~chip if (miller and self.parity) else chip
+        self.parity ^= 1
+        sign = 1 if subcarrier_chip >= 0 else 0
+        flip = sign != self.subcarrier_sign
+        self.subcarrier_sign = sign
+        last_chip = (1 << factor_log) - 1
+
+        # Half-bit alignment for Miller
+        if miller and searching and flip:
+            if self.chip_count == 0:
+                self.confidence = min(self.confidence + 1, 3)
+            elif self.confidence == 0:
+                self.half_sum = wrap(subcarrier_chip, 24)
+                self.chip_count = 1
+                return None
+            else:
+                self.confidence -= 1
+
+        half_sum = wrap(self.half_sum + subcarrier_chip, 24)
+        if self.chip_count != last_chip:
+            self.half_sum = wrap(half_sum, 24)
+            self.chip_count += 1
+            return None
+        self.half_sum = 0
+        self.chip_count = 0
+        return self.half_bit(half_sum)
+
+    def pilot_like(self):
+        """The last four half-bits follow the pilot."""
+        window = self.window
+        if self.encoding == 0:
+            return (window & 0xF) in (0x5, 0xA)
+        return ((window ^ (window >> 2)) & 3) == 3
+
+    def ratio(self, error):
+        """Error over the chip amplitude, 8 fraction bits, from the leading one and two more bits."""
+        scale = leading_one(self.amplitude)
+        mantissa = (self.amplitude >> (scale - 2)) & 3 if scale >= 2 else 0
+        coarse = saturate((error << 8) >> scale, 12)
+        weight = (16, 13, 11, 9)[mantissa]
+        return saturate((coarse * weight) >> 4, 10)
+
+    def half_bit(self, value):
+        sign = 1 if value >= 0 else 0
+        miller = self.encoding != 0
+
+        if self.mode == MODE_SEARCH:
+            self.window = ((self.window << 1) | sign) & 0x7FFFF
+            older = (self.window >> 18) & 1 if miller else (self.window >> 17) & 1
+            leaving = (self.window >> 16) & 1
+            if leaving != older:
+                self.pilot = min(self.pilot + 1, 31)
+            else:
+                self.pilot = max(self.pilot - 2, 0)
+            pattern = MILLER_WORD if miller else FM0_WORD
+            recent = self.window & 0xFFFF
+            needed = PILOT_NEEDED_MILLER if miller else PILOT_NEEDED_FM0
+            if self.pilot >= needed and recent in (pattern, pattern ^ 0xFFFF):
+                self.polarity = 1 if recent != pattern else 0
+                self.mode = MODE_DATA
+                self.bit_half = 0
+                self.bit_count = 0
+            return None
+
+        value >>= self.metric_shift()
+        if self.bit_half == 0:
+            self.first_metric = value
+            self.bit_half = 1
+            return None
+        self.bit_half = 0
+        word = self.metric(self.first_metric, value)
+        self.bit_count += 1
+        if word >> 53 & 1:
+            self.mode = MODE_SEARCH
+            self.window = 0
+            self.pilot = 0
+            self.confidence = 0
+        return word
+
+    def metric_shift(self):
+        return max(leading_one(self.amplitude) + self.encoding - 8, 0)
+
+    def metric(self, first, second):
+        total = first + second
+        difference = first - second
+        branch = [saturate(total, 13), saturate(difference, 13),
+                  saturate(-difference, 13), saturate(-total, 13)]
+        word = 0
+        for index, value in enumerate(branch):
+            word |= (value & 0x1FFF) << (13 * index)
+        step = self.bit_count
+        if step == 0:
+            word |= 1 << 52
+            if self.encoding == 0:
+                start = 3 if self.polarity else 0
+            else:
+                start = 2 if self.polarity else 1
+            word |= start << 55
+        last_length = step + 1 == self.length
+        last_cut = step + 1 == MAX_STEPS
+        if last_length or last_cut:
+            word |= 1 << 53
+        if last_cut and self.length > MAX_STEPS:
+            word |= 1 << 57
+        if self.encoding != 0:
+            word |= 1 << 54
+        return word
+
+
+def timing(samples, encoding, blf, length):
+    """Metric words for one channel's samples under a fixed configuration."""
+    channel = ChannelTiming()
+    words = []
+    for sample in samples:
+        word = channel.step(sample, encoding, blf, length)
+        if word is not None:
+            words.append(word)
+    return words

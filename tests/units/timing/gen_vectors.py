@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Stimulus and expected metric words for the timing unit testbench.
+
+Usage: gen_vectors.py OUTDIR [RUN ...]. Writes RUN.stim, RUN.expect and RUN.replies.json
+for each run, all generated here and never committed.
+"""
+
+import json
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
+import signals  # noqa: E402
+import tag  # noqa: E402
+import timing  # noqa: E402
+
+# Projected noise RMS over the tag amplitude. A complex noise RMS of half the tag
+# amplitude in the channel's 1 MHz leaves about 0.34 on one axis after the channel filter.
+STATED_NOISE = 0.34
+CLEAN_NOISE = 0.05
+
+FRAME_SAMPLE = 0x0
+FRAME_END = 0x1
+CONFIG = 0x2
+CLEAR = 0x3
+
+BLF_CODE = {250: 125, 124: 62, 100: 50, 60: 30, 40: 20}
+
+
+class Channel:
+    def __init__(self, encoding, nominal_khz, length, amplitude=2000.0, noise=STATED_NOISE):
+        self.encoding = encoding
+        self.nominal_khz = nominal_khz
+        self.length = length
+        self.amplitude = amplitude
+        self.noise = noise
+        self.replies = []
+
+    def reply(self, offset, bits, polarity, start_us):
+        link_khz = self.nominal_khz * (1 + offset)
+        self.replies.append((self.encoding, link_khz, bits, polarity, start_us))
+        return signals.reply_end_us(self.encoding, link_khz, bits, start_us)
+
+
+class Run:
+    def __init__(self, name, duration_us, seed):
+        self.name = name
+        self.duration_us = duration_us
+        self.rng = np.random.default_rng(seed)
+        self.channels = {}
+        self.enable_off = {}
+        self.config_changes = []
+        self.clears = []
+
+    def bits(self, length):
+        return tag.random_payload(self.rng, length)
+
+    def channel(self, number, channel):
+        self.channels[number] = channel
+        return channel
+
+
+def fm0_run():
+    run = Run('fm0', 1700, 1)
+    offsets = [-0.05, 0.0, 0.05]
+    for number in range(6):
+        channel = run.channel(number, Channel(0, 250, 16 if number < 3 else 64))
+        channel.reply(offsets[number % 3], run.bits(channel.length), 1 - 2 * (number % 2),
+                      250 + run.rng.uniform(0, 40))
+    for number in (6, 7):
+        channel = run.channel(number, Channel(0, 124, 128, amplitude=9000.0))
+        channel.reply(offsets[number % 3], run.bits(128), 1 - 2 * (number % 2),
+                      230 + run.rng.uniform(0, 40))
+    for number in range(8, 16):
+        channel = run.channel(number, Channel(0, 40, 16, amplitude=400.0 if number == 8 else 2000.0))
+        channel.reply(offsets[number % 3], run.bits(16), 1 - 2 * (number % 2),
+                      220 + run.rng.uniform(0, 40))
+    return run
+
+
+def miller_run():
+    run = Run('miller', 8400, 2)
+    offsets = [-0.05, 0.0, 0.05]
+    for number in range(4):
+        channel = run.channel(number, Channel(1, 250, 64))
+        end = channel.reply(offsets[number % 3], run.bits(64), 1 - 2 * (number % 2),
+                            250 + run.rng.uniform(0, 40))
+        channel.reply(offsets[(number + 1) % 3], run.bits(64), 2 * (number % 2) - 1,
+                      end + 150 + run.rng.uniform(0, 40))
+    for number in range(4, 8):
+        channel = run.channel(number, Channel(2, 250, 128))
+        end = channel.reply(offsets[number % 3], run.bits(128), 1 - 2 * (number % 2),
+                            250 + run.rng.uniform(0, 40))
+        channel.reply(offsets[(number + 2) % 3], run.bits(128), 1 - 2 * (number % 2),
+                      end + 150 + run.rng.uniform(0, 40))
+    for number in range(8, 16):
+        channel = run.channel(number, Channel(3, 40, 16, amplitude=600.0 if number == 9 else 2000.0))
+        channel.reply(offsets[number % 3], run.bits(16), 1 - 2 * (number % 2),
+                      210 + run.rng.uniform(0, 40))
+    return run
+
+
+def clean_run():
+    run = Run('clean', 3000, 3)
+    plan = [(0, 250), (1, 250), (2, 250), (3, 124), (0, 124), (1, 100), (2, 60), (0, 40)]
+    offsets = [-0.05, 0.0, 0.05]
+    for number in range(16):
+        encoding, khz = plan[number % 8]
+        length = 16 if khz < 100 else 32
+        channel = run.channel(number, Channel(encoding, khz, length, noise=CLEAN_NOISE,
+                                              amplitude=(150.0, 2000.0, 20000.0)[number % 3]))
+        start = 210 + run.rng.uniform(0, 60)
+        while True:
+            bits = run.bits(length)
+            offset = offsets[(number + len(channel.replies)) % 3]
+            end = signals.reply_end_us(encoding, khz * (1 + offset), bits, start)
+            if end + 40 > run.duration_us:
+                break
+            channel.reply(offset, bits, 1 - 2 * ((number + len(channel.replies)) % 2), start)
+            start = end + 60 + run.rng.uniform(0, 60)
+    return run
+
+
+def control_run():
+    """Enable and configuration changes, clear, a cut reply and back-to-back replies."""
+    run = Run('control', 2600, 4)
+    # Channel 0: a 200-bit reply, cut at 128 steps
+    channel = run.channel(0, Channel(0, 250, 200, noise=CLEAN_NOISE))
+    channel.reply(0.02, run.bits(200), 1, 230.3)
+    # Channel 1: disabled in the middle of its first reply, then a second reply decodes
+    channel = run.channel(1, Channel(1, 250, 32, noise=CLEAN_NOISE))
+    channel.reply(-0.03, run.bits(32), 1, 240.7)
+    run.enable_off[1] = (400, 650)
+    channel.reply(0.03, run.bits(32), -1, 900.2)
+    # Channel 2: the configuration changes during a reply and applies to the next one
+    channel = run.channel(2, Channel(2, 250, 32, noise=CLEAN_NOISE))
+    end = channel.reply(0.0, run.bits(32), 1, 250.9)
+    run.config_changes.append((500, 2, (0, BLF_CODE[124], 16)))
+    second = Channel(0, 124, 16)
+    second.reply(0.04, run.bits(16), -1, end + 100.4)
+    channel.replies += second.replies
+    # Channel 3: clear in the middle of its first reply, then a second reply decodes
+    channel = run.channel(3, Channel(0, 124, 64, noise=CLEAN_NOISE))
+    channel.reply(-0.04, run.bits(64), 1, 230.1)
+    run.clears.append(420)
+    channel.reply(0.05, run.bits(64), 1, 1100.6)
+    # Channels 4 to 7: one-bit replies and back-to-back replies
+    for number in range(4, 8):
+        encoding = number - 4
+        khz = 250 if encoding < 3 else 124
+        channel = run.channel(number, Channel(encoding, khz, 1 if number % 2 else 2,
+                                              noise=CLEAN_NOISE))
+        start = 230.37 + number
+        bits = run.bits(channel.length)
+        while signals.reply_end_us(encoding, khz, bits, start) + 40 < run.duration_us:
+            start = channel.reply(0.0, bits, 1, start) + 40
+            bits = run.bits(channel.length)
+    return run
+
+
+def noise_run():
+    run = Run('noise', 3000, 5)
+    plan = [(0, 250), (1, 250), (2, 250), (3, 40), (0, 40)]
+    for number in range(16):
+        encoding, khz = plan[number % 5]
+        run.channel(number, Channel(encoding, khz, 16, noise=1.0))
+    return run
+
+
+RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
+        'noise': noise_run}
+
+
+def blf_code(khz):
+    return BLF_CODE[int(khz)]
+
+
+def generate(run, outdir):
+    streams = {}
+    for number, channel in run.channels.items():
+        streams[number] = signals.channel_samples(channel.replies, run.duration_us,
+                                                  channel.amplitude, channel.noise, run.rng)
+    config = {number: (channel.encoding, blf_code(channel.nominal_khz), channel.length)
+              for number, channel in run.channels.items()}
+    models = {number: timing.ChannelTiming() for number in run.channels}
+
+    events = []
+    expected = []
+    enabled = {number: False for number in range(16)}
+    changes = {frame: (number, value) for frame, number, value in run.config_changes}
+    for frame in range(run.duration_us):
+        if frame in run.clears:
+            events.append(CLEAR << 28)
+            for model in models.values():
+                model.disable()
+        if frame in changes:
+            number, value = changes[frame]
+            config[number] = value
+        for number in range(16):
+            window = run.enable_off.get(number)
+            want = number in run.channels and not (window and window[0] <= frame < window[1])
+            if frame == 0 or want != enabled[number] or (frame in changes and changes[frame][0] == number):
+                encoding, blf, length = config.get(number, (0, 0, 0))
+                events.append(CONFIG << 28 | number << 24 | int(want) << 23 | encoding << 16
+                              | blf << 8 | length)
+                enabled[number] = want
+                if not want and number in models:
+                    models[number].disable()
+        for number in sorted(run.channels):
+            if not enabled[number]:
+                continue
+            sample = int(streams[number][frame])
+            events.append(FRAME_SAMPLE << 28 | number << 24 | (sample & 0xFFFF))
+            encoding, blf, length = config[number]
+            word = models[number].step(sample, encoding, blf, length)
+            if word is not None:
+                expected.append((number, word))
+        events.append(FRAME_END << 28)
+
+    with open(os.path.join(outdir, f'{run.name}.stim'), 'w') as handle:
+        handle.write('\n'.join(f'{event:08x}' for event in events) + '\n')
+    with open(os.path.join(outdir, f'{run.name}.expect'), 'w') as handle:
+        handle.write(''.join(f'{number:x}{word:016x}\n' for number, word in expected))
+        handle.write('f' + 'f' * 16 + '\n')
+    replies = {}
+    for number, channel in run.channels.items():
+        replies[str(number)] = []
+        for encoding, link_khz, bits, _, start_us in channel.replies:
+            end_us = signals.reply_end_us(encoding, link_khz, bits, start_us)
+            window = run.enable_off.get(number)
+            interrupted = any(start_us <= frame <= end_us for frame in run.clears)
+            interrupted |= bool(window) and window[0] <= end_us and window[1] >= start_us
+            replies[str(number)].append({'bits': list(map(int, bits)), 'start_us': start_us,
+                                         'end_us': end_us, 'decodable': not interrupted})
+    description = {'replies': replies, 'clears': run.clears,
+                   'enable_off': {str(k): v for k, v in run.enable_off.items()},
+                   'config_changes': run.config_changes, 'events': len(events),
+                   'frames': run.duration_us}
+    with open(os.path.join(outdir, f'{run.name}.replies.json'), 'w') as handle:
+        json.dump(description, handle)
+    return expected
+
+
+def main():
+    outdir = sys.argv[1]
+    names = sys.argv[2:] or list(RUNS)
+    os.makedirs(outdir, exist_ok=True)
+    for name in names:
+        expected = generate(RUNS[name](), outdir)
+        print(f'{name}: {len(expected)} metric words expected')
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,321 @@
+// Timing unit testbench: drives projected samples frame by frame and checks every metric word
+
+`timescale 1ns/1ps
+
+module timing_unit_tb;
+
+    localparam int FRAME_CYCLES = 136;
+    localparam int SAMPLE_CYCLES = 8;
+    localparam int MAX_EVENTS = 1 << 18;
+    localparam int MAX_METRICS = 1 << 14;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic clear = 1'b0;
+    logic proj_valid = 1'b0;
+    logic [3:0] proj_channel = '0;
+    logic [15:0] proj_sample = '0;
+    logic [15:0] channel_enable = '0;
+    logic [15:0][1:0] channel_encoding = '0;
+    logic [15:0][7:0] channel_blf = '0;
+    logic [15:0][7:0] channel_length = '0;
+    logic proj0_men, proj0_wen, proj0_ren, proj1_men, proj1_wen, proj1_ren;
+    logic [7:0] proj0_addr, proj1_addr;
+    logic [63:0] proj0_din, proj0_bm, proj1_din, proj1_bm;
+    logic [63:0] proj0_dout, proj1_dout;
+    logic metric_valid;
+    logic [3:0] metric_channel;
+    logic [63:0] metric_word;
+
+    always #3.676 clk = !clk;
+
+    timing_unit dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .clear            (clear),
+        .scan_en          (1'b0),
+        .proj_valid       (proj_valid),
+        .proj_channel     (proj_channel),
+        .proj_sample      (proj_sample),
+        .channel_enable   (channel_enable),
+        .channel_encoding (channel_encoding),
+        .channel_blf      (channel_blf),
+        .channel_length   (channel_length),
+        .proj0_men        (proj0_men),
+        .proj0_wen        (proj0_wen),
+        .proj0_ren        (proj0_ren),
+        .proj0_addr       (proj0_addr),
+        .proj0_din        (proj0_din),
+        .proj0_bm         (proj0_bm),
+        .proj0_dout       (proj0_dout),
+        .proj1_men        (proj1_men),
+        .proj1_wen        (proj1_wen),
+        .proj1_ren        (proj1_ren),
+        .proj1_addr       (proj1_addr),
+        .proj1_din        (proj1_din),
+        .proj1_bm         (proj1_bm),
+        .proj1_dout       (proj1_dout),
+        .metric_valid     (metric_valid),
+        .metric_channel   (metric_channel),
+        .metric_word      (metric_word)
+    );
+
+    logic [31:0] events [MAX_EVENTS];
+    logic [67:0] expected [MAX_METRICS];
+    int errors = 0;
+    int received = 0;
+    int expected_count = 0;
+    int history_writes = 0;
+    string test;
+    string vectors;
+    bit jitter = 1'b0;
+    logic [31:0] random_state = 32'd1;
+
+    // Metric words in order
+    always @(posedge clk) begin
+        if (metric_valid) begin
+            $display("METRIC %0d %016x %0.1f", metric_channel, metric_word, $realtime / 1000.0);
+            if (received >= expected_count) begin
+                $display("ERROR: metric %0d beyond the %0d expected", received, expected_count);
+                errors++;
+            end else if (expected[received] != {metric_channel, metric_word}) begin
+                $display("ERROR: metric %0d is %0d %016x, model gives %0d %016x", received,
+                         metric_channel, metric_word, expected[received][67:64], expected[received][63:0]);
+                errors++;
+            end
+            received++;
+        end
+    end
+
+    // PROJ macros, with the kit's model
+
+    sram_256x64 u_proj0 (
+        .clk       (clk),
+        .men       (proj0_men),
+        .wen       (proj0_wen),
+        .ren       (proj0_ren),
+        .addr      (proj0_addr),
+        .din       (proj0_din),
+        .bm        (proj0_bm),
+        .dout      (proj0_dout),
+        .bist_en   (1'b0),
+        .bist_men  (1'b0),
+        .bist_wen  (1'b0),
+        .bist_ren  (1'b0),
+        .bist_addr (8'd0),
+        .bist_din  (64'd0),
+        .bist_bm   (64'd0)
+    );
+
+    sram_256x64 u_proj1 (
+        .clk       (clk),
+        .men       (proj1_men),
+        .wen       (proj1_wen),
+        .ren       (proj1_ren),
+        .addr      (proj1_addr),
+        .din       (proj1_din),
+        .bm        (proj1_bm),
+        .dout      (proj1_dout),
+        .bist_en   (1'b0),
+        .bist_men  (1'b0),
+        .bist_wen  (1'b0),
+        .bist_ren  (1'b0),
+        .bist_addr (8'd0),
+        .bist_din  (64'd0),
+        .bist_bm   (64'd0)
+    );
+
+    // History: one masked write per sample at the next of 112 positions, in sample order.
+    // State: three whole words at 28 to 30 of the channel's block, never read before written.
+    localparam int HISTORY_SAMPLES = 112;
+
+    logic [3:0]  last_channel = 4'd15;
+    int          position = HISTORY_SAMPLES - 1;
+    logic [27:0] history_queue [$];
+    logic        written [2][256];
+    int          reads_this_frame = 0;
+    int          max_reads_per_frame = 0;
+
+    task automatic check_access(input int macro, input logic [7:0] addr, input logic wen,
+                                input logic ren, input logic [63:0] din, input logic [63:0] bm);
+        logic [27:0] due;
+        if (ren) begin
+            reads_this_frame++;
+            if (!written[macro][addr]) begin
+                $display("ERROR: PROJ%0d read of word %02x not written since clear", macro, addr);
+                errors++;
+            end
+            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3) begin
+                $display("ERROR: PROJ%0d read of word %02x outside the state words", macro, addr);
+                errors++;
+            end
+        end else if (wen && bm == '1) begin
+            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3) begin
+                $display("ERROR: PROJ%0d state write to word %02x", macro, addr);
+                errors++;
+            end
+            written[macro][addr] = 1'b1;
+        end else if (wen) begin
+            if (history_queue.size() == 0) begin
+                $display("ERROR: PROJ%0d history write with no sample due", macro);
+                errors++;
+            end else begin
+                due = history_queue.pop_front();
+                if (macro != int'(due[16]) || addr != {due[27:25], due[24:20]}
+                    || bm != (64'hFFFF << (16 * due[19:18])) || din[16 * due[19:18] +: 16] != due[15:0]) begin
+                    $display("ERROR: PROJ%0d history write at %02x, mask %016x", macro, addr, bm);
+                    errors++;
+                end
+            end
+            history_writes++;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (clear) begin
+            if (proj0_men || proj1_men) begin
+                $display("ERROR: PROJ access during clear");
+                errors++;
+            end
+            last_channel <= 4'd15;
+            position = HISTORY_SAMPLES - 1;
+            history_queue.delete();
+            for (int i = 0; i < 256; i++) begin
+                written[0][i] = 1'b0;
+                written[1][i] = 1'b0;
+            end
+        end else begin
+            if (proj0_men && proj1_men) begin
+                $display("ERROR: both PROJ macros accessed in one cycle");
+                errors++;
+            end
+            if (proj0_men) begin
+                check_access(0, proj0_addr, proj0_wen, proj0_ren, proj0_din, proj0_bm);
+            end
+            if (proj1_men) begin
+                check_access(1, proj1_addr, proj1_wen, proj1_ren, proj1_din, proj1_bm);
+            end
+            if (proj_valid) begin
+                if (proj_channel <= last_channel) begin
+                    position = (position + 1) % HISTORY_SAMPLES;
+                end
+                history_queue.push_back({proj_channel[3:1], 5'(position >> 2), 2'(position % 4),
+                                         1'b0, proj_channel[0], proj_sample});
+                last_channel <= proj_channel;
+            end
+        end
+    end
+
+    // Stimulus
+    task automatic run_events();
+        int index = 0;
+        int frame_start = 0;
+        int cycle = 0;
+        forever begin
+            logic [31:0] event_word;
+            event_word = events[index];
+            index++;
+            case (event_word[31:28])
+                4'h0: begin
+                    // With +jitter, spend the frame's spare cycles at random before samples
+                    if (jitter) begin
+                        int left = 0;
+                        int slack;
+                        int extra;
+                        for (int k = index - 1; events[k][31:28] == 4'h0; k++) begin
+                            left++;
+                        end
+                        slack = frame_start + FRAME_CYCLES - cycle - SAMPLE_CYCLES * left;
+                        random_state = random_state * 1103515245 + 12345;
+                        extra = (slack > 0) ? int'(random_state[23:16]) % (slack + 1) : 0;
+                        repeat (extra) @(posedge clk);
+                        cycle += extra;
+                    end
+                    proj_valid <= 1'b1;
+                    proj_channel <= event_word[27:24];
+                    proj_sample <= event_word[15:0];
+                    @(posedge clk);
+                    proj_valid <= 1'b0;
+                    repeat (SAMPLE_CYCLES - 1) @(posedge clk);
+                    cycle += SAMPLE_CYCLES;
+                end
+                4'h1: begin
+                    while (cycle < frame_start + FRAME_CYCLES) begin
+                        @(posedge clk);
+                        cycle++;
+                    end
+                    frame_start = cycle;
+                    if (reads_this_frame > max_reads_per_frame) begin
+                        max_reads_per_frame = reads_this_frame;
+                    end
+                    reads_this_frame = 0;
+                end
+                4'h2: begin
+                    channel_enable[event_word[27:24]] <= event_word[23];
+                    channel_encoding[event_word[27:24]] <= event_word[17:16];
+                    channel_blf[event_word[27:24]] <= event_word[15:8];
+                    channel_length[event_word[27:24]] <= event_word[7:0];
+                end
+                4'h3: begin
+                    clear <= 1'b1;
+                    repeat (4) @(posedge clk);
+                    clear <= 1'b0;
+                    @(posedge clk);
+                    cycle += 5;
+                end
+                default: return;
+            endcase
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "clean";
+        end
+        if (!$value$plusargs("vectors=%s", vectors)) begin
+            vectors = "build/timing/unit/vectors";
+        end
+        jitter = $test$plusargs("jitter");
+        for (int i = 0; i < MAX_EVENTS; i++) begin
+            events[i] = 32'hF0000000;
+        end
+        for (int i = 0; i < MAX_METRICS; i++) begin
+            expected[i] = '1;
+        end
+        $readmemh({vectors, "/", test, ".stim"}, events);
+        $readmemh({vectors, "/", test, ".expect"}, expected);
+        while (expected_count < MAX_METRICS && expected[expected_count] != '1) begin
+            expected_count++;
+        end
+        $display("test %s: %0d metric words expected", test, expected_count);
+        repeat (5) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (5) @(posedge clk);
+        run_events();
+        repeat (40) @(posedge clk);
+        if (received != expected_count) begin
+            $display("ERROR: %0d metric words, %0d expected", received, expected_count);
+            errors++;
+        end
+        $display("history writes %0d, at most %0d PROJ reads in a frame", history_writes, max_reads_per_frame);
+        if (history_queue.size() != 0 || max_reads_per_frame > 100) begin
+            $display("ERROR: %0d history writes missing or too many reads", history_queue.size());
+            errors++;
+        end
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+    // Watchdog: the longest run is under 9 ms of samples
+    initial begin
+        #12ms;
+        $display("ERROR: watchdog");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

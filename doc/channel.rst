@@ -157,8 +157,8 @@ rule across idle gaps. A new sample of the same channel must start at least thre
 the previous one, because the previous axis is written in its third slot. Channels come at
 most once per frame, so this holds by a wide margin, and an assertion checks it.
 
-From ``channel_valid`` to ``proj_valid`` takes 17 cycles when the unit is idle. The last
-sample of a burst of 16 comes out 137 cycles after the first one entered.
+From ``channel_valid`` to ``proj_valid`` takes 18 cycles when the unit is idle. The last
+sample of a burst of 16 comes out 138 cycles after the first one entered.
 
 The one multiplier is a 17 x 10 array used four times per sample: the low 9 and the high 8 bits
 of the second operand for each of the two products, with the two partial products added a cycle
@@ -195,60 +195,79 @@ STATE request. A request or a projection issued in the cycle before ``clear`` ro
 high in its first cycle. The STATE port drops such a request, and the timing unit is in
 ``clear`` as well. Samples offered while ``clear`` is high are dropped.
 
-The whole unit runs on a clock gate that is open while the buffer holds a sample, a sample is
-offered or in flight, or ``clear`` is high. Each buffer entry has its own gate, opened for the
-write into it. Every flop has a reset, so no output is unknown after reset.
+The unit runs on a clock gate whose enable is a flop. It is set for the next cycle while the
+buffer holds a sample, a sample is in flight or ``clear`` is high. The buffer's pointers and
+flags run on the free clock, so a sample can be taken in any cycle, and the sample only becomes
+visible to the unit in the cycle after it was taken, by which time the gate is open. Each
+buffer entry has its own gate, also with a flop as its enable. That flop is set in the cycle
+the sample is taken, and the entry loads the sample from a staging register one cycle later.
+Every flop but the staging register has a reset, and the staging register only reaches an
+entry after a sample has been written into it, so no output is unknown after reset.
 
 STATE port
 ----------
 
 ``state_port`` shares the STATE macro between the channel unit and the decoder, and clears it
-after a reset. The channel client is always served. The decoder's request is granted in a cycle
-in which the channel client does not request and no reset or sweep is under way. The macro pins
-are a mux of the clients' request flops, so a granted request reaches the macro in its own cycle.
-The macro output is registered in the port, and ``rdata`` with ``rvalid`` is presented two
-cycles after the granted cycle, for the client to register. The channel unit requests at most 6
-of 8 cycles, and at most 6 in a row, so a decoder request waits at most 6 cycles.
+after a reset. The channel client is always served and drives the macro from its own request
+flops in the same cycle. The decoder sits across the die, so its requests cross a long bus into
+a register slice in the port. A request is taken into the slice when the slice is empty or is
+being served, and ``dec_gnt`` rises from a flop in the next cycle. The decoder holds the request
+until then, and the port takes no request in the cycle of a grant, so none is taken twice. The
+slice reaches the macro in a cycle in which the channel client does not request and no reset
+or sweep is under way. The macro output is registered in the port, and ``rdata`` with
+``rvalid`` is presented two cycles after the access, for the client to register. So no path
+runs from a decoder flop to the macro pins, and none from the channel client's request back
+into the decoder.
 
-After ``rst_n`` and after ``dp_reset`` falls, the port writes zero to all 64 words, one per
-cycle. ``sweep_busy`` is high from the start of ``dp_reset`` (or the reset) until the sweep has
-written word 63, and no client is granted meanwhile. ``clear`` of the receive path is
-``dp_reset`` or ``sweep_busy``.
+The channel unit requests at most 6 of 8 cycles, and at most 6 in a row, so a request waits at
+most 6 cycles in the slice. Requests are served in the order they were taken. Because the
+decoder cannot see the access cycle, it matches each ``dec_rvalid`` with its oldest read in
+flight. While the slice holds a request the next one can wait on the bus, so the decoder can
+use two free cycles in a row.
 
-=================  ===  =====  ==========================================================
-Port               Dir  Width  Function
-=================  ===  =====  ==========================================================
-``clk``            in   1      core clock
-``rst_n``          in   1      asynchronous reset, active low, starts a sweep
-``dp_reset``       in   1      datapath reset, followed by a sweep
-``ch_req``         in   1      channel unit request, granted whenever no sweep is busy
-``ch_we``          in   1      write
-``ch_addr``        in   6      word address
-``ch_wdata``       in   64     write data
-``ch_bm``          in   64     write bit mask
-``ch_rdata``       out  64     read data
-``ch_rvalid``      out  1      read data valid
-``dec_req``        in   1      decoder request, held until granted
-``dec_we``         in   1      write
-``dec_addr``       in   6      word address
-``dec_wdata``      in   64     write data
-``dec_bm``         in   64     write bit mask
-``dec_gnt``        out  1      grant, in the cycle of the access
-``dec_rdata``      out  64     read data
-``dec_rvalid``     out  1      read data valid
-``men``            out  1      macro enable
-``wen``            out  1      macro write enable
-``ren``            out  1      macro read enable
-``addr``           out  6      macro address
-``din``            out  64     macro write data
-``bm``             out  64     macro bit mask
-``dout``           in   64     macro read data
-``sweep_busy``     out  1      reset or sweep under way
-=================  ===  =====  ==========================================================
+After ``rst_n`` and after ``datapath_reset`` falls, the port writes zero to all 64 words, one
+per cycle. ``sweep_busy`` is high from the start of ``datapath_reset`` (or the reset) until the
+sweep has written word 63, and no client is served meanwhile. A request in the slice is dropped
+when ``sweep_busy`` rises, and a grant that would follow it in that cycle is withheld, so the
+decoder only sees grants for requests that reach the macro. ``clear`` of the receive path is
+``datapath_reset`` or ``sweep_busy``.
+
+======================  ===  =====  =====================================================
+Port                    Dir  Width  Function
+======================  ===  =====  =====================================================
+``clk``                 in   1      core clock
+``rst_n``               in   1      asynchronous reset, active low, starts a sweep
+``datapath_reset``      in   1      datapath reset, followed by a sweep
+``ch_req``              in   1      channel unit request, served whenever no sweep is busy
+``ch_we``               in   1      write
+``ch_addr``             in   6      word address
+``ch_wdata``            in   64     write data
+``ch_bm``               in   64     write bit mask
+``ch_rdata``            out  64     read data
+``ch_rvalid``           out  1      read data valid, two cycles after the request
+``dec_req``             in   1      decoder request, held until ``dec_gnt``
+``dec_we``              in   1      write
+``dec_addr``            in   6      word address
+``dec_wdata``           in   64     write data
+``dec_bm``              in   64     write bit mask
+``dec_gnt``             out  1      request taken into the slice, the cycle after
+``dec_rdata``           out  64     read data
+``dec_rvalid``          out  1      read data valid, two cycles after the slice's access
+``men``                 out  1      macro enable
+``wen``                 out  1      macro write enable
+``ren``                 out  1      macro read enable
+``addr``                out  6      macro address
+``din``                 out  64     macro write data
+``bm``                  out  64     macro bit mask
+``dout``                in   64     macro read data
+``sweep_busy``          out  1      reset or sweep under way
+======================  ===  =====  =====================================================
 
 The port asserts the slot rule in every simulation: the channel client requests in at most 6
-of any 8 consecutive cycles, the decoder is never granted in a channel cycle, and the channel
-client does not request during a reset or sweep after its first cycle.
+of any 8 consecutive cycles, the slice never reaches the macro in a channel cycle, and the
+channel client does not request during a reset or sweep after its first cycle. The decoder's
+unit testbench also runs through the port, beside a channel stand-in that takes six cycles of
+every eight.
 
 Verification
 ------------
@@ -302,18 +321,18 @@ fire on a unit that requests in 7 of 8 cycles, a port that ignores the channel's
 port that returns read data a cycle late, a frame that repeats a channel at once, and a frame
 of 22 samples, which overflows the buffer.
 
-The synthesized netlist of the unit, flat and with the kit's cell models, passes the same five
-runs in the four-state simulator, from an unknown start.
-
-The unit is not in the top-level testbench yet.
+The synthesized netlist of the unit, flat and with the kit's cell models, passed the same five
+runs in the four-state simulator, from an unknown start, before the gate enables became flops.
+The current RTL passes the five runs in Verilator, and the netlist runs have not been repeated.
 
 Size and timing
 ---------------
 
 Synthesized alone against the slow corner (1.08 V, 125 C) at 7.352 ns, the unit meets the
-clock by the synthesis estimate of layout, with the latest path from the phase counter into the
-rotation CORDIC. The figures are estimates before placement. The table keeps the module
-boundaries, and the flat netlist has 7,209 cells.
+clock by the synthesis estimate of layout. With the gate enables as flops the flat netlist has
+7,415 cells and 0.03 ns to spare, and its latest path runs from the phase counter into the
+rotation CORDIC. The figures are estimates before placement. The table below was taken
+before that change and keeps the module boundaries, and the flat netlist then had 7,209 cells.
 
 ==================  =======  ====================================================
 Module              Cells    Note
@@ -324,7 +343,7 @@ cordic_rotate       640
 cordic_vector       620
 channel_unit        3,984    its own logic: control, carrier, covariance, scaling
 Total               7,377    1,374 registers
-state_port          508      64 of its 75 registers hold the read data
+state_port          965      64 read-data and 137 slice registers of 212
 ==================  =======  ====================================================
 
 Where synthesis turns register enables into clock gates, the unit comes to 6,358 cells.

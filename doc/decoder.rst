@@ -21,9 +21,10 @@ an engine.
    * - ``metric_queues``
      - 16 queues of 2 metric words, one clock gate per entry
    * - ``decoder_alloc``
-     - two-level round-robin pick and engine choice, one cycle
+     - two-level round-robin pick, one-hot, and engine choice, one cycle
    * - ``decoder_xbar``
-     - STATE client, crossbar input register, survivor bank arbitration and registers
+     - STATE client and its list of reads in flight, crossbar input register, survivor
+       bank arbitration and registers
    * - ``viterbi_engine``
      - engine input register, add-compare-select, traceback, CRC, record write-back
        (``NUM_ENGINES`` copies)
@@ -63,11 +64,15 @@ Ports
    * - ``state_req``, ``state_we``, ``state_addr``, ``state_wdata``, ``state_bm``
      - out
      - 1, 1, 6, 64, 64
-     - STATE request, held from a flop until granted, ``state_bm`` is all ones
-   * - ``state_gnt``, ``state_rdata``, ``state_rvalid``
+     - STATE request, held from a flop until ``state_gnt``, ``state_bm`` is all ones
+   * - ``state_gnt``
      - in
-     - 1, 64, 1
-     - grant, and read data two cycles after the granted cycle
+     - 1
+     - from a flop in the STATE port, the cycle after the port took the request
+   * - ``state_rdata``, ``state_rvalid``
+     - in
+     - 64, 1
+     - read data, two cycles after the port's access to the macro
    * - ``surv_men``, ``surv_wen``, ``surv_ren``, ``surv_addr``, ``surv_din``,
        ``surv_bm``
      - out
@@ -114,8 +119,24 @@ channel that is still receiving never waits behind a row of tracebacks. The pick
 channel goes to the lowest-numbered idle engine. The pick, the engine choice and the
 path-metric read request are made in one cycle.
 
-The table follows one metric when STATE grants the request at once. Cycle G is the
-grant.
+STATE sits in the west macro column and the decoder in the middle of the east side, so
+the request and its answer cross a long bus. Every signal on it leaves a flop, and the
+grant passes only the port's own reset gate. The STATE port takes the decoder's request
+into a register slice of its own and raises ``state_gnt`` a cycle later. The request is
+held until then, and the next one may follow in the cycle after. The slice drives the
+macro in the first cycle that the channel unit leaves free. Read data comes back from
+the port's read register two cycles after that access with ``state_rvalid``, and the
+decoder takes it straight into the crossbar input register.
+
+The port serves the decoder's requests in order, but the decoder cannot see when the
+access happens. So the crossbar keeps a list of the reads that the port has taken
+(engine and channel, at most three are in flight, the list holds four), and each
+``state_rvalid`` belongs to the oldest of them. For the same reason a store unlocks
+its channel as soon as the port has taken it, because any later read of that
+channel reaches the macro after it.
+
+The table follows one metric when the channel unit leaves STATE free in time. Cycle G
+is the pick.
 
 .. list-table::
    :header-rows: 1
@@ -126,30 +147,41 @@ grant.
    * - G
      - allocator picks the channel, the STATE request register is loaded
    * - G+1
-     - ``state_req`` high for word 4c+3, granted
+     - ``state_req`` high for word 4c+3, the STATE port takes it into its slice
+   * - G+2
+     - the slice drives the macro, ``state_gnt`` is high
    * - G+3
-     - ``state_rdata`` valid, taken with the queue head into the crossbar input
-       register, the queue entry is popped
+     - the macro output is taken into the port's read register
    * - G+4
-     - crossbar entry, the metric moves to the engine input register
+     - ``state_rdata`` and ``state_rvalid`` valid, taken with the queue head into the
+       crossbar input register, the queue entry is popped
    * - G+5
-     - add-compare-select, the new path metrics and decisions are registered
+     - crossbar entry, the metric moves to the engine input register
    * - G+6
+     - add-compare-select, the new path metrics and decisions are registered
+   * - G+7
      - the decision write is arbitrated and loaded into the bank write register, and
        the path-metric store is requested
-   * - G+7
+   * - G+8
      - the bank write register drives the survivor bank, and the masked write takes
        place at the end of the cycle
 
-From crossbar entry (G+4) to the bank write (G+7) is 4 cycles, against the limit of 6.
-STATE gives the decoder only 2 of every 8 cycles, so the read and the store may each
-wait up to 6 cycles for a grant. The channel stays locked until its store has been
-granted, so its next read always sees the stored metrics. The store of a reply's last
-step is left out, because the next reply starts from fixed metrics and never reads it.
-Reads of several engines are served in turn (stores first, then waiting reads by
-engine number, then the read of this cycle's grant), and one read returns a cycle at
-most, so two metrics never enter the crossbar in the same cycle and decision writes
-never meet.
+From crossbar entry (G+5) to the bank write (G+8) is 4 cycles, counting both, against
+the limit of 6. The slice added one cycle between the pick and crossbar entry, which
+lies outside that count. The channel unit leaves 2 of every 8 cycles free, both
+together, and uses at most 6 in a row, so a request may wait up to 6 cycles in the
+slice. A request on the bus is taken when the slice is empty or empties in the same
+cycle, so two decoder requests can use both free cycles of one period. The channel
+stays locked until its store has been taken, so its next read always sees the stored
+metrics. The store of a reply's last step is left out, because the next reply starts
+from fixed metrics and never reads it. Requests of several engines are served in turn
+(stores first, then waiting reads by engine number, then the read of this cycle's
+grant), and one read returns a cycle at most, so two metrics never enter the crossbar
+in the same cycle and decision writes never meet.
+
+The allocator's pick is one-hot. The decoder works out for every channel, ahead of the
+pick, the slot and step that a grant would give it and the step count that follows, so
+the pick drives only AND-OR lookups and the enables of the channel's own registers.
 
 
 Trellis
@@ -228,13 +260,17 @@ For a state ``s`` with predecessors ``p`` (first listed) and ``q``::
     pm'(s)     = (pm[d ? q : p] + bm(s)) mod 2^16
 
 The predecessors are those of the Trellis section. The engine input register holds the
-four branch metrics and the path metrics. A step flagged ``first`` loads 0 for its
-start state and 0xE000 (-8192) for the other three instead of STATE's word, then
-applies its own branch metrics like any other step.
+four branch metrics and, for every state, the path metrics of its two predecessors,
+sorted by the step's trellis as they are loaded. So the one-cycle add-compare-select
+sees no FM0 or Miller multiplexer, and both sums are formed beside the compare. A step
+flagged ``first`` loads 0 for its start state and 0xE000 (-8192) for the other three
+instead of STATE's word, then applies its own branch metrics like any other step.
 
 The best end state is found from the metrics after the last step with the same
-compare, as ``max(max(S1, S2), max(S3, S4))`` with ties to the lower state. With 13-bit
-branch metrics the spread stays well inside the limit. The largest spread the model
+compare, as ``max(max(S1, S2), max(S3, S4))`` with ties to the lower state. The six
+pairwise compares run side by side and a small multiplexer picks the result, which
+gives the same state as three compares in a row. With 13-bit branch metrics the
+spread stays well inside the limit. The largest spread the model
 found over 2,300 replies of random, noisy and extreme (all -4096 or 4095) metrics is
 24,574, against 32,768.
 
@@ -326,7 +362,7 @@ The record reader takes the oldest entry, reads the status word first and then d
 words 0 to 3, and sends data words 0 to 3 followed by the status word. It adds the
 sequence number, which counts every record sent since ``rst_n`` (aborted ones
 included) and is not cleared by ``clear``. The slot becomes free after the status
-word has moved.
+word has moved, unless the record was aborted (see Clear).
 
 
 Arbitration
@@ -354,23 +390,32 @@ Arbitration
 Clear
 -----
 
-``clear`` is a synchronous reset of the receive path. From the cycle after it rises,
-the decoder makes no STATE or survivor access, because the request and bank
-registers are cleared by it. While it is high:
+``clear`` is a synchronous reset of the receive path. The decoder makes no STATE
+request and no survivor access in any cycle in which it is high, because ``state_req``
+and the survivor enables leave their flops through a gate with ``clear``. A bank access
+that was loaded in the cycle before ``clear`` rose is dropped at the pins. While it is
+high:
 
-* the queues are emptied, the engines return to idle and drop their work, and replies
-  under way are lost without a record or a count.
+* the queues are emptied, the engines return to idle and drop their work, the list of
+  STATE reads in flight is emptied, and replies under way are lost without a record or
+  a count.
 * every slot is freed, and every record still in the list is discarded with one
   ``stat_discard`` pulse per record, one record a cycle.
 * a record whose first word has already been offered on ``rec_valid`` is finished.
   The word on offer stays until it moves, the remaining data words are sent as zero,
   and the status word keeps its length, channel, CRC and truncated bits and has the
-  aborted bit set. It counts as sent.
+  aborted bit set. It counts as sent. If the status word itself is on offer, its
+  aborted bit is set in place.
 * a record that the reader has taken from the list but not yet offered is discarded
   and counted like the others.
 
+An aborted record never frees its slot when it ends. ``clear`` has already freed every
+slot, and a host that stalls past the end of ``clear`` may take the status word when the
+slot holds a new record.
+
 After ``clear`` falls the decoder is idle and takes new metrics at once. The list is
-emptied even if ``clear`` lasts fewer cycles than it has entries.
+emptied even if ``clear`` lasts fewer cycles than it has entries. In the core ``clear``
+also covers the STATE sweep.
 
 
 Statistics
@@ -399,8 +444,9 @@ Statistics
 
 ``traceback_cycles`` counts from the grant of the last step (cycle 0) to the cycle in
 which the status word is written into the bank. ``clear_cycles`` measures groups of
-replies. The decoder counts the last steps that have entered a queue and whose records
-are not yet written (a dropped reply leaves the count when its last step is popped).
+replies. The decoder counts the last steps that a queue has taken and whose records
+are not yet written (a dropped reply leaves the count when its last step is popped, and
+a last step lost to a full queue is never counted).
 The time runs from the cycle in which such a last step enters while the count is zero
 to the cycle in which the count returns to zero. Both saturate at 65,535.
 
@@ -412,23 +458,23 @@ Every assertion runs in every simulation and stops it with ``$error``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 16 20 64
 
-   * - Item
+   * - Check
      - Module
-     - Check
-   * - R1
+     - Rule
+   * - 6 cycles
      - ``decoder_xbar``
      - a decision write that was never refused lands within 6 cycles of the metric's
        crossbar entry, counting both cycles
-   * - R3
+   * - spread
      - ``viterbi_engine``
      - the spread of the path metrics read (or loaded as start metrics) and of the new
        ones, worked out in full precision, is below 2^15
-   * - R7
+   * - overflow
      - ``metric_queues``
      - no metric word is lost to a full queue (``stat_queue_overflow`` also pulses)
-   * - R8
+   * - traceback
      - ``decoder_xbar``
      - an engine's first traceback read comes after its last-step decision write was
        accepted
@@ -437,7 +483,7 @@ Every assertion runs in every simulation and stops it with ``$error``.
      - no data word is written over a decision word still to be read
    * - STATE
      - ``decoder_xbar``
-     - ``state_rvalid`` is high two cycles after each granted read
+     - ``state_rvalid`` comes only with a read in flight, and at most four are in flight
    * - length
      - ``decoder``
      - no reply gets more than 128 steps
@@ -453,11 +499,14 @@ scheduling is behavioural: it decides which records must appear, not when.
 ``tests/units/decoder/gen_vectors.py`` writes the vectors, and
 ``tests/units/decoder/run.sh`` builds the unit testbench in Verilator for each engine
 count and runs it. The testbench drives the metric words at the model's cycles, uses
-the kit's functional SRAM model for both banks and a STATE port that grants two of
-every eight cycles, and checks every record word for word against the model
-(sequence numbers by count), the drop, discard and abort counts, the traceback time
-and, where set, the clear time. The host side takes words at random, or holds
-``rec_ready`` low and then releases it.
+the kit's functional SRAM model for both banks and for STATE, and reaches STATE
+through the real ``state_port`` beside a channel stand-in that takes six cycles of every
+eight. As in the core, the testbench's clear is the port's datapath reset, and the
+decoder stays in clear through the sweep that follows. It checks every record word for
+word against the model (sequence numbers by count), the drop, discard, abort and
+overflow counts, the traceback time, where set the clear time, and that no STATE
+request or survivor access happens in any cycle of clear. The host side takes words at
+random, or holds ``rec_ready`` low and then releases it.
 
 .. list-table:: Unit testbench runs
    :header-rows: 1
@@ -471,119 +520,166 @@ and, where set, the clear time. The host side takes words at random, or holds
    * - random
      - 4
      - random branch metrics, 2 replies a channel of 16 to 160 bits
-     - 144
-     - 145
+     - 146
+     - 147
    * - fm0
      - 4
      - FM0 with noise, good and bad CRC
+     - 147
      - 148
-     - 149
    * - miller
      - 4
      - Miller 2, 4 and 8 with noise
-     - 148
-     - 207
+     - 147
+     - 209
    * - short
      - 4
      - 1 to 20 bits, cut replies, stray steps
-     - 46
+     - 48
      - 55
    * - end16
      - 4
      - 16 replies of 128 bits ending together (limit 1,200)
-     - 147
-     - 615
+     - 151
+     - 629
    * - end16_e3
      - 3
      - the same (limit 1,800)
-     - 147
-     - 885
+     - 151
+     - 907
    * - end16_e5
      - 5
      - the same (limit 1,200)
-     - 151
-     - 589
+     - 152
+     - 603
    * - end16_e6
      - 6
      - the same (limit 900)
-     - 152
-     - 467
+     - 156
+     - 477
    * - mixed_e3
      - 3
      - 15 replies end together while channel 15 receives FM0 every 544 cycles
-     - 151
-     - 759
+     - 153
+     - 773
    * - drop
      - 4
      - records held back, a third reply on one channel is dropped
-     - 56
-     - 137
+     - 58
+     - 139
    * - clear
      - 4
      - clear after 2 records and 2 words while 8 replies still arrive or trace back,
        17 records discarded, one aborted, then new traffic
-     - 96
-     - 127
+     - 98
+     - 129
+   * - clear_write
+     - 4
+     - clear rises in the cycle after the 40th decision write was accepted, then new
+       traffic
+     - 72
+     - 113
+   * - clear_status
+     - 4
+     - clear while a status word is on offer, the host stalls until two new records of
+       the same channel wait, takes that one word and stalls again, so a third reply
+       must be dropped
+     - 38
+     - 39
+   * - overflow_last
+     - 4
+     - a reply's last step is lost to a full queue, then one good reply, whose clear
+       time must be measured (the overflow assertion fires and the run goes on)
+     - 38
+     - 39
    * - overflow
      - 4
      - bad input, four metric words for one channel in four cycles
-     - R7 fires
+     - overflow fires
      -
    * - bad_state
      - 4
      - bad input, STATE returns metrics spread by 2^15
-     - R3 fires
+     - spread fires
      -
 
 All runs pass in Verilator and in the four-state simulator, where the clock gates use
-the kit's cell model. The short run also passes from three random start states of
-every flop. R1, R8 and the slot check cannot be reached from the ports, so they were
-seen to fail on changed copies of the engine (decision writes held back, a traceback
-read allowed ahead of the decision write, data words written 40 steps early). The
-STATE check failed with a port model that never raises ``state_rvalid``, and the
-length check with 131 steps on one channel. These copies are not kept.
+the kit's cell model. The runs clear_write, clear_status and overflow_last were each
+seen to fail with the earlier logic put back. Without the gate on the enables a
+survivor access came in the first cycle of clear. Without the abort of a status word
+on offer that word left without its aborted bit and the stalled host freed a slot that
+held a waiting record, so the third reply was not dropped. With every last step
+counted the clear time was never measured again after the lost one. The STATE check
+fired on a copy that forgets the reads of channel 5 in flight. In earlier versions the
+6-cycle, traceback and slot checks were seen to fail on changed copies of the engine
+(decision writes held back, a traceback read allowed ahead of the decision write, data
+words written 40 steps early), and the length check with 131 steps on one channel.
+Those were not repeated with the STATE slice. None of these copies is kept.
 
 The allocator's two-level order is exercised by the mixed run but is not shown to be
 needed there, because a plain round robin would also keep that queue below overflow.
 The runs check the decoder alone, with metric words made by the model. The decoder
-together with the timing unit, the real STATE arbiter and the host link is left to the
-top-level testbench.
+together with the timing unit and the host link is left to the top-level testbench.
 
 
 Size and timing
 ---------------
 
 Synthesis of ``decoder`` alone at the slow corner (1.08 V, 125 C), with the clock at
-7.352 ns and 0.22 ns uncertainty, gives these counts. They are estimates from the
-synthesis layout model, before scan insertion.
+7.352 ns, 0.22 ns uncertainty and 1 ns at the ports, gives these counts. They are
+estimates from the synthesis layout model, before scan insertion and placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 18 18 25 25
 
    * - Engines
      - Cells
      - Registers
-     - Slack by estimate
+     - Slack, area first
+     - Slack, aimed at 93%
    * - 3
-     - 16,638
-     - 3,785
-     - 0.02 ns
+     - 16,986
+     - 4,162
+     - 0.09 ns
+     - 0.62 ns (17,403 cells)
    * - 4
-     - 19,581
-     - 4,086
-     - 0.04 ns
-   * - 6
-     - 25,041
-     - 4,680
-     - 0.14 ns
+     - 19,907
+     - 4,591
+     - 0.08 ns
+     - 0.57 ns (20,401 cells)
 
-One engine adds about 2,800 cells and the rest of the decoder is about 8,200, of which
-the queues take 4,200. Most of an engine is its 300 flops and their load enables. When
-synthesis is left to insert clock gates of its own, the four-engine count falls to
-16,668. Synthesis trades spare time for area here and reports that a build for speed
-would leave about 2 ns at four engines, so the one-cycle add-compare-select and the
-one-cycle pick both fit the period. The longest paths are the add-compare-select (path
-metrics through the predecessor choice, the compare and the add), the best end state
-(two compares in a row) and the grant (queue state through the two-level pick to an
-engine's start).
+By default synthesis spends spare time on area, so its slack says little about depth.
+Aimed at 93% of the period it leaves at least 0.5 ns on every path for about 2.5% more
+cells. Built for speed, the four-engine decoder runs at 3.45 ns, where the version
+before the STATE slice, the one-hot lookups and the sorted predecessors needed 4.29 ns.
+Counted on those speed builds without wires, the longest chains shrank as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Into
+     - Cells before
+     - Cells now
+   * - ``steps`` (grant, lookups, +1, per-channel write)
+     - 30
+     - 23
+   * - ``slot_state``
+     - 27
+     - 23
+   * - ``path`` (add-compare-select)
+     - 27
+     - 23
+   * - ``trace_state`` (best end state, traceback step)
+     - 24
+     - 22
+
+Placed alone with the slow library and estimated wires (no clock tree, scan or
+derate), the four-engine decoder keeps 1.06 ns by default and 1.38 ns when aimed at
+93%, against 1.06 ns and 1.21 ns for the earlier version. The layout of the whole chip
+has not been run with this version.
+
+One engine adds about 2,900 cells, most of them its 430 flops (the sorted predecessor
+metrics take 128 of them) and their load enables. The list of reads in flight costs
+about 40 flops in the decoder, and the slice 137 in the STATE port.

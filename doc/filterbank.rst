@@ -161,8 +161,7 @@ replaces them needs sample 16m + 4q + 17 or later, which arrives about 34q + 17 
 after the sequence starts, so the reads stay well ahead. Had the quads of branches
 16 to 31 come first, the oldest words would be read from cycle 64 on, long after the
 first new word is written. An assertion in ``pfb_filter`` keeps a map of the slots
-read in the current sequence and fails on any history write to a slot not yet read
-(design review item R4).
+read in the current sequence and fails on any history write to a slot not yet read.
 
 The sums leave rounded and saturated to 18 bits, branch 4q + j at cycle 16q + 4j + 21
 of the sequence. Holding registers space the four branches of a quad 4 cycles apart,
@@ -239,8 +238,16 @@ the frame's first bin leaves. After the frame's last bin a burst of 16 cycles se
 the channels in ascending order, channel c in cycle c of the burst with
 ``channel_valid`` high for that one cycle. A disabled channel leaves its cycle empty,
 so a frame gives at most 16 outputs in 16 cycles, once every 136 cycles on average. Bins of the next frame that leave during
-this burst wait in a queue of four. The first output of frame 15 leaves about 297
-cycles after the last sample of that frame (295 to 298 in the unit testbench).
+this burst wait in a queue of four. The first output of frame 15 leaves about 298
+cycles after the last sample of that frame (296 to 299 in the unit testbench).
+
+Each slot has its own clock gate, and its enable must come straight from a flop. So
+the pop of a bin from the queue only registers which slots take it, together with
+the bin itself, and the slots load it one cycle later. The burst waits one extra cycle
+after the last bin's pop for the same reason. The queue then stays closed for 17
+cycles after the last bin, while the next frame's bins arrive at most one every 4
+cycles. The fifth of them cannot arrive before the queue reopens, so four entries
+still suffice, with one cycle to spare. The queue assertion checks this in every run.
 
 The transform of frame m is complete only when frame m + 1 has pushed it out. If more
 than 32 cycles pass between the last branch of one frame and the first branch of the
@@ -411,16 +418,17 @@ which must not come out. The assertions of both modules are live in every run.
      - 176
      - rounding ties in both twiddle multipliers
 
-All 2,368 branches and 864 channel outputs match in Verilator 5.046 and in the
-four-state simulator, with and without random initial register values, and also on
-the synthesized netlists of both modules with the kit's cell models. We checked that
+All 2,368 branches and 864 channel outputs match in Verilator 5.046. They also
+matched in the four-state simulator, with and without random initial register values,
+and on the synthesized netlists of both modules with the kit's cell models, before the
+slot writes were registered. Those three runs have not been repeated since. We checked that
 the testbench fails on a bad input. Each of these changes made it fail: a corrupted
 expected value, a branch rounding constant of 511, the operand select one cycle
 early, the coefficient lanes swapped, a missing sign correction, a W32 twiddle off by
 one LSB, a W8 constant of 11584, rounding constants of 8191 in either twiddle
 multiplier (only the ``ties`` case catches these), the -j turn on the wrong elements,
 a butterfly that adds where it should subtract, the channel map compare inverted,
-the FFT gap rule removed, quads read in reverse order (through the R4 assertion) and
+the FFT gap rule removed, quads read in reverse order (through the history-slot assertion) and
 branches 3 cycles apart (through the spacing assertion). The model itself was
 checked against the formula above in floating point (within 1.6 LSB) and its FFT
 against ``numpy.fft`` (within 2.2 LSB).

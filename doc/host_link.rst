@@ -57,8 +57,11 @@ five commands or fewer, as seen from ``host_clk``, and the core's ready level
 cycles, so ready only falls for a long series of reads that wait behind a stalled
 record, or while the receive path is reset.
 
-The core takes one command at a time and never while ``clear`` is high, that is during
-a datapath reset, BIST or the STATE sweep. A write is done in the cycle the command is
+The core takes one command at a time. While ``clear`` is high, that is during a
+datapath reset, BIST or the STATE sweep, it takes only reads. A write or an unknown
+opcode then waits at the head of the queue, with every command behind it, until
+``clear`` falls. So a read of ``STATUS`` sent right behind a ``CONTROL[1]`` write is
+answered during the reset, with bit 2 set. A write is done in the cycle the command is
 taken. A read latches its answer in the same cycle, so the value returned is the
 register before any update in that cycle. The next command waits until the answer has
 been handed to the packer. A ``COEF_DATA`` write raises ``coef_write`` toward the
@@ -113,7 +116,22 @@ Clocks and reset
 leaves reset at the second rising edge of its own clock after ``rst_n`` rises. The
 core then holds its datapath reset for 9 more cycles, and ``clear`` stays high through
 the 64-cycle STATE sweep that follows. The core's ready level ``core_ready`` is a flop
-that rises one core cycle after ``clear`` falls. It is also low while the core domain
+that rises one core cycle after ``clear`` falls.
+
+``rx_core`` does not send one ``clear`` net across the die. It works out a cycle ahead
+whether ``clear`` will be high, from the ``CONTROL[1]`` request, ``bist_active``, the
+reset counter and its own count of the sweep, and registers the answer into one flop
+per unit: ``clear_capture``, ``clear_filter``, ``clear_fft``, ``clear_channel``,
+``clear_timing``, ``clear_decoder`` and ``clear_host``. Each unit's enables therefore
+start at a flop that placement can put beside the unit. The synthesis script keeps
+registers apart even where they hold the same value, so the seven copies survive. All
+of them equal ``sweep_busy`` of ``state_port`` in every cycle, which an assertion in
+``rx_core`` checks, and ``STATUS[2]`` shows the host link's copy, so it covers both the
+datapath reset and the sweep.
+
+The clock gates of the units take ``scan_en | test_mode`` as their test enable
+(``gate_test_enable`` in ``rx_core``). So ``test_mode`` alone holds every gate open,
+which the scan capture cycles need, and ``scan_en`` does the same during shift. It is also low while the core domain
 is in reset and during BIST, and it is the only state that the host and ADC sides see
 of the core, each through its own ``sync_2ff``.
 
@@ -169,8 +187,9 @@ either direction. The host must discard a partial packet that it was receiving, 
 partial command that it was sending is lost.
 
 A datapath reset (``CONTROL[1]`` or BIST) does not touch the host link, the registers
-or the FIFO pointers. Commands taken before ``host_rx_ready`` falls wait in the command
-FIFO and are carried out in order after ``clear`` falls. A record that is being sent is
+or the FIFO pointers. Commands taken before ``host_rx_ready`` falls stay in order in the
+command FIFO. Reads at its head are answered at once, and the first write holds
+itself and the rest until ``clear`` falls. A record that is being sent is
 finished by the decoder with zero data and the aborted bit, and the packer sends it
 like any other.
 
@@ -240,6 +259,9 @@ drops ``host_tx_ready`` at random. It checks the following.
    * - datapath reset
      - a command sent right behind the reset is carried out after it, and
        ``FIRST_SAMPLE_I`` equals the first sample delivered after ``clear``
+   * - read during ``clear``
+     - a read of ``STATUS`` that reaches the core while ``clear`` is high is answered
+       within 200 ``host_clk`` cycles, with bit 2 set and bit 1 clear
    * - BIST
      - ``host_rx_ready`` low throughout, ``STATUS`` 0x0028 afterwards
    * - ``rst_n`` inside a record
@@ -260,6 +282,7 @@ Both testbenches passed in Verilator (``tests/units/host/run.sh``, the host link
 three seeds) and in the four-state simulator. Each was also run once against a copy
 of the RTL with a fault, and failed as it should: a ``host_rx`` whose ready ignored
 the core failed on the first nibble, and an ``adc_capture`` that delivered samples
-during ``clear`` failed at the first datapath reset. The testbenches drive ``rst_n``
+during ``clear`` failed at the first datapath reset. The read during ``clear`` fails on
+the earlier ``host_registers``, which held every command until ``clear`` fell. The testbenches drive ``rst_n``
 low after time 0, because a four-state simulator does not apply an asynchronous
 reset that is low from the start to a domain whose clock is not yet running.

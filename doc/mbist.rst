@@ -6,7 +6,7 @@ functional paths to the macros carry no test multiplexers. It runs March C- with
 solid data background, the four 64x64 macros (HIST0, HIST1, COEF, STATE) together,
 then the two 256x64 macros (PROJ0, PROJ1), then the two 256x32 macros (SURV0, SURV1).
 Every macro of a group gets the same address, data and enables, and each has its own
-read flop and compare. A whole run takes 5,772 core cycles at 136 MHz (42.4 us).
+read flop, compare and mismatch flop. A whole run takes 5,772 core cycles at 136 MHz (42.4 us).
 
 .. list-table:: March C-
    :header-rows: 1
@@ -52,9 +52,11 @@ Operation
 ``bist_start`` is asynchronous. It passes a ``sync_2ff`` on the core clock, and a
 rising edge after the synchronizer starts a run when none is under way. An edge during
 a run is ignored. A pin that is already high when the core leaves reset counts as a
-rising edge, because the synchronizer resets to 0. The start clears ``bist_done`` and
-``bist_fail`` and raises ``bist_active``, which rx_core turns into the datapath reset,
-so every unit stops using its macros and ``host_rx_ready`` falls.
+rising edge, because the synchronizer resets to 0. The edge sets the run flag, a flop
+that is ``bist_active`` and also the enable of the controller's clock gate. In the next
+cycle the sequencer leaves IDLE and clears ``bist_done`` and ``bist_fail``.
+``bist_active`` becomes the datapath reset in rx_core, so every unit stops using its
+macros and ``host_rx_ready`` falls.
 
 The macros' datasheet forbids any access in the cycle before or after A_BIST_EN
 changes. The controller therefore waits until no functional MEN has been high for four
@@ -72,8 +74,8 @@ side stays quiet on both sides of each A_BIST_EN edge.
      - Cycles
      - What happens
    * - IDLE
-     -
-     - clock gated off, waits for a start
+     - 1 after a start
+     - clock gated off until the run flag is set, then clears the result
    * - DRAIN
      - 4 or more
      - counts cycles with every functional MEN low, then raises A_BIST_EN
@@ -88,20 +90,25 @@ side stays quiet on both sides of each A_BIST_EN edge.
      - the last access, then A_BIST_EN falls
    * - LEAVE
      - 4
-     - the last compare, then ``bist_done`` rises and ``bist_active`` falls
+     - the last compare and its mismatch bits, then ``bist_done`` rises and the run
+       flag, and with it ``bist_active``, falls
 
 Accesses leave from flops (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and
 the data bit, which is copied to every data input). BM is tied to all ones on the BIST
 side. A_DOUT of every macro goes straight into a flop of its own at the edge after the
 access cycle, as on the functional side, and is compared one cycle later with the
-expected solid word. Any mismatch sets ``bist_fail``, which holds to the end of the run.
+expected solid word. The compare sits beside the read flop and sets that macro's
+mismatch flop, and the eight mismatch flops are ORed into ``bist_fail`` one cycle
+after that. So no path runs from the read flops, which are spread over the die, into
+one flop, and the last compare of a run reaches ``bist_fail`` in the second LEAVE
+cycle. ``bist_fail`` holds to the end of the run.
 ``bist_done`` and ``bist_fail`` come from flops and stay until the next run or
 ``rst_n``. STATUS bits 3 and 4 show the same two flops. STATUS bit 5 is set when a run
 starts and stays set until the host has loaded the coefficients up to index 255.
 
-Everything but the start synchronizer and its edge detector runs on a clock from
-``clock_gate``, enabled from the start request to the end of the run. In
-``test_mode`` and during scan shift the gate is held open.
+Everything but the start synchronizer, its edge detector and the run flag runs on a
+clock from ``clock_gate``, whose enable is the run flag itself, so the enable comes
+straight from a flop. In ``test_mode`` and during scan shift the gate is held open.
 
 An assertion in ``mbist`` checks every cycle that no macro, on either port, is
 accessed in the cycle before, the cycle of or the cycle after a change of A_BIST_EN.
@@ -159,5 +166,5 @@ runs BIST twice in mid-traffic and then applies ``rst_n``.
 
 The stuck bit is written back into the model's memory array at every falling clock
 edge, so it survives the controller's writes. All four regular tests passed in
-Verilator (``tests/units/mbist/run.sh``) and in the four-state simulator. Every run took 5,772 cycles from ``bist_active`` to
-``bist_done``. The intrude test is not part of the runner, because it is meant to fail.
+Verilator (``tests/units/mbist/run.sh``) and in the four-state simulator, and every
+run took 5,772 cycles from ``bist_active`` to ``bist_done``. The intrude test is not part of the runner, because it is meant to fail.

@@ -1,9 +1,7 @@
-// Channel unit: for each of 16 channels in turn it removes the residual carrier, tracks the
-// principal axis of the I/Q scatter and projects the sample onto that axis.
-// Samples wait in a 16-entry buffer and are taken one per 8-cycle slot.
-// A sample lives for three slots, with every resource and STATE access at a fixed phase of
-// the slot, so three samples overlap without stalls.
-// The projection uses the axis that the channel's previous sample left in STATE.
+// Channel unit: removes the residual carrier from each channel sample, tracks the principal axis of
+// the channel's I/Q scatter and projects the sample onto that axis, using the axis that the channel's
+// previous sample left in STATE. Samples wait in a 16-entry buffer and start one per 8-cycle slot.
+// A sample lives for three slots with every STATE access at a fixed phase, so three overlap without stalls.
 
 module channel_unit (
     input  logic        clk,
@@ -34,17 +32,26 @@ module channel_unit (
     localparam logic [1:0] WORD_AXIS = 2'd2;
 
     // Clock gate
+    // The enable is a flop, so it is decided from this cycle's state for the next. A sample can
+    // start only once the buffer has held it for a cycle, and that cycle opens the gate.
     logic gated_clk;
-    logic gate_enable;
+    logic gate_open;
     logic buffer_empty;
     logic buffer_full;
+    logic buffer_occupied;
     logic [2:0] slot_valid;
 
-    assign gate_enable = clear || channel_valid || !buffer_empty || (|slot_valid);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_open <= 1'b0;
+        end else begin
+            gate_open <= clear || buffer_occupied || (slot_valid != '0);
+        end
+    end
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (gate_enable),
+        .enable      (gate_open),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -61,7 +68,6 @@ module channel_unit (
         .DEPTH (16)
     ) u_buffer (
         .clk        (clk),
-        .gated_clk  (gated_clk),
         .rst_n      (rst_n),
         .clear      (clear),
         .scan_en    (scan_en),
@@ -70,7 +76,8 @@ module channel_unit (
         .read       (start),
         .read_data  (head),
         .empty      (buffer_empty),
-        .full       (buffer_full)
+        .full       (buffer_full),
+        .occupied   (buffer_occupied)
     );
 
     assign head_channel = head[35:32];
@@ -539,9 +546,9 @@ module channel_unit (
             assert (!(start && slot_valid[1] && slot_channel[1] == head_channel))
                 else $error("channel_unit: channel %0d again two slots after itself", head_channel);
         end
-        if (rst_n && !gate_enable) begin
-            assert (!state_req && !proj_valid)
-                else $error("channel_unit: clock stopped with an output active");
+        if (rst_n && !gate_open) begin
+            assert (!state_req && !proj_valid && !start)
+                else $error("channel_unit: clock stopped with an output active or a sample waiting");
         end
     end
 

@@ -1,10 +1,8 @@
-// Viterbi decoder: metric queues, allocator, crossbar, engines and the record stream
-//
-// Every cycle one channel with a queued metric is picked and given to the lowest free engine,
-// which reads the channel's path metrics from STATE, runs one trellis step and stores them back.
-// The engine that runs a reply's last step traces the whole reply back and writes the record
-// into the reply's survivor slot. Records leave in the order their write-backs end. Here we keep
-// the per-channel reply state (slot, step count) and the slot states, and count the statistics.
+// The decoder turns each channel's metric words into records. Every cycle one channel with a
+// queued metric is given to the lowest free engine, which reads the channel's path metrics from
+// STATE, runs one trellis step and stores them back, and the engine that runs a reply's last
+// step traces the whole reply back and writes its record into the reply's survivor slot. Here
+// we keep the per-channel reply state and the slot states, and count the statistics.
 
 module decoder
     import edgerton_pkg::*;
@@ -66,6 +64,7 @@ module decoder
     logic [15:0]       skip_pop;
     logic [15:0]       head_first;
     logic [15:0]       head_last;
+    logic              queue_accepted;
 
     metric_queues u_queues (
         .clk            (clk),
@@ -81,6 +80,7 @@ module decoder
         .head_first     (head_first),
         .head_last      (head_last),
         .selected       (queue_selected),
+        .accepted       (queue_accepted),
         .overflow       (stat_queue_overflow)
     );
 
@@ -97,6 +97,11 @@ module decoder
     logic [15:0] want_last;
     logic [15:0] want_skip;
 
+    // Values a grant would take, worked out for every channel ahead of the pick
+    logic [15:0]      channel_slot;
+    logic [15:0][6:0] channel_step;
+    logic [15:0][7:0] channel_next_step;
+
     always_comb begin
         for (int c = 0; c < 16; c++) begin
             logic eligible;
@@ -108,12 +113,20 @@ module decoder
             want_skip[c] = eligible && !needs_engine;
             want_step[c] = eligible && needs_engine && !head_last[c];
             want_last[c] = eligible && needs_engine && head_last[c];
+
+            channel_slot[c] = reply_slot[c];
+            if (head_first[c] && !active[c]) begin
+                channel_slot[c] = slot_state[c][0] != SLOT_FREE;
+            end
+            channel_step[c] = head_first[c] ? 7'd0 : steps[c][6:0];
+            channel_next_step[c] = {1'b0, channel_step[c]} + 8'd1;
         end
     end
 
     // Allocator
     logic                   grant_valid;
     logic                   grant_skip;
+    logic [15:0]            grant_select;
     logic [3:0]             grant_channel;
     logic [NUM_ENGINES-1:0] grant_engine;
     logic [NUM_ENGINES-1:0] engine_idle;
@@ -134,25 +147,24 @@ module decoder
         .engine_free   (engine_idle),
         .grant_valid   (grant_valid),
         .grant_skip    (grant_skip),
+        .grant_select  (grant_select),
         .grant_channel (grant_channel),
         .grant_engine  (grant_engine)
     );
 
-    assign engine_grant = grant_valid && !grant_skip;
-    assign grant_first = head_first[grant_channel];
-    assign grant_last = head_last[grant_channel];
-    assign grant_step = grant_first ? 7'd0 : steps[grant_channel][6:0];
-
+    // One-hot lookups of the granted channel
     always_comb begin
-        grant_slot = reply_slot[grant_channel];
-        if (grant_first && !active[grant_channel]) begin
-            grant_slot = slot_state[grant_channel][0] != SLOT_FREE;
-        end
-        skip_pop = '0;
-        if (grant_valid && grant_skip) begin
-            skip_pop[grant_channel] = 1'b1;
+        grant_first = (head_first & grant_select) != '0;
+        grant_last = (head_last & grant_select) != '0;
+        grant_slot = (channel_slot & grant_select) != '0;
+        grant_step = '0;
+        for (int c = 0; c < 16; c++) begin
+            grant_step = grant_step | (channel_step[c] & {7{grant_select[c]}});
         end
     end
+
+    assign engine_grant = grant_valid && !grant_skip;
+    assign skip_pop = grant_valid && grant_skip ? grant_select : '0;
 
     // Engines
     logic [NUM_ENGINES-1:0]       engine_clk;
@@ -368,16 +380,16 @@ module decoder
             locked <= '0;
             slot_state <= '0;
         end else begin
-            if (engine_grant) begin
-                locked[grant_channel] <= 1'b1;
-                active[grant_channel] <= !grant_last;
-                reply_slot[grant_channel] <= grant_slot;
-                steps[grant_channel] <= {1'b0, grant_step} + 8'd1;
-                if (grant_first) begin
-                    slot_state[grant_channel][grant_slot] <= SLOT_BUSY;
-                end
-            end
             for (int c = 0; c < 16; c++) begin
+                if (engine_grant && grant_select[c]) begin
+                    locked[c] <= 1'b1;
+                    active[c] <= !head_last[c];
+                    reply_slot[c] <= channel_slot[c];
+                    steps[c] <= channel_next_step[c];
+                    if (head_first[c]) begin
+                        slot_state[c][channel_slot[c]] <= SLOT_BUSY;
+                    end
+                end
                 if (entry_pop[c] && head_last[c]) begin
                     locked[c] <= 1'b0;
                 end
@@ -403,7 +415,8 @@ module decoder
     logic        skipped_last;
     logic [15:0] clear_count;
 
-    assign pending_add = metric_valid && metric_word[METRIC_LAST];
+    // A last step lost to a full queue never finishes, so it is not counted
+    assign pending_add = queue_accepted && metric_word[METRIC_LAST];
     // The end of a dropped reply is counted a cycle late, to keep the allocator off this adder
     assign pending_remove = 2'(finish_any) + 2'(skipped_last);
     assign pending_next = pending + 6'(pending_add) - 6'(pending_remove);
@@ -450,8 +463,12 @@ module decoder
     // A reply never runs past the survivor slot
     always_ff @(posedge clk) begin
         if (rst_n && !clear && engine_grant) begin
-            assert (grant_first || steps[grant_channel] < 8'd128)
-            else $error("channel %0d reply longer than %0d steps", grant_channel, MAX_REPLY_BITS);
+            for (int c = 0; c < 16; c++) begin
+                if (grant_select[c]) begin
+                    assert (head_first[c] || steps[c] < 8'd128)
+                    else $error("channel %0d reply longer than %0d steps", c, MAX_REPLY_BITS);
+                end
+            end
         end
     end
 

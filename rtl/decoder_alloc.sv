@@ -1,8 +1,7 @@
-// Two-level round-robin pick of one channel a cycle, given to the lowest free engine
-//
-// Ordinary steps, and steps that need no engine, are picked ahead of flagged last steps, because
+// The allocator picks one channel a cycle in round-robin order and gives it to the lowest free
+// engine. Ordinary steps, and steps that need no engine, go ahead of flagged last steps, because
 // a last step holds its engine for a whole traceback while an ordinary one frees it in a few
-// cycles. Each level keeps its own round-robin pointer.
+// cycles. The pick is one-hot, so the decoder's per-channel lookups are plain AND-OR muxes.
 
 module decoder_alloc #(
     parameter int NUM_ENGINES = 4
@@ -17,50 +16,78 @@ module decoder_alloc #(
 
     output logic                   grant_valid,
     output logic                   grant_skip,
+    output logic [15:0]            grant_select,
     output logic [3:0]             grant_channel,
     output logic [NUM_ENGINES-1:0] grant_engine
 );
 
-    logic [3:0]  pointer_step;
-    logic [3:0]  pointer_last;
+    logic [15:0] pointer_step;
+    logic [15:0] pointer_last;
     logic        any_free;
     logic [15:0] level_step;
     logic [15:0] level_last;
+    logic [15:0] pick_step;
+    logic [15:0] pick_last;
     logic        found_step;
     logic        found_last;
-    logic [3:0]  pick_step;
-    logic [3:0]  pick_last;
 
-    // Round-robin search from the pointer upwards, then from channel 0
-    function automatic logic [4:0] round_robin(input logic [15:0] request, input logic [3:0] pointer);
+    // Lowest request at or above the pointer, else the lowest of all. The pointer is kept as
+    // a mask of the channels at or above it.
+    function automatic logic [15:0] round_robin(input logic [15:0] request, input logic [15:0] upper_mask);
         logic [15:0] upper;
-        logic [4:0]  result;
-        upper = request & ~((16'd1 << pointer) - 16'd1);
-        result = '0;
-        for (int c = 15; c >= 0; c--) begin
-            if (request[c]) begin
-                result = {1'b1, 4'(c)};
+        logic [15:0] pick_upper;
+        logic [15:0] pick_any;
+        logic        below_upper;
+        logic        below_any;
+        upper = request & upper_mask;
+        below_upper = 1'b0;
+        below_any = 1'b0;
+        for (int c = 0; c < 16; c++) begin
+            pick_upper[c] = upper[c] && !below_upper;
+            pick_any[c] = request[c] && !below_any;
+            below_upper = below_upper || upper[c];
+            below_any = below_any || request[c];
+        end
+        return upper != '0 ? pick_upper : pick_any;
+    endfunction
+
+    function automatic logic [3:0] encode(input logic [15:0] one_hot);
+        logic [3:0] index;
+        index = '0;
+        for (int c = 0; c < 16; c++) begin
+            if (one_hot[c]) begin
+                index = index | 4'(c);
             end
         end
-        for (int c = 15; c >= 0; c--) begin
-            if (upper[c]) begin
-                result = {1'b1, 4'(c)};
-            end
+        return index;
+    endfunction
+
+    // Mask of the channels above a one-hot pick
+    function automatic logic [15:0] above(input logic [15:0] one_hot);
+        logic [15:0] mask;
+        logic        seen;
+        seen = 1'b0;
+        for (int c = 0; c < 16; c++) begin
+            mask[c] = seen;
+            seen = seen || one_hot[c];
         end
-        return result;
+        return mask;
     endfunction
 
     assign any_free = |engine_free;
     assign level_step = (want_step & {16{any_free}}) | want_skip;
     assign level_last = want_last & {16{any_free}};
-    assign {found_step, pick_step} = round_robin(level_step, pointer_step);
-    assign {found_last, pick_last} = round_robin(level_last, pointer_last);
+    assign pick_step = round_robin(level_step, pointer_step);
+    assign pick_last = round_robin(level_last, pointer_last);
+    assign found_step = level_step != '0;
+    assign found_last = level_last != '0;
 
     // Pick
     always_comb begin
         grant_valid = found_step || found_last;
-        grant_channel = found_step ? pick_step : pick_last;
-        grant_skip = found_step && want_skip[pick_step];
+        grant_select = found_step ? pick_step : pick_last;
+        grant_channel = encode(grant_select);
+        grant_skip = found_step && (want_skip & pick_step) != '0;
         grant_engine = '0;
         if (grant_valid && !grant_skip) begin
             for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
@@ -75,12 +102,12 @@ module decoder_alloc #(
     // Pointers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pointer_step <= '0;
-            pointer_last <= '0;
+            pointer_step <= '1;
+            pointer_last <= '1;
         end else if (found_step) begin
-            pointer_step <= pick_step + 4'd1;
+            pointer_step <= above(pick_step);
         end else if (found_last) begin
-            pointer_last <= pick_last + 4'd1;
+            pointer_last <= above(pick_last);
         end
     end
 

@@ -1,9 +1,8 @@
-// Decoder crossbar: STATE client, metric entry and the two survivor-bank ports
-//
-// Path metrics are read from STATE at the grant. The read data is taken straight into the
-// crossbar input register together with the channel's queued metric, which then moves to the
-// engine's input register. Each survivor bank takes one access a cycle: decision writes first,
-// then traceback reads and write-backs (lower engine first), then record reads.
+// The crossbar is the decoder's STATE client and owns the two survivor-bank ports. Path metrics
+// are read at the grant, and the read data enters the crossbar input register together with the
+// channel's queued metric, which then moves to the engine's input register. Each survivor bank
+// takes one access a cycle: decision writes first, then traceback reads and write-backs (lower
+// engine first), then record reads.
 
 module decoder_xbar
     import edgerton_pkg::*;
@@ -86,17 +85,21 @@ module decoder_xbar
 
     typedef logic [ENGINE_BITS:0] owner_t;
 
+    logic                   request_valid;
     logic [ENGINE_BITS-1:0] request_engine;
     logic [3:0]             request_channel;
     logic                   request_free;
-    logic                   return1_valid;
-    logic                   return2_valid;
-    logic [ENGINE_BITS-1:0] return1_engine;
-    logic [ENGINE_BITS-1:0] return2_engine;
-    logic [3:0]             return1_channel;
-    logic [3:0]             return2_channel;
+    logic                   request_taken;
     logic                   entry_valid;
     logic [ENGINE_BITS-1:0] entry_engine;
+
+    logic [3:0][ENGINE_BITS-1:0] tag_engine;
+    logic [3:0][3:0]             tag_channel;
+    logic [1:0]                  tag_write;
+    logic [1:0]                  tag_read;
+    logic [2:0]                  tag_count;
+    logic                        tag_push;
+    logic                        tag_pop;
 
     logic [1:0]             access_read;
     logic [1:0]             dout_read;
@@ -106,9 +109,15 @@ module decoder_xbar
     owner_t [1:0]           data_owner;
     logic [1:0]             bank_take;
     owner_t [1:0]           bank_owner;
+    logic [1:0]             bank_enable;
+    logic [1:0]             bank_write_enable;
+    logic [1:0]             bank_read_enable;
 
     // STATE requests: stores, then waiting reads, then the read of this cycle's grant
-    assign request_free = !state_req || state_gnt;
+    // The port takes a request into its slice and answers with state_gnt a cycle later, so the
+    // request register is held until then.
+    assign request_taken = request_valid && state_gnt && !clear;
+    assign request_free = !request_valid || state_gnt;
 
     always_comb begin
         read_issued = '0;
@@ -136,16 +145,16 @@ module decoder_xbar
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state_req <= 1'b0;
+            request_valid <= 1'b0;
             state_we <= 1'b0;
             state_addr <= '0;
             state_wdata <= '0;
             request_engine <= '0;
             request_channel <= '0;
         end else if (clear) begin
-            state_req <= 1'b0;
+            request_valid <= 1'b0;
         end else if (request_free) begin
-            state_req <= (store_issued | read_issued) != '0;
+            request_valid <= (store_issued | read_issued) != '0;
             state_we <= store_issued != '0;
             for (int e = 0; e < NUM_ENGINES; e++) begin
                 if (store_issued[e]) begin
@@ -163,50 +172,63 @@ module decoder_xbar
         end
     end
 
+    assign state_req = request_valid && !clear;
     assign state_bm = '1;
 
-    assign store_done = state_req && state_gnt && state_we && !clear;
+    // The port serves requests in order, so a store taken into its slice is written before any
+    // later read of the channel, and the channel can be unlocked at once.
+    assign store_done = request_taken && state_we;
     assign store_channel = request_channel;
 
-    // Read return, two cycles after the grant
+    // Reads in flight, oldest first
+    assign tag_push = request_taken && !state_we;
+    assign tag_pop = state_rvalid && tag_count != 3'd0 && !clear;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            return1_valid <= 1'b0;
-            return2_valid <= 1'b0;
+            tag_write <= '0;
+            tag_read <= '0;
+            tag_count <= '0;
             entry_valid <= 1'b0;
         end else if (clear) begin
-            return1_valid <= 1'b0;
-            return2_valid <= 1'b0;
+            tag_write <= '0;
+            tag_read <= '0;
+            tag_count <= '0;
             entry_valid <= 1'b0;
         end else begin
-            return1_valid <= state_req && state_gnt && !state_we;
-            return2_valid <= return1_valid;
-            entry_valid <= return2_valid;
+            if (tag_push) begin
+                tag_write <= tag_write + 2'd1;
+            end
+            if (tag_pop) begin
+                tag_read <= tag_read + 2'd1;
+            end
+            tag_count <= tag_count + 3'(tag_push) - 3'(tag_pop);
+            entry_valid <= tag_pop;
         end
     end
 
     always_ff @(posedge clk) begin
-        return1_engine <= request_engine;
-        return1_channel <= request_channel;
-        return2_engine <= return1_engine;
-        return2_channel <= return1_channel;
+        if (tag_push) begin
+            tag_engine[tag_write] <= request_engine;
+            tag_channel[tag_write] <= request_channel;
+        end
     end
 
     // Crossbar input register
     always_ff @(posedge clk) begin
-        if (return2_valid) begin
-            entry_engine <= return2_engine;
+        if (tag_pop) begin
+            entry_engine <= tag_engine[tag_read];
             engine_metric <= queue_selected;
             engine_path <= state_rdata;
         end
     end
 
-    assign queue_select = return2_channel;
+    assign queue_select = tag_channel[tag_read];
 
     always_comb begin
         queue_pop = '0;
-        if (return2_valid && !clear) begin
-            queue_pop[return2_channel] = 1'b1;
+        if (tag_pop) begin
+            queue_pop[tag_channel[tag_read]] = 1'b1;
         end
         engine_load = '0;
         if (entry_valid) begin
@@ -251,9 +273,9 @@ module decoder_xbar
     // Bank registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            surv_men <= '0;
-            surv_wen <= '0;
-            surv_ren <= '0;
+            bank_enable <= '0;
+            bank_write_enable <= '0;
+            bank_read_enable <= '0;
             surv_addr <= '0;
             surv_din <= '0;
             surv_bm <= '0;
@@ -262,18 +284,18 @@ module decoder_xbar
             data_read <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                surv_men[b] <= bank_take[b];
-                surv_wen[b] <= 1'b0;
-                surv_ren[b] <= 1'b0;
+                bank_enable[b] <= bank_take[b];
+                bank_write_enable[b] <= 1'b0;
+                bank_read_enable[b] <= 1'b0;
                 access_read[b] <= 1'b0;
                 if (bank_take[b]) begin
                     if (bank_owner[b] == owner_t'(READER)) begin
-                        surv_ren[b] <= 1'b1;
+                        bank_read_enable[b] <= 1'b1;
                         surv_addr[b] <= reader_address;
                         access_read[b] <= 1'b1;
                     end else begin
-                        surv_wen[b] <= bank_write[bank_owner[b][ENGINE_BITS-1:0]];
-                        surv_ren[b] <= !bank_write[bank_owner[b][ENGINE_BITS-1:0]];
+                        bank_write_enable[b] <= bank_write[bank_owner[b][ENGINE_BITS-1:0]];
+                        bank_read_enable[b] <= !bank_write[bank_owner[b][ENGINE_BITS-1:0]];
                         surv_addr[b] <= bank_address[bank_owner[b][ENGINE_BITS-1:0]];
                         surv_din[b] <= bank_data[bank_owner[b][ENGINE_BITS-1:0]];
                         surv_bm[b] <= bank_mask[bank_owner[b][ENGINE_BITS-1:0]];
@@ -290,6 +312,11 @@ module decoder_xbar
             end
         end
     end
+
+    // An access loaded in the cycle before clear rose is dropped at the macro pins
+    assign surv_men = bank_enable & ~{2{clear}};
+    assign surv_wen = bank_write_enable & ~{2{clear}};
+    assign surv_ren = bank_read_enable & ~{2{clear}};
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
@@ -320,7 +347,7 @@ module decoder_xbar
         end
     end
 
-    // R1: an uncontended metric reaches its bank within six cycles of entering the crossbar
+    // Crossbar entry to survivor write, at most six cycles when uncontended
     logic [NUM_ENGINES-1:0][2:0] entry_age;
     logic [NUM_ENGINES-1:0]      contended;
     logic [NUM_ENGINES-1:0]      last_written;
@@ -360,29 +387,31 @@ module decoder_xbar
             for (int e = 0; e < NUM_ENGINES; e++) begin
                 if (bank_accept[e] && bank_decision[e] && !contended[e]) begin
                     assert (entry_age[e] != 3'd0 && {1'b0, entry_age[e]} + 4'd2 <= 4'd6)
-                    else $error("R1: engine %0d decision write more than 6 cycles after crossbar entry", e);
+                    else $error("engine %0d decision write more than 6 cycles after crossbar entry", e);
                 end
             end
         end
     end
 
-    // R8: a traceback reads only after the last step's decisions are written
+    // Traceback reads follow the last decision write
     always_ff @(posedge clk) begin
         if (rst_n && !clear) begin
             for (int e = 0; e < NUM_ENGINES; e++) begin
                 if (bank_accept[e] && !bank_write[e] && bank_first_read[e]) begin
                     assert (last_written[e])
-                    else $error("R8: engine %0d traceback read before the last decision write", e);
+                    else $error("engine %0d traceback read before the last decision write", e);
                 end
             end
         end
     end
 
-    // Read data comes back exactly when the STATE port says so
+    // STATE read data only for a read in flight, and no more reads in flight than tags
     always_ff @(posedge clk) begin
-        if (rst_n && !clear && return2_valid) begin
-            assert (state_rvalid)
-            else $error("STATE read data missing two cycles after the grant");
+        if (rst_n && !clear) begin
+            assert (!state_rvalid || tag_count != 3'd0)
+            else $error("STATE read data with no read in flight");
+            assert (!tag_push || tag_count != 3'd4 || tag_pop)
+            else $error("more than four STATE reads in flight");
         end
     end
 

@@ -4,14 +4,7 @@ package edgerton_pkg;
 
     // Sizes
     localparam int NUM_CHANNELS = 16;
-    localparam int SAMPLE_WIDTH = 12;
-    localparam int BRANCH_WIDTH = 18;
-    localparam int CHANNEL_WIDTH = 16;
-    localparam int PROJ_WIDTH = 16;
-    localparam int METRIC_WIDTH = 13;
-    localparam int PATH_METRIC_WIDTH = 16;
     localparam int MAX_REPLY_BITS = 128;
-    localparam int RECORD_WORDS = 5;
     localparam int STATE_SWEEP_CYCLES = 64;
 
     // Register addresses
@@ -53,30 +46,12 @@ package edgerton_pkg;
     localparam int CONFIG_ENCODING_LSB = 5;
     localparam int CONFIG_BLF_LSB = 8;
 
-    // Encodings
-    localparam logic [1:0] ENCODING_FM0 = 2'd0;
-    localparam logic [1:0] ENCODING_M2 = 2'd1;
-    localparam logic [1:0] ENCODING_M4 = 2'd2;
-    localparam logic [1:0] ENCODING_M8 = 2'd3;
-
     // Metric word fields
-    localparam int METRIC_S1_LSB = 0;
-    localparam int METRIC_S2_LSB = 13;
-    localparam int METRIC_S3_LSB = 26;
-    localparam int METRIC_S4_LSB = 39;
     localparam int METRIC_FIRST = 52;
     localparam int METRIC_LAST = 53;
     localparam int METRIC_MILLER = 54;
     localparam int METRIC_START_LSB = 55;
     localparam int METRIC_TRUNCATED = 57;
-
-    // Record status word fields
-    localparam int RECORD_LENGTH_LSB = 0;
-    localparam int RECORD_CHANNEL_LSB = 8;
-    localparam int RECORD_CRC_GOOD = 12;
-    localparam int RECORD_TRUNCATED = 13;
-    localparam int RECORD_ABORTED = 14;
-    localparam int RECORD_SEQUENCE_LSB = 16;
 
     // CRC-16 of the air interface
     localparam logic [15:0] CRC16_POLY = 16'h1021;

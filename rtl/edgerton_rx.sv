@@ -107,8 +107,8 @@ module edgerton_rx (
     (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in_pad[0]), .p2c(core_scan_in[0]));
     sg13g2_IOPadIn u_pad_clk_core (.pad(clk_core_pad), .p2c(core_clk_core));
     sg13g2_IOPadIn u_pad_bist_start (.pad(bist_start_pad), .p2c(core_bist_start));
-    sg13g2_IOPadOut4mA u_pad_bist_done (.pad(bist_done), .c2p(core_bist_done));
-    sg13g2_IOPadOut4mA u_pad_bist_fail (.pad(bist_fail), .c2p(core_bist_fail));
+    sg13g2_IOPadOut16mA u_pad_bist_done (.pad(bist_done), .c2p(core_bist_done));
+    sg13g2_IOPadOut16mA u_pad_bist_fail (.pad(bist_fail), .c2p(core_bist_fail));
     sg13g2_IOPadOut4mA u_pad_scan_out_2 (.pad(scan_out[2]), .c2p(core_scan_out[2]));
     sg13g2_IOPadOut4mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(core_scan_out[1]));
     sg13g2_IOPadOut4mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(core_scan_out[0]));

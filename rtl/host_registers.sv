@@ -1,7 +1,8 @@
 // Command decoder, configuration registers and statistics in the core clock.
-// Commands are taken from the host queue one at a time, and never while the receive path is held in
-// datapath reset, in BIST or in its STATE sweep. A read is answered through the packer before the
-// next command is taken, and a coefficient write holds the queue until the filter acknowledges it.
+// Commands are taken from the host queue one at a time. While the receive path is held in datapath
+// reset, in BIST or in its STATE sweep only reads are taken, and a write waits at the head of the queue.
+// A read is answered through the packer before the next command is taken, and a coefficient write
+// holds the queue until the filter acknowledges it.
 
 module host_registers (
     input  logic              clk,
@@ -81,8 +82,8 @@ module host_registers (
     logic [15:0] read_value;
 
     // Command queue
-    assign command_pop = command_valid && !clear && !coef_write && !answer_valid;
     assign kind = command[25:24];
+    assign command_pop = command_valid && !coef_write && !answer_valid && (!clear || kind == KIND_READ);
     assign addr = (kind == KIND_READ) ? command[7:0] : command[23:16];
     assign data = command[15:0];
     assign write_strobe = command_pop && (kind == KIND_WRITE);
@@ -226,7 +227,15 @@ module host_registers (
     end
 
     // Read answers
-    assign status = {10'd0, coef_lost, bist_fail, bist_done, clear, receive_enable && !clear, coef_valid};
+    always_comb begin
+        status = '0;
+        status[STATUS_COEF_VALID] = coef_valid;
+        status[STATUS_RECEIVING] = receive_enable && !clear;
+        status[STATUS_RESET_BUSY] = clear;
+        status[STATUS_BIST_DONE] = bist_done;
+        status[STATUS_BIST_FAIL] = bist_fail;
+        status[STATUS_COEF_LOST] = coef_lost;
+    end
 
     always_comb begin
         read_value = '0;

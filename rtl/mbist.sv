@@ -1,9 +1,7 @@
-// Memory BIST over the eight SRAM macros.
-// A rising edge on the synchronized bist_start holds the receive path in datapath reset, waits until
-// no macro has been accessed for a few cycles and switches every macro to its BIST port. March C-
-// then runs through the BIST ports, the four 64-word macros together, then the two 256x64, then the
-// two 256x32. Read data is taken into a flop straight from each macro and compared one cycle later.
-// bist_done rises at the end and holds, with bist_fail, until the next start or reset.
+// Memory BIST: March C- over the eight SRAM macros through their own BIST ports, one macro size at a time.
+// A rising bist_start puts the receive path into datapath reset, and the macros are switched to their
+// BIST ports only after the functional side has been quiet for a few cycles. Each macro's read data is
+// compared beside its read flop, and the registered mismatch bits are gathered into bist_fail a cycle later.
 
 module mbist (
     input  logic        clk,
@@ -47,7 +45,9 @@ module mbist (
 
     logic        start_synced;
     logic        start_previous;
-    logic        start_request;
+    logic        start_edge;
+    logic        running;
+    logic        finish;
 
     logic        gated_clk;
 
@@ -82,7 +82,10 @@ module mbist (
     logic [63:0] proj1_read;
     logic [31:0] surv0_read;
     logic [31:0] surv1_read;
-    logic        mismatch;
+    logic        compare_small;
+    logic        compare_proj;
+    logic        compare_surv;
+    logic [7:0]  macro_mismatch;
 
     // Start pin
     sync_2ff u_start_sync (
@@ -100,12 +103,25 @@ module mbist (
         end
     end
 
-    assign start_request = start_synced && !start_previous && (phase == IDLE);
+    assign start_edge = start_synced && !start_previous;
 
-    // The controller only runs from a start request to the end of the test
+    // Run flag, which is also the clock gate's enable. It rises a cycle before the sequencer leaves
+    // IDLE and falls with it, so the gate enable comes straight from a flop.
+    assign finish = (phase == LEAVE) && (wait_count == 3'(LEAVE_CYCLES - 1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else if (!running && start_edge) begin
+            running <= 1'b1;
+        end else if (finish) begin
+            running <= 1'b0;
+        end
+    end
+
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (start_request || (phase != IDLE)),
+        .enable      (running),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -142,7 +158,7 @@ module mbist (
         end else begin
             case (phase)
                 IDLE: begin
-                    if (start_request) begin
+                    if (running) begin
                         phase <= DRAIN;
                         wait_count <= '0;
                         bist_done <= 1'b0;
@@ -207,9 +223,9 @@ module mbist (
                     end
                 end
 
-                // The last compare lands in the first LEAVE cycle
+                // The last compare lands in the first LEAVE cycle and reaches bist_fail in the second
                 LEAVE: begin
-                    if (wait_count == 3'(LEAVE_CYCLES - 1)) begin
+                    if (finish) begin
                         phase <= IDLE;
                         bist_done <= 1'b1;
                     end else begin
@@ -220,13 +236,13 @@ module mbist (
                 default: phase <= IDLE;
             endcase
 
-            if (mismatch) begin
+            if (macro_mismatch != '0) begin
                 bist_fail <= 1'b1;
             end
         end
     end
 
-    assign bist_active = (phase != IDLE);
+    assign bist_active = running;
 
     // Access registers
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -278,15 +294,24 @@ module mbist (
         surv1_read <= surv1_dout;
     end
 
-    // Compare
-    always_comb begin
-        case (group_stage2)
-            2'd0: mismatch = (hist0_read != {64{expect_stage2}}) || (hist1_read != {64{expect_stage2}})
-                          || (coef_read != {64{expect_stage2}}) || (state_read != {64{expect_stage2}});
-            2'd1: mismatch = (proj0_read != {64{expect_stage2}}) || (proj1_read != {64{expect_stage2}});
-            default: mismatch = (surv0_read != {32{expect_stage2}}) || (surv1_read != {32{expect_stage2}});
-        endcase
-        mismatch = mismatch && read_stage2;
+    // Compare beside each read flop
+    assign compare_small = read_stage2 && (group_stage2 == 2'd0);
+    assign compare_proj = read_stage2 && (group_stage2 == 2'd1);
+    assign compare_surv = read_stage2 && (group_stage2 == 2'd2);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_mismatch <= '0;
+        end else begin
+            macro_mismatch[0] <= compare_small && (hist0_read != {64{expect_stage2}});
+            macro_mismatch[1] <= compare_small && (hist1_read != {64{expect_stage2}});
+            macro_mismatch[2] <= compare_small && (coef_read != {64{expect_stage2}});
+            macro_mismatch[3] <= compare_small && (state_read != {64{expect_stage2}});
+            macro_mismatch[4] <= compare_proj && (proj0_read != {64{expect_stage2}});
+            macro_mismatch[5] <= compare_proj && (proj1_read != {64{expect_stage2}});
+            macro_mismatch[6] <= compare_surv && (surv0_read != {32{expect_stage2}});
+            macro_mismatch[7] <= compare_surv && (surv1_read != {32{expect_stage2}});
+        end
     end
 
     // No macro may be accessed in the cycle before or after A_BIST_EN changes

@@ -1,10 +1,7 @@
-// Sixteen two-entry metric queues, one per channel
-//
-// Each entry sits behind its own clock gate and is loaded only when written, so the 1,856
-// storage flops need neither a hold nor a shift multiplexer. A queue is a two-entry ring with a
-// write and a read pointer. The crossbar reads one head a cycle through select. A word that
-// finds its queue full is lost even if a word leaves in the same cycle, which keeps the pops
-// off the clock-gate enables.
+// Sixteen two-entry metric queues, one per channel, each a ring with its own write and read
+// pointer. Every entry has its own clock gate and is loaded only when written, so the storage
+// needs neither a hold nor a shift multiplexer. A word that finds its queue full is lost even if
+// a word leaves in the same cycle, which keeps the pops off the clock-gate enables.
 
 module metric_queues
     import edgerton_pkg::*;
@@ -24,6 +21,7 @@ module metric_queues
     output logic [15:0] head_first,
     output logic [15:0] head_last,
     output logic [57:0] selected,
+    output logic        accepted,
     output logic        overflow
 );
 
@@ -46,6 +44,8 @@ module metric_queues
             load1[c] = push[c] && !lost[c] && write_pointer[c];
         end
     end
+
+    assign accepted = (push & ~lost) != '0;
 
     // Counts
     always_ff @(posedge clk or negedge rst_n) begin
@@ -123,11 +123,11 @@ module metric_queues
 
     assign selected = read_pointer[select] ? entry1[select] : entry0[select];
 
-    // R7: a queue never overflows
+    // No queue overflows
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (lost == '0)
-            else $error("R7: metric queue overflow on channels %b", lost);
+            else $error("metric queue overflow on channels %b", lost);
         end
     end
 

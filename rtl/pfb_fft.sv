@@ -88,12 +88,14 @@ module pfb_fft (
     logic        first_turn;
     logic        third_turn;
 
+    // branch_valid is a flop of the filter and goes straight to the first stage's clock gate. A step
+    // taken while clear is high loads only that stage's output word, and its out_valid stays low.
     pfb_fft_stage #(.SPAN(16)) u_span16 (
         .clk       (clk),
         .rst_n     (rst_n),
         .clear     (clear),
         .scan_en   (scan_en),
-        .in_valid  (branch_valid & ~clear),
+        .in_valid  (branch_valid),
         .in_index  (branch_index),
         .in_tag    ({step_keep, step_odd}),
         .in_real   ({branch_i[17], branch_i}),
@@ -306,11 +308,12 @@ module pfb_fft (
     logic [4:0]  head_element;
     logic [31:0] head_value;
     logic        sending;
+    logic        send_pending;
     logic [3:0]  send_channel;
 
     assign queue_empty = queue_write == queue_read;
     assign queue_full  = (queue_write[1:0] == queue_read[1:0]) & (queue_write[2] != queue_read[2]);
-    assign queue_pop   = ~queue_empty & ~sending;
+    assign queue_pop   = ~queue_empty & ~sending & ~send_pending;
     assign {head_element, head_value} = queue[queue_read[1:0]];
 
     always_ff @(posedge clk) begin
@@ -348,18 +351,34 @@ module pfb_fft (
         end
     end
 
-    // Channel slots, each on its own clock gate
+    // Channel slots, each on its own clock gate. The slot choice and the bin are registered first,
+    // so every gate enable is a flop and the slot is written one cycle after the pop.
     logic [4:0]  head_bin;
     logic [15:0] slot_write;
+    logic [31:0] slot_value;
     logic [31:0] slot [16];
 
     assign head_bin = {head_element[0], head_element[1], head_element[2], head_element[3], head_element[4]};
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_write <= '0;
+        end else begin
+            for (int channel = 0; channel < 16; channel++) begin
+                slot_write[channel] <= queue_pop & frame_enable[channel] & (frame_bin[channel] == head_bin);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            slot_value <= head_value;
+        end
+    end
+
     for (genvar channel = 0; channel < 16; channel++) begin : g_slot
         logic        slot_clk;
         logic [31:0] value;
-
-        assign slot_write[channel] = queue_pop & frame_enable[channel] & (frame_bin[channel] == head_bin);
 
         clock_gate u_slot_gate (
             .clk         (clk),
@@ -369,7 +388,7 @@ module pfb_fft (
         );
 
         always_ff @(posedge slot_clk) begin
-            value <= head_value;
+            value <= slot_value;
         end
 
         assign slot[channel] = value;
@@ -379,6 +398,7 @@ module pfb_fft (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sending       <= 1'b0;
+            send_pending  <= 1'b0;
             send_channel  <= '0;
             send_enable   <= '0;
             channel_valid <= 1'b0;
@@ -387,13 +407,18 @@ module pfb_fft (
             channel_q     <= '0;
         end else if (clear) begin
             sending       <= 1'b0;
+            send_pending  <= 1'b0;
             channel_valid <= 1'b0;
         end else begin
             channel_valid <= 1'b0;
+            send_pending  <= 1'b0;
+            // The last bin lands in its slot a cycle after its pop, and the burst waits for it
             if (queue_pop && head_element == 5'd31) begin
+                send_pending <= 1'b1;
+                send_enable  <= frame_enable;
+            end else if (send_pending) begin
                 sending      <= 1'b1;
                 send_channel <= '0;
-                send_enable  <= frame_enable;
             end else if (sending) begin
                 send_channel <= send_channel + 4'd1;
                 if (send_channel == 4'd15) begin

@@ -429,7 +429,7 @@ module pfb_filter (
         end
     end
 
-    // Review item R4: a new word never lands on a slot that this frame has still to read. The slot map
+    // A new history word must never land on a slot that this frame has still to read. The slot map
     // feeds only the assertion, so synthesis drops it.
     logic [127:0] slot_read;
 

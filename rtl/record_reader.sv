@@ -1,9 +1,7 @@
-// Record list and record stream
-//
-// Finished records are listed in the order their write-backs end. The reader takes the oldest,
-// fetches its status word first and then the four data words from the survivor bank, and sends
-// data words 0 to 3 and the status word. A record is aborted rather than dropped once its first
-// word has been offered, so the stream never loses a word it has started.
+// The record reader lists finished records in the order their write-backs end, takes the oldest,
+// reads its status word and then its four data words from the survivor bank, and sends data words
+// 0 to 3 and the status word. A record is aborted rather than dropped once its first word has been
+// offered, so the stream never loses a word it has started.
 
 module record_reader (
     input  logic        clk,
@@ -67,9 +65,11 @@ module record_reader (
     assign discard_now = clear && !aborting
                          && (state == STATUS_READ || state == STATUS_WAIT
                              || ((state == WORD_READ || state == WORD_WAIT) && index == 3'd0));
+    // A status word already on offer is aborted too. Clear has freed its slot, which may hold a
+    // new record by the time a stalled host takes the word, so the slot must not be freed again.
     assign abort_now = clear && !aborting
                        && (((state == WORD_READ || state == WORD_WAIT) && index != 3'd0)
-                           || (state == SEND && index != 3'd4));
+                           || state == SEND);
     assign abort_record = aborting || abort_now;
 
     assign take = state == IDLE && list_count != 6'd0 && !clear && !flushing;
@@ -130,6 +130,9 @@ module record_reader (
         end else begin
             if (abort_now) begin
                 aborting <= 1'b1;
+            end
+            if (abort_now && index == 3'd4) begin
+                rec_data[14] <= 1'b1;
             end
             case (state)
                 IDLE: begin

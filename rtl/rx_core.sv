@@ -1,7 +1,8 @@
 // Edgerton-RX digital core.
 // Holds the reset synchronizers of the three clock domains, the eight SRAM wrappers and every unit of
 // the receive path, the host link and the memory BIST. The datapath reset comes from the core reset,
-// a CONTROL[1] write or BIST, and clear stays high through the STATE sweep that follows it.
+// a CONTROL[1] write or BIST, and every unit's clear stays high through the STATE sweep that follows it.
+// Each unit gets its own clear flop, decided a cycle ahead, so that the unit's enables start at a flop.
 
 module rx_core #(
     parameter int NUM_ENGINES = 4
@@ -26,6 +27,8 @@ module rx_core #(
     output logic        bist_fail
 );
 
+    import edgerton_pkg::*;
+
     localparam logic [3:0] DATAPATH_RESET_CYCLES = 4'd8;
 
     // Resets and modes
@@ -35,12 +38,21 @@ module rx_core #(
     logic gate_test_enable;
 
     logic [3:0] datapath_reset_hold;
-    logic dp_reset;
-    logic dp_reset_tail;
-    logic sweep_busy;
-    logic clear;
-    logic core_ready;
-    logic datapath_reset_request;
+    logic       datapath_reset_next;
+    logic       datapath_reset;
+    logic [6:0] sweep_remaining;
+    logic       clear_next;
+    logic       sweep_busy;
+    logic       core_ready;
+    logic       datapath_reset_request;
+
+    logic clear_capture;
+    logic clear_filter;
+    logic clear_fft;
+    logic clear_channel;
+    logic clear_timing;
+    logic clear_decoder;
+    logic clear_host;
 
     // Configuration
     logic              receive_enable;
@@ -169,26 +181,62 @@ module rx_core #(
     assign gate_test_enable = scan_en || test_mode;
 
     // Datapath reset
+    assign datapath_reset_next = datapath_reset_request || bist_active || (datapath_reset_hold != '0);
+
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             datapath_reset_hold <= DATAPATH_RESET_CYCLES;
-            dp_reset <= 1'b1;
-            dp_reset_tail <= 1'b1;
-            core_ready <= 1'b0;
+            datapath_reset <= 1'b1;
+            sweep_remaining <= 7'(STATE_SWEEP_CYCLES);
         end else begin
             if (datapath_reset_request || bist_active) begin
                 datapath_reset_hold <= DATAPATH_RESET_CYCLES;
             end else if (datapath_reset_hold != '0) begin
                 datapath_reset_hold <= datapath_reset_hold - 4'd1;
             end
-            dp_reset <= datapath_reset_request || bist_active || (datapath_reset_hold != '0);
-            dp_reset_tail <= dp_reset;
-            core_ready <= !clear;
+            datapath_reset <= datapath_reset_next;
+            if (datapath_reset) begin
+                sweep_remaining <= 7'(STATE_SWEEP_CYCLES);
+            end else if (sweep_remaining != '0) begin
+                sweep_remaining <= sweep_remaining - 7'd1;
+            end
         end
     end
 
-    // The tail covers the cycle in which the sweep starts after dp_reset falls
-    assign clear = dp_reset || dp_reset_tail || sweep_busy;
+    // Unit clears
+    // state_port starts its sweep in the first cycle without datapath_reset and runs it for
+    // STATE_SWEEP_CYCLES cycles. sweep_remaining counts the same cycles here, so clear_next is
+    // what sweep_busy will be in the next cycle, and every copy below equals sweep_busy.
+    assign clear_next = datapath_reset_next || datapath_reset || (sweep_remaining > 7'd1);
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            clear_capture <= 1'b1;
+            clear_filter <= 1'b1;
+            clear_fft <= 1'b1;
+            clear_channel <= 1'b1;
+            clear_timing <= 1'b1;
+            clear_decoder <= 1'b1;
+            clear_host <= 1'b1;
+            core_ready <= 1'b0;
+        end else begin
+            clear_capture <= clear_next;
+            clear_filter <= clear_next;
+            clear_fft <= clear_next;
+            clear_channel <= clear_next;
+            clear_timing <= clear_next;
+            clear_decoder <= clear_next;
+            clear_host <= clear_next;
+            core_ready <= !clear_host;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (core_rst_n) begin
+            assert (clear_channel == sweep_busy)
+                else $error("rx_core: unit clear and STATE sweep out of step");
+        end
+    end
 
     // SRAM wrappers
     sram_64x64 u_hist0 (
@@ -343,7 +391,7 @@ module rx_core #(
         .clk          (clk_core),
         .rst_n        (core_rst_n),
         .core_ready   (core_ready),
-        .clear        (clear),
+        .clear        (clear_capture),
         .sample_valid (sample_valid),
         .sample_i     (sample_i),
         .sample_q     (sample_q)
@@ -353,7 +401,7 @@ module rx_core #(
     pfb_filter u_filter (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
-        .clear        (clear),
+        .clear        (clear_filter),
         .enable       (receive_enable),
         .scan_en      (gate_test_enable),
         .sample_valid (sample_valid),
@@ -394,7 +442,7 @@ module rx_core #(
     pfb_fft u_fft (
         .clk            (clk_core),
         .rst_n          (core_rst_n),
-        .clear          (clear),
+        .clear          (clear_fft),
         .scan_en        (gate_test_enable),
         .branch_valid   (branch_valid),
         .branch_index   (branch_index),
@@ -413,7 +461,7 @@ module rx_core #(
     channel_unit u_channel (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
-        .clear         (clear),
+        .clear         (clear_channel),
         .scan_en       (gate_test_enable),
         .channel_valid (channel_valid),
         .channel_index (channel_index),
@@ -432,39 +480,39 @@ module rx_core #(
     );
 
     state_port u_state_port (
-        .clk        (clk_core),
-        .rst_n      (core_rst_n),
-        .dp_reset   (dp_reset),
-        .ch_req     (ch_req),
-        .ch_we      (ch_we),
-        .ch_addr    (ch_addr),
-        .ch_wdata   (ch_wdata),
-        .ch_bm      (ch_bm),
-        .ch_rdata   (ch_rdata),
-        .ch_rvalid  (ch_rvalid),
-        .dec_req    (dec_req),
-        .dec_we     (dec_we),
-        .dec_addr   (dec_addr),
-        .dec_wdata  (dec_wdata),
-        .dec_bm     (dec_bm),
-        .dec_gnt    (dec_gnt),
-        .dec_rdata  (dec_rdata),
-        .dec_rvalid (dec_rvalid),
-        .men        (state_men),
-        .wen        (state_wen),
-        .ren        (state_ren),
-        .addr       (state_addr),
-        .din        (state_din),
-        .bm         (state_bm),
-        .dout       (state_dout),
-        .sweep_busy (sweep_busy)
+        .clk            (clk_core),
+        .rst_n          (core_rst_n),
+        .datapath_reset (datapath_reset),
+        .ch_req         (ch_req),
+        .ch_we          (ch_we),
+        .ch_addr        (ch_addr),
+        .ch_wdata       (ch_wdata),
+        .ch_bm          (ch_bm),
+        .ch_rdata       (ch_rdata),
+        .ch_rvalid      (ch_rvalid),
+        .dec_req        (dec_req),
+        .dec_we         (dec_we),
+        .dec_addr       (dec_addr),
+        .dec_wdata      (dec_wdata),
+        .dec_bm         (dec_bm),
+        .dec_gnt        (dec_gnt),
+        .dec_rdata      (dec_rdata),
+        .dec_rvalid     (dec_rvalid),
+        .men            (state_men),
+        .wen            (state_wen),
+        .ren            (state_ren),
+        .addr           (state_addr),
+        .din            (state_din),
+        .bm             (state_bm),
+        .dout           (state_dout),
+        .sweep_busy     (sweep_busy)
     );
 
     // Timing unit
     timing_unit u_timing (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
-        .clear            (clear),
+        .clear            (clear_timing),
         .scan_en          (gate_test_enable),
         .proj_valid       (proj_valid),
         .proj_channel     (proj_channel),
@@ -498,7 +546,7 @@ module rx_core #(
     ) u_decoder (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
-        .clear               (clear),
+        .clear               (clear_decoder),
         .scan_en             (gate_test_enable),
         .metric_valid        (metric_valid),
         .metric_channel      (metric_channel),
@@ -546,7 +594,7 @@ module rx_core #(
         .host_tx_data           (host_tx_data),
         .host_tx_ready          (host_tx_ready),
         .core_ready             (core_ready),
-        .clear                  (clear),
+        .clear                  (clear_host),
         .bist_active            (bist_active),
         .bist_done              (bist_done),
         .bist_fail              (bist_fail),

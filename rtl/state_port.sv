@@ -1,13 +1,11 @@
 // STATE arbiter and zero sweep. The channel unit owns six fixed cycles of every eight and is
-// never refused, and the decoder gets the cycles it leaves free.
-// The macro pins are a mux of the clients' request flops, so a granted cycle is the macro's
-// access cycle, and read data comes back from one flop at the macro output two cycles later.
-// After a core or datapath reset every word is written with zero before any client is granted.
+// never refused. The decoder's requests cross the long bus into a register slice here and take
+// the cycles the channel leaves free, so no path runs through both units.
 
 module state_port (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        dp_reset,
+    input  logic        datapath_reset,
 
     input  logic        ch_req,
     input  logic        ch_we,
@@ -42,14 +40,14 @@ module state_port (
     logic       sweep_write;
     logic [5:0] sweep_address;
 
-    assign sweep_busy = dp_reset || sweep_active;
-    assign sweep_write = sweep_active && !dp_reset;
+    assign sweep_busy = datapath_reset || sweep_active;
+    assign sweep_write = sweep_active && !datapath_reset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b1;
             sweep_address <= '0;
-        end else if (dp_reset) begin
+        end else if (datapath_reset) begin
             sweep_active <= 1'b1;
             sweep_address <= '0;
         end else if (sweep_active) begin
@@ -60,16 +58,56 @@ module state_port (
         end
     end
 
-    // Grant
-    logic channel_access;
+    // Decoder slice
+    // A request is taken when the slice is empty or leaves in this cycle, and the grant follows
+    // from a flop a cycle later. The request is still up in that cycle, so it is not taken twice.
+    logic        slice_valid;
+    logic        slice_we;
+    logic [5:0]  slice_addr;
+    logic [63:0] slice_wdata;
+    logic [63:0] slice_bm;
+    logic        slice_room;
+    logic        decoder_access;
+    logic        channel_access;
+    logic        take;
+    logic        taken;
 
     assign channel_access = ch_req && !sweep_busy;
-    assign dec_gnt = dec_req && !ch_req && !sweep_busy;
+    assign decoder_access = slice_valid && !ch_req && !sweep_busy;
+    assign slice_room = !slice_valid || decoder_access;
+    assign take = dec_req && !taken && slice_room && !sweep_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slice_valid <= 1'b0;
+            taken <= 1'b0;
+            slice_we <= 1'b0;
+            slice_addr <= '0;
+            slice_wdata <= '0;
+            slice_bm <= '0;
+        end else begin
+            taken <= take;
+            if (sweep_busy) begin
+                slice_valid <= 1'b0;
+            end else if (slice_room) begin
+                slice_valid <= take;
+            end
+            if (slice_room) begin
+                slice_we <= dec_we;
+                slice_addr <= dec_addr;
+                slice_wdata <= dec_wdata;
+                slice_bm <= dec_bm;
+            end
+        end
+    end
+
+    // A request taken just before a reset is dropped with the slice, so its grant is withheld
+    assign dec_gnt = taken && !sweep_busy;
 
     // Macro pins
-    assign men = sweep_write || channel_access || dec_gnt;
-    assign wen = sweep_write || (channel_access && ch_we) || (dec_gnt && dec_we);
-    assign ren = (channel_access && !ch_we) || (dec_gnt && !dec_we);
+    assign men = sweep_write || channel_access || decoder_access;
+    assign wen = sweep_write || (channel_access && ch_we) || (decoder_access && slice_we);
+    assign ren = (channel_access && !ch_we) || (decoder_access && !slice_we);
 
     always_comb begin
         if (sweep_write) begin
@@ -81,9 +119,9 @@ module state_port (
             din = ch_wdata;
             bm = ch_bm;
         end else begin
-            addr = dec_addr;
-            din = dec_wdata;
-            bm = dec_bm;
+            addr = slice_addr;
+            din = slice_wdata;
+            bm = slice_bm;
         end
     end
 
@@ -102,7 +140,7 @@ module state_port (
         end else begin
             read_data <= dout;
             channel_read <= channel_access && !ch_we;
-            decoder_read <= dec_gnt && !dec_we;
+            decoder_read <= decoder_access && !slice_we;
             ch_rvalid <= channel_read;
             dec_rvalid <= decoder_read;
         end
@@ -137,9 +175,9 @@ module state_port (
         if (rst_n) begin
             assert (channel_cycles <= 4'd6)
                 else $error("state_port: channel unit requested in %0d of 8 cycles", channel_cycles);
-            assert (!(dec_gnt && ch_req))
-                else $error("state_port: decoder granted in a channel cycle");
-            // A request loaded before dp_reset rose is still up in its first cycle and is dropped
+            assert (!(decoder_access && ch_req))
+                else $error("state_port: decoder access in a channel cycle");
+            // A request loaded before datapath_reset rose is still up in its first cycle and is dropped
             assert (!(ch_req && sweep_busy && busy_before))
                 else $error("state_port: channel request during reset or sweep");
         end

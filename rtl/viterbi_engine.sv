@@ -1,12 +1,9 @@
-// Four-state Viterbi engine
-//
-// The engine takes one trellis step at a time from the crossbar, runs the add-compare-select in
-// one cycle, writes the four decision bits into its channel's survivor slot and hands the path
-// metrics back for the STATE store. After a reply's last step it keeps the reply: it picks the
-// best end state and reads the decision words back from the newest, one step a cycle. Each
-// 32-bit data word is written into the slot (words 11 to 14) as soon as it is decoded, and the
-// status word (word 15) follows. We accumulate the CRC backwards during the traceback (see
-// crc_power below), so no separate CRC pass is needed.
+// A Viterbi engine takes one trellis step at a time from the crossbar, runs the add-compare-select
+// in one cycle, writes the four decision bits into its channel's survivor slot and hands the path
+// metrics back for the STATE store. After a reply's last step it keeps the reply, reads the
+// decisions back from the newest and writes each decoded data word and then the status word into
+// the slot. The CRC is accumulated backwards during the traceback (see crc_power below), so no
+// separate CRC pass is needed.
 
 module viterbi_engine
     import edgerton_pkg::*;
@@ -77,6 +74,8 @@ module viterbi_engine
     logic          miller;
     logic          truncated;
     logic [3:0][15:0] path;
+    logic [3:0][15:0] path_first;
+    logic [3:0][15:0] path_second;
     logic [3:0]    decisions;
     logic          decision_pending;
     logic          store_pending;
@@ -101,6 +100,7 @@ module viterbi_engine
     logic [3:0]    decisions_next;
     logic [1:0]    best;
     logic [3:0][15:0] path_start;
+    logic [3:0][15:0] path_loaded;
     logic          trace_step;
     logic          data_write;
     logic          trace_read;
@@ -150,30 +150,43 @@ module viterbi_engine
     endfunction
 
     // Add-compare-select
+    // path_first[s] and path_second[s] hold the metrics of the two predecessors of state s, sorted
+    // by trellis when the step is loaded, so the compare sees no trellis multiplexer. The new
+    // metrics go to path in state order.
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            logic [15:0] first_path;
-            logic [15:0] second_path;
             logic [15:0] branch;
-            logic [15:0] sum_first;
-            logic [15:0] sum_second;
-            first_path = path[predecessor(miller, 2'(s), 1'b0)];
-            second_path = path[predecessor(miller, 2'(s), 1'b1)];
             branch = {{3{metrics[13 * s + 12]}}, metrics[13 * s +: 13]};
-            sum_first = first_path + branch;
-            sum_second = second_path + branch;
-            decisions_next[s] = !at_least(first_path, second_path);
-            path_next[s] = decisions_next[s] ? sum_second : sum_first;
+            decisions_next[s] = !at_least(path_first[s], path_second[s]);
+            path_next[s] = decisions_next[s] ? path_second[s] + branch : path_first[s] + branch;
         end
     end
 
-    // Best end state, ties to the lower state
+    // Best end state, ties to the lower state, all six compares side by side
     always_comb begin
-        logic [1:0] low;
-        logic [1:0] high;
-        low = at_least(path[0], path[1]) ? 2'd0 : 2'd1;
-        high = at_least(path[2], path[3]) ? 2'd2 : 2'd3;
-        best = at_least(path[low], path[high]) ? low : high;
+        logic zero_over_one;
+        logic two_over_three;
+        logic zero_over_two;
+        logic zero_over_three;
+        logic one_over_two;
+        logic one_over_three;
+        logic low_wins;
+        zero_over_one = at_least(path[0], path[1]);
+        two_over_three = at_least(path[2], path[3]);
+        zero_over_two = at_least(path[0], path[2]);
+        zero_over_three = at_least(path[0], path[3]);
+        one_over_two = at_least(path[1], path[2]);
+        one_over_three = at_least(path[1], path[3]);
+        if (zero_over_one) begin
+            low_wins = two_over_three ? zero_over_two : zero_over_three;
+        end else begin
+            low_wins = two_over_three ? one_over_two : one_over_three;
+        end
+        if (low_wins) begin
+            best = zero_over_one ? 2'd0 : 2'd1;
+        end else begin
+            best = two_over_three ? 2'd2 : 2'd3;
+        end
     end
 
     // Fixed start metrics of a first step
@@ -181,6 +194,7 @@ module viterbi_engine
         for (int s = 0; s < 4; s++) begin
             path_start[s] = (load_metric[METRIC_START_LSB +: 2] == 2'(s)) ? 16'h0000 : 16'hE000;
         end
+        path_loaded = load_metric[METRIC_FIRST] ? path_start : load_path;
     end
 
     // Traceback step
@@ -294,7 +308,10 @@ module viterbi_engine
             metrics <= load_metric[51:0];
             miller <= load_metric[METRIC_MILLER];
             truncated <= load_metric[METRIC_TRUNCATED];
-            path <= load_metric[METRIC_FIRST] ? path_start : load_path;
+            for (int s = 0; s < 4; s++) begin
+                path_first[s] <= path_loaded[predecessor(load_metric[METRIC_MILLER], 2'(s), 1'b0)];
+                path_second[s] <= path_loaded[predecessor(load_metric[METRIC_MILLER], 2'(s), 1'b1)];
+            end
         end
 
         if (phase == COMPARE) begin
@@ -402,27 +419,29 @@ module viterbi_engine
     assign finish_crc_error = length > 8'd16 && !crc_good;
     assign finish_cycles = cycles;
 
-    // R3: path-metric spread stays below 2^15, checked on the metrics read and on the result
-    function automatic logic spread_fits(input logic [3:0][15:0] values, input logic [51:0] branch,
-                                         input logic code, input logic apply);
-        int offset [4];
-        int result [4];
+    // Path-metric spread below 2^15, on the metrics read and on the result, in full precision
+    function automatic logic spread_fits(input logic [3:0][15:0] first, input logic [3:0][15:0] second,
+                                         input logic [51:0] branch, input logic apply);
+        int result [8];
         int high;
         int low;
         for (int s = 0; s < 4; s++) begin
-            offset[s] = int'($signed(values[s] - values[0]));
-        end
-        for (int s = 0; s < 4; s++) begin
             int first_offset;
             int second_offset;
-            first_offset = offset[predecessor(code, 2'(s), 1'b0)];
-            second_offset = offset[predecessor(code, 2'(s), 1'b1)];
-            result[s] = apply ? ((first_offset >= second_offset ? first_offset : second_offset)
-                                 + int'($signed(branch[13 * s +: 13]))) : offset[s];
+            first_offset = int'($signed(first[s] - first[0]));
+            second_offset = int'($signed(second[s] - first[0]));
+            if (apply) begin
+                result[s] = (first_offset >= second_offset ? first_offset : second_offset)
+                            + int'($signed(branch[13 * s +: 13]));
+                result[s + 4] = result[s];
+            end else begin
+                result[s] = first_offset;
+                result[s + 4] = second_offset;
+            end
         end
         high = result[0];
         low = result[0];
-        for (int s = 1; s < 4; s++) begin
+        for (int s = 1; s < 8; s++) begin
             high = result[s] > high ? result[s] : high;
             low = result[s] < low ? result[s] : low;
         end
@@ -439,8 +458,8 @@ module viterbi_engine
 
     always_ff @(posedge clk) begin
         if (rst_n && !clear && phase == COMPARE) begin
-            assert (spread_fits(path, metrics, miller, 1'b0) && spread_fits(path, metrics, miller, 1'b1))
-            else $error("R3: path-metric spread reached 2^15 on channel %0d step %0d", channel, step);
+            assert (spread_fits(path_first, path_second, metrics, 1'b0) && spread_fits(path_first, path_second, metrics, 1'b1))
+            else $error("path-metric spread reached 2^15 on channel %0d step %0d", channel, step);
         end
     end
 

@@ -13,7 +13,7 @@ module channel_unit_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
-    logic dp_reset = 1'b0;
+    logic datapath_reset = 1'b0;
     logic clear;
 
     always #3.676 clk = ~clk;
@@ -52,7 +52,7 @@ module channel_unit_tb;
     logic [63:0] dout;
     logic        sweep_busy;
 
-    assign clear = dp_reset || sweep_busy;
+    assign clear = datapath_reset || sweep_busy;
 
     channel_unit dut (
         .clk           (clk),
@@ -76,32 +76,32 @@ module channel_unit_tb;
     );
 
     state_port u_state_port (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .dp_reset   (dp_reset),
-        .ch_req     (state_req),
-        .ch_we      (state_we),
-        .ch_addr    (state_addr),
-        .ch_wdata   (state_wdata),
-        .ch_bm      (state_bm),
-        .ch_rdata   (state_rdata),
-        .ch_rvalid  (state_rvalid),
-        .dec_req    (dec_req),
-        .dec_we     (dec_we),
-        .dec_addr   (dec_addr),
-        .dec_wdata  (dec_wdata),
-        .dec_bm     (dec_bm),
-        .dec_gnt    (dec_gnt),
-        .dec_rdata  (dec_rdata),
-        .dec_rvalid (dec_rvalid),
-        .men        (men),
-        .wen        (wen),
-        .ren        (ren),
-        .addr       (addr),
-        .din        (din),
-        .bm         (bm),
-        .dout       (dout),
-        .sweep_busy (sweep_busy)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .datapath_reset (datapath_reset),
+        .ch_req         (state_req),
+        .ch_we          (state_we),
+        .ch_addr        (state_addr),
+        .ch_wdata       (state_wdata),
+        .ch_bm          (state_bm),
+        .ch_rdata       (state_rdata),
+        .ch_rvalid      (state_rvalid),
+        .dec_req        (dec_req),
+        .dec_we         (dec_we),
+        .dec_addr       (dec_addr),
+        .dec_wdata      (dec_wdata),
+        .dec_bm         (dec_bm),
+        .dec_gnt        (dec_gnt),
+        .dec_rdata      (dec_rdata),
+        .dec_rvalid     (dec_rvalid),
+        .men            (men),
+        .wen            (wen),
+        .ren            (ren),
+        .addr           (addr),
+        .din            (din),
+        .bm             (bm),
+        .dout           (dout),
+        .sweep_busy     (sweep_busy)
     );
 
     sram_64x64 u_state (
@@ -337,11 +337,11 @@ module channel_unit_tb;
         pushed++;
     endtask
 
-    task automatic datapath_reset();
+    task automatic pulse_datapath_reset();
         @(negedge clk);
-        dp_reset = 1'b1;
+        datapath_reset = 1'b1;
         repeat (4) @(negedge clk);
-        dp_reset = 1'b0;
+        datapath_reset = 1'b0;
         @(posedge clk);
         while (sweep_busy) begin
             @(posedge clk);
@@ -420,7 +420,7 @@ module channel_unit_tb;
                 @(posedge clk);
             end
             if (clear_next) begin
-                datapath_reset();
+                pulse_datapath_reset();
             end
         end
         repeat (64) @(posedge clk);

@@ -13,6 +13,8 @@ module decoder_tb #(
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic clear = 1'b0;
+    logic decoder_clear;
+    logic sweep_busy;
 
     always #3.676 clk = ~clk;
 
@@ -54,7 +56,7 @@ module decoder_tb #(
     ) dut (
         .clk                 (clk),
         .rst_n               (rst_n),
-        .clear               (clear),
+        .clear               (decoder_clear),
         .scan_en             (1'b0),
         .metric_valid        (metric_valid),
         .metric_channel      (metric_channel),
@@ -65,7 +67,7 @@ module decoder_tb #(
         .state_wdata         (state_wdata),
         .state_bm            (state_bm),
         .state_gnt           (state_gnt),
-        .state_rdata         (state_rdata),
+        .state_rdata         (bad_state ? 64'h0000_C000_4000_0000 : state_rdata),
         .state_rvalid        (state_rvalid),
         .surv_men            (surv_men),
         .surv_wen            (surv_wen),
@@ -110,34 +112,91 @@ module decoder_tb #(
         );
     end
 
-    // STATE port: two free cycles in eight, read data two cycles after the grant
-    logic [63:0] state_memory [64];
+    // STATE port with a channel stand-in that takes six cycles of every eight. As in the core,
+    // the tb's clear is the datapath reset and the decoder stays in clear through the sweep.
+    logic        channel_req;
+    logic        channel_we;
+    logic [5:0]  channel_addr;
     logic [2:0]  slot_phase;
-    logic [63:0] state_pipe;
-    logic        state_pipe_valid;
+    logic [3:0]  channel_turn;
+    logic        state_men;
+    logic        state_wen;
+    logic        state_ren;
+    logic [5:0]  state_macro_addr;
+    logic [63:0] state_din;
+    logic [63:0] state_macro_bm;
+    logic [63:0] state_dout;
+    logic [63:0] channel_rdata;
+    logic        channel_rvalid;
     logic        bad_state;
     int          cycle;
 
-    assign state_gnt = state_req && (slot_phase == 3'd2 || slot_phase == 3'd6);
-
-    initial begin
-        for (int w = 0; w < 64; w++) begin
-            state_memory[w] = '0;
-        end
-    end
+    assign decoder_clear = clear || sweep_busy;
 
     always @(posedge clk) begin
-        slot_phase <= rst_n ? slot_phase + 3'd1 : 3'd0;
-        state_pipe_valid <= state_gnt && !state_we;
-        state_rvalid <= state_pipe_valid;
-        state_rdata <= state_pipe;
-        if (state_gnt && state_we) begin
-            state_memory[state_addr] <= (state_memory[state_addr] & ~state_bm) | (state_wdata & state_bm);
-        end
-        if (state_gnt && !state_we) begin
-            state_pipe <= bad_state ? 64'h0000_C000_4000_0000 : state_memory[state_addr];
+        if (!rst_n) begin
+            slot_phase <= '0;
+            channel_turn <= '0;
+            channel_req <= 1'b0;
+            channel_we <= 1'b0;
+            channel_addr <= '0;
+        end else begin
+            slot_phase <= slot_phase + 3'd1;
+            if (slot_phase == 3'd7) begin
+                channel_turn <= channel_turn + 4'd1;
+            end
+            channel_req <= !sweep_busy && slot_phase != 3'd3 && slot_phase != 3'd4;
+            channel_we <= slot_phase == 3'd2 || slot_phase >= 3'd5;
+            channel_addr <= {channel_turn, 2'(slot_phase % 3)};
         end
     end
+
+    state_port u_state_port (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .datapath_reset (clear),
+        .ch_req         (channel_req),
+        .ch_we          (channel_we),
+        .ch_addr        (channel_addr),
+        .ch_wdata       ({2{cycle}}),
+        .ch_bm          ('1),
+        .ch_rdata       (channel_rdata),
+        .ch_rvalid      (channel_rvalid),
+        .dec_req        (state_req),
+        .dec_we         (state_we),
+        .dec_addr       (state_addr),
+        .dec_wdata      (state_wdata),
+        .dec_bm         (state_bm),
+        .dec_gnt        (state_gnt),
+        .dec_rdata      (state_rdata),
+        .dec_rvalid     (state_rvalid),
+        .men            (state_men),
+        .wen            (state_wen),
+        .ren            (state_ren),
+        .addr           (state_macro_addr),
+        .din            (state_din),
+        .bm             (state_macro_bm),
+        .dout           (state_dout),
+        .sweep_busy     (sweep_busy)
+    );
+
+    sram_64x64 u_state (
+        .clk       (clk),
+        .men       (state_men),
+        .wen       (state_wen),
+        .ren       (state_ren),
+        .addr      (state_macro_addr),
+        .din       (state_din),
+        .bm        (state_macro_bm),
+        .dout      (state_dout),
+        .bist_en   (1'b0),
+        .bist_men  (1'b0),
+        .bist_wen  (1'b0),
+        .bist_ren  (1'b0),
+        .bist_addr (6'd0),
+        .bist_din  (64'd0),
+        .bist_bm   (64'd0)
+    );
 
     // Vectors
     logic [127:0] stimulus [MAX_EVENTS];
@@ -155,6 +214,11 @@ module decoder_tb #(
     int           expect_drop;
     int           expect_aborted;
     int           max_clear;
+    int           clear_on_write;
+    int           pulse_at;
+    int           reopen_at;
+    int           expect_overflow;
+    bit           clear_mode;
     int           errors;
 
     initial begin
@@ -170,6 +234,11 @@ module decoder_tb #(
         if (!$value$plusargs("expect_drop=%d", expect_drop)) expect_drop = 0;
         if (!$value$plusargs("expect_aborted=%d", expect_aborted)) expect_aborted = 0;
         if (!$value$plusargs("max_clear=%d", max_clear)) max_clear = 0;
+        if (!$value$plusargs("clear_on_write=%d", clear_on_write)) clear_on_write = 0;
+        if (!$value$plusargs("pulse_at=%d", pulse_at)) pulse_at = 0;
+        if (!$value$plusargs("reopen_at=%d", reopen_at)) reopen_at = 0;
+        if (!$value$plusargs("expect_overflow=%d", expect_overflow)) expect_overflow = 0;
+        clear_mode = clear_after_words != 0 || clear_on_write != 0;
         bad_state = $test$plusargs("bad_state");
         $readmemh(stim_file, stimulus);
         $readmemh(expect_file, expected);
@@ -222,11 +291,20 @@ module decoder_tb #(
     int          finished_before_clear;
     int          sent_before_clear;
     int          clear_age;
-    int          state_seen;
+    int          decision_writes;
+
+    // After clear, pulse_at lets exactly one word move, then the host stalls until reopen_at
+    bit pulse_done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             rec_ready <= 1'b0;
+            pulse_done <= 1'b0;
+        end else if (pulse_at != 0 && clear_started != 0 && cycle < reopen_at) begin
+            if (rec_valid && rec_ready) begin
+                pulse_done <= 1'b1;
+            end
+            rec_ready <= cycle + 1 >= pulse_at && !pulse_done && !(rec_valid && rec_ready);
         end else if (ready_mode == "hold" && cycle < release_at) begin
             rec_ready <= 1'b0;
         end else if (clear_after_words != 0 && clear_started == 0) begin
@@ -278,6 +356,7 @@ module decoder_tb #(
             errors <= 0;
             clear_started <= 0;
             clear_age <= 0;
+            decision_writes <= 0;
             finished_before_clear <= 0;
             sent_before_clear <= 0;
             delivered_before_clear <= -1;
@@ -303,8 +382,15 @@ module decoder_tb #(
                 longest_clear <= int'(clear_cycles);
             end
 
-            // Clear once enough words have left, for clear_length cycles
-            if (clear_after_words != 0 && clear_started == 0 && words_taken == clear_after_words) begin
+            // Clear once enough words have left, or right after a chosen decision write, for
+            // clear_length cycles
+            if ((dut.u_xbar.bank_accept & dut.u_xbar.bank_decision) != '0) begin
+                decision_writes <= decision_writes + 1;
+            end
+            if (clear_started == 0
+                && ((clear_after_words != 0 && words_taken == clear_after_words)
+                    || (clear_on_write != 0 && decision_writes + 1 == clear_on_write
+                        && (dut.u_xbar.bank_accept & dut.u_xbar.bank_decision) != '0))) begin
                 clear <= 1'b1;
                 clear_started <= cycle;
                 clear_age <= 0;
@@ -315,10 +401,12 @@ module decoder_tb #(
                 if (clear_age + 1 >= clear_length) begin
                     clear <= 1'b0;
                 end
-                if (clear_age >= 1 && (surv_men != 2'b00 || state_req)) begin
-                    $display("ERROR: memory access %0d cycles into clear", clear_age);
-                    errors <= errors + 1;
-                end
+            end
+
+            // No STATE request and no survivor access in any cycle of clear
+            if (decoder_clear && (surv_men != 2'b00 || surv_wen != 2'b00 || surv_ren != 2'b00 || state_req)) begin
+                $display("ERROR: memory access in clear at cycle %0d", cycle);
+                errors <= errors + 1;
             end
 
             if (rec_valid && rec_ready) begin
@@ -369,7 +457,7 @@ module decoder_tb #(
         end
         unmatched_discardable = 0;
         unmatched_required = 0;
-        if (clear_after_words != 0 && discards != finished_before_clear - sent_before_clear - aborted) begin
+        if (clear_mode && discards != finished_before_clear - sent_before_clear - aborted) begin
             $display("ERROR: %0d records discarded, %0d finished, %0d sent and %0d aborted before clear",
                      discards, finished_before_clear, sent_before_clear, aborted);
             errors++;
@@ -384,7 +472,7 @@ module decoder_tb #(
                 end
             end
         end
-        if (clear_after_words == 0 && unmatched_discardable != discards) begin
+        if (!clear_mode && unmatched_discardable != discards) begin
             $display("ERROR: %0d records discarded, %0d counted", unmatched_discardable, discards);
             errors++;
         end
@@ -396,8 +484,8 @@ module decoder_tb #(
             $display("ERROR: %0d aborted records, %0d expected", aborted, expect_aborted);
             errors++;
         end
-        if (overflows != 0) begin
-            $display("ERROR: %0d queue overflows", overflows);
+        if (overflows != expect_overflow) begin
+            $display("ERROR: %0d queue overflows, %0d expected", overflows, expect_overflow);
             errors++;
         end
         if (max_clear != 0 && (longest_clear == 0 || longest_clear > max_clear)) begin

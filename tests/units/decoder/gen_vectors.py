@@ -156,7 +156,7 @@ def clear_mid_traffic(name, seed):
 
 
 def overflow(name, seed):
-    """Bad input: four metrics for one channel in four cycles. R7 must fire."""
+    """Bad input: four metrics for one channel in four cycles. The overflow check must fire."""
     case = Case(name, seed)
     words = decoder.make_reply(case.rng, 20, "fm0")
     for index, word in enumerate(words[:4]):
@@ -167,11 +167,58 @@ def overflow(name, seed):
 
 
 def bad_state(name, seed):
-    """Bad input: STATE returns path metrics spread by 32,768. R3 must fire."""
+    """Bad input: STATE returns path metrics spread by 32,768. The spread check must fire."""
     case = Case(name, seed)
     words = decoder.make_reply(case.rng, 20, "random")
     case.reply(1, 5, 2, words)
     case.args = ["+ready=random", "+bad_state"]
+    return case
+
+
+def clear_after_write(name, seed):
+    """Clear rises in the cycle after a decision write has been accepted."""
+    case = Case(name, seed)
+    for channel in range(4):
+        words = decoder.make_reply(case.rng, 40, "fm0")
+        case.reply(channel, 5, 1, words, discardable=True)
+    for channel in range(8):
+        words = decoder.make_reply(case.rng, case.rng.randint(20, 60), "m4")
+        case.reply(channel, 60, 2, words)
+    case.args = ["+ready=random", "+clear_on_write=40", "+clear_length=80"]
+    return case
+
+
+def clear_on_status(name, seed):
+    """Clear while a status word is on offer and the host stalls until two new records wait."""
+    case = Case(name, seed)
+    channel = 5
+    frame = 0
+    for flags in (False, True):
+        words = decoder.make_reply(case.rng, 20, "fm0")
+        frame = case.reply(channel, frame, 1, words, discardable=flags) + 4
+    release = cycle_of(50, 0)
+    frame = 60
+    for _ in range(2):
+        words = decoder.make_reply(case.rng, 20, "fm0")
+        frame = case.reply(channel, frame, 1, words) + 4
+    pulse = cycle_of(frame + 4, 0)
+    words = decoder.make_reply(case.rng, 20, "fm0")
+    frame = case.reply(channel, frame + 8, 1, words, dropped=True)
+    case.release = cycle_of(frame + 8, 0)
+    case.args = ["+ready=hold", "+release_at=%d" % release, "+clear_after_words=9",
+                 "+clear_length=80", "+pulse_at=%d" % pulse, "+reopen_at=%d" % case.release,
+                 "+expect_aborted=1", "+expect_drop=1"]
+    return case
+
+
+def overflow_last(name, seed):
+    """A reply's last step is lost to a full queue. The clear time must still be measured."""
+    case = Case(name, seed)
+    for index, word in enumerate(decoder.make_reply(case.rng, 4, "fm0")):
+        case.events.append((RESET_CYCLES + 10 + index, 0, word))
+    words = decoder.make_reply(case.rng, 20, "fm0")
+    case.reply(3, 10, 1, words)
+    case.args = ["+ready=random", "+expect_overflow=2", "+max_clear=400"]
     return case
 
 
@@ -190,6 +237,9 @@ def main():
         clear_mid_traffic("clear", 10),
         overflow("overflow", 11),
         bad_state("bad_state", 12),
+        clear_after_write("clear_write", 14),
+        clear_on_status("clear_status", 15),
+        overflow_last("overflow_last", 16),
     ]
     for case in cases:
         case.write()

@@ -8,7 +8,9 @@ KIT=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
 
 SOURCES="$ROOT/rtl/edgerton_pkg.sv $ROOT/rtl/lib/clock_gate.sv $ROOT/rtl/lib/sram_256x32.sv
- $KIT/RM_IHPSG13_1P_256x32_c2_bm_bist.v $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ $ROOT/rtl/lib/sram_64x64.sv $KIT/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+ $KIT/RM_IHPSG13_1P_64x64_c2_bm_bist.v $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ $ROOT/rtl/state_port.sv
  $HERE/clock_gate_cell.sv $ROOT/rtl/metric_queues.sv $ROOT/rtl/decoder_alloc.sv
  $ROOT/rtl/decoder_xbar.sv $ROOT/rtl/viterbi_engine.sv $ROOT/rtl/record_reader.sv
  $ROOT/rtl/decoder.sv $HERE/decoder_tb.sv"
@@ -31,13 +33,22 @@ engines_of() {
 # Runs that feed a bad input and must stop on the named assertion
 must_fail() {
     case "$1" in
-        overflow) echo "R7:" ;;
-        bad_state) echo "R3:" ;;
+        overflow) echo "metric queue overflow" ;;
+        bad_state) echo "path-metric spread" ;;
         *) echo "" ;;
     esac
 }
 
-TESTS=${*:-"random fm0 miller short end16 end16_e3 end16_e5 end16_e6 mixed_e3 drop clear overflow bad_state"}
+# Runs that must report the named assertion and still pass every other check
+must_report() {
+    case "$1" in
+        overflow_last) echo "metric queue overflow" ;;
+        *) echo "" ;;
+    esac
+}
+
+TESTS=${*:-"random fm0 miller short end16 end16_e3 end16_e5 end16_e6 mixed_e3 drop clear clear_write clear_status
+ overflow_last overflow bad_state"}
 for engines in $(for test in $TESTS; do engines_of "$test"; done | sort -u); do
     build "$engines"
 done
@@ -47,9 +58,20 @@ cd "$HERE"
 for test in $TESTS; do
     engines=$(engines_of "$test")
     log="$BUILD/$test.log"
-    timeout 120 "$BUILD/obj_$engines/decoder_tb" $(cat "vectors/$test.args") > "$log" 2>&1 || true
     marker=$(must_fail "$test")
-    if [ -n "$marker" ]; then
+    reported=$(must_report "$test")
+    limit=""
+    [ -n "$reported" ] && limit="+verilator+error+limit+100"
+    timeout 120 "$BUILD/obj_$engines/decoder_tb" $(cat "vectors/$test.args") $limit > "$log" 2>&1 || true
+    if [ -n "$reported" ]; then
+        if grep -q "$reported" "$log" && [ "$(grep "^BENCH" "$log" | tail -1)" = "BENCH PASS" ] \
+            && ! grep -q "BENCH FAIL\|ERROR" "$log"; then
+            result="PASS (reported $reported as it must) $(grep FIGURE "$log" | tr '\n' ' ')"
+        else
+            result="FAIL"
+            failed=1
+        fi
+    elif [ -n "$marker" ]; then
         if grep -q "$marker" "$log"; then
             result="PASS (stopped on $marker as it must)"
         else

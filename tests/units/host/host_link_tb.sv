@@ -463,6 +463,22 @@ module host_link_tb;
         $display("FIRST_SAMPLE_I after the datapath reset reads %h", data);
         if (data != sample_first || data[15:8] != 8'hF8) fail("FIRST_SAMPLE_I is not the first sample after clear");
 
+        // A read that reaches the core during clear is answered at once, with STATUS[2] set
+        send_nibble(HOST_READ);
+        send_nibble(REG_STATUS[7:4]);
+        send_nibble(REG_STATUS[3:0]);
+        @(posedge clk);
+        #1 clear_extra = 1'b1;
+        repeat (200) @(posedge host_clk);
+        if (answers.size() == 0) begin
+            fail("a read of STATUS waited for the end of clear");
+        end else if (answers[0][23:16] !== REG_STATUS || answers[0][2:1] !== 2'b10) begin
+            fail($sformatf("STATUS during clear reads %h, expected bit 2 set and bit 1 clear", answers[0][15:0]));
+        end
+        clear_extra = 1'b0;
+        wait (answers.size() != 0);
+        void'(answers.pop_front());
+
         // BIST: coefficients lost, ready low throughout
         bist_active = 1'b1;
         repeat (200) @(posedge host_clk);

@@ -1,7 +1,7 @@
 // Unit testbench of the memory BIST, with the kit's SRAM models
 // +test=pass: clean macros, two BIST runs in mid-traffic
 // +test=stuck_hist0, +test=stuck_proj1, +test=stuck_surv0: one bit held in one macro, bist_fail expected
-// +test=intrude: a unit accesses a macro next to the A_BIST_EN edge, the R6 assertion must fire
+// +test=intrude: a unit accesses a macro next to the A_BIST_EN edge, the A_BIST_EN assertion must fire
 
 `timescale 1ns/1ps
 

@@ -21,7 +21,7 @@ module edgerton_rx (
     output wire        bist_fail
 );
 
-    localparam int NUM_ENGINES = 4;
+    localparam int NUM_ENGINES = 3;
 
     logic        core_adc_clk;
     logic [11:0] core_adc_data;

@@ -5,7 +5,7 @@
 // Each unit gets its own clear flop, decided a cycle ahead, so that the unit's enables start at a flop.
 
 module rx_core #(
-    parameter int NUM_ENGINES = 4
+    parameter int NUM_ENGINES = 3
 ) (
     input  logic        clk_core,
     input  logic        rst_n,

@@ -504,9 +504,11 @@ through the real ``state_port`` beside a channel stand-in that takes six cycles 
 eight. As in the core, the testbench's clear is the port's datapath reset, and the
 decoder stays in clear through the sweep that follows. It checks every record word for
 word against the model (sequence numbers by count), the drop, discard, abort and
-overflow counts, the traceback time, where set the clear time, and that no STATE
-request or survivor access happens in any cycle of clear. The host side takes words at
-random, or holds ``rec_ready`` low and then releases it.
+overflow counts, the traceback time, where set the clear time and the longest queue wait
+of an ordinary step, and that no STATE request or survivor access happens in any cycle
+of clear. The queue wait runs from the push of a metric word to its pop and leaves out
+flagged last steps, which may wait for an engine. The host side takes words at random,
+or holds ``rec_ready`` low and then releases it.
 
 .. list-table:: Unit testbench runs
    :header-rows: 1
@@ -562,6 +564,18 @@ random, or holds ``rec_ready`` low and then releases it.
      - 15 replies end together while channel 15 receives FM0 every 544 cycles
      - 153
      - 773
+   * - priority_e3
+     - 3
+     - 15 last steps 2 cycles apart while channel 15 receives a metric every 272
+       cycles, ordinary steps wait at most 300 cycles
+     - 153
+     - 779
+   * - restart_e3
+     - 3
+     - two noise-free Miller replies on channel 6, the second starting in S3 where
+       the first left S2 ahead
+     - 50
+     - 51
    * - drop
      - 4
      - records held back, a third reply on one channel is dropped
@@ -609,15 +623,80 @@ seen to fail with the earlier logic put back. Without the gate on the enables a
 survivor access came in the first cycle of clear. Without the abort of a status word
 on offer that word left without its aborted bit and the stalled host freed a slot that
 held a waiting record, so the third reply was not dropped. With every last step
-counted the clear time was never measured again after the lost one. The STATE check
-fired on a copy that forgets the reads of channel 5 in flight. In earlier versions the
-6-cycle, traceback and slot checks were seen to fail on changed copies of the engine
-(decision writes held back, a traceback read allowed ahead of the decision write, data
-words written 40 steps early), and the length check with 131 steps on one channel.
-Those were not repeated with the STATE slice. None of these copies is kept.
+counted the clear time was never measured again after the lost one.
 
-The allocator's two-level order is exercised by the mixed run but is not shown to be
-needed there, because a plain round robin would also keep that queue below overflow.
+Two runs check the allocator's order and the fixed start metrics. Each was also run on
+a copy of the RTL with that logic taken out.
+
+.. list-table:: Directed runs with and without the logic they check
+   :header-rows: 1
+   :widths: 14 22 26 38
+
+   * - Run
+     - Logic taken out
+     - On the design
+     - On the copy
+   * - priority_e3
+     - one round robin over ordinary and last steps
+     - passes, longest ordinary wait 120 cycles, no metric lost
+     - channel 15 waits 728 cycles, its third metric after the last steps is lost
+       (overflow assertion, one ``stat_queue_overflow`` pulse) and its record comes out
+       with 89 bits and a bad CRC
+   * - restart_e3
+     - the engine loads STATE's metrics on a ``first`` step
+     - passes, both records match
+     - the second reply decodes as 1, 1 for its first two bits instead of 0, 0, and
+       its CRC fails
+
+priority_e3 needs a metric period shorter than a real tag's. With a plain round robin
+channel 15 is served only after the fifteen last steps, that is after five tracebacks of
+about 150 cycles. That is less than the two metric periods of a 250 kHz FM0 reply
+(1,088 cycles, or 1,036 at +5%), so at the real rate no metric is lost: the copy passes
+mixed_e3, with ordinary steps waiting up to 646 cycles against 110 in the design. The run
+therefore sends channel 15 a metric every 272 cycles. Against the measured tracebacks
+this is the ratio of 544 cycles to the traceback budget of 300, where five tracebacks
+take 1,500 cycles and a plain round robin would lose metrics at the real rate. The
+run's wait limit of 300 cycles, one traceback, would also fail the copy at the real
+rate.
+
+In restart_e3 the first reply ends in a run of ones with S2 at its second-last step and
+S3 at its last. STATE keeps the metrics after the second-last step, because the last
+store is left out, and those are S1 to S4 = -4000, 0, -12000, -16000 relative to S2.
+Started from them, the second reply's first step (S1, branch metrics 4000, 0, 0, -4000)
+leaves S3 ahead by 4000, and the traceback follows it. From the fixed start metrics S1
+leads by 4000 after that step. The fm0 and miller runs also fail on this copy, because
+their replies start from whatever metrics STATE holds.
+
+Every assertion was seen to fire on a copy with a planted fault, in the fm0 or
+end16_e3 run unless noted. None of these copies is kept.
+
+.. list-table:: Assertions fired on planted faults
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Planted fault
+   * - 6 cycles
+     - the engine raises its decision-write request 3 cycles after the compare
+   * - spread
+     - a ``first`` step loads 0x8000 instead of 0xE000 for the states other than the
+       start state
+   * - overflow
+     - one round robin over ordinary and last steps (priority_e3)
+   * - traceback
+     - the engine holds its last decision write back for the BEST cycle and lets its
+       first traceback read go ahead of it
+   * - slot
+     - data words are written 40 steps early (end16_e3)
+   * - STATE
+     - the crossbar forgets the reads of channel 5 in flight
+   * - length
+     - a ``first`` step does not restart the step count, so a channel's second reply
+       runs past 128 steps (fm0)
+
+The overflow and bad_state runs fire the overflow and spread checks from bad input on
+the design itself.
+
 The runs check the decoder alone, with metric words made by the model. The decoder
 together with the timing unit and the host link is left to the top-level testbench.
 

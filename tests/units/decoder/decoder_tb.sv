@@ -218,6 +218,7 @@ module decoder_tb #(
     int           pulse_at;
     int           reopen_at;
     int           expect_overflow;
+    int           max_wait;
     bit           clear_mode;
     int           errors;
 
@@ -238,6 +239,7 @@ module decoder_tb #(
         if (!$value$plusargs("pulse_at=%d", pulse_at)) pulse_at = 0;
         if (!$value$plusargs("reopen_at=%d", reopen_at)) reopen_at = 0;
         if (!$value$plusargs("expect_overflow=%d", expect_overflow)) expect_overflow = 0;
+        if (!$value$plusargs("max_wait=%d", max_wait)) max_wait = 0;
         clear_mode = clear_after_words != 0 || clear_on_write != 0;
         bad_state = $test$plusargs("bad_state");
         $readmemh(stim_file, stimulus);
@@ -311,6 +313,32 @@ module decoder_tb #(
             rec_ready <= words_taken + 1 < clear_after_words || (words_taken + 1 == clear_after_words && !(rec_valid && rec_ready));
         end else begin
             rec_ready <= 1'($urandom_range(1, 0));
+        end
+    end
+
+    // Queue waits of steps other than flagged last steps, which may wait for a free engine
+    int arrival [16][2];
+    int longest_wait;
+    int long_waits;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            longest_wait <= 0;
+            long_waits <= 0;
+        end else begin
+            for (int c = 0; c < 16; c++) begin
+                if (dut.u_queues.load0[c]) arrival[c][0] <= cycle;
+                if (dut.u_queues.load1[c]) arrival[c][1] <= cycle;
+                if (dut.queue_pop[c] && !dut.head_last[c]) begin
+                    int waited;
+                    waited = cycle - arrival[c][dut.u_queues.read_pointer[c]];
+                    if (waited > longest_wait) longest_wait <= waited;
+                    if (max_wait != 0 && waited > max_wait) begin
+                        $display("ERROR: channel %0d metric waited %0d cycles in its queue", c, waited);
+                        long_waits <= long_waits + 1;
+                    end
+                end
+            end
         end
     end
 
@@ -500,7 +528,8 @@ module decoder_tb #(
                  NUM_ENGINES, records, crc_errors, drops, discards, aborted);
         $display("FIGURE traceback_cycles %0d", longest_traceback);
         $display("FIGURE clear_cycles %0d", longest_clear);
-        if (errors + unmatched_required == 0) begin
+        $display("FIGURE queue_wait %0d", longest_wait);
+        if (errors + long_waits + unmatched_required == 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");

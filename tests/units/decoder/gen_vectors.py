@@ -35,14 +35,17 @@ class Case:
 
     def reply(self, channel, first_frame, period, words, discardable=False, dropped=False):
         """Queue one reply's metrics, one each period frames, and its expected record."""
-        for index, word in enumerate(words):
-            cycle = cycle_of(first_frame + index * period, channel)
+        cycles = [cycle_of(first_frame + index * period, channel) for index in range(len(words))]
+        self.reply_at(channel, cycles, words, discardable, dropped)
+        return first_frame + len(words) * period
+
+    def reply_at(self, channel, cycles, words, discardable=False, dropped=False):
+        for cycle, word in zip(cycles, words):
             self.events.append((cycle, channel, word))
             self.last_cycle = max(self.last_cycle, cycle)
         if not dropped:
             record = decoder.decode_record(words, channel)
             self.expected.append((int(discardable), record))
-        return first_frame + len(words) * period
 
     def write(self):
         os.makedirs(VECTORS, exist_ok=True)
@@ -115,6 +118,67 @@ def mixed(name, seed):
     words = decoder.make_reply(case.rng, 90, "fm0")
     case.reply(15, end_frame - 4 * 60, 4, words)
     case.args = ["+ready=random", "+max_clear=1800"]
+    return case
+
+
+def priority(name, seed, period):
+    """Fifteen last steps arrive two cycles apart while channel 15 keeps receiving FM0.
+
+    Channel 15 sends a metric every period cycles. At 272 cycles against tracebacks of about
+    150 it stands for 544 cycles against the 300-cycle traceback budget. A plain round robin
+    serves channel 15 only after the fifteen tracebacks, in the fifth round, by which time its
+    third metric has found the queue full.
+    """
+    case = Case(name, seed)
+    end = cycle_of(300, 0)
+    for channel in range(15):
+        words = decoder.make_reply(case.rng, 128, case.rng.choice(("fm0", "m4")))
+        count = len(words)
+        cycles = [end + 2 * channel - 2 * FRAME * (count - 1 - index) for index in range(count)]
+        case.reply_at(channel, cycles, words)
+    # Channel 15's 31st metric comes 10 cycles after the last of the last steps
+    words = decoder.make_reply(case.rng, 90, "fm0")
+    first = end + 2 * 14 + 10 - 30 * period
+    case.reply_at(15, [first + index * period for index in range(len(words))], words)
+    case.args = ["+ready=random", "+max_clear=1800", "+max_wait=300"]
+    return case
+
+
+def clean_metrics(states):
+    """Noise-free branch metrics: 4000 for the sent symbol, 0 orthogonal, -4000 inverse."""
+    metrics = []
+    for state in states:
+        sent = decoder.STATE_LEVELS[state]
+        metrics.append([2000 * (sent[0] * level[0] + sent[1] * level[1])
+                        for level in decoder.STATE_LEVELS])
+    return metrics
+
+
+def restart(name, seed):
+    """A Miller reply whose path metrics favour S2 is followed on its channel by one from S3.
+
+    The first reply ends in a run of ones with S2 at its second-last step, so STATE holds
+    S1..S4 = -4000, 0, -12000, -16000 (the last step is never stored). The second reply
+    starts in S3 with data 0, 0. Started from those metrics instead of the fixed ones, the
+    first two bits decode as 1, 1 and the CRC fails.
+    """
+    case = Case(name, seed)
+    channel = 6
+    while True:
+        bits = decoder.crc16_append([case.rng.getrandbits(1) for _ in range(16)])
+        start = case.rng.choice((1, 2))
+        states = decoder.encode_states(bits, start, 1)
+        if bits[-4:] == [1, 1, 1, 1] and states[-2:] == [1, 2]:
+            break
+    words = decoder.reply_words(clean_metrics(states), start, 1, False)
+    frame = case.reply(channel, 10, 2, words)
+    bits = decoder.crc16_append([0, 0] + [case.rng.getrandbits(1) for _ in range(14)])
+    states = decoder.encode_states(bits, 2, 1)
+    assert states[:2] == [0, 3]
+    words = decoder.reply_words(clean_metrics(states), 2, 1, False)
+    assert decoder.decode(words) == bits
+    case.reply(channel, frame + 20, 2, words)
+    case.args = ["+ready=random"]
     return case
 
 
@@ -240,6 +304,8 @@ def main():
         clear_after_write("clear_write", 14),
         clear_on_status("clear_status", 15),
         overflow_last("overflow_last", 16),
+        priority("priority_e3", 17, 2 * FRAME),
+        restart("restart_e3", 18),
     ]
     for case in cases:
         case.write()

@@ -47,8 +47,8 @@ must_report() {
     esac
 }
 
-TESTS=${*:-"random fm0 miller short end16 end16_e3 end16_e5 end16_e6 mixed_e3 drop clear clear_write clear_status
- overflow_last overflow bad_state"}
+TESTS=${*:-"random fm0 miller short end16 end16_e3 end16_e5 end16_e6 mixed_e3 priority_e3 restart_e3 drop clear
+ clear_write clear_status overflow_last overflow bad_state"}
 for engines in $(for test in $TESTS; do engines_of "$test"; done | sort -u); do
     build "$engines"
 done

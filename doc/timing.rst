@@ -49,7 +49,7 @@ corrections turn this into a phase error in accumulator units:
 
 The phase moves by the error shifted right by 2 while searching and by 3 while the last four
 half-bits look like pilot or a reply is under way. The frequency offset integrates the error
-shifted right by ``5 + 8 - L`` while the pilot shows and by ``8 + 8 - L`` in a reply, where
+shifted right by ``5 + 8 - L`` while the pilot shows and by ``6 + 8 - L`` in a reply, where
 ``L`` is the position of the leading one of ``blf``. That makes the frequency gain nearly the
 same for every link frequency. The offset is held within ``blf << 6`` (6.25%), and while the
 search sees nothing it leaks back to zero by 1/8 at every chip.
@@ -60,21 +60,20 @@ chip. It is frozen during a reply, so the metric scale stays the same for every 
 Half-bits and the Miller alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each chip, with the subcarrier taken off for Miller, is added to a half-bit sum. In Miller the
-baseband can only change sign at a half-bit boundary, and in the pilot it does so every two
-half-bits. A 2-bit confidence counter rises when a sign change falls on the expected boundary
-and falls when one does not. A sign change elsewhere with the confidence at zero restarts the
-half-bit at that chip, so the alignment settles within the first bits of the pilot. It is frozen
-during a reply.
+An FM0 half-bit is the chip itself. In Miller each chip, with the subcarrier taken off, is
+added to a half-bit sum. The Miller baseband can only change sign at a half-bit boundary, and
+in the pilot it does so every two half-bits. A 2-bit confidence counter rises when a sign
+change falls on the expected boundary and falls when one does not. A sign change elsewhere with
+the confidence at zero restarts the half-bit at that chip, so the alignment settles within the
+first bits of the pilot. It is frozen during a reply.
 
 Preamble search
 ~~~~~~~~~~~~~~~
 
-The signs of the last 19 half-bits are kept in a shift register. The newest 16 must equal the
-pattern below or its inverse (the inverse sets the polarity flag), and a pilot count must reach
-12 for FM0 or 16 for Miller. The pilot count follows the half-bit that leaves the 16-bit window:
-it rises by one when that half-bit keeps the pilot's rhythm (the opposite sign of the one before
-it in FM0, of the one two before it in Miller) and falls by two otherwise.
+The signs of the last 19 half-bits are kept in a shift register, and a pilot count follows the
+half-bit that leaves the newest 16. The count rises by one when that half-bit keeps the pilot's
+rhythm (the opposite sign of the one before it in FM0, of the one two before it in Miller) and
+falls by two otherwise. The newest 16 half-bits are then compared with the pattern below.
 
 =========  =====================================  ====================================
 Encoding   Pattern, oldest first (+ is 1)         Last preamble bit, start state
@@ -83,11 +82,30 @@ FM0        ``+-+-`` then ``++-+--+---++``         (+,+): S1, or S4 if inverted
 Miller     ``--++`` then ``---++++--++-``         (+,-): S2, or S3 if inverted
 =========  =====================================  ====================================
 
-The first four half-bits are the end of the pilot and the other twelve the preamble. A
-window one or more half-bits early or late differs from the pattern in at least two places, so
-no mismatch is tolerated. The configuration (encoding, link frequency, length) is taken from
-the registers whenever the search sees no pilot, so a reply keeps the configuration that held
-when its pilot began.
+The first four half-bits are the end of the pilot and the other twelve the preamble. Miller
+needs an exact match of the pattern or its inverse (which sets the polarity flag) and a pilot
+count of 14. A Miller half-bit sums two to eight chips, so its sign is rarely wrong at the
+stated noise.
+
+An FM0 half-bit is a single chip, and at 250 kHz a chip is two samples. Hard decisions miss
+about one preamble in ten there, so FM0 keeps a weak flag beside each sign. A half-bit is weak
+when its magnitude is below half the chip amplitude average ``E``. Each of the 16 positions
+scores 3 for a strong match with the pattern, 2 for a weak match, 1 for a weak mismatch and 0
+for a strong mismatch, so the sum runs from 0 to 48 and the inverted pattern scores 48 minus
+the sum. A preamble is found at a score of 43 or more (inverted at 5 or less) with a pilot count
+of 6. For example, a window with two weak matches and one weak mismatch scores
+48 - 1 - 1 - 2 = 44 and is accepted, while a strong mismatch with three weak matches scores
+48 - 3 - 3 = 42 and is not.
+
+In noise alone ``E`` follows the noise, and about a third of the half-bits are weak. To keep the
+lower pilot count from letting noise through, an FM0 pilot pair only raises the count when both
+of its half-bits are strong. A wrong-sign pair still lowers it by two. The weak flags of the
+last 18 half-bits are kept in the half-bit sum, which FM0 does not otherwise use.
+
+A window one or more half-bits early or late differs from the pattern in at least two places,
+and the score threshold leaves room for no more than one strong error. The configuration
+(encoding, link frequency, length) is taken from the registers whenever the search sees no
+pilot, so a reply keeps the configuration that held when its pilot began.
 
 Data bits and metric words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,8 +169,8 @@ Words      Content
 0 to 27    the last 112 samples, four to a word, written with the bit mask; the search
            works on the stream and never reads them back
 28 to 30   loop state (192 bits: phase, offset, chip halves and their sample counts,
-           decisions, amplitude, half-bit sum, Miller alignment, and the search window or
-           the first half-bit, bit count and polarity of the reply)
+           decisions, amplitude, half-bit sum or FM0 weak flags, Miller alignment, and the
+           search window or the first half-bit, bit count and polarity of the reply)
 31         unused
 =========  ============================================================================
 
@@ -220,9 +238,9 @@ clean      16 channels, all encodings, 40 to 250 kHz, offsets      match       5
            -5%, 0, +5%, amplitudes 150 to 20000, noise 0.05
 control    cut at 128 bits, enable low and ``clear`` in a reply,    match       34 of 34
            configuration change in a reply, 1- and 2-bit replies
-fm0        FM0 at 250 kHz (16 and 64 bits), 124 kHz (128 bits),    match       15 of 16
+fm0        FM0 at 250 kHz (16 and 64 bits), 124 kHz (128 bits),    match       16 of 16
            40 kHz (16 bits), noise 0.34
-miller     Miller-2 and Miller-4 at 250 kHz (64 and 128 bits,      match       21 of 24
+miller     Miller-2 and Miller-4 at 250 kHz (64 and 128 bits,      match       22 of 24
            two replies each), Miller-8 at 40 kHz, noise 0.34
 noise      noise only, RMS 2000                                    match       no false reply
 control    as control, with samples at random spacing of 8 cycles  match       34 of 34
@@ -232,30 +250,48 @@ control    as control, with samples at random spacing of 8 cycles  match       3
 A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The runs
 also pass in our four-state simulator.
 
-The failures are all at 250 kHz with 0.34 noise: three replies whose preamble was not found
-(FM0 at 0%, Miller-2 at -5%, Miller-4 at -5%) and a Miller-2 reply at 0% with one bit wrong.
-Almost every miss comes from a single wrong half-bit decision in the pattern or in the pilot
-just before it, because the search works on hard decisions, and at 2 samples a chip the
-decisions are the noisiest. Model runs of 32-bit replies (16 per case, offsets of -5%, 0 and
-+5%, amplitude 2000) give these rates:
+The two replies lost in the miller run are listed in ``tests/units/timing/listed_misses.txt``
+(channel 1 reply 1, Miller-2 at +5%, and channel 6 reply 0, Miller-4 at -5%, both preambles
+not found). The reply check prints them as listed and fails on any other miss, wrong or extra
+reply. Both are still run.
 
-==========================================  ==========  ==========  ==========  ==========
-Cases                                       noise 0.35  noise 0.3   noise 0.2   noise 0.15
-==========================================  ==========  ==========  ==========  ==========
-FM0, Miller-2 and Miller-4 at 250 kHz       96 of 112   106 of 112  111 of 112  112 of 112
-FM0 and Miller-8 at 124 kHz, FM0 and        64 of 64    64 of 64    64 of 64    64 of 64
-Miller-8 at 40 kHz
-==========================================  ==========  ==========  ==========  ==========
+``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
+here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude
+2000), and then runs 2 s of noise alone through each case. The table compares the unit with
+hard-decision search (pilot counts of 12 and 16, reply frequency gain ``8 + 8 - L``) and the
+present one.
 
-At 0.35, 15 of the 16 failures are missed preambles. A search on soft half-bit values would
-close most of this gap, at the cost of more state per channel.
+===================  =============  =============  =============  =============
+Case                 0.34, before   0.34, now      0.5, before    0.5, now
+===================  =============  =============  =============  =============
+FM0 250 kHz          207            220            97             114
+FM0 40 kHz           240            240            239            240
+Miller-2 250 kHz     208            217            136            139
+Miller-4 250 kHz     235            236            167            170
+Miller-8 40 kHz      240            240            240            240
+===================  =============  =============  =============  =============
 
-0.15 is about the noise of the bench's workload. The rates depend on the channel response:
-with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz cases gave only 88 of
-112 at 0.3. In 2 s of noise alone on each of FM0, Miller-2 and Miller-4 at 250 kHz and
-Miller-8 and FM0 at 40 kHz, the model found no reply. The unit has not been run on a
-netlist, nor behind the RTL of the filter bank and the channel unit.
+No case gave a false reply in noise alone, before or now. Longer noise runs of 24 s at 250 kHz
+set the thresholds. In FM0, a pilot count of 6 with a score of 44, and pilot pairs counted
+whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8 gave 8. With
+the thresholds above, 60 s of noise gave none on either.
 
-A quick synthesis at the slow corner gives 7,580 cells (1,549 registers) with the clock met by
-0.04 ns in the synthesis estimate, against the 4,500 planned. The first version, with the loop
-state of all 16 channels in flops, gave 12,700.
+At 0.34 the 250 kHz cases still lose 2% to 10% of replies. A run of 720 replies a case
+(``rates.py --noise 0.34 --count 720``) gave 27 missed and 27 wrong of the FM0 replies at
+250 kHz and 61 missed and 5 wrong of the Miller-2 replies. Most wrong replies have one to five
+bits wrong, and a few slip a chip early in a long reply. The loop's frequency estimate at the
+start of the data is off by about 0.9% RMS at 0.34 and still by 0.6% on a clean signal, because
+the pilot is short for the loop to settle. The Miller-2 misses are almost all at -5% and +5%,
+where the loop slips a chip during the pilot before the half-bit alignment has formed, and the
+frequency loop only runs once the half-bits look like pilot. Changes to the loop gains, the
+amplitude average, the error limit and the Miller alignment counter gave no gain in our runs.
+
+0.5 in these units is a complex noise RMS of 0.75 of the tag amplitude, beyond the stated
+worst case. 0.15 is about the noise of the bench's workload. The rates depend on the channel
+response: with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz cases gave
+only 88 of 112 at 0.3 in the earlier version. The unit has not been run on a netlist, nor
+behind the RTL of the filter bank and the channel unit.
+
+A quick synthesis at the slow corner gives 7,833 cells (1,551 registers) with the clock met by
+0.09 ns in the synthesis estimate, against the 4,500 planned. The hard-decision search gave
+7,580, and the first version, with the loop state of all 16 channels in flops, gave 12,700.

@@ -11,15 +11,19 @@ MODE_DATA = 2
 FM0_PATTERN = [1, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1]
 MILLER_PATTERN = [0, 0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 0]
 
-PILOT_NEEDED_FM0 = 12
-PILOT_NEEDED_MILLER = 16
+PILOT_NEEDED_FM0 = 6
+PILOT_NEEDED_MILLER = 14
+
+# FM0 pattern score: 16 half-bits, 0 to 3 each, inverted pattern at the low end
+SCORE_NEEDED = 43
 
 # Loop gains as right shifts
 PHASE_SHIFT_SEARCH = 2
 PHASE_SHIFT_LOCKED = 3
 PHASE_SHIFT_DATA = 3
 FREQUENCY_SHIFT_SEARCH = 5
-FREQUENCY_SHIFT_DATA = 8
+FREQUENCY_SHIFT_DATA = 6
+
 
 MAX_STEPS = 128
 
@@ -151,6 +155,7 @@ class ChannelTiming:
         self.phase = wrap(phase, 20)
 
         # Amplitude average
+        amplitude = self.amplitude
         if searching:
             magnitude = min(abs(chip), (1 << 20) - 1)
             rate = AMPLITUDE_ATTACK if magnitude > self.amplitude else AMPLITUDE_DECAY
@@ -183,6 +188,8 @@ class ChannelTiming:
             else:
                 self.confidence -= 1
 
+        if not miller:
+            return self.half_bit(subcarrier_chip, amplitude)
         half_sum = wrap(self.half_sum + subcarrier_chip, 24)
         if self.chip_count != last_chip:
             self.half_sum = wrap(half_sum, 24)
@@ -190,7 +197,7 @@ class ChannelTiming:
             return None
         self.half_sum = 0
         self.chip_count = 0
-        return self.half_bit(half_sum)
+        return self.half_bit(half_sum, amplitude)
 
     def pilot_like(self):
         """The last four half-bits follow the pilot."""
@@ -207,23 +214,38 @@ class ChannelTiming:
         weight = (16, 13, 11, 9)[mantissa]
         return saturate((coarse * weight) >> 4, 10)
 
-    def half_bit(self, value):
+    def half_bit(self, value, amplitude):
         sign = 1 if value >= 0 else 0
         miller = self.encoding != 0
 
         if self.mode == MODE_SEARCH:
+            # FM0 keeps a weak flag for each of the last 18 half-bits in the half-bit sum
+            magnitude = value if value >= 0 else ~value
+            weak = 1 if magnitude < amplitude >> 1 else 0
+            if not miller:
+                self.half_sum = ((self.half_sum << 1) | weak) & 0x3FFFF
             self.window = ((self.window << 1) | sign) & 0x7FFFF
             older = (self.window >> 18) & 1 if miller else (self.window >> 17) & 1
             leaving = (self.window >> 16) & 1
+            # An FM0 pair counts only when both half-bits are strong
+            counted = miller or not (self.half_sum >> 16) & 3
             if leaving != older:
-                self.pilot = min(self.pilot + 1, 31)
+                if counted:
+                    self.pilot = min(self.pilot + 1, 31)
             else:
                 self.pilot = max(self.pilot - 2, 0)
-            pattern = MILLER_WORD if miller else FM0_WORD
             recent = self.window & 0xFFFF
-            needed = PILOT_NEEDED_MILLER if miller else PILOT_NEEDED_FM0
-            if self.pilot >= needed and recent in (pattern, pattern ^ 0xFFFF):
-                self.polarity = 1 if recent != pattern else 0
+            if miller:
+                needed = PILOT_NEEDED_MILLER
+                match = recent == MILLER_WORD
+                inverted = recent == MILLER_WORD ^ 0xFFFF
+            else:
+                needed = PILOT_NEEDED_FM0
+                score = self.score(recent, self.half_sum & 0xFFFF)
+                match = score >= SCORE_NEEDED
+                inverted = score <= 48 - SCORE_NEEDED
+            if self.pilot >= needed and (match or inverted):
+                self.polarity = 0 if match else 1
                 self.mode = MODE_DATA
                 self.bit_half = 0
                 self.bit_count = 0
@@ -242,7 +264,18 @@ class ChannelTiming:
             self.window = 0
             self.pilot = 0
             self.confidence = 0
+            self.half_sum = 0
         return word
+
+    @staticmethod
+    def score(signs, weak):
+        """Soft agreement with the FM0 pattern: 3 or 2 for a strong or weak match, 0 or 1 otherwise."""
+        total = 0
+        for index in range(16):
+            agree = ((signs ^ ~FM0_WORD) >> index) & 1
+            soft = (weak >> index) & 1
+            total += (2 + (1 - soft)) if agree else soft
+        return total
 
     def metric_shift(self):
         return max(leading_one(self.amplitude) + self.encoding - 8, 0)

@@ -47,15 +47,18 @@ module timing_unit (
     // Pilot tail and preamble as half-bit signs, newest in bit 0
     localparam logic [15:0] FM0_PATTERN = 16'hAD23;
     localparam logic [15:0] MILLER_PATTERN = 16'h31E6;
-    localparam logic [4:0] PILOT_NEEDED_FM0 = 5'd12;
-    localparam logic [4:0] PILOT_NEEDED_MILLER = 5'd16;
+    localparam logic [4:0] PILOT_NEEDED_FM0 = 5'd6;
+    localparam logic [4:0] PILOT_NEEDED_MILLER = 5'd14;
+
+    // FM0 pattern score, 0 to 3 for each of 16 half-bits. The inverse scores 48 minus that.
+    localparam logic [5:0] SCORE_NEEDED = 6'd43;
 
     // Loop gains as right shifts
     localparam int PHASE_SHIFT_SEARCH = 2;
     localparam int PHASE_SHIFT_LOCKED = 3;
     localparam int PHASE_SHIFT_DATA = 3;
     localparam int FREQUENCY_SHIFT_SEARCH = 5;
-    localparam int FREQUENCY_SHIFT_DATA = 8;
+    localparam int FREQUENCY_SHIFT_DATA = 6;
 
     // Amplitude average: quick to rise, so that the first chips of a pilot are not overscaled
     localparam int AMPLITUDE_ATTACK = 2;
@@ -78,6 +81,7 @@ module timing_unit (
         logic        parity;
         logic        subcarrier_sign;
         logic [19:0] amplitude;
+        // Half-bit sum in Miller, weak flags of the last 18 half-bits in FM0
         logic [23:0] half_sum;
         logic [2:0]  chip_count;
         logic [1:0]  confidence;
@@ -437,8 +441,9 @@ module timing_unit (
     assign phase_wrapped = 21'($signed(row.phase)) + frequency_less;
     assign metric_scale = $signed({1'b0, scale}) + $signed({4'd0, encoding}) - 6'sd8;
 
-    // Step 4: decision and error at the chip end. Negation is the ones' complement here
-    // and in the subcarrier removal, which shifts the value by one least significant bit.
+    // Step 4: decision and error at the chip end. Negation is the ones' complement here, in
+    // the subcarrier removal and in the weak flag, which shifts the value by one least
+    // significant bit.
     logic               decision;
     logic signed [21:0] error;
     logic               transition;
@@ -495,13 +500,13 @@ module timing_unit (
     logic signed [16:0] weight_term;
     logic signed [16:0] unit_term;
     logic               half_sign;
+    logic [23:0]        half_magnitude;
+    logic               half_weak;
     logic [18:0]        window_next;
+    logic [17:0]        weak_next;
     logic               pilot_consistent;
+    logic               pilot_counted;
     logic [4:0]         pilot_next;
-    logic [15:0]        pattern;
-    logic               match;
-    logic               match_inverted;
-    logic               detect;
     logic signed [23:0] half_shifted;
 
     always_comb begin
@@ -526,21 +531,53 @@ module timing_unit (
     end
 
     assign half_sign = !half_value[23];
+    assign half_magnitude = half_value[23] ? ~half_value : half_value;
+    assign half_weak = (half_magnitude < {5'd0, row.amplitude[19:1]});
     assign window_next = {row.shared[17:0], half_sign};
+    assign weak_next = {row.half_sum[16:0], half_weak};
     assign pilot_consistent = miller ? (window_next[16] != window_next[18]) : (window_next[16] != window_next[17]);
-    assign pattern = miller ? MILLER_PATTERN : FM0_PATTERN;
-    assign match = (window_next[15:0] == pattern);
-    assign match_inverted = (window_next[15:0] == ~pattern);
+
+    // An FM0 pair counts only when both half-bits are strong
+    assign pilot_counted = miller || !(weak_next[16] || weak_next[17]);
 
     always_comb begin
         if (pilot_consistent) begin
-            pilot_next = (row.shared[23:19] == 5'd31) ? 5'd31 : row.shared[23:19] + 5'd1;
+            pilot_next = row.shared[23:19];
+            if (pilot_counted && row.shared[23:19] != 5'd31) begin
+                pilot_next = row.shared[23:19] + 5'd1;
+            end
         end else begin
             pilot_next = (row.shared[23:19] < 5'd2) ? 5'd0 : row.shared[23:19] - 5'd2;
         end
     end
 
-    assign detect = (match || match_inverted) && (pilot_next >= (miller ? PILOT_NEEDED_MILLER : PILOT_NEEDED_FM0));
+    // Step 7: FM0 pattern score. A half-bit scores 3 for a strong match, 2 for a weak match,
+    // 1 for a weak mismatch and 0 for a strong one.
+    logic [15:0] agree;
+    logic [5:0]  score;
+    logic        score_match;
+    logic        score_inverted;
+
+    assign agree = ~(row.shared[15:0] ^ FM0_PATTERN);
+
+    always_comb begin
+        score = '0;
+        for (int k = 0; k < 16; k++) begin
+            score = score + {4'd0, agree[k], agree[k] ^ row.half_sum[k]};
+        end
+    end
+
+    // Step 8: preamble detection
+    logic miller_match;
+    logic miller_inverted;
+    logic detect;
+    logic detect_inverted;
+
+    assign miller_match = (row.shared[15:0] == MILLER_PATTERN);
+    assign miller_inverted = (row.shared[15:0] == ~MILLER_PATTERN);
+    assign detect_inverted = miller ? miller_inverted : score_inverted;
+    assign detect = (row.shared[23:19] >= (miller ? PILOT_NEEDED_MILLER : PILOT_NEEDED_FM0))
+                    && (miller ? (miller_match || miller_inverted) : (score_match || score_inverted));
 
     // Step 7: loop correction and the half-bit of a data bit
     logic signed [9:0]  ratio_held;
@@ -686,11 +723,14 @@ module timing_unit (
             coarse <= saturate_12(error_scaled);
             row.subcarrier_sign <= sign;
             half_end <= 1'b0;
-            if (miller && searching && flip && row.chip_count != 3'd0 && row.confidence == 2'd0) begin
+            if (!miller) begin
+                half_end <= 1'b1;
+                half_value <= 24'(subcarrier_chip);
+            end else if (searching && flip && row.chip_count != 3'd0 && row.confidence == 2'd0) begin
                 row.half_sum <= 24'(subcarrier_chip);
                 row.chip_count <= 3'd1;
             end else begin
-                if (miller && searching && flip) begin
+                if (searching && flip) begin
                     if (row.chip_count == 3'd0) begin
                         row.confidence <= (row.confidence == 2'd3) ? 2'd3 : row.confidence + 2'd1;
                     end else begin
@@ -720,16 +760,16 @@ module timing_unit (
             end
             half_shifted <= half_value >>> metric_shift;
             if (half_end && searching) begin
-                if (detect) begin
-                    mode <= MODE_DATA;
-                    row.shared <= {match_inverted, 32'd0};
-                end else begin
-                    row.shared <= {9'd0, pilot_next, window_next};
+                row.shared <= {9'd0, pilot_next, window_next};
+                if (!miller) begin
+                    row.half_sum <= {6'd0, weak_next};
                 end
             end
         end
 
         if (step[7] && chip_end) begin
+            score_match <= (score >= SCORE_NEEDED);
+            score_inverted <= (score <= 6'd48 - SCORE_NEEDED);
             delta <= 21'(21'(ratio_held) <<< 9) + 21'($signed(row.phase)) - 21'(skewed);
             if (half_end && !searching) begin
                 if (!row.shared[31]) begin
@@ -746,6 +786,7 @@ module timing_unit (
                     if (last_step) begin
                         mode <= MODE_SEARCH;
                         row.shared <= '0;
+                        row.half_sum <= '0;
                         row.confidence <= 2'd0;
                     end
                 end
@@ -753,6 +794,10 @@ module timing_unit (
         end
 
         if (step[8] && chip_end) begin
+            if (half_end && searching && detect) begin
+                mode <= MODE_DATA;
+                row.shared <= {detect_inverted, 32'd0};
+            end
             phase_step <= delta >>> (searching ? (pilot_like ? PHASE_SHIFT_LOCKED : PHASE_SHIFT_SEARCH) : PHASE_SHIFT_DATA);
             frequency_step <= delta >>> frequency_shift;
         end

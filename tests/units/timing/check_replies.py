@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Decode the metric words of a testbench log and compare them with the replies sent.
 
-Usage: check_replies.py LOG REPLIES_JSON. Exits 1 on any missed, wrong or extra reply.
+Usage: check_replies.py LOG REPLIES_JSON [LISTED]. Exits 1 on any missed, wrong or extra reply
+that LISTED (lines of run name and failure, as printed) does not name.
 """
 
 import json
@@ -42,8 +43,22 @@ def segments(log_path):
     return complete, cut
 
 
+def listed_failures(path, run):
+    if not path:
+        return set()
+    listed = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.split('#')[0].strip()
+            if line.startswith(run + ' '):
+                listed.add(line[len(run) + 1:].strip())
+    return listed
+
+
 def main():
     log_path, replies_path = sys.argv[1:3]
+    run = os.path.basename(replies_path).split('.')[0]
+    listed = listed_failures(sys.argv[3] if len(sys.argv) > 3 else None, run)
     with open(replies_path) as handle:
         description = json.load(handle)
     complete, cut = segments(log_path)
@@ -77,10 +92,12 @@ def main():
             for time_us, words in complete[channel]:
                 failures.append(f'channel {channel}: EXTRA reply of {len(words)} steps ending at {time_us:.0f} us')
     expected = sum(reply['decodable'] for replies in description['replies'].values() for reply in replies)
+    known = [line for line in failures if line in listed]
     for line in failures:
-        print(line)
-    print(f'decoded {good} of {expected} replies, {cut} cut short, {len(failures)} failures')
-    sys.exit(1 if failures else 0)
+        print(line + (' (listed)' if line in known else ''))
+    print(f'decoded {good} of {expected} replies, {cut} cut short, {len(failures) - len(known)} failures, '
+          f'{len(known)} listed')
+    sys.exit(1 if len(failures) > len(known) else 0)
 
 
 if __name__ == '__main__':

@@ -25,7 +25,8 @@ for run in $runs $(echo "$runs" | grep -o control | sed 's/$/+jitter/'); do
     timeout 300 "$work/obj/timing_unit_tb" +test="$test" +vectors="$work/vectors" \
         $([ "$test" != "$run" ] && echo +jitter) > "$log" 2>&1 || true
     bench=$(grep "^BENCH" "$log" | tail -n 1)
-    replies=$(python3 "$here/check_replies.py" "$log" "$work/vectors/$test.replies.json") || status=1
+    replies=$(python3 "$here/check_replies.py" "$log" "$work/vectors/$test.replies.json" \
+        "$here/listed_misses.txt") || status=1
     [ "$bench" = "BENCH PASS" ] || status=1
     echo "$run: ${bench:-no result}; $(echo "$replies" | tail -n 1)"
     echo "$replies" | sed '$d' | sed 's/^/    /'

@@ -13,11 +13,11 @@ Miller falls on a chip boundary. So one loop at the chip rate serves all four en
 half-bit is one chip. A Miller-M half-bit is M chips with the subcarrier taken off, which is
 the sign (-1)^k of chip k.
 
-One unit serves all 16 channels. Samples arrive at most one per 8 cycles, and each runs
-through a fixed sequence of 13 cycles. A channel's loop state lives in three words of its PROJ
-between samples, and only its mode and the configuration of its current reply are kept in
-flops. The reference model is ``model/timing.py``. It holds the same arithmetic bit for bit,
-and the testbench compares the two word for word.
+One unit serves all 16 channels. Samples arrive at most one per 8 cycles. Each is registered on
+arrival and then runs through a fixed sequence of 13 cycles. A channel's loop state lives in
+three words of its PROJ between samples, and only its mode and the configuration of its current
+reply are kept in flops. The reference model is ``model/timing.py``. It holds the same
+arithmetic bit for bit, and the testbench compares the two word for word.
 
 
 Operation
@@ -144,38 +144,68 @@ Schedule and memory
 =======  ========================================================================
 Cycle    Work
 =======  ========================================================================
-0        sample captured; mode of the channel read
-1 to 3   state words read from PROJ (skipped for an idle channel)
-4        history write, in the first free cycle
-5        state assembled from the read words; configuration chosen
-6 to 12  chip halves, phase, chip sums, error, ratio, half-bit, metric
-12       metric word out (``metric_valid`` in cycle 13)
-13       mode and configuration written; state to the write buffer
-14 on    three state writes in free cycles
+0        sample and channel number registered at the input
+1        sample captured, mode of the channel read, configuration registered
+2 to 4   state words read from PROJ (skipped for an idle channel)
+6        state assembled from the read words, configuration chosen
+7 to 13  chip halves, phase, chip sums, error, ratio, half-bit, metric
+13       metric word out (``metric_valid`` in cycle 14)
+14       mode and configuration written, state to the write buffer
+15 on    three state writes in free cycles
 =======  ========================================================================
 
+The channel unit and the configuration registers are placed far from the timing unit, so
+neither drives logic here directly. The sample and its channel number go into flops with
+nothing in front, and in cycle 1 the channel's encoding, link frequency and length are copied
+from the registers into the unit's own flops. The choice in cycle 6 between that copy and the
+configuration of the reply under way is then made among local flops.
+
 All accesses go through one port shared by the two macros. State reads take fixed cycles, and
-the history write and the state writes fill the rest in that order. With samples at least 8
-cycles apart a frame needs at most 48 reads, 16 history writes and 48 state writes, and the
-write buffer is always empty before the next sample needs it (an assertion checks both
-spacing and buffer). Read data lands in flops on clocks gated by the read of the cycle before,
-with no logic in front.
+the state writes fill the free cycles after them. With samples at least 8 cycles apart a frame
+needs at most 48 reads and 48 writes, and the write buffer is always empty before the next
+sample needs it (an assertion checks both spacing and buffer). Read data lands in flops on
+clocks gated by the read of the cycle before, with no logic in front.
 
 Channel ``c`` owns words ``(c >> 1) * 32`` to ``+31`` of ``PROJ[c mod 2]``:
 
 =========  ============================================================================
 Words      Content
 =========  ============================================================================
-0 to 27    the last 112 samples, four to a word, written with the bit mask; the search
-           works on the stream and never reads them back
+0 to 27    unused
 28 to 30   loop state (192 bits: phase, offset, chip halves and their sample counts,
            decisions, amplitude, half-bit sum or FM0 weak flags, Miller alignment, and the
            search window or the first half-bit, bit count and polarity of the reply)
 31         unused
 =========  ============================================================================
 
+PROJ holds only the loop state. Every write is a whole word, so the bit mask is tied high.
 State words are read only when the channel's mode is not idle, and the mode leaves idle only
 through a write-back, so no word is read before it has been written since the last clear.
+
+The memory was planned to keep the last 128 samples of each channel for a preamble search that
+reads them back. We keep no history, because the search works on the stream as the samples
+arrive and nothing reads the samples back. Writing them cost 16 writes a frame and a wide
+multiplexer on the write data. Words 0 to 27 stay free for a search that does read back.
+
+A read-back was tried in the model before the history was dropped. When the pattern matched
+with too low a pilot count, or missed it by one point (FM0) or one half-bit (Miller), the
+newest 128 samples were correlated with the pilot tail and preamble at the loop's rate and
+phase, and the reply was started when the correlation reached a set share of the one expected
+from ``E``. The trial read the samples at once, with none of the latency that the PROJ port
+would add, and it was not kept. Over the 240 replies a case of ``rates.py`` at 0.34, with the
+same seeds and shares of 0.85 down to 0.6:
+
+=================  ==========  ==========================  =============================
+Case               Now         With the read-back          False replies in 2 s of noise
+=================  ==========  ==========================  =============================
+FM0 250 kHz        220         222 to 225                  1 to 5
+Miller-2 250 kHz   217         219 to 221                  0
+Miller-4 250 kHz   236         236                         0
+=================  ==========  ==========================  =============================
+
+About half of the Miller-2 replies that it started decoded wrong, because the loop had slipped
+a chip in the pilot before the preamble. The gain is about 2% at most and costs false replies
+in FM0, so the read-back was not built.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -222,14 +252,14 @@ Verification
 runs it. The generator synthesizes each channel at 16 MS/s (the chip levels of
 ``model/tag.py``), adds white noise, filters with the filter bank's prototype
 (``model/prototype.py``) and keeps every sixteenth sample, which is the channel's response
-without the carrier. The noise is quoted as its RMS over the tag amplitude after that filter.
-A complex noise RMS of half the tag amplitude in the channel's 1 MHz leaves about 0.34 on one
+without the carrier. The noise is quoted as its RMS over the tag amplitude after that filter. A
+complex noise RMS of half the tag amplitude in the channel's 1 MHz leaves about 0.34 on one
 axis, because the prototype's noise bandwidth is 0.9 MHz, so 0.34 stands for the stated worst
 case. The testbench drives the samples frame by frame (136 cycles, one sample per 8 cycles),
-keeps PROJ in the kit's SRAM model, and checks every metric word against the model and every PROJ access
-(history position and mask, state words only, no read of an unwritten word, nothing during
-``clear``, at most 100 reads a frame). A second script decodes the logged metric words with the
-decoder's model and compares the bits with those sent.
+keeps PROJ in the kit's SRAM model, and checks every metric word against the model and every
+PROJ access (whole words 28 to 30 only, no read of an unwritten word, nothing during ``clear``,
+at most 100 reads a frame). A second script decodes the logged metric words with the decoder's
+model and compares the bits with those sent.
 
 =========  ======================================================  ==========  =============
 Run        Content                                                 Metrics     Replies
@@ -247,8 +277,9 @@ control    as control, with samples at random spacing of 8 cycles  match       3
 +jitter    or more
 =========  ======================================================  ==========  =============
 
-A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The runs
-also pass in our four-state simulator.
+A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The access
+check was run once on the unit as it was with history writes, and failed on each of them. The
+runs also pass in our four-state simulator.
 
 The two replies lost in the miller run are listed in ``tests/units/timing/listed_misses.txt``
 (channel 1 reply 1, Miller-2 at +5%, and channel 6 reply 0, Miller-4 at -5%, both preambles
@@ -292,6 +323,14 @@ response: with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz 
 only 88 of 112 at 0.3 in the earlier version. The unit has not been run on a netlist, nor
 behind the RTL of the filter bank and the channel unit.
 
-A quick synthesis at the slow corner gives 7,833 cells (1,551 registers) with the clock met by
-0.09 ns in the synthesis estimate, against the 4,500 planned. The hard-decision search gave
-7,580, and the first version, with the loop state of all 16 channels in flops, gave 12,700.
+A synthesis of the unit alone at the slow corner gives 7,788 cells (1,564 registers) against
+the 4,500 planned, with the clock met by 0.01 ns in the synthesis estimate. That figure says
+little by itself, because synthesis spends any time to spare on smaller cells. Asked to keep 6%
+of the period free, it meets the clock with 0.54 ns to spare in 7,809 cells. The version
+before, with history writes and no input stage, gave 7,833 cells, the hard-decision search
+7,580, and the first version, with the loop state of all 16 channels in flops, 12,700.
+
+In the placement of the whole chip before the input stage and the configuration copy were
+added, the unit's failing paths all started at the channel unit's output flops or went through
+the configuration registers (up to 1.59 ns short). Those paths now end in a flop with no logic
+in front. The chip has not been placed again with this version.

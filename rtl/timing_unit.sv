@@ -1,9 +1,9 @@
 // Timing unit: symbol timing, preamble search and branch metrics for 16 channels.
-// Each projected sample runs through a fixed sequence of 13 cycles. The channel's loop
-// state (three words in PROJ) is read first, then a phase accumulator at twice the link
-// frequency cuts the samples into chips and is corrected at every chip transition, chips
-// are summed into half-bits, and the half-bits feed the preamble search or the metric of
-// the current data bit. The state goes back to PROJ in free cycles of the macro.
+// Each projected sample is registered on arrival and then runs through a fixed sequence of
+// 13 cycles. The channel's loop state (three words in PROJ) is read first, then a phase
+// accumulator at twice the link frequency cuts the samples into chips and is corrected at
+// every chip transition, chips are summed into half-bits, and the half-bits feed the preamble
+// search or the metric of the current data bit. The state goes back to PROJ in free cycles.
 
 module timing_unit (
     input  logic             clk,
@@ -64,8 +64,7 @@ module timing_unit (
     localparam int AMPLITUDE_ATTACK = 2;
     localparam int AMPLITUDE_DECAY = 3;
 
-    // Each channel owns 32 words of its PROJ: history in words 0 to 27, state in 28 to 30
-    localparam int HISTORY_SAMPLES = 112;
+    // Loop state in words 28 to 30 of the channel's 32 in PROJ
     localparam logic [2:0] STATE_WORDS = 3'b111;
 
     typedef struct packed {
@@ -90,6 +89,27 @@ module timing_unit (
         logic [32:0] shared;
     } channel_row_t;
 
+    // Input stage. The channel unit is placed far from here, so its sample goes into flops
+    // before anything decodes the channel number.
+    logic        input_valid;
+    logic [3:0]  input_channel;
+    logic [15:0] input_sample;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= proj_valid && !clear;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (proj_valid) begin
+            input_channel <= proj_channel;
+            input_sample <= proj_sample;
+        end
+    end
+
     // Sample capture and the 13-cycle sequence
     logic        capture;
     logic [3:0]  channel;
@@ -97,7 +117,7 @@ module timing_unit (
     logic [13:1] cycle;
     logic [9:1]  step;
 
-    assign capture = proj_valid && !clear;
+    assign capture = input_valid && !clear;
     assign step = cycle[13:5];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -110,10 +130,15 @@ module timing_unit (
         end
     end
 
+    // The host registers are placed far away as well. The channel's configuration is taken
+    // from them at capture, so that step 1 only chooses among local flops.
+    logic [17:0] host_config;
+
     always_ff @(posedge clk) begin
         if (capture) begin
-            channel <= proj_channel;
-            sample <= proj_sample;
+            channel <= input_channel;
+            sample <= input_sample;
+            host_config <= {channel_encoding[input_channel], channel_blf[input_channel], channel_length[input_channel]};
         end
     end
 
@@ -138,7 +163,7 @@ module timing_unit (
         .read_channel    (channel),
         .read_mode       (read_mode),
         .read_config     (read_config),
-        .mode_channel    (proj_channel),
+        .mode_channel    (input_channel),
         .mode_at_channel (capture_mode),
         .write_enable    (step[9]),
         .write_channel   (row_channel),
@@ -153,7 +178,6 @@ module timing_unit (
     logic        port_ren;
     logic [7:0]  port_addr;
     logic [63:0] port_din;
-    logic [63:0] port_bm;
 
     // State reads of the captured channel, skipped for a channel in MODE_IDLE
     logic [1:0] read_remaining;
@@ -162,23 +186,6 @@ module timing_unit (
     logic       start_reads;
 
     assign start_reads = capture && (capture_mode != MODE_IDLE);
-
-    // History write of the captured sample
-    logic [3:0] previous_channel;
-    logic [6:0] position;
-    logic [6:0] position_next;
-    logic       history_pending;
-    logic [7:0] history_addr;
-    logic [15:0] history_sample;
-    logic [1:0] history_lane;
-    logic       history_macro;
-
-    always_comb begin
-        position_next = position;
-        if (proj_channel <= previous_channel) begin
-            position_next = (position == 7'(HISTORY_SAMPLES - 1)) ? 7'd0 : position + 7'd1;
-        end
-    end
 
     // State writes from the write buffer
     logic [2:0][63:0] write_buffer;
@@ -193,36 +200,25 @@ module timing_unit (
             port_wen <= 1'b0;
             port_ren <= 1'b0;
             read_remaining <= '0;
-            history_pending <= 1'b0;
             write_remaining <= '0;
-            previous_channel <= 4'd15;
-            position <= 7'(HISTORY_SAMPLES - 1);
         end else if (clear) begin
             port_men0 <= 1'b0;
             port_men1 <= 1'b0;
             port_wen <= 1'b0;
             port_ren <= 1'b0;
             read_remaining <= '0;
-            history_pending <= 1'b0;
             write_remaining <= '0;
-            previous_channel <= 4'd15;
-            position <= 7'(HISTORY_SAMPLES - 1);
         end else begin
             port_men0 <= 1'b0;
             port_men1 <= 1'b0;
             port_wen <= 1'b0;
             port_ren <= 1'b0;
-            if (capture) begin
-                previous_channel <= proj_channel;
-                position <= position_next;
-                history_pending <= 1'b1;
-            end
             if (step[9]) begin
                 write_remaining <= 2'd3;
             end
             if (start_reads) begin
-                port_men0 <= !proj_channel[0];
-                port_men1 <= proj_channel[0];
+                port_men0 <= !input_channel[0];
+                port_men1 <= input_channel[0];
                 port_ren <= 1'b1;
                 read_remaining <= 2'd2;
             end else if (read_remaining != 2'd0) begin
@@ -230,11 +226,6 @@ module timing_unit (
                 port_men1 <= read_channel[0];
                 port_ren <= 1'b1;
                 read_remaining <= read_remaining - 2'd1;
-            end else if (history_pending) begin
-                port_men0 <= !history_macro;
-                port_men1 <= history_macro;
-                port_wen <= 1'b1;
-                history_pending <= capture;
             end else if (write_remaining != 2'd0) begin
                 port_men0 <= !write_channel[0];
                 port_men1 <= write_channel[0];
@@ -245,23 +236,13 @@ module timing_unit (
     end
 
     always_ff @(posedge clk) begin
-        if (capture) begin
-            history_addr <= {proj_channel[3:1], position_next[6:2]};
-            history_sample <= proj_sample;
-            history_lane <= position_next[1:0];
-            history_macro <= proj_channel[0];
-        end
         if (start_reads) begin
-            read_channel <= proj_channel;
+            read_channel <= input_channel;
             read_index <= 2'd1;
-            port_addr <= {proj_channel[3:1], STATE_WORDS, 2'd0};
+            port_addr <= {input_channel[3:1], STATE_WORDS, 2'd0};
         end else if (read_remaining != 2'd0) begin
             read_index <= read_index + 2'd1;
             port_addr <= {read_channel[3:1], STATE_WORDS, read_index};
-        end else if (history_pending) begin
-            port_addr <= history_addr;
-            port_din <= {4{history_sample}};
-            port_bm <= 64'hFFFF << {history_lane, 4'd0};
         end else if (write_remaining != 2'd0) begin
             port_addr <= {write_channel[3:1], STATE_WORDS, write_index};
             case (write_index)
@@ -269,12 +250,11 @@ module timing_unit (
                 2'd1: port_din <= write_buffer[1];
                 default: port_din <= write_buffer[2];
             endcase
-            port_bm <= '1;
         end
         if (step[9]) begin
             write_channel <= row_channel;
             write_index <= 2'd0;
-        end else if (!start_reads && read_remaining == 2'd0 && !history_pending && write_remaining != 2'd0) begin
+        end else if (!start_reads && read_remaining == 2'd0 && write_remaining != 2'd0) begin
             write_index <= write_index + 2'd1;
         end
     end
@@ -303,8 +283,9 @@ module timing_unit (
     assign proj1_addr = port_addr;
     assign proj0_din = port_din;
     assign proj1_din = port_din;
-    assign proj0_bm = port_bm;
-    assign proj1_bm = port_bm;
+    // Every write is a whole state word
+    assign proj0_bm = '1;
+    assign proj1_bm = '1;
 
     // Read data goes straight into a flop on a clock gated by the read one cycle earlier
     logic        return0;
@@ -390,7 +371,7 @@ module timing_unit (
         start_row = idle ? '0 : channel_row_t'({read_word, read_buffer[1], read_buffer[0]});
         start_config = read_config;
         if (idle || (read_mode == MODE_SEARCH && start_row.shared[23:19] == 5'd0)) begin
-            start_config = {channel_encoding[channel], channel_blf[channel], channel_length[channel]};
+            start_config = host_config;
         end
     end
 
@@ -825,7 +806,7 @@ module timing_unit (
 
     // Samples must come at least eight cycles apart, as the channel unit delivers them
     always @(posedge clk) begin
-        if (rst_n && !clear && proj_valid) begin
+        if (rst_n && !clear && capture) begin
             assert (!(|cycle[7:1])) else $error("timing_unit: samples closer than eight cycles");
         end
     end

@@ -65,7 +65,7 @@ module timing_unit_tb;
     int errors = 0;
     int received = 0;
     int expected_count = 0;
-    int history_writes = 0;
+    int state_writes = 0;
     string test;
     string vectors;
     bit jitter = 1'b0;
@@ -125,20 +125,14 @@ module timing_unit_tb;
         .bist_bm   (64'd0)
     );
 
-    // History: one masked write per sample at the next of 112 positions, in sample order.
-    // State: three whole words at 28 to 30 of the channel's block, never read before written.
-    localparam int HISTORY_SAMPLES = 112;
-
-    logic [3:0]  last_channel = 4'd15;
-    int          position = HISTORY_SAMPLES - 1;
-    logic [27:0] history_queue [$];
+    // Only the state words are accessed: whole words at 28 to 30 of the channel's block,
+    // never read before they are written
     logic        written [2][256];
     int          reads_this_frame = 0;
     int          max_reads_per_frame = 0;
 
     task automatic check_access(input int macro, input logic [7:0] addr, input logic wen,
-                                input logic ren, input logic [63:0] din, input logic [63:0] bm);
-        logic [27:0] due;
+                                input logic ren, input logic [63:0] bm);
         if (ren) begin
             reads_this_frame++;
             if (!written[macro][addr]) begin
@@ -149,25 +143,13 @@ module timing_unit_tb;
                 $display("ERROR: PROJ%0d read of word %02x outside the state words", macro, addr);
                 errors++;
             end
-        end else if (wen && bm == '1) begin
-            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3) begin
-                $display("ERROR: PROJ%0d state write to word %02x", macro, addr);
+        end else if (wen) begin
+            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3 || bm != '1) begin
+                $display("ERROR: PROJ%0d write to word %02x, mask %016x", macro, addr, bm);
                 errors++;
             end
             written[macro][addr] = 1'b1;
-        end else if (wen) begin
-            if (history_queue.size() == 0) begin
-                $display("ERROR: PROJ%0d history write with no sample due", macro);
-                errors++;
-            end else begin
-                due = history_queue.pop_front();
-                if (macro != int'(due[16]) || addr != {due[27:25], due[24:20]}
-                    || bm != (64'hFFFF << (16 * due[19:18])) || din[16 * due[19:18] +: 16] != due[15:0]) begin
-                    $display("ERROR: PROJ%0d history write at %02x, mask %016x", macro, addr, bm);
-                    errors++;
-                end
-            end
-            history_writes++;
+            state_writes++;
         end
     endtask
 
@@ -177,9 +159,6 @@ module timing_unit_tb;
                 $display("ERROR: PROJ access during clear");
                 errors++;
             end
-            last_channel <= 4'd15;
-            position = HISTORY_SAMPLES - 1;
-            history_queue.delete();
             for (int i = 0; i < 256; i++) begin
                 written[0][i] = 1'b0;
                 written[1][i] = 1'b0;
@@ -190,18 +169,10 @@ module timing_unit_tb;
                 errors++;
             end
             if (proj0_men) begin
-                check_access(0, proj0_addr, proj0_wen, proj0_ren, proj0_din, proj0_bm);
+                check_access(0, proj0_addr, proj0_wen, proj0_ren, proj0_bm);
             end
             if (proj1_men) begin
-                check_access(1, proj1_addr, proj1_wen, proj1_ren, proj1_din, proj1_bm);
-            end
-            if (proj_valid) begin
-                if (proj_channel <= last_channel) begin
-                    position = (position + 1) % HISTORY_SAMPLES;
-                end
-                history_queue.push_back({proj_channel[3:1], 5'(position >> 2), 2'(position % 4),
-                                         1'b0, proj_channel[0], proj_sample});
-                last_channel <= proj_channel;
+                check_access(1, proj1_addr, proj1_wen, proj1_ren, proj1_bm);
             end
         end
     end
@@ -297,9 +268,9 @@ module timing_unit_tb;
             $display("ERROR: %0d metric words, %0d expected", received, expected_count);
             errors++;
         end
-        $display("history writes %0d, at most %0d PROJ reads in a frame", history_writes, max_reads_per_frame);
-        if (history_queue.size() != 0 || max_reads_per_frame > 100) begin
-            $display("ERROR: %0d history writes missing or too many reads", history_queue.size());
+        $display("state writes %0d, at most %0d PROJ reads in a frame", state_writes, max_reads_per_frame);
+        if (max_reads_per_frame > 100) begin
+            $display("ERROR: too many PROJ reads in a frame");
             errors++;
         end
         if (errors == 0) begin

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone, by
+working concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the design's own
+hazards. Only faults that could be shown with a failing case were recorded. The plan
+was then fixed, and the fixed plan went through a second review (S1 to S4). Every
+fix below is in the `Specification <plan.rst>`_. A fault marked serious would have
+broken a reply, a port rule or a sign-off limit.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One FM0 metric with every engine idle. The batch loaded its path metrics from
+       STATE over the long bus after the metric entered the crossbar, so the decisions
+       landed in cycle 9 (7 without the register slice), over the limit of 6.
+     - serious
+     - Path metrics are read at the grant, before the metric enters the crossbar.
+       Crossbar entry to survivor bank is now 5 cycles.
+     - decoder assertion on every uncontended metric, live in every bench run
+   * - R2
+     - 16 replies end together. Four engines need 16 x (300 + 7) = 4,912 engine
+       cycles, so the last record was ready near cycle 1,243, not 1,200.
+     - serious
+     - Traceback, CRC and write-back budgeted at 280 cycles. The clear time is stated
+       as ceil(16/E) x 300 cycles for E engines.
+     - ``FIGURE clear_cycles`` of the workload run, and the goal of 300 on
+       ``bench_max_traceback_cycles`` in every run
+   * - R3
+     - Equal path metrics and branch metrics of 0 and 40,000. A modulo-2^16 compare
+       reads 40,000 as negative and keeps the wrong survivor.
+     - serious
+     - Branch metrics saturate to 13 bits, so the spread stays below 2^15 and the
+       modulo compare is exact. The model is bit-accurate through this arithmetic.
+     - strong run against the model, and the path-metric spread assertion
+   * - R4
+     - Taps read in ascending order. The word for samples n+1 and n+2 must be written
+       by about cycle 77, but its slot still holds samples n-255 and n-254, which tap 7
+       of branches 30 and 31 reads in cycle 127.
+     - serious
+     - Taps are read oldest first (tap 7 first), so every slot is read before it is
+       rewritten.
+     - filter assertion against writes to unread slots in every run, and the workload
+       run's replies against the model
+   * - R5
+     - The channel and timing units read and write three STATE words per channel
+       sample, 96 accesses a frame rather than 64.
+     - minor
+     - 96 fixed slots for those units and up to 40 for path metrics, which need about
+       8 a frame.
+     - STATE slot schedule assertion in every run
+   * - R6
+     - ``bist_start`` rises during the workload. The filter reads COEF in 128 of 136
+       cycles, so an A_BIST_EN edge meets an access, which the datasheet forbids.
+       March C- leaves COEF at zero and host writes during BIST are lost.
+     - serious
+     - BIST starts with a datapath reset, holds ``host_rx_ready`` low and keeps the
+       macros idle in the cycle before and after A_BIST_EN changes. Afterwards the
+       coefficients are marked invalid until the host reloads them.
+     - bist run (BIST in mid-traffic, reload, replies checked) and the A_BIST_EN
+       assertion
+   * - R7
+     - The host holds ``host_tx_ready`` low for 20 us while 12 replies finish. The
+       record FIFO fills, four engines hold records they cannot hand off, and a channel
+       still receiving FM0 at 250 kHz loses its third metric.
+     - serious
+     - A traceback writes the decoded reply back into its survivor slot and the
+       transmitter reads records from the banks, so no engine waits on the host. A
+       reply that begins while both of its channel's slots are full is dropped and
+       counted.
+     - backpressure run with the drop counter checked, and the queue-overflow
+       assertion
+   * - R8
+     - The last metric of channel 6 goes to engine 0 in cycle 1 and engine 1 starts the
+       traceback in cycle 2. It reads the bank before engine 0's decisions land in
+       cycle 5, so a clean reply fails its CRC.
+     - serious
+     - The engine that runs a reply's last step goes straight on to its traceback from
+       the end state it holds.
+     - strong run (one channel, idle engines) against the model, and the assertion
+       that a traceback's first read follows the last decision write
+   * - R9
+     - A datapath reset in mid-traffic. The ADC FIFO kept taking samples while the logic
+       behind it was in reset, resetting its read pointer alone would show 13 entries
+       in an 8-entry FIFO, and COEF writes were taken during the reset.
+     - serious
+     - The reset level crosses into ``adc_clk`` and capture drops samples while it
+       lasts. FIFO pointers are reset only by their own domain, and
+       ``host_rx_ready`` stays low until the reset and the sweep end.
+     - reset_datapath run with a sample and a host command in the first cycle after
+       the reset ends
+   * - R10
+     - The VDDARRAY! stripes lie at each macro's far edge (45.5 um to 64.4 um in the
+       64-word macros), and the Metal5 straps covered only the pin edge, so the array
+       supply was open on all eight macros.
+     - serious
+     - Metal5 straps cross both supply groups of every macro and go up to TopMetal1.
+     - early sign-off run after the floorplan, and the grid, drop and LVS checks of
+       the first full run
+   * - R11
+     - The locked ceiling of 64,000 cells allows a netlist three times the planned
+       32,000.
+     - minor
+     - None. The ceiling is twice the estimate on purpose, because synthesis settings
+       alone move the count by half. ``NUM_ENGINES`` sets the real size.
+     - cell count by unit recorded in ``runs/`` for every synthesis
+   * - R12
+     - 5,500 FFT cells of about 20 um2 fill 71% of a 200 um band (76% with the pin-edge
+       flops), while the timing band sat at 19%.
+     - minor
+     - The FFT band is about 300 um and the timing band about 515 um.
+     - CI flow through global placement, with band density from the floorplan check
+       and no global-route overflow
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Three engines, 15 channels end replies together, and channel 15, last in
+       round-robin order, still receives FM0 at 250 kHz. The 15 tracebacks take five
+       rounds (about 1,400 cycles) while channel 15 sends a metric every 544 cycles,
+       and its third metric finds both queue entries full.
+     - serious
+     - The allocator grants ordinary metrics before flagged last steps, so an ordinary
+       metric waits about one traceback, under 544 cycles.
+     - the decoder's priority_e3 unit run (three engines, a metric every 272 cycles),
+       which loses a metric without the fix, the mixed run and the no-overflow
+       assertion. At a real tag's rate and with tracebacks of about 150 cycles a plain
+       round robin would not overflow either
+   * - S2
+     - Power averaged over the whole workload run hardly sees the tracebacks (0.4% of
+       a 2 ms run), so grid sizing, IR drop and current density would pass on too low
+       a current.
+     - serious
+     - The power window is the part of the workload run in which every engine traces
+       back while the filter processes full-scale noise. The bench prints its start
+       and end as ``FIGURE`` lines, and the sign-off power window uses them.
+     - workload run, and the sign-off power, IR-drop and current-density checks
+   * - S3
+     - BIST overwrote unsent replies, which the host then received as valid records,
+       and the transmitter could read a bank next to an A_BIST_EN change. A host
+       datapath reset had the same gap.
+     - serious
+     - Before BIST or a datapath reset takes the banks, record reads stop, unsent
+       records are discarded and counted (``RECORDS_DISCARDED``), and a record partly
+       sent is finished with zero data and the aborted bit.
+     - bist and reset_datapath runs, and the A_BIST_EN assertion
+   * - S4
+     - A reply ending in state S2 on a channel. STATE's path metrics are cleared only
+       by a reset and only last steps were flagged, so the next reply started from the
+       old metrics and decoded its first bit wrongly without any noise.
+     - serious
+     - The first step of a reply is flagged too, and the engine then starts from fixed
+       metrics (0 for the known state after the preamble, -8192 for the others)
+       instead of STATE.
+     - the decoder's restart_e3 unit run, which decodes the second reply wrongly
+       without the fix, and the fm0, miller and backpressure runs (two replies on a
+       channel)
+
+Several suspicions could not be shown as faults, and the plan was tightened for them
+anyway. The timing unit's history was too short for a 40 kHz Miller-8 bit, so
+correlations now accumulate as samples arrive. PROJ and COEF are never reset, so no PROJ
+word is read before it is written after a reset, and the receive path stays disabled
+until COEF is loaded. The ADC's falling-edge flops lead their chain segment. A reply
+longer than 128 steps is cut and flagged. The sign-off utilization counts the monitor
+square, so our own script measures the 52%. Back-to-back macros keep the gap that DRC
+needs. A 10 pF load on inputs was not a fault, because the port load applies only to
+outputs.

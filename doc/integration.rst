@@ -1,0 +1,216 @@
+Integration notes
+=================
+
+Edgerton-RX is a complete die in IHP SG13G2: a 2,280 um square with a 57-pad ring
+around a 1,560 um core, one flat digital level with eight SRAM macros, sealed with
+its seal ring and fill. It runs from a 1.2 V core supply and a 3.3 V I/O supply. The
+board provides the ADC, its forwarded clock, the 136 MHz core clock, the host and
+its 50 MHz clock. Pin functions and timing are in `Interface <interface.rst>`_.
+
+
+Pad ring
+--------
+
+Every side runs from a corner cell (``sg13g2_Corner``), with I/O fillers between the
+pads and a bond pad on every pad. Inputs are ``sg13g2_IOPadIn``, the host link and
+BIST outputs ``sg13g2_IOPadOut16mA`` and the scan outputs ``sg13g2_IOPadOut4mA``.
+West and east sides are listed from south to north, south and north sides from west
+to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Side
+     - Pads
+     - Order
+   * - west
+     - 17
+     - VDD, VSS, ``adc_data[0]`` to ``adc_data[5]``, ``adc_clk``, ``adc_data[6]`` to
+       ``adc_data[11]``, IOVDD, IOVSS
+   * - south
+     - 18
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[2]``, VDD,
+       VSS, ``clk_core``, IOVDD, IOVSS, ``bist_start``, ``bist_done``, ``bist_fail``,
+       ``scan_out[0]`` to ``scan_out[2]``, ``host_clk``
+   * - east
+     - 16
+     - VDD, VSS, ``host_tx_ready``, ``host_tx_valid``, ``host_tx_data[0]`` to
+       ``host_tx_data[3]``, ``host_rx_ready``, ``host_rx_valid``, ``host_rx_data[0]``
+       to ``host_rx_data[3]``, then IOVDD and IOVSS in the northern fifth
+   * - north
+     - 6
+     - VDD, VSS, IOVDD, IOVSS, VDD, VSS, all in the western four fifths
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Net
+     - Cell
+     - Count
+     - Sides
+   * - VDD
+     - ``sg13g2_IOPadVdd``
+     - 5
+     - west, south, east, two on the north
+   * - VSS
+     - ``sg13g2_IOPadVss``
+     - 5
+     - next to each VDD pad
+   * - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+     - 4
+     - one on each side
+   * - IOVSS
+     - ``sg13g2_IOPadIOVss``
+     - 4
+     - next to each IOVDD pad
+
+The core grid is fed only from the ten core supply pads, through a core ring on
+TopMetal1 and TopMetal2. Every VDD and VSS pad must be bonded, because the drop and
+current-density sign-off assume all ten. Signals use Metal1 to Metal5, and TopMetal1
+and TopMetal2 carry only power.
+
+
+Monitor square
+--------------
+
+The northeast corner of the core is kept free for a process monitor with its own
+pads. The square is a fifth of the core edge, 312 um on a side, in die coordinates
+from (1,608, 1,608) to (1,920, 1,920). No core metal of any layer crosses it, and the
+core ring and the grid are notched around it. No core supply pad sits in the northern
+fifth of the east side or the eastern fifth of the north side. The only pads in those
+stretches are the east side's IOVDD and IOVSS, so the rest of them is free for the
+monitor's pads.
+
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Frequency
+     - Source
+     - Notes
+   * - ``clk_core``
+     - 136 MHz
+     - board oscillator, south pad
+     - all core logic and the SRAMs
+   * - ``adc_clk``
+     - 16 MHz
+     - forwarded by the ADC with its data, west pad
+     - I on the rising edge, Q on the falling edge, 50% duty cycle
+   * - ``host_clk``
+     - 50 MHz
+     - board clock shared with the host, south pad at the east end
+     - system-synchronous with the host
+
+The three clocks may come from independent sources. ``rst_n`` is asynchronous and
+active low. It resets all three domains at once, and each domain leaves reset two
+edges of its own clock after ``rst_n`` rises. A domain whose clock is not running
+stays in reset, so the clocks may start in any order after ``rst_n`` is released.
+The host can see that the chip is ready when ``host_rx_ready`` rises.
+
+A host brings the chip up as follows.
+
+#. Release ``rst_n`` and wait for ``host_rx_ready``.
+#. Read ``ID`` and check for 0xED52.
+#. Write 0 to ``COEF_INDEX`` and write the 256 prototype coefficients to
+   ``COEF_DATA``. ``STATUS[0]`` is set by the last one.
+#. Write ``CHANNEL_CONFIG`` and ``CHANNEL_LENGTH`` for every channel in use, then
+   ``CHANNEL_ENABLE``.
+#. Write 1 to ``CONTROL``. Replies on a channel can start 200 us later.
+
+To stop receiving, the host writes 0x0002 to ``CONTROL``, which clears the receive
+enable and resets the datapath in one write.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Mode
+     - Pins
+     - Entry
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - the normal state after reset
+   * - bist
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - a rising edge on ``bist_start`` with all clocks running
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - set both pins and drive all three clock pins with one 25 MHz waveform
+
+``test_mode`` bypasses the reset synchronizers and forces the clock gates on, so it
+must stay 0 in func and bist. ``scan_out`` is held at 0 while ``test_mode`` is 0.
+
+
+BIST procedure
+--------------
+
+#. Keep the chip in func with all three clocks running.
+#. Raise ``bist_start`` and hold it high for at least four core cycles. It is
+   synchronized into ``clk_core``, and one rising edge starts one run.
+#. The receive path goes into datapath reset, unsent records are discarded and
+   counted, a record being sent is finished as aborted, and ``host_rx_ready`` falls.
+#. March C- runs over all eight macros, macros of one size in parallel. The run
+   takes 5,772 core cycles (42.4 us) from its start to ``bist_done``.
+#. ``bist_done`` rises and ``bist_fail`` shows whether any macro failed. Both hold
+   until the next run or ``rst_n``, and the host can also read them in ``STATUS``.
+#. ``host_rx_ready`` rises again after the STATE sweep. ``STATUS[5]`` is set because
+   the coefficients were overwritten, and the host reloads them before receiving.
+
+``bist_start`` may be lowered at any time after the run has started. It must be low
+while ``rst_n`` is released, because a pin that is already high when the core leaves
+reset counts as a rising edge and starts a run.
+
+
+Scan chains
+-----------
+
+There are three chains, from ``scan_in[k]`` to ``scan_out[k]``, of balanced length.
+Every flop is a scan flop. The flops are taken in the order core, host link and ADC
+(its falling-edge flops first), each domain by location, and cut into three chains of
+equal length. A lockup latch sits wherever a chain passes from one clock to another,
+and no chain ends on a synchronizer's first stage. In shift mode the tester drives
+``clk_core``, ``adc_clk`` and ``host_clk`` with one 40 ns waveform, inputs change
+between 1 ns and 10 ns after the rising edge, and outputs settle within 30 ns of it.
+The flow prints the length of each chain in its placement log.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - the sealed layout, standard cells, macros, pads, seal ring and fill merged
+   * - LEF
+     - abstract of the die with its pad pins and blockages
+   * - Liberty
+     - timing model of the chip at the slow, typical and fast corners
+   * - netlist
+     - the final Verilog netlist with scan, pads and fill cells
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for func, bist and shift (``constraints/``)
+
+The layout flow writes the final GDS and DEF to
+``build/flow/results/ihp-sg13g2/edgerton_rx/base/`` (``6_final.gds`` and
+``6_final.def``), where the sign-off run reads them. The Makefile does not yet have a
+target that collects the LEF, Liberty, netlist and SPEF views for hand-off. The
+IR-drop and current-density maps at peak workload are written by the sign-off run
+under ``build/signoff/``.

@@ -1,0 +1,651 @@
+Edgerton-RX specification
+=========================
+
+Edgerton-RX is the receive chip of a fixed dock-door RFID portal reader. An ADC on the
+board delivers complex baseband at 16 MS/s with 12-bit I and Q. The chip splits it into
+32 channels on the 500 kHz reader raster, follows up to 16 of them, decodes each tag
+reply with shared Viterbi engines and sends every reply with its CRC status to the
+host over a 4-bit link. The host loads the filter coefficients, the channel map and
+each channel's mode over the same link. The ADC, the local oscillator and the
+transmitters stay on the board.
+
+The chip is built in IHP SG13G2 as one flat level, ``edgerton_rx``, with a 57-pad
+ring, eight single-port SRAMs and about 32,000 standard cells. We keep it flat
+because a whole layout takes minutes at this size, and a hardened core would only add
+an interface budget, a split of the IR-drop limit and abstract views. What is seen at
+the pins and registers is specified in `Interface <interface.rst>`_, and the
+figures measured so far are in the README.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 14
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+   * - ``clk_core``
+     - pad in the middle of the south side
+     - 136 MHz
+     - 7.352 ns
+   * - ``adc_clk``
+     - forwarded by the ADC, west side
+     - 16 MHz, both edges
+     - 62.5 ns
+   * - ``host_clk``
+     - board clock shared with the host, south side
+     - 50 MHz
+     - 20 ns
+
+The clocks are asynchronous to each other, and there are no divided or generated
+clocks inside the chip. ADC samples reach the core through an 8-entry Gray-pointer
+FIFO, and host commands and records cross through two more. Single-bit controls use
+two-flop synchronizers. Slower work in the core runs on ``clk_core`` with enables.
+
+``rst_n`` asserts asynchronously in all three domains, and each domain releases it
+through its own reset synchronizer, so a domain whose clock is stopped stays in
+reset. The host can also issue a datapath reset, which clears the receive path and
+keeps the host link, the registers and the coefficients. BIST holds the receive path
+in the same datapath reset while it runs. After every core or datapath reset a
+64-cycle sweep clears STATE. The port rules that follow from this, and the first
+sample and nibble taken after each reset, are in `Interface <interface.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 26 32
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Purpose
+   * - func
+     - all three at their rates
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - normal receive
+   * - shift
+     - all three at 40 ns from one tester waveform
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan shift at 25 MHz
+   * - bist
+     - all three at their rates
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - memory BIST at 136 MHz, receive path in datapath reset
+
+
+Data path
+---------
+
+Sixteen ADC samples take exactly 1 us, which is 136 core cycles. This frame is the
+schedule of the whole receive path. Because ``adc_clk`` and ``clk_core`` are
+asynchronous, a frame's work must end within 128 cycles, and the 8 spare cycles
+(6%) absorb any offset between the two crystals many times over. The spare cycles
+are also the ones in which the host's coefficient writes reach COEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Unit
+     - Work in one frame
+     - Core cycles
+     - Cells, planned
+   * - ADC capture
+     - 16 I/Q pairs into the FIFO (``adc_clk``)
+     -
+     - 700
+   * - polyphase filter
+     - 32 branches of 8 taps, 512 real multiply-accumulates on four 12x16
+       multipliers
+     - 128 of 136
+     - 4,500
+   * - FFT
+     - 32-point transform, (-1)^k on odd frames, selection of up to 16 bins
+     - 128, pipelined behind the filter
+     - 5,500
+   * - channel unit
+     - 16 channel samples, 8 cycles each, 6 of them with a STATE access
+     - 128 of 136
+     - 5,000
+   * - timing unit
+     - 16 projected samples, preamble search, branch metrics
+     - one sample per 8 cycles
+     - 4,500
+   * - metric queues
+     - 16 queues of 2 metric words
+     -
+     - 3,000
+   * - allocator and crossbar
+     - one 16-way pick a cycle
+     -
+     - 2,000
+   * - Viterbi engines
+     - add-compare-select, traceback, CRC-16
+     -
+     - 4 x 1,600
+   * - host link
+     - nibble receiver and transmitter, registers, statistics
+     -
+     - 2,500
+   * - memory BIST
+     - March C- over all eight macros
+     -
+     - 1,200
+   * - resets, synchronizers
+     -
+     -
+     - 300
+
+With four engines the planned counts add up to about 36,000 cells. ``NUM_ENGINES`` (3
+to 6 allowed) is the parameter that moves the size most, and it is set to the value
+whose count comes nearest 32,000. The units' own trial syntheses, before scan, came
+out well above the plan (the channel unit 7,415 cells, the timing unit 7,833 and the
+decoder 19,907 with four engines, about 2,900 for each engine), and together they put
+the chip at about 59,500 cells with four engines and 56,600 with three.
+``NUM_ENGINES`` is therefore 3. The core size below still rests on the plan's 32,000
+and must be worked out again from the first full synthesis.
+
+A frame moves through the units as a pipeline. The filter starts its 128-cycle read
+sequence once the word with the frame's last sample is written, and the frame's 32
+branch sums leave between cycles 21 and 145 of it, at least 4 cycles apart, because
+the FFT takes one branch every 4 cycles. The FFT sends the selected channels as a
+burst of 16 cycles, the first about 298 cycles after the frame's last sample. The
+channel unit takes one channel sample every 8 cycles, so the burst's last projected
+sample leaves 138 cycles after its first entered, and the timing unit works on each for
+13 cycles. Every unit thus keeps to one frame of work in 128 of the 136 cycles, and
+only the latency spans more than a frame.
+
+The filter bank follows the structure of *Design and FPGA implementation of a
+polyphase filter bank channelizer for UWB radio astronomy*, section 3 (Polyphase
+filter bank): a prototype low-pass filter split into polyphase branches, followed by
+a DFT across the branches. As in its section 4.1 the prototype is a Kaiser window
+design with 16-bit fixed-point coefficients. Ours has 256 taps, 8 per branch, and
+is 2x oversampled (32 bins, a new output every 16 samples), so the FFT output of
+every odd frame is multiplied by (-1)^k to undo the circular shift that decimation
+by half the bin count brings. Every cycle the filter reads one history word (two
+complex samples, for two adjacent branches at the same tap) and one coefficient word
+(the four coefficients of a quad of branches at one tap).
+History is a 256-sample circular buffer with even words in HIST0 and odd words in
+HIST1. About 15 samples arrive while a frame is filtered, so taps are read oldest
+first (tap 7 first), and every slot has been read before the sample that replaces it
+is written. The filter discards its output until 256 new samples have entered after a
+reset. Number formats and scaling are in `Filter bank <filterbank.rst>`_.
+
+The channel unit removes each channel's residual carrier, tracks the principal axis
+of its I/Q scatter with a CORDIC and projects each sample onto that axis
+(`Channel unit <channel.rst>`_). The timing unit recovers each tag's own link
+frequency, finds the preamble and forms FM0 or Miller branch metrics
+(`Timing unit <timing.rst>`_). At 1 MS/s a 250 kHz FM0 bit is 4 samples and a 40 kHz
+Miller-8 bit is 200, so correlations accumulate as samples arrive and the preamble
+search works on the stream without reading history back. The loop state of every
+channel lives in PROJ between samples. Replies carry up to 128 data bits. A longer
+reply is cut after 128 trellis steps and flagged in its record.
+
+
+Decoder scheduling
+------------------
+
+A metric word carries the four branch metrics of one trellis step, each saturated to
+13 bits, with flags for the first and last step of a reply. Path metrics are 16 bits
+and are compared modulo 2^16, which is exact while their spread stays below 2^15. The
+largest spread that the decoder's model found over 2,300 replies is 24,574. The decoder is described in
+`Decoder <decoder.rst>`_.
+
+Each cycle the allocator picks one channel with a queued metric in round-robin order
+and gives it to the lowest-numbered free engine. Ordinary metrics are picked before
+flagged last steps, because a last step holds its engine for a whole traceback. At
+the grant the channel's path metrics are read from STATE, and the metric word enters
+the crossbar together with them. On the first step of a reply the engine ignores
+STATE and starts from 0 for the known state after the preamble and -8192 for the
+other three. The engine runs one add-compare-select a cycle, writes the four decision
+bits of each step into the survivor bank and stores the path metrics back into STATE.
+A channel is not picked again until the STATE port has taken that store.
+The engine that runs a reply's last step goes straight on to its traceback and CRC
+check, so a traceback never starts before the last decisions are in the bank.
+
+.. list-table:: Metric path when STATE is free in time (G is the pick)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - G
+     - allocator picks the channel and loads the STATE request
+   * - G+1
+     - the STATE port takes the request into its register slice
+   * - G+2
+     - the slice reads word 4c+3 of STATE
+   * - G+3
+     - macro output into the port's read register
+   * - G+4
+     - read data and the queue head taken into the crossbar input register
+   * - G+5
+     - crossbar entry, the metric moves to the engine input register
+   * - G+6
+     - add-compare-select
+   * - G+7
+     - decision write arbitrated into the bank write register, store requested
+   * - G+8
+     - masked write into the survivor bank
+
+From crossbar entry to the bank write is 4 cycles counting both, or 5 from the
+crossbar input register, against the limit of 6. The path-metric read and the long
+bus to STATE cost 4 cycles before crossbar entry, and a request may wait up to 6 more
+in the slice while the channel unit holds STATE, which is outside the limit. The
+traceback of a 128-step reply, with its CRC and the write-back, is budgeted at 280
+cycles against the goal of 300. The decoder's unit testbench measures 146 to 156
+cycles.
+
+When 16 replies end together, E engines take ceil(16/E) rounds. A round is at most
+280 cycles of traceback plus about 7 of the final batch, so the bound of
+ceil(16/E) x 300 cycles holds with 13 cycles a round to spare. That is 1,800 cycles
+for the three engines built, 1,200 for four and 900 for six. The bench reports the time as
+``clear_cycles``. The decoder's unit testbench gives 629 cycles for four engines and
+907 for three.
+
+Channel ``c`` uses survivor bank ``c`` mod 2 and owns 32 of its words (8 steps of 4
+bits a word), which is two reply slots of 16 words. The traceback writes the decoded
+reply and its status back into the slot it has read, and the host transmitter reads
+the records from the banks in the order the tracebacks finished, so host
+back-pressure never stalls an engine. A slot is free again once its record has been
+sent, and a reply that begins while both slots still hold unsent records is dropped
+and counted.
+
+The queue depth of 2 follows from the metric rate. A channel produces at most one
+metric every 544 cycles (a 250 kHz FM0 bit is 4 us). A queued ordinary metric waits
+at most until one engine finishes its traceback, under 300 cycles, because ordinary
+metrics go first. So a channel never has more than one metric waiting behind the one
+being served. Were last steps picked first, three engines would take five rounds
+(about 1,400 cycles) over 15 tracebacks, and a channel still receiving would find
+both entries full at its third metric.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - Instance
+     - Macro
+     - Holds
+     - Organisation
+     - Accesses per frame
+   * - HIST0, HIST1
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - filter history
+     - 2 complex samples (2 x 24 bits) a word
+     - 64 reads and 4 writes each
+   * - COEF
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - prototype coefficients
+     - 4 x 16 bits a word, 256 in all
+     - 128 reads, host writes in spare cycles
+   * - STATE
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - channel state
+     - 4 words a channel: carrier estimate, covariance, axis, path metrics
+     - 96 fixed slots, up to 40 for path metrics
+   * - PROJ0, PROJ1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - timing loop state
+     - 32 words a channel, of which words 28 to 30 hold the state and 0 to 27 are free
+     - at most 48 reads and 48 writes, both together
+   * - SURV0, SURV1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - decisions, then the decoded reply
+     - 8 steps of 4 bits a word, 32 words a channel
+     - a masked write a step, 16 reads and 5 writes a traceback, 5 reads a record
+
+Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x64``, ``sram_256x32``)
+that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-output of
+these macros is about 5.2 ns of the 7.352 ns period, so read data goes straight into a
+flop placed at the macro's pin edge. Contents are not reset. STATE is swept after a
+reset, the filter waits for 256 new samples, the timing unit reads no PROJ word it has
+not written since the reset, and the receive path stays disabled until the host has
+loaded COEF.
+
+The STATE budget per frame is as follows. The channel unit uses 6 of every 8 cycles
+for its 16 channels (3 reads and 3 writes a channel sample), which is 96 slots in its
+128 cycles. That leaves 32 free slots inside those cycles and 8 after them, 40 in
+all, for the decoder. The decoder needs one read and one store for each metric, and
+16 channels at one metric per 544 cycles make about 8 accesses a frame, so the free
+slots carry five times the load. The channel unit's requests are always served. The
+decoder's requests cross the long bus into a register slice in the STATE port, which
+uses the two free cycles of every slot (phases 4 and 5) and every cycle in which the
+channel unit is idle. The order of every other shared resource is given
+in `Interface <interface.rst>`_.
+
+
+Ports and pads
+--------------
+
+The chip has 39 signal pads: the 12-bit ADC bus and its clock on the west side, the
+12 host link pads on the east, and the clocks, reset, scan and BIST pins on the south.
+With five VDD and five VSS core pads and four IOVDD and four IOVSS pads the ring
+holds 57. Pin timing is in `Interface <interface.rst>`_, and the pad order of each
+side in `Integration notes <integration.rst>`_. The ADC clock enters in the middle
+of its data pads, because the data window is only 4 ns on either side of each edge.
+
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the macro
+area, over the core area less the monitor square. Our own script measures it,
+because the sign-off figure counts the whole core.
+
+.. list-table:: Size at 52% utilization (estimate until the first synthesis)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells, about 32,000 at 23 um2
+     - 0.730 mm2
+   * - 4 x 64x64 (784.48 x 64.36 um)
+     - 0.202 mm2
+   * - 2 x 256x64 (784.48 x 118.78 um)
+     - 0.186 mm2
+   * - 2 x 256x32 (416.64 x 118.78 um)
+     - 0.099 mm2
+   * - cells and macros
+     - 1.217 mm2
+   * - usable core at 52%
+     - 2.341 mm2
+   * - core side s, with 0.96 s^2 usable
+     - 1,560 um
+   * - monitor square, s / 5
+     - 312 um
+   * - die, with 360 um a side for pads, bond pads and seal ring
+     - 2,280 um
+
+The cell count of the unit syntheses does not fit this budget. At the same average
+cell area, 56,600 cells take 1.29 mm2, which fills this core to 76%, and 52% would
+need a core of about 1,890 um and a die of about 2,610 um. The floorplan is sized
+again once the first full synthesis gives the real cell area.
+
+The die is not pad-limited. Between the 180 um corner cells each side has 1,920 um,
+and the longest side (south, 18 pads of 80 um) needs 1,440 um.
+
+All macros are unrotated (R0 with pins down, or MX with pins up) and face the logic
+they serve. Metal1 to Metal4 are blocked over them and Metal5 runs east-west, so no
+signal crosses a macro from south to north. The six 784 um macros form one column on
+the west side, 40 um in from the core edge so that the ADC bus has a channel. Their
+heights and the three bands add up to the core height exactly (257 um of 64-word
+macros, 238 um of PROJ and 1,065 um of bands). The two back-to-back pairs keep 3 um
+between them for DRC, taken from the bands.
+
+.. list-table:: West column, from the south
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Block
+     - Orientation
+     - Faces
+   * - HIST0 at the south edge
+     - MX
+     - the MAC band above
+   * - MAC band, about 250 um
+     -
+     -
+   * - HIST1
+     - R0
+     - the MAC band below
+   * - COEF, back to back with HIST1
+     - MX
+     - the FFT and coefficient band above
+   * - FFT and coefficient band, about 300 um
+     -
+     -
+   * - STATE
+     - R0
+     - the FFT band and the channel unit below
+   * - PROJ1, back to back with STATE
+     - MX
+     - the timing band above
+   * - timing band, about 515 um
+     -
+     -
+   * - PROJ0 at the north edge
+     - R0
+     - the timing band below
+
+East of the column, past a 36 um channel, the channel unit sits in the south-east
+next to the FFT band and STATE's pins. The decoder (queues, allocator, crossbar and
+engines) fills a band of about 390 um (a quarter of the core height) in the east
+part between SURV1 below it (MX) and SURV0 above it (R0). Both banks are centred
+east of the column, so SURV0 reaches under the monitor square, and its top edge is
+kept 40 um below the square. The host link sits along the east edge beside its
+pads. Samples thus flow from the west pads through the filter in the south-west, then
+east and north through the channel and timing units to the decoder and out on the
+east side. The crossbar's path to STATE is the only long bus and has a register
+slice. It carries the path-metric reads, which come before the metric enters the
+crossbar, and the stores at the end of a batch.
+
+The monitor square is 312 um on a side at the northeast corner of the core. No core
+metal crosses it, and no core supply pad sits in the northern fifth of the east side
+or the eastern fifth of the north side.
+
+
+Power
+-----
+
+The limit is a static drop of 2% per rail at 1.25 times the workload's power. Static
+drop is linear in current, so that is 2% / 1.25 = 1.6% at the workload's power, and
+1.6% is the sign-off limit on each rail (19.2 mV at 1.20 V). Current density is held
+to 70% of the technology LEF's DC limit at 1.25 times the workload's current, from
+each pad to the cell rails.
+
+The workload is the bench's sustained run with full-scale noise at the ADC and all 16
+channels holding 250 kHz Miller-4 replies. Its power is averaged over a window in
+which every engine traces back while the filter processes full-scale noise, because
+over the whole run tracebacks take only about 0.4% of the time. The bench prints the
+window's start and end, and the sign-off configuration takes its power window from
+them.
+
+Until the first power run we size the grid for about 60 mW in the core (estimate).
+Some 10,000 flops at about 0.035 pJ a cycle for the clock pin and its share of the
+tree give 48 mW at 136 MHz, the rest of the logic adds about 10 mW, and the SRAM
+models give under 2 mW. That is 50 mA on each rail, or 62.5 mA at 1.25 times.
+
+.. list-table:: Drop budget per rail at the workload's power (estimate)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Part
+     - Budget
+     - Estimate
+   * - pads, stubs and core ring
+     - 7 mV
+     - 5.5 mV
+   * - TopMetal mesh
+     - 7 mV
+     - 4.5 mV
+   * - via stacks, Metal5 over the macros, Metal1 rails
+     - 4 mV
+     - 2 mV
+   * - margin
+     - 1.2 mV
+     -
+   * - total
+     - 19.2 mV
+     - 12 mV
+
+The core ring is 10 um wide on TopMetal1 and TopMetal2 with a notch around the monitor
+square, and each core supply pad joins it with a TopMetal stub 65 um wide. With one
+pad of each rail per 1,250 um of ring on average, a pad that carries twice its share
+(20 mA) sends 10 mA each way along 625 um of ring, which drops 4.5 mV on TopMetal2
+(0.0145 ohm/sq) and 6.6 mV on TopMetal1 (0.021 ohm/sq).
+
+For the mesh we use the drop at the centre of a square fed along its edge under a
+uniform load, 0.074 x I x R, where R is the effective sheet resistance (the strap
+layer's sheet resistance times pitch over width). TopMetal1 straps run north-south and
+TopMetal2 straps east-west, each 2.2 um wide at a 75.6 um pitch, which gives 0.72 and
+0.50 ohm/sq. With 50 mA and the load doubled to allow for the MAC band, the centre
+drop is about 4.5 mV. The filter multipliers draw the most current and the nearest
+feed is the west and south pairs, but the doubled load already covers them at this
+pitch, so the straps are not made denser over the MAC band unless the first drop
+analysis asks for it.
+
+Each SRAM has VDD! and VSS! on vertical Metal4 stripes near its pin edge and
+VDDARRAY! at its far edge. Metal5 straps 2 um wide at a 34 um pitch cross both groups
+(VDD! with VSS!, and VDDARRAY! with VSS!) and go up to TopMetal1. Their offsets put a
+VDD strap over each group in either orientation. They are few and narrow, so most
+Metal5 tracks over the macros stay free for signals.
+
+.. list-table:: Current density at 1.25 times the workload (estimate)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Conductor
+     - Current
+     - 70% of the LEF limit
+   * - pad stub, 65 um TopMetal2
+     - 25 mA
+     - 728 mA
+   * - core ring, 10 um TopMetal1
+     - 12.5 mA
+     - 105 mA
+   * - TopMetal1 strap, 2.2 um
+     - 6 mA
+     - 23 mA
+   * - Metal5 macro strap, 2 um
+     - under 1 mA
+     - 2.8 mA
+   * - Metal1 cell rail, 0.44 um
+     - 0.02 mA
+     - 0.31 mA
+   * - Via1 to Via4, per cut
+     - 0.02 mA
+     - 0.28 mA
+
+The grid is fed only from the ten core pads. Sign-off measures the drop, and our own
+script checks the current density of every segment from the drop analysis times 1.25.
+
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the south side and drives one balanced tree,
+with the SRAM clock pins on the register tree. Clock gates (the ``clock_gate``
+wrapper on ``sg13g2_slgcp_1``, with ``scan_en`` as test enable) stop the engines, the
+FFT, the channel and timing units and the BIST controller when they are idle.
+``adc_clk`` drives a small tree for the capture flops next to the west pads, and
+``host_clk`` one for the host link next to the east pads.
+
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Three chains of balanced length are stitched by location
+after global placement, with each clock domain's flops contiguous, the ADC's
+falling-edge flops at the head of their segment, a lockup latch wherever a chain passes
+from one domain to another, and no chain ending on a synchronizer's first stage. At
+about 10,000 flops a chain is about 3,300 long (estimate), which takes 133 us to shift
+at 25 MHz. In shift the tester drives all three clock pins with one waveform.
+``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
+``scan_out`` is gated by ``test_mode``, so it is constant in func and bist.
+
+BIST runs March C- over all eight macros through their BIST ports, macros of one size
+in parallel, in 5,772 cycles (42.4 us). A rising ``bist_start`` puts the receive path into
+datapath reset and holds ``host_rx_ready`` low, and no macro is accessed in the cycle
+before or after A_BIST_EN changes, as the macros' datasheet requires. BIST overwrites
+COEF, so afterwards the receive path stays disabled and a status bit says that the
+coefficients were lost until the host reloads them. The procedure is in
+`Memory BIST <mbist.rst>`_ and `Integration notes <integration.rst>`_.
+
+
+Timing budget
+-------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
+uncertainty, and hold at the fast corner as well with 50 ps. Placed timing must be
+within about 5% of the period before a trial netlist is accepted. With scan flops and
+0.22 ns of uncertainty a core path has room for about 18 gate levels. These paths are
+fixed by the architecture and closed in the RTL first:
+
+- SRAM read data straight into a flop at the macro (5.2 ns of 7.352 ns)
+- the one-cycle add-compare-select
+- the one-cycle 16-way pick of the allocator
+- the 12x16 and 16x16 multipliers, two pipeline stages each
+- the CORDIC stages
+- any route over 600 um, which gets a register slice
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Interface
+     - At the pin
+     - Left for the chip
+   * - ADC data
+     - valid 4 ns before to 4 ns after each edge
+     - 4 ns setup and 4 ns hold, less the clock and data pad skew
+   * - host inputs
+     - valid 8 ns after the edge, held 2 ns
+     - 12 ns to the first flop
+   * - host outputs
+     - settle within 12 ns into 10 pF
+     - clock pad, tree, flop and 16 mA pad within 12 ns
+
+Host outputs leave from flops in the host link next to the east pads, through 16 mA
+output pads. Asynchronous crossings are bounded by a maximum delay of 7 ns with the
+hold check removed.
+
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Derivation
+     - Margin
+   * - frame work
+     - 512 MACs / 4 multipliers = 128 cycles
+     - 8 of 136 cycles
+   * - metric path
+     - G+4 to G+8, 5 cycles
+     - 1 cycle under 6
+   * - traceback
+     - 280 cycles budgeted, about 150 measured
+     - 20 under 300 on the budget
+   * - clear time, three engines
+     - 6 rounds of 287 cycles
+     - 78 cycles under 1,800
+   * - STATE slots
+     - 96 fixed, 40 free, about 8 needed
+     - 5 times
+   * - metric queue
+     - wait under 300 cycles, a metric every 544 or more
+     - one entry
+   * - core and die
+     - 1.217 mm2 at 52% less the monitor square
+     - 1,560 um core, 2,280 um die, too small at 56,600 cells
+   * - static drop
+     - 2% / 1.25 = 1.6%, 19.2 mV
+     - about 12 mV estimated
+   * - current density
+     - 70% of the LEF limit at 1.25 times
+     - about 3 times or more on every layer (estimate)
+
+
+Verification
+------------
+
+A Python model, bit-accurate through the channel unit and the engines' metric
+arithmetic and behavioural elsewhere, writes the stimulus and the expected replies
+into ``tests/cases``. The self-checking testbench reads those files, drives only the
+pins, and runs the workload, FM0 and the Miller factors, strong tags, configuration,
+each reset alone in mid-traffic with an access in the first cycle after it ends, a
+late ADC clock, host back-pressure, CRC errors, BIST in mid-traffic and a mixed run.
+Assertions in the RTL check the review's hazards in every run
+(`Design review <design_review.rst>`_). The runs and their checks are in
+`Verification <verification.rst>`_.

@@ -1,0 +1,388 @@
+Verification
+============
+
+The chip is checked at its pins by one self-checking testbench, ``edgerton_rx_tb``,
+written from the `Interface <interface.rst>`_ document and not from the RTL. A Python
+model of the tags and the ADC writes the stimulus and the records that the chip must
+send, and the testbench drives the ADC and host pins, decodes every packet that the
+chip sends and compares it with those records. The review items that need internal
+visibility are checked by assertions in the RTL (see `Design review
+<design_review.rst>`_), which are live in every run.
+
+
+Stimulus
+--------
+
+``tests/gen_cases.py`` builds every case and writes it into ``tests/cases``. Run it
+again after a change to the tag or ADC model or to the prototype coefficients, and
+commit its output with it. The output does not change from one run of the generator
+to the next, and the whole set is about 1.5 MB.
+
+Each tag reply is built as the `Interface <interface.rst>`_ document describes it in
+its ADC input section: pilot, preamble (with the FM0 violation bit), the data bits
+with a CRC-16 where the length exceeds 16 bits, and the dummy 1, coded in FM0 or
+Miller 2, 4 or 8 with its subcarrier. The link frequency is the tag's own, set per
+reply within 5% of the nominal value. The resulting half-bit (or subcarrier
+half-cycle) levels of +1 and -1 are averaged over each 62.5 ns sample period, so
+edges that fall between samples give an intermediate value.
+
+A channel is a constant carrier (1 to 8 times the tag amplitude, random phase) plus
+``A exp(j phi) s(t)`` for each reply, mixed up to the centre of its DFT bin. Before
+the mix each tag's modulation passes a 193-tap low-pass filter that keeps it within
+the channel's 1 MHz. We do this because an unfiltered square subcarrier has odd
+harmonics that land in other channels. For example, the third harmonic of a Miller-4
+tag at 250 kHz in the channel 1 MHz away falls on a channel's own 250 kHz
+subcarrier. With 16 unfiltered tags the reference model lost two of the workload's
+16 replies even without noise, and it decoded all of them once the tags were
+filtered. The channel model in the interface leaves these harmonics out, so the
+filtered form is what the chip is specified to decode. The strong-tag run has a
+single channel and keeps the pure two-level waveform.
+
+The channels are summed, complex white noise is added, and the result is scaled,
+rounded and clipped to 12-bit two's complement. The workload is scaled so that one I
+or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a peak of
+1700 with no clipping.
+
+.. list-table:: Stimulus sets
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Set
+     - Length
+     - Contents
+   * - workload
+     - 2.76 ms
+     - 16 channels on the odd bins, Miller 4 at 250 kHz (link frequency within 2%),
+       128-bit replies that all end at 2685 us, noise RMS equal to the tag amplitude,
+       so the tag is 4 times the noise in its 1 MHz
+   * - fm0
+     - 1.02 ms
+     - 16 channels on the even bins (bins 0 and 16 included). Channels 0 to 6 send
+       two 64-bit replies at 250 kHz, channel 7 one 140-bit reply that must be
+       truncated, channels 8 to 15 one 8-bit reply at 40 kHz. Offsets of -5%, 0 and
+       +5% rotate over the channels
+   * - miller
+     - 5.06 ms
+     - channels 0 to 7 on bins 17 to 31 with two 64-bit Miller-2 replies at 250 kHz
+       and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 2-bit
+       Miller-8 reply at 40 kHz and +5%
+   * - strong
+     - 0.88 ms
+     - one 128-bit FM0 reply at 250 kHz on bin 7, amplitude 1800 with a carrier of
+       180, no noise
+   * - traffic
+     - 1.00 ms
+     - six channels in three waves of replies (FM0 at 200 and 250 kHz, one Miller-2
+       reply, one 16-bit reply), one reply with a corrupted CRC bit, and an unmapped
+       bin that carries replies at the same times
+   * - abort
+     - 1.05 ms
+     - five channels (FM0 at 160 and 250 kHz), a first wave that ends by 445 us, one
+       reply in flight at 465 us, and a second wave from 755 us
+   * - mixed
+     - 1.06 ms
+     - 15 channels with 128-bit FM0 replies at 250 kHz that end together at 830 us,
+       and channel 15 with a 64-bit reply from 664 us to 996 us
+
+The Miller-8 replies at 40 kHz take 200 us a bit, so the pilot alone lasts 3.2 ms. To
+keep the twelve runs inside 40 s of Verilator time, these replies carry two data
+bits and only the +5% offset, and the FM0 replies at 40 kHz carry eight. The -5% and
+0 offsets are run on the faster links only. Replies on one bin are kept at least 10
+us apart.
+
+Every set starts with at least 215 us of carriers alone, because a channel needs 200
+us after it is enabled before its first reply. After a run's last reply the bench
+repeats the 32 samples before its stop time. These hold the carriers alone, and every
+bin frequency is a multiple of 500 kHz (32 samples), so the carriers continue without
+a step.
+
+The case files are read with ``$readmemh``. A run file holds a header (sample
+count, reply count, stop sample and up to four event samples), the 16 channel set-ups
+(configuration word, length, enable, and a later set-up for the channel map change)
+and one line for each expected record: its four data words, length, channel, CRC-good
+and truncated bits, a flag, the reply's first sample and the sample at which its last
+recorded bit ends (no record may arrive before that). The flag says
+whether the record must arrive, may be discarded by a reset, must be dropped for lack
+of a slot, must not arrive because a reset cut its reply, or may arrive with any
+content because its channel was disabled during it. ``coefficients.hex``
+holds the 256 prototype coefficients.
+
+
+Testbench
+---------
+
+The bench runs in Verilator (``--binary --timing``) and in the four-state simulator
+(`Tools <../tools/README.rst>`_). It uses only the pins of ``edgerton_rx``, overrides
+no parameter, writes no file and uses no DPI.
+
+.. list-table:: Pin timing in the bench
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Pin
+     - Drive
+   * - ``clk_core``
+     - period from ``+period_ns`` (7.352 ns when absent)
+   * - ``adc_clk``
+     - 62.5 ns. I changes 15.6 ns before the rising edge and Q 15.6 ns after it, so
+       each is stable from the middle of one half-period to the middle of the next
+   * - ``host_clk``
+     - 20 ns. Inputs change 8 ns after the rising edge, outputs are sampled 1 ns
+       before the next one
+   * - ``rst_n``
+     - low for 200 ns at the start with all clocks running
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 0
+
+Before the stream starts, the bench loops the first 32 samples of the set, and it
+starts the stream at a loop boundary after the set-up. Around each reset it replaces
+I with a ramp (-128, -127, ... as 12-bit values) and Q with 0, and notes the time
+of each rising edge. ``FIRST_SAMPLE_I`` then tells which sample the chip took first,
+and the bench checks its edge against the reset rule in the
+`Interface <interface.rst>`_ document (section Resets).
+
+Host commands go out one nibble a cycle and each nibble is held until it is taken.
+In the config, mixed and crc_error runs a pseudo-random quarter of the cycles between
+nibbles are left idle, and in the config, mixed and fm0 runs ``host_tx_ready`` drops
+in a pseudo-random quarter of the cycles, so that both ports see gaps inside packets.
+The first command after every reset is presented while ``host_rx_ready`` is still
+low, so it is taken in the first cycle that the port is ready, and its answer is
+checked. Every packet from the chip is decoded. A read answer must name the address
+that was read. A record must match the oldest outstanding reply of its channel
+(channels may interleave freely), with the same data words, length, CRC-good and
+truncated bits, zero spare bits, a sequence number one above the last record's
+(starting at 0 after ``rst_n``). It must not arrive before its reply ended on the
+ADC pins, and unless the host held ``host_tx_ready`` low after the reply ended, it
+must arrive within 50 us plus one bit of the end of the reply's dummy bit. The
+interface gives no latency, so this bound is the bench's own and is loose.
+
+A record with the aborted bit is accepted only during a datapath reset or BIST. Its
+data nibbles must be the expected ones up to some point and zero after it, and the
+nibbles that had left before the reset must be the expected ones.
+
+At the end of each run the bench waits until every expected record has arrived (or
+300 us have passed), reading ``STATUS`` about once a microsecond so that answers and
+records meet on the link, waits 5 us more for strays, and reads the counters:
+``RECORDS_SENT`` must equal the records received since the last clear,
+``REPLIES_DROPPED`` the replies flagged as dropped, ``CRC_ERRORS`` the received
+records longer than 16 bits with CRC-good clear, and ``QUEUE_OVERFLOWS`` and
+``PROTOCOL_ERRORS`` must be 0. ``LONGEST_CLEAR`` may not be shorter than
+``LONGEST_TRACEBACK``, and both must be 0 in a run without records. While the bench
+is not in scan shift, ``scan_out`` must stay 0, and no control output may be unknown
+after reset. The bench prints ``FIGURE traceback_cycles`` from ``LONGEST_TRACEBACK``
+in every run and fails above 300 cycles. In the workload run it prints ``FIGURE
+clear_cycles`` from ``LONGEST_CLEAR``, and every run fails above 1200 cycles.
+
+Two watchdogs end a run with ``BENCH FAIL``: one 1 ms after the stimulus should have
+ended, and one at 20 ms of simulated time. A host read with no answer within 100 us
+also ends the run. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+
+Runs
+----
+
+Every run resets the chip, reads ``ID`` in the first cycle after reset, checks
+``FIRST_SAMPLE_I``, loads the 256 coefficients, sets up its channels and enables
+receiving, and checks ``STATUS`` on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Run
+     - Set
+     - Drives and checks
+     - Covers
+   * - workload
+     - workload
+     - all 16 replies exact, clear time and traceback time against their limits
+     - the peak workload, its power activity, R2, R4 over 2,800 frames, R1, R5 and R7
+       assertions under full load
+   * - fm0
+     - fm0
+     - 23 replies exact, a truncated record, bins 0 and 16
+     - FM0 at 40 and 250 kHz with -5%, 0 and +5% offsets, truncation
+   * - miller
+     - miller
+     - 24 replies exact
+     - Miller 2 at 250 kHz and Miller 8 at 40 kHz with -5%, 0 and +5% offsets
+   * - strong
+     - strong
+     - one full-scale reply exact with one channel enabled, so the engines are idle
+     - R3 (saturated branch metrics over 128 steps), R8
+   * - config
+     - traffic
+     - reset values, read-back of every channel register, ``ID`` write ignored,
+       ``COEF_INDEX`` width and increment, reads of unused addresses and of
+       ``COEF_DATA`` give 0, three unknown opcodes counted and cleared by
+       ``CONTROL[2]``, a write to ``RECORDS_SENT`` ignored, channel 5 moved from
+       bin 11 to bin 25 between replies (disabled for 5 us around the change, as the
+       interface asks), and a reload of the same coefficients while
+       receiving. Channel 4 is disabled for 5 us in the middle of a reply, which may
+       then give a record of any content or none, and its next reply must be exact.
+       At the end ``CONTROL[2]`` clears every counter
+     - register map, protocol errors, channel map change, coefficient write while the
+       filter runs
+   * - reset_core
+     - abort
+     - records held by ``host_tx_ready``, one partly sent, then ``rst_n`` for 100 ns.
+       Outputs 0 in reset, ``ID`` read in the first ready cycle, first sample, reset
+       values, and a full set-up again. The run ends before the second wave
+     - reset of every domain in mid-traffic and the first access after it
+   * - reset_datapath
+     - abort
+     - as reset_core, but ``CONTROL`` = 0x0003. The partly sent record ends with the
+       aborted bit, the unsent records are counted in ``RECORDS_DISCARDED``, the
+       registers keep their values and the second wave is decoded without a new
+       set-up
+     - R9, the datapath reset rules
+   * - adc_late
+     - traffic
+     - ``adc_clk`` stopped until 50 us after set-up, ``FIRST_SAMPLE_I`` stays 0, then
+       the first sample after the clock starts and the first wave
+     - a clock stopped at reset, the first-sample rule
+   * - backpressure
+     - traffic
+     - ``host_tx_ready`` low from 230 us to 870 us, nine records held and then sent,
+       the third replies of channels 0 and 4 dropped and counted (both begin, and
+       reach their first data bit, while both slots are full). Twelve reads sent
+       during the stall must make ``host_rx_ready`` fall and must be answered in
+       order after it
+     - R7, the slot and drop rules
+   * - crc_error
+     - traffic
+     - first wave only, the corrupted reply arrives with CRC-good clear and
+       ``CRC_ERRORS`` is 1
+     - CRC check
+   * - bist
+     - abort
+     - as reset_datapath but started by ``bist_start``. ``bist_done`` within 10,000
+       core cycles with ``bist_fail`` low, ``STATUS`` shows the coefficients lost, the
+       records discarded and counted, ``host_rx_ready`` low throughout, then a reload
+       and the second wave decoded
+     - R6, BIST in mid-traffic
+   * - mixed
+     - mixed
+     - 15 replies ending together while channel 15 is in mid-reply, all 16 exact and
+       ``QUEUE_OVERFLOWS`` 0
+     - R7 and the allocator's order (ordinary metrics before last steps)
+
+
+
+Results
+-------
+
+All twelve runs pass on the RTL, in Verilator through the sign-off command's bench
+check and in the four-state simulator. The table gives the simulated time, the records
+received, ``LONGEST_TRACEBACK`` and the Verilator CPU time of each run on a shared and
+busy machine. Together the runs took 31 s against the 40 s budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 18 16
+
+   * - Run
+     - Simulated
+     - Records
+     - Traceback (cycles)
+     - Verilator (s)
+   * - workload
+     - 2776 us
+     - 16
+     - 152
+     - 5.0
+   * - fm0
+     - 1037 us
+     - 23
+     - 149
+     - 1.7
+   * - miller
+     - 5076 us
+     - 24
+     - 85
+     - 8.5
+   * - strong
+     - 890 us
+     - 1
+     - 145
+     - 1.7
+   * - config
+     - 1065 us
+     - 12
+     - 69
+     - 1.9
+   * - reset_core
+     - 692 us
+     - 0
+     - 0
+     - 1.1
+   * - reset_datapath
+     - 1062 us
+     - 6
+     - 54
+     - 2.2
+   * - adc_late
+     - 585 us
+     - 6
+     - 69
+     - 1.2
+   * - backpressure
+     - 1012 us
+     - 11
+     - 69
+     - 2.0
+   * - crc_error
+     - 544 us
+     - 6
+     - 69
+     - 1.1
+   * - bist
+     - 1062 us
+     - 6
+     - 54
+     - 2.2
+   * - mixed
+     - 1089 us
+     - 16
+     - 153
+     - 2.2
+
+In the workload run ``LONGEST_CLEAR`` read 894 cycles with three engines, against the
+bench's limit of 1200 (the plan's bound for three engines is 1,800). BIST finished in
+about 5,800 core cycles.
+
+The bench was seen to fail on bad input. With one bit of the expected record flipped
+in a scratch copy of the strong run's case file, the run ends in ``BENCH FAIL`` and
+names the record. Against a stand-in chip, the runs also failed when the aborted bit
+was withheld, when the first sample was taken one edge early, and when
+``host_rx_ready`` ignored a full command buffer.
+
+The sign-off command's mutant check caught 23 of 30 mutants over all modules (85%
+needed) and passed the control-logic set. The survivors are small changes of
+arithmetic in the channel unit, the FFT and the CORDIC stages, which do not change a
+decoded bit, a synchronizer without reset, the full flag of the ADC FIFO (which never
+fills), the top bit of a counter, and two decoder choices (slot selection and the
+round-robin pointer for last steps) that do not change any record in these runs.
+
+Runs from a random initial state (Verilator ``+verilator+rand+reset+2``) were tried
+with three seeds. One passes every run, and with the other two every run stops at the
+FFT's range assertion about 5 us after receiving is enabled.
+
+
+Not checked
+-----------
+
+The bench does not cover scan shift (``test_mode`` and ``scan_en`` stay 0, so
+``scan_out`` is only seen held at 0), ``host_clk`` or ``clk_core`` stopped at reset,
+``CONTROL[0]`` cleared during a reply, configuration writes during a reply, counter
+saturation, sequence numbers past 255, a BIST that finds a fault, ``rst_n`` during
+BIST, and a reply decoded after a core reset (the core-reset run ends after the
+set-up, and the datapath-reset and BIST runs cover the restart). Clock ratios other
+than the nominal ones are not run, apart from ``+period_ns``. No channel receives two
+replies less than 10 us apart. Miller 8 at 40 kHz is run only at +5% and with two
+data bits.
+
+A bin change without disabling the channel is not run, because the interface says
+that the carrier estimate then takes milliseconds to move. In the RTL a reply 230 us
+after such a change was indeed lost, while the same run passes with the channel
+disabled around the change as the interface asks.

@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+"""Write the testbench stimulus and expected records into tests/cases."""
+
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import adc  # noqa: E402
+import prototype  # noqa: E402
+import tag  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+BANNER = "// Written by tests/gen_cases.py, do not edit\n"
+MAGIC = 0xED520001
+US = 16
+
+EXPECT = 1
+ABORTABLE = 2
+DROPPED = 3
+CUT = 4
+OPTIONAL = 5
+
+BLF_CODE = {250: 125, 200: 100, 160: 80, 40: 20}
+
+# Tags are limited to their channel's 1 MHz. Unfiltered, the odd harmonics of a square
+# subcarrier land in other channels (the third of a Miller-4 tag at 250 kHz, 1 MHz
+# away, falls on a channel's own subcarrier), which the channel model leaves out.
+CHANNEL_BANDWIDTH = 1.0e6
+
+# longer than a record holds, so the chip cuts it and sets the truncated bit
+TRUNCATED_LENGTH = 140
+
+# A channel needs 200 us of carrier after it is enabled, and the stream starts as
+# receiving is enabled.
+LEAD = 215
+
+# least carrier-only time between two replies on one bin, in us
+REPLY_GAP = 10
+
+# Miller 8 at 40 kHz takes 200 us a bit, so these replies are kept to the pilot,
+# preamble and two data bits, at the offset that shortens them, to hold the bench
+# inside its time budget.
+SLOW_LENGTH = 2
+SLOW_OFFSET = 0.05
+
+
+def samples(microseconds):
+    return int(round(microseconds * US))
+
+
+class Stimulus:
+    """One ADC sample file, shared by the runs that name it."""
+
+    def __init__(self, name, duration_us, seed):
+        self.name = name
+        self.count = samples(duration_us) // 32 * 32
+        self.seed = seed
+        self.random = np.random.default_rng(seed)
+        self.channels = {}
+
+    def channel(self, bin_index, carrier_ratio, amplitude):
+        if bin_index not in self.channels:
+            phase = self.random.uniform(0, 2 * np.pi)
+            carrier = carrier_ratio * amplitude * np.exp(1j * phase)
+            self.channels[bin_index] = adc.Channel(bin_index, carrier)
+        return self.channels[bin_index]
+
+    def reply(self, bin_index, encoding, nominal_khz, offset, length, start_us,
+              amplitude, carrier_ratio=3.0, corrupt=False, end_us=None):
+        channel = self.channel(bin_index, carrier_ratio, amplitude)
+        data = tag.random_payload(self.random, length)
+        if corrupt:
+            data[-3] ^= 1
+        link_frequency = nominal_khz * 1e3 * (1.0 + offset)
+        probe = tag.Reply(bin_index, encoding, link_frequency, data, 0.0, 1.0, 0.0)
+        if end_us is not None:
+            start = samples(end_us) - probe.end
+        else:
+            start = samples(start_us) + self.random.uniform(0.0, 1.0)
+        phase = self.random.uniform(0, 2 * np.pi)
+        reply = tag.Reply(bin_index, encoding, link_frequency, data, start,
+                          amplitude, phase)
+        for other in channel.replies:
+            assert (reply.start > other.end + samples(REPLY_GAP)
+                    or reply.end + samples(REPLY_GAP) < other.start), (self.name, bin_index)
+        channel.replies.append(reply)
+        return reply
+
+    def write(self, noise_rms, peak=None, quantile=1.0, bandwidth=CHANNEL_BANDWIDTH):
+        channels = list(self.channels.values())
+        signal, gain = adc.composite(channels, self.count, noise_rms,
+                                     self.seed, peak, quantile, bandwidth)
+        words = adc.adc_words(signal)
+        for channel in channels:
+            for reply in channel.replies:
+                assert reply.end + 32 * US < self.count, self.name
+        path = CASES / f"{self.name}_adc.hex"
+        with open(path, "w") as handle:
+            handle.write(BANNER)
+            handle.write(f"// {self.count} samples, I in 23:12, Q in 11:0\n")
+            handle.write("\n".join(f"{word:06x}" for word in words))
+            handle.write("\n")
+        peak = int(np.max(np.abs(np.concatenate([signal.real, signal.imag]))))
+        print(f"{path.name}: {self.count} samples, peak {peak}, "
+              f"clipped {adc.clipped(signal)}, gain {gain:.3f}")
+
+
+def config_word(bin_index, encoding, nominal_khz):
+    return bin_index | encoding << 5 | BLF_CODE[nominal_khz] << 8
+
+
+class Run:
+    """Channel set-up, event times and expected records of one bench run."""
+
+    def __init__(self, name, stimulus, stop_us, events_us=()):
+        self.name = name
+        self.stimulus = stimulus
+        self.stop = samples(stop_us) // 32 * 32
+        self.events = [samples(time) for time in events_us] + [0] * 4
+        self.configs = {}
+        self.mapping = []
+        self.flagger = lambda record: EXPECT
+
+    def channel(self, number, bin_index, encoding, nominal_khz, length,
+                first_us=0.0, last_us=1e9, later=None):
+        self.configs[number] = (config_word(bin_index, encoding, nominal_khz),
+                                length, later)
+        self.mapping.append((number, bin_index, samples(first_us), samples(last_us)))
+
+    def write(self):
+        channels = list(self.stimulus.channels.values())
+        records = [record for record in adc.expected_records(self.mapping, channels)
+                   if record.end < self.stop]
+
+        # the bench repeats the 32 samples before the stop, so they must hold carriers only
+        for channel in channels:
+            for reply in channel.replies:
+                assert reply.start > self.stop or reply.end < self.stop - 64, \
+                    (self.name, channel.bin_index, reply.start)
+        header = (MAGIC << 224 | self.stimulus.count << 192 | len(records) << 160
+                  | self.stop << 128 | self.events[0] << 96 | self.events[1] << 64
+                  | self.events[2] << 32 | self.events[3])
+        lines = [header]
+        for number in range(16):
+            entry = 0
+            if number in self.configs:
+                word, length, later = self.configs[number]
+                entry = 1 << 24 | length << 16 | word
+                if later is not None:
+                    entry |= 1 << 56 | later[1] << 48 | later[0] << 32
+            lines.append(entry)
+        for record in records:
+            words = record.words
+            line = (words[0] << 224 | words[1] << 192 | words[2] << 160
+                    | words[3] << 128 | record.length << 120 | record.channel << 116
+                    | int(record.crc_good) << 115 | int(record.truncated) << 114
+                    | self.flagger(record) << 104 | record.start << 64
+                    | record.data_end << 32 | record.end)
+            lines.append(line)
+        path = CASES / f"{self.name}.hex"
+        with open(path, "w") as handle:
+            handle.write(BANNER)
+            handle.write(f"// run {self.name} on {self.stimulus.name}_adc.hex\n")
+            handle.write("\n".join(f"{line:064x}" for line in lines))
+            handle.write("\n")
+        flags = [self.flagger(record) for record in records]
+        print(f"{path.name}: {len(records)} replies, flags {flags}")
+
+
+def workload():
+    stimulus = Stimulus("workload", 2760, seed=1)
+    generator = np.random.default_rng(11)
+    ratios = generator.uniform(1.0, 8.0, 16)
+    offsets = generator.permutation(np.linspace(-0.02, 0.02, 16))
+    for number in range(16):
+        stimulus.reply(2 * number + 1, tag.MILLER4, 250, offsets[number], 128, None,
+                       amplitude=1.0, carrier_ratio=ratios[number], end_us=2685)
+    stimulus.write(noise_rms=1.0, peak=2047, quantile=0.9999)
+
+    run = Run("workload", stimulus, stop_us=2720)
+    for number in range(16):
+        run.channel(number, 2 * number + 1, tag.MILLER4, 250, 128)
+    run.write()
+
+
+def fm0():
+    stimulus = Stimulus("fm0", 1020, seed=2)
+    offsets = [-0.05, 0.0, 0.05]
+    for number in range(7):
+        ratio = 1.0 + number
+        offset = offsets[number % 3]
+        stimulus.reply(2 * number, tag.FM0, 250, offset, 64,
+                       LEAD + stimulus.random.uniform(0, 20), 1.0, ratio)
+        stimulus.reply(2 * number, tag.FM0, 250, offsets[(number + 1) % 3], 64,
+                       600 + stimulus.random.uniform(0, 15), 1.0, ratio)
+    stimulus.reply(14, tag.FM0, 250, 0.05, TRUNCATED_LENGTH, 230, 1.0, 8.0)
+    for number in range(8, 16):
+        stimulus.reply(2 * number, tag.FM0, 40, offsets[number % 3], 8,
+                       LEAD + stimulus.random.uniform(0, 25), 1.0, 9.0 - (number - 7))
+    stimulus.write(noise_rms=0.5, peak=1700)
+
+    run = Run("fm0", stimulus, stop_us=980)
+    for number in range(7):
+        run.channel(number, 2 * number, tag.FM0, 250, 64)
+    run.channel(7, 14, tag.FM0, 250, TRUNCATED_LENGTH)
+    for number in range(8, 16):
+        run.channel(number, 2 * number, tag.FM0, 40, 8)
+    run.write()
+
+
+def miller():
+    stimulus = Stimulus("miller", 5060, seed=3)
+    offsets = [-0.05, 0.0, 0.05]
+    for number in range(8):
+        bin_index = (2 * number + 17) % 32
+        stimulus.reply(bin_index, tag.MILLER2, 250, offsets[number % 3], 64,
+                       LEAD + stimulus.random.uniform(0, 45), 1.0, 1.0 + number)
+        stimulus.reply(bin_index, tag.MILLER2, 250, offsets[(number + 2) % 3], 64,
+                       1010 + stimulus.random.uniform(0, 50), 1.0, 1.0 + number)
+    for number in range(8, 16):
+        stimulus.reply(2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_OFFSET,
+                       SLOW_LENGTH, LEAD + stimulus.random.uniform(0, 25), 1.0, 16.0 - number)
+    stimulus.write(noise_rms=0.5, peak=1700)
+
+    run = Run("miller", stimulus, stop_us=5020)
+    for number in range(8):
+        run.channel(number, (2 * number + 17) % 32, tag.MILLER2, 250, 64)
+    for number in range(8, 16):
+        run.channel(number, 2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_LENGTH)
+    run.write()
+
+
+def strong():
+    stimulus = Stimulus("strong", 880, seed=4)
+    stimulus.reply(7, tag.FM0, 250, 0.0, 128, LEAD, amplitude=1800.0, carrier_ratio=0.1)
+    stimulus.write(noise_rms=0.0, bandwidth=None)
+
+    run = Run("strong", stimulus, stop_us=840)
+    run.channel(3, 7, tag.FM0, 250, 128)
+    run.write()
+
+
+def traffic():
+    stimulus = Stimulus("traffic", 1000, seed=5)
+    for start in (225, 495, 715):
+        stimulus.reply(3, tag.FM0, 250, 0.0, 32, start, 1.0, 2.0)
+    for start in (LEAD, 490):
+        stimulus.reply(8, tag.FM0, 250, 0.05, 48, start, 1.0, 5.0)
+    stimulus.reply(14, tag.FM0, 200, 0.05, 32, LEAD, 1.0, 8.0, corrupt=True)
+    stimulus.reply(14, tag.FM0, 200, 0.05, 32, 700, 1.0, 8.0)
+    stimulus.reply(19, tag.MILLER2, 250, 0.0, 8, LEAD, 1.0, 1.0)
+    for start in (218, 500, 775):
+        stimulus.reply(27, tag.FM0, 250, -0.05, 16, start, 1.0, 4.0)
+    for start in (220, 700):
+        stimulus.reply(11, tag.FM0, 250, 0.0, 32, start, 1.0, 3.0)
+    for start in (222, 710):
+        stimulus.reply(25, tag.FM0, 250, 0.05, 32, start, 1.0, 6.0)
+    stimulus.write(noise_rms=0.5, peak=1700)
+
+    def channels(run, remap_us=None):
+        run.channel(0, 3, tag.FM0, 250, 32)
+        run.channel(1, 8, tag.FM0, 250, 48)
+        run.channel(2, 14, tag.FM0, 200, 32)
+        run.channel(3, 19, tag.MILLER2, 250, 8)
+        run.channel(4, 27, tag.FM0, 250, 16)
+        if remap_us is None:
+            run.channel(5, 11, tag.FM0, 250, 32)
+        else:
+            run.channel(5, 11, tag.FM0, 250, 32, last_us=remap_us,
+                        later=(config_word(25, tag.FM0, 250), 32))
+            run.mapping.append((5, 25, samples(remap_us), samples(1e9)))
+
+    # channel 4 is disabled for 5 us in the middle of its second reply
+    run = Run("config", stimulus, stop_us=960, events_us=(480, 500, 560))
+    channels(run, remap_us=480)
+    cut_start = samples(500)
+    run.flagger = lambda record: (OPTIONAL if record.channel == 4
+                                  and record.start == cut_start else EXPECT)
+    run.write()
+
+    run = Run("backpressure", stimulus, stop_us=960, events_us=(230, 870))
+    channels(run)
+    drop_start = samples(705)
+    run.flagger = lambda record: (DROPPED if record.channel in (0, 4)
+                                  and record.start >= drop_start else EXPECT)
+    run.write()
+
+    for name in ("crc_error", "adc_late"):
+        run = Run(name, stimulus, stop_us=480)
+        channels(run)
+        run.write()
+
+
+def abort():
+    stimulus = Stimulus("abort", 1050, seed=6)
+    for start in (LEAD, 755):
+        stimulus.reply(5, tag.FM0, 250, 0.0, 32, start, 1.0, 3.0)
+    for start in (220, 760):
+        stimulus.reply(12, tag.FM0, 250, 0.05, 32, start, 1.0, 6.0)
+    for start in (LEAD, 755):
+        stimulus.reply(21, tag.FM0, 160, -0.05, 16, start, 1.0, 1.5)
+    for start in (225, 765):
+        stimulus.reply(30, tag.FM0, 250, 0.0, 32, start, 1.0, 7.0)
+    for start in (400, 770):
+        stimulus.reply(26, tag.FM0, 250, -0.05, 32, start, 1.0, 2.5)
+    stimulus.write(noise_rms=0.5, peak=1700)
+
+    abort_sample = samples(465)
+
+    def flag(record):
+        if record.end < abort_sample:
+            return ABORTABLE
+        if record.start < abort_sample:
+            return CUT
+        return EXPECT
+
+    # The core reset run ends once the chip is set up again, before the third wave.
+    for name in ("reset_core", "reset_datapath", "bist"):
+        stop = 640 if name == "reset_core" else 1010
+        run = Run(name, stimulus, stop_us=stop, events_us=(230, 455, 465))
+        run.channel(0, 5, tag.FM0, 250, 32)
+        run.channel(1, 12, tag.FM0, 250, 32)
+        run.channel(2, 21, tag.FM0, 160, 16)
+        run.channel(3, 30, tag.FM0, 250, 32)
+        run.channel(4, 26, tag.FM0, 250, 32)
+        run.flagger = flag
+        run.write()
+
+
+def mixed():
+    stimulus = Stimulus("mixed", 1060, seed=7)
+    offsets = np.linspace(-0.03, 0.03, 15)
+    for number in range(15):
+        stimulus.reply(2 * number + 1, tag.FM0, 250, offsets[number], 128, None,
+                       1.0, 1.0 + number % 8, end_us=830)
+    stimulus.reply(31, tag.FM0, 250, 0.0, 64, 664, 1.0, 4.0)
+    stimulus.write(noise_rms=0.5, peak=1700)
+
+    run = Run("mixed", stimulus, stop_us=1020)
+    for number in range(15):
+        run.channel(number, 2 * number + 1, tag.FM0, 250, 128)
+    run.channel(15, 31, tag.FM0, 250, 64)
+    run.write()
+
+
+def coefficients():
+    values = prototype.coefficients()
+    assert len(values) == 256
+    path = CASES / "coefficients.hex"
+    with open(path, "w") as handle:
+        handle.write(BANNER)
+        handle.write("\n".join(f"{value & 0xFFFF:04x}" for value in values))
+        handle.write("\n")
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    coefficients()
+    workload()
+    fm0()
+    miller()
+    strong()
+    traffic()
+    abort()
+    mixed()
+
+
+if __name__ == "__main__":
+    main()

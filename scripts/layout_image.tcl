@@ -16,4 +16,4 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 2.5 {*}$options $::env(LAYOUT_PNG)
+save_image -resolution 3.5 {*}$options $::env(LAYOUT_PNG)

@@ -102,3 +102,10 @@ reason = "lockup latches where a scan chain passes from one clock domain into th
 # Power
 [power]
 workload = "test=workload"
+
+# Planted faults
+# A read-data bit stuck inside a memory wrapper must reach bist_fail, so the
+# bench's BIST run fails on it.
+[[fault]]
+patch = "tests/faults/stuck_memory_bit.patch"
+fails = "bench:run/test=bist"

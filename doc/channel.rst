@@ -196,7 +196,10 @@ high in its first cycle. The STATE port drops such a request, and the timing uni
 ``clear`` as well. Samples offered while ``clear`` is high are dropped.
 
 The unit runs on a clock gate whose enable is a flop. It is set for the next cycle while the
-buffer holds a sample, a sample is in flight or ``clear`` is high. The buffer's pointers and
+buffer holds a sample, a sample is in flight or ``clear`` is high, and it resets to 1, so the
+gate is open in reset and every gated flop also takes its reset value at a clock edge. In
+simulation from a random start, a reset that is already low at power-up makes no falling edge,
+and ``state_req`` or ``proj_valid`` could otherwise start high. The buffer's pointers and
 flags run on the free clock, so a sample can be taken in any cycle, and the sample only becomes
 visible to the unit in the cycle after it was taken, by which time the gate is open. Each
 buffer entry has its own gate, also with a flop as its enable. That flop is set in the cycle

@@ -254,6 +254,15 @@ than 32 cycles pass between the last branch of one frame and the first branch of
 next, as after ``enable`` falls, the frame still inside is dropped rather than
 delivered late.
 
+Every step carries a keep bit, which is set only for an element of a whole frame that
+was pushed out in time. Elements without it are dropped before the bin queue. The
+delay lines have no reset, so after power-up or ``clear`` the steps of the first frame
+bring out elements made of words that no frame has written yet. Those elements can
+hold any value, including sums wider than 19 bits at the twiddle multiplier, and they
+reach no output because their keep bit is low. The range assertion in
+``pfb_twiddle`` therefore checks kept elements only, and for those it also fails on
+an unknown bit.
+
 
 Number formats and scaling
 --------------------------
@@ -284,6 +293,7 @@ Number formats and scaling
      - 19
      - halved at each butterfly, so the result is the DFT / 32; 19 bits never
        overflow for 18-bit inputs, which an assertion checks at the twiddle output
+       for every kept element
    * - channel output, I and Q
      - 16
      - (v + 1) >> 1 after the sign of the alternate frame, saturated

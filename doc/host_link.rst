@@ -175,7 +175,11 @@ between 125 and 190 ns after ``core_ready`` rises. In the unit testbench the fir
 
 A reset of one domain alone happens when its clock is not running while ``rst_n`` is
 released, because its reset synchronizer then cannot release. The ADC domain in reset
-writes nothing, so the core sees an empty FIFO and ``FIRST_SAMPLE_I`` stays 0. The
+writes nothing, and the core pops nothing until it has seen the ADC domain's reset
+release through a ``sync_2ff`` of its own, so ``FIRST_SAMPLE_I`` stays 0. The core waits
+for that release because the FIFO's write pointer is only reset by the ADC domain. In
+simulation from a random start, a reset that is low from power-up makes no falling edge,
+and with ``adc_clk`` stopped the pointer would keep its start value and look like data. The
 host domain in reset keeps ``host_rx_ready`` and ``host_tx_valid`` low, and since no
 command can arrive, the core has nothing to send. A clock that stops after its domain
 has left reset freezes the domain instead. If ``host_clk`` stops, the core fills the

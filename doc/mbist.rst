@@ -75,7 +75,7 @@ side stays quiet on both sides of each A_BIST_EN edge.
      - What happens
    * - IDLE
      - 1 after a start
-     - clock gated off until the run flag is set, then clears the result
+     - clock gated off (except in reset) until the run flag is set, then clears the result
    * - DRAIN
      - 4 or more
      - counts cycles with every functional MEN low, then raises A_BIST_EN
@@ -107,8 +107,12 @@ cycle. ``bist_fail`` holds to the end of the run.
 starts and stays set until the host has loaded the coefficients up to index 255.
 
 Everything but the start synchronizer, its edge detector and the run flag runs on a
-clock from ``clock_gate``, whose enable is the run flag itself, so the enable comes
-straight from a flop. In ``test_mode`` and during scan shift the gate is held open.
+clock from ``clock_gate``. Its enable is the run flag or the core reset, both straight
+from flops. The gate is open during reset so that the gated flops also take their reset
+values at a clock edge. This matters in simulation from a random start, where a reset
+that is already low at power-up makes no falling edge, and ``bist_done``, ``bist_fail``
+and A_BIST_EN would otherwise keep their start values. In ``test_mode`` and during scan
+shift the gate is held open.
 
 An assertion in ``mbist`` checks every cycle that no macro, on either port, is
 accessed in the cycle before, the cycle of or the cycle after a change of A_BIST_EN.

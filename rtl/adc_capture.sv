@@ -2,7 +2,8 @@
 // I is taken at the rising edge of adc_clk and Q at the falling edge that follows, and the pair is
 // written to an 8-entry dual-clock FIFO at the next rising edge. Pairs are only taken while the ADC
 // domain is out of reset and the core reports ready through a synchronizer. The core side pops every
-// word at once and drops it while the receive path is cleared.
+// word at once, after it has seen the ADC domain leave reset, and drops it while the receive path is
+// cleared.
 
 module adc_capture (
     input  logic        adc_clk,
@@ -24,6 +25,7 @@ module adc_capture (
     logic        pair_ready;
     logic [11:0] q_sample;
 
+    logic        adc_ready;
     logic        fifo_valid;
     logic [23:0] fifo_data;
 
@@ -61,6 +63,16 @@ module adc_capture (
         q_sample <= adc_data;
     end
 
+    // ADC domain out of reset, seen on the core clock. The core pops nothing until then, because
+    // adc_clk may be stopped while rst_n is low and a reset that is already low at power-up makes no
+    // falling edge in simulation, so the write pointer can keep its start state until adc_clk runs.
+    sync_2ff u_adc_reset_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (adc_rst_n),
+        .q     (adc_ready)
+    );
+
     // The pair is written at the next rising edge, while i_sample still holds its I
     async_fifo #(
         .WIDTH (24),
@@ -74,7 +86,7 @@ module adc_capture (
         .wr_level (),
         .rd_clk   (clk),
         .rd_rst_n (rst_n),
-        .rd_ready (1'b1),
+        .rd_ready (adc_ready),
         .rd_valid (fifo_valid),
         .rd_data  (fifo_data)
     );
@@ -84,7 +96,7 @@ module adc_capture (
         if (!rst_n) begin
             sample_valid <= 1'b0;
         end else begin
-            sample_valid <= fifo_valid && !clear;
+            sample_valid <= fifo_valid && adc_ready && !clear;
         end
     end
 

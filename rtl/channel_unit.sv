@@ -33,7 +33,9 @@ module channel_unit (
 
     // Clock gate
     // The enable is a flop, so it is decided from this cycle's state for the next. A sample can
-    // start only once the buffer has held it for a cycle, and that cycle opens the gate.
+    // start only once the buffer has held it for a cycle, and that cycle opens the gate. The flop
+    // resets to open, so the gated flops also reset at a clock edge. A reset that is already low at
+    // power-up makes no falling edge in simulation, and they would keep their start state until clear.
     logic gated_clk;
     logic gate_open;
     logic buffer_empty;
@@ -43,7 +45,7 @@ module channel_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gate_open <= 1'b0;
+            gate_open <= 1'b1;
         end else begin
             gate_open <= clear || buffer_occupied || (slot_valid != '0);
         end

@@ -105,8 +105,9 @@ module mbist (
 
     assign start_edge = start_synced && !start_previous;
 
-    // Run flag, which is also the clock gate's enable. It rises a cycle before the sequencer leaves
-    // IDLE and falls with it, so the gate enable comes straight from a flop.
+    // Run flag, which opens the clock gate. It rises a cycle before the sequencer leaves IDLE and
+    // falls with it. The gate is also open while rst_n is low, because a reset that is already low
+    // at power-up makes no falling edge in simulation and the gated flops would keep their start state.
     assign finish = (phase == LEAVE) && (wait_count == 3'(LEAVE_CYCLES - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +122,7 @@ module mbist (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (running),
+        .enable      (running || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

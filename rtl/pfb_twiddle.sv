@@ -143,13 +143,17 @@ module pfb_twiddle (
         end
     end
 
-    // The FFT arithmetic keeps every result inside 19 bits. Elements of no frame hold unwritten
-    // delay-line words, which a four-state simulator sees as unknown.
+    // A kept result always fits 19 bits. Elements without keep can be built from delay-line words
+    // that no frame has written yet, and pfb_fft drops them, so they are not checked.
+    logic result_keep;
+
+    assign result_keep = stage_label[1][1];
+
     always @(posedge clk) begin
-        if (rst_n && stage_valid[1] && stage_phase[1] == 2'd3) begin
-            assert ($isunknown({real_sum, imag_total})
-                    || (real_sum[35:32] == {4{real_sum[32]}} && imag_total[35:32] == {4{imag_total[32]}}))
-                else $error("pfb_twiddle: result does not fit 19 bits");
+        if (rst_n && stage_valid[1] && stage_phase[1] == 2'd3 && result_keep) begin
+            assert (!$isunknown({real_sum, imag_total})
+                    && real_sum[35:32] == {4{real_sum[32]}} && imag_total[35:32] == {4{imag_total[32]}})
+                else $error("pfb_twiddle: kept result unknown or wider than 19 bits");
         end
         if (rst_n && in_valid) begin
             assert (!issuing)

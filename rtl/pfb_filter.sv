@@ -420,7 +420,11 @@ module pfb_filter (
                 if (send_count[1:0] == 2'd3) begin
                     branch_valid <= 1'b1;
                     branch_index <= {send_quad, send_count[3:2] + 2'd1};
-                    {branch_q, branch_i} <= held_branch[send_count[3:2] + 2'd1];
+                    case (send_count[3:2])
+                        2'd0: {branch_q, branch_i} <= held_branch[1];
+                        2'd1: {branch_q, branch_i} <= held_branch[2];
+                        default: {branch_q, branch_i} <= held_branch[3];
+                    endcase
                 end
                 if (send_count == 4'd11) begin
                     sending <= 1'b0;

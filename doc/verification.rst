@@ -54,7 +54,8 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
      - 2.76 ms
      - 16 channels on the odd bins, Miller 4 at 250 kHz (link frequency within 2%),
        128-bit replies that all end at 2685 us, noise RMS equal to the tag amplitude,
-       so the tag is 4 times the noise in its 1 MHz
+       so the tag is 4 times the noise in its 1 MHz. The noise and carriers run on to
+       2720 us, past the power window
    * - fm0
      - 1.02 ms
      - 16 channels on the even bins (bins 0 and 16 included). Channels 0 to 6 send
@@ -73,8 +74,9 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
    * - traffic
      - 1.00 ms
      - six channels in three waves of replies (FM0 at 200 and 250 kHz, one Miller-2
-       reply, one 16-bit reply), one reply with a corrupted CRC bit, and an unmapped
-       bin that carries replies at the same times
+       reply, one 16-bit reply), one reply with a corrupted CRC bit, an unmapped
+       bin that carries replies at the same times, and bin 6 with three 16-bit FM0
+       replies at 250 kHz (at 230, 560 and 712 us) that only the config run maps
    * - abort
      - 1.05 ms
      - five channels (FM0 at 160 and 250 kHz), a first wave that ends by 445 us, one
@@ -98,7 +100,8 @@ a step.
 
 The case files are read with ``$readmemh``. A run file holds a header (sample
 count, reply count, stop sample and up to four event samples), the 16 channel set-ups
-(configuration word, length, enable, and a later set-up for the channel map change)
+(configuration word, length, enable, a later set-up for the channel map change,
+and up to two samples at which the bench disables the channel for 5 us)
 and one line for each expected record: its four data words, length, channel, CRC-good
 and truncated bits, a flag, the reply's first sample and the sample at which its last
 recorded bit ends (no record may arrive before that). The flag says
@@ -171,7 +174,8 @@ records longer than 16 bits with CRC-good clear, and ``QUEUE_OVERFLOWS`` and
 is not in scan shift, ``scan_out`` must stay 0, and no control output may be unknown
 after reset. The bench prints ``FIGURE traceback_cycles`` from ``LONGEST_TRACEBACK``
 in every run and fails above 300 cycles. In the workload run it prints ``FIGURE
-clear_cycles`` from ``LONGEST_CLEAR``, and every run fails above 1200 cycles.
+clear_cycles`` from ``LONGEST_CLEAR`` and the two figures of the power window (below),
+and every run fails above 1200 cycles.
 
 Two watchdogs end a run with ``BENCH FAIL``: one 1 ms after the stimulus should have
 ended, and one at 20 ms of simulated time. A host read with no answer within 100 us
@@ -215,14 +219,17 @@ receiving, and checks ``STATUS`` on the way.
      - reset values, read-back of every channel register, ``ID`` write ignored,
        ``COEF_INDEX`` width and increment, reads of unused addresses and of
        ``COEF_DATA`` give 0, three unknown opcodes counted and cleared by
-       ``CONTROL[2]``, a write to ``RECORDS_SENT`` ignored, channel 5 moved from
-       bin 11 to bin 25 between replies (disabled for 5 us around the change, as the
-       interface asks), and a reload of the same coefficients while
-       receiving. Channel 4 is disabled for 5 us in the middle of a reply, which may
-       then give a record of any content or none, and its next reply must be exact.
-       At the end ``CONTROL[2]`` clears every counter
+       ``CONTROL[2]``, a write to ``RECORDS_SENT`` ignored, a reload of the same
+       coefficients while receiving, and channel 6 moved from bin 11 to bin 25
+       between replies (disabled for 5 us around the change, as the interface asks).
+       Channel 4 is disabled for 5 us in the preamble of a reply, and channels 5
+       and 7 to 15, which all map bin 6, in the data of their first reply. A cut
+       reply may give a record of any content or none. ``host_tx_ready`` is then held
+       low from 690 us to 870 us, across the records of the second replies on bin 6
+       and the whole of the third, and every uncut reply must be exact with none
+       dropped. At the end ``CONTROL[2]`` clears every counter
      - register map, protocol errors, channel map change, coefficient write while the
-       filter runs
+       filter runs, a slot left holding a cut reply
    * - reset_core
      - abort
      - records held by ``host_tx_ready``, one partly sent, then ``rst_n`` for 100 ns.
@@ -267,6 +274,55 @@ receiving, and checks ``STATUS`` on the way.
        ``QUEUE_OVERFLOWS`` 0
      - R7 and the allocator's order (ordinary metrics before last steps)
 
+The bin-6 channels in the config run follow three rules of the interface. A reply
+whose channel is disabled while it is under way promises no record, a reply that
+begins 200 us after its channel was enabled must be decoded, and a reply is dropped
+only when both of its channel's slots hold unsent records. The cut reply leaves a slot
+holding an unfinished reply and not a record, so the third reply must find a slot
+although the second one's record is still waiting. The decoder restarts the unfinished
+reply's slot for the second reply (see `Decoder <decoder.rst>`_). If it took the other
+slot instead, the cut reply's slot would never be freed and the third reply would be
+dropped. The decoder keeps this state for each channel separately, and a fault can
+sit in one channel's copy alone, so the sequence runs on ten channels at once (two
+channels may map the same bin). Channels 0 to 4 and 6 carry the other tests.
+
+
+Power window
+------------
+
+Sign-off judges the power grid, IR drop and current density over a window of the
+workload run in which every engine traces back while the filter bank still works on
+the full-scale input. The 16 replies end within 1 us of each other, and their
+tracebacks take about 7 us, well under 1% of the run, so an average over the whole run
+would hide them. The bench marks the window with two figures in ns of simulated time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - Event
+   * - ``power_from_ns``
+     - I edge at the ADC pins of the sample in which the earliest of the 16 last
+       data bits ends. No last step can reach the decoder before it, so no traceback
+       starts earlier
+   * - ``power_to_ns``
+     - header nibble of the last record at the host pins. A record leaves only after
+       its traceback has ended, so every traceback lies inside the window
+
+Both ends are pin events, so the window does not rest on the latency of the receive
+path, which the interface leaves open. The workload stimulus runs to 2720 us of stream
+time, about 27 us past the window, so the ADC carries the full-scale composite
+throughout and not the 32-sample loop that follows the stop. The bench fails the run
+if the window ends after the stop or holds no record.
+
+On the current RTL the window runs from 2716.7 us to 2740.3 us of simulated time
+(23.6 us). The first record leaves 11.3 us after the window opens, and
+``LONGEST_CLEAR`` (894 cycles, 6.6 us) says that the tracebacks take a little over a
+quarter of the window, starting shortly before that record. Before them lies the
+latency of the receive path and after them the link sending the last records, both
+with the filter bank running on the noise.
+
 
 
 Results
@@ -274,8 +330,10 @@ Results
 
 All twelve runs pass on the RTL, in Verilator through the sign-off command's bench
 check and in the four-state simulator. The table gives the simulated time, the records
-received, ``LONGEST_TRACEBACK`` and the Verilator CPU time of each run on a shared and
-busy machine. Together the runs took 31 s against the 40 s budget.
+received, ``LONGEST_TRACEBACK`` and the Verilator CPU time of each run in the sign-off
+bench check. Together the runs took 28.7 s against the 40 s budget. The same runs in
+a separate Verilator build took 41 s to 44 s while other simulations kept the
+machine's load between 3 and 6, so the margin depends on the load.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +348,7 @@ busy machine. Together the runs took 31 s against the 40 s budget.
      - 2776 us
      - 16
      - 152
-     - 5.0
+     - 5.2
    * - fm0
      - 1037 us
      - 23
@@ -300,52 +358,52 @@ busy machine. Together the runs took 31 s against the 40 s budget.
      - 5076 us
      - 24
      - 85
-     - 8.5
+     - 8.6
    * - strong
      - 890 us
      - 1
      - 145
-     - 1.7
+     - 1.5
    * - config
-     - 1065 us
-     - 12
+     - 1077 us
+     - 32
      - 69
-     - 1.9
+     - 2.1
    * - reset_core
      - 692 us
      - 0
      - 0
-     - 1.1
+     - 1.3
    * - reset_datapath
      - 1062 us
      - 6
      - 54
-     - 2.2
+     - 1.5
    * - adc_late
      - 585 us
      - 6
      - 69
-     - 1.2
+     - 0.8
    * - backpressure
      - 1012 us
      - 11
      - 69
-     - 2.0
+     - 1.4
    * - crc_error
      - 544 us
      - 6
      - 69
-     - 1.1
+     - 0.8
    * - bist
      - 1062 us
      - 6
      - 54
-     - 2.2
+     - 1.9
    * - mixed
      - 1089 us
      - 16
      - 153
-     - 2.2
+     - 1.9
 
 In the workload run ``LONGEST_CLEAR`` read 894 cycles with three engines, against the
 bench's limit of 1200 (the plan's bound for three engines is 1,800). BIST finished in
@@ -353,16 +411,61 @@ about 5,800 core cycles.
 
 The bench was seen to fail on bad input. With one bit of the expected record flipped
 in a scratch copy of the strong run's case file, the run ends in ``BENCH FAIL`` and
-names the record. Against a stand-in chip, the runs also failed when the aborted bit
+names the record. The newer checks failed on scratch copies of the case files as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Scratch change
+     - Result
+   * - workload stop moved from 2720 us to 2688 us
+     - ``power window ends at 2740.735 us, after the stimulus stops at 2736.019 us``
+   * - channel 14's third reply in the config run marked as dropped
+     - ``unexpected record on channel 14`` and ``REPLIES_DROPPED (31) reads 0000,
+       expected 0001``
+   * - the bin-6 cuts moved to 400 us, inside the coefficient reload
+     - ``channel cut at sample 6400 came at sample 7477`` Against a stand-in chip, the runs also failed when the aborted bit
 was withheld, when the first sample was taken one edge early, and when
 ``host_rx_ready`` ignored a full command buffer.
 
-The sign-off command's mutant check caught 23 of 30 mutants over all modules (85%
-needed) and passed the control-logic set. The survivors are small changes of
-arithmetic in the channel unit, the FFT and the CORDIC stages, which do not change a
-decoded bit, a synchronizer without reset, the full flag of the ADC FIFO (which never
-fills), the top bit of a counter, and two decoder choices (slot selection and the
-round-robin pointer for last steps) that do not change any record in these runs.
+The sign-off command's mutant check caught 26 of 30 mutants over all modules (26
+needed) and 17 of 20 in control logic (14 needed). Before the bin-6 sequence was added
+it caught 23 and 17. The sequence catches three mutants in the config run: a slot
+pointer that moves on a ``first`` step while channel 14 or channel 5 holds an
+unfinished reply (the third reply is dropped and ``REPLIES_DROPPED`` reads 1), and a
+round-robin pointer for last steps that no longer passes its upper half (channel 0
+gets a 35-bit record with a bad CRC where a 32-bit one was due, and ``LONGEST_CLEAR``
+reaches 20,561 cycles). With channel 5 alone on bin 6, the mutant on channel 14
+survived.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - carrier-free sample in the channel unit never saturated above 32767
+     - see below
+   * - one bit of the FFT twiddle rounding, and two changes in the CORDIC stages
+       (angle load held off, lowest bit of a shift stuck at 1)
+     - no decoded bit of any run depends on them, and a check at the pins would need
+       a reply on the edge of decoding, which the interface does not define
+   * - FIFO full flag of the ADC capture stuck at 0
+     - the core empties the FIFO at once, so it never fills
+   * - bit 13 of ``CRC_ERRORS`` stuck at 0
+     - needs 8,192 bad replies
+   * - PROJ0 port enable of the timing unit, one term stuck (control draw)
+     - not analysed
+
+The channel unit saturates the carrier-free sample to 16 bits. That sample is the input
+less the carrier estimate, so it leaves 16 bits only while the estimate lies far from
+the carrier, for example just after a sudden step of a strong carrier. The interface
+gives each channel a constant carrier and promises decoding only 200 us after the
+channel starts, and a tag within the ADC range moves the sample no further than its
+own amplitude, so no input within the interface has an outcome that the bench could
+check.
 
 Runs from a random initial state (Verilator ``+verilator+rand+reset+2``) were tried
 with three seeds. One passes every run, and with the other two every run stops at the
@@ -381,6 +484,11 @@ set-up, and the datapath-reset and BIST runs cover the restart). Clock ratios ot
 than the nominal ones are not run, apart from ``+period_ns``. No channel receives two
 replies less than 10 us apart. Miller 8 at 40 kHz is run only at +5% and with two
 data bits.
+
+The order of records from channels whose replies end together is not checked. The
+interface fixes it only as the order in which the tracebacks finish, and gives neither
+the length of a traceback nor where the allocator's round robin starts, so the bench
+accepts any interleaving of channels.
 
 A bin change without disabling the channel is not run, because the interface says
 that the carrier estimate then takes milliseconds to move. In the RTL a reply 230 us

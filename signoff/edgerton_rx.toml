@@ -102,6 +102,11 @@ reason = "lockup latches where a scan chain passes from one clock domain into th
 # Power
 [power]
 workload = "test=workload"
+# Only the stretch in which every engine traces back while the filter still
+# takes full-scale noise, because averaged over the whole run the tracebacks
+# hardly show in the grid's current.
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Planted faults
 # A read-data bit stuck inside a memory wrapper must reach bist_fail, so the

@@ -112,6 +112,8 @@ module edgerton_rx_tb;
   logic [7:0]  channel_length [0:15];
   logic [15:0] later_config [0:15];
   logic [7:0]  later_length [0:15];
+  int          cut_sample [0:15][0:1];
+  bit          cut_done [0:15][0:1];
   logic [15:0] enable_mask;
 
   logic [127:0] reply_data [0:MAX_REPLIES-1];
@@ -137,6 +139,10 @@ module edgerton_rx_tb;
   int     abort_nibbles;
   bit     abort_partial;
   bit     outputs_checked;
+  realtime stream_start_time;
+  realtime header_time;
+  realtime first_record_time;
+  realtime last_record_time;
 
   function automatic string run_stimulus(string name);
     case (name)
@@ -240,11 +246,18 @@ module edgerton_rx_tb;
       end
       else begin
         lead_index = (lead_index + 1) % 32;
-        if (stream_request && lead_index == 0)
+        if (stream_request && lead_index == 0) begin
           streaming = 1'b1;
+          stream_start_time = $realtime;
+        end
       end
     end
   end
+
+  // time of the I edge of a stream sample
+  function automatic realtime sample_time(int index);
+    return stream_start_time + index * 4.0 * ADC_QUARTER + ADC_QUARTER;
+  endfunction
 
   task automatic start_ramp();
     ramp_index = 0;
@@ -348,6 +361,7 @@ module edgerton_rx_tb;
       packet_type = nibble;
       packet_body = '0;
       packet_nibbles = 1;
+      header_time = $realtime;
       if (nibble != 4'hA && nibble != 4'h5) begin
         error($sformatf("packet of unknown type %h", nibble));
         packet_nibbles = 0;
@@ -396,6 +410,9 @@ module edgerton_rx_tb;
     channel = status[11:8];
     records_received++;
     records_since_clear++;
+    if (records_received == 1)
+      first_record_time = header_time;
+    last_record_time = header_time;
 
     if (status[15] !== 1'b0 || status[31:24] !== 8'h00)
       error($sformatf("record status %h has nonzero spare bits", status));
@@ -405,12 +422,17 @@ module edgerton_rx_tb;
     expected_sequence = status[23:16] + 1;
 
     // A reply cut by disabling its channel may give a record of any content or none.
-    // It is taken as lost when the record matches the channel's next reply instead.
+    // The cut replies are taken as lost when the record matches the first uncut reply
+    // after them.
     index = pending_reply(channel, -1);
     if (index >= 0 && reply_flag[index] == OPTIONAL) begin
-      next_index = pending_reply(channel, index);
+      next_index = index;
+      while (next_index >= 0 && reply_flag[next_index] == OPTIONAL)
+        next_index = pending_reply(channel, next_index);
       if (next_index >= 0 && data === reply_data[next_index]) begin
-        reply_state[index] = LOST;
+        for (int cut_index = index; cut_index < next_index; cut_index++)
+          if (reply_channel[cut_index] == channel && reply_state[cut_index] == PENDING)
+            reply_state[cut_index] = LOST;
         index = next_index;
       end
       else begin
@@ -568,6 +590,10 @@ module edgerton_rx_tb;
       enable_mask[channel] = line[24];
       later_config[channel] = line[47:32];
       later_length[channel] = line[55:48];
+      cut_sample[channel][0] = line[95:64];
+      cut_sample[channel][1] = line[127:96];
+      cut_done[channel][0] = 1'b0;
+      cut_done[channel][1] = 1'b0;
     end
 
     for (int index = 0; index < reply_count; index++) begin
@@ -766,7 +792,35 @@ module edgerton_rx_tb;
       error($sformatf("clear time %0d cycles, limit %0d", clear, CLEAR_LIMIT));
     if (test_name == "workload") begin
       $display("FIGURE clear_cycles %0d", clear);
+      power_window(clear);
     end
+  endtask
+
+  // The power window holds the tracebacks of the whole group of replies. It opens when
+  // the first of their last data bits has ended at the ADC pins, since no traceback can
+  // start before that, and closes at the header of the last record, which leaves only
+  // after every traceback has ended. The stream must still carry the stimulus then, not
+  // the loop of its last 32 samples.
+  task automatic power_window(logic [15:0] clear);
+    int      first_end;
+    realtime from_time;
+    realtime to_time;
+    first_end = stop_sample;
+    for (int index = 0; index < reply_count; index++)
+      if (reply_flag[index] == EXPECT && reply_data_end[index] < first_end)
+        first_end = reply_data_end[index];
+    from_time = sample_time(first_end);
+    to_time = last_record_time;
+    $display("power window from %0.3f us to %0.3f us, first record at %0.3f us, LONGEST_CLEAR %0.3f us",
+             from_time / 1000.0, to_time / 1000.0, first_record_time / 1000.0,
+             clear * core_period / 1000.0);
+    $display("FIGURE power_from_ns %0d", longint'(from_time));
+    $display("FIGURE power_to_ns %0d", longint'(to_time));
+    if (records_received == 0 || to_time <= from_time)
+      error("no traceback window after the replies");
+    if (to_time > sample_time(stop_sample))
+      error($sformatf("power window ends at %0.3f us, after the stimulus stops at %0.3f us",
+                      to_time / 1000.0, sample_time(stop_sample) / 1000.0));
   endtask
 
   // runs
@@ -786,9 +840,42 @@ module edgerton_rx_tb;
     final_checks();
   endtask
 
+  // Channels disabled for 5 us in the middle of a reply, at the samples their set-up
+  // names, up to the given sample. A cut that comes late would miss the part of the
+  // reply it is meant for, so it fails the run.
+  task automatic cut_channels(int limit);
+    int          next;
+    logic [15:0] cut;
+    forever begin
+      next = limit;
+      for (int channel = 0; channel < 16; channel++)
+        for (int slot = 0; slot < 2; slot++)
+          if (cut_sample[channel][slot] != 0 && !cut_done[channel][slot]
+              && cut_sample[channel][slot] < next)
+            next = cut_sample[channel][slot];
+      if (next == limit)
+        break;
+
+      cut = '0;
+      for (int channel = 0; channel < 16; channel++)
+        for (int slot = 0; slot < 2; slot++)
+          if (cut_sample[channel][slot] == next) begin
+            cut[channel] = 1'b1;
+            cut_done[channel][slot] = 1'b1;
+          end
+      wait_stream(next);
+      if (stream_index > next + 32)
+        error($sformatf("channel cut at sample %0d came at sample %0d", next, stream_index));
+      host_write(REG_CHANNEL_ENABLE, enable_mask & ~cut);
+      host_flush();
+      #(5000.0);
+      host_write(REG_CHANNEL_ENABLE, enable_mask);
+      host_flush();
+    end
+  endtask
+
   task automatic run_config();
     logic [15:0] remapped;
-    logic [15:0] cut;
 
     // registers answers_before any traffic
     reset_pulse(200.0);
@@ -854,6 +941,16 @@ module edgerton_rx_tb;
     expect_register(REG_ID, CHIP_ID, "ID");
     start_stream();
 
+    cut_channels(event_sample[1]);
+
+    // reload of the same coefficients while receiving
+    wait_stream(event_sample[1]);
+    load_coefficients();
+    expect_bits(REG_STATUS, 16'h003F, 16'h0003, "STATUS after the reload");
+    expect_register(REG_COEF_INDEX, 16'h0000, "COEF_INDEX after the reload");
+
+    cut_channels(event_sample[0]);
+
     // Channel map change between replies. The channel is disabled for a few frames
     // around the change so that it restarts and settles on its new carrier.
     wait_stream(event_sample[0]);
@@ -872,23 +969,16 @@ module edgerton_rx_tb;
     host_write(REG_CHANNEL_ENABLE, enable_mask);
     expect_register(REG_CHANNEL_ENABLE, enable_mask, "CHANNEL_ENABLE after the change");
 
-    // a channel disabled for 5 us in the middle of a reply
+    // The host holds the link while the channels on bin 6 have a record waiting and
+    // their next reply begins. That reply needs the slot of the reply cut earlier.
+    cut_channels(event_sample[2]);
     wait_stream(event_sample[2]);
-    cut = '0;
-    for (int index = 0; index < reply_count; index++)
-      if (reply_flag[index] == OPTIONAL)
-        cut[reply_channel[index]] = 1'b1;
-    host_write(REG_CHANNEL_ENABLE, enable_mask & ~cut);
-    host_flush();
-    #(5000.0);
-    host_write(REG_CHANNEL_ENABLE, enable_mask);
+    tx_ready_wanted = 1'b0;
+    cut_channels(event_sample[3]);
+    wait_stream(event_sample[3]);
+    tx_ready_wanted = 1'b1;
 
-    // reload of the same coefficients while receiving
-    wait_stream(event_sample[1]);
-    load_coefficients();
-    expect_bits(REG_STATUS, 16'h003F, 16'h0003, "STATUS after the reload");
-    expect_register(REG_COEF_INDEX, 16'h0000, "COEF_INDEX after the reload");
-
+    cut_channels(stop_sample);
     wait_stream(stop_sample);
     drain(300000.0);
     final_checks();
@@ -1158,6 +1248,10 @@ module edgerton_rx_tb;
     abort_partial = 1'b0;
     outputs_checked = 1'b0;
     stop_sample = 0;
+    stream_start_time = 0.0;
+    header_time = 0.0;
+    first_record_time = 0.0;
+    last_record_time = 0.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

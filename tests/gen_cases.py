@@ -126,10 +126,16 @@ class Run:
         self.flagger = lambda record: EXPECT
 
     def channel(self, number, bin_index, encoding, nominal_khz, length,
-                first_us=0.0, last_us=1e9, later=None):
+                first_us=0.0, last_us=1e9, later=None, cuts_us=()):
+        assert len(cuts_us) <= 2
         self.configs[number] = (config_word(bin_index, encoding, nominal_khz),
-                                length, later)
+                                length, later, [samples(time) for time in cuts_us])
         self.mapping.append((number, bin_index, samples(first_us), samples(last_us)))
+
+    def cut(self, record):
+        """A reply whose channel is disabled while it is under way."""
+        cuts = self.configs[record.channel][3]
+        return any(record.start <= cut <= record.end for cut in cuts)
 
     def write(self):
         channels = list(self.stimulus.channels.values())
@@ -148,10 +154,12 @@ class Run:
         for number in range(16):
             entry = 0
             if number in self.configs:
-                word, length, later = self.configs[number]
+                word, length, later, cuts = self.configs[number]
                 entry = 1 << 24 | length << 16 | word
                 if later is not None:
                     entry |= 1 << 56 | later[1] << 48 | later[0] << 32
+                for slot, cut in enumerate(cuts):
+                    entry |= cut << (64 + 32 * slot)
             lines.append(entry)
         for record in records:
             words = record.words
@@ -259,27 +267,33 @@ def traffic():
         stimulus.reply(11, tag.FM0, 250, 0.0, 32, start, 1.0, 3.0)
     for start in (222, 710):
         stimulus.reply(25, tag.FM0, 250, 0.05, 32, start, 1.0, 6.0)
+    for start in (230, 560, 712):
+        stimulus.reply(6, tag.FM0, 250, 0.0, 16, start, 1.0, 3.0)
     stimulus.write(noise_rms=0.5, peak=1700)
 
-    def channels(run, remap_us=None):
+    def channels(run, remap_us=None, cuts_us=(), moved=5):
         run.channel(0, 3, tag.FM0, 250, 32)
         run.channel(1, 8, tag.FM0, 250, 48)
         run.channel(2, 14, tag.FM0, 200, 32)
         run.channel(3, 19, tag.MILLER2, 250, 8)
-        run.channel(4, 27, tag.FM0, 250, 16)
+        run.channel(4, 27, tag.FM0, 250, 16, cuts_us=cuts_us)
         if remap_us is None:
-            run.channel(5, 11, tag.FM0, 250, 32)
+            run.channel(moved, 11, tag.FM0, 250, 32)
         else:
-            run.channel(5, 11, tag.FM0, 250, 32, last_us=remap_us,
+            run.channel(moved, 11, tag.FM0, 250, 32, last_us=remap_us,
                         later=(config_word(25, tag.FM0, 250), 32))
-            run.mapping.append((5, 25, samples(remap_us), samples(1e9)))
+            run.mapping.append((moved, 25, samples(remap_us), samples(1e9)))
 
-    # channel 4 is disabled for 5 us in the middle of its second reply
-    run = Run("config", stimulus, stop_us=960, events_us=(480, 500, 560))
-    channels(run, remap_us=480)
-    cut_start = samples(500)
-    run.flagger = lambda record: (OPTIONAL if record.channel == 4
-                                  and record.start == cut_start else EXPECT)
+    # Channel 4 is disabled for 5 us in the preamble of its second reply. Channels 5 and
+    # 7 to 15 all map bin 6 and are disabled in the data of its first reply, which leaves
+    # the decoder holding an unfinished reply on each. The host then holds the link from
+    # before the second reply's record until after the third reply has ended, so the
+    # third needs the other slot.
+    run = Run("config", stimulus, stop_us=960, events_us=(480, 380, 690, 870))
+    channels(run, remap_us=480, cuts_us=(560,), moved=6)
+    for number in (5, *range(7, 16)):
+        run.channel(number, 6, tag.FM0, 250, 16, cuts_us=(322,))
+    run.flagger = lambda record: OPTIONAL if run.cut(record) else EXPECT
     run.write()
 
     run = Run("backpressure", stimulus, stop_us=960, events_us=(230, 870))

@@ -140,7 +140,7 @@ tools-present:
 	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
 
 ci: tools-present | $(BUILD)/.exists
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

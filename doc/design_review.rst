@@ -24,7 +24,7 @@ broken a reply, a port rule or a sign-off limit.
        landed in cycle 9 (7 without the register slice), over the limit of 6.
      - serious
      - Path metrics are read at the grant, before the metric enters the crossbar.
-       Crossbar entry to survivor bank is now 5 cycles.
+       Crossbar entry to survivor bank write is now 4 cycles, counting both.
      - decoder assertion on every uncontended metric, live in every bench run
    * - R2
      - 16 replies end together. Four engines need 16 x (300 + 7) = 4,912 engine
@@ -32,8 +32,9 @@ broken a reply, a port rule or a sign-off limit.
      - serious
      - Traceback, CRC and write-back budgeted at 280 cycles. The clear time is stated
        as ceil(16/E) x 300 cycles for E engines.
-     - ``FIGURE clear_cycles`` of the workload run, and the goal of 300 on
-       ``bench_max_traceback_cycles`` in every run
+     - ``FIGURE clear_cycles`` of the workload run (894 cycles with three engines),
+       and the goal of 300 on ``bench_max_traceback_cycles`` in every run (at most
+       153)
    * - R3
      - Equal path metrics and branch metrics of 0 and 40,000. A modulo-2^16 compare
        reads 40,000 as negative and keeps the wrong survivor.
@@ -104,21 +105,24 @@ broken a reply, a port rule or a sign-off limit.
      - serious
      - Metal5 straps cross both supply groups of every macro and go up to TopMetal1.
      - early sign-off run after the floorplan, and the grid, drop and LVS checks of
-       the first full run
+       the first full run, which has not been made yet
    * - R11
      - The locked ceiling of 64,000 cells allows a netlist three times the planned
        32,000.
      - minor
      - None. The ceiling is twice the estimate on purpose, because synthesis settings
-       alone move the count by half. ``NUM_ENGINES`` sets the real size.
-     - cell count by unit recorded in ``runs/`` for every synthesis
+       alone move the count by half. ``NUM_ENGINES`` sets the real size, and the
+       synthesized chip has 58,499 cells.
+     - cell count by unit in the record of every synthesis (runs synth-e3 and
+       synth-e3-units)
    * - R12
      - 5,500 FFT cells of about 20 um2 fill 71% of a 200 um band (76% with the pin-edge
        flops), while the timing band sat at 19%.
      - minor
-     - The FFT band is about 300 um and the timing band about 515 um.
-     - CI flow through global placement, with band density from the floorplan check
-       and no global-route overflow
+     - The FFT band is about 300 um and the timing band about 515 um in the planned
+       core, 389 um and 668 um in the core as built.
+     - CI flow through placement, with band density from the floorplan check (42% to
+       51% in run place-2). Global routing has not been run yet
 
 .. list-table:: Second review
    :header-rows: 1
@@ -149,7 +153,8 @@ broken a reply, a port rule or a sign-off limit.
      - The power window is the part of the workload run in which every engine traces
        back while the filter processes full-scale noise. The bench prints its start
        and end as ``FIGURE`` lines, and the sign-off power window uses them.
-     - workload run, and the sign-off power, IR-drop and current-density checks
+     - workload run, and the sign-off power, IR-drop and current-density checks,
+       which have not been run yet
    * - S3
      - BIST overwrote unsent replies, which the host then received as valid records,
        and the transmitter could read a bank next to an A_BIST_EN change. A host
@@ -180,3 +185,72 @@ longer than 128 steps is cut and flagged. The sign-off utilization counts the mo
 square, so our own script measures the 52%. Back-to-back macros keep the gap that DRC
 needs. A 10 pF load on inputs was not a fault, because the port load applies only to
 outputs.
+
+
+Changes after the plan
+----------------------
+
+Building the design changed the architecture in five places. Each change is listed
+with the case that was checked for it, and the plan was updated to match.
+
+.. list-table:: Changes after the plan
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * -
+     - Case checked
+     - Severity
+     - Decision
+     - Covered by
+   * - C1
+     - Three engines and the size. The whole chip synthesized by unit comes to 59,185
+       cells with three engines, 62,255 with four and 65,410 with five, against the
+       planned 32,000. In the planned 1,560 um core the netlist would fill about 76%.
+     - serious
+     - ``NUM_ENGINES`` is 3, the count nearest 32,000. The core is sized again at 52%
+       from the scan netlist (1,883 um, die 2,605 um). The clear bound for three
+       engines is 1,800 cycles.
+     - runs synth-e3-units and place-2 (52.6%), the workload run (894 cycles) and the
+       decoder's end16_e3 unit run (907)
+   * - C2
+     - PROJ without history. Nothing read the projected samples back, and writing them
+       cost 16 writes a frame. A read-back confirmation of the preamble in the model
+       raised FM0 at 250 kHz from 220 to at most 225 of 240 replies at 0.34 noise and
+       gave 1 to 5 false replies in 2 s of noise.
+     - minor
+     - PROJ holds three loop-state words a channel (words 28 to 30) and no history.
+       This departs from the requirements' list of what the SRAMs hold and stays open
+       until it is accepted.
+     - timing unit bench, which fails on any PROJ access outside words 28 to 30 or of
+       an unwritten word
+   * - C3
+     - Decoder path to STATE. The first placement found -1.77 ns on the path from the
+       metric queues to the crossbar's STATE address. With a register slice in the
+       STATE port one uncontended metric enters the crossbar at G+5 and its decision
+       is written at G+8.
+     - minor
+     - STATE requests from the decoder pass a register slice with a registered grant.
+       Crossbar entry to survivor write is 4 cycles against the limit of 6. The store
+       after a reply's last step is skipped, because the next reply starts from fixed
+       metrics.
+     - the decoder's 6-cycle assertion in every run, and the decoder's restart_e3
+       unit run
+   * - C4
+     - Records in the survivor slot. Data word i of a 128-step reply lands on slot
+       word 11+i, which holds steps 88+8i to 95+8i. These lie at or above step 32i
+       for every i up to 3, so a data word only overwrites decisions already read.
+     - minor
+     - Data words go to slot words 11 to 14 during the traceback and the status word
+       to word 15 last, so no engine holds a whole reply.
+     - the decoder's slot assertion in every run, seen to fire on data words written
+       40 steps early in the end16_e3 unit run
+   * - C5
+     - Reads during a datapath reset. A read of ``STATUS`` sent right behind a
+       ``CONTROL[1]`` write was held, like every command, until ``clear`` fell (73
+       core cycles after the write in a chip-level run), so it returned bit 2 clear
+       and never showed the reset under way.
+     - minor
+     - While ``clear`` is high the core answers reads at once. The first write or
+       unknown opcode waits with every command behind it until ``clear`` falls.
+     - host link unit bench, whose read during ``clear`` must be answered within 200
+       ``host_clk`` cycles with bit 2 set, and fails on the earlier logic

@@ -1,11 +1,15 @@
 Integration notes
 =================
 
-Edgerton-RX is a complete die in IHP SG13G2: a 2,280 um square with a 57-pad ring
-around a 1,560 um core, one flat digital level with eight SRAM macros, sealed with
-its seal ring and fill. It runs from a 1.2 V core supply and a 3.3 V I/O supply. The
-board provides the ADC, its forwarded clock, the 136 MHz core clock, the host and
-its 50 MHz clock. Pin functions and timing are in `Interface <interface.rst>`_.
+Edgerton-RX is a complete die in IHP SG13G2, a 2,605 um square with a 57-pad ring
+around a 1,883 um core and one flat digital level with eight SRAM macros inside. It
+runs from a 1.2 V core supply and a 3.3 V I/O supply. The board provides the ADC,
+its forwarded clock, the 136 MHz core clock, the host and its 50 MHz clock. Pin
+functions and timing are in `Interface <interface.rst>`_.
+
+The layout flow stops after detailed placement today. The clock tree, routing, seal
+ring, fill and GDS are still to come, and the pad ring, floorplan and scan chains
+below are those of the placed design (run place-2).
 
 
 Pad ring
@@ -69,18 +73,20 @@ to east.
 
 The core grid is fed only from the ten core supply pads, through a core ring on
 TopMetal1 and TopMetal2. Every VDD and VSS pad must be bonded, because the drop and
-current-density sign-off assume all ten. Signals use Metal1 to Metal5, and TopMetal1
-and TopMetal2 carry only power.
+current-density sign-off assume all ten. Signals are routed on Metal2 to Metal5, and
+TopMetal1 and TopMetal2 carry only power.
 
 
 Monitor square
 --------------
 
 The northeast corner of the core is kept free for a process monitor with its own
-pads. The square is a fifth of the core edge, 312 um on a side, in die coordinates
-from (1,608, 1,608) to (1,920, 1,920). No core metal of any layer crosses it, and the
-core ring and the grid are notched around it. No core supply pad sits in the northern
-fifth of the east side or the eastern fifth of the north side. The only pads in those
+pads. The square is a fifth of the core edge, 376.5 um on a side, in die coordinates
+from (1,867.5, 1,867.9) to (2,244.0, 2,245.3). Its south edge sits 0.6 um above a
+row boundary, so it is 377.4 um high. No core metal of any layer crosses it, and the
+core ring and the grid are notched around it. The floorplan check of the placed
+design finds no instance and no supply shape inside it. No core supply pad sits in
+the northern fifth of the east side or the eastern fifth of the north side. The only pads in those
 stretches are the east side's IOVDD and IOVSS, so the rest of them is free for the
 monitor's pads.
 
@@ -183,7 +189,8 @@ equal length. A lockup latch sits wherever a chain passes from one clock to anot
 and no chain ends on a synchronizer's first stage. In shift mode the tester drives
 ``clk_core``, ``adc_clk`` and ``host_clk`` with one 40 ns waveform, inputs change
 between 1 ns and 10 ns after the rising edge, and outputs settle within 30 ns of it.
-The flow prints the length of each chain in its placement log.
+The 12,929 flops give chains of about 4,310 flops each. The flow prints the length of
+each chain in its placement log.
 
 
 Hand-off views
@@ -208,9 +215,10 @@ Hand-off views
    * - SDC
      - constraints for func, bist and shift (``constraints/``)
 
-The layout flow writes the final GDS and DEF to
+None of these views exists yet, because the flow stops after detailed placement.
+Once it runs to the end, the layout flow writes the final GDS and DEF to
 ``build/flow/results/ihp-sg13g2/edgerton_rx/base/`` (``6_final.gds`` and
-``6_final.def``), where the sign-off run reads them. The Makefile does not yet have a
-target that collects the LEF, Liberty, netlist and SPEF views for hand-off. The
-IR-drop and current-density maps at peak workload are written by the sign-off run
-under ``build/signoff/``.
+``6_final.def``), where the sign-off run reads them, and the sign-off run writes the
+IR-drop and current-density maps at peak workload under ``build/signoff/``. The
+Makefile does not yet have a target that collects the LEF, Liberty, netlist and SPEF
+views for hand-off.

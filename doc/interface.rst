@@ -349,7 +349,7 @@ fields that say so below.
 The counters at 0x30 to 0x35, 0x37 and 0x38 saturate at 0xFFFF and are cleared by
 ``rst_n`` and by ``CONTROL[2]``. A datapath reset and BIST leave them alone, so the
 records that a reset discards stay counted. The exact grouping rule of
-``LONGEST_CLEAR`` is given in the `Decoder <decoder.rst>`_ document.
+``LONGEST_CLEAR`` is given in `Decoder <decoder.rst>`_, section Statistics.
 
 .. list-table:: CONTROL
    :header-rows: 1
@@ -478,16 +478,19 @@ left reset freezes that domain without resetting it. While ``rst_n`` is low,
 ``host_rx_ready``, ``host_tx_valid``, ``bist_done``, ``bist_fail`` and ``scan_out`` are 0.
 
 When the core leaves reset it holds the receive path in datapath reset and then runs
-a 64-cycle sweep that clears the STATE memory. The other memories are not cleared. The filter discards its output until 256
-new samples have entered its history, and the timing unit reads no history word that
-it has not written since the reset.
+a 64-cycle sweep that clears the STATE memory. The other memories are not cleared.
+The filter discards its output until 256 new samples have entered its history, and
+the timing unit reads no PROJ word that it has not written since the reset.
 
 No port takes a transfer while the logic behind it is in reset. ``host_rx_ready`` is
 low while the host domain or the core domain is in reset, during a datapath reset
 and the sweep after it, during BIST, and while the command buffer is full. The ADC
 capture drops every sample while the ADC domain or the core domain is in reset,
-during a datapath reset and its sweep, and during BIST. The pointers of each clock-crossing
-FIFO are reset only by their own domain's reset, which is always ``rst_n``.
+during a datapath reset and its sweep, and during BIST. The pointers of each
+clock-crossing FIFO are reset only by their own domain's reset, which is always
+``rst_n``. The ADC FIFO's write pointer is reset only in the ADC domain, so the core
+takes no sample from it until the ADC domain's reset release has passed a two-flop
+synchronizer into the core.
 
 .. list-table::
    :header-rows: 1
@@ -567,17 +570,19 @@ count given or one more.
 
 A host that presents a packet from the first cycle after ``rst_n`` rises therefore
 loses nothing, because it holds the first nibble until it is taken. As an example,
-with all clocks running, a datapath reset written through ``CONTROL[1]`` ends about 75
-core cycles after the write is taken. ``host_rx_ready`` rises 40 ns to 60 ns later,
+with all clocks running, a datapath reset written through ``CONTROL[1]`` ended 73
+core cycles after the write was taken in a chip-level run, and the ready level rose a
+cycle later. ``host_rx_ready`` rises 40 ns to 60 ns after that,
 and the first sample is the I of the third ``adc_clk`` rising edge, 125 ns to 190 ns
 after the ready level rises. ``FIRST_SAMPLE_I`` shows that sample's I, so a testbench
 can tell which sample it was.
 
 A ``rst_n`` pulse in mid-traffic cuts any packet under way in either direction. The
 host discards a partial packet that it was receiving, and a partial command that it
-was sending is lost. A host domain held in reset while the core runs keeps up to 8
-nibbles of the core's next packet in the transmit FIFO and sends that packet whole
-once it leaves reset.
+was sending is lost. A host domain held in reset keeps ``host_rx_ready`` and
+``host_tx_valid`` low, and since no command can arrive, the core has nothing to send.
+If ``host_clk`` stops after the host domain has left reset, the core fills the
+transmit FIFO and then keeps its records in the survivor memory.
 
 
 Where requests meet
@@ -607,12 +612,13 @@ must accept either outcome.
        frame may mix old and new taps (the host clears ``CONTROL[0]`` while loading)
    * - STATE
      - channel unit, decoder, sweep
-     - the channel unit has fixed slots (at most 6 of every 8 cycles), the decoder
-       gets the free cycles and waits at most 6, and the sweep runs alone after a reset
+     - the channel unit has fixed slots (at most 6 of every 8 cycles), the decoder's
+       requests wait in a register slice for the free cycles, at most 6, and the sweep
+       runs alone after a reset
    * - STATE path metrics of a channel
      - decoder store and the next read of that channel
-     - a channel is not picked again until its store is written, and the first step
-       of a reply starts from fixed metrics instead of STATE
+     - a channel is not picked again until the STATE port has taken its store, and
+       the first step of a reply starts from fixed metrics instead of STATE
    * - PROJ0, PROJ1
      - timing unit writes and reads
      - one owner, no word is read before it has been written since the reset

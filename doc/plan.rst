@@ -10,11 +10,11 @@ each channel's mode over the same link. The ADC, the local oscillator and the
 transmitters stay on the board.
 
 The chip is built in IHP SG13G2 as one flat level, ``edgerton_rx``, with a 57-pad
-ring, eight single-port SRAMs and about 32,000 standard cells. We keep it flat
-because a whole layout takes minutes at this size, and a hardened core would only add
-an interface budget, a split of the IR-drop limit and abstract views. What is seen at
-the pins and registers is specified in `Interface <interface.rst>`_, and the
-figures measured so far are in the README.
+ring, eight single-port SRAMs and about 58,500 standard cells with three Viterbi
+engines. We keep it flat because a whole layout takes minutes at this size, and a
+hardened core would only add an interface budget, a split of the IR-drop limit and
+abstract views. What is seen at the pins and registers is specified in
+`Interface <interface.rst>`_, and the figures measured so far are in the README.
 
 
 Clocks, resets and modes
@@ -92,61 +92,61 @@ are also the ones in which the host's coefficient writes reach COEF.
    * - Unit
      - Work in one frame
      - Core cycles
-     - Cells, planned
+     - Cells
    * - ADC capture
      - 16 I/Q pairs into the FIFO (``adc_clk``)
      -
-     - 700
+     - 1,006
    * - polyphase filter
      - 32 branches of 8 taps, 512 real multiply-accumulates on four 12x16
        multipliers
      - 128 of 136
-     - 4,500
+     - 6,463
    * - FFT
      - 32-point transform, (-1)^k on odd frames, selection of up to 16 bins
      - 128, pipelined behind the filter
-     - 5,500
+     - 10,427
    * - channel unit
      - 16 channel samples, 8 cycles each, 6 of them with a STATE access
      - 128 of 136
-     - 5,000
+     - 7,422
+   * - STATE port
+     - channel unit's slots, the decoder's register slice, the sweep
+     -
+     - 476
    * - timing unit
      - 16 projected samples, preamble search, branch metrics
      - one sample per 8 cycles
-     - 4,500
-   * - metric queues
-     - 16 queues of 2 metric words
+     - 8,224
+   * - decoder
+     - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
+       engines (add-compare-select, traceback, CRC-16)
      -
-     - 3,000
-   * - allocator and crossbar
-     - one 16-way pick a cycle
-     -
-     - 2,000
-   * - Viterbi engines
-     - add-compare-select, traceback, CRC-16
-     -
-     - 4 x 1,600
+     - 17,990
    * - host link
      - nibble receiver and transmitter, registers, statistics
      -
-     - 2,500
+     - 5,175
    * - memory BIST
      - March C- over all eight macros
      -
-     - 1,200
-   * - resets, synchronizers
+     - 1,207
+   * - resets, synchronizers, pad glue
      -
      -
-     - 300
+     - 618
 
-With four engines the planned counts add up to about 36,000 cells. ``NUM_ENGINES`` (3
-to 6 allowed) is the parameter that moves the size most, and it is set to the value
-whose count comes nearest 32,000. The units' own trial syntheses, before scan, came
-out well above the plan (the channel unit 7,415 cells, the timing unit 7,833 and the
-decoder 19,907 with four engines, about 2,900 for each engine), and together they put
-the chip at about 59,500 cells with four engines and 56,600 with three.
-``NUM_ENGINES`` is therefore 3. The core size below still rests on the plan's 32,000
-and must be worked out again from the first full synthesis.
+The cell counts come from the whole chip synthesized with its modules kept and three
+engines (run synth-e3-units), 59,185 in all. The plan had put the chip at about
+32,000 cells with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the
+parameter that moves the size most, to be set to the count nearest 32,000. Every
+count lies far above it (62,255 cells with four engines and 65,410 with five, runs
+synth-e4-units and synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about
+3,000 cells. The flat netlist that the layout takes holds 58,499 cells (run synth-e3),
+of which 12,929 are registers and about 10,000 are tie cells that placement merges.
+The estimates were low mainly in the decoder's queues, which keep their metric words
+in flops, the FFT's delay lines and slot registers, the timing unit's per-channel
+loop state and the channel unit's 16-entry input buffer.
 
 A frame moves through the units as a pipeline. The filter starts its 128-cycle read
 sequence once the word with the frame's last sample is written, and the frame's 32
@@ -184,6 +184,14 @@ search works on the stream without reading history back. The loop state of every
 channel lives in PROJ between samples. Replies carry up to 128 data bits. A longer
 reply is cut after 128 trellis steps and flagged in its record.
 
+The chip must decode every reply at the worst stated noise, a tag at twice the noise
+RMS in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do
+not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at
+250 kHz in 220 and Miller-2 at 250 kHz in 217, and most of the losses are missed
+preambles and loop slips early in a reply. The 40 kHz cases decode every reply, and
+no false reply was seen in noise alone. This is open, and the cases are tabulated in
+`Timing unit <timing.rst>`_ (section Verification).
+
 
 Decoder scheduling
 ------------------
@@ -197,12 +205,15 @@ largest spread that the decoder's model found over 2,300 replies is 24,574. The 
 Each cycle the allocator picks one channel with a queued metric in round-robin order
 and gives it to the lowest-numbered free engine. Ordinary metrics are picked before
 flagged last steps, because a last step holds its engine for a whole traceback. At
-the grant the channel's path metrics are read from STATE, and the metric word enters
-the crossbar together with them. On the first step of a reply the engine ignores
-STATE and starts from 0 for the known state after the preamble and -8192 for the
+the grant the channel's path metrics are requested from STATE, through a register
+slice in the STATE port that answers with a registered grant, and the metric word
+enters the crossbar together with them. On the first step of a reply the engine
+ignores STATE and starts from 0 for the known state after the preamble and -8192 for the
 other three. The engine runs one add-compare-select a cycle, writes the four decision
 bits of each step into the survivor bank and stores the path metrics back into STATE.
-A channel is not picked again until the STATE port has taken that store.
+A channel is not picked again until the STATE port has taken that store. The store
+after a reply's last step is left out, because the next reply starts from the fixed
+metrics and never reads it.
 The engine that runs a reply's last step goes straight on to its traceback and CRC
 check, so a traceback never starts before the last decisions are in the bank.
 
@@ -231,20 +242,23 @@ check, so a traceback never starts before the last decisions are in the bank.
    * - G+8
      - masked write into the survivor bank
 
-From crossbar entry to the bank write is 4 cycles counting both, or 5 from the
-crossbar input register, against the limit of 6. The path-metric read and the long
-bus to STATE cost 4 cycles before crossbar entry, and a request may wait up to 6 more
-in the slice while the channel unit holds STATE, which is outside the limit. The
+From crossbar entry (G+5) to the bank write (G+8) is 4 cycles counting both, against
+the limit of 6, and an assertion in the crossbar checks it on every metric that was
+never refused. The path-metric read over the long bus and through the slice puts
+crossbar entry 5 cycles after the pick, and a request may wait up to 6 more cycles in
+the slice while the channel unit holds STATE, which is outside the limit. The
 traceback of a 128-step reply, with its CRC and the write-back, is budgeted at 280
 cycles against the goal of 300. The decoder's unit testbench measures 146 to 156
-cycles.
+cycles, and the chip testbench 152 in the workload run and 153 in the mixed run.
 
 When 16 replies end together, E engines take ceil(16/E) rounds. A round is at most
 280 cycles of traceback plus about 7 of the final batch, so the bound of
 ceil(16/E) x 300 cycles holds with 13 cycles a round to spare. That is 1,800 cycles
 for the three engines built, 1,200 for four and 900 for six. The bench reports the time as
 ``clear_cycles``. The decoder's unit testbench gives 629 cycles for four engines and
-907 for three.
+907 for three, and in the chip testbench the workload run clears its 16 replies in
+894 cycles with three engines. The bench holds the workload run to 1,200 cycles, the
+bound for four engines, as well.
 
 Channel ``c`` uses survivor bank ``c`` mod 2 and owns 32 of its words (8 steps of 4
 bits a word), which is two reply slots of 16 words. The traceback writes the decoded
@@ -301,6 +315,14 @@ Memories
      - 8 steps of 4 bits a word, 32 words a channel
      - a masked write a step, 16 reads and 5 writes a traceback, 5 reads a record
 
+The requirements list a projected sample history in the two 256x64 macros. The timing
+unit as built keeps none. PROJ holds three loop-state words of each channel (words 28
+to 30 of its 32), because the preamble search works on the stream and nothing read the
+history back. A read-back confirmation of the preamble was tried in the model and
+gained about 2% of replies at the worst stated noise at the cost of false replies, so
+it was not built, and words 0 to 27 stay free for one. This is a departure from the
+requirements and stays open until it is accepted.
+
 Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x64``, ``sram_256x32``)
 that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-output of
 these macros is about 5.2 ns of the 7.352 ns period, so read data goes straight into a
@@ -312,8 +334,9 @@ loaded COEF.
 The STATE budget per frame is as follows. The channel unit uses 6 of every 8 cycles
 for its 16 channels (3 reads and 3 writes a channel sample), which is 96 slots in its
 128 cycles. That leaves 32 free slots inside those cycles and 8 after them, 40 in
-all, for the decoder. The decoder needs one read and one store for each metric, and
-16 channels at one metric per 544 cycles make about 8 accesses a frame, so the free
+all, for the decoder. The decoder needs one read for each metric and one store for
+each but a reply's last, and 16 channels at one metric per 544 cycles make about 8
+accesses a frame, so the free
 slots carry five times the load. The channel unit's requests are always served. The
 decoder's requests cross the long bus into a register slice in the STATE port, which
 uses the two free cycles of every slot (phases 4 and 5) and every cycle in which the
@@ -339,14 +362,14 @@ Utilization is the standard-cell area of the scan-inserted netlist plus the macr
 area, over the core area less the monitor square. Our own script measures it,
 because the sign-off figure counts the whole core.
 
-.. list-table:: Size at 52% utilization (estimate until the first synthesis)
+.. list-table:: Size at 52% utilization
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
-   * - standard cells, about 32,000 at 23 um2
-     - 0.730 mm2
+   * - standard cells of the scan netlist, 58,499 cells (run synth-e3)
+     - 1.284 mm2
    * - 4 x 64x64 (784.48 x 64.36 um)
      - 0.202 mm2
    * - 2 x 256x64 (784.48 x 118.78 um)
@@ -354,22 +377,24 @@ because the sign-off figure counts the whole core.
    * - 2 x 256x32 (416.64 x 118.78 um)
      - 0.099 mm2
    * - cells and macros
-     - 1.217 mm2
+     - 1.771 mm2
    * - usable core at 52%
-     - 2.341 mm2
+     - 3.406 mm2
    * - core side s, with 0.96 s^2 usable
-     - 1,560 um
+     - 1,883 um
    * - monitor square, s / 5
-     - 312 um
-   * - die, with 360 um a side for pads, bond pads and seal ring
-     - 2,280 um
+     - 376.5 um
+   * - die, with about 361 um a side for pads, bond pads and seal ring
+     - 2,605 um
 
-The cell count of the unit syntheses does not fit this budget. At the same average
-cell area, 56,600 cells take 1.29 mm2, which fills this core to 76%, and 52% would
-need a core of about 1,890 um and a die of about 2,610 um. The floorplan is sized
-again once the first full synthesis gives the real cell area.
+The core runs from 361.44 um to 2,244.00 um in x, which is 3,922 sites of 0.48 um,
+and holds 498 rows of 3.78 um. After placement and setup repair the cells take
+1.300 mm2, so the placed design measures 52.6% (cells and macros of 1.787 mm2 over
+3.402 mm2 of core less the monitor square, run place-2). The earlier sizing for
+32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
+netlist would have filled to about 76%.
 
-The die is not pad-limited. Between the 180 um corner cells each side has 1,920 um,
+The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.
 
 All macros are unrotated (R0 with pins down, or MX with pins up) and face the logic
@@ -377,8 +402,9 @@ they serve. Metal1 to Metal4 are blocked over them and Metal5 runs east-west, so
 signal crosses a macro from south to north. The six 784 um macros form one column on
 the west side, 40 um in from the core edge so that the ADC bus has a channel. Their
 heights and the three bands add up to the core height exactly (257 um of 64-word
-macros, 238 um of PROJ and 1,065 um of bands). The two back-to-back pairs keep 3 um
-between them for DRC, taken from the bands.
+macros, 238 um of PROJ, 6 um of gaps and 1,381 um of bands). The two back-to-back
+pairs keep 3 um between them for DRC. The bands share what the macros leave in the
+planned proportion of 250 to 300 to 515.
 
 .. list-table:: West column, from the south
    :header-rows: 1
@@ -390,7 +416,7 @@ between them for DRC, taken from the bands.
    * - HIST0 at the south edge
      - MX
      - the MAC band above
-   * - MAC band, about 250 um
+   * - MAC band, about 324 um
      -
      -
    * - HIST1
@@ -399,7 +425,7 @@ between them for DRC, taken from the bands.
    * - COEF, back to back with HIST1
      - MX
      - the FFT and coefficient band above
-   * - FFT and coefficient band, about 300 um
+   * - FFT and coefficient band, about 389 um
      -
      -
    * - STATE
@@ -408,7 +434,7 @@ between them for DRC, taken from the bands.
    * - PROJ1, back to back with STATE
      - MX
      - the timing band above
-   * - timing band, about 515 um
+   * - timing band, about 668 um
      -
      -
    * - PROJ0 at the north edge
@@ -417,7 +443,7 @@ between them for DRC, taken from the bands.
 
 East of the column, past a 36 um channel, the channel unit sits in the south-east
 next to the FFT band and STATE's pins. The decoder (queues, allocator, crossbar and
-engines) fills a band of about 390 um (a quarter of the core height) in the east
+engines) fills a band of about 471 um (a quarter of the core height) in the east
 part between SURV1 below it (MX) and SURV0 above it (R0). Both banks are centred
 east of the column, so SURV0 reaches under the monitor square, and its top edge is
 kept 40 um below the square. The host link sits along the east edge beside its
@@ -425,11 +451,14 @@ pads. Samples thus flow from the west pads through the filter in the south-west,
 east and north through the channel and timing units to the decoder and out on the
 east side. The crossbar's path to STATE is the only long bus and has a register
 slice. It carries the path-metric reads, which come before the metric enters the
-crossbar, and the stores at the end of a batch.
+crossbar, and the path-metric stores.
 
-The monitor square is 312 um on a side at the northeast corner of the core. No core
+In run place-2 the cell density of every band lies between 42% and 51%.
+
+The monitor square is 376.5 um on a side at the northeast corner of the core. No core
 metal crosses it, and no core supply pad sits in the northern fifth of the east side
-or the eastern fifth of the north side.
+or the eastern fifth of the north side. The floorplan check of run place-2 found no
+instance and no supply shape inside it.
 
 
 Power
@@ -448,10 +477,19 @@ over the whole run tracebacks take only about 0.4% of the time. The bench prints
 window's start and end, and the sign-off configuration takes its power window from
 them.
 
-Until the first power run we size the grid for about 60 mW in the core (estimate).
-Some 10,000 flops at about 0.035 pJ a cycle for the clock pin and its share of the
-tree give 48 mW at 136 MHz, the rest of the logic adds about 10 mW, and the SRAM
-models give under 2 mW. That is 50 mA on each rail, or 62.5 mA at 1.25 times.
+No power run has been made yet, so every power, drop and current figure in this
+section is an estimate. The grid was sized before synthesis for about 60 mW in the
+core. Some 10,000 flops at about 0.035 pJ a cycle for the clock pin and its share of
+the tree gave 48 mW at 136 MHz, the rest of the logic about 10 mW and the SRAM models
+under 2 mW. That is 50 mA on each rail, or 62.5 mA at 1.25 times, and the tables below
+use it.
+
+The synthesized netlist has 12,929 registers, which at the same 0.035 pJ give 62 mW.
+If the rest of the logic grows with the cell count, the core draws about 80 mW and
+67 mA a rail. The drop estimate then grows in proportion to about 16 mV, before the
+longer ring of the larger core is counted, against the limit of 19.2 mV, and the
+current-density margins stay above two. The first drop analysis on the routed layout
+decides whether the grid must change.
 
 .. list-table:: Drop budget per rail at the workload's power (estimate)
    :header-rows: 1
@@ -489,8 +527,8 @@ TopMetal2 straps east-west, each 2.2 um wide at a 75.6 um pitch, which gives 0.7
 0.50 ohm/sq. With 50 mA and the load doubled to allow for the MAC band, the centre
 drop is about 4.5 mV. The filter multipliers draw the most current and the nearest
 feed is the west and south pairs, but the doubled load already covers them at this
-pitch, so the straps are not made denser over the MAC band unless the first drop
-analysis asks for it.
+pitch. The grid that the flow builds has uniform straps at this pitch, and they are
+not made denser over the MAC band unless the first drop analysis asks for it.
 
 Each SRAM has VDD! and VSS! on vertical Metal4 stripes near its pin edge and
 VDDARRAY! at its far edge. Metal5 straps 2 um wide at a 34 um pitch cross both groups
@@ -545,9 +583,9 @@ Scan and test
 Every flop is a scan flop. Three chains of balanced length are stitched by location
 after global placement, with each clock domain's flops contiguous, the ADC's
 falling-edge flops at the head of their segment, a lockup latch wherever a chain passes
-from one domain to another, and no chain ending on a synchronizer's first stage. At
-about 10,000 flops a chain is about 3,300 long (estimate), which takes 133 us to shift
-at 25 MHz. In shift the tester drives all three clock pins with one waveform.
+from one domain to another, and no chain ending on a synchronizer's first stage. The
+12,929 flops make chains of about 4,310 flops each (run place-2), which take 172 us
+to shift at 25 MHz. In shift the tester drives all three clock pins with one waveform.
 ``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
 ``scan_out`` is gated by ``test_mode``, so it is constant in func and bist.
 
@@ -565,8 +603,11 @@ Timing budget
 
 Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
 uncertainty, and hold at the fast corner as well with 50 ps. Placed timing must be
-within about 5% of the period before a trial netlist is accepted. With scan flops and
-0.22 ns of uncertainty a core path has room for about 18 gate levels. These paths are
+within about 5% of the period (-0.37 ns) before a trial netlist is accepted. With scan
+flops and 0.22 ns of uncertainty a core path has room for about 18 gate levels. In run
+place-2, without a clock tree, the slow corner read -2.65 ns before setup repair, on
+the unbuffered fan-out of the metric queues' read pointers, and +0.78 ns worst slack
+after it. These paths are
 fixed by the architecture and closed in the RTL first:
 
 - SRAM read data straight into a flop at the macro (5.2 ns of 7.352 ns)
@@ -612,14 +653,14 @@ Main sizes and margins
      - 512 MACs / 4 multipliers = 128 cycles
      - 8 of 136 cycles
    * - metric path
-     - G+4 to G+8, 5 cycles
-     - 1 cycle under 6
+     - crossbar entry G+5 to bank write G+8, 4 cycles
+     - 2 cycles under 6
    * - traceback
-     - 280 cycles budgeted, about 150 measured
+     - 280 cycles budgeted, 152 in the workload run
      - 20 under 300 on the budget
    * - clear time, three engines
-     - 6 rounds of 287 cycles
-     - 78 cycles under 1,800
+     - 6 rounds of 287 cycles, 894 in the workload run
+     - 78 cycles under 1,800 on the budget
    * - STATE slots
      - 96 fixed, 40 free, about 8 needed
      - 5 times
@@ -627,14 +668,14 @@ Main sizes and margins
      - wait under 300 cycles, a metric every 544 or more
      - one entry
    * - core and die
-     - 1.217 mm2 at 52% less the monitor square
-     - 1,560 um core, 2,280 um die, too small at 56,600 cells
+     - 1.771 mm2 at 52% less the monitor square
+     - 1,883 um core, 2,605 um die, 52.6% as placed
    * - static drop
      - 2% / 1.25 = 1.6%, 19.2 mV
-     - about 12 mV estimated
+     - about 12 mV at 60 mW, 16 mV at 80 mW (estimate)
    * - current density
      - 70% of the LEF limit at 1.25 times
-     - about 3 times or more on every layer (estimate)
+     - about 2 times or more on every layer (estimate)
 
 
 Verification
@@ -649,3 +690,7 @@ late ADC clock, host back-pressure, CRC errors, BIST in mid-traffic and a mixed 
 Assertions in the RTL check the review's hazards in every run
 (`Design review <design_review.rst>`_). The runs and their checks are in
 `Verification <verification.rst>`_.
+
+All twelve runs pass on the RTL from an all-zero start, an all-one start and thirteen
+random starts. The fault check of the sign-off run plants a read-data bit stuck
+inside a 64x64 wrapper, and the bench's BIST run fails on it as it must.

@@ -12,3 +12,4 @@ mutants-2,93b7fed,mutants,,,,,,,,,mutants.rst,"23 of 30, 17 of 20"
 mutants-3,50b9ef3 + bench 2bbded4,mutants,,,,,,,,,mutants.rst,"26 of 30, 17 of 20 (both bars met)"
 place-3,730b623,detailed placement before repair,-1.75,-23.42,-0.69 (no tree),,not run,,58499,52.4 (die 2605 um),second-placement.rst,CI run on a fresh clone
 place-3-repaired,730b623,detailed placement after setup repair,+0.65,0.00,-0.69 (no tree),,not run,,,52.4,second-placement.rst,met; placed netlist equal to the RTL; CI green in 8 min 45 s with mutants
+timing-trials,edb7d9b / model,timing unit decode rate,,,,,,,,,timing-acquisition.rst,"FM0 250 kHz 207 -> 220 of 240 built; history trials not built"

@@ -20,7 +20,15 @@ module reset_sync (
         end
     end
 
-    // Scan controls every reset straight from the pin
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // Scan controls every reset straight from the pin. The bypass is the kit's
+    // mux, because synthesis otherwise folds the pin into the functional reset
+    // as a consensus term, and the pin then reaches every reset pin unsynchronized
+    // in functional mode as well.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -647,7 +647,12 @@ module edgerton_rx_tb;
   // the edge in domains whose clock is not yet running. The ID read is queued while
   // rst_n is low, so its first nibble waits on the pins and goes in at the first edge
   // with host_rx_ready high.
-  task automatic reset_pulse(realtime low_time);
+  //
+  // With scan_time set, test_mode is raised for that long in the middle of the reset. It
+  // takes the resets straight from the pin, so every output must keep its reset level. The
+  // window outlasts the STATE sweep, so a domain let out early would show. scan_out is not
+  // checked there, because in the netlist it shows the last flop of each chain.
+  task automatic reset_pulse(realtime low_time, realtime scan_time = 0.0);
     #(1.0);
     outputs_checked = 1'b0;
     rst_n = 1'b0;
@@ -655,6 +660,21 @@ module edgerton_rx_tb;
     command_nibbles.delete();
     tx_ready_wanted = 1'b1;
     #(low_time);
+    if (scan_time > 0.0) begin
+      test_mode = 1'b1;
+      repeat (int'(scan_time / HOST_PERIOD)) begin
+        @(posedge host_clk);
+        #(1.0);
+        if (host_rx_ready !== 1'b0 || host_tx_valid !== 1'b0 || bist_done !== 1'b0
+            || bist_fail !== 1'b0) begin
+          error($sformatf("outputs in reset with test_mode high: rx_ready %b tx_valid %b bist %b%b",
+                          host_rx_ready, host_tx_valid, bist_done, bist_fail));
+          break;
+        end
+      end
+      test_mode = 1'b0;
+      #(low_time);
+    end
     check_outputs_in_reset();
     command_nibbles.push_back(4'h2);
     command_nibbles.push_back(4'h0);
@@ -1071,19 +1091,22 @@ module edgerton_rx_tb;
     final_checks();
   endtask
 
-  // Records are held by host_tx_ready, then one is let out partly before the reset.
-  task automatic hold_records();
+  // Records are held by host_tx_ready, then one is let out partly before the reset. The
+  // packer and the transmit FIFO run about 9 nibbles ahead of the pins, so the number let
+  // out picks the word on offer when the reset comes: 4 leaves data word 2 there, 12 data
+  // word 3 and 20 the status word.
+  task automatic hold_records(int nibbles);
     wait_stream(event_sample[0]);
     tx_ready_wanted = 1'b0;
     wait_stream(event_sample[1]);
     tx_ready_wanted = 1'b1;
-    while (record_nibbles_sent() < 12)
+    while (record_nibbles_sent() < nibbles)
       @(posedge host_clk);
     tx_ready_wanted = 1'b0;
     repeat (3) @(posedge host_clk);
     wait_stream(event_sample[2]);
     abort_nibbles = record_nibbles_sent() - 1;
-    if (abort_nibbles < 10)
+    if (abort_nibbles < nibbles - 2)
       error("no record was under way when the reset came");
   endtask
 
@@ -1099,11 +1122,11 @@ module edgerton_rx_tb;
 
   task automatic run_reset_core();
     start_run();
-    hold_records();
+    hold_records(12);
 
     start_ramp();
     #(137.0);
-    reset_pulse(100.0);
+    reset_pulse(100.0, 1000.0);
     for (int index = 0; index < reply_count; index++)
       if (reply_flag[index] == ABORTABLE && reply_state[index] == PENDING)
         reply_state[index] = LOST;
@@ -1121,7 +1144,7 @@ module edgerton_rx_tb;
 
   task automatic run_reset_datapath();
     start_run();
-    hold_records();
+    hold_records(4);
 
     start_ramp();
     abort_window = 1'b1;
@@ -1161,7 +1184,7 @@ module edgerton_rx_tb;
     bit ready_high_in_bist;
     longint  bist_cycle;
     start_run();
-    hold_records();
+    hold_records(20);
 
     start_ramp();
     abort_window = 1'b1;

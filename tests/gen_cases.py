@@ -24,7 +24,7 @@ DROPPED = 3
 CUT = 4
 OPTIONAL = 5
 
-BLF_CODE = {250: 125, 200: 100, 160: 80, 40: 20}
+BLF_CODE = {250: 125, 200: 100, 160: 80, 80: 40, 40: 20}
 
 # Tags are limited to their channel's 1 MHz. Unfiltered, the odd harmonics of a square
 # subcarrier land in other channels (the third of a Miller-4 tag at 250 kHz, 1 MHz
@@ -242,13 +242,20 @@ def miller():
     run.write()
 
 
+# The second reply is slower and drives the ADC about 6 dB into clipping, so that the
+# channel's covariance passes 2^27 and the axis CORDIC takes its largest block-scaling
+# step. A 250 kHz reply is smoothed too much by the filter bank to get there. On bin 24
+# the clipping harmonics fall on bins 8 and 24 alone, and the covariance's size does not
+# depend on where the chip's frames start.
 def strong():
-    stimulus = Stimulus("strong", 880, seed=4)
+    stimulus = Stimulus("strong", 1240, seed=4)
     stimulus.reply(7, tag.FM0, 250, 0.0, 128, LEAD, amplitude=1800.0, carrier_ratio=0.1)
+    stimulus.reply(24, tag.FM0, 80, 0.0, 8, 830, amplitude=4000.0, carrier_ratio=0.02)
     stimulus.write(noise_rms=0.0, bandwidth=None)
 
-    run = Run("strong", stimulus, stop_us=840)
+    run = Run("strong", stimulus, stop_us=1200)
     run.channel(3, 7, tag.FM0, 250, 128)
+    run.channel(4, 24, tag.FM0, 80, 8)
     run.write()
 
 

@@ -28,3 +28,23 @@ set_input_delay -clock clk_core -max 10.0 $tester_inputs
 set_input_delay -clock clk_core -min 1.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
+
+# Clock-domain crossings
+# As in the functional mode, every crossing lands in the first stage of a
+# two-flop synchronizer or is a word of a Gray-pointer FIFO. In this mode the
+# clocks share one waveform, so the trees' different latencies would show as
+# hold misses on paths that only a capture cycle could take and that the
+# synchronizers are there to absorb. Each keeps the functional bound and has no
+# hold check.
+# The tester's pins into synchronizers keep their tester timing.
+set synchronizers [get_pins {*sync.stage1*/D *_to_*.stage1*/D}]
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers] -to $synchronizers
+set_false_path -hold -from [all_registers] -to $synchronizers
+# The scan outputs count from clk_core here, so the words' bounds name the
+# reading registers rather than the clock, which would take in a chain's tail.
+set core_side_words [get_cells {*u_capture.u_fifo.words* *u_command_fifo.words*}]
+set_max_delay 7.0 -ignore_clock_latency -from $core_side_words -to [all_registers -clock clk_core]
+set_false_path -hold -from $core_side_words -to [all_registers -clock clk_core]
+set host_side_words [get_cells *u_transmit_fifo.words*]
+set_max_delay 7.0 -ignore_clock_latency -from $host_side_words -to [all_registers -clock host_clk]
+set_false_path -hold -from $host_side_words -to [all_registers -clock host_clk]

@@ -19,6 +19,15 @@ synthesize = env SYNTH_TOP=edgerton_rx SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_S
 # Layout: laypnr stands in for OpenROAD in the flow scripts and our own hooks
 ROUTER_EXE := $(shell command -v laypnr)
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At
+# 0.2 ns the registers on port paths stay inside the 300 ps that sign-off allows
+# about the mean, with room for routing.
+ROUTER_FLOW_VARS = CTS_ARGS='-repair_clock_nets -max_skew 0.2'
+ROUTER_FLOW_HASH := $(shell echo "$(ROUTER_FLOW_VARS)" | sha256sum | cut -c1-8)
+
+# The ECO stage calls laypnr's own repair of a routed database
+ROUTER_ECO_VARS = ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl)
+
 # Equivalence: eqcheck proves the placed netlist against a reference of the RTL
 # The pads become plain wires in the reference, in the netlist's copy and in
 # synthesis' stages, so that scan_en held low at its port reaches the flops;

@@ -14,8 +14,9 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests gds picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -41,9 +42,14 @@ stamp = @mkdir -p $(dir $@); echo '$(1)' | cmp -s - $@ 2>/dev/null || echo '$(1)
 
 SYNTH_COMMAND_HASH := $(shell echo '$(subst ','',$(value synthesize))' | sha256sum | cut -c1-8)
 SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl constraints/func.sdc)-$(SYNTH_COMMAND_HASH)-$(NUM_ENGINES)
-FLOW_FILES = $(sort $(wildcard flow/*.tcl)) flow/config.mk constraints/func.sdc
-FLOOR_HASH := $(SYNTH_HASH)-$(call hash,$(FLOW_FILES))
-PLACE_HASH := $(FLOOR_HASH)
+FLOOR_FILES = flow/config.mk flow/pad_ring.tcl flow/floorplan.tcl flow/monitor.tcl flow/monitor_keepout.tcl \
+	flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/power_ring.tcl flow/tracks.tcl constraints/func.sdc
+FLOOR_HASH := $(SYNTH_HASH)-$(call hash,$(FLOOR_FILES))
+PLACE_HASH := $(FLOOR_HASH)-$(call hash,flow/scan_stitch.tcl flow/place_report.tcl)
+CTS_HASH := $(PLACE_HASH)-$(call hash,flow/clock.mk flow/cts.tcl)-$(ROUTER_FLOW_HASH)
+ROUTE_HASH := $(CTS_HASH)-$(call hash,flow/route.mk flow/global_route.tcl)
+ECO_HASH := $(ROUTE_HASH)-$(call hash,flow/eco.tcl tools/eco_repair.tcl constraints/shift.sdc)
+FINISH_HASH := $(ECO_HASH)
 
 $(STAMPS)/synth-engines$(NUM_ENGINES): FORCE | $(BUILD)/.exists
 	$(call stamp,$(SYNTH_HASH))
@@ -51,6 +57,14 @@ $(STAMPS)/floorplan: FORCE | $(BUILD)/.exists
 	$(call stamp,$(FLOOR_HASH))
 $(STAMPS)/place: FORCE | $(BUILD)/.exists
 	$(call stamp,$(PLACE_HASH))
+$(STAMPS)/cts: FORCE | $(BUILD)/.exists
+	$(call stamp,$(CTS_HASH))
+$(STAMPS)/route: FORCE | $(BUILD)/.exists
+	$(call stamp,$(ROUTE_HASH))
+$(STAMPS)/eco: FORCE | $(BUILD)/.exists
+	$(call stamp,$(ECO_HASH))
+$(STAMPS)/finish: FORCE | $(BUILD)/.exists
+	$(call stamp,$(FINISH_HASH))
 
 # Simulation
 # Every run of the bench in Verilator with the kit's models, as sign-off runs them.
@@ -83,12 +97,15 @@ $(SYNTH_DIR)/units.txt: $(STAMPS)/synth-engines$(NUM_ENGINES) $(filter $(SYNTH_D
 units: $(SYNTH_DIR)/units.txt
 
 # Layout through detailed placement
-FLOW_WORK = $(BUILD)/flow
+FLOW_WORK = $(BUILD)/layout
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
-	OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) NUM_CORES=$(THREADS)
+	OPENROAD_EXE=$(ROUTER_EXE) $(ROUTER_FLOW_VARS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) NUM_CORES=$(THREADS)
+# Stages after the floorplan leave synthesis' copies alone, which the flow's own
+# make would otherwise redo from the floorplan on every call.
+FLOW_MAKE_LATER = $(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
@@ -97,34 +114,110 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(SYNTH_DIR)/$(TOP).v
 
 $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_REPORTS)/3_*
-	$(FLOW_MAKE) place > $(FLOW_WORK)/place.log 2>&1 || { tail -n 30 $(FLOW_WORK)/place.log; exit 1; }
+	$(FLOW_MAKE_LATER) place > $(FLOW_WORK)/place.log 2>&1 || { tail -n 30 $(FLOW_WORK)/place.log; exit 1; }
 	@if grep -E 'there is no (instance|pin|port|net|clock) ' $(FLOW_WORK)/floorplan.log $(FLOW_WORK)/place.log; then \
 		echo "layout: a constraint matches nothing"; exit 1; fi
 	cat $(FLOW_REPORTS)/3_place_slack.rpt $(FLOW_REPORTS)/3_place_repaired_slack.rpt
 
+# Clock trees and the repair after them
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts $(FLOW_RESULTS)/3_place.def
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_REPORTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE_LATER) cts > $(FLOW_WORK)/cts.log 2>&1 || { tail -n 30 $(FLOW_WORK)/cts.log; exit 1; }
+	cat $(FLOW_REPORTS)/4_cts_before_repair.rpt $(FLOW_REPORTS)/4_cts_slack.rpt
+
+# Global and detailed routing with filler cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_REPORTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE_LATER) grt > $(FLOW_WORK)/grt.log 2>&1 || { tail -n 30 $(FLOW_WORK)/grt.log; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE_LATER) route > $(FLOW_WORK)/route.log 2>&1 || { tail -n 30 $(FLOW_WORK)/route.log; exit 1; }
+
+# ECO on the routed database
+$(FLOW_RESULTS)/5_4_eco.odb: $(STAMPS)/eco $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/5_4_*
+	$(FLOW_MAKE_LATER) $(ROUTER_ECO_VARS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		> $(FLOW_WORK)/eco.log 2>&1 || { tail -n 30 $(FLOW_WORK)/eco.log; exit 1; }
+	test -f $@
+	cat $(FLOW_REPORTS)/5_4_eco_before.rpt $(FLOW_REPORTS)/5_4_eco_after.rpt
+
+# Final database, netlist and the merged GDS
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(STAMPS)/finish $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/6_*
+	$(FLOW_MAKE_LATER) finish > $(FLOW_WORK)/finish.log 2>&1 || { tail -n 30 $(FLOW_WORK)/finish.log; exit 1; }
+
+# Seal ring and fill
+# Both go into the merged GDS alone: the kit's seal ring round the die, then
+# fill on every layer with a density rule.
+$(FLOW_RESULTS)/$(TOP)_sealed.gds: $(FLOW_RESULTS)/6_final.def scripts/seal_ring.py
+	python3 scripts/seal_ring.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def --out $@ \
+		> $(FLOW_WORK)/seal_ring.log 2>&1 || { cat $(FLOW_WORK)/seal_ring.log; exit 1; }
+
+$(FLOW_RESULTS)/$(TOP).gds: $(FLOW_RESULTS)/$(TOP)_sealed.gds scripts/fill.py
+	python3 scripts/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def --out $@ --threads 4 \
+		> $(FLOW_WORK)/fill.log 2>&1 || { tail -n 20 $(FLOW_WORK)/fill.log; exit 1; }
+
+gds: $(FLOW_RESULTS)/$(TOP).gds $(FLOW_RESULTS)/$(TOP).odb
+
+# The router's own database format is not OpenROAD's, so sign-off reads one
+# that OpenROAD writes from the final DEF with every LEF, the pads' included.
+$(FLOW_RESULTS)/$(TOP).odb: $(FLOW_RESULTS)/6_final.def scripts/final_database.tcl
+	env PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_ODB=$(abspath $@) \
+		openroad -exit scripts/final_database.tcl > $(FLOW_WORK)/final_database.log 2>&1 \
+		|| { tail -n 20 $(FLOW_WORK)/final_database.log; exit 1; }
+
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+finish: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/$(TOP).odb
 
 # Picture of the placed chip
 $(FLOW_WORK)/$(TOP)_placed.png: $(FLOW_RESULTS)/3_place.def scripts/layout_image.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+		LAYOUT_HIDDEN="Metal1 Metal2 Metal3 Metal4 Metal5" \
 		openroad -exit scripts/layout_image.tcl > $(FLOW_WORK)/picture.log 2>&1
 
-picture: $(FLOW_WORK)/$(TOP)_placed.png
+# Picture of the routed chip
+$(FLOW_WORK)/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+		LAYOUT_HIDDEN="Metal1" \
+		openroad -exit scripts/layout_image.tcl > $(FLOW_WORK)/picture_routed.log 2>&1
+
+picture: $(FLOW_WORK)/$(TOP)_placed.png $(FLOW_WORK)/$(TOP)_routed.png
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk \
 		--report $(FLOW_REPORTS)/floorplan_check.rpt
 
-# Equivalence of the placed netlist with the RTL
+# Scan flush and four-state reset on a gate netlist
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+GATES_DIR = $(BUILD)/gates
+
+scan-chains: | $(BUILD)/.exists
+	mkdir -p $(GATES_DIR)
+	python3 scripts/scan_chains.py $(NETLIST) --arguments $(GATES_DIR)/chains.f --report $(GATES_DIR)/chains.txt
+
+scan-flush: scan-chains
+	$(call gate_check,$(NETLIST),tb/gate/scan_flush_tb.sv,scan_flush_tb,$(GATES_DIR)/chains.f,$(GATES_DIR)/scan_flush.log,FLUSH PASS)
+
+reset-x: | $(BUILD)/.exists
+	mkdir -p $(GATES_DIR)
+	$(call gate_check,$(NETLIST),tb/gate/reset_x_tb.sv,reset_x_tb,,$(GATES_DIR)/reset_x.log,RESET-X PASS)
+
+# Equivalence of a layout's netlist with the RTL, the final one by default
 EQUIVALENCE_DIR = $(BUILD)/equivalence
-equivalence: $(FLOW_RESULTS)/3_place.def
+EQUIVALENCE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/ref.v,$(SYNTH_RTL)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 		|| { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	$(call equivalence_netlist,$(FLOW_RESULTS)/3_place.v,$(EQUIVALENCE_DIR)/in/net.v)
+	$(call equivalence_netlist,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR)/in/net.v)
 	$(call equivalence_stages,$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)/in/stages)
 	echo "$$equivalence_job" > $(EQUIVALENCE_DIR)/job.yaml
 	$(call check_equivalence,$(EQUIVALENCE_DIR))
@@ -136,13 +229,27 @@ early: $(FLOW_RESULTS)/3_place.def
 signoff:
 	signoff run signoff/$(TOP).toml
 
+# Current density and the supply maps, from the last full sign-off run's IR folder
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+current-density:
+	python3 scripts/current_density.py $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/current_density.rpt
+
+power-maps:
+	python3 scripts/power_maps.py $(SIGNOFF_DIR)/ir --out $(SIGNOFF_DIR)/maps
+
+# The project's own checks on small inputs made to pass and to fail
+script-tests:
+	sh tests/current_density/run.sh
+
 tools-present:
 	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
 
 ci: tools-present | $(BUILD)/.exists
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
-	$(MAKE) place
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) script-tests
+	$(MAKE) gds
 	$(MAKE) equivalence
+	$(MAKE) scan-flush reset-x
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

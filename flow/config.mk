@@ -13,6 +13,7 @@ SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG1
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/edgerton_rx.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # Libraries
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -44,9 +45,10 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/power_ring.tcl
 
-# Routing layers
+# Routing layers and tracks
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # Placement
 # Global placement goes by wire length and routability. Timing is taken up by the
@@ -58,3 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Later stages
+include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/route.mk

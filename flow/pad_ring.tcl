@@ -111,4 +111,27 @@ foreach inst [$block getInsts] {
     }
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+
+# Signal ports on Metal5
+# The bond pads carry their pin on every layer from Metal2 to TopMetal2, and the
+# ports come out on the top one. Signal nets stay on Metal5 and below, ports
+# included, so each signal port takes the same square on Metal5.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set squares {}
+        foreach box [$bpin getBoxes] {
+            lappend squares [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach square $squares {
+            odb::dbBox_create $moved $metal5 {*}$square
+        }
+        $moved setPlacementStatus FIRM
+    }
+}
 remove_io_rows

@@ -113,12 +113,28 @@ foreach name {VDD VSS} {
 # Supply pad stubs
 # A supply pad joins the pad ring's buses with its vdd bus on TopMetal1 and
 # TopMetal2 22 to 40 um in from its core-side edge, and its vss bus on TopMetal1
-# 2 to 20 um in. Each stub runs from the inner edge of the inner ring on the
+# 2 to 20 um in. Each stub runs from the inner edge of its own net's ring on the
 # layer that crosses the ring sides, and turns to the bus's layer in the gap
 # between the outer ring and the pad where it has to.
-set ring_inner [expr {round(4.5 * $dbu)}]
+set ring_gap {}
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getTechLayer] eq $top2 && [$box yMax] <= [$core yMin]} {
+                dict set ring_gap $name [expr {[$core yMin] - [$box yMax]}]
+            }
+        }
+    }
+    if {![dict exists $ring_gap $name]} {
+        utl::error FLW 32 "power ring: no south side of the $name ring"
+    }
+}
 set ring_outer [expr {round(27.5 * $dbu)}]
-set half_width [expr {round(32.5 * $dbu)}]
+set stubs {}
+
+# The stubs are 28 um wide, because the kit wants slits in TopMetal wider than
+# 30 um, and 28 um of TopMetal still carries ten times a pad's share of current.
+set half_width [expr {round(14.0 * $dbu)}]
 set pin_depth [expr {round(3.0 * $dbu)}]
 set bus_depth {VDD 38.5 VSS 20.0}
 set pad_pins {}
@@ -164,7 +180,7 @@ foreach inst [$block getInsts] {
         set gap [expr {max([$core yMin] - [$pad yMax], [$pad yMin] - [$core yMax])}]
         set crossing $top1
     }
-    set start [expr {$ring_inner - $gap}]
+    set start [expr {[dict get $ring_gap $name] - $gap}]
     set turn [expr {$ring_outer + round(4.5 * $dbu) - $gap}]
     if {$turn > -round(7.0 * $dbu)} {
         utl::error FLW 31 "power ring: no room to turn between the ring and [$inst getName]"
@@ -173,11 +189,144 @@ foreach inst [$block getInsts] {
     set bus_layer [expr {$name eq "VDD" ? $top2 : $top1}]
     if {$bus_layer eq $crossing} {
         set inner [stub_box $wire $crossing $inst $start $bus]
+        lappend stubs $inner
     } else {
-        stub_box $wire $crossing $inst $start [expr {-2 * $dbu}]
+        lappend stubs [stub_box $wire $crossing $inst $start [expr {-2 * $dbu}]]
         set inner [stub_box $wire $bus_layer $inst $turn $bus]
     }
     lappend pad_pins [list $name $inner $inst]
+}
+
+# Room for the stubs
+# Where a stub comes within 3 um of its own net's metal beside it, the gap is
+# filled. One that comes near the other net's ring on its own layer, at a
+# corner of the core, is narrowed to keep 3 um from it. The other net's straps run out to
+# its ring across the stub's path, so they are cut back 3 um short of the stub
+# and lose their vias there. Each strap is still fed at its far end and by the
+# straps that cross it.
+set clearance [expr {round(3.0 * $dbu)}]
+proc near {a b margin} {
+    expr {[$a xMin] - $margin < [$b xMax] && [$b xMin] < [$a xMax] + $margin &&
+          [$a yMin] - $margin < [$b yMax] && [$b yMin] < [$a yMax] + $margin}
+}
+set kept {}
+foreach stub $stubs {
+    set wire [$stub getSWire]
+    set layer [$stub getTechLayer]
+    set other [$block findNet [expr {[[$wire getNet] getName] eq "VDD" ? "VSS" : "VDD"}]]
+    set x0 [$stub xMin]
+    set y0 [$stub yMin]
+    set x1 [$stub xMax]
+    set y1 [$stub yMax]
+    set across_x [expr {[$stub xMax] > [$core xMin] && [$stub xMin] < [$core xMax]}]
+    foreach own_wire [[$wire getNet] getSWires] {
+        foreach box [$own_wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || ![near $stub $box $clearance] || [near $stub $box 0]} {
+                continue
+            }
+            set along0 [expr {max([$box xMin], $x0)}]
+            set along1 [expr {min([$box xMax], $x1)}]
+            set beside0 [expr {min([$box yMax], $y1)}]
+            set beside1 [expr {max([$box yMin], $y0)}]
+            if {$across_x} {
+                set along0 [expr {max([$box yMin], $y0)}]
+                set along1 [expr {min([$box yMax], $y1)}]
+                set beside0 [expr {min([$box xMax], $x1)}]
+                set beside1 [expr {max([$box xMin], $x0)}]
+            }
+            if {$along1 <= $along0} {
+                continue
+            }
+            if {$across_x} {
+                odb::dbSBox_create $wire $layer $beside0 $along0 $beside1 $along1 STRIPE
+            } else {
+                odb::dbSBox_create $wire $layer $along0 $beside0 $along1 $beside1 STRIPE
+            }
+        }
+    }
+    foreach other_wire [$other getSWires] {
+        foreach box [$other_wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "RING" || ![near $stub $box $clearance]} {
+                continue
+            }
+            if {$across_x} {
+                if {[$box xMax] <= ($x0 + $x1) / 2} {
+                    set x0 [expr {max($x0, [$box xMax] + $clearance)}]
+                } else {
+                    set x1 [expr {min($x1, [$box xMin] - $clearance)}]
+                }
+            } else {
+                if {[$box yMax] <= ($y0 + $y1) / 2} {
+                    set y0 [expr {max($y0, [$box yMax] + $clearance)}]
+                } else {
+                    set y1 [expr {min($y1, [$box yMin] - $clearance)}]
+                }
+            }
+        }
+    }
+    if {$x0 != [$stub xMin] || $y0 != [$stub yMin] || $x1 != [$stub xMax] || $y1 != [$stub yMax]} {
+        set narrowed [odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE]
+        set added [lsearch -all -inline -not -exact $added $stub]
+        lappend added $narrowed
+        set pad_pins [lmap entry $pad_pins {lreplace $entry 1 1 [expr {[lindex $entry 1] eq $stub ? $narrowed : [lindex $entry 1]}]}]
+        odb::dbSBox_destroy $stub
+        set stub $narrowed
+    }
+    lappend kept $stub
+}
+foreach stub $kept {
+    set layer [$stub getTechLayer]
+    set other [$block findNet [expr {[[[$stub getSWire] getNet] getName] eq "VDD" ? "VSS" : "VDD"}]]
+    set doomed {}
+    set trimmed {}
+    foreach other_wire [$other getSWires] {
+        foreach box [$other_wire getWires] {
+            if {![near $stub $box $clearance]} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+                if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+                    lappend doomed $box
+                }
+                continue
+            }
+            if {[$box getTechLayer] ne $layer} {
+                continue
+            }
+            if {[$box getWireShapeType] eq "RING"} {
+                utl::error FLW 33 "power ring: a stub of [[[$stub getSWire] getNet] getName] crosses the other ring"
+            }
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            if {[$box dx] > [$box dy]} {
+                if {[$stub xMax] + $clearance >= $x1} {
+                    set x1 [expr {[$stub xMin] - $clearance}]
+                } else {
+                    set x0 [expr {[$stub xMax] + $clearance}]
+                }
+            } else {
+                if {[$stub yMax] + $clearance >= $y1} {
+                    set y1 [expr {[$stub yMin] - $clearance}]
+                } else {
+                    set y0 [expr {[$stub yMax] + $clearance}]
+                }
+            }
+            lappend trimmed [list $other_wire [$box getWireShapeType] $x0 $y0 $x1 $y1]
+            lappend doomed $box
+        }
+    }
+    foreach box $doomed {
+        odb::dbSBox_destroy $box
+    }
+    foreach entry $trimmed {
+        lassign $entry other_wire shape x0 y0 x1 y1
+        if {$x1 > $x0 && $y1 > $y0} {
+            odb::dbSBox_create $other_wire $layer $x0 $y0 $x1 $y1 $shape
+        }
+    }
 }
 
 # Vias where the new shapes cross the grid
@@ -207,19 +356,24 @@ proc via_for {dx dy} {
     return $via
 }
 
-set joined {}
-foreach name {VDD VSS} {
-    foreach wire [[$block findNet $name] getSWires] {
+# A new array replaces the vias that it overlaps, unless one of them already
+# covers the whole crossing.
+proc top_vias_near {net x0 y0 x1 y1} {
+    set found {}
+    foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
-                dict set joined [$box xMin],[$box yMin] 1
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2" &&
+                [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend found $box
             }
         }
     }
+    return $found
 }
 foreach new $added {
     set net [[$new getSWire] getNet]
     set other [expr {[[$new getTechLayer] getName] eq "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
+    set crossings {}
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $other} {
@@ -235,12 +389,26 @@ foreach new $added {
             if {$x1 - $x0 < 2 * $dbu || $y1 - $y0 < 2 * $dbu} {
                 continue
             }
-            set via [via_for [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-            set placed [odb::dbSBox_create $wire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE]
-            if {[dict exists $joined [$placed xMin],[$placed yMin]]} {
-                odb::dbSBox_destroy $placed
+            lappend crossings [list $wire $x0 $y0 $x1 $y1]
+        }
+    }
+    foreach crossing $crossings {
+        lassign $crossing wire x0 y0 x1 y1
+        set old [top_vias_near $net $x0 $y0 $x1 $y1]
+        set covered 0
+        foreach box $old {
+            if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+                set covered 1
             }
         }
+        if {$covered} {
+            continue
+        }
+        foreach box $old {
+            odb::dbSBox_destroy $box
+        }
+        set via [via_for [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        odb::dbSBox_create $wire $via [expr {($x0 + $x1) / 20 * 10}] [expr {($y0 + $y1) / 20 * 10}] STRIPE
     }
 }
 
@@ -266,13 +434,16 @@ foreach entry $pad_pins {
 }
 
 # Bond pads of the supply pads
-# Their pin meets the pad only inside the pad's own layout, which the abstract
-# does not show, so it is left off the supply net.
+# Each abuts its pad's own supply metal, so it joins the pad's net.
 foreach inst [$block getInsts] {
-    if {![string match IO_BOND_u_pad_vdd_* [$inst getName]] && ![string match IO_BOND_u_pad_vss_* [$inst getName]]} {
+    if {[string match IO_BOND_u_pad_vdd_* [$inst getName]]} {
+        set net [$block findNet VDD]
+    } elseif {[string match IO_BOND_u_pad_vss_* [$inst getName]]} {
+        set net [$block findNet VSS]
+    } else {
         continue
     }
     foreach iterm [$inst getITerms] {
-        $iterm disconnect
+        $iterm connect $net
     }
 }

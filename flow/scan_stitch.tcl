@@ -90,30 +90,36 @@ proc by_location {flops} {
 }
 
 # Synchronizers
-# A first stage is followed by the flop it feeds, so its output reaches that
-# flop alone and no chain ends on it.
+# A first stage is followed by the flop it feeds, wherever that flop lies in the
+# strips, so its output reaches that flop alone and no chain or segment ends on
+# it.
 proc keep_pairs {flops} {
     set position {}
     foreach flop $flops {
         dict set position [$flop getName] 1
     }
-    set ordered {}
-    set taken {}
+    set follower {}
     foreach flop $flops {
-        if {[dict exists $taken [$flop getName]]} {
-            continue
-        }
-        lappend ordered $flop
-        dict set taken [$flop getName] 1
         if {![string match *.stage1* [$flop getName]]} {
             continue
         }
         foreach load [[[$flop findITerm Q] getNet] getITerms] {
             set next [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && [dict exists $position [$next getName]] && ![dict exists $taken [$next getName]]} {
-                lappend ordered $next
-                dict set taken [$next getName] 1
+            if {[[$load getMTerm] getName] eq "D" && [dict exists $position [$next getName]]} {
+                dict set follower [$flop getName] $next
             }
+        }
+    }
+    set followers [dict values $follower]
+    set ordered {}
+    foreach flop $flops {
+        if {$flop in $followers} {
+            continue
+        }
+        lappend ordered $flop
+        while {[dict exists $follower [$flop getName]]} {
+            set flop [dict get $follower [$flop getName]]
+            lappend ordered $flop
         }
     }
     return $ordered

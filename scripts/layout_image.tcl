@@ -11,9 +11,11 @@ foreach macro {64x64 256x64 256x32} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and macros, with the grid on the TopMetal layers only
+# Layers left out of the picture
+# A placed layout is drawn with its cells, macros and the grid on the TopMetal
+# layers only. A routed one shows its wires as well.
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer $::env(LAYOUT_HIDDEN) {
     lappend options -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 3.5 {*}$options $::env(LAYOUT_PNG)

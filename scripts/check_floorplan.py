@@ -14,6 +14,7 @@ CHAIN_COUNT = 3
 COLUMN_INSET = 40.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 # Orientation and order of the memories; the west column from south to north
 COLUMN = ["hist0", "hist1", "coef", "state", "proj1", "proj0"]
@@ -179,11 +180,14 @@ class Checker:
         self.failures = []
         core = design["core"]
         self.core = core
-        # A fifth of the core edge, the south edge 0.6 um above a row boundary
+        # A fifth of the core edge, the west edge out to a site boundary and the
+        # south edge 0.6 um above a row boundary
         edge = (core[2] - core[0]) / 5.0
         row = design["row_height"]
+        column = int(round(SITE_WIDTH * 1000))
+        west = core[0] + int(round((core[2] - core[0]) * 1000) - round(edge * 1000)) // column * column / 1000.0
         south = core[1] + int(round((core[3] - edge - core[1]) * 1000)) // int(round(row * 1000)) * row + 0.6
-        self.monitor = (core[2] - edge, south, core[2], core[3])
+        self.monitor = (west, south, core[2], core[3])
         self.drivers = {}
         for net, pins in design["nets"].items():
             for comp, pin in pins:

@@ -1,0 +1,3 @@
+// Bond pad of the pad ring, which has no function
+module bondpad_70x70 (inout pad);
+endmodule

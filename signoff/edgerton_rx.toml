@@ -3,8 +3,9 @@ design = "design.json"
 
 [files]
 synth = "build/synth/edgerton_rx.v"
-def = "build/flow/results/ihp-sg13g2/edgerton_rx/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/edgerton_rx/base/6_final.gds"
+odb = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.odb"
+def = "build/layout/results/ihp-sg13g2/edgerton_rx/base/6_final.def"
+gds = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.gds"
 
 # Modes
 [[mode]]
@@ -67,6 +68,11 @@ reason = "core ready level into the ADC capture and the host receiver"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_adc_reset_sync.stage2"]
+reason = "the ADC domain's released reset, seen on the core clock before the capture FIFO is read"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["bist_start"]
 reason = "BIST start pin, asynchronous to every clock"
 
@@ -114,3 +120,54 @@ to_ns = "power_to_ns"
 [[fault]]
 patch = "tests/faults/stuck_memory_bit.patch"
 fails = "bench:run/test=bist"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "pfb_twiddle"
+text = ["4'd11: {table_cos", "4'd13: {table_cos"]
+reason = "the power n3 (k1 + 2 k2) has n3 up to 7 and k1 + 2 k2 up to 3, so it never equals 11, 13, 27 or 29 and these two rows of the full W32 table are never selected"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["if (running) begin"]
+reason = "the sequencer's clock gate opens only while running is set or rst_n is low, so IDLE never sees running low. Only test_mode or scan_en, which hold every gate open for scan, could reach this arm, and the bench raises test_mode only while rst_n is low"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["if (functional_men != '0) begin"]
+reason = "every functional macro enable is masked by its unit's clear, which rises in the cycle in which the sequencer enters DRAIN and stays high through BIST, so the drain never sees a functional access"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["if (macro_mismatch != '0) begin"]
+reason = "the memory models are fault-free, so no compare fails in a bench run. The planted stuck memory bit, on which the BIST run must fail, takes this arm"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: phase <= IDLE;"]
+reason = "the six phases use six of the eight codes"
+
+[[coverage.exclude]]
+module = "host_packer"
+text = ["default: phase <= IDLE;"]
+reason = "the three phases use three of the four codes"
+
+[[coverage.exclude]]
+module = "record_reader"
+text = ["default: begin"]
+reason = "the six reader states use six of the eight codes"
+
+[[coverage.exclude]]
+module = "viterbi_engine"
+text = ["default: begin"]
+reason = "the nine engine phases use nine of the sixteen codes"
+
+[[coverage.exclude]]
+module = "host_registers"
+text = ["stat_queue_overflow && queue_overflows"]
+reason = "a metric queue overflow fails the decoder's own assertion, so no passing run counts one. A queue of two entries holds because a channel gives at most one metric every 518 cycles (FM0 at 262 kHz) and a traceback takes at most 300"
+
+[[coverage.exclude]]
+module = "decoder"
+text = ["clear_count != 16'hFFFF"]
+reason = "LONGEST_CLEAR saturates only if finished replies wait for their records without a break for 65,535 cycles (482 us). In that time 16 channels end at most about 120 replies (the shortest, a 1-bit FM0 reply at 262 kHz, lasts 76 us), and their tracebacks of at most 300 cycles add up to about 36,000 cycles even one after another"

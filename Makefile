@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -240,6 +240,13 @@ power-maps:
 # The project's own checks on small inputs made to pass and to fail
 script-tests:
 	sh tests/current_density/run.sh
+	sh tests/antenna/run.sh
+
+# Antenna rules on the final GDS with a diode credited only where it is joined
+# (about 25 minutes on one core)
+ANTENNA_DIR = $(BUILD)/antenna
+antenna-strict: $(FLOW_RESULTS)/$(TOP).gds
+	python3 scripts/antenna_strict.py --gds $< --top $(TOP) --out $(ANTENNA_DIR)
 
 tools-present:
 	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done

@@ -13,3 +13,14 @@ mutants-3,50b9ef3 + bench 2bbded4,mutants,,,,,,,,,mutants.rst,"26 of 30, 17 of 2
 place-3,730b623,detailed placement before repair,-1.75,-23.42,-0.69 (no tree),,not run,,58499,52.4 (die 2605 um),second-placement.rst,CI run on a fresh clone
 place-3-repaired,730b623,detailed placement after setup repair,+0.65,0.00,-0.69 (no tree),,not run,,,52.4,second-placement.rst,met; placed netlist equal to the RTL; CI green in 8 min 45 s with mutants
 timing-trials,edb7d9b / model,timing unit decode rate,,,,,,,,,timing-acquisition.rst,"FM0 250 kHz 207 -> 220 of 240 built; history trials not built"
+coverage-1,42bac81 + bench,coverage,,,,,,,,,coverage.rst,"lines 99.2%, branches 98.7%; mutants 26/30 and 17/20"
+power-1,ad5b254 (not kept) layout,routed power and IR (scratch configuration),,,,,,,,,first-power.rst,"85.7 mW; VDD 0.74%, VSS 0.67%; current density 51% of allowed"
+fill-placed,placed layout of 730b623,seal ring and fill on the placed design,,,,,,,,,fill-placed.rst,"density deck passes with fill_8 to fill_1; GatPoly 17.75%"
+full-1,d113d31 (not kept),full sign-off on the routed layout without seal ring and fill,,,,,density fails; Slt.c 10,,,,first-full-pass.rst,"timing met in every mode; crossings, top layer and slits found; stopped in the extra DRC rules"
+full-2,93b4233 (not kept),full sign-off on the sealed and filled GDS,+0.31,0.00,+0.08,3 tracks (global route),21 density markers,1363562,71420,52.2 (sign-off) / 52.5 (own),first-full-pass.rst,"SIGNOFF FAIL on 18 stale pending rows; every check passes but DRC density and record; IR 0.80%; 86.8 mW; LVS clean"
+record-1,93b4233 (not kept) layout,sign-off figures recorded,+0.31,,+0.08,,,1363562,58371,,first-full-pass.rst,"size, placement, slack, routing, clocks, power and IR pass; runs/signoff.csv written"
+drc-3,95426a1 (not kept),DRC of the first denser fill,,,,,density clean; 20253 fill markers (MxFil.a2 and off-grid),,,,first-full-pass.rst,"Metal2 39.38%; strips too long and 1 nm off the grid"
+drc-4,c662075 (not kept),DRC of the fill with cut strips,,,,,density clean; 2954 off-grid fill edges,,,,first-full-pass.rst,"Metal2 38.97%; extra1 and extra2 clean, other extra decks not finished"
+drc-5,388258a (not kept),DRC of the fill on the grid,,,,,clean,,,,first-full-pass.rst,"Metal2 38.96%; Pad.fR noted"
+full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the committed state,+0.31,0.00,+0.08,,clean (705 Pad.fR inside the kit's cells noted),1363562,71420,52.2 (sign-off) / 52.5 (own),first-full-pass.rst,"SIGNOFF PASS; every figure equal to full-2; IR 0.80%; 86.8 mW; LVS clean; runs/signoff.csv written"
+antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"

@@ -190,7 +190,7 @@ outputs.
 Changes after the plan
 ----------------------
 
-Building the design changed the architecture in five places. Each change is listed
+Building the design changed the architecture in six places. Each change is listed
 with the case that was checked for it, and the plan was updated to match.
 
 .. list-table:: Changes after the plan
@@ -254,3 +254,14 @@ with the case that was checked for it, and the plan was updated to match.
        unknown opcode waits with every command behind it until ``clear`` falls.
      - host link unit bench, whose read during ``clear`` must be answered within 200
        ``host_clk`` cycles with bit 2 set, and fails on the earlier logic
+   * - C6
+     - Test bypass of the reset synchronizers. Synthesis built ``test_mode ? rst_n :
+       stage2`` with a consensus term of the pin and the synchronized reset, so the
+       raw pin reached every core flop's reset in functional mode too, which case
+       analysis on ``test_mode`` cannot remove.
+     - major
+     - The bypass is the kit's ``sg13g2_mux2_1`` instance in ``reset_sync``, which
+       synthesis keeps as drawn.
+     - sign-off's crossing check, which failed the reset scheme in sign-off run
+       full-1 and passes in full-3 (commit 4f9a65f); the reset_core run, which raises
+       ``test_mode`` during a reset and fails on a bypass that releases the reset

@@ -7,9 +7,9 @@ runs from a 1.2 V core supply and a 3.3 V I/O supply. The board provides the ADC
 its forwarded clock, the 136 MHz core clock, the host and its 50 MHz clock. Pin
 functions and timing are in `Interface <interface.rst>`_.
 
-The layout flow stops after detailed placement today. The clock tree, routing, seal
-ring, fill and GDS are still to come, and the pad ring, floorplan and scan chains
-below are those of the placed design (run place-2).
+The layout runs to a sealed and filled GDS. The pad ring, grid and scan chains below
+are those of the routed design of commit 4f9a65f, which sign-off run full-3 read, and
+`Physical design <layout.rst>`_ describes how it was built.
 
 
 Pad ring
@@ -189,8 +189,9 @@ equal length. A lockup latch sits wherever a chain passes from one clock to anot
 and no chain ends on a synchronizer's first stage. In shift mode the tester drives
 ``clk_core``, ``adc_clk`` and ``host_clk`` with one 40 ns waveform, inputs change
 between 1 ns and 10 ns after the rising edge, and outputs settle within 30 ns of it.
-The 12,929 flops give chains of about 4,310 flops each. The flow prints the length of
-each chain in its placement log.
+The 12,929 flops give chains of 4,309, 4,310 and 4,310 flops, and chain 2 carries the
+two lockup latches. ``make scan-chains`` traces them in the final netlist and writes
+their order to ``build/gates/chains.txt``.
 
 
 Hand-off views
@@ -215,10 +216,10 @@ Hand-off views
    * - SDC
      - constraints for func, bist and shift (``constraints/``)
 
-None of these views exists yet, because the flow stops after detailed placement.
-Once it runs to the end, the layout flow writes the final GDS and DEF to
-``build/flow/results/ihp-sg13g2/edgerton_rx/base/`` (``6_final.gds`` and
-``6_final.def``), where the sign-off run reads them, and the sign-off run writes the
-IR-drop and current-density maps at peak workload under ``build/signoff/``. The
-Makefile does not yet have a target that collects the LEF, Liberty, netlist and SPEF
-views for hand-off.
+``make gds`` writes the final GDS (``edgerton_rx.gds``, sealed and filled), DEF,
+netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
+``edgerton_rx.odb``, the database that sign-off reads. The full sign-off run writes the
+IR-drop analysis at the workload under ``build/signoff/edgerton_rx/ir``, from which
+``make power-maps`` draws the maps. The SPEF is the router's single nominal extraction;
+sign-off extracts each corner afresh. The Makefile does not yet have a target that
+collects the LEF and Liberty views of the die for hand-off.

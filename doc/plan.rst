@@ -477,19 +477,16 @@ over the whole run tracebacks take only about 0.4% of the time. The bench prints
 window's start and end, and the sign-off configuration takes its power window from
 them.
 
-No power run has been made yet, so every power, drop and current figure in this
-section is an estimate. The grid was sized before synthesis for about 60 mW in the
-core. Some 10,000 flops at about 0.035 pJ a cycle for the clock pin and its share of
-the tree gave 48 mW at 136 MHz, the rest of the logic about 10 mW and the SRAM models
-under 2 mW. That is 50 mA on each rail, or 62.5 mA at 1.25 times, and the tables below
-use it.
-
-The synthesized netlist has 12,929 registers, which at the same 0.035 pJ give 62 mW.
-If the rest of the logic grows with the cell count, the core draws about 80 mW and
-67 mA a rail. The drop estimate then grows in proportion to about 16 mV, before the
-longer ring of the larger core is counted, against the limit of 19.2 mV, and the
-current-density margins stay above two. The first drop analysis on the routed layout
-decides whether the grid must change.
+The grid was sized before synthesis for about 60 mW in the core, and the tables below
+keep those estimates. On the routed layout (sign-off run full-3) the workload draws
+86.8 mW, of which 17.1 mW is the clock, and the static drop is 9.6 mV (0.80%) on VDD
+and 8.8 mV (0.73%) on VSS, half the limit, so the uniform straps stay. The worst
+current density is a cell's own Metal1 supply pin at 48.5% of the allowed current, and
+the worst grid item the TopVia1 arrays where the SRAM straps meet TopMetal1, at 46%.
+Most of the drop lies in the TopMetal mesh and the ring: on the placed database,
+halving the resistance of the rails or of the via stacks moved the worst drop by under
+10%, and TopMetal straps twice as wide lowered it by a quarter, so wider straps are the
+first change to make if the power grows (see the run record First power and IR drop).
 
 .. list-table:: Drop budget per rail at the workload's power (estimate)
    :header-rows: 1
@@ -515,7 +512,7 @@ decides whether the grid must change.
      - 12 mV
 
 The core ring is 10 um wide on TopMetal1 and TopMetal2 with a notch around the monitor
-square, and each core supply pad joins it with a TopMetal stub 65 um wide. With one
+square, and each core supply pad joins it with a TopMetal stub 28 um wide. With one
 pad of each rail per 1,250 um of ring on average, a pad that carries twice its share
 (20 mA) sends 10 mA each way along 625 um of ring, which drops 4.5 mV on TopMetal2
 (0.0145 ohm/sq) and 6.6 mV on TopMetal1 (0.021 ohm/sq).
@@ -543,9 +540,9 @@ Metal5 tracks over the macros stay free for signals.
    * - Conductor
      - Current
      - 70% of the LEF limit
-   * - pad stub, 65 um TopMetal2
+   * - pad stub, 28 um TopMetal2
      - 25 mA
-     - 728 mA
+     - 314 mA
    * - core ring, 10 um TopMetal1
      - 12.5 mA
      - 105 mA
@@ -574,7 +571,8 @@ with the SRAM clock pins on the register tree. Clock gates (the ``clock_gate``
 wrapper on ``sg13g2_slgcp_1``, with ``scan_en`` as test enable) stop the engines, the
 FFT, the channel and timing units and the BIST controller when they are idle.
 ``adc_clk`` drives a small tree for the capture flops next to the west pads, and
-``host_clk`` one for the host link next to the east pads.
+``host_clk`` one for the host link next to the east pads. The trees as built are
+described in `Physical design <layout.rst>`_.
 
 
 Scan and test

@@ -68,9 +68,10 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
        and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 2-bit
        Miller-8 reply at 40 kHz and +5%
    * - strong
-     - 0.88 ms
+     - 1.25 ms
      - one 128-bit FM0 reply at 250 kHz on bin 7, amplitude 1800 with a carrier of
-       180, no noise
+       180, no noise, then eight bits of FM0 at 80 kHz on bin 24 that drive the ADC
+       about 6 dB into clipping
    * - traffic
      - 1.00 ms
      - six channels in three waves of replies (FM0 at 200 and 250 kHz, one Miller-2
@@ -330,10 +331,10 @@ Results
 
 All twelve runs pass on the RTL, in Verilator through the sign-off command's bench
 check and in the four-state simulator. The table gives the simulated time, the records
-received, ``LONGEST_TRACEBACK`` and the Verilator CPU time of each run in the sign-off
-bench check. Together the runs took 28.7 s against the 40 s budget. The same runs in
-a separate Verilator build took 41 s to 44 s while other simulations kept the
-machine's load between 3 and 6, so the margin depends on the load.
+received, ``LONGEST_TRACEBACK`` and the Verilator wall time of each run in the bench
+check of sign-off run full-3 (commit 4f9a65f), which shared the machine with the rest
+of that run. Together the runs took 32.3 s against the 40 s budget (33.7 s in the
+earlier run full-2), so the margin depends on the load.
 
 .. list-table::
    :header-rows: 1
@@ -343,67 +344,67 @@ machine's load between 3 and 6, so the margin depends on the load.
      - Simulated
      - Records
      - Traceback (cycles)
-     - Verilator (s)
+     - Verilator wall (s)
    * - workload
      - 2776 us
      - 16
      - 152
-     - 5.2
+     - 5.0
    * - fm0
-     - 1037 us
+     - 1036 us
      - 23
      - 149
-     - 1.7
+     - 2.0
    * - miller
      - 5076 us
      - 24
      - 85
-     - 8.6
+     - 10.4
    * - strong
-     - 890 us
-     - 1
+     - 1252 us
+     - 2
      - 145
-     - 1.5
+     - 2.7
    * - config
      - 1077 us
      - 32
      - 69
-     - 2.1
+     - 1.4
    * - reset_core
      - 692 us
      - 0
      - 0
-     - 1.3
+     - 1.2
    * - reset_datapath
      - 1062 us
      - 6
      - 54
-     - 1.5
+     - 2.0
    * - adc_late
      - 585 us
      - 6
      - 69
-     - 0.8
+     - 0.7
    * - backpressure
      - 1012 us
      - 11
      - 69
-     - 1.4
+     - 2.0
    * - crc_error
      - 544 us
      - 6
      - 69
-     - 0.8
+     - 1.1
    * - bist
      - 1062 us
      - 6
      - 54
-     - 1.9
+     - 1.6
    * - mixed
      - 1089 us
      - 16
      - 153
-     - 1.9
+     - 2.3
 
 In the workload run ``LONGEST_CLEAR`` read 894 cycles with three engines, against the
 bench's limit of 1200 (the plan's bound for three engines is 1,800). BIST finished in
@@ -457,7 +458,10 @@ survived.
    * - bit 13 of ``CRC_ERRORS`` stuck at 0
      - needs 8,192 bad replies
    * - PROJ0 port enable of the timing unit, one term stuck (control draw)
-     - not analysed
+     - by reasoning, not proved, it changes no value at the pins: the first read of
+       an odd channel's state also reads PROJ0 and loads ``dout0``, which an odd
+       channel never selects and the next even channel's own reads load again before
+       use, so it costs only an SRAM read
 
 The channel unit saturates the carrier-free sample to 16 bits. That sample is the input
 less the carrier estimate, so it leaves 16 bits only while the estimate lies far from
@@ -472,11 +476,85 @@ with three seeds. One passes every run, and with the other two every run stops a
 FFT's range assertion about 5 us after receiving is enabled.
 
 
+Gate-level checks
+-----------------
+
+Two short simulations run on the gate netlist of the whole chip with the PDK's cell,
+pad and SRAM models and no delays: a scan flush through every chain (``make
+scan-flush``) and a four-state reset (``make reset-x``). Both take the netlist as
+``NETLIST=``, the routed one by default. The simulator and its options are
+named in ``tools/``.
+
+``scripts/scan_chains.py`` follows each chain from its ``scan_in`` pad to its
+``scan_out`` pad through buffers and inverters. It takes scan flops at their scan
+input, lockup latches at their data input and, at the end, the AND gate that holds
+``scan_out`` low outside test mode. It fails when the netlist is missing or cannot be
+read, when a chain stops, forks or meets a cell twice, when a flop's scan enable does
+not come from ``scan_en``, and when a scan flop is on no chain. The length L of a
+chain counts its flops alone. A lockup latch adds no cycle, and the ADC's falling-edge
+flops behind the latch that opens on the falling edge take its old value, so each of
+them is one stage like the rest.
+
+``tb/gate/scan_flush_tb.sv`` holds ``test_mode`` and ``scan_en`` high and drives the
+three clock pins with one 25 MHz waveform, as in shift mode. Each ``scan_in`` gets its
+own pseudo-random sequence 5 ns after the rising edge, and ``scan_out`` is strobed 5
+ns before the next one. Every bit must come out exactly L cycles after it went in,
+over more than 2L cycles. Then ``scan_en`` is low for one clock, the capture must
+change some bits of every chain, and a second flush of 2L cycles must again be exact.
+On a failure the testbench prints the delay at which the output does follow the input,
+if there is one, so that a wrong length can be told from a broken chain.
+
+``tb/gate/reset_x_tb.sv`` starts the netlist from x (no random start state, SRAM
+contents unknown) and runs the three clocks at their functional rates with
+``test_mode`` and ``scan_en`` low. It fails if no control output is unknown at the
+start, because the check would then prove nothing. ``rst_n`` is low for 500 ns, and
+from 100 ns into the reset on, ``host_rx_ready``, ``host_tx_valid``, ``bist_done``,
+``bist_fail`` and ``scan_out`` must never be unknown, nor ``host_tx_data`` while
+``host_tx_valid`` is high. They are sampled every nanosecond and after each change.
+After reset the identity and status registers are read over the host link, so that
+``host_tx_valid`` does rise, and the run goes on to about 11.7 us. Each unknown output
+is named with its first time.
+
+Results on the placed netlist (3 ``scan_in`` sequences of 17,300 tester cycles, 0.69
+ms simulated):
+
+============================  ==========================================================  ======
+Check                         Result                                                      Time
+============================  ==========================================================  ======
+Chain trace                   4,309, 4,310 and 4,310 flops, both lockup latches in chain   8 s
+                              2, all 12,929 scan flops on a chain, no inversion
+Scan flush                    8,639, 8,637 and 8,637 bits checked, none wrong; the         6 s
+                              capture changed 2,070, 2,173 and 2,127 bits
+Four-state reset              no unknown output in 11,627 samples, identity ``ED52``       1 s
+============================  ==========================================================  ======
+
+Every check was seen to fail once on a bad copy of the placed netlist or of the
+testbench:
+
+==============================================  =========================================================
+Bad input                                       Outcome
+==============================================  =========================================================
+missing, truncated or binary netlist            the trace fails and names the cause
+scan input of chain 1's 2,000th flop tied low   the trace stops after flop 1,999; the flush with the
+                                                good lengths fails on chain 1 alone
+data and scan inputs of one chain 0 flop        the trace stops; the flush fails on chain 0 alone
+swapped
+lockup latch ``scan_lockup_2_1`` removed        the trace passes; the flush fails because chain 2 follows
+                                                its input after 4,309 cycles, not 4,310
+testbench without the capture cycle             the flush fails: the capture changed no bit
+``bist_done`` flop, reset pin tied high         the reset check fails and names ``bist_done``, and
+                                                ``host_tx_data`` during the status answer
+==============================================  =========================================================
+
+A routed netlist of the same design, with its clock trees, gives the same chains and passes both checks (the capture changed 2,137, 2,195 and 2,134 bits), in 11 s and 1 s. Neither check looks at timing: the cells have no delays, and the simulator gives a flop the value that its input had before the clock edge even where the clock passes many more buffers than the data. That was checked on a small case with 40 clock buffers and a clock gate.
+
+
 Not checked
 -----------
 
-The bench does not cover scan shift (``test_mode`` and ``scan_en`` stay 0, so
-``scan_out`` is only seen held at 0), ``host_clk`` or ``clk_core`` stopped at reset,
+The bench does not cover scan shift (``scan_en`` stays 0, and ``test_mode`` rises
+only during a reset in the reset_core run, so ``scan_out`` is only seen held at 0;
+the gate-level scan flush covers shifting), ``host_clk`` or ``clk_core`` stopped at reset,
 ``CONTROL[0]`` cleared during a reply, configuration writes during a reply, counter
 saturation, sequence numbers past 255, a BIST that finds a fault, ``rst_n`` during
 BIST, and a reply decoded after a core reset (the core-reset run ends after the

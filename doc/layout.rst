@@ -1,0 +1,207 @@
+Physical design
+===============
+
+The layout is built flat from the synthesized netlist by the OpenROAD flow scripts,
+with the router standing in for OpenROAD, and ends in a sealed and filled GDS of the
+whole chip with its pad ring and bond pads. On 8 threads the whole flow, synthesis
+included, takes about six minutes. The floorplan, the pad ring and the grid are
+derived in the `specification <plan.rst>`_. This document covers what happens from
+placement on and what each step left behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Make target
+     - Scripts and settings
+     - Result
+   * - ``place``
+     - ``flow/config.mk``, ``flow/scan_stitch.tcl``, ``flow/place_report.tcl``
+     - scan chains stitched, setup repaired at the slow corner, DEF and netlist
+   * - ``cts``
+     - ``flow/clock.mk``, ``flow/cts.tcl``
+     - three clock trees, setup and hold repaired at both corners
+   * - ``route``
+     - ``flow/route.mk``, ``flow/global_route.tcl``
+     - global and detailed routing, antenna repair, filler cells
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - repair on extracted parasitics in the functional and shift modes
+   * - ``finish``
+     - the flow's final stage, ``scripts/final_database.tcl``
+     - ``6_final`` database, DEF, netlist and merged GDS, and the database that
+       sign-off reads
+   * - ``gds``
+     - ``scripts/seal_ring.py``, ``scripts/fill.py``
+     - ``edgerton_rx.gds`` with seal ring and fill
+
+Each stage keeps a stamp with a hash of its inputs, so a stage runs again only when
+the contents of its scripts or of an earlier stage change.
+
+
+Clock trees
+-----------
+
+The trees are built from the core side of the three clock pads. The tree builder is
+bounded to 0.2 ns of skew, because left alone it spends skew on data paths, and the
+registers that talk to the ADC and host pins must stay close to the mean arrival for
+the port budgets.
+
+.. list-table:: Clock trees after the ``cts`` stage (placement parasitics)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+     - Latency
+     - Skew
+   * - ``clk_core``
+     - 12,429
+     - 3,015
+     - 17
+     - 1.88 to 2.46 ns
+     - 0.59 ns
+   * - ``adc_clk``
+     - 239
+     - 53
+     - 10
+     - 1.31 to 1.88 ns
+     - 0.57 ns
+   * - ``host_clk``
+     - 282
+     - 70
+     - 8
+     - 1.03 to 1.58 ns
+     - 0.55 ns
+
+Most of the skew that the builder reports is the clock gates, which it taps about
+1.5 ns before the last register so that their outputs arrive with the rest. The
+registers themselves spread less. On the routed layout, with extracted parasitics at
+the slow corner, the 12,427 registers of ``clk_core`` see their clock between 1.35
+and 1.69 ns, and the eight SRAM clock pins between 1.37 and 1.60 ns, so the memories
+hang on the register tree and not on a tree of their own. Sign-off's clock check,
+which holds every register on a port path within 2% of the period or 300 ps of the
+mean arrival, passes for all three clocks.
+
+The stage runs with the flow's own repair switched off. ``flow/cts.tcl`` reads the
+constraints again with the trees marked as built and the clocks propagated, because
+the port budgets count from the clock at its pin, and then repairs setup and hold at
+the slow and fast corners together. The hold margin of 0.1 ns covers the SRAMs, whose
+hold times at the fast corner grow with the slew at their clock pins. In the build that
+sign-off run full-3 read (commit 4f9a65f) the repair added 617 buffers for setup and
+1,299 delay cells for hold.
+
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with Metal1 for pin access only, on tracks
+that follow the cells' own grid (0.48 um across and 0.42 um up). The platform's
+tracks miss that grid, which made the router jog onto every pin. Global routing cuts
+the capacity of Metal2 by 65% and of Metal3 by 50%, where pin access crowds, and of
+Metal4 and Metal5 by 15%. The placer keeps the platform's lighter setting.
+
+Global routing ends with a small overflow (3 tracks on 3 gcell edges in the last run),
+which detailed routing absorbs. The repair at global route adds 352 buffers and 209 delay cells, and
+the antenna repair 4 diodes. Detailed routing closes with no marker from the router's
+checker. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) fill the rows
+afterwards. The kit's decap cells are left out, because they break the Metal1 rules,
+and the wide fillers come first because their poly counts towards GatPoly density,
+which fill cannot add over cells.
+
+The signal ports sit on the bond pads. The bond pads bring their pin out on every layer
+from Metal2 to TopMetal2, and the flow puts the port on the top one, so the pad ring
+script moves each signal port to the same square on Metal5, the top signal layer.
+
+
+Supply wiring at the pads
+-------------------------
+
+The grid is fed only from the ten core supply pads. Each joins the core ring with a
+TopMetal stub 28 um wide that starts at the inner edge of its own net's ring and turns
+to the layer of the pad's bus in the gap between the ring and the pad. Three details
+only came out when the router's checker first read the supply wiring, which found 456
+markers on it:
+
+- The other net's straps run out to their ring across a stub's path. They are cut back
+  3 um short of the stub and lose their vias there. Each is still fed at its far end
+  and by every strap that crosses it.
+- A stub near a core corner comes close to the other net's ring on its own layer. It
+  is narrowed to keep 3 um from it, and a gap under 3 um to its own net's metal is
+  filled.
+- The bond pads of the supply pads join their pad's net, since they abut the pad's
+  supply metal.
+
+The stubs were 65 um wide at first. The kit wants slits in TopMetal wider than 30 um,
+so they are 28 um now, which still carries ten times a pad's share of the current.
+The monitor square's west edge moves out to the next site boundary, because a fifth of
+the core edge lies off the manufacturing grid and the rails and the ring's notch end on
+it.
+
+
+ECO stage
+---------
+
+``flow/eco.tcl`` reloads the routed and filled database and reads the functional and
+the shift constraints as two modes, with a slow and a fast scene each. The shift mode
+times the reset pin, which reaches every flop directly in test mode, and the scan
+paths at the tester's clock, neither of which the flow's single mode sees. The router's
+own repair then mends setup, hold and electrical limits on extracted parasitics, routes
+and extracts again after each round, and undoes a round that makes things worse. The
+stage always starts from the flow's ``5_3_fillcell.odb`` and writes its result in place
+of ``5_route.odb``, so the final stage takes it up.
+
+In that build the routed database went into the stage with hold misses of up to
+0.77 ns at the STATE memory's data pins at the slow corner, which the repairs on
+estimated wires had not seen. The stage added 309 delay cells and left no hold miss in
+either mode. The stage's closing report shows setup misses on the reset pin's paths,
+because after the repair the session times input ports from the trees' mean arrival;
+sign-off, which reads the constraints afresh, finds none.
+
+
+GDS
+---
+
+The flow's final stage merges the cells', pads' and memories' layouts into
+``6_final.gds``. Two steps then work on the GDS alone, in its top cell:
+
+- ``scripts/seal_ring.py`` draws the kit's seal ring round the die with the kit's own
+  generator. Its metal lies 32.2 to 36.4 um inside the die edge and clears the bond
+  pads by 33.6 um, 26.1 um more than the kit's minimum. The script fails if any
+  clearance is short.
+- ``scripts/fill.py`` adds fill for Activ, GatPoly, Metal1 to Metal5 and both TopMetal
+  layers, in 250 um tiles on 4 processes, in five to twelve minutes. Squares come
+  first, 0.45 um clear of every wire, via and pin. Between routed wires the room is
+  long and narrow, so on Metal2 to Metal5 strips 1 um wide follow the routing
+  direction, cut into pieces of 4.5 um and kept as rectangles on the 5 nm grid.
+  Fill stays out of the seal ring, the bond pads and the monitor square, and puts no
+  Activ or GatPoly over a cell. It goes over the pads' and I/O fillers' own metal
+  with its spacing, and over the SRAMs on Metal5 and the TopMetal layers, where they
+  hold no metal. Squares alone left Metal2 at 31.7% of the die against the 35%
+  minimum on the routed layout, and 20 windows of the core under 25%; with the
+  strips and the pads the density rules pass (Metal2 39%).
+
+Sign-off reads an OpenROAD database written from the final DEF with every LEF, the
+pads' and bond pads' included. Its reader of a DEF is given only the kit's cell and
+memory LEFs, and OpenROAD cannot read the router's own database.
+
+
+Scan
+----
+
+The 12,929 scan flops form three chains of 4,309, 4,310 and 4,310 flops. Chain 2 runs
+through the core, host and ADC domains with lockup latches ``scan_lockup_2_0`` and
+``scan_lockup_2_1``. A synchronizer's first stage is always followed in its chain by
+the flop it feeds, wherever that flop lies, so no chain or segment ends on it. The
+first stitch ended the host segment on the host's ready synchronizer, and sign-off's
+crossing check failed it. ``scan_en`` reaches all 12,929 scan enables through a tree of
+2,203 buffers and inverters, 22 levels deep, with at most 8 loads each.
+
+``make scan-flush`` traces the chains in the final netlist from ``scan_in`` to
+``scan_out`` and shifts twice each chain's length of random bits through them in the
+four-state simulator, with one capture cycle in between. ``make reset-x`` starts the
+netlist from unknown values and checks that no control output is unknown once reset has
+acted. Both run in under 15 s, and both have been seen to fail on broken copies of the
+netlist (a cut chain link, a swapped pair of flop inputs, a removed lockup latch, and a
+``bist_done`` flop without its reset).

@@ -97,3 +97,13 @@ load_ff = 10000
 [[goal]]
 figure = "bench_max_traceback_cycles"
 max = 300
+
+# Sixteen replies that end together, decoded with three engines: ceil(16 / 3) x 300
+[[goal]]
+figure = "bench_clear_cycles"
+max = 1800
+
+# Outline at RTL freeze: 52% core utilization gives a 2,605 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 6786025

@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -229,13 +229,21 @@ early: $(FLOW_RESULTS)/3_place.def
 signoff:
 	signoff run signoff/$(TOP).toml
 
-# Current density and the supply maps, from the last full sign-off run's IR folder
+# Current density, the supply maps and the power by group, from the last full
+# sign-off run. Its report.json names neither the run nor the commit, so both are
+# given, as in make power-maps SIGNOFF_RUN=full-3 SIGNOFF_COMMIT=4f9a65f.
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+MAPS_DIR ?= $(SIGNOFF_DIR)/maps
+signoff_run = --run "$(or $(SIGNOFF_RUN),$(error SIGNOFF_RUN is not set))" \
+	--commit "$(or $(SIGNOFF_COMMIT),$(error SIGNOFF_COMMIT is not set))"
 current-density:
-	python3 scripts/current_density.py $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/current_density.rpt
+	python3 scripts/current_density.py $(SIGNOFF_DIR)/ir $(signoff_run) --report $(SIGNOFF_DIR)/current_density.rpt
 
 power-maps:
-	python3 scripts/power_maps.py $(SIGNOFF_DIR)/ir --out $(SIGNOFF_DIR)/maps
+	python3 scripts/power_maps.py $(SIGNOFF_DIR)/ir $(signoff_run) --out $(MAPS_DIR)
+
+power-groups:
+	python3 scripts/power_groups.py $(SIGNOFF_DIR)/report.json $(signoff_run)
 
 # The project's own checks on small inputs made to pass and to fail
 script-tests:

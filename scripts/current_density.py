@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import json
 import math
 import os
 import re
@@ -15,6 +16,8 @@ PLATFORM_LEFS = "$FLOW_HOME/platforms/ihp-sg13g2/lef"
 SRAM_LEFS = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 DEFAULT_CELL_LEFS = [f"{PLATFORM_LEFS}/{name}.lef" for name in ("sg13g2_stdcell", "sg13g2_io", "bondpad_70x70")] + [
     f"{SRAM_LEFS}/RM_IHPSG13_1P_{size}_c2_bm_bist.lef" for size in ("64x64", "256x64", "256x32")]
+# Sign-off's ir folder holds the currents at 1.0 times the power window's power, so
+# the specification's 1.25 times is applied here.
 LOAD_SCALE = 1.25
 LIMIT_SHARE = 0.70
 BIN = 20.0
@@ -28,6 +31,51 @@ class Fault(Exception):
 
 
 Item = collections.namedtuple("Item", "ratio net layer x0 y0 x1 y1 current allowed what")
+
+
+# Sign-off run
+
+def read_figures(path, names):
+    """Named figures of a sign-off report.json."""
+    if not path.is_file():
+        raise Fault(f"{path}: missing")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Fault(f"{path}: unreadable ({error})")
+    figures = report.get("figures") if isinstance(report, dict) else None
+    if not isinstance(figures, dict):
+        raise Fault(f"{path}: no figures section")
+    found = {}
+    for name in names:
+        value = figures.get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise Fault(f"{path}: no figure {name}")
+        found[name] = float(value)
+    return found
+
+
+def read_window(path):
+    """Start and end of the workload's power window in ns."""
+    figures = read_figures(path, ("bench_power_from_ns", "bench_power_to_ns"))
+    start, end = figures["bench_power_from_ns"], figures["bench_power_to_ns"]
+    if end <= start:
+        raise Fault(f"{path}: the power window ends at {end:g} ns, before it starts at {start:g} ns")
+    return start, end
+
+
+def run_label(run, commit, window):
+    if not run or not run.strip():
+        raise Fault("no sign-off run named")
+    if not re.fullmatch(r"[0-9a-f]{7,40}", commit or ""):
+        raise Fault(f"commit '{commit}' is not an abbreviated or full commit hash")
+    return f"sign-off run {run}, commit {commit}, power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us"
+
+
+def add_run_arguments(parser):
+    parser.add_argument("--run", required=True, help="name of the sign-off run that wrote the folder")
+    parser.add_argument("--commit", required=True, help="commit that the run was made on")
+    parser.add_argument("--signoff-report", type=Path, help="the run's report.json (default: ../report.json)")
 
 
 # Technology LEF
@@ -375,9 +423,12 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--report", type=Path, help="write the report here as well")
     parser.add_argument("--worst", type=int, default=5, help="items listed for each layer")
+    add_run_arguments(parser)
     arguments = parser.parse_args()
 
     try:
+        window = read_window(arguments.signoff_report or arguments.ir.parent / "report.json")
+        label = run_label(arguments.run, arguments.commit, window)
         items, problems, (order, kinds, limits), lines = measure(
             arguments.ir, arguments.def_file, arguments.lef, arguments.cell_lef, arguments.nets)
     except Fault as fault:
@@ -389,7 +440,8 @@ def main():
         by_layer[item.layer].append(item)
     over = [item for item in items if item.ratio > 1.0]
     lines.insert(0, f"Current density at {LOAD_SCALE} times the workload's current against {LIMIT_SHARE:.0%} of DCCURRENTDENSITY")
-    lines.insert(1, "Shares are of that allowed current, so an item above 100% is over.")
+    lines.insert(1, label[0].upper() + label[1:])
+    lines.insert(2, "Shares are of that allowed current, so an item above 100% is over.")
     lines.append("")
     lines.append(f"{'layer':<10} {'limit':>12} {'items':>8} {'over':>6} {'worst':>7}")
     for layer in sorted(by_layer, key=lambda name: order.index(name)):

@@ -8,6 +8,7 @@ import os
 import re
 import struct
 import sys
+import tomllib
 import warnings
 import zlib
 from pathlib import Path
@@ -20,11 +21,12 @@ import current_density  # noqa: E402
 IMAGE_WIDTH = 760
 MARGIN = 40
 BAR_WIDTH = 150
+HEADER = 40
 SCALE_TEXT = 2
 BACKGROUND = (255, 255, 255)
 EMPTY = (215, 215, 215)
 INK = (0, 0, 0)
-UNITS = {"mV", "um", "mA"}
+UNITS = {"mV", "um", "mA", "us"}
 
 # Colour scale, low to high
 ANCHORS = [(0.0, (48, 18, 59)), (0.2, (62, 110, 230)), (0.4, (30, 190, 200)), (0.6, (100, 220, 80)),
@@ -52,7 +54,9 @@ GLYPHS = {
     ":": (0, 12, 12, 0, 12, 12, 0), ",": (0, 0, 0, 0, 12, 4, 8), "(": (2, 4, 8, 8, 8, 4, 2),
     ")": (8, 4, 2, 2, 2, 4, 8), "/": (0, 1, 2, 4, 8, 16, 0), "=": (0, 0, 31, 0, 31, 0, 0),
     " ": (0,) * 7, "m": (0, 0, 26, 21, 21, 17, 17), "u": (0, 0, 17, 17, 17, 19, 13),
-    "'": (4, 4, 8, 0, 0, 0, 0),
+    "'": (4, 4, 8, 0, 0, 0, 0), "a": (0, 0, 14, 1, 15, 17, 15), "b": (16, 16, 22, 25, 17, 17, 30),
+    "c": (0, 0, 14, 16, 16, 17, 14), "d": (1, 1, 13, 19, 17, 17, 15), "e": (0, 0, 14, 17, 31, 16, 14),
+    "f": (6, 9, 8, 28, 8, 8, 8), "s": (0, 0, 14, 16, 14, 1, 30),
 }
 
 
@@ -72,11 +76,13 @@ def write_png(path, image):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    note = chunk(b"tEXt", b"Software\x00scripts/power_maps.py")
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + note + chunk(b"IDAT", zlib.compress(raw, 9))
+                     + chunk(b"IEND", b""))
 
 
-def text(image, x, y, string, ink=INK, size=SCALE_TEXT):
-    string = "".join(word if word in UNITS else word.upper() for word in re.split(r"(\W)", string))
+def text(image, x, y, string, ink=INK, size=SCALE_TEXT, keep=()):
+    string = "".join(word if word in UNITS or word in keep else word.upper() for word in re.split(r"(\W)", string))
     for character in string:
         rows = GLYPHS.get(character) or GLYPHS.get(character.upper(), GLYPHS[" "])
         for row, bits in enumerate(rows):
@@ -110,9 +116,15 @@ def read_layout(def_file, lef_files):
         body = Path(path).read_text()
         for name, size_x, size_y in re.findall(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M | re.S):
             sizes[name] = (float(size_x), float(size_y))
+    if not Path(def_file).is_file():
+        raise current_density.Fault(f"{def_file}: missing")
     layout = Path(def_file).read_text()
-    scale = 1.0 / int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", layout, re.M)[1])
-    die = [int(value) * scale for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", layout, re.M).groups()]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", layout, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", layout, re.M)
+    if not units or not area:
+        raise current_density.Fault(f"{def_file}: no UNITS DISTANCE MICRONS or DIEAREA")
+    scale = 1.0 / int(units[1])
+    die = [int(value) * scale for value in area.groups()]
     macros, pads = [], []
     for name, master, x, y, orient in re.findall(
             r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", layout, re.M):
@@ -174,17 +186,17 @@ class Canvas:
             grown[numpy.isinf(grown)] = numpy.nan
             self.values = numpy.where(empty, grown, self.values)
 
-    def render(self, path, title, subtitle, top, ticks, macros, pads, net, marker=None, anchors=ANCHORS):
-        height = self.rows + 2 * MARGIN + 30
+    def render(self, path, title, lines, top, ticks, macros, pads, net, marker=None, anchors=ANCHORS, keep=()):
+        height = self.rows + 2 * MARGIN + HEADER
         image = numpy.full((height, self.columns + 2 * MARGIN + BAR_WIDTH, 3), BACKGROUND, numpy.uint8)
-        area = image[MARGIN + 30:MARGIN + 30 + self.rows, MARGIN:MARGIN + self.columns]
+        area = image[MARGIN + HEADER:MARGIN + HEADER + self.rows, MARGIN:MARGIN + self.columns]
         known = ~numpy.isnan(self.values)
         area[:] = EMPTY
         area[known] = colour(self.values[known] / top, anchors)
 
         def box_to_pixels(box):
-            return (MARGIN + (box[0] - self.die[0]) / self.pitch, MARGIN + 30 + (self.die[3] - box[3]) / self.pitch,
-                    MARGIN + (box[2] - self.die[0]) / self.pitch, MARGIN + 30 + (self.die[3] - box[1]) / self.pitch)
+            return (MARGIN + (box[0] - self.die[0]) / self.pitch, MARGIN + HEADER + (self.die[3] - box[3]) / self.pitch,
+                    MARGIN + (box[2] - self.die[0]) / self.pitch, MARGIN + HEADER + (self.die[3] - box[1]) / self.pitch)
 
         rectangle(image, box_to_pixels(self.die), INK)
         for box in macros:
@@ -193,11 +205,12 @@ class Canvas:
             rectangle(image, box_to_pixels(box), (255, 255, 255) if owner == net else (90, 90, 90), fill=True)
             rectangle(image, box_to_pixels(box), INK)
         text(image, MARGIN, 8, title)
-        text(image, MARGIN, 8 + 9 * SCALE_TEXT, subtitle, size=1)
+        for number, line in enumerate(lines):
+            text(image, MARGIN, 8 + 9 * SCALE_TEXT + 10 * number, line, size=1, keep=keep)
 
         # Colour bar
         left = MARGIN + self.columns + 25
-        bar_top, bar_bottom = MARGIN + 30, MARGIN + 30 + self.rows
+        bar_top, bar_bottom = MARGIN + HEADER, MARGIN + HEADER + self.rows
         shades = numpy.linspace(1.0, 0.0, bar_bottom - bar_top)
         image[bar_top:bar_bottom, left:left + 24] = colour(shades, anchors)[:, None, :]
         rectangle(image, (left, bar_top, left + 23, bar_bottom - 1), INK)
@@ -233,6 +246,20 @@ def read_voltages(path):
     return numpy.array(points)
 
 
+def read_drop_limit(path):
+    """The specification's static drop limit in percent at the workload's power."""
+    if not path.is_file():
+        raise current_density.Fault(f"{path}: missing")
+    try:
+        limits = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise current_density.Fault(f"{path}: unreadable ({error})")
+    value = limits.get("limits", {}).get("ir_drop_pct")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+        raise current_density.Fault(f"{path}: no [limits] ir_drop_pct")
+    return float(value)
+
+
 def ticks_for(top, unit, steps=5):
     return [(top * step / steps, f"{top * step / steps:.3g} {unit}") for step in range(steps + 1)]
 
@@ -246,16 +273,26 @@ def main():
                         help="LEFs of the cells, pads and macros, for their supply pins and outlines")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2, help="supply in volts, for the drop in percent")
-    parser.add_argument("--limit-pct", type=float, default=1.6, help="drop limit marked on the scale")
+    parser.add_argument("--limits", type=Path, default=Path("signoff/edgerton_rx.limits.toml"),
+                        help="limits file with the drop limit in [limits] ir_drop_pct")
     parser.add_argument("--out", type=Path, required=True, help="folder for the PNG files")
+    current_density.add_run_arguments(parser)
     arguments = parser.parse_args()
 
     def_file = arguments.def_file or arguments.ir.parent / "layout" / "final.def"
     arguments.out.mkdir(parents=True, exist_ok=True)
+    keep = {arguments.commit}
     try:
+        window = current_density.read_window(arguments.signoff_report or arguments.ir.parent / "report.json")
+        label = current_density.run_label(arguments.run, arguments.commit, window)
+        limit_pct = read_drop_limit(arguments.limits)
         lefs = [os.path.expandvars(path) for path in arguments.cell_lef]
-        die, macros, pads = read_layout(def_file, lefs)
         items, problems, _, _ = current_density.measure(arguments.ir, def_file, arguments.lef, lefs, arguments.nets)
+        die, macros, pads = read_layout(def_file, lefs)
+
+        # The SRAMs' power comes from the kit's typical Liberty and enters the grid at
+        # their LEF pins, so every figure that includes them is an estimate.
+        caveat = ["estimate: the SRAMs draw their typical Liberty power at their LEF pins"] if macros else []
         written = []
         for net in arguments.nets:
             points = read_voltages(arguments.ir / f"{net}.voltage.csv")
@@ -265,12 +302,14 @@ def main():
             canvas.put(points[:, 0], points[:, 1], drop_mv)
             canvas.fill_gaps()
             worst = float(drop_mv.max())
-            limit_mv = arguments.supply * arguments.limit_pct * 10
+            limit_mv = arguments.supply * limit_pct * 10
             top = max(worst, limit_mv) * 1.05
             path = arguments.out / f"{net.lower()}_ir_drop.png"
-            canvas.render(path, f"{net} static IR drop", f"worst {worst:.2f} mV ({worst / arguments.supply / 10:.2f}%) "
-                          f"at {arguments.supply:g} V; limit {arguments.limit_pct:g}% = {limit_mv:.1f} mV",
-                          top, ticks_for(top, "mV"), macros, pads, net, marker=(limit_mv, "LIMIT"))
+            lines = [label + ", at 1.0 times its power",
+                     f"worst {worst:.2f} mV ({worst / arguments.supply / 10:.2f}%) of {arguments.supply:g} V, "
+                     f"limit {limit_pct:g}% = {limit_mv:.1f} mV"] + caveat
+            canvas.render(path, f"{net} static IR drop", lines, top, ticks_for(top, "mV"), macros, pads, net,
+                          marker=(limit_mv, "LIMIT"), keep=keep)
             written.append(path)
 
             share = [item for item in items if item.net == net]
@@ -290,14 +329,16 @@ def main():
                        100 * of_limit[index])
             canvas.grow()
             worst = float(100 * of_limit.max())
+            allowed = 100 * current_density.LIMIT_SHARE
             # The scale ends a little above the allowed share or the worst item, so
             # that the few hot segments stand out from the many cool rails.
-            top = max(110 * current_density.LIMIT_SHARE, 1.2 * worst)
+            top = max(1.1 * allowed, 1.2 * worst)
             path = arguments.out / f"{net.lower()}_current_density.png"
-            canvas.render(path, f"{net} current density", f"worst {worst:.1f}% of the DC limit at "
-                          f"{current_density.LOAD_SCALE:g} times the workload's current; allowed "
-                          f"{100 * current_density.LIMIT_SHARE:.0f}%", top, ticks_for(top, "%"), macros, pads, net,
-                          marker=(100 * current_density.LIMIT_SHARE, "ALLOWED"), anchors=HEAT)
+            lines = [label + f", at {current_density.LOAD_SCALE:g} times its current",
+                     f"worst {worst:.1f}% of the DC limit ({worst / allowed:.1%} of the allowed current), "
+                     f"limit {allowed:.0f}% of the DC limit"] + caveat
+            canvas.render(path, f"{net} current density", lines, top, ticks_for(top, "%"), macros, pads, net,
+                          marker=(allowed, "LIMIT"), anchors=HEAT, keep=keep)
             written.append(path)
     except current_density.Fault as fault:
         print(f"power maps: FAIL: {fault}", file=sys.stderr)

@@ -140,6 +140,120 @@ the core edge lies off the manufacturing grid and the rails and the ring's notch
 it.
 
 
+Power at the workload
+---------------------
+
+Sign-off's power check runs the testbench's workload run on the final netlist and
+averages the power over the window that the run prints (``power_from_ns`` and
+``power_to_ns``, which ``[power]`` in the sign-off configuration takes as its
+``from_ns`` and ``to_ns``). The window opens when the first reply of the group has
+ended at the ADC pins and closes at the header of the last record, so every engine
+traces back in it while the filter still takes full-scale noise. Averaged over the
+whole run the tracebacks would hardly show. The power is taken in the functional mode
+at the typical corner (1.20 V, 25 C), with extracted parasitics and without glitches.
+
+``make power-groups SIGNOFF_RUN=full-3 SIGNOFF_COMMIT=4f9a65f`` reads the run's
+``report.json`` and printed:
+
+.. code-block:: text
+
+   Sign-off run full-3, commit 4f9a65f, power window 2716.706 to 2740.315 us (23,609 ns)
+
+   group             mW   share
+   clock          17.09   19.7%
+   registers      41.33   47.6%
+   logic          10.47   12.1%
+   SRAMs          14.87   17.1%  estimate, from the kit's Liberty model of the macros
+   pads            2.99    3.4%
+   total          86.75  100.0%
+
+The clock group holds the cells of the clock trees, and the flops' own clock pins
+count with the registers. The SRAM figure rests on the kit's Liberty model of each
+macro, so it is an estimate.
+
+
+Static drop and current density
+-------------------------------
+
+Sign-off's IR check loads each instance with the power that the power check found in
+that window, at 1.0 times, and leaves the pads' own current out. It solves VDD and VSS
+apart, fed at the pin shapes of the five core supply pads of each net (VDD on
+TopMetal2, VSS on TopMetal1), with ideal supplies. IOVDD and IOVSS feed no logic and
+are not analysed. Its ``ir`` folder holds, for each net, the node voltages
+(``VDD.voltage.csv``), the current in every resistor of the grid
+(``VDD.current.csv``), and the OpenROAD script and log. The log of full-3 shows the
+load and the worst drop of each net:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 8.38e-02 W
+   Worstcase IR drop: 9.57e-03 V
+   Percentage drop  : 0.80 %
+
+   Net              : VSS
+   Total power      : 8.38e-02 W
+   Worstcase IR drop: 8.77e-03 V
+   Percentage drop  : 0.73 %
+
+The specification's drop limit of 2% at 1.25 times the workload is 1.6% at the
+folder's 1.0 times, because the static drop is linear in the load, and sign-off
+judges it there. The current-density limit has no such check, so
+``scripts/current_density.py`` multiplies every current in the folder by 1.25 before
+it holds the segment to 70% of the technology LEF's DC limit (per um of width, or per
+cut for a via). ``make current-density`` on full-3 judged every segment:
+
+.. code-block:: text
+
+   Current density at 1.25 times the workload's current against 70% of DCCURRENTDENSITY
+   Sign-off run full-3, commit 4f9a65f, power window 2716.706 to 2740.315 us
+   VDD: 456150 segments read, 456150 judged, 0 of no length left out
+   VSS: 446482 segments read, 446482 judged, 0 of no length left out
+
+   layer             limit    items   over   worst
+   Metal1          1 mA/um  782903      0  48.5%
+   Via1          0.4 mA/cut  13700      0  21.7%
+   Metal2          2 mA/um    2677      0   2.6%
+   Via2          0.4 mA/cut  15460      0  21.7%
+   Metal3          2 mA/um    4112      0   0.8%
+   Via3          0.4 mA/cut  15460      0  21.7%
+   Metal4          2 mA/um    4975      0   7.9%
+   Via4          0.4 mA/cut  18557      0  21.7%
+   Metal5          2 mA/um    6552      0  13.0%
+   TopVia1       1.4 mA/cut  14040      0  46.0%
+   TopMetal1      15 mA/um   12286      0  21.6%
+   TopVia2        10 mA/cut   1812      0  14.6%
+   TopMetal2      16 mA/um   10098      0   9.2%
+
+   current density: PASS: 0 of 902632 items over, 0 not judged
+
+The shares in the last column are of the allowed current (70% of the limit). The
+worst Metal1 items are cells' own supply pins, and the worst grid items are the
+TopVia1 arrays where the SRAM straps meet TopMetal1.
+
+``make power-maps`` draws the maps below from the same folder. Each names its run,
+commit and window, its load (1.0 times for the drop, 1.25 times for the current
+density), its limit and its worst figure. Because the SRAMs draw their Liberty power
+at their LEF pins, and the analysis sees nothing of the grid inside them, the figures
+are marked as estimates.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: images/vdd_ir_drop.png
+          :width: 330
+     - .. image:: images/vss_ir_drop.png
+          :width: 330
+   * - .. image:: images/vdd_current_density.png
+          :width: 330
+     - .. image:: images/vss_current_density.png
+          :width: 330
+
+The maps will be drawn again from the final sign-off run with the same command
+(``make power-maps SIGNOFF_RUN=RUN SIGNOFF_COMMIT=COMMIT MAPS_DIR=doc/images``). The
+drop is known only at the typical corner, because that is the corner sign-off
+reads.
+
 ECO stage
 ---------
 

@@ -5,15 +5,16 @@ Edgerton-RX is a complete die in IHP SG13G2, a 2,605 um square with a 57-pad rin
 around a 1,883 um core and one flat digital level with eight SRAM macros inside. It
 runs from a 1.2 V core supply and a 3.3 V I/O supply. The board provides the ADC,
 its forwarded clock, the 136 MHz core clock, the host and its 50 MHz clock. Pin
-functions and timing are in `Interface <interface.rst>`_.
+functions and the register map are in `Interface <interface.rst>`_, and the position
+of every pad and bond pad is in the `Pinout <pinout.rst>`_.
 
-The layout runs to a sealed and filled GDS. The pad ring, grid and scan chains below
-are those of the routed design of commit 4f9a65f, which sign-off run full-3 read, and
-`Physical design <layout.rst>`_ describes how it was built.
+The layout runs to a sealed and filled GDS. Unless another run is named, the figures
+below are those of the routed design of commit 4f9a65f, which sign-off run full-3
+read, and `Physical design <layout.rst>`_ describes how it was built.
 
 
-Pad ring
---------
+Pad ring and bonding
+--------------------
 
 Every side runs from a corner cell (``sg13g2_Corner``), with I/O fillers between the
 pads and a bond pad on every pad. Inputs are ``sg13g2_IOPadIn``, the host link and
@@ -46,53 +47,65 @@ to east.
      - 6
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS, all in the western four fifths
 
-.. list-table:: Supply pads
+Every pad has its own bond pad (``bondpad_70x70``, 70 um square), placed 70 um inside
+the die edge. The bond pads are 115 um to 116 um apart on the west side and 109 um to
+110 um on the south side. On the east side they are 110 um to 111 um apart up to
+``host_rx_data[3]``, and the IOVDD and IOVSS pads in the northern fifth follow 160 um
+and 208 um further on. The six on the north side are 258 um to 259 um apart. The seal
+ring lies
+32.2 um to 36.4 um inside the die edge. Every VDD and VSS pad must be bonded, because
+the drop and current-density figures assume all ten.
+
+
+Supplies
+--------
+
+.. list-table::
    :header-rows: 1
-   :widths: 18 22 12 48
+   :widths: 10 10 22 8 24 26
 
    * - Net
-     - Cell
-     - Count
+     - Nominal
+     - Pad cell
+     - Pads
      - Sides
+     - Feeds
    * - VDD
+     - 1.2 V
      - ``sg13g2_IOPadVdd``
      - 5
      - west, south, east, two on the north
+     - core cells and SRAMs
    * - VSS
+     - 0 V
      - ``sg13g2_IOPadVss``
      - 5
      - next to each VDD pad
+     - core cells and SRAMs
    * - IOVDD
+     - 3.3 V
      - ``sg13g2_IOPadIOVdd``
      - 4
      - one on each side
+     - the I/O cells
    * - IOVSS
+     - 0 V
      - ``sg13g2_IOPadIOVss``
      - 4
      - next to each IOVDD pad
+     - the I/O cells
 
-The core grid is fed only from the ten core supply pads, through a core ring on
-TopMetal1 and TopMetal2. Every VDD and VSS pad must be bonded, because the drop and
-current-density sign-off assume all ten. Signals are routed on Metal2 to Metal5, and
-TopMetal1 and TopMetal2 carry only power.
-
-
-Monitor square
---------------
-
-The northeast corner of the core is kept free for a process monitor with its own
-pads. The square is a fifth of the core edge, 376.5 um on a side, in die coordinates
-from (1,867.5, 1,867.9) to (2,244.0, 2,245.3). Its south edge sits 0.6 um above a
-row boundary, so it is 377.4 um high. No core metal of any layer crosses it, and the
-core ring and the grid are notched around it. The floorplan check of the placed
-design finds no instance and no supply shape inside it. No core supply pad sits in
-the northern fifth of the east side or the eastern fifth of the north side. The only pads in those
-stretches are the east side's IOVDD and IOVSS, so the rest of them is free for the
-monitor's pads.
+Timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD, with the I/O
+library at 3.0 V and 3.6 V at those corners. The core grid is fed only from the ten
+core supply pads, through a core ring on TopMetal1 and TopMetal2. At the workload the
+core grid carries 83.8 mW, about 70 mA from VDD, and the worst static drop is half its
+limit (see Physical design, sections Power at the workload and Static drop and current
+density). The core has no decap cells, because the kit's decap cells break its
+Metal1 rules, so the decoupling of VDD is left to the package and the board.
 
 
-Clocks and reset
-----------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -115,15 +128,34 @@ Clocks and reset
      - board clock shared with the host, south pad at the east end
      - system-synchronous with the host
 
-The three clocks may come from independent sources. ``rst_n`` is asynchronous and
-active low. It resets all three domains at once, and each domain leaves reset two
-edges of its own clock after ``rst_n`` rises. A domain whose clock is not running
-stays in reset, so the clocks may start in any order after ``rst_n`` is released.
-The host can see that the chip is ready when ``host_rx_ready`` rises.
+The three clocks may come from independent sources. The constraints allow 0.22 ns of
+setup and 0.05 ns of hold uncertainty on every clock, which must cover the jitter of
+the board's clocks.
 
-A host brings the chip up as follows.
 
-#. Release ``rst_n`` and wait for ``host_rx_ready``.
+Power-up and reset
+------------------
+
+The kit's I/O library documents no order for the core and I/O supplies, and we have
+simulated neither order, so the order is left to the board. A board brings the chip
+up as follows.
+
+#. Hold ``rst_n``, ``test_mode``, ``scan_en`` and ``bist_start`` low while both
+   supplies ramp.
+#. Start the three clocks, in any order.
+#. Release ``rst_n`` once the supplies are steady. The testbench holds it low for
+   200 ns, and no shorter pulse was simulated.
+
+``rst_n`` is asynchronous and active low. It resets all three domains at once, and
+each domain leaves reset two edges of its own clock after ``rst_n`` rises. A domain
+whose clock is not running stays in reset, so the clocks may start in any order
+after ``rst_n`` is released. The core then clears its STATE memory and raises its
+ready level about 75 core cycles after it has left reset, and ``host_rx_ready``
+follows three ``host_clk`` edges later (see Interface, section Resets).
+
+Once ``rst_n`` is high, a host brings the chip up as follows.
+
+#. Wait for ``host_rx_ready``.
 #. Read ``ID`` and check for 0xED52.
 #. Write 0 to ``COEF_INDEX`` and write the 256 prototype coefficients to
    ``COEF_DATA``. ``STATUS[0]`` is set by the last one.
@@ -135,8 +167,56 @@ To stop receiving, the host writes 0x0002 to ``CONTROL``, which clears the recei
 enable and resets the datapath in one write.
 
 
-Modes
------
+Port timing at the pins
+-----------------------
+
+Every budget is counted from the clock at its pin, so the clock trees inside the chip
+are already included. The board drives every input as through an ``sg13g2_buf_4``
+and loads every output with 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Pins
+     - Clock
+     - At the pins
+   * - ``adc_data[11:0]``
+     - ``adc_clk``, both edges
+     - valid from 4 ns before to 4 ns after each edge. The constraints write this as an
+       input delay of 4.0 ns to 27.25 ns from the preceding edge of the other polarity.
+   * - ``host_rx_valid``, ``host_rx_data[3:0]``, ``host_tx_ready``
+     - ``host_clk`` rising
+     - valid from 8 ns after an edge until 2 ns after the next
+   * - ``host_rx_ready``, ``host_tx_valid``, ``host_tx_data[3:0]``
+     - ``host_clk`` rising
+     - settle within 12 ns of the edge (an output delay of 8 ns in the 20 ns period)
+       and do not change before it
+   * - ``rst_n``, ``bist_start``
+     - none
+     - asynchronous, each through its own synchronizer
+   * - ``bist_done``, ``bist_fail``
+     - none
+     - static once ``bist_done`` is high
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static in each mode
+   * - ``scan_in[2:0]``
+     - shift clock
+     - change between 1 ns and 10 ns after the rising edge
+   * - ``scan_out[2:0]``
+     - shift clock
+     - settle within 30 ns of the rising edge
+
+Sign-off run full-3 found no port path short of these budgets in any mode at the
+slow, typical or fast corner. The 10 pF lies above the output pads' Liberty limit of
+0.7 pF to 2.6 pF but inside their delay tables, which reach 10 pF to 30 pF, so
+sign-off holds the load to the tables' range and does not judge the slew on the 11
+output pads.
+
+
+Test pins and modes
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +239,35 @@ Modes
 must stay 0 in func and bist. ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
 
-BIST procedure
---------------
+Scan
+~~~~
+
+There are three chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flop is a scan
+flop. The flops are taken in the order core, host link and ADC (its falling-edge
+flops first), each domain by location, and cut into three chains of equal length. A
+lockup latch sits wherever a chain passes from one clock to another, and no chain
+ends on a synchronizer's first stage. The 12,929 flops give chains of 4,309, 4,310
+and 4,310 flops, and chain 2 carries the two lockup latches ``scan_lockup_2_0`` and
+``scan_lockup_2_1``. ``make scan-chains`` traces them in the final netlist and writes
+their order to ``build/gates/chains.txt``. No test patterns are delivered with the
+chip. A tester checks the chains with a flush as follows.
+
+#. Set ``test_mode`` and ``scan_en`` to 1, pulse ``rst_n`` low and leave it high. In
+   test mode ``rst_n`` reaches every flop directly, so it must stay high while
+   shifting.
+#. Drive ``clk_core``, ``adc_clk`` and ``host_clk`` with one 40 ns waveform.
+#. Change each ``scan_in[k]`` between 1 ns and 10 ns after a rising edge and strobe
+   ``scan_out[k]`` from 30 ns after it.
+#. Every bit must come out on ``scan_out[k]`` exactly as many cycles after it went in
+   as the chain has flops (4,309, 4,310 and 4,310), not inverted. A lockup latch adds
+   no cycle.
+#. To capture, hold ``scan_en`` low for one clock cycle with ``test_mode`` still 1,
+   and then shift out.
+
+``make scan-flush`` runs this on the final netlist in the simulator without delays.
+
+BIST
+~~~~
 
 #. Keep the chip in func with all three clocks running.
 #. Raise ``bist_start`` and hold it high for at least four core cycles. It is
@@ -178,48 +285,57 @@ BIST procedure
 while ``rst_n`` is released, because a pin that is already high when the core leaves
 reset counts as a rising edge and starts a run.
 
+In sign-off run full-3 the testbench's BIST run saw ``bist_done`` rise 5,775 core
+cycles after ``bist_start`` (the count includes the synchronizer), with ``bist_fail``
+low and ``STATUS`` reading 0x0028 (BIST done, coefficients lost). The same figures
+came from the synthesized and the final netlist, each from four start states. On a
+tester the count can be a cycle longer, because ``bist_start`` is asynchronous to
+``clk_core``.
 
-Scan chains
------------
 
-There are three chains, from ``scan_in[k]`` to ``scan_out[k]``, of balanced length.
-Every flop is a scan flop. The flops are taken in the order core, host link and ADC
-(its falling-edge flops first), each domain by location, and cut into three chains of
-equal length. A lockup latch sits wherever a chain passes from one clock to another,
-and no chain ends on a synchronizer's first stage. In shift mode the tester drives
-``clk_core``, ``adc_clk`` and ``host_clk`` with one 40 ns waveform, inputs change
-between 1 ns and 10 ns after the rising edge, and outputs settle within 30 ns of it.
-The 12,929 flops give chains of 4,309, 4,310 and 4,310 flops, and chain 2 carries the
-two lockup latches. ``make scan-chains`` traces them in the final netlist and writes
-their order to ``build/gates/chains.txt``.
+Monitor square
+--------------
+
+The northeast corner of the core is kept free for a process monitor with its own
+pads. The square is a fifth of the core edge, 376.5 um on a side, in die coordinates
+from (1,867.5, 1,867.9) to (2,244.0, 2,245.3). Its south edge sits 0.6 um above a
+row boundary, so it is 377.4 um high. No core metal of any layer crosses it, and the
+core ring and the grid are notched around it. The floorplan check of the placed
+design finds no instance and no supply shape inside it. No core supply pad sits in
+the northern fifth of the east side or the eastern fifth of the north side. The only
+pads in those stretches are the east side's IOVDD and IOVSS, so the rest of them is
+free for the monitor's pads.
 
 
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+``make views`` collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC)
+in ``views/``, and the pads are listed in the Pinout. ``make gds`` writes the layout's own results, the database
+that sign-off reads among them, to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``.
 
-   * - View
-     - Contents
-   * - GDS
-     - the sealed layout, standard cells, macros, pads, seal ring and fill merged
-   * - LEF
-     - abstract of the die with its pad pins and blockages
-   * - Liberty
-     - timing model of the chip at the slow, typical and fast corners
-   * - netlist
-     - the final Verilog netlist with scan, pads and fill cells
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for func, bist and shift (``constraints/``)
+The full sign-off run writes the IR analysis at the workload under
+``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-3
+SIGNOFF_COMMIT=4f9a65f`` draws the IR-drop and current-density maps of VDD and VSS
+from it, and each map names its run, commit, power window, load, limit and worst
+figure. The maps of full-3 are in Physical design, section Static drop and current
+density. The SPEF of the layout is the router's single nominal extraction, and
+sign-off extracts each corner afresh.
 
-``make gds`` writes the final GDS (``edgerton_rx.gds``, sealed and filled), DEF,
-netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
-``edgerton_rx.odb``, the database that sign-off reads. The full sign-off run writes the
-IR-drop analysis at the workload under ``build/signoff/edgerton_rx/ir``, from which
-``make power-maps`` draws the maps. The SPEF is the router's single nominal extraction;
-sign-off extracts each corner afresh. The Makefile does not yet have a target that
-collects the LEF and Liberty views of the die for hand-off.
+
+Not checked
+-----------
+
+- Timing with crosstalk, which no limit asks for.
+- The static drop at the slow and fast corners, because sign-off reads the typical
+  one, and any dynamic drop.
+- The drop on IOVDD and IOVSS, which feed no logic cell and are not analysed, and the
+  pads' own current on VDD and VSS.
+- The inside of the kit's SRAMs, pads, corner cells and I/O fillers, which sign-off's
+  DRC and LVS take as black boxes. Sign-off notes and does not count 705 Pad.fR
+  markers inside them, where a bond pad meets its I/O cell.
+- Antenna rules at the inputs of the bond pads and output pads, whose LEF gives no
+  gate area.
+- The SRAMs' power, which rests on the kit's Liberty model of each macro, so the
+  power, drop and current-density figures are estimates. Glitch power is left out.
+- Any order of the two supplies at power-up.

@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps cell-account script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -237,10 +237,24 @@ current-density:
 power-maps:
 	python3 scripts/power_maps.py $(SIGNOFF_DIR)/ir --out $(SIGNOFF_DIR)/maps
 
+# Cell account by class and unit, from the synthesized netlist to the routed layout
+ACCOUNT_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
+ACCOUNT_UNITS ?= $(SYNTH_DIR)/units/$(TOP).units.v
+ACCOUNT_PLACED ?= $(FLOW_RESULTS)/3_place.def
+ACCOUNT_ROUTED ?= $(FLOW_RESULTS)/6_final.def
+ACCOUNT_LEFS = $(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/lef/sg13g2_io.lef $(KIT_DIR)/lef/bondpad_70x70.lef \
+	$(foreach macro,64x64 256x64 256x32,$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+cell-account:
+	python3 scripts/cell_account.py --liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach lef,$(ACCOUNT_LEFS),--lef $(lef)) --units $(ACCOUNT_UNITS) \
+		--stage synthesized=$(ACCOUNT_SYNTH) --stage placed=$(ACCOUNT_PLACED) --stage routed=$(ACCOUNT_ROUTED) \
+		--rst runs/cell-account-table.rst --csv runs/cell-account.csv --command "make cell-account"
+
 # The project's own checks on small inputs made to pass and to fail
 script-tests:
 	sh tests/current_density/run.sh
 	sh tests/antenna/run.sh
+	sh tests/cell_account/run.sh
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

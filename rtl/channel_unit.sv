@@ -344,8 +344,10 @@ module channel_unit (
     logic [4:0]         scale;
     logic signed [15:0] scaled_a;
     logic signed [15:0] scaled_b;
-    logic signed [17:0] vector_x_in;
-    logic signed [17:0] vector_y_in;
+    // The folded x is never negative and y is a 16-bit value, so their upper bits are
+    // not stored: the flops they took held constants and sign copies.
+    logic [14:0]        vector_x_in;
+    logic signed [15:0] vector_y_in;
     logic               vector_half_turn;
     logic [15:0]        vector_angle;
 
@@ -374,8 +376,8 @@ module channel_unit (
             vector_y_in <= '0;
             vector_half_turn <= 1'b0;
         end else begin
-            vector_x_in <= scaled_a[15] ? 18'(~scaled_a) : 18'(scaled_a);
-            vector_y_in <= scaled_a[15] ? 18'(~scaled_b) : 18'(scaled_b);
+            vector_x_in <= scaled_a[15] ? ~scaled_a[14:0] : scaled_a[14:0];
+            vector_y_in <= scaled_a[15] ? ~scaled_b : scaled_b;
             vector_half_turn <= scaled_a[15];
         end
     end
@@ -392,8 +394,8 @@ module channel_unit (
         .rst_n (rst_n),
         .load  (cordic_load),
         .step  (cordic_step),
-        .x_in  (vector_x_in),
-        .y_in  (vector_y_in),
+        .x_in  ({3'd0, vector_x_in}),
+        .y_in  (18'(vector_y_in)),
         .z_in  ({vector_half_turn, 15'd0}),
         .z     (vector_angle)
     );
@@ -475,13 +477,20 @@ module channel_unit (
     // STATE schedule: reads at phases 0 to 2, writes at 3 (covariance), 6 (carrier) and
     // 7 (axis), phases 4 and 5 left to the decoder. The carrier word is loaded into the
     // write data in two halves, at phases 4 and 5.
+    // The mask only ever covers the low 16 bits or the whole word, so it is kept as two bits
+    logic state_bm_low;
+    logic state_bm_high;
+
+    assign state_bm = {{48{state_bm_high}}, {16{state_bm_low}}};
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             state_req <= 1'b0;
             state_we <= 1'b0;
             state_addr <= '0;
             state_wdata <= '0;
-            state_bm <= '0;
+            state_bm_low <= 1'b0;
+            state_bm_high <= 1'b0;
         end else if (clear) begin
             state_req <= 1'b0;
             state_we <= 1'b0;
@@ -507,7 +516,8 @@ module channel_unit (
                     state_we <= slot_valid[2];
                     state_addr <= {slot_channel[2], WORD_COVARIANCE};
                     state_wdata <= {covariance_b, covariance_a};
-                    state_bm <= '1;
+                    state_bm_low <= 1'b1;
+                    state_bm_high <= 1'b1;
                 end
                 3'd4: begin
                     state_req <= 1'b0;
@@ -519,14 +529,16 @@ module channel_unit (
                     state_we <= slot_valid[0];
                     state_addr <= {slot_channel[0], WORD_CARRIER};
                     state_wdata[63:25] <= {5'd0, count_next, carrier_next};
-                    state_bm <= '1;
+                    state_bm_low <= 1'b1;
+                    state_bm_high <= 1'b1;
                 end
                 3'd6: begin
                     state_req <= slot_valid[2];
                     state_we <= slot_valid[2];
                     state_addr <= {slot_channel[2], WORD_AXIS};
                     state_wdata <= {48'd0, axis_next};
-                    state_bm <= {48'd0, 16'hffff};
+                    state_bm_low <= 1'b1;
+                    state_bm_high <= 1'b0;
                 end
                 default: begin
                     state_req <= 1'b0;

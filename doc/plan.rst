@@ -10,7 +10,7 @@ each channel's mode over the same link. The ADC, the local oscillator and the
 transmitters stay on the board.
 
 The chip is built in IHP SG13G2 as one flat level, ``edgerton_rx``, with a 57-pad
-ring, eight single-port SRAMs and about 58,500 standard cells with three Viterbi
+ring, eight single-port SRAMs and about 58,100 standard cells with three Viterbi
 engines. We keep it flat because a whole layout takes minutes at this size, and a
 hardened core would only add an interface budget, a split of the IR-drop limit and
 abstract views. What is seen at the pins and registers is specified in
@@ -96,57 +96,94 @@ are also the ones in which the host's coefficient writes reach COEF.
    * - ADC capture
      - 16 I/Q pairs into the FIFO (``adc_clk``)
      -
-     - 1,006
+     - 998
    * - polyphase filter
      - 32 branches of 8 taps, 512 real multiply-accumulates on four 12x16
        multipliers
      - 128 of 136
-     - 6,463
+     - 6,456
    * - FFT
      - 32-point transform, (-1)^k on odd frames, selection of up to 16 bins
      - 128, pipelined behind the filter
-     - 10,427
+     - 10,404
    * - channel unit
      - 16 channel samples, 8 cycles each, 6 of them with a STATE access
      - 128 of 136
-     - 7,422
+     - 7,251
    * - STATE port
      - channel unit's slots, the decoder's register slice, the sweep
      -
-     - 476
+     - 478
    * - timing unit
      - 16 projected samples, preamble search, branch metrics
      - one sample per 8 cycles
-     - 8,224
+     - 8,263
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
      -
-     - 17,990
+     - 18,008
    * - host link
      - nibble receiver and transmitter, registers, statistics
      -
-     - 5,175
+     - 5,185
    * - memory BIST
      - March C- over all eight macros
      -
-     - 1,207
+     - 1,263
    * - resets, synchronizers, pad glue
      -
      -
-     - 618
+     - 729
 
 The cell counts come from the whole chip synthesized with its modules kept and three
-engines (run synth-e3-units), 59,185 in all. The plan had put the chip at about
-32,000 cells with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the
-parameter that moves the size most, to be set to the count nearest 32,000. Every
-count lies far above it (62,255 cells with four engines and 65,410 with five, runs
-synth-e4-units and synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about
-3,000 cells. The flat netlist that the layout takes holds 58,499 cells (run synth-e3),
-of which 12,929 are registers and about 10,000 are tie cells that placement merges.
-The estimates were low mainly in the decoder's queues, which keep their metric words
-in flops, the FFT's delay lines and slot registers, the timing unit's per-channel
-loop state and the channel unit's 16-entry input buffer.
+engines, 59,035 in all (``make units`` on the RTL after the channel unit stopped
+storing constant and copied bits). The plan had put the chip at about 32,000 cells
+with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the parameter that
+moves the size most, to be set to the count nearest 32,000. Every count lies far above
+it (62,255 cells with four engines and 65,410 with five, runs synth-e4-units and
+synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about 3,000 cells. The
+estimates were low mainly in the decoder's queues, which keep their metric words in
+flops, the FFT's delay lines and slot registers, the timing unit's per-channel loop
+state and the channel unit's 16-entry input buffer.
+
+The flat netlist that the layout takes holds 58,060 standard cells, 12,862 of them
+registers, beside the 57 pads and 8 SRAMs. Layout adds about 16,400 cells to that,
+which the cell account (run record "Cell account from synthesis to the routed chip")
+follows class by class. For the layout of sign-off run full-3, which still had the
+channel unit's old registers, 58,332 synthesized cells became 71,420:
+
+.. list-table:: Cells from synthesis to the routed chip (full-3 layout)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cells
+   * - synthesized standard cells
+     - 58,332
+   * - buffers of synthesis removed at the floorplan
+     - -2,950
+   * - inverters, gates and ties removed by repair
+     - -393
+   * - ties, one for each reset-less register and SRAM pin, merged at placement
+     - +2,438
+   * - slew, load and fan-out buffers (scan enable, resets, enables)
+     - +6,494
+   * - setup-repair buffers and rebuilt gates
+     - +2,508
+   * - clock-tree buffers and inverters
+     - +3,151
+   * - hold cells
+     - +1,823
+   * - antenna diodes, lockup latches, scan tail gates
+     - +17
+   * - routed standard cells
+     - 71,420
+
+The ties come from the kit, whose only flip-flops have a reset pin, so the 9,181
+registers without a reset tie ``RESET_B`` high, and from 744 constant SRAM pins.
+The planned ceiling of 64,000 applies to the synthesized netlist, which sign-off
+counts without buffers and ties.
 
 A frame moves through the units as a pipeline. The filter starts its 128-cycle read
 sequence once the word with the frame's last sample is written, and the frame's 32
@@ -368,7 +405,7 @@ because the sign-off figure counts the whole core.
 
    * - Item
      - Value
-   * - standard cells of the scan netlist, 58,499 cells (run synth-e3)
+   * - standard cells of the scan netlist (58,499 cells, run synth-e3)
      - 1.284 mm2
    * - 4 x 64x64 (784.48 x 64.36 um)
      - 0.202 mm2

@@ -65,7 +65,9 @@ modules kept, to count cells by unit.
 
 Every count lies far above 32,000, so three engines come nearest, and the RTL default
 is now 3. Each engine costs about 3,000 cells. The flat netlist holds 58,499 cells, of
-which 12,929 are registers and about 10,000 are tie cells that placement merges. The
+which 12,929 are registers. It holds only two tie cells; the 9,934 ties that the layout
+shows are made at the floorplan, one for each constant pin, and placement merges most
+of them (run record "Cell account from synthesis to the routed chip"). The
 locked ceiling of 64,000 lets the synthesized netlist hold 96,000, so the size check
 has room. The estimates were low mainly in the decoder's queues (2,048 bits of metric
 storage in flops), the FFT's delay lines and slot registers (about 2,500 flops), the

@@ -55,6 +55,13 @@ def sparse(count: int) -> tuple[np.ndarray, np.ndarray]:
             rng.choice(steps, count) * (rng.random(count) < 0.12))
 
 
+def rounding_taps() -> list[int]:
+    """Full-range taps with every low bit in use, so that the twiddle sums land anywhere between two
+    rounding steps."""
+    rng = np.random.default_rng(16)
+    return [int(value) for value in rng.integers(-32768, 32768, 256)]
+
+
 def random_taps() -> list[int]:
     """Full-range taps in steps of 256, so that many branch sums sit exactly on a rounding tie."""
     rng = np.random.default_rng(14)
@@ -68,6 +75,7 @@ CASES = [
     ("extremes", 12, extremes, random_taps(), 0xA5C3, list(range(31, 15, -1))),
     ("saturation", 6, full_tone, [32767] * 256, 0xFFFF, [1, 0, 31, 2, 3, 17, 1, 16] + list(range(4, 12))),
     ("ties", 12, sparse, [16384] * 64 + [0] * 192, 0xFFFF, list(range(1, 32, 2))),
+    ("rounding", 300, noise, rounding_taps(), 0xFFFF, list(range(0, 32, 2))),
 ]
 
 

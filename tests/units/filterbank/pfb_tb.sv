@@ -4,9 +4,9 @@
 
 module pfb_tb;
 
-    localparam int MAX_SAMPLES = 1024;
-    localparam int MAX_OUTPUTS = 1024;
-    localparam int MAX_BRANCHES = 1024;
+    localparam int MAX_SAMPLES = 8192;
+    localparam int MAX_OUTPUTS = 8192;
+    localparam int MAX_BRANCHES = 16384;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -310,6 +310,7 @@ module pfb_tb;
         run_case("extremes", 1'b0, 1'b1);
         run_case("saturation", 1'b0, 1'b1);
         run_case("ties", 1'b0, 1'b1);
+        run_case("rounding", 1'b0, 1'b1);
 
         if (mismatches == 0 && total_compared > 0) begin
             $display("pfb_tb: PASS, %0d branches and %0d channel outputs equal to the model", total_branches,

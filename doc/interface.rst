@@ -474,7 +474,10 @@ Resets
 Each domain leaves reset through its own reset synchronizer, two rising edges of its
 own clock after ``rst_n`` rises, so the domains leave reset in any order. A domain
 whose clock is not running stays in reset. A clock that stops after its domain has
-left reset freezes that domain without resetting it. While ``rst_n`` is low,
+left reset freezes that domain without resetting it. The ADC FIFO holds eight sample
+pairs, so if ``clk_core`` stops while ``adc_clk`` runs, the FIFO keeps the eight oldest
+pairs and drops the later ones, and the core takes the kept pairs first when
+``clk_core`` runs again. While ``rst_n`` is low,
 ``host_rx_ready``, ``host_tx_valid``, ``bist_done``, ``bist_fail`` and ``scan_out`` are 0.
 
 When the core leaves reset it holds the receive path in datapath reset and then runs

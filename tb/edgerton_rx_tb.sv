@@ -177,12 +177,18 @@ module edgerton_rx_tb;
   endtask
 
   // clocks
+  bit core_clock_held = 1'b0;
+
   initial begin
     core_period = 7.352;
     void'($value$plusargs("period_ns=%f", core_period));
     clk_core = 1'b0;
     #(1.1);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_held)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -1120,12 +1126,28 @@ module edgerton_rx_tb;
     end
   endtask
 
+  // clk_core stops low for the given time as soon as host_rx_ready rises, before the
+  // first sample pair has reached the core. The ADC side goes on writing, so the
+  // capture FIFO fills and must keep its eight oldest pairs.
+  task automatic hold_core_clock_at_ready(realtime hold_time);
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge host_rx_ready);
+        core_clock_held = 1'b1;
+        #(hold_time);
+        core_clock_held = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic run_reset_core();
     start_run();
     hold_records(12);
 
     start_ramp();
     #(137.0);
+    hold_core_clock_at_ready(2000.0);
     reset_pulse(100.0, 1000.0);
     for (int index = 0; index < reply_count; index++)
       if (reply_flag[index] == ABORTABLE && reply_state[index] == PENDING)

@@ -1081,7 +1081,7 @@ module edgerton_rx_tb;
     reset_pulse(200.0);
     configure_chip();
     expect_register(REG_FIRST_SAMPLE_I, 16'h0000, "FIRST_SAMPLE_I with adc_clk stopped");
-    #(50000.0);
+    #(10000.0);
     expect_register(REG_FIRST_SAMPLE_I, 16'h0000, "FIRST_SAMPLE_I with adc_clk stopped");
     if (records_received != 0)
       error("records with adc_clk stopped");

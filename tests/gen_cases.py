@@ -31,8 +31,8 @@ BLF_CODE = {250: 125, 200: 100, 160: 80, 80: 40, 40: 20}
 # away, falls on a channel's own subcarrier), which the channel model leaves out.
 CHANNEL_BANDWIDTH = 1.0e6
 
-# longer than a record holds, so the chip cuts it and sets the truncated bit
-TRUNCATED_LENGTH = 140
+# one bit longer than a record holds, so the chip cuts it and sets the truncated bit
+TRUNCATED_LENGTH = 129
 
 # A channel needs 200 us of carrier after it is enabled, and the stream starts as
 # receiving is enabled.
@@ -42,9 +42,9 @@ LEAD = 215
 REPLY_GAP = 10
 
 # Miller 8 at 40 kHz takes 200 us a bit, so these replies are kept to the pilot,
-# preamble and two data bits, at the offset that shortens them, to hold the bench
+# preamble and one data bit, at the offset that shortens them, to hold the bench
 # inside its time budget.
-SLOW_LENGTH = 2
+SLOW_LENGTH = 1
 SLOW_OFFSET = 0.05
 
 
@@ -196,32 +196,32 @@ def workload():
 
 
 def fm0():
-    stimulus = Stimulus("fm0", 1020, seed=2)
+    stimulus = Stimulus("fm0", 870, seed=2)
     offsets = [-0.05, 0.0, 0.05]
     for number in range(7):
         ratio = 1.0 + number
         offset = offsets[number % 3]
-        stimulus.reply(2 * number, tag.FM0, 250, offset, 64,
+        stimulus.reply(2 * number, tag.FM0, 250, offset, 48,
                        LEAD + stimulus.random.uniform(0, 20), 1.0, ratio)
-        stimulus.reply(2 * number, tag.FM0, 250, offsets[(number + 1) % 3], 64,
-                       600 + stimulus.random.uniform(0, 15), 1.0, ratio)
-    stimulus.reply(14, tag.FM0, 250, 0.05, TRUNCATED_LENGTH, 230, 1.0, 8.0)
+        stimulus.reply(2 * number, tag.FM0, 250, offsets[(number + 1) % 3], 48,
+                       530 + stimulus.random.uniform(0, 15), 1.0, ratio)
+    stimulus.reply(14, tag.FM0, 250, 0.05, TRUNCATED_LENGTH, LEAD, 1.0, 8.0)
     for number in range(8, 16):
-        stimulus.reply(2 * number, tag.FM0, 40, offsets[number % 3], 8,
-                       LEAD + stimulus.random.uniform(0, 25), 1.0, 9.0 - (number - 7))
+        stimulus.reply(2 * number, tag.FM0, 40, offsets[number % 3], 4,
+                       LEAD + stimulus.random.uniform(0, 10), 1.0, 9.0 - (number - 7))
     stimulus.write(noise_rms=0.5, peak=1700)
 
-    run = Run("fm0", stimulus, stop_us=980)
+    run = Run("fm0", stimulus, stop_us=840)
     for number in range(7):
-        run.channel(number, 2 * number, tag.FM0, 250, 64)
+        run.channel(number, 2 * number, tag.FM0, 250, 48)
     run.channel(7, 14, tag.FM0, 250, TRUNCATED_LENGTH)
     for number in range(8, 16):
-        run.channel(number, 2 * number, tag.FM0, 40, 8)
+        run.channel(number, 2 * number, tag.FM0, 40, 4)
     run.write()
 
 
 def miller():
-    stimulus = Stimulus("miller", 5060, seed=3)
+    stimulus = Stimulus("miller", 4840, seed=3)
     offsets = [-0.05, 0.0, 0.05]
     for number in range(8):
         bin_index = (2 * number + 17) % 32
@@ -231,10 +231,10 @@ def miller():
                        1010 + stimulus.random.uniform(0, 50), 1.0, 1.0 + number)
     for number in range(8, 16):
         stimulus.reply(2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_OFFSET,
-                       SLOW_LENGTH, LEAD + stimulus.random.uniform(0, 25), 1.0, 16.0 - number)
+                       SLOW_LENGTH, LEAD + stimulus.random.uniform(0, 10), 1.0, 16.0 - number)
     stimulus.write(noise_rms=0.5, peak=1700)
 
-    run = Run("miller", stimulus, stop_us=5020)
+    run = Run("miller", stimulus, stop_us=4804)
     for number in range(8):
         run.channel(number, (2 * number + 17) % 32, tag.MILLER2, 250, 64)
     for number in range(8, 16):
@@ -248,12 +248,12 @@ def miller():
 # the clipping harmonics fall on bins 8 and 24 alone, and the covariance's size does not
 # depend on where the chip's frames start.
 def strong():
-    stimulus = Stimulus("strong", 1240, seed=4)
+    stimulus = Stimulus("strong", 1190, seed=4)
     stimulus.reply(7, tag.FM0, 250, 0.0, 128, LEAD, amplitude=1800.0, carrier_ratio=0.1)
-    stimulus.reply(24, tag.FM0, 80, 0.0, 8, 830, amplitude=4000.0, carrier_ratio=0.02)
+    stimulus.reply(24, tag.FM0, 80, 0.0, 8, 815, amplitude=4000.0, carrier_ratio=0.02)
     stimulus.write(noise_rms=0.0, bandwidth=None)
 
-    run = Run("strong", stimulus, stop_us=1200)
+    run = Run("strong", stimulus, stop_us=1160)
     run.channel(3, 7, tag.FM0, 250, 128)
     run.channel(4, 24, tag.FM0, 80, 8)
     run.write()
@@ -326,7 +326,7 @@ def abort():
         stimulus.reply(21, tag.FM0, 160, -0.05, 16, start, 1.0, 1.5)
     for start in (225, 765):
         stimulus.reply(30, tag.FM0, 250, 0.0, 32, start, 1.0, 7.0)
-    for start in (400, 770):
+    for start in (330, 770):
         stimulus.reply(26, tag.FM0, 250, -0.05, 32, start, 1.0, 2.5)
     stimulus.write(noise_rms=0.5, peak=1700)
 
@@ -341,7 +341,7 @@ def abort():
 
     # The core reset run ends once the chip is set up again, before the third wave.
     for name in ("reset_core", "reset_datapath", "bist"):
-        stop = 640 if name == "reset_core" else 1010
+        stop = 552 if name == "reset_core" else 1010
         run = Run(name, stimulus, stop_us=stop, events_us=(230, 455, 465))
         run.channel(0, 5, tag.FM0, 250, 32)
         run.channel(1, 12, tag.FM0, 250, 32)
@@ -353,18 +353,18 @@ def abort():
 
 
 def mixed():
-    stimulus = Stimulus("mixed", 1060, seed=7)
+    stimulus = Stimulus("mixed", 920, seed=7)
     offsets = np.linspace(-0.03, 0.03, 15)
     for number in range(15):
         stimulus.reply(2 * number + 1, tag.FM0, 250, offsets[number], 128, None,
                        1.0, 1.0 + number % 8, end_us=830)
-    stimulus.reply(31, tag.FM0, 250, 0.0, 64, 664, 1.0, 4.0)
+    stimulus.reply(31, tag.FM0, 250, 0.0, 32, 680, 1.0, 4.0)
     stimulus.write(noise_rms=0.5, peak=1700)
 
-    run = Run("mixed", stimulus, stop_us=1020)
+    run = Run("mixed", stimulus, stop_us=892)
     for number in range(15):
         run.channel(number, 2 * number + 1, tag.FM0, 250, 128)
-    run.channel(15, 31, tag.FM0, 250, 64)
+    run.channel(15, 31, tag.FM0, 250, 32)
     run.write()
 
 

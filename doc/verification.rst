@@ -57,21 +57,21 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
        so the tag is 4 times the noise in its 1 MHz. The noise and carriers run on to
        2720 us, past the power window
    * - fm0
-     - 1.02 ms
+     - 0.87 ms
      - 16 channels on the even bins (bins 0 and 16 included). Channels 0 to 6 send
-       two 64-bit replies at 250 kHz, channel 7 one 140-bit reply that must be
-       truncated, channels 8 to 15 one 8-bit reply at 40 kHz. Offsets of -5%, 0 and
+       two 48-bit replies at 250 kHz, channel 7 one 129-bit reply that must be
+       truncated, channels 8 to 15 one 4-bit reply at 40 kHz. Offsets of -5%, 0 and
        +5% rotate over the channels
    * - miller
-     - 5.06 ms
+     - 4.84 ms
      - channels 0 to 7 on bins 17 to 31 with two 64-bit Miller-2 replies at 250 kHz
-       and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 2-bit
+       and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 1-bit
        Miller-8 reply at 40 kHz and +5%
    * - strong
-     - 1.25 ms
+     - 1.19 ms
      - one 128-bit FM0 reply at 250 kHz on bin 7, amplitude 1800 with a carrier of
-       180, no noise, then eight bits of FM0 at 80 kHz on bin 24 that drive the ADC
-       about 6 dB into clipping
+       180, no noise, then from 815 us eight bits of FM0 at 80 kHz on bin 24 that
+       drive the ADC about 6 dB into clipping
    * - traffic
      - 1.00 ms
      - six channels in three waves of replies (FM0 at 200 and 250 kHz, one Miller-2
@@ -81,16 +81,20 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
    * - abort
      - 1.05 ms
      - five channels (FM0 at 160 and 250 kHz), a first wave that ends by 445 us, one
-       reply in flight at 465 us, and a second wave from 755 us
+       reply from 330 us to 545 us that is in flight at 465 us, and a second wave from
+       755 us
    * - mixed
-     - 1.06 ms
+     - 0.92 ms
      - 15 channels with 128-bit FM0 replies at 250 kHz that end together at 830 us,
-       and channel 15 with a 64-bit reply from 664 us to 996 us
+       and channel 15 with a 32-bit reply from 680 us to 884 us
 
 The Miller-8 replies at 40 kHz take 200 us a bit, so the pilot alone lasts 3.2 ms. To
-keep the twelve runs inside 40 s of Verilator time, these replies carry two data
-bits and only the +5% offset, and the FM0 replies at 40 kHz carry eight. The -5% and
-0 offsets are run on the faster links only. Replies on one bin are kept at least 10
+keep the twelve runs inside 40 s of Verilator time, these replies carry one data bit
+(the shortest ``CHANNEL_LENGTH``) and only the +5% offset, and the FM0 replies at
+40 kHz carry four. The -5% and 0 offsets are run on the faster links only. Reply
+lengths elsewhere are as short as the run's checks allow: a truncated reply is one
+bit over the 128 that a record holds, and only the workload, strong and mixed runs
+need 128-bit replies. Replies on one bin are kept at least 10
 us apart.
 
 Every set starts with at least 215 us of carriers alone, because a channel needs 200
@@ -126,7 +130,8 @@ no parameter, writes no file and uses no DPI.
    * - Pin
      - Drive
    * - ``clk_core``
-     - period from ``+period_ns`` (7.352 ns when absent)
+     - period from ``+period_ns`` (7.352 ns when absent). In the reset_core run it
+       stops low for 2 us once, as ``host_rx_ready`` rises after the core reset
    * - ``adc_clk``
      - 62.5 ns. I changes 15.6 ns before the rising edge and Q 15.6 ns after it, so
        each is stable from the middle of one half-period to the middle of the next
@@ -235,8 +240,12 @@ receiving, and checks ``STATUS`` on the way.
      - abort
      - records held by ``host_tx_ready``, one partly sent, then ``rst_n`` for 100 ns.
        Outputs 0 in reset, ``ID`` read in the first ready cycle, first sample, reset
-       values, and a full set-up again. The run ends before the second wave
-     - reset of every domain in mid-traffic and the first access after it
+       values, and a full set-up again. ``clk_core`` stops for 2 us from the rise of
+       ``host_rx_ready``, before the first sample pair reaches the core, so that 32
+       pairs arrive at a FIFO of eight. The first sample must still be the one that
+       the reset rule names. The run ends before the second wave
+     - reset of every domain in mid-traffic and the first access after it, a full
+       ADC FIFO
    * - reset_datapath
      - abort
      - as reset_core, but ``CONTROL`` = 0x0003. The partly sent record ends with the
@@ -246,7 +255,7 @@ receiving, and checks ``STATUS`` on the way.
      - R9, the datapath reset rules
    * - adc_late
      - traffic
-     - ``adc_clk`` stopped until 50 us after set-up, ``FIRST_SAMPLE_I`` stays 0, then
+     - ``adc_clk`` stopped until 10 us after set-up, ``FIRST_SAMPLE_I`` stays 0, then
        the first sample after the clock starts and the first wave
      - a clock stopped at reset, the first-sample rule
    * - backpressure
@@ -329,82 +338,132 @@ with the filter bank running on the noise.
 Results
 -------
 
-All twelve runs pass on the RTL, in Verilator through the sign-off command's bench
-check and in the four-state simulator. The table gives the simulated time, the records
-received, ``LONGEST_TRACEBACK`` and the Verilator wall time of each run in the bench
-check of sign-off run full-3 (commit 4f9a65f), which shared the machine with the rest
-of that run. Together the runs took 32.3 s against the 40 s budget (33.7 s in the
-earlier run full-2), so the margin depends on the load.
+All twelve runs pass on the RTL in Verilator, through the sign-off command's bench
+check. The four-state simulator last ran them before the stimulus was shortened and
+the core clock hold was added, and has not been run on the current bench.
+
+The runs must stay well inside the bench check's 40 s, because the gate-level and
+mutant checks repeat them many times. In the bench check of sign-off run full-3
+(commit 4f9a65f), which shared the machine with the rest of that run, they took 32.3 s
+together. We shortened the stimulus where a run's checks do not depend on its length
+(see Stimulus), which took 3.8% off the simulated time. The table compares two bench
+checks run with ``--only design,bench``: before, on commit f0fbc74 with a load average
+of 3.5 to 5.6 on the 15 cores, and now, on commit 14dd08b with a load average of 8.2 to
+11.1. The wall times of single runs vary by about 20% from one check to the next, so
+only the totals and the simulated times should be compared. Run alone one after the
+other on the same machine, the old set took 19.5 s and 21.0 s and the new one 16.6 s
+twice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 12 18 16
+   :widths: 18 13 13 10 14 16 16
 
    * - Run
-     - Simulated
+     - Simulated before (us)
+     - Simulated now (us)
      - Records
      - Traceback (cycles)
-     - Verilator wall (s)
+     - Verilator wall before (s)
+     - Verilator wall now (s)
    * - workload
-     - 2776 us
+     - 2776
+     - 2776
      - 16
      - 152
-     - 5.0
+     - 3.0
+     - 2.8
    * - fm0
-     - 1036 us
+     - 1036
+     - 897
      - 23
      - 149
-     - 2.0
+     - 1.2
+     - 1.2
    * - miller
-     - 5076 us
+     - 5076
+     - 4860
      - 24
      - 85
-     - 10.4
+     - 5.6
+     - 5.3
    * - strong
-     - 1252 us
+     - 1252
+     - 1212
      - 2
      - 145
-     - 2.7
+     - 1.7
+     - 1.8
    * - config
-     - 1077 us
+     - 1077
+     - 1077
      - 32
      - 69
-     - 1.4
+     - 1.1
+     - 1.1
    * - reset_core
-     - 692 us
+     - 692
+     - 604
      - 0
      - 0
-     - 1.2
+     - 1.1
+     - 0.8
    * - reset_datapath
-     - 1062 us
+     - 1062
+     - 1062
      - 6
      - 54
-     - 2.0
+     - 1.4
+     - 1.4
    * - adc_late
-     - 585 us
+     - 585
+     - 545
      - 6
      - 69
-     - 0.7
+     - 1.0
+     - 1.2
    * - backpressure
-     - 1012 us
+     - 1012
+     - 1012
      - 11
      - 69
-     - 2.0
+     - 1.3
+     - 1.4
    * - crc_error
-     - 544 us
+     - 544
+     - 544
      - 6
      - 69
-     - 1.1
+     - 0.6
+     - 0.7
    * - bist
-     - 1062 us
+     - 1062
+     - 1062
      - 6
      - 54
      - 1.6
+     - 1.5
    * - mixed
-     - 1089 us
+     - 1089
+     - 961
      - 16
      - 153
-     - 2.3
+     - 1.6
+     - 1.8
+   * - total
+     - 17266
+     - 16614
+     -
+     -
+     - 19.9
+     - 20.0
+
+The workload and miller runs take 7.6 ms of the 16.6 ms, and neither can be cut
+without losing what it is for. The workload's 128-bit Miller-4 replies last 2.4 ms,
+and a Miller-8 reply at 40 kHz lasts 4.6 ms even with one data bit, because its pilot
+alone takes 3.2 ms. Every other run spends about 260 us on the reset, the coefficient
+load and the 200 us of carrier that a channel needs before its first reply. Replacing
+the Miller-8 replies at 40 kHz by ones at 80 kHz would save about 2.3 ms, but the bench
+would then no longer run the longest bit that the interface allows, so we kept them.
 
 In the workload run ``LONGEST_CLEAR`` read 894 cycles with three engines, against the
 bench's limit of 1200 (the plan's bound for three engines is 1,800). BIST finished in
@@ -431,37 +490,73 @@ follows.
 was withheld, when the first sample was taken one edge early, and when
 ``host_rx_ready`` ignored a full command buffer.
 
-The sign-off command's mutant check caught 26 of 30 mutants over all modules (26
-needed) and 17 of 20 in control logic (14 needed). Before the bin-6 sequence was added
-it caught 23 and 17. The sequence catches three mutants in the config run: a slot
-pointer that moves on a ``first`` step while channel 14 or channel 5 holds an
-unfinished reply (the third reply is dropped and ``REPLIES_DROPPED`` reads 1), and a
-round-robin pointer for last steps that no longer passes its upper half (channel 0
-gets a 35-bit record with a bad CRC where a 32-bit one was due, and ``LONGEST_CLEAR``
-reaches 20,561 cycles). With channel 5 alone on bin 6, the mutant on channel 14
-survived.
+The sign-off command's mutant check, on commit 14dd08b with 3 cores in 9.5 minutes,
+caught 26 of 30 mutants over all modules (26 needed) and 18 of 20 in control logic (14
+needed). Before the bin-6 sequence was added it caught 23 and 17. The sequence catches
+three mutants in the config run: a slot pointer that moves on a ``first`` step while
+channel 14 or channel 5 holds an unfinished reply (the third reply is dropped and
+``REPLIES_DROPPED`` reads 1), and a round-robin pointer for last steps that no longer
+passes its upper half (channel 0 gets a 35-bit record with a bad CRC where a 32-bit one
+was due, and ``LONGEST_CLEAR`` reaches 20,561 cycles). With channel 5 alone on bin 6,
+the mutant on channel 14 survived.
+
+The ADC FIFO's full flag stuck at 0 is caught in the reset_core run, where
+``clk_core`` stops for 2 us as ``host_rx_ready`` rises after the core reset. The ADC
+side then offers 32 pairs to a FIFO of eight. A FIFO that keeps its eight oldest
+pairs, as the interface states, hands the core the sample that the first-sample rule
+names, and one that overwrites them hands it a later one (ramp sample 55 where 31 to
+33 were allowed, on a scratch copy of the RTL with the flag tied to 0).
+
+Each survivor was applied by hand to a scratch copy of the RTL and run through the
+chip testbench and the unit benches. Sign-off counts the chip testbench alone.
 
 .. list-table:: Survivors
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 40 26
 
    * - Mutant
      - Reason it survives
-   * - carrier-free sample in the channel unit never saturated above 32767
-     - see below
-   * - one bit of the FFT twiddle rounding, and two changes in the CORDIC stages
-       (angle load held off, lowest bit of a shift stuck at 1)
-     - no decoded bit of any run depends on them, and a check at the pins would need
-       a reply on the edge of decoding, which the interface does not define
-   * - FIFO full flag of the ADC capture stuck at 0
-     - the core empties the FIFO at once, so it never fills
+     - Unit bench
+   * - bit 5 of the 17-bit carrier-free value stuck at 0 in the compare
+       ``value > 32767`` of the channel unit
+     - the compare depends on bits 16 and 15 alone, so by reasoning the mutant is
+       equivalent. The proof did not finish within its time
+     - passes, as it must
+   * - bit 8 of the FFT twiddle's ``out_real`` inverted in the cycle of the third
+       product
+     - ``out_real`` is held until the next element's last product, and the next stage
+       reads it only in the two cycles after ``out_valid``, so with elements at least
+       four cycles apart (an assertion) no output changes
+     - passes. A flipped bit 8 in either rounding sum itself fails the filter bank
+       bench's ``rounding`` case
+   * - rotation CORDIC angle never loaded
+     - the projection falls back to the quarter-turn axis, at most 1/8 turn off the
+       tag. The 3 dB loss costs no bit at the interface's signal levels
+     - fails in the channel unit bench
+   * - vectoring CORDIC, lowest bit of a shift stuck at 1
+     - one LSB in a step of the axis angle, and no decoded bit of any run depends on
+       it
+     - fails in the channel unit bench
    * - bit 13 of ``CRC_ERRORS`` stuck at 0
-     - needs 8,192 bad replies
+     - needs 8,192 bad replies, about 80 ms of 17-bit replies on all 16 channels
+     - none
    * - PROJ0 port enable of the timing unit, one term stuck (control draw)
      - by reasoning, not proved, it changes no value at the pins: the first read of
        an odd channel's state also reads PROJ0 and loads ``dout0``, which an odd
        channel never selects and the next even channel's own reads load again before
        use, so it costs only an SRAM read
+     - none
+
+A pin-level check of the two CORDIC mutants would need a reply on the edge of
+decoding, and the interface states no error rate there. The precision of the channel
+datapath is instead held bit for bit to the reference model by the channel unit and
+filter bank benches (``tests/units``), which run outside sign-off. The filter bank
+bench gained a ``rounding`` case for this: 300 frames of full-scale noise with random
+taps over the whole 16-bit range, 4,784 outputs, which must all match the model. The
+five earlier cases matched the mutated twiddle sums.
+
+The general set thus has no margin, and two of its four survivors cannot be caught
+by any test.
 
 The channel unit saturates the carrier-free sample to 16 bits. That sample is the input
 less the carrier estimate, so it leaves 16 bits only while the estimate lies far from
@@ -469,7 +564,8 @@ the carrier, for example just after a sudden step of a strong carrier. The inter
 gives each channel a constant carrier and promises decoding only 200 us after the
 channel starts, and a tag within the ADC range moves the sample no further than its
 own amplitude, so no input within the interface has an outcome that the bench could
-check.
+check. The channel unit bench's ``extremes`` scenario does reach the upper bound: a
+scratch copy of the RTL without it fails there.
 
 Runs from a random initial state (Verilator ``+verilator+rand+reset+2``) were tried
 with three seeds. One passes every run, and with the other two every run stops at the
@@ -560,8 +656,9 @@ saturation, sequence numbers past 255, a BIST that finds a fault, ``rst_n`` duri
 BIST, and a reply decoded after a core reset (the core-reset run ends after the
 set-up, and the datapath-reset and BIST runs cover the restart). Clock ratios other
 than the nominal ones are not run, apart from ``+period_ns``. No channel receives two
-replies less than 10 us apart. Miller 8 at 40 kHz is run only at +5% and with two
-data bits.
+replies less than 10 us apart. Miller 8 at 40 kHz is run only at +5% and with one
+data bit. A full command FIFO or transmit FIFO on the host side is not forced by a
+stopped clock, and ``clk_core`` is stopped only once, right after a core reset.
 
 The order of records from channels whose replies end together is not checked. The
 interface fixes it only as the order in which the tracebacks finish, and gives neither

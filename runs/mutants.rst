@@ -59,3 +59,83 @@ pins can be stated for it. A new survivor in the timing unit's PROJ0 enable
      - 26
      - 17
      - 7 min, 6 cores
+   * - ADC FIFO held full
+     - 14dd08b
+     - 26
+     - 18
+     - 9.5 min, 3 cores
+
+
+The fourth run, on commit 14dd08b, was made with ``signoff run signoff/edgerton_rx.toml
+--only bench,mutants -j 3``. Its survivors are those of the third run less the FIFO
+flag. It proved the unreset synchronizer stage equivalent and set aside two mutants
+(``coef_data`` in the filter never reset, and the BIST macro enable), which were
+redrawn. Both sets pass.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 568 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 3 (all): rtl/channel_unit.sv:251: u_core.u_channel.error[14] stuck at 0 in 'value > 17'sd32767' ...
+   note: survivor 12 (all): rtl/pfb_twiddle.sv:126: bit 8 of the value after '2'd2: imag_sum <= 36'sd8192 + product;' inverted, in the logic of u_core.u_fft.u_twiddle.out_real ...
+   note: survivor 24 (all): rtl/cordic_rotate.sv:39: u_core.u_channel.u_rotate.load stuck at 0 as the condition of 'load ? z_in : z' ...
+   note: survivor 26 (all): rtl/cordic_vector.sv:56: u_core.u_channel.u_vector.x_shifted[0] stuck at 1 in 'y_source + x_shifted' ...
+   note: survivor 103 (control): rtl/timing_unit.sv:220: u_core.u_timing.input_channel[0] stuck at 0 in '!input_channel[0]' ...
+   note: survivor 108 (control): rtl/host_registers.sv:195: u_core.u_host.u_registers.crc_errors[13] stuck at 0 ...
+
+The full flag of the ADC FIFO (``wr_full`` stuck at 0) is now caught in the reset_core
+run. The bench stops ``clk_core`` for 2 us as ``host_rx_ready`` rises after the core
+reset, so 32 pairs reach a FIFO of eight before the core takes any. The interface now
+says that the full FIFO keeps its eight oldest pairs, which is what the RTL does, and
+the first-sample rule then still names the sample that the core must take first. With
+the flag stuck, the write pointer laps the read pointer and the core's first sample is
+a later one. On a scratch copy of the RTL with the flag tied to 0 the run fails with
+
+.. code-block:: text
+
+   ERROR at 602.695 us: first sample after the core reset is ramp sample 55 (edge at 598.706 us), allowed 31 to 33
+
+Each other survivor was applied by hand to a scratch copy of the RTL and run through
+the chip bench and the unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Survivor
+     - Finding
+     - Test that fails on it
+   * - 3, carrier-free saturation
+     - The compare ``value > 32767`` of a 17-bit value depends on bits 16 and 15
+       alone, so bit 5 stuck at 0 changes nothing. The proof did not finish, and by
+       reasoning the mutant is equivalent
+     - none can. The channel unit bench passes on it, as it must
+   * - 12, twiddle
+     - The stuck bit flips ``out_real[8]`` in the cycle after the next element's third
+       product, and the next FFT stage reads ``out_real`` only in the two cycles after
+       ``out_valid``. With elements at least four cycles apart, which an assertion
+       checks, no output can change
+     - none can. The filter bank unit bench passes on it. A flipped bit 8 in either
+       rounding sum itself is caught by the unit bench's new ``rounding`` case (19
+       and 16 mismatches)
+   * - 24, rotation angle never loaded
+     - The rotation starts from the leftover angle of the previous sample, close to
+       0, so the projection falls back to the quarter-turn axis, up to 1/8 turn off
+       the tag. By our estimate that 3 dB loss costs no bit at the signal levels that
+       the interface specifies
+     - channel unit bench (``mixed``, ``restart`` and ``extremes``), not the chip bench
+   * - 26, vectoring CORDIC
+     - One LSB in a step of the axis angle
+     - channel unit bench (every scenario), not the chip bench
+   * - 103, PROJ0 enable
+     - left for the timing unit's redesign, as before
+     - none
+   * - 108, bit 13 of ``CRC_ERRORS``
+     - needs 8,192 bad replies. Even 17-bit FM0 replies at 250 kHz on all 16 channels
+       take about 80 ms for that, many times the bench's budget
+     - none
+
+The sign-off count is made with the chip bench alone, so the general set keeps no
+margin (26 of 26 needed). Two of its four survivors cannot be caught by any test, and
+the other two are caught only by the channel unit bench.

@@ -465,6 +465,10 @@ load and the 200 us of carrier that a channel needs before its first reply. Repl
 the Miller-8 replies at 40 kHz by ones at 80 kHz would save about 2.3 ms, but the bench
 would then no longer run the longest bit that the interface allows, so we kept them.
 
+The shorter stimulus leaves the coverage unchanged. The coverage check on commit
+14dd08b (``--only coverage -j 3``, 93 s) gives lines 99.187% (2,195 of 2,213) and
+branches 98.705% (991 of 1,004), with the exclusions of the sign-off configuration.
+
 In the workload run ``LONGEST_CLEAR`` read 894 cycles with three engines, against the
 bench's limit of 1200 (the plan's bound for three engines is 1,800). BIST finished in
 about 5,800 core cycles.

@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds pinout picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -189,6 +189,12 @@ $(FLOW_WORK)/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def scripts/layout_image
 
 picture: $(FLOW_WORK)/$(TOP)_placed.png $(FLOW_WORK)/$(TOP)_routed.png
 
+# Pinout of the final layout, which the floorplan check's pad sides must match
+pinout: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/pinout.py --def $< --config flow/config.mk --functions doc/pin_functions.csv \
+		--csv doc/pinout.csv --rst doc/pinout.rst
+	python3 scripts/check_pinout.py doc/pinout.csv
+
 # Floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk \
@@ -241,6 +247,7 @@ power-maps:
 script-tests:
 	sh tests/current_density/run.sh
 	sh tests/antenna/run.sh
+	sh tests/pinout/run.sh
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

@@ -19,7 +19,9 @@ Every side runs from a corner cell (``sg13g2_Corner``), with I/O fillers between
 pads and a bond pad on every pad. Inputs are ``sg13g2_IOPadIn``, the host link and
 BIST outputs ``sg13g2_IOPadOut16mA`` and the scan outputs ``sg13g2_IOPadOut4mA``.
 West and east sides are listed from south to north, south and north sides from west
-to east.
+to east. The `Pinout <pinout.rst>`_ gives every pad with its number, bond-pad centre,
+cell, net and function, generated from the final layout by ``make pinout``, together
+with the same table as ``doc/pinout.csv``.
 
 .. list-table::
    :header-rows: 1

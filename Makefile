@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds pinout picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -166,6 +166,41 @@ $(FLOW_RESULTS)/$(TOP).odb: $(FLOW_RESULTS)/6_final.def scripts/final_database.t
 	env PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_ODB=$(abspath $@) \
 		openroad -exit scripts/final_database.tcl > $(FLOW_WORK)/final_database.log 2>&1 \
 		|| { tail -n 20 $(FLOW_WORK)/final_database.log; exit 1; }
+
+# Hand-off views
+# Every timing model and extraction has a session of its own, because with
+# several corners loaded the fast model takes the slow corner's delays.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift bist
+VIEW_TEXT = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+VIEW_FILES = $(VIEW_TEXT) $(TOP).gds $(TOP).v $(TOP)_power.v $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP)_$(corner).spef)
+view_session = mkdir -p $(VIEWS)/work && env PLATFORM_DIR=$(KIT_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/$(TOP).odb \
+	VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS)/work VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	openroad -threads 1 -exit scripts/views.tcl > $(VIEWS)/work/$(4).log 2>&1 || { tail -n 20 $(VIEWS)/work/$(4).log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl
+	$(call view_session,layout,slow_1p08V_125C,,layout)
+
+# The extraction writes the date into the SPEF header, which is blanked so that two
+# builds give equal files.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/func.sdc
+	$(call view_session,model,$*,,model_$*)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(VIEWS)/$(TOP)_$*.spef
+
+$(VIEWS)/$(TOP)_%.sdc: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/%.sdc constraints/func.sdc
+	$(call view_session,sdc,slow_1p08V_125C,$*,sdc_$*)
+
+$(VIEWS)/$(TOP).gds: $(FLOW_RESULTS)/$(TOP).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# The small views are committed, and sign-off compares them with a fresh build
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) views/
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def

@@ -199,29 +199,62 @@ their order to ``build/gates/chains.txt``.
 Hand-off views
 --------------
 
+``make views`` writes the hand-off views of the final layout to ``build/views/`` with
+OpenROAD, from ``edgerton_rx.odb``, the database that sign-off reads, and ``make
+views-commit`` copies the LEF, Liberty and SDC views into ``views/``, where they are
+committed. Sign-off's ``rebuilt`` check compares the committed copies with a fresh
+build, so both commands must be run again whenever the layout changes. Each view names
+on its first line the command that wrote it. The views hold no date, and two builds
+from the same database give identical files.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 12 54
 
-   * - View
+   * - File
+     - Committed
      - Contents
-   * - GDS
-     - the sealed layout, standard cells, macros, pads, seal ring and fill merged
-   * - LEF
-     - abstract of the die with its pad pins and blockages
-   * - Liberty
-     - timing model of the chip at the slow, typical and fast corners
-   * - netlist
-     - the final Verilog netlist with scan, pads and fill cells
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for func, bist and shift (``constraints/``)
+   * - ``edgerton_rx.gds``
+     - no
+     - the sealed layout with cells, macros, pads, seal ring and fill merged, a copy of
+       the ``make gds`` output
+   * - ``edgerton_rx.lef``
+     - yes
+     - abstract of the die: the 2,605 um outline, the 39 signal pins on Metal5 and the
+       four supply pins on TopMetal2 at their bond pads, and every layer from Metal1 to
+       TopMetal2 blocked over the die
+   * - ``edgerton_rx_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - yes
+     - timing model of the chip in the functional mode at each corner
+   * - ``edgerton_rx_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - yes
+     - the constraints of each mode, read from ``constraints/`` on the final database
+       and written again with propagated clocks and every collection expanded
+   * - ``edgerton_rx.v``, ``edgerton_rx_power.v``
+     - no
+     - the final netlist with scan, pads and fill cells, without and with supply pins
+   * - ``edgerton_rx_slow_1p08V_125C.spef``, ``_fast_1p32V_m40C.spef``
+     - no
+     - parasitics extracted with the platform's RC rules
+
+Each timing model is written in an OpenROAD session of its own. With several corners
+loaded, the fast model takes the slow corner's delays and hides hold misses at the
+board. The models read the functional constraints without their ``set_driving_cell``
+lines, because the model would otherwise count the board's ``sg13g2_buf_4`` into every
+arc, clock ports included, and the board's own drive is added where the model is used.
+The port delays of the functional mode are read as they are. Case analysis holds the
+chip in that mode, so ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, and
+``scan_in``, ``rst_n`` and ``bist_start`` have only the setup checks of their 7 ns
+bounds, with no hold check.
+
+The platform's RC rules hold a single model, so the SPEF files of the two corners carry
+the same extraction, and only their names differ. Sign-off extracts its corners afresh
+and does not read them. The shift constraints run to 3.9 MB because their crossing
+bounds are written out register by register.
 
 ``make gds`` writes the final GDS (``edgerton_rx.gds``, sealed and filled), DEF,
 netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
-``edgerton_rx.odb``, the database that sign-off reads. The full sign-off run writes the
-IR-drop analysis at the workload under ``build/signoff/edgerton_rx/ir``, from which
-``make power-maps`` draws the maps. The SPEF is the router's single nominal extraction;
-sign-off extracts each corner afresh. The Makefile does not yet have a target that
-collects the LEF and Liberty views of the die for hand-off.
+``edgerton_rx.odb``. The SPEF there is the router's single nominal extraction. The full
+sign-off run writes the IR-drop analysis at the workload under
+``build/signoff/edgerton_rx/ir``, from which ``make power-maps`` draws the maps.

@@ -7,6 +7,19 @@ odb = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.odb"
 def = "build/layout/results/ihp-sg13g2/edgerton_rx/base/6_final.def"
 gds = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.gds"
 
+# Hand-off views, written by make views and copied into views/ by make views-commit
+[[rebuilt]]
+committed = "views/edgerton_rx.lef"
+built = "build/views/edgerton_rx.lef"
+
+[[rebuilt]]
+committed = "views/edgerton_rx_*.lib"
+built = "build/views/edgerton_rx_*.lib"
+
+[[rebuilt]]
+committed = "views/edgerton_rx_*.sdc"
+built = "build/views/edgerton_rx_*.sdc"
+
 # Modes
 [[mode]]
 name = "func"

@@ -175,12 +175,16 @@ The flow's final stage merges the cells', pads' and memories' layouts into
   first, 0.45 um clear of every wire, via and pin. Between routed wires the room is
   long and narrow, so on Metal2 to Metal5 strips 1 um wide follow the routing
   direction, cut into pieces of 4.5 um and kept as rectangles on the 5 nm grid.
+  Metal2 is combed twice more, upright half a pitch over and then across, which takes
+  the channels that the first strips miss.
   Fill stays out of the seal ring, the bond pads and the monitor square, and puts no
   Activ or GatPoly over a cell. It goes over the pads' and I/O fillers' own metal
   with its spacing, and over the SRAMs on Metal5 and the TopMetal layers, where they
   hold no metal. Squares alone left Metal2 at 31.7% of the die against the 35%
-  minimum on the routed layout, and 20 windows of the core under 25%; with the
-  strips and the pads the density rules pass (Metal2 39%).
+  minimum on the routed layout, and 20 windows of the core under 25%. With the
+  strips and the pads the density rules pass, and with the two further combs the
+  worst 800 um window of Metal2 holds 28.1% against the 25% minimum (Metal2 40% of
+  the die).
 
 Sign-off reads an OpenROAD database written from the final DEF with every LEF, the
 pads' and bond pads' included. Its reader of a DEF is given only the kit's cell and

@@ -62,7 +62,15 @@ DEVICE_FILL_SPACE = 1.2
 # cut into pieces of at most 4.5 um, since no fill shape may be wider than 5 um.
 # A strip is kept only where its centre line lies wholly in the free room, and
 # only as a rectangle on the manufacturing grid.
-STRIP_LAYERS = {"Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
+# Metal2 had the thinnest margin over the 25% window minimum in the routed core,
+# so its room is combed twice more, upright on lines half a pitch over and then
+# across. That takes the channels that the first comb's lines miss.
+STRIP_PASSES = {
+    "Metal2": [(True, 0.0), (True, 0.72), (False, 0.0)],
+    "Metal3": [(False, 0.0)],
+    "Metal4": [(True, 0.0)],
+    "Metal5": [(False, 0.0)],
+}
 STRIP_WIDTH = 1.0
 STRIP_PITCH = {True: 1.44, False: 1.5}
 STRIP_SHORTEST = 1.0
@@ -204,23 +212,41 @@ def place(allowed, passes, tile, ext, parities, fill_space):
     return owned, nearby
 
 
-def strips(free, nearby, tile, ext, vertical, fill_space):
-    """Strips 1 um wide along the routing direction in what the squares left (dbu).
+def snap(rectangles):
+    """Rectangles shrunk onto the manufacturing grid, those still long enough on both sides (dbu)."""
+    grid_step = int(round(MANUFACTURING_GRID / layout.dbu))
+    shortest = int(round(STRIP_SHORTEST / layout.dbu))
+    snapped = db.Region()
+    for polygon in rectangles.each():
+        box = polygon.bbox()
+        left = -(-box.left // grid_step) * grid_step
+        bottom = -(-box.bottom // grid_step) * grid_step
+        right = box.right // grid_step * grid_step
+        top = box.top // grid_step * grid_step
+        if right - left >= shortest and top - bottom >= shortest:
+            snapped.insert(db.Box(left, bottom, right, top))
+    return snapped
 
-    Each strip runs on a centre line of a die-wide comb, one every fourth track, and
-    covers exactly the stretch of that line whose full width lies in the free room."""
+
+def strips(free, nearby, tile, ext, vertical, offset, fill_space):
+    """Strips 1 um wide along one direction in what the squares and earlier strips left (dbu).
+
+    Each strip runs on a centre line of a die-wide comb, shifted by offset, and covers
+    exactly the stretch of that line whose full width lies in the free room. Returns
+    the tile's own strips and all strips of the halo, which later passes keep clear of."""
     dbu = layout.dbu
     half = int(round(STRIP_WIDTH / 2 / dbu))
     room = free - nearby.sized(int(round(fill_space / dbu)))
     room = room.sized(-half, 0, 2) if vertical else room.sized(0, -half, 2)
     pitch = int(round(STRIP_PITCH[vertical] / dbu))
+    shift = int(round(offset / dbu))
     lines = db.Region()
     if vertical:
-        for i in range(-(-ext.left // pitch), ext.right // pitch + 1):
-            lines.insert(db.Box(i * pitch - 1, ext.bottom, i * pitch + 1, ext.top))
+        for i in range(-(-(ext.left - shift) // pitch), (ext.right - shift) // pitch + 1):
+            lines.insert(db.Box(i * pitch + shift - 1, ext.bottom, i * pitch + shift + 1, ext.top))
     else:
-        for j in range(-(-ext.bottom // pitch), ext.top // pitch + 1):
-            lines.insert(db.Box(ext.left, j * pitch - 1, ext.right, j * pitch + 1))
+        for j in range(-(-(ext.bottom - shift) // pitch), (ext.top - shift) // pitch + 1):
+            lines.insert(db.Box(ext.left, j * pitch + shift - 1, ext.right, j * pitch + shift + 1))
     found = (lines & room).merged()
     if vertical:
         found = found.with_bbox_width(2, None, False).sized(half - 1, 0, 2)
@@ -232,27 +258,16 @@ def strips(free, nearby, tile, ext, vertical, fill_space):
     gap = int(round(fill_space / dbu))
     cuts = db.Region()
     if vertical:
-        for j in range(-(-tile.bottom // (piece + gap)), tile.top // (piece + gap) + 1):
-            cuts.insert(db.Box(tile.left, j * (piece + gap), tile.right, j * (piece + gap) + piece))
+        for j in range(-(-ext.bottom // (piece + gap)), ext.top // (piece + gap) + 1):
+            cuts.insert(db.Box(ext.left, j * (piece + gap), ext.right, j * (piece + gap) + piece))
     else:
-        for i in range(-(-tile.left // (piece + gap)), tile.right // (piece + gap) + 1):
-            cuts.insert(db.Box(i * (piece + gap), tile.bottom, i * (piece + gap) + piece, tile.top))
-    found = (found & cuts & db.Region(tile)).rectangles()
+        for i in range(-(-ext.left // (piece + gap)), ext.right // (piece + gap) + 1):
+            cuts.insert(db.Box(i * (piece + gap), ext.bottom, i * (piece + gap) + piece, ext.top))
+    pieces = found & cuts
 
-    # Rectangles shrunk onto the manufacturing grid, since a strip can end on the
-    # seal ring's slanted corners or other slanted room
-    grid_step = int(round(MANUFACTURING_GRID / dbu))
-    shortest = int(round(STRIP_SHORTEST / dbu))
-    snapped = db.Region()
-    for polygon in found.each():
-        box = polygon.bbox()
-        left = -(-box.left // grid_step) * grid_step
-        bottom = -(-box.bottom // grid_step) * grid_step
-        right = box.right // grid_step * grid_step
-        top = box.top // grid_step * grid_step
-        if right - left >= shortest and top - bottom >= shortest:
-            snapped.insert(db.Box(left, bottom, right, top))
-    return snapped
+    # Only rectangles, since a strip can end on the seal ring's slanted corners or
+    # other slanted room
+    return snap((pieces & db.Region(tile)).rectangles()), snap(pieces.rectangles())
 
 
 def fill_tile(tile):
@@ -306,8 +321,10 @@ def fill_tile(tile):
         blocked += keep_out.sized(int(round(METAL_OUTLINE_SPACE[kind] / dbu)))
         free = area - blocked
         owned, nearby = place({name: free}, METAL_PASSES[kind], tile, ext, {name: None}, METAL_FILL_SPACE[kind])
-        if name in STRIP_LAYERS:
-            owned[name] += strips(free, nearby, tile, ext, STRIP_LAYERS[name], METAL_FILL_SPACE[kind])
+        for vertical, offset in STRIP_PASSES.get(name, []):
+            own, placed = strips(free, nearby, tile, ext, vertical, offset, METAL_FILL_SPACE[kind])
+            owned[name] += own
+            nearby += own + placed
         result[(layer, FILL)] = owned[name]
     return tile, result
 

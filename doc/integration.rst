@@ -203,8 +203,8 @@ Hand-off views
 OpenROAD, from ``edgerton_rx.odb``, the database that sign-off reads, and ``make
 views-commit`` copies the LEF, Liberty and SDC views into ``views/``, where they are
 committed. Sign-off's ``rebuilt`` check compares the committed copies with a fresh
-build, so both commands must be run again whenever the layout changes. Each view names
-on its first line the command that wrote it. The views hold no date, and two builds
+build, so both commands must be run again whenever the layout changes. Each committed
+view names on its first line the command that wrote it. The views hold no date, and two builds
 from the same database give identical files.
 
 .. list-table::
@@ -247,6 +247,30 @@ The port delays of the functional mode are read as they are. Case analysis holds
 chip in that mode, so ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, and
 ``scan_in``, ``rst_n`` and ``bist_start`` have only the setup checks of their 7 ns
 bounds, with no hold check.
+
+The models give the clock insertion from each clock pin to the registers, which a board
+or package design balances against. For a rising edge at the pin and the registers
+that take that edge, they read as follows (ns, the least and the most arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk_core``
+     - 1.47 to 1.72
+     - 0.97 to 1.16
+     - 0.68 to 0.84
+   * - ``adc_clk``
+     - 0.97 to 1.04
+     - 0.66 to 0.70
+     - 0.48 to 0.50
+   * - ``host_clk``
+     - 0.62 to 0.70
+     - 0.42 to 0.48
+     - 0.30 to 0.34
 
 The platform's RC rules hold a single model, so the SPEF files of the two corners carry
 the same extraction, and only their names differ. Sign-off extracts its corners afresh

@@ -267,7 +267,8 @@ equivalence: $(EQUIVALENCE_NETLIST)
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(FLOW_RESULTS)/3_place.def
 
-signoff:
+# The views come first, since sign-off compares the committed ones with them
+signoff: views
 	signoff run signoff/$(TOP).toml
 
 # Current density and the supply maps, from the last full sign-off run's IR folder

@@ -24,3 +24,4 @@ drc-4,c662075 (not kept),DRC of the fill with cut strips,,,,,density clean; 2954
 drc-5,388258a (not kept),DRC of the fill on the grid,,,,,clean,,,,first-full-pass.rst,"Metal2 38.96%; Pad.fR noted"
 full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the committed state,+0.31,0.00,+0.08,,clean (705 Pad.fR inside the kit's cells noted),1363562,71420,52.2 (sign-off) / 52.5 (own),first-full-pass.rst,"SIGNOFF PASS; every figure equal to full-2; IR 0.80%; 86.8 mW; LVS clean; runs/signoff.csv written"
 antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"
+fill-margin,7682565 fill on the 4f9a65f layout,Metal2 fill combed twice more; density deck on the new GDS,,,,,density: no marker at the kit's limits,,,,fill-margin.rst,"worst Metal2 800 um window 25.17% to 28.13%; Metal2 38.96% to 40.37% of the die; other layers unchanged"

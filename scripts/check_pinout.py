@@ -38,7 +38,7 @@ def main():
             net = row["net"]
             note = row["note"]
             if net in SUPPLY_NETS:
-                # Supply pads of one net are told apart by side and order only
+                # Supply pads of one net on one side are interchangeable
                 name = None
                 if "supply" not in note:
                     failures.append(f"pad {number} on {net} is not marked as a supply pad")

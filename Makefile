@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups cell-account script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups cell-account script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -167,6 +167,41 @@ $(FLOW_RESULTS)/$(TOP).odb: $(FLOW_RESULTS)/6_final.def scripts/final_database.t
 		openroad -exit scripts/final_database.tcl > $(FLOW_WORK)/final_database.log 2>&1 \
 		|| { tail -n 20 $(FLOW_WORK)/final_database.log; exit 1; }
 
+# Hand-off views
+# Every timing model and extraction has a session of its own, because with
+# several corners loaded the fast model takes the slow corner's delays.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift bist
+VIEW_TEXT = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+VIEW_FILES = $(VIEW_TEXT) $(TOP).gds $(TOP).v $(TOP)_power.v $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP)_$(corner).spef)
+view_session = mkdir -p $(VIEWS)/work && env PLATFORM_DIR=$(KIT_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/$(TOP).odb \
+	VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS)/work VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	openroad -threads 1 -exit scripts/views.tcl > $(VIEWS)/work/$(4).log 2>&1 || { tail -n 20 $(VIEWS)/work/$(4).log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl
+	$(call view_session,layout,slow_1p08V_125C,,layout)
+
+# The extraction writes the date into the SPEF header, which is blanked so that two
+# builds give equal files.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/func.sdc
+	$(call view_session,model,$*,,model_$*)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(VIEWS)/$(TOP)_$*.spef
+
+$(VIEWS)/$(TOP)_%.sdc: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/%.sdc constraints/func.sdc
+	$(call view_session,sdc,slow_1p08V_125C,$*,sdc_$*)
+
+$(VIEWS)/$(TOP).gds: $(FLOW_RESULTS)/$(TOP).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# The small views are committed, and sign-off compares them with a fresh build
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) views/
+
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -188,6 +223,12 @@ $(FLOW_WORK)/$(TOP)_routed.png: $(FLOW_RESULTS)/6_final.def scripts/layout_image
 		openroad -exit scripts/layout_image.tcl > $(FLOW_WORK)/picture_routed.log 2>&1
 
 picture: $(FLOW_WORK)/$(TOP)_placed.png $(FLOW_WORK)/$(TOP)_routed.png
+
+# Pinout of the final layout, which the floorplan check's pad sides must match
+pinout: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/pinout.py --def $< --config flow/config.mk --functions doc/pin_functions.csv \
+		--csv doc/pinout.csv --rst doc/pinout.rst
+	python3 scripts/check_pinout.py doc/pinout.csv
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/3_place.def
@@ -226,7 +267,8 @@ equivalence: $(EQUIVALENCE_NETLIST)
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(FLOW_RESULTS)/3_place.def
 
-signoff:
+# The views come first, since sign-off compares the committed ones with them
+signoff: views
 	signoff run signoff/$(TOP).toml
 
 # Current density, the supply maps and the power by group, from the last full
@@ -263,6 +305,7 @@ script-tests:
 	sh tests/current_density/run.sh
 	sh tests/antenna/run.sh
 	sh tests/cell_account/run.sh
+	sh tests/pinout/run.sh
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

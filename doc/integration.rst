@@ -20,7 +20,9 @@ Every side runs from a corner cell (``sg13g2_Corner``), with I/O fillers between
 pads and a bond pad on every pad. Inputs are ``sg13g2_IOPadIn``, the host link and
 BIST outputs ``sg13g2_IOPadOut16mA`` and the scan outputs ``sg13g2_IOPadOut4mA``.
 West and east sides are listed from south to north, south and north sides from west
-to east.
+to east. The `Pinout <pinout.rst>`_ gives every pad with its number, bond-pad centre,
+cell, net and function, generated from the final layout by ``make pinout``, together
+with the same table as ``doc/pinout.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -310,17 +312,93 @@ free for the monitor's pads.
 Hand-off views
 --------------
 
-``make views`` collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC)
-in ``views/``, and the pads are listed in the Pinout. ``make gds`` writes the layout's own results, the database
-that sign-off reads among them, to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``.
+``make views`` writes the hand-off views of the final layout to ``build/views/`` with
+OpenROAD, from ``edgerton_rx.odb``, the database that sign-off reads, and ``make
+views-commit`` copies the LEF, Liberty and SDC views into ``views/``, where they are
+committed. Sign-off's ``rebuilt`` check compares the committed copies with a fresh
+build, so both commands must be run again whenever the layout changes. Each committed
+view names on its first line the command that wrote it. The views hold no date, and two builds
+from the same database give identical files.
 
-The full sign-off run writes the IR analysis at the workload under
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - File
+     - Committed
+     - Contents
+   * - ``edgerton_rx.gds``
+     - no
+     - the sealed layout with cells, macros, pads, seal ring and fill merged, a copy of
+       the ``make gds`` output
+   * - ``edgerton_rx.lef``
+     - yes
+     - abstract of the die: the 2,605 um outline, the 39 signal pins on Metal5 and the
+       four supply pins on TopMetal2 at their bond pads, and every layer from Metal1 to
+       TopMetal2 blocked over the die
+   * - ``edgerton_rx_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - yes
+     - timing model of the chip in the functional mode at each corner
+   * - ``edgerton_rx_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - yes
+     - the constraints of each mode, read from ``constraints/`` on the final database
+       and written again with propagated clocks and every collection expanded
+   * - ``edgerton_rx.v``, ``edgerton_rx_power.v``
+     - no
+     - the final netlist with scan, pads and fill cells, without and with supply pins
+   * - ``edgerton_rx_slow_1p08V_125C.spef``, ``_fast_1p32V_m40C.spef``
+     - no
+     - parasitics extracted with the platform's RC rules
+
+Each timing model is written in an OpenROAD session of its own. With several corners
+loaded, the fast model takes the slow corner's delays and hides hold misses at the
+board. The models read the functional constraints without their ``set_driving_cell``
+lines, because the model would otherwise count the board's ``sg13g2_buf_4`` into every
+arc, clock ports included, and the board's own drive is added where the model is used.
+The port delays of the functional mode are read as they are. Case analysis holds the
+chip in that mode, so ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, and
+``scan_in``, ``rst_n`` and ``bist_start`` have only the setup checks of their 7 ns
+bounds, with no hold check.
+
+The models give the clock insertion from each clock pin to the registers, which a board
+or package design balances against. For a rising edge at the pin and the registers
+that take that edge, they read as follows (ns, the least and the most arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk_core``
+     - 1.47 to 1.72
+     - 0.97 to 1.16
+     - 0.68 to 0.84
+   * - ``adc_clk``
+     - 0.97 to 1.04
+     - 0.66 to 0.70
+     - 0.48 to 0.50
+   * - ``host_clk``
+     - 0.62 to 0.70
+     - 0.42 to 0.48
+     - 0.30 to 0.34
+
+The platform's RC rules hold a single model, so the SPEF files of the two corners carry
+the same extraction, and only their names differ. Sign-off extracts its corners afresh
+and does not read them. The shift constraints run to 3.9 MB because their crossing
+bounds are written out register by register.
+
+``make gds`` writes the final GDS (``edgerton_rx.gds``, sealed and filled), DEF,
+netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
+``edgerton_rx.odb``. The SPEF there is the router's single nominal extraction. The full
+sign-off run writes the IR-drop analysis at the workload under
 ``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-3
 SIGNOFF_COMMIT=4f9a65f`` draws the IR-drop and current-density maps of VDD and VSS
 from it, and each map names its run, commit, power window, load, limit and worst
 figure. The maps of full-3 are in Physical design, section Static drop and current
-density. The SPEF of the layout is the router's single nominal extraction, and
-sign-off extracts each corner afresh.
+density.
 
 
 Not checked

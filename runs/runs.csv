@@ -26,3 +26,4 @@ full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the commi
 antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"
 account-1,f0fbc74 layout,cell account of the full-3 layout,,,,,,,71420,,cell-account.rst,"58,332 synthesized standard cells to 71,420 routed; 16,431 added by the layout"
 cells-1,2da5d9d,synthesis and detailed placement; router crash in the ECO stage,+1.02 (placement),,,,not run,,58125,,cell-account.rst,"channel unit constants and copies out: 67 registers and 272 cells fewer; design and size pass, bench 17 of 17, early pass; ECO panicked"
+fill-margin,7682565 fill on the 4f9a65f layout,Metal2 fill combed twice more; density deck on the new GDS,,,,,density: no marker at the kit's limits,,,,fill-margin.rst,"worst Metal2 800 um window 25.17% to 28.13%; Metal2 38.96% to 40.37% of the die; other layers unchanged"

@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps clock-report script-tests antenna-strict gds picture check-floorplan equivalence early ci signoff FORCE
 all: place
 
 # Build folder
@@ -237,10 +237,19 @@ current-density:
 power-maps:
 	python3 scripts/power_maps.py $(SIGNOFF_DIR)/ir --out $(SIGNOFF_DIR)/maps
 
+# Clock latency and skew of the routed layout at the slow and fast corners
+# The wires are extracted with the kit's rules unless CLOCK_PARASITICS names a
+# folder of corner SPEFs, such as sign-off's parasitics folder.
+CLOCK_DIR = $(BUILD)/clock
+clock-report: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/clock_report.py --def $< --sdc constraints/func.sdc --report $(CLOCK_DIR)/clock_report.txt \
+		$(if $(CLOCK_PARASITICS),--parasitics $(CLOCK_PARASITICS))
+
 # The project's own checks on small inputs made to pass and to fail
 script-tests:
 	sh tests/current_density/run.sh
 	sh tests/antenna/run.sh
+	sh tests/clock_report/run.sh
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

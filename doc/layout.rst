@@ -77,12 +77,20 @@ the port budgets.
 
 Most of the skew that the builder reports is the clock gates, which it taps about
 1.5 ns before the last register so that their outputs arrive with the rest. The
-registers themselves spread less. On the routed layout, with extracted parasitics at
-the slow corner, the 12,427 registers of ``clk_core`` see their clock between 1.35
-and 1.69 ns, and the eight SRAM clock pins between 1.37 and 1.60 ns, so the memories
-hang on the register tree and not on a tree of their own. Sign-off's clock check,
-which holds every register on a port path within 2% of the period or 300 ps of the
-mean arrival, passes for all three clocks.
+registers themselves spread less. ``make clock-report`` times the routed layout one
+corner at a time, without the derates, and on sign-off's parasitics the 12,420
+register and SRAM clock pins of ``clk_core`` see their clock between 1.81 and 2.08 ns
+at the slow corner (mean 1.97 ns) and between 0.78 and 0.93 ns at the fast one. The
+earliest of them are SRAM clock pins, so the memories hang on the register tree and
+not on a tree of their own. Sign-off's clock check, which holds every register on a
+port path within 2% of the period or 300 ps of the mean arrival, passes for all three
+clocks.
+
+Two thirds of the ``clk_core`` registers sit behind the 101 clock gates, and the
+builder pads the free registers until they arrive with the gated ones. Leaner trees,
+with buffers in place of inverter pairs and fuller leaves, took out up to 655 buffers
+and 6 levels and a fifth of the clock power, but each left less hold at the SRAM inputs,
+so the tree stays as it is (run record Clock tree of clk_core).
 
 The stage runs with the flow's own repair switched off. ``flow/cts.tcl`` reads the
 constraints again with the trees marked as built and the clocks propagated, because

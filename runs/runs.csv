@@ -24,3 +24,10 @@ drc-4,c662075 (not kept),DRC of the fill with cut strips,,,,,density clean; 2954
 drc-5,388258a (not kept),DRC of the fill on the grid,,,,,clean,,,,first-full-pass.rst,"Metal2 38.96%; Pad.fR noted"
 full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the committed state,+0.31,0.00,+0.08,,clean (705 Pad.fR inside the kit's cells noted),1363562,71420,52.2 (sign-off) / 52.5 (own),first-full-pass.rst,"SIGNOFF PASS; every figure equal to full-2; IR 0.80%; 86.8 mW; LVS clean; runs/signoff.csv written"
 antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"
+clock-grt,f0fbc74 + tree settings (not kept),global route of 13 tree settings,,,,,,,,,clock-tree.rst,"best at global route: skew bound 0.3 ns, leaf slew 130 ps, leaves of 8, buffers only (2627 buffers, 11 levels, setup +0.82)"
+clock-a,f0fbc74 + tree A (not kept),routed; sign-off slack clocks electrical,+0.57,0.00,+0.06,,,,,,clock-tree.rst,"2627 buffers, 11 levels, clock 13.7 mW; hold below full-3 at both corners"
+clock-a-eco,f0fbc74 + tree A + ECO hold margin 0.1 (not kept),routed; sign-off slack clocks electrical,+0.57,0.00,+0.06,,,,,,clock-tree.rst,"fast hold +0.065 for 1247 more delay cells"
+clock-b,f0fbc74 + tree B (not kept),routed; sign-off slack clocks electrical,+0.56,0.00,+0.06,,,,,,clock-tree.rst,"2360 buffers, 11 levels, clock 15.2 mW; hold below full-3"
+clock-c,f0fbc74 + tree C (not kept),routed; sign-off slack clocks electrical,+0.70,0.00,+0.03,,,,,,clock-tree.rst,"2600 buffers, 12 levels; hold below full-3"
+clock-d,f0fbc74 + tree D (not kept),routed; sign-off slack clocks electrical,+0.88,0.00,+0.06,,,,,,clock-tree.rst,"2538 buffers, 15 levels; hold below full-3"
+clock-e,f0fbc74 + tree E (not kept),routed; sign-off slack clocks electrical,+0.56,0.00,+0.08,,,,,,clock-tree.rst,"2827 buffers, 15 levels, clock 14.1 mW, 1278 hold cells; fast hold +0.076 below full-3's +0.081"

@@ -192,17 +192,18 @@ inserted tells more than that slack.
 
 Fast-corner hold read +0.098 to +0.100 ns in every trial. A bound of 0.3 ns alone,
 with the library's leaf slew, left 3,015 buffers in 16 levels, and letting the builder
-copy clock gates copied none and gave the full-3 tree unchanged. A looser leaf slew saves the most
-buffers and power, buffers in place of inverter pairs take out the most levels, and
-the looser skew bound lets the free registers stop waiting for the gated ones. The
-last row, the only one that bettered full-3 in every column but the hold cells, was
-routed.
+copy clock gates copied none and gave the full-3 tree unchanged. A looser leaf slew
+saves the most buffers and power, buffers in place of inverter pairs take out the most
+levels, and the looser skew bound lets the free registers stop waiting for the gated
+ones. The last row had the most setup and hold of the trees with 11 levels and was
+routed first.
 
 Routed trials
 -------------
 
-We routed that tree (trial A) and four more through ``make route eco finish
-THREADS=4``, about 90 s each, and read each layout with ``signoff run
+We routed that tree (trial A), four other trees, and trial A once more with a higher
+hold margin in the ECO stage, each through ``make route eco finish THREADS=4`` in
+about 90 s, and read each layout with ``signoff run
 signoff/edgerton_rx.toml --only slack,clocks,electrical -j 4``, each into its own
 folder. Every run passed all three checks. The latency is sign-off's mean clock arrival
 of ``clk_core`` at the slow corner, and the hold cells are those that the repairs after
@@ -285,10 +286,10 @@ the tree, after global route and in the ECO stage inserted together.
      - 14.1
 
 Every lean tree gains setup and clock power, and every one loses hold at the fast
-corner, and all but one at the slow corner too. In each the worst hold paths at both
-corners end at SRAM inputs (in D at a channel-buffer flop),
-from registers such as ``u_core.u_filter.write_data`` into ``u_hist1`` and
-``u_core.u_timing.port_din`` into ``u_proj1``. Trial A's worst path at the fast corner:
+corner, and all but one at the slow corner too. In each the worst hold paths end at
+SRAM inputs (in D at the fast corner at a channel-buffer flop), from registers such as
+``u_core.u_filter.write_data`` into ``u_hist1`` and ``u_core.u_timing.port_din`` into
+``u_proj1``. Trial A's worst path at the fast corner:
 
 .. code-block:: text
 
@@ -304,10 +305,11 @@ These paths are padded by the flow's repair, not by the tree. The repairs after 
 tree and after global route pad them to their 0.1 ns margin on estimated wires. The
 ECO session ends with a worst hold of +0.086 ns (trial A) and +0.101 ns (full-3) on its
 own extraction, both above its 0.05 ns margin, while sign-off reads the same layouts
-20 to 35 ps lower. Raising the ECO's hold margin to
-0.1 ns bought 6 ps at the fast corner for 1,247 more delay cells, because the ECO
-already saw most of these paths above 0.1 ns. The hold that each tree ends with is
-the repair's error at the SRAM inputs, which is larger than what the trees differ by.
+20 to 35 ps lower. Raising the ECO's hold margin to 0.1 ns bought 6 ps at the fast
+corner for 1,247 more delay cells, because the ECO already saw most of these paths
+above 0.1 ns. We take the hold that each tree ends with to be set mostly by that error
+at the SRAM inputs, which is as large as the differences between the trees, but we
+did not prove it.
 
 Clock power was taken with OpenROAD's ``report_power`` at the typical corner on
 sign-off's typical SPEF of each layout, with the workload's activity from the full
@@ -319,7 +321,7 @@ full-3 layout 17.1 mW of clock and 86.1 mW in all, against sign-off's 17.09 and
 Before and after
 ----------------
 
-.. list-table:: ``clk_core`` in full-3 and in trial A, routed (latency and skew by ``make clock-report`` on sign-off's parasitics)
+.. list-table:: ``clk_core`` in full-3 and in trial A, routed (latency and skew by the clock report on sign-off's parasitics)
    :header-rows: 1
 
    * - Figure

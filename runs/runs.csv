@@ -27,3 +27,10 @@ antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited o
 account-1,f0fbc74 layout,cell account of the full-3 layout,,,,,,,71420,,cell-account.rst,"58,332 synthesized standard cells to 71,420 routed; 16,431 added by the layout"
 cells-1,2da5d9d,synthesis and detailed placement; router crash in the ECO stage,+1.02 (placement),,,,not run,,58125,,cell-account.rst,"channel unit constants and copies out: 67 registers and 272 cells fewer; design and size pass, bench 17 of 17, early pass; ECO panicked"
 fill-margin,7682565 fill on the 4f9a65f layout,Metal2 fill combed twice more; density deck on the new GDS,,,,,density: no marker at the kit's limits,,,,fill-margin.rst,"worst Metal2 800 um window 25.17% to 28.13%; Metal2 38.96% to 40.37% of the die; other layers unchanged"
+clock-grt,f0fbc74 + tree settings (not kept),global route of 13 tree settings,,,,,,,,,clock-tree.rst,"best at global route: skew bound 0.3 ns, leaf slew 130 ps, leaves of 8, buffers only (2627 buffers, 11 levels, setup +0.82)"
+clock-a,f0fbc74 + tree A (not kept),routed; sign-off slack clocks electrical,+0.57,0.00,+0.06,,,,,,clock-tree.rst,"2627 buffers, 11 levels, clock 13.7 mW; hold below full-3 at both corners"
+clock-a-eco,f0fbc74 + tree A + ECO hold margin 0.1 (not kept),routed; sign-off slack clocks electrical,+0.57,0.00,+0.06,,,,,,clock-tree.rst,"fast hold +0.065 for 1247 more delay cells"
+clock-b,f0fbc74 + tree B (not kept),routed; sign-off slack clocks electrical,+0.56,0.00,+0.06,,,,,,clock-tree.rst,"2360 buffers, 11 levels, clock 15.2 mW; hold below full-3"
+clock-c,f0fbc74 + tree C (not kept),routed; sign-off slack clocks electrical,+0.70,0.00,+0.03,,,,,,clock-tree.rst,"2600 buffers, 12 levels; hold below full-3"
+clock-d,f0fbc74 + tree D (not kept),routed; sign-off slack clocks electrical,+0.88,0.00,+0.06,,,,,,clock-tree.rst,"2538 buffers, 15 levels; hold below full-3"
+clock-e,f0fbc74 + tree E (not kept),routed; sign-off slack clocks electrical,+0.56,0.00,+0.08,,,,,,clock-tree.rst,"2827 buffers, 15 levels, clock 14.1 mW, 1278 hold cells; fast hold +0.076 below full-3's +0.081"

@@ -115,9 +115,10 @@ are also the ones in which the host's coefficient writes reach COEF.
      -
      - 476
    * - timing unit
-     - 16 projected samples, preamble search, branch metrics
+     - 16 projected samples into the history, preamble search, replay of one
+       channel's stored pilot, branch metrics
      - one sample per 8 cycles
-     - 8,224
+     - 8,224 (about 10,300 with the history and replay, estimated)
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
@@ -179,16 +180,20 @@ of its I/Q scatter with a CORDIC and projects each sample onto that axis
 (`Channel unit <channel.rst>`_). The timing unit recovers each tag's own link
 frequency, finds the preamble and forms FM0 or Miller branch metrics
 (`Timing unit <timing.rst>`_). At 1 MS/s a 250 kHz FM0 bit is 4 samples and a 40 kHz
-Miller-8 bit is 200, so correlations accumulate as samples arrive and the preamble
-search works on the stream without reading history back. The loop state of every
-channel lives in PROJ between samples. Replies carry up to 128 data bits. A longer
+Miller-8 bit is 200, so correlations accumulate as samples arrive. Every sample is
+also kept in a 112-sample history of its channel in PROJ, and the unit reads the
+stored pilot back to estimate a tag's link frequency and search it again when the
+live loop sees a pilot begin. The loop state of every channel lives in PROJ beside
+its history between samples. Replies carry up to 128 data bits. A longer
 reply is cut after 128 trellis steps and flagged in its record.
 
 The chip must decode every reply at the worst stated noise, a tag at twice the noise
 RMS in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do
 not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at
-250 kHz in 220 and Miller-2 at 250 kHz in 217, and most of the losses are missed
-preambles and loop slips early in a reply. The 40 kHz cases decode every reply, and
+250 kHz in 220 and Miller-2 at 250 kHz in 217, although the same samples decode every
+reply with the true chip timing. Most of the losses are missed preambles after the loop
+slipped chips in the pilot at an offset of 5%, which the replay of the stored pilot is
+meant to remove. The replay is specified but not yet modelled. The 40 kHz cases decode every reply, and
 no false reply was seen in noise alone. This is open, and the cases are tabulated in
 `Timing unit <timing.rst>`_ (section Verification).
 
@@ -306,29 +311,31 @@ Memories
      - 96 fixed slots, up to 40 for path metrics
    * - PROJ0, PROJ1
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - timing loop state
-     - 32 words a channel, of which words 28 to 30 hold the state and 0 to 27 are free
-     - at most 48 reads and 48 writes, both together
+     - projected sample history and timing loop state
+     - 32 words a channel: 112 samples in words 0 to 27 (4 a word), loop state in
+       words 28 to 30
+     - per macro at most 8 accesses in 8 cycles: 3 state reads, 3 state writes,
+       a one-lane masked history write, a replay read
    * - SURV0, SURV1
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - decisions, then the decoded reply
      - 8 steps of 4 bits a word, 32 words a channel
      - a masked write a step, 16 reads and 5 writes a traceback, 5 reads a record
 
-The requirements list a projected sample history in the two 256x64 macros. The timing
-unit as built keeps none. PROJ holds three loop-state words of each channel (words 28
-to 30 of its 32), because the preamble search works on the stream and nothing read the
-history back. A read-back confirmation of the preamble was tried in the model and
-gained about 2% of replies at the worst stated noise at the cost of false replies, so
-it was not built, and words 0 to 27 stay free for one. This is a departure from the
-requirements and stays open until it is accepted.
+PROJ holds the projected sample history that the requirements list, 112 samples of
+each channel in words 0 to 27 of its 32, written one 16-bit lane at a time with the bit
+mask. The loop state stays in words 28 to 30, because STATE is full and the loop state
+of 16 channels in flops cost about 4,500 cells more. The history and its replay are
+specified in `Timing unit <timing.rst>`_ and not yet built. The unit as built writes
+only the loop state, and until the change lands it is a departure from the
+requirements.
 
 Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x64``, ``sram_256x32``)
 that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-output of
 these macros is about 5.2 ns of the 7.352 ns period, so read data goes straight into a
 flop placed at the macro's pin edge. Contents are not reset. STATE is swept after a
-reset, the filter waits for 256 new samples, the timing unit reads no PROJ word it has
-not written since the reset, and the receive path stays disabled until the host has
+reset, the filter waits for 256 new samples, the timing unit reads no PROJ word or
+history sample it has not written since the reset, and the receive path stays disabled until the host has
 loaded COEF.
 
 The STATE budget per frame is as follows. The channel unit uses 6 of every 8 cycles

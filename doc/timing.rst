@@ -14,11 +14,18 @@ half-bit is one chip. A Miller-M half-bit is M chips with the subcarrier taken o
 the sign (-1)^k of chip k.
 
 One unit serves all 16 channels. Samples arrive at most one per 8 cycles. Each is registered on
-arrival and then runs through a fixed sequence of 13 cycles. A channel's loop state lives in
-three words of its PROJ between samples, and only its mode and the configuration of its current
-reply are kept in flops. The reference model is ``model/timing.py``. It holds the same
-arithmetic bit for bit, and the testbench compares the two word for word.
+arrival, written into its channel's history in PROJ and run through the chip loop, whose state
+lives in three words of the channel's PROJ between samples. When the live search sees a pilot
+begin, a replay engine takes that channel, estimates its link frequency over the stored samples
+and runs the search again over them from the oldest, so that the half-bit alignment and the
+pilot count are built with the right frequency from the start. Only the mode, the configuration
+of the current reply and the history pointers of a channel are kept in flops. The reference
+model is ``model/timing.py``. It holds the same arithmetic bit for bit, and the testbench
+compares the two word for word.
 
+The history, the replay and the wider offset limit are new in this revision of the
+specification. The model and the RTL do not have them yet, and the figures under Verification
+are of the unit without them unless a table says otherwise.
 
 Operation
 ---------
@@ -51,7 +58,7 @@ The phase moves by the error shifted right by 2 while searching and by 3 while t
 half-bits look like pilot or a reply is under way. The frequency offset integrates the error
 shifted right by ``5 + 8 - L`` while the pilot shows and by ``6 + 8 - L`` in a reply, where
 ``L`` is the position of the leading one of ``blf``. That makes the frequency gain nearly the
-same for every link frequency. The offset is held within ``blf << 6`` (6.25%), and while the
+same for every link frequency. The offset is held within ``blf << 7`` (12.5%), and while the
 search sees nothing it leaks back to zero by 1/8 at every chip.
 
 ``E`` is an average of ``|chip|`` that rises by 1/4 and falls by 1/8 of the difference at every
@@ -107,6 +114,41 @@ and the score threshold leaves room for no more than one strong error. The confi
 (encoding, link frequency, length) is taken from the registers whenever the search sees no
 pilot, so a reply keeps the configuration that held when its pilot began.
 
+Acquisition over the stored pilot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The live loop pulls in a frequency offset only once the half-bits look like pilot, and in Miller
+that needs the half-bit alignment first. At an offset of 5% the search's phase gain leaves the
+loop about a fifth of a chip behind, so noise makes it slip a chip every 10 to 20 chips. Every
+slip breaks the alignment and the pilot count, and the pilot is over before the frequency loop
+has run. Most replies lost at 250 kHz are lost this way (see Verification). Letting the
+frequency loop run during the whole search makes it worse, because the offset then wanders in
+noise. So the frequency is estimated over the stored samples once a pilot has started, and the
+search is run again over them with that estimate.
+
+A channel in search asks for a replay when its pilot count rises to ``REPLAY_PILOT`` from zero
+and its history holds at least ``REPLAY_DEPTH`` samples written since the channel left idle. The
+unit has one replay engine. A request while the engine is busy is dropped, and the channel asks
+again the next time its pilot count rises to ``REPLAY_PILOT`` from zero. The engine then works in
+two passes over the channel's history, oldest sample first:
+
+1. Estimate. The chip loop starts from zero state at the oldest stored sample and runs with the
+   search's phase gain and its frequency loop on at every transition, with no leak, up to the
+   newest sample.
+2. Replay. The chip loop starts again from zero state at the oldest stored sample, with the
+   offset that pass 1 ended on, and runs the live search exactly (half-bit alignment, pilot
+   count, pattern) over the stored samples and then over those that arrived meanwhile.
+
+When pass 2 reaches the newest written sample, the engine hands its state to the live path,
+which continues from it. While a channel is in replay, its arriving samples are written into the
+history as usual but its loop state words are neither read nor written. If pass 2 finds the
+preamble before it has caught up, the engine drops the replay and the live search keeps the
+channel, with the offset of pass 1 written into its state. The replay therefore never emits a
+metric word, and the metric rate of a channel stays one word per bit as it arrives.
+
+The thresholds ``REPLAY_PILOT`` and ``REPLAY_DEPTH`` and the gain of pass 1 are set in the model
+from the decode rate and the false replies in noise. They are not measured yet.
+
 Data bits and metric words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -146,12 +188,13 @@ Cycle    Work
 =======  ========================================================================
 0        sample and channel number registered at the input
 1        sample captured, mode of the channel read, configuration registered
-2 to 4   state words read from PROJ (skipped for an idle channel)
+2 to 4   state words read from PROJ (skipped for an idle channel or one in replay)
+5        sample written into its history lane
 6        state assembled from the read words, configuration chosen
 7 to 13  chip halves, phase, chip sums, error, ratio, half-bit, metric
 13       metric word out (``metric_valid`` in cycle 14)
 14       mode and configuration written, state to the write buffer
-15 on    three state writes in free cycles
+15 on    three state writes in the free cycles of the next slot
 =======  ========================================================================
 
 The channel unit and the configuration registers are placed far from the timing unit, so
@@ -160,52 +203,114 @@ nothing in front, and in cycle 1 the channel's encoding, link frequency and leng
 from the registers into the unit's own flops. The choice in cycle 6 between that copy and the
 configuration of the reply under way is then made among local flops.
 
-All accesses go through one port shared by the two macros. State reads take fixed cycles, and
-the state writes fill the free cycles after them. With samples at least 8 cycles apart a frame
-needs at most 48 reads and 48 writes, and the write buffer is always empty before the next
-sample needs it (an assertion checks both spacing and buffer). Read data lands in flops on
-clocks gated by the read of the cycle before, with no logic in front.
+Replay samples enter the same pipeline 4 cycles after each live sample, so the datapath of
+cycles 7 to 13 takes a sample every 4 cycles and must hold no resource for longer than 4
+cycles. Consecutive replay samples are 8 cycles apart, which is the recurrence the live loop
+has now. The replay engine keeps its channel's loop state in its own flops between samples.
+
+History layout
+~~~~~~~~~~~~~~
 
 Channel ``c`` owns words ``(c >> 1) * 32`` to ``+31`` of ``PROJ[c mod 2]``:
 
 =========  ============================================================================
 Words      Content
 =========  ============================================================================
-0 to 27    unused
+0 to 27    history, 112 samples, 4 samples a word
 28 to 30   loop state (192 bits: phase, offset, chip halves and their sample counts,
            decisions, amplitude, half-bit sum or FM0 weak flags, Miller alignment, and the
            search window or the first half-bit, bit count and polarity of the reply)
 31         unused
 =========  ============================================================================
 
-PROJ holds only the loop state. Every write is a whole word, so the bit mask is tied high.
-State words are read only when the channel's mode is not idle, and the mode leaves idle only
-through a write-back, so no word is read before it has been written since the last clear.
+Sample ``n`` of a channel, counted from the channel's write pointer, goes into word
+``(n >> 2) mod 28``, lane ``n mod 4``, which is bits ``16 * lane + 15`` to ``16 * lane``. Every
+history write is a single lane with the bit mask set on those 16 bits only, so the other three
+samples of the word are kept without a read. The write pointer (0 to 111) and a fill count of the
+samples written since the channel left idle (saturating at 112) are kept per channel in flops
+beside the mode and configuration. The state words stay in PROJ because STATE is full (the
+channel unit and the decoder use all of it) and the loop state of all 16 channels in flops
+was 12,700 cells for the unit.
 
-The memory was planned to keep the last 128 samples of each channel for a preamble search that
-reads them back. We keep no history, because the search works on the stream as the samples
-arrive and nothing reads the samples back. Writing them cost 16 writes a frame and a wide
-multiplexer on the write data. Words 0 to 27 stay free for a search that does read back.
+The history wraps after 112 samples. A write always replaces the oldest sample, and the replay
+engine reads a word only while its oldest unread sample is still stored: pass 2 reads ahead of
+the writes at 16 samples a frame against one, so it is never overtaken, and pass 1 reads the 28
+words in order starting with the word after the write pointer. The word with the newest samples
+is read last. Its lanes that have not been written since the channel left idle are ignored by
+the fill count, so a replay never uses a sample written before the last ``clear``.
 
-A read-back was tried in the model before the history was dropped. When the pattern matched
-with too low a pilot count, or missed it by one point (FM0) or one half-bit (Miller), the
-newest 128 samples were correlated with the pilot tail and preamble at the loop's rate and
-phase, and the reply was started when the correlation reached a set share of the one expected
-from ``E``. The trial read the samples at once, with none of the latency that the PROJ port
-would add, and it was not kept. Over the 240 replies a case of ``rates.py`` at 0.34, with the
-same seeds and shares of 0.85 down to 0.6:
+PROJ port budget
+~~~~~~~~~~~~~~~~
 
-=================  ==========  ==========================  =============================
-Case               Now         With the read-back          False replies in 2 s of noise
-=================  ==========  ==========================  =============================
-FM0 250 kHz        220         222 to 225                  1 to 5
-Miller-2 250 kHz   217         219 to 221                  0
-Miller-4 250 kHz   236         236                         0
-=================  ==========  ==========================  =============================
+Each macro has its own single port. Samples arrive at most one per 8 cycles, and in the worst
+case every sample of a stretch falls on one macro, so the budget is counted in one 8-cycle slot
+of one macro:
 
-About half of the Miller-2 replies that it started decoded wrong, because the loop had slipped
-a chip in the pilot before the preamble. The gain is about 2% at most and costs false replies
-in FM0, so the read-back was not built.
+==========================  =====  ==================================================
+Access                      Count  Cycle in the slot
+==========================  =====  ==================================================
+state reads                 3      2 to 4
+history write (one lane)    1      5
+state writes                3      0, 1 and 6 of the next slot, from the write buffer
+replay history read         1      7, in every fourth slot of the replay
+==========================  =====  ==================================================
+
+That is at most 8 accesses in 8 cycles, so the port is full in the worst slot and nothing else
+may be added to it. A slot of the channel in replay has only the history write. The replay reads
+one word for 4 samples, so its 112 samples take 28 reads spread over 112 slots. The hand-back
+writes the engine's state in place of the live write-back of that channel's next sample. Read
+data lands in flops on clocks gated by the read of the cycle before, with no logic in front, and
+every PROJ output is driven from flops as now. An assertion checks the sample spacing, the
+write buffer and that no cycle carries two accesses to one macro.
+
+Datapath reset, BIST and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clear`` puts every channel in idle, drops any sample under way, stops the replay engine and
+clears every fill count. No PROJ access is made while ``clear`` is asserted. A channel that
+leaves idle starts with a fill count of zero, so after a ``clear`` its history is empty even
+though the words still hold older samples, and the first sample of an idle channel starts from
+zero state instead of reading PROJ. Memory BIST holds the receive path in the same datapath
+reset, so the unit makes no access while BIST owns the port, and BIST may leave any pattern in
+PROJ.
+
+A reply that starts within 112 samples after a datapath reset finds a history shorter than
+``REPLAY_DEPTH``. Its channel then asks for no replay and is searched by the live loop alone, as
+the unit without history does. The replay only ever reads samples written since the channel
+left idle.
+
+A channel whose ``channel_enable`` bit goes low, or whose configuration changes, while one of its
+samples is in flight completes that sample with the mode and configuration registered in cycle
+1, and the write-back in cycle 14 then leaves the channel in idle (enable low) or keeps the
+reply's own configuration (configuration change in a reply). A channel in replay whose enable
+goes low has its replay dropped at once and its fill count cleared.
+
+Link-frequency capture range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop holds the frequency offset within ``blf << 7``, which is 12.5% of the nominal link
+frequency. The tag's link-frequency tolerance is given in Table 6.9 (Tag-to-Interrogator link
+frequencies), section 6.3.1.3.3, of *EPC Radio-Frequency Identity Protocols Generation-2 UHF
+RFID Protocol for Communications at 860 MHz to 960 MHz* (also ISO/IEC 18000-63). Over the link
+frequencies the chip supports (40 to 250 kHz) the widest tolerance in that table is 10% (250 kHz
+with a divide ratio of 64/3 or 8), and at 40 kHz it is 4%, so the range covers the tolerance at
+every supported link frequency. The tolerances of 12% to 22% in the table belong to link
+frequencies above 250 kHz, which the chip does not support. The figures above were taken from the
+table as we know it and must be checked against the standard before the model changes.
+
+The unit as built holds the offset within ``blf << 6`` (6.25%) and does not cover the tolerance
+from about 107 kHz up, where it is 7% to 10%. Its tests run at offsets of -5%, 0 and +5% only.
+The offset field of 15 bits holds ``125 << 7`` = 16,000, so the wider limit needs no wider field.
+
+Size
+~~~~
+
+The change is estimated at about 2,100 cells on top of the 8,224 of the unit: about 1,100 for
+the replay engine's state and sample registers, about 700 for the 16 write pointers and fill
+counts and the lane mask, and about 300 for the replay control and the request path. That is
+below the specification's size ceiling of 64,000 cells for the chip with room to spare, but just
+above the 2,000 we aim for. The figure is an estimate and has not been synthesized.
+
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -213,9 +318,9 @@ Number formats
 ======================  ==============  ==================================================
 Quantity                Format          Note
 ======================  ==============  ==================================================
-Projected sample        16-bit signed   from the channel unit
+Projected sample        16-bit signed   from the channel unit, 4 a history word
 Chip phase              20-bit signed   256000 per chip
-Frequency offset        15-bit signed   limit ``blf << 6``
+Frequency offset        15-bit signed   limit ``blf << 7``
 Chip halves             20-bit signed   up to 11 samples
 Chip amplitude ``E``    20-bit          average of ``|chip|``
 Error ratio             10-bit signed   8 fraction bits
@@ -334,3 +439,44 @@ In the placement of the whole chip before the input stage and the configuration 
 added, the unit's failing paths all started at the channel unit's output flops or went through
 the configuration registers (up to 1.59 ns short). Those paths now end in a flop with no logic
 in front. The chip has not been placed again with this version.
+
+Where replies are lost at 250 kHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history and replay were chosen from a breakdown of the replies that the model of the unit
+as built loses at 0.34. A reply counts as missed with a pilot slip when the loop's chip ends
+during the pilot and preamble do not step by exactly one chip of the true timing. A wrong reply
+counts as a data slip when they do not step by one in the data, and as timing error when there
+is no slip and the same samples decode correctly with the true chip boundaries. Two sets of 240
+replies a case were run, the cases of ``rates.py`` and a second set drawn the same way from
+indices 1000 to 1239, which was not used to choose the design.
+
+=====================  ================  ================  ================
+Outcome                FM0 250 kHz       Miller-2 250 kHz  Miller-4 250 kHz
+=====================  ================  ================  ================
+decoded                220 / 227         217 / 214         236 / 223
+missed, pilot slip     3 / 2             17 / 20           4 / 12
+missed, no slip        4 / 6             2 / 1             0 / 2
+wrong, data slip       2 / 3             1 / 1             0 / 2
+wrong, timing error    11 / 2            3 / 2             0 / 1
+wrong, start off       0 / 0             0 / 2             0 / 0
+wrong, noise alone     0 / 0             0 / 0             0 / 0
+perfect timing         240 / 240         240 / 240         240 / 240
+=====================  ================  ================  ================
+
+Each cell gives the ``rates.py`` set first and the second set after the slash. With the true
+chip boundaries every reply decodes, and it still does with a random error of 10% of a chip
+added to every boundary, so at the stated worst noise the decode rate is limited by the timing
+alone. The Miller pilot slips fall almost all at offsets of -5% and +5%, where the loop slips
+again and again through the whole pilot.
+
+A delayed decision was tried on the model's own chip ends: each chip taken from the samples
+between boundaries smoothed over the 8 chips on either side (a line fit, an average of the live
+boundary and one extrapolated back, or the back extrapolation alone). On the ``rates.py`` set it
+raised FM0 from 220 to 226 to 228 and Miller-2 from 217 to 218 to 220. On the second set it
+gained nothing (227, 214 and 223 to 224), because it cannot help a reply whose preamble is
+never found. Running the frequency loop through the whole search, without the history, gave
+210, 210 and 234 on the ``rates.py`` set. The replay itself has not been run yet. A perfect
+frequency and phase seeded early in the pilot gave 228 (FM0) and 235 (Miller-2) in the earlier
+trials, so the replay alone is not expected to reach every reply, and the remaining FM0 losses
+are timing errors in the data.

@@ -265,3 +265,97 @@ with the case that was checked for it, and the plan was updated to match.
      - sign-off's crossing check, which failed the reset scheme in sign-off run
        full-1 and passes in full-3 (commit 4f9a65f); the reset_core run, which raises
        ``test_mode`` during a reset and fails on a bypass that releases the reset
+
+
+Review of the timing unit's history and replay
+----------------------------------------------
+
+The specification of the timing unit's sample history and replay engine went through the same
+kind of review before its model and RTL were written. The figures assume all 16 channels
+deliver samples. The fixes are in `Timing unit <timing.rst>`_.
+
+.. list-table:: Review of the history and replay
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Hand-back on channel 4, FM0 at 250 kHz. Sample N came after pass 2 had reached N-1,
+       read state words about 15 samples stale, and had its write-back replaced by the
+       engine's state after N-1, so N never entered the loop and the phase ended half a chip
+       short. A hand-back between cycles 1 and 14 of a sample skipped that sample as well.
+     - serious
+     - The hand-back sample takes the engine's state in cycle 6 in place of the state read
+       from PROJ and then runs and writes back as usual. The live loop is never frozen, so
+       the state it replaces is always the one after the previous sample.
+     - the exactly-once assertion in every unit run, and the replay_handback run
+   * - H2
+     - A replay dropped at FM0 250 kHz because pass 2 found the preamble first. The live
+       loop had been frozen for 14.5 samples, resumed 0.25 chip off with 7 half-bits missing,
+       and lost a reply it would have found alone.
+     - serious
+     - The live loop keeps its own slots and accesses through a replay. A dropped replay
+       leaves the live state as it is.
+     - the replay_drop run
+   * - H3
+     - Miller-8 at 40 kHz. The history holds 1.12 half-bits, so a pass 2 restarted from zero
+       can count at most 13 - ``REPLAY_PILOT`` pilot half-bits against 14 needed, and every
+       reply with a replay was lost. Miller-4 at 40 kHz and Miller-2 failed the same way.
+     - serious
+     - A replay is asked for only when a half-bit is at most 4 samples (FM0 from 126 kHz,
+       Miller-2 at 250 kHz), and its state is taken only when its pilot count beats the live
+       one. Seeding the timing alone was measured and lost replies.
+     - the replay_slow run, and the 40 kHz and Miller-4 rows of the decode rates
+   * - H4
+     - 16 simultaneous replies at 250 kHz. One engine whose requests were dropped while busy
+       served at most 2 of 16 FM0 and 7 of 16 Miller-2 replies, and a channel that tracked
+       well never asked again.
+     - serious
+     - Requests set a pending mask served round robin. One replay takes 17 samples of its
+       channel, so 1 FM0 and 5 Miller-2 replies of 16 get theirs in time. The others are
+       searched by the live loop alone, which decodes as the unit without history did.
+     - the replay_16 unit run and the chip replay_16 run
+   * - H5
+     - 4 samples a frame. Pass 2 ran one engine sample per live arrival and took 65 us, past
+       the FM0 window. With one sample a frame it never caught up and held the engine until
+       a ``clear``.
+     - serious
+     - The engine issues a sample every 8 cycles on its own count and reads words in free
+       PROJ cycles. The hand-back is the 17th sample of the channel after the start, derived
+       from the engine's worst case, and an engine that is not level with it by then is
+       dropped (time-out).
+     - the replay_sparse run and the time-out assertion in every unit run
+   * - H6
+     - Utilization. 2,100 more cells at 22.2 um2 gave 53.9% against 52%, and the plan did
+       not re-size.
+     - serious
+     - The die outline is fixed, so it is not grown. The unit's synthesized size and the
+       utilization it gives are reported in the specification, inside the 5 points that
+       the floorplan check allows.
+     - the floorplan check of the next placement
+   * - H7
+     - ``REPLAY_DEPTH`` of 64 with the write pointer at 50 at a ``clear`` and 70 samples
+       since. Pass 1 read positions 12 to 49, written before the ``clear``.
+     - minor
+     - Both passes start at the write pointer minus ``REPLAY_DEPTH`` (96), and a request
+       needs a fill count of at least that.
+     - the access check in every unit run, and the replay_fill and replay_reset runs
+   * - H8
+     - The size ceiling of 64,000 cells was cited from nowhere.
+     - minor
+     - The figure is the specification's limit of 64,000 cells, and sign-off's size check
+       allows 1.5 times that.
+     - sign-off's size check
+
+The suspicions that could not be shown as faults were handled as follows. The third state
+write of a sample is taken from the write buffer before the next sample loads it, which the
+unit's assertion checks. Every PROJ output is gated off while ``clear`` is high, and ``clear``
+empties the write buffer. The capture range was measured at -10% and +10% and is not met at
+250 kHz, which stays open. Requests raised in noise do take the engine, and the rate is
+stated. The engine takes its channel's configuration from the registers when it starts, and
+the cycle 6 choice among the live state, the engine's state and a fresh start is in the
+synthesized count.

@@ -115,10 +115,10 @@ are also the ones in which the host's coefficient writes reach COEF.
      -
      - 476
    * - timing unit
-     - 16 projected samples into the history, preamble search, replay of one
-       channel's stored pilot, branch metrics
+     - 16 projected samples into the history, preamble search, a replay engine
+       with its own chip loop, branch metrics
      - one sample per 8 cycles
-     - 8,224 (about 10,300 with the history and replay, estimated)
+     - 8,224 (about 13,700 with the history and replay, estimated)
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
@@ -190,12 +190,13 @@ reply is cut after 128 trellis steps and flagged in its record.
 The chip must decode every reply at the worst stated noise, a tag at twice the noise
 RMS in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do
 not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at
-250 kHz in 220 and Miller-2 at 250 kHz in 217, although the same samples decode every
-reply with the true chip timing. Most of the losses are missed preambles after the loop
-slipped chips in the pilot at an offset of 5%, which the replay of the stored pilot is
-meant to remove. The replay is specified but not yet modelled. The 40 kHz cases decode every reply, and
-no false reply was seen in noise alone. This is open, and the cases are tabulated in
-`Timing unit <timing.rst>`_ (section Verification).
+250 kHz in 220 and Miller-2 at 250 kHz in 217 without the replay, although the same
+samples decode every reply with the true chip timing. Most of those losses were missed
+preambles after the loop slipped chips in the pilot at an offset of 5%. With the replay of
+the stored pilot the model decodes 222 and 227 of the same replies and 228 and 230 of a set
+held out from the design. The 40 kHz cases decode every reply, and no false reply was seen in
+noise alone. The unit does not capture a link-frequency offset of 10% at 250 kHz. Both are
+open, and the cases are tabulated in `Timing unit <timing.rst>`_ (section Verification).
 
 
 Decoder scheduling
@@ -314,8 +315,8 @@ Memories
      - projected sample history and timing loop state
      - 32 words a channel: 112 samples in words 0 to 27 (4 a word), loop state in
        words 28 to 30
-     - per macro at most 8 accesses in 8 cycles: 3 state reads, 3 state writes,
-       a one-lane masked history write, a replay read
+     - at most 8 accesses in 8 cycles on the port the two macros share: 3 state
+       reads, a one-lane masked history write, 3 state writes, a replay read
    * - SURV0, SURV1
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - decisions, then the decoded reply

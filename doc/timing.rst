@@ -16,16 +16,13 @@ the sign (-1)^k of chip k.
 One unit serves all 16 channels. Samples arrive at most one per 8 cycles. Each is registered on
 arrival, written into its channel's history in PROJ and run through the chip loop, whose state
 lives in three words of the channel's PROJ between samples. When the live search sees a pilot
-begin, a replay engine takes that channel, estimates its link frequency over the stored samples
-and runs the search again over them from the oldest, so that the half-bit alignment and the
-pilot count are built with the right frequency from the start. Only the mode, the configuration
-of the current reply and the history pointers of a channel are kept in flops. The reference
-model is ``model/timing.py``. It holds the same arithmetic bit for bit, and the testbench
-compares the two word for word.
-
-The history, the replay and the wider offset limit are new in this revision of the
-specification. The model and the RTL do not have them yet, and the figures under Verification
-are of the unit without them unless a table says otherwise.
+begin, a replay engine with its own copy of the chip loop estimates the channel's link frequency
+over the stored samples and runs the search again over them, so that the half-bit alignment and
+the pilot count are built with the right frequency from the start. The live loop keeps running
+meanwhile, and a later sample of the channel takes the engine's state only if it is better.
+Only the mode, the configuration of the current reply and the history pointers of a channel are
+kept in flops. The reference model is ``model/timing.py``. It holds the same arithmetic bit for
+bit, and the testbench compares the two word for word.
 
 Operation
 ---------
@@ -59,7 +56,8 @@ half-bits look like pilot or a reply is under way. The frequency offset integrat
 shifted right by ``5 + 8 - L`` while the pilot shows and by ``6 + 8 - L`` in a reply, where
 ``L`` is the position of the leading one of ``blf``. That makes the frequency gain nearly the
 same for every link frequency. The offset is held within ``blf << 7`` (12.5%), and while the
-search sees nothing it leaks back to zero by 1/8 at every chip.
+search sees nothing it leaks back to zero by 1/8 at every chip. The replay engine's passes do
+not leak.
 
 ``E`` is an average of ``|chip|`` that rises by 1/4 and falls by 1/8 of the difference at every
 chip. It is frozen during a reply, so the metric scale stays the same for every bit.
@@ -126,28 +124,83 @@ frequency loop run during the whole search makes it worse, because the offset th
 noise. So the frequency is estimated over the stored samples once a pilot has started, and the
 search is run again over them with that estimate.
 
-A channel in search asks for a replay when its pilot count rises to ``REPLAY_PILOT`` from zero
-and its history holds at least ``REPLAY_DEPTH`` samples written since the channel left idle. The
-unit has one replay engine. A request while the engine is busy is dropped, and the channel asks
-again the next time its pilot count rises to ``REPLAY_PILOT`` from zero. The engine then works in
-two passes over the channel's history, oldest sample first:
+The engine serves one channel at a time. Its passes start at sample ``W - REPLAY_DEPTH``,
+where ``W`` is the number of the channel's samples written when the engine takes it:
 
-1. Estimate. The chip loop starts from zero state at the oldest stored sample and runs with the
-   search's phase gain and its frequency loop on at every transition, with no leak, up to the
-   newest sample.
-2. Replay. The chip loop starts again from zero state at the oldest stored sample, with the
-   offset that pass 1 ended on, and runs the live search exactly (half-bit alignment, pilot
-   count, pattern) over the stored samples and then over those that arrived meanwhile.
+1. Estimate. The chip loop starts from zero state and runs over the ``REPLAY_DEPTH`` samples up
+   to ``W - 1`` with the search's phase gain (shift 2), its frequency loop on at every
+   transition with the shift ``ESTIMATE_SHIFT + 8 - L``, no leak and no preamble detection.
+2. Search. The chip loop starts again from zero state with the offset that pass 1 ended on and
+   runs the live search without the leak, from the same oldest sample up to sample
+   ``W + REPLAY_LAG - 2``, reading the samples that arrive meanwhile as they are written.
 
-When pass 2 reaches the newest written sample, the engine hands its state to the live path,
-which continues from it. While a channel is in replay, its arriving samples are written into the
-history as usual but its loop state words are neither read nor written. If pass 2 finds the
-preamble before it has caught up, the engine drops the replay and the live search keeps the
-channel, with the offset of pass 1 written into its state. The replay therefore never emits a
-metric word, and the metric rate of a channel stays one word per bit as it arrives.
+Sample ``W + REPLAY_LAG - 1`` of the channel is the hand-back sample. In cycle 6 it takes the
+engine's whole loop state in place of the state read from PROJ when the engine's pilot count is
+higher than the live one, and keeps its own otherwise. It then runs through the loop and writes
+back as every sample does. So every sample enters the live loop exactly once, and it always
+starts from the state after the channel's previous sample, whichever loop produced it. An
+assertion checks that the engine has taken exactly the samples before the hand-back sample.
 
-The thresholds ``REPLAY_PILOT`` and ``REPLAY_DEPTH`` and the gain of pass 1 are set in the model
-from the decode rate and the false replies in noise. They are not measured yet.
+The hand-back comes at a fixed count of the channel's samples and not as soon as pass 2 catches
+up, so that the outcome depends on the order of the samples alone and not on the cycles they
+arrive in. The model then needs no cycle timing. The lag has to cover the engine's worst case,
+which the following budget derives.
+
+==================  ===========  =====================================================
+Parameter           Value        Set by
+==================  ===========  =====================================================
+``REPLAY_PILOT``    4            decode rate and requests in noise (Verification)
+``REPLAY_DEPTH``    96           decode rate, and at most 104 so that no stored sample
+                                 is overwritten before pass 2 reads it
+``ESTIMATE_SHIFT``  6            decode rate
+``REPLAY_LAG``      17           the engine's worst case below
+==================  ===========  =====================================================
+
+Requests
+~~~~~~~~
+
+A channel asks for a replay at the write-back of a sample that raises its pilot count from below
+``REPLAY_PILOT`` to ``REPLAY_PILOT`` or more, if it is still searching, its fill count is at least
+``REPLAY_DEPTH`` and its half-bit is at most 4 samples (``4 * blf >= 250 << encoding``, which
+admits FM0 from 126 kHz and Miller-2 at 250 kHz). The pass 2 pilot count needs about 18
+half-bits before it starts, and a longer half-bit leaves too few of the stored samples to count
+on. Miller-4 at 250 kHz and every case at 40 kHz are searched by the live loop alone, as before.
+
+A request sets the channel's bit in a pending mask of 16 bits. In cycle 7 of every live sample,
+when the engine is free and the mask is not empty, the engine takes the next pending channel
+after the one it served last, clears its bit and latches its write count and its configuration
+from the registers. A sample in cycle 7 is already in the history, so it counts in ``W`` when it
+belongs to the channel taken. A pending bit is also cleared when the live loop finds the preamble
+or the channel goes idle, and a channel being served asks for nothing.
+
+The replay is dropped and the live state kept when pass 2 finds the preamble, when the live
+loop finds it first (the engine is then free after that write-back), when the channel goes idle,
+on ``clear``, and as a time-out when the engine has not taken every sample before the hand-back
+sample by its cycle 6. The live loop runs through a replay as it always does, so a dropped
+replay costs nothing but the engine's time.
+
+Engine timing
+~~~~~~~~~~~~~
+
+The engine issues a sample to its loop every 8 cycles on its own count, with no link to the live
+arrivals, and reads the history in PROJ cycles that the live path leaves free, one word for 4
+samples. It takes the samples of pass 2 that have not yet arrived as soon as they are written,
+from a new read of their word. Over ``D`` = ``REPLAY_DEPTH`` samples the two passes need
+``2 * 8 * D`` cycles plus about 3 cycles a word to wait for a free port cycle, 9 cycles a sample
+in all. A channel's samples come one a frame, and with the spare cycles of a frame spent at random
+the sample ``k`` frames after the start can come as early as ``136 * k - 128`` cycles after it.
+Pass 2 is level with the arrivals when ``18 * D + 9 * k <= 136 * k - 128``, which for
+``D = 96`` is sample ``W + 15``, so the lag of 17 leaves one sample spare. In the usual spacing
+of 136 cycles the engine is level at about ``W + 13``.
+
+A replay holds the engine for ``REPLAY_LAG`` samples of its channel, 17 frames. With 16 channels
+replying at once at 250 kHz the requests come at about the same sample, and the window from a
+request to the end of the preamble is about 30 samples in FM0 and 88 in Miller-2. So one FM0
+reply or five Miller-2 replies get their replay before their preamble ends, in the order of the
+pending mask, and the others are searched by the live loop alone. Requests raised in noise take
+the engine too (at ``REPLAY_PILOT`` = 4 about one per 430 samples of FM0 noise and one per 110 of
+Miller-2 noise), so in a busy portal a reply may find the engine taken. We accept that, because
+the live loop alone decodes as well as the unit without history.
 
 Data bits and metric words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,9 +241,10 @@ Cycle    Work
 =======  ========================================================================
 0        sample and channel number registered at the input
 1        sample captured, mode of the channel read, configuration registered
-2 to 4   state words read from PROJ (skipped for an idle channel or one in replay)
-5        sample written into its history lane
-6        state assembled from the read words, configuration chosen
+2 to 4   state words read from PROJ (skipped for an idle channel)
+5        sample written into its history lane, after the reads
+6        state assembled from the read words or taken from the engine, configuration chosen
+7        engine may take the next pending channel
 7 to 13  chip halves, phase, chip sums, error, ratio, half-bit, metric
 13       metric word out (``metric_valid`` in cycle 14)
 14       mode and configuration written, state to the write buffer
@@ -203,10 +257,10 @@ nothing in front, and in cycle 1 the channel's encoding, link frequency and leng
 from the registers into the unit's own flops. The choice in cycle 6 between that copy and the
 configuration of the reply under way is then made among local flops.
 
-Replay samples enter the same pipeline 4 cycles after each live sample, so the datapath of
-cycles 7 to 13 takes a sample every 4 cycles and must hold no resource for longer than 4
-cycles. Consecutive replay samples are 8 cycles apart, which is the recurrence the live loop
-has now. The replay engine keeps its channel's loop state in its own flops between samples.
+The chip loop of cycles 6 to 14 is one module (``timing_loop``), placed twice: once for the live
+samples and once in the replay engine. The engine's copy keeps its channel's state in its own
+working registers between samples and issues the next sample in the cycle its last one writes
+back, so consecutive engine samples are 8 cycles apart. Its metric output is left open.
 
 History layout
 ~~~~~~~~~~~~~~
@@ -232,58 +286,55 @@ beside the mode and configuration. The state words stay in PROJ because STATE is
 channel unit and the decoder use all of it) and the loop state of all 16 channels in flops
 was 12,700 cells for the unit.
 
-The history wraps after 112 samples. A write always replaces the oldest sample, and the replay
-engine reads a word only while its oldest unread sample is still stored: pass 2 reads ahead of
-the writes at 16 samples a frame against one, so it is never overtaken, and pass 1 reads the 28
-words in order starting with the word after the write pointer. The word with the newest samples
-is read last. Its lanes that have not been written since the channel left idle are ignored by
-the fill count, so a replay never uses a sample written before the last ``clear``.
+The history wraps after 112 samples, and a write always replaces the oldest sample. Both passes
+start at the write pointer minus ``REPLAY_DEPTH``, which is never more than the fill count, so a
+replay never reads a sample written before the channel last left idle. Pass 1 takes at most
+``9 * 96`` = 864 cycles, in which at most 7 new samples of the channel arrive, and a sample that
+pass 2 still needs is overwritten only by the 16th one. After that pass 2 reads at 17 samples a
+frame against one written, so it is never overtaken. In the last word a replay reads, the lanes
+at and after the write pointer are not used.
 
 PROJ port budget
 ~~~~~~~~~~~~~~~~
 
-Each macro has its own single port. Samples arrive at most one per 8 cycles, and in the worst
-case every sample of a stretch falls on one macro, so the budget is counted in one 8-cycle slot
-of one macro:
+All accesses go through one port shared by the two macros, one access a cycle, and each comes
+from a flop. Samples arrive at most one per 8 cycles, so the budget is counted in one 8-cycle
+slot:
 
 ==========================  =====  ==================================================
-Access                      Count  Cycle in the slot
+Access                      Count  When
 ==========================  =====  ==================================================
-state reads                 3      2 to 4
-history write (one lane)    1      5
-state writes                3      0, 1 and 6 of the next slot, from the write buffer
-replay history read         1      7, in every fourth slot of the replay
+state reads                 3      from the cycle after capture (none while idle)
+history write (one lane)    1      right after the reads
+state writes                3      from the write buffer, in the next free cycles
+replay history read         1      in any cycle left free, lowest priority
 ==========================  =====  ==================================================
 
-That is at most 8 accesses in 8 cycles, so the port is full in the worst slot and nothing else
-may be added to it. A slot of the channel in replay has only the history write. The replay reads
-one word for 4 samples, so its 112 samples take 28 reads spread over 112 slots. The hand-back
-writes the engine's state in place of the live write-back of that channel's next sample. Read
-data lands in flops on clocks gated by the read of the cycle before, with no logic in front, and
-every PROJ output is driven from flops as now. An assertion checks the sample spacing, the
-write buffer and that no cycle carries two accesses to one macro.
+The live path needs at most 7 of the 8 cycles, so the engine finds at least one free cycle a
+slot, against one read for 4 samples. An assertion checks the sample spacing and that the write
+buffer is empty when the next sample loads it, and the testbench checks that no cycle carries two
+accesses.
 
 Datapath reset, BIST and mode changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clear`` puts every channel in idle, drops any sample under way, stops the replay engine and
-clears every fill count. No PROJ access is made while ``clear`` is asserted. A channel that
+clears every fill count and the pending mask. No PROJ access is made while ``clear`` is asserted. A channel that
 leaves idle starts with a fill count of zero, so after a ``clear`` its history is empty even
 though the words still hold older samples, and the first sample of an idle channel starts from
 zero state instead of reading PROJ. Memory BIST holds the receive path in the same datapath
 reset, so the unit makes no access while BIST owns the port, and BIST may leave any pattern in
 PROJ.
 
-A reply that starts within 112 samples after a datapath reset finds a history shorter than
-``REPLAY_DEPTH``. Its channel then asks for no replay and is searched by the live loop alone, as
-the unit without history does. The replay only ever reads samples written since the channel
-left idle.
+A reply whose pilot count reaches ``REPLAY_PILOT`` within 96 samples after the channel left idle
+finds a fill count below ``REPLAY_DEPTH``. Its channel asks for no replay and is searched by the
+live loop alone.
 
 A channel whose ``channel_enable`` bit goes low, or whose configuration changes, while one of its
 samples is in flight completes that sample with the mode and configuration registered in cycle
 1, and the write-back in cycle 14 then leaves the channel in idle (enable low) or keeps the
-reply's own configuration (configuration change in a reply). A channel in replay whose enable
-goes low has its replay dropped at once and its fill count cleared.
+reply's own configuration (configuration change in a reply). A channel whose enable goes low
+has its replay dropped at once, and its pending bit and fill count cleared.
 
 Link-frequency capture range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,21 +347,27 @@ frequencies the chip supports (40 to 250 kHz) the widest tolerance in that table
 with a divide ratio of 64/3 or 8), and at 40 kHz it is 4%, so the range covers the tolerance at
 every supported link frequency. The tolerances of 12% to 22% in the table belong to link
 frequencies above 250 kHz, which the chip does not support. The figures above were taken from the
-table as we know it and must be checked against the standard before the model changes.
+table as we know it and have not been checked against the standard here.
 
-The unit as built holds the offset within ``blf << 6`` (6.25%) and does not cover the tolerance
-from about 107 kHz up, where it is 7% to 10%. Its tests run at offsets of -5%, 0 and +5% only.
 The offset field of 15 bits holds ``125 << 7`` = 16,000, so the wider limit needs no wider field.
+The limit equals the tolerance plus 2.5%, so there is no margin beyond a tag's variation within a
+reply. The decode rate at offsets of -10% and +10% is under Verification.
 
 Size
 ~~~~
 
-The change is estimated at about 2,100 cells on top of the 8,224 of the unit: about 1,100 for
-the replay engine's state and sample registers, about 700 for the 16 write pointers and fill
-counts and the lane mask, and about 300 for the replay control and the request path. That is
-below the specification's size ceiling of 64,000 cells for the chip with room to spare, but just
-above the 2,000 we aim for. The figure is an estimate and has not been synthesized.
+The second copy of the chip loop is most of the cost. The unit without history synthesized to
+7,788 cells, of which the loop and its working registers are about 4,500, so we expect about
+4,500 cells for the engine's loop, 700 for the 16 write pointers and fill counts, 400 for the
+engine's control, word buffer and pending mask and 300 for the choice of state in cycle 6, about
+13,700 for the unit in all. The synthesized figure is under Verification. The chip is then near
+61,000 cells against the specification's limit of 64,000 (sign-off's size check allows 1.5 times
+that, 96,000).
 
+The die is fixed at 2,605 um. At the placed average of 22.2 um2 a cell, 5,900 more cells add
+0.131 mm2, so the placed design would measure about (1.787 + 0.131) / 3.402 = 56.4% against the
+52% target, inside the 5 points that the floorplan check allows. We report the figure and keep
+the die.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -362,9 +419,12 @@ complex noise RMS of half the tag amplitude in the channel's 1 MHz leaves about 
 axis, because the prototype's noise bandwidth is 0.9 MHz, so 0.34 stands for the stated worst
 case. The testbench drives the samples frame by frame (136 cycles, one sample per 8 cycles),
 keeps PROJ in the kit's SRAM model, and checks every metric word against the model and every
-PROJ access (whole words 28 to 30 only, no read of an unwritten word, nothing during ``clear``,
-at most 100 reads a frame). A second script decodes the logged metric words with the decoder's
-model and compares the bits with those sent.
+PROJ access: state reads and writes are whole words 28 to 30, history writes are one 16-bit lane
+of words 0 to 27 with only that lane's mask bits set, history reads are in words 0 to 27, no word
+or lane is read before it has been written since the last ``clear``, nothing is accessed during
+``clear``, and no cycle carries two accesses. The model is stepped sample by sample in the order
+the testbench drives them, which is all the replay's outcome depends on. A second script decodes
+the logged metric words with the decoder's model and compares the bits with those sent.
 
 =========  ======================================================  ==========  =============
 Run        Content                                                 Metrics     Replies
@@ -390,6 +450,41 @@ The two replies lost in the miller run are listed in ``tests/units/timing/listed
 (channel 1 reply 1, Miller-2 at +5%, and channel 6 reply 0, Miller-4 at -5%, both preambles
 not found). The reply check prints them as listed and fails on any other miss, wrong or extra
 reply. Both are still run.
+
+Tests of the replay
+~~~~~~~~~~~~~~~~~~~
+
+The runs below are still to be written, at unit level in ``tests/units/timing`` and at chip
+level in the chip testbench. Every unit run compares every metric word with the model and
+keeps the access check and the unit's assertions live, so a listed outcome comes on top of
+those.
+
+==================  ============================================================  ================================================
+Run                 Stimulus                                                      Outcome
+==================  ============================================================  ================================================
+replay_handback     FM0 250 kHz at -5% on channel 4 alone, noise 0.34, 20         each reply with a replay has its hand-back at
+                    replies, some with a second channel's sample 8 cycles before  the 17th sample after the start, the
+                    the hand-back sample                                          exactly-once assertion stays quiet
+replay_drop         FM0 250 kHz replies whose request comes less than 17 samples  the replay is dropped, no state is taken, the
+                    before the preamble ends, and Miller-2 replies whose pass 2   live loop decodes the reply as the model does
+                    finds the preamble
+replay_slow         Miller-4 and Miller-8 at 40 kHz, Miller-4 at 250 kHz, FM0 at  no request is ever pending
+                    124 kHz and below
+replay_16           16 channels with FM0 250 kHz replies starting in one frame,   requests served in channel order after the last
+                    then 16 with Miller-2 250 kHz replies                         served, 1 FM0 and 5 Miller-2 replays handed back
+                                                                                  before their preambles end
+replay_sparse       1, 2 and 4 channels, with ``+jitter``                         no time-out (the assertion stays quiet)
+replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's  no access during ``clear``, the engine free and
+                    cycles, enable low on the served and on a pending channel     the mask clear after it, the next request served
+                                                                                  from the following sample
+replay_fill         a reply starting 40 samples after the channel is enabled      no request, no history read before its write
+replay_capture      offsets of -10% and +10% at 250 kHz, noise 0.05 and 0.34      decode counts as the model gives them
+chip replay_16      chip testbench, 16 simultaneous Miller-4 and Miller-2         every reply decoded or listed, no record lost
+                    250 kHz replies at the stated noise
+==================  ============================================================  ================================================
+
+The access check must also be seen to fail on a history write with two lanes in its mask and on a
+history read of a lane not yet written.
 
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude

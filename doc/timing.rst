@@ -488,34 +488,75 @@ history read of a lane not yet written.
 
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude
-2000), and then runs 2 s of noise alone through each case. The table compares the unit with
-hard-decision search (pilot counts of 12 and 16, reply frequency gain ``8 + 8 - L``) and the
-present one.
+2000), and then runs noise alone through each case. ``--first`` sets the first reply index and
+``--offsets`` the offsets. The replay's parameters were chosen on indices 0 to 239, 500 to 739 and
+1000 to 1239 and then frozen. Indices 2000 to 2239 were run once after that. The first table is
+at 0.34.
 
-===================  =============  =============  =============  =============
-Case                 0.34, before   0.34, now      0.5, before    0.5, now
-===================  =============  =============  =============  =============
-FM0 250 kHz          207            220            97             114
-FM0 40 kHz           240            240            239            240
-Miller-2 250 kHz     208            217            136            139
-Miller-4 250 kHz     235            236            167            170
-Miller-8 40 kHz      240            240            240            240
-===================  =============  =============  =============  =============
+===================  ============  ==========  ============  ============  =============
+Case                 No replay,    Replay,     Replay,       Replay,       Replay, 2000
+                     0 to 239      0 to 239    500 to 739    1000 to 1239  to 2239
+===================  ============  ==========  ============  ============  =============
+FM0 250 kHz          220           222         232           231           228
+FM0 40 kHz           240           240         240           240           240
+Miller-2 250 kHz     214           227         229           232           230
+Miller-4 250 kHz     237           237         234           238           223
+Miller-8 40 kHz      240           240         240           240           240
+===================  ============  ==========  ============  ============  =============
 
-No case gave a false reply in noise alone, before or now. Longer noise runs of 24 s at 250 kHz
-set the thresholds. In FM0, a pilot count of 6 with a score of 44, and pilot pairs counted
-whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8 gave 8. With
-the thresholds above, 60 s of noise gave none on either.
+"No replay" is this model with ``REPLAY_PILOT`` out of reach. It differs from the unit before
+only in the offset limit, which moved Miller-2 from 217 to 214 and Miller-4 from 236 to 237.
+Over the 720 design replies of each case the replay raised FM0 at 250 kHz from 676 to 681 and
+Miller-2 from 645 to 689. Miller-4 at 250 kHz and the 40 kHz cases get no replay, so they differ
+between columns only by their seeds. The held-out set gave 228 and 230, inside the spread of the
+design sets. At 0.5 the replay gave 123, 176 and 170 (indices 0 to 239) and 128, 180 and 167
+(2000 to 2239) for FM0, Miller-2 and Miller-4 at 250 kHz, against 114, 139 and 170 before, and
+every 40 kHz reply decoded.
 
-At 0.34 the 250 kHz cases still lose 2% to 10% of replies. A run of 720 replies a case
-(``rates.py --noise 0.34 --count 720``) gave 27 missed and 27 wrong of the FM0 replies at
-250 kHz and 61 missed and 5 wrong of the Miller-2 replies. Most wrong replies have one to five
-bits wrong, and a few slip a chip early in a long reply. The loop's frequency estimate at the
-start of the data is off by about 0.9% RMS at 0.34 and still by 0.6% on a clean signal, because
-the pilot is short for the loop to settle. The Miller-2 misses are almost all at -5% and +5%,
-where the loop slips a chip during the pilot before the half-bit alignment has formed, and the
-frequency loop only runs once the half-bits look like pilot. Changes to the loop gains, the
-amplitude average, the error limit and the Miller alignment counter gave no gain in our runs.
+The parameters were swept on the design sets. ``REPLAY_PILOT`` from 2 to 8 at a depth of 96
+gave totals of FM0 and Miller-2 over the 720 replies between 1,331 and 1,370, best at 3 and 4,
+while the replays in noise fall from one per 110 samples of Miller-2 noise at 4 to one per 680
+at 8. A depth of 64 lost against 96 and 104, and a pass 1 shift of 6 beat 4, 5 and 7. Taking
+the engine's state whatever its pilot count, or only its timing with the live count and signs
+kept, lost replies against no replay (Miller-4 fell to 0 and to 199 of 240), because a pass 2
+that starts late in the pilot builds a shorter count than the live loop has.
+
+No case gave a false reply in 2 s of noise alone. In that time the engine ran 4,694 replays on
+FM0 250 kHz noise and 17,571 on Miller-2 250 kHz noise, and none on the other cases, which never
+ask. Longer noise runs of 24 s at 250 kHz set
+the search thresholds earlier. In FM0, a pilot count of 6 with a score of 44, and pilot pairs
+counted whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8 gave 8.
+With the thresholds above and no replay, 60 s of noise gave none on either.
+
+The check of 60 s of noise alone per case with the replay had not finished when these figures
+were taken.
+
+At 0.34 the 250 kHz cases still lose 1% to 7% of replies, while the same samples decode every
+reply with the true chip boundaries (see the loss breakdown below). Of the 18 FM0 replies lost on
+indices 0 to 239, 14 decode wrongly, which is timing error in the data that the replay does not
+touch. Of the 13 Miller-2 losses, 9 are missed preambles. We have not broken these down by
+cause with the replay in place. So the gap to the perfect-timing bound is now mostly the data
+tracking in FM0 and the acquisition in Miller-2.
+
+Link-frequency offsets of -10% and +10%, 240 replies each from index 0, give the capture range at
+both ends of the tolerance:
+
+===================  ==========  ==========  ==========  ==========
+Case                 -10%, 0.34  +10%, 0.34  -10%, 0.05  +10%, 0.05
+===================  ==========  ==========  ==========  ==========
+FM0 250 kHz          209         149         239         198
+Miller-2 250 kHz     124         168         181         210
+Miller-4 250 kHz     57          68          170         157
+FM0 40 kHz           240         240         240         240
+Miller-8 40 kHz      238         240         240         240
+===================  ==========  ==========  ==========  ==========
+
+With both ends in one run of 240 at 0.34 the live loop alone gives 143, 48 and 64 replies for
+FM0, Miller-2 and Miller-4 at 250 kHz, and with the replay 178, 152 and 64. So the unit does not
+capture a 10% offset at 250 kHz, even on a clean signal. The search's phase gain alone cannot
+hold the chip against 10% long enough for the Miller alignment and the pilot count to form, and
+the frequency loop runs only once the half-bits look like pilot. The 40 kHz cases, with a
+tolerance of 4%, decode at 10% as well. This stays open.
 
 0.5 in these units is a complex noise RMS of 0.75 of the tag amplitude, beyond the stated
 worst case. 0.15 is about the noise of the bench's workload. The rates depend on the channel

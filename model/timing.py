@@ -1,4 +1,4 @@
-"""Timing unit model: one channel's projected samples to metric words, bit-accurate to rtl/timing_unit.sv."""
+"""Timing unit model: projected samples to metric words, bit-accurate to rtl/timing_unit.sv."""
 
 PHASE_PERIOD = 256000
 PHASE_HALF = 128000
@@ -24,6 +24,14 @@ PHASE_SHIFT_DATA = 3
 FREQUENCY_SHIFT_SEARCH = 5
 FREQUENCY_SHIFT_DATA = 6
 
+
+# Replay of the stored samples: request at this pilot count, passes over this many samples,
+# hand-back at the REPLAY_LAG-th sample of the channel after the engine takes it
+REPLAY_PILOT = 4
+REPLAY_DEPTH = 96
+REPLAY_LAG = 17
+ESTIMATE_SHIFT = 6
+HISTORY = 112
 
 MAX_STEPS = 128
 
@@ -64,6 +72,8 @@ class ChannelTiming:
 
     def __init__(self):
         self.mode = MODE_IDLE
+        self.estimate = False
+        self.hold_offset = False
 
     def restart(self, encoding, blf, length):
         self.encoding = encoding
@@ -103,6 +113,10 @@ class ChannelTiming:
             self.encoding = encoding
             self.blf = blf
             self.length = length
+        return self.advance(sample)
+
+    def advance(self, sample):
+        """One sample under the configuration held."""
         searching = self.mode == MODE_SEARCH
         miller = self.encoding != 0
         factor_log = self.encoding
@@ -138,7 +152,10 @@ class ChannelTiming:
         skew = 1 + max(-1, min(1, self.last_count - self.first_count))
         delta = (ratio << 9) + phase - ((frequency * skew) >> 1)
         pilot_like = self.pilot_like()
-        if searching:
+        if self.estimate:
+            phase_shift = PHASE_SHIFT_SEARCH
+            frequency_shift = ESTIMATE_SHIFT
+        elif searching:
             phase_shift = PHASE_SHIFT_LOCKED if pilot_like else PHASE_SHIFT_SEARCH
             frequency_shift = FREQUENCY_SHIFT_SEARCH
         else:
@@ -146,11 +163,11 @@ class ChannelTiming:
             frequency_shift = FREQUENCY_SHIFT_DATA
         if transition:
             phase -= delta >> phase_shift
-        limit = self.blf << 6
-        if transition and (pilot_like or not searching):
+        limit = self.blf << 7
+        if transition and (pilot_like or not searching or self.estimate):
             step = delta >> (frequency_shift + 8 - leading_one(self.blf))
             self.offset = max(-limit, min(limit, self.offset - step))
-        elif searching and self.pilot == 0:
+        elif searching and self.pilot == 0 and not self.hold_offset:
             self.offset -= self.offset >> 3
         self.phase = wrap(phase, 20)
 
@@ -244,7 +261,7 @@ class ChannelTiming:
                 score = self.score(recent, self.half_sum & 0xFFFF)
                 match = score >= SCORE_NEEDED
                 inverted = score <= 48 - SCORE_NEEDED
-            if self.pilot >= needed and (match or inverted):
+            if self.pilot >= needed and (match or inverted) and not self.estimate:
                 self.polarity = 0 if match else 1
                 self.mode = MODE_DATA
                 self.bit_half = 0
@@ -307,12 +324,122 @@ class ChannelTiming:
         return word
 
 
-def timing(samples, encoding, blf, length):
+# Loop state that the hand-back sample takes from the engine
+LOOP_FIELDS = ('phase', 'offset', 'first_half', 'second_half', 'last_half', 'first_count',
+               'second_count', 'last_count', 'decision', 'parity', 'amplitude', 'half_sum',
+               'chip_count', 'confidence', 'subcarrier_sign', 'window', 'pilot')
+
+
+def replay_allowed(encoding, blf):
+    """A half-bit of at most 8 samples, so that the replay's passes span the pilot count."""
+    return (blf << 2) >= (250 << encoding)
+
+
+def replay(history, start, end, config):
+    """Both passes over history[start:...]: the loop after history[end - 1], or None if pass 2 found the preamble."""
+    first = ChannelTiming()
+    first.restart(*config)
+    first.estimate = True
+    first.hold_offset = True
+    for sample in history[start:start + REPLAY_DEPTH]:
+        first.advance(sample)
+    second = ChannelTiming()
+    second.restart(*config)
+    second.offset = first.offset
+    second.hold_offset = True
+    for sample in history[start:end]:
+        second.advance(sample)
+        if second.mode != MODE_SEARCH:
+            return None
+    return second
+
+
+class TimingUnit:
+    """All 16 channels and the replay engine, stepped sample by sample in arrival order."""
+
+    def __init__(self):
+        self.channels = [ChannelTiming() for _ in range(16)]
+        self.configs = [(0, 0, 0)] * 16
+        self.history = [[] for _ in range(16)]
+        self.pending = 0
+        self.served = None
+        self.served_last = 15
+        self.replays = {'started': 0, 'taken': 0, 'kept': 0, 'dropped': 0}
+
+    def configure(self, number, config):
+        self.configs[number] = config
+
+    def disable(self, number):
+        self.channels[number].disable()
+        self.history[number] = []
+        self.pending &= ~(1 << number)
+        if self.served and self.served[0] == number:
+            self.served = None
+            self.replays['dropped'] += 1
+
+    def clear(self):
+        for number in range(16):
+            self.disable(number)
+
+    def fill(self, number):
+        return min(len(self.history[number]), HISTORY)
+
+    def step(self, number, sample):
+        channel = self.channels[number]
+        history = self.history[number]
+        index = len(history)
+        history.append(sample)
+
+        # Hand-back in cycle 6
+        if self.served and self.served[0] == number and index == self.served[2]:
+            _, start, end, config = self.served
+            self.served = None
+            state = replay(history, start, end, config)
+            if state is None or channel.mode != MODE_SEARCH:
+                self.replays['dropped'] += 1
+            else:
+                taken = state.pilot > channel.pilot
+                if taken:
+                    for field in LOOP_FIELDS:
+                        setattr(channel, field, getattr(state, field))
+                self.replays['taken' if taken else 'kept'] += 1
+
+        # The engine takes the next pending channel in cycle 7
+        if self.served is None and self.pending:
+            for turn in range(1, 17):
+                chosen = (self.served_last + turn) % 16
+                if self.pending >> chosen & 1:
+                    break
+            self.pending &= ~(1 << chosen)
+            self.served_last = chosen
+            written = len(self.history[chosen])
+            self.served = (chosen, written - REPLAY_DEPTH, written + REPLAY_LAG - 1,
+                           self.configs[chosen])
+            self.replays['started'] += 1
+
+        before = channel.pilot if channel.mode == MODE_SEARCH else 0
+        word = channel.step(sample, *self.configs[number])
+
+        # Requests and drops after the write-back
+        if channel.mode != MODE_SEARCH:
+            self.pending &= ~(1 << number)
+            if self.served and self.served[0] == number:
+                self.served = None
+                self.replays['dropped'] += 1
+        elif (before < REPLAY_PILOT <= channel.pilot and self.fill(number) >= REPLAY_DEPTH
+              and replay_allowed(channel.encoding, channel.blf)
+              and not (self.served and self.served[0] == number)):
+            self.pending |= 1 << number
+        return word
+
+
+def timing(samples, encoding, blf, length, replay_on=True):
     """Metric words for one channel's samples under a fixed configuration."""
-    channel = ChannelTiming()
+    unit = TimingUnit()
+    unit.configure(0, (encoding, blf, length))
     words = []
     for sample in samples:
-        word = channel.step(sample, encoding, blf, length)
+        word = unit.step(0, sample) if replay_on else unit.channels[0].step(sample, encoding, blf, length)
         if word is not None:
             words.append(word)
     return words

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Stimulus and expected metric words for the timing unit testbench.
 
-Usage: gen_vectors.py OUTDIR [RUN ...]. Writes RUN.stim, RUN.expect and RUN.replies.json
-for each run, all generated here and never committed.
+Usage: gen_vectors.py OUTDIR [RUN ...]. Writes RUN.stim, RUN.expect, RUN.model.log and
+RUN.replies.json for each run, all generated here and never committed.
 """
 
 import json
@@ -186,17 +186,17 @@ def generate(run, outdir):
                                                   channel.amplitude, channel.noise, run.rng)
     config = {number: (channel.encoding, blf_code(channel.nominal_khz), channel.length)
               for number, channel in run.channels.items()}
-    models = {number: timing.ChannelTiming() for number in run.channels}
+    unit = timing.TimingUnit()
 
     events = []
     expected = []
+    timed = []
     enabled = {number: False for number in range(16)}
     changes = {frame: (number, value) for frame, number, value in run.config_changes}
     for frame in range(run.duration_us):
         if frame in run.clears:
             events.append(CLEAR << 28)
-            for model in models.values():
-                model.disable()
+            unit.clear()
         if frame in changes:
             number, value = changes[frame]
             config[number] = value
@@ -208,21 +208,25 @@ def generate(run, outdir):
                 events.append(CONFIG << 28 | number << 24 | int(want) << 23 | encoding << 16
                               | blf << 8 | length)
                 enabled[number] = want
-                if not want and number in models:
-                    models[number].disable()
+                unit.configure(number, (encoding, blf, length))
+                if not want:
+                    unit.disable(number)
         for number in sorted(run.channels):
             if not enabled[number]:
                 continue
             sample = int(streams[number][frame])
             events.append(FRAME_SAMPLE << 28 | number << 24 | (sample & 0xFFFF))
-            encoding, blf, length = config[number]
-            word = models[number].step(sample, encoding, blf, length)
+            word = unit.step(number, sample)
             if word is not None:
                 expected.append((number, word))
+                timed.append(f'METRIC {number} {word:016x} {frame + 1}.0')
         events.append(FRAME_END << 28)
 
     with open(os.path.join(outdir, f'{run.name}.stim'), 'w') as handle:
         handle.write('\n'.join(f'{event:08x}' for event in events) + '\n')
+    # The model's words in the testbench's log format, for the reply check on the model alone
+    with open(os.path.join(outdir, f'{run.name}.model.log'), 'w') as handle:
+        handle.write('\n'.join(timed) + '\n')
     with open(os.path.join(outdir, f'{run.name}.expect'), 'w') as handle:
         handle.write(''.join(f'{number:x}{word:016x}\n' for number, word in expected))
         handle.write('f' + 'f' * 16 + '\n')
@@ -242,6 +246,7 @@ def generate(run, outdir):
                    'frames': run.duration_us}
     with open(os.path.join(outdir, f'{run.name}.replies.json'), 'w') as handle:
         json.dump(description, handle)
+    print(f'{run.name}: replays {unit.replays}')
     return expected
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Decode rates of the timing model over many single replies, and false replies in noise.
 
-Usage: rates.py [--noise 0.34 0.5] [--count 240] [--seconds 2] [--workers 3]
+Usage: rates.py [--noise 0.34 0.5] [--count 240] [--first 0] [--offsets -0.05 0 0.05]
+                [--seconds 2] [--workers 3]
 """
 
 import argparse
@@ -45,10 +46,10 @@ def replies(words):
 
 def one_reply(job):
     """Offset, polarity and length cycle with the index, so every count covers all of them."""
-    name, index, noise = job
+    name, index, noise, offsets = job
     encoding, khz = CASES[name]
     rng = np.random.default_rng([index, encoding, khz, int(noise * 1000)])
-    offset = OFFSETS[index % 3]
+    offset = offsets[index % len(offsets)]
     polarity = 1 if index // 3 % 2 == 0 else -1
     length = LENGTHS[index // 6 % 2]
     bits = list(map(int, rng.integers(0, 2, length)))
@@ -69,40 +70,45 @@ def noise_only(job):
     encoding, khz = CASES[name]
     rng = np.random.default_rng([encoding, khz])
     kernel = signals.channel_filter()
-    channel = timing.ChannelTiming()
+    unit = timing.TimingUnit()
+    unit.configure(0, (encoding, khz // 2, 16))
     starts = 0
     for _ in range(int(seconds * 10)):
         wide = rng.standard_normal(100000 * signals.DECIMATION)
         narrow = np.convolve(wide, kernel, mode='same')[::signals.DECIMATION]
         for value in np.round(narrow / np.std(narrow) * 1000).astype(int).tolist():
-            word = channel.step(value, encoding, khz // 2, 16)
+            word = unit.step(0, value)
             if word is not None and word >> decoder.FIRST_BIT & 1:
                 starts += 1
-    return name, starts
+    return name, starts, unit.replays['started']
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--noise', type=float, nargs='+', default=[0.34, 0.5])
     parser.add_argument('--count', type=int, default=240)
+    parser.add_argument('--first', type=int, default=0)
+    parser.add_argument('--offsets', type=float, nargs='+', default=list(OFFSETS))
+    parser.add_argument('--cases', nargs='+', default=list(CASES))
     parser.add_argument('--seconds', type=float, default=2.0)
     parser.add_argument('--workers', type=int, default=3)
     options = parser.parse_args()
 
     with Pool(options.workers) as pool:
         for noise in options.noise:
-            jobs = [(name, index, noise) for name in CASES for index in range(options.count)]
+            jobs = [(name, index, noise, options.offsets) for name in options.cases
+                    for index in range(options.first, options.first + options.count)]
             outcome = pool.map(one_reply, jobs, chunksize=4)
             print(f'noise {noise}')
-            for name in CASES:
+            for name in options.cases:
                 results = [result for case, result in outcome if case == name]
                 counts = {kind: results.count(kind) for kind in ('good', 'missed', 'wrong', 'extra')}
                 print(f'  {name:18s} {counts["good"]:4d} of {len(results)} decoded, {counts["missed"]} missed, '
                       f'{counts["wrong"]} wrong, {counts["extra"]} extra')
         if options.seconds > 0:
             print(f'noise alone, {options.seconds} s a case')
-            for name, starts in pool.map(noise_only, [(name, options.seconds) for name in CASES]):
-                print(f'  {name:18s} {starts} false replies')
+            for name, starts, replays in pool.map(noise_only, [(name, options.seconds) for name in options.cases]):
+                print(f'  {name:18s} {starts} false replies, {replays} replays')
 
 
 if __name__ == '__main__':

@@ -33,6 +33,8 @@
     "rtl/record_reader.sv",
     "rtl/rx_core.sv",
     "rtl/state_port.sv",
+    "rtl/timing_loop.sv",
+    "rtl/timing_replay.sv",
     "rtl/timing_state.sv",
     "rtl/timing_unit.sv",
     "rtl/viterbi_engine.sv"

@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
     --top-module timing_unit_tb --Mdir "$work/obj" -o timing_unit_tb \
     "$root/rtl/lib/clock_gate.sv" "$here/clock_gate_cell.sv" "$root/rtl/lib/sram_256x64.sv" \
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$root/rtl/timing_state.sv" "$root/rtl/timing_unit.sv" "$here/timing_unit_tb.sv" \
+    "$root/rtl/timing_state.sv" "$root/rtl/timing_loop.sv" "$root/rtl/timing_replay.sv" "$root/rtl/timing_unit.sv" "$here/timing_unit_tb.sv" \
     > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 
 # control also runs with its samples at random spacing of 8 cycles or more

@@ -125,31 +125,61 @@ module timing_unit_tb;
         .bist_bm   (64'd0)
     );
 
-    // Only the state words are accessed: whole words at 28 to 30 of the channel's block,
-    // never read before they are written
-    logic        written [2][256];
+    // State words 28 to 30 are whole-word reads and writes. History words 0 to 27 are written
+    // one 16-bit lane at a time with only that lane in the mask, and read by the replay engine.
+    // Nothing is read before it has been written since clear.
+    logic [3:0]  written [2][256];
     int          reads_this_frame = 0;
     int          max_reads_per_frame = 0;
+    int          history_writes = 0;
+    int          history_reads = 0;
 
     task automatic check_access(input int macro, input logic [7:0] addr, input logic wen,
                                 input logic ren, input logic [63:0] bm);
+        logic history;
+        logic state;
+        history = (addr[4:0] < 5'd28);
+        state = (addr[4:2] == 3'b111) && (addr[1:0] != 2'd3);
         if (ren) begin
             reads_this_frame++;
-            if (!written[macro][addr]) begin
-                $display("ERROR: PROJ%0d read of word %02x not written since clear", macro, addr);
-                errors++;
-            end
-            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3) begin
-                $display("ERROR: PROJ%0d read of word %02x outside the state words", macro, addr);
+            if (history) begin
+                history_reads++;
+                if (written[macro][addr] == 4'd0) begin
+                    $display("ERROR: PROJ%0d history read of word %02x with no lane written since clear", macro, addr);
+                    errors++;
+                end
+            end else if (state) begin
+                if (written[macro][addr] != 4'hF) begin
+                    $display("ERROR: PROJ%0d read of word %02x not written since clear", macro, addr);
+                    errors++;
+                end
+            end else begin
+                $display("ERROR: PROJ%0d read of word %02x outside the history and state words", macro, addr);
                 errors++;
             end
         end else if (wen) begin
-            if (addr[4:2] != 3'b111 || addr[1:0] == 2'd3 || bm != '1) begin
+            if (history) begin
+                int lane;
+                lane = -1;
+                for (int k = 0; k < 4; k++) begin
+                    if (bm == (64'hFFFF << (16 * k))) begin
+                        lane = k;
+                    end
+                end
+                if (lane < 0) begin
+                    $display("ERROR: PROJ%0d history write to word %02x, mask %016x", macro, addr, bm);
+                    errors++;
+                end else begin
+                    written[macro][addr][lane] = 1'b1;
+                end
+                history_writes++;
+            end else if (state && bm == '1) begin
+                written[macro][addr] = 4'hF;
+                state_writes++;
+            end else begin
                 $display("ERROR: PROJ%0d write to word %02x, mask %016x", macro, addr, bm);
                 errors++;
             end
-            written[macro][addr] = 1'b1;
-            state_writes++;
         end
     endtask
 
@@ -160,8 +190,8 @@ module timing_unit_tb;
                 errors++;
             end
             for (int i = 0; i < 256; i++) begin
-                written[0][i] = 1'b0;
-                written[1][i] = 1'b0;
+                written[0][i] = 4'd0;
+                written[1][i] = 4'd0;
             end
         end else begin
             if (proj0_men && proj1_men) begin
@@ -268,7 +298,8 @@ module timing_unit_tb;
             $display("ERROR: %0d metric words, %0d expected", received, expected_count);
             errors++;
         end
-        $display("state writes %0d, at most %0d PROJ reads in a frame", state_writes, max_reads_per_frame);
+        $display("state writes %0d, history writes %0d, history reads %0d, at most %0d PROJ reads in a frame",
+                 state_writes, history_writes, history_reads, max_reads_per_frame);
         if (max_reads_per_frame > 100) begin
             $display("ERROR: too many PROJ reads in a frame");
             errors++;

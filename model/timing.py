@@ -33,6 +33,9 @@ REPLAY_LAG = 17
 ESTIMATE_SHIFT = 6
 HISTORY = 112
 
+# The hand-back sample takes the engine's state only when its pilot count is this much higher
+REPLAY_MARGIN = 2
+
 MAX_STEPS = 128
 
 # Amplitude average: quick to rise, slow to fall
@@ -398,7 +401,7 @@ class TimingUnit:
             if state is None or channel.mode != MODE_SEARCH:
                 self.replays['dropped'] += 1
             else:
-                taken = state.pilot > channel.pilot
+                taken = state.pilot >= channel.pilot + REPLAY_MARGIN
                 if taken:
                     for field in LOOP_FIELDS:
                         setattr(channel, field, getattr(state, field))

@@ -45,6 +45,9 @@ module timing_unit (
     localparam logic [4:0] REPLAY_PILOT = 5'd4;
     localparam logic [6:0] REPLAY_DEPTH = 7'd96;
 
+    // The hand-back sample takes the engine's state only when its pilot count is this much higher
+    localparam int REPLAY_MARGIN = 2;
+
     // Input stage. The channel unit is placed far from here, so its sample goes into flops
     // before anything decodes the channel number.
     logic        input_valid;
@@ -375,7 +378,7 @@ module timing_unit (
     assign read_state = {read_word, read_buffer[1], read_buffer[0]};
     assign release_engine = step_one && handback;
     assign engine_take = release_engine && engine_level && (read_mode == MODE_SEARCH)
-                         && (engine_state[23:19] > read_state[23:19]);
+                         && ({1'b0, engine_state[23:19]} >= {1'b0, read_state[23:19]} + 6'(REPLAY_MARGIN));
 
     always_comb begin
         if (idle) begin

@@ -307,8 +307,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
        reply with a replay was lost. Miller-4 at 40 kHz and Miller-2 failed the same way.
      - serious
      - A replay is asked for only when a half-bit is at most 4 samples (FM0 from 126 kHz,
-       Miller-2 at 250 kHz), and its state is taken only when its pilot count beats the live
-       one. Seeding the timing alone was measured and lost replies.
+       Miller-2 at 250 kHz), and its state is taken only when its pilot count is at least 2
+       above the live one. Seeding the timing alone was measured and lost replies.
      - the replay_slow run, and the 40 kHz and Miller-4 rows of the decode rates
    * - H4
      - 16 simultaneous replies at 250 kHz. One engine whose requests were dropped while busy
@@ -350,6 +350,11 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - The figure is the specification's limit of 64,000 cells, and sign-off's size check
        allows 1.5 times that.
      - sign-off's size check
+
+Building the unit added one rule. In the chip testbench's miller run a hand-back during the
+pilot took the engine's state for a pilot count only one higher, the live loop then missed the
+preamble and found a false one in the data. The engine's count must now be at least 2 higher,
+and the run passes.
 
 The suspicions that could not be shown as faults were handled as follows. The third state
 write of a sample is taken from the write buffer before the next sample loads it, which the

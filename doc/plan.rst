@@ -118,7 +118,7 @@ are also the ones in which the host's coefficient writes reach COEF.
      - 16 projected samples into the history, preamble search, a replay engine
        with its own chip loop, branch metrics
      - one sample per 8 cycles
-     - 8,224 (about 13,700 with the history and replay, estimated)
+     - 16,668 with the history and replay (8,224 before)
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
@@ -138,7 +138,8 @@ are also the ones in which the host's coefficient writes reach COEF.
      - 618
 
 The cell counts come from the whole chip synthesized with its modules kept and three
-engines (run synth-e3-units), 59,185 in all. The plan had put the chip at about
+engines (run synth-e3-units), 59,185 in all, except the timing unit's, which is from the same
+synthesis after its history and replay engine were added (67,574 in all, and 66,959 flat). The plan had put the chip at about
 32,000 cells with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the
 parameter that moves the size most, to be set to the count nearest 32,000. Every
 count lies far above it (62,255 cells with four engines and 65,410 with five, runs
@@ -193,10 +194,12 @@ not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 a
 250 kHz in 220 and Miller-2 at 250 kHz in 217 without the replay, although the same
 samples decode every reply with the true chip timing. Most of those losses were missed
 preambles after the loop slipped chips in the pilot at an offset of 5%. With the replay of
-the stored pilot the model decodes 222 and 227 of the same replies and 228 and 230 of a set
-held out from the design. The 40 kHz cases decode every reply, and no false reply was seen in
-noise alone. The unit does not capture a link-frequency offset of 10% at 250 kHz. Both are
-open, and the cases are tabulated in `Timing unit <timing.rst>`_ (section Verification).
+the stored pilot the model decodes 222 and 227 of the same replies, and an earlier version
+of the replay decoded 228 and 230 of a set held out from the design. The 40 kHz cases
+decode every reply. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
+at FM0 250 kHz and 1 at Miller-2 250 kHz, and the unit does not capture a link-frequency
+offset of 10% at 250 kHz. These are open, and the cases are tabulated in
+`Timing unit <timing.rst>`_ (section Verification).
 
 
 Decoder scheduling
@@ -327,9 +330,7 @@ PROJ holds the projected sample history that the requirements list, 112 samples 
 each channel in words 0 to 27 of its 32, written one 16-bit lane at a time with the bit
 mask. The loop state stays in words 28 to 30, because STATE is full and the loop state
 of 16 channels in flops cost about 4,500 cells more. The history and its replay are
-specified in `Timing unit <timing.rst>`_ and not yet built. The unit as built writes
-only the loop state, and until the change lands it is a departure from the
-requirements.
+specified in `Timing unit <timing.rst>`_.
 
 Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x64``, ``sram_256x32``)
 that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-output of
@@ -401,6 +402,11 @@ and holds 498 rows of 3.78 um. After placement and setup repair the cells take
 3.402 mm2 of core less the monitor square, run place-2). The earlier sizing for
 32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
 netlist would have filled to about 76%.
+
+The die outline is fixed now. With the timing unit's history and replay engine the flat
+netlist holds 66,959 cells and 0.119 mm2 more cell area, so the placed design is expected at
+about 56.1%, inside the 5 points that the floorplan check allows but above the 52% target. That
+figure is an estimate from synthesis, and the chip has not been placed with this version.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.

@@ -136,10 +136,11 @@ where ``W`` is the number of the channel's samples written when the engine takes
 
 Sample ``W + REPLAY_LAG - 1`` of the channel is the hand-back sample. In cycle 6 it takes the
 engine's whole loop state in place of the state read from PROJ when the engine's pilot count is
-higher than the live one, and keeps its own otherwise. It then runs through the loop and writes
-back as every sample does. So every sample enters the live loop exactly once, and it always
-starts from the state after the channel's previous sample, whichever loop produced it. An
-assertion checks that the engine has taken exactly the samples before the hand-back sample.
+at least ``REPLAY_MARGIN`` higher than the live one, and keeps its own otherwise. It then runs
+through the loop and writes back as every sample does. So every sample enters the live loop
+exactly once, and it always starts from the state after the channel's previous sample,
+whichever loop produced it. An assertion checks that the engine has taken exactly the samples
+before the hand-back sample.
 
 The hand-back comes at a fixed count of the channel's samples and not as soon as pass 2 catches
 up, so that the outcome depends on the order of the samples alone and not on the cycles they
@@ -154,6 +155,7 @@ Parameter           Value        Set by
                                  is overwritten before pass 2 reads it
 ``ESTIMATE_SHIFT``  6            decode rate
 ``REPLAY_LAG``      17           the engine's worst case below
+``REPLAY_MARGIN``   2            the chip testbench's miller run (see Verification)
 ==================  ===========  =====================================================
 
 Requests
@@ -184,8 +186,10 @@ Engine timing
 
 The engine issues a sample to its loop every 8 cycles on its own count, with no link to the live
 arrivals, and reads the history in PROJ cycles that the live path leaves free, one word for 4
-samples. It takes the samples of pass 2 that have not yet arrived as soon as they are written,
-from a new read of their word. Over ``D`` = ``REPLAY_DEPTH`` samples the two passes need
+samples. Its read data goes from the macro into the engine's word buffer through the 2:1
+choice of macro, which is set by a flop for the whole replay, and the live path's read flops
+ignore an engine read. It takes the samples of pass 2 that have not yet arrived as soon as they
+are written, from a new read of their word. Over ``D`` = ``REPLAY_DEPTH`` samples the two passes need
 ``2 * 8 * D`` cycles plus about 3 cycles a word to wait for a free port cycle, 9 cycles a sample
 in all. A channel's samples come one a frame, and with the spare cycles of a frame spent at random
 the sample ``k`` frames after the start can come as early as ``136 * k - 128`` cycles after it.
@@ -356,18 +360,29 @@ reply. The decode rate at offsets of -10% and +10% is under Verification.
 Size
 ~~~~
 
-The second copy of the chip loop is most of the cost. The unit without history synthesized to
-7,788 cells, of which the loop and its working registers are about 4,500, so we expect about
-4,500 cells for the engine's loop, 700 for the 16 write pointers and fill counts, 400 for the
-engine's control, word buffer and pending mask and 300 for the choice of state in cycle 6, about
-13,700 for the unit in all. The synthesized figure is under Verification. The chip is then near
-61,000 cells against the specification's limit of 64,000 (sign-off's size check allows 1.5 times
-that, 96,000).
+The second copy of the chip loop is most of the cost. In the chip synthesized with its modules
+kept, the unit takes 16,668 cells against 8,224 without history and replay, and the flat chip
+grows from 58,397 to 66,959 cells (13,954 registers, 1,025 more) in the same flow. We had
+estimated 13,700 for the unit. By module:
 
-The die is fixed at 2,605 um. At the placed average of 22.2 um2 a cell, 5,900 more cells add
-0.131 mm2, so the placed design would measure about (1.787 + 0.131) / 3.402 = 56.4% against the
-52% target, inside the 5 points that the floorplan check allows. We report the figure and keep
-the die.
+========================================  ======
+Part                                      Cells
+========================================  ======
+live chip loop                            5,797
+engine's chip loop (no metric logic)      4,885
+port, write and read buffers, choice      3,395
+modes, configuration, history pointers    1,369
+engine control, word buffer, mask         1,216
+========================================  ======
+
+The engine's control and the per-channel pointers came out at about three times our estimate.
+The chip is now above the specification's limit of 64,000 cells, and sign-off's size check allows
+1.5 times that limit (96,000).
+
+The die is fixed at 2,605 um. The synthesized cell area grows by 0.119 mm2, about 0.121 mm2
+once placed, so the placed design would measure about (1.787 + 0.121) / 3.402 = 56.1% against
+the 52% target, inside the 5 points that the floorplan check allows. We report the figure and
+keep the die. The chip has not been placed with this version.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -442,9 +457,16 @@ control    as control, with samples at random spacing of 8 cycles  match       3
 +jitter    or more
 =========  ======================================================  ==========  =============
 
-A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The access
-check was run once on the unit as it was with history writes, and failed on each of them. The
-runs also pass in our four-state simulator.
+Every run above matches the model word for word with the history and the replay in place. The
+model counts the replays of each run (started, state taken, state kept, dropped) as 37, 10, 26,
+0 in clean, 58, 6, 52, 0 in control, 19, 0, 17, 1 in fm0, 241, 42, 198, 0 in miller and 104, 17,
+87, 0 in noise, so no FM0 reply of the fm0 run takes the engine's state. A wrong
+expected word makes the testbench fail, as ``run.sh`` checks at the end. The access check was
+run once on the unit with a history write mask of two lanes and failed on 36,000 writes. All six
+runs also pass in our four-state simulator. The chip testbench's twelve runs pass in sign-off's
+bench check with the unit in place, and its coverage leaves five points of the unit uncovered:
+the 13-bit metric saturation, the sample counts at 15 and the chip magnitude limit, all in
+``timing_loop`` and all uncovered before the replay was added.
 
 The two replies lost in the miller run are listed in ``tests/units/timing/listed_misses.txt``
 (channel 1 reply 1, Miller-2 at +5%, and channel 6 reply 0, Miller-4 at -5%, both preambles
@@ -490,46 +512,56 @@ history read of a lane not yet written.
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude
 2000), and then runs noise alone through each case. ``--first`` sets the first reply index and
 ``--offsets`` the offsets. The replay's parameters were chosen on indices 0 to 239, 500 to 739 and
-1000 to 1239 and then frozen. Indices 2000 to 2239 were run once after that. The first table is
-at 0.34.
+1000 to 1239 and then frozen, and indices 2000 to 2239 were run once after that. The chip
+testbench then showed the need for ``REPLAY_MARGIN``, which was 1 in that run, so the held-out
+column is of the unit with a margin of 1 and has not been run again. The table is at 0.34.
 
 ===================  ============  ==========  ============  ============  =============
-Case                 No replay,    Replay,     Replay,       Replay,       Replay, 2000
-                     0 to 239      0 to 239    500 to 739    1000 to 1239  to 2239
+Case                 No replay,    Replay,     Replay,       Replay,       Margin 1,
+                     0 to 239      0 to 239    500 to 739    1000 to 1239  2000 to 2239
 ===================  ============  ==========  ============  ============  =============
-FM0 250 kHz          220           222         232           231           228
+FM0 250 kHz          220           222         231           228           228
 FM0 40 kHz           240           240         240           240           240
-Miller-2 250 kHz     214           227         229           232           230
-Miller-4 250 kHz     237           237         234           238           223
+Miller-2 250 kHz     214           227         229           227           230
+Miller-4 250 kHz     237           237         238           223           223
 Miller-8 40 kHz      240           240         240           240           240
 ===================  ============  ==========  ============  ============  =============
 
 "No replay" is this model with ``REPLAY_PILOT`` out of reach. It differs from the unit before
 only in the offset limit, which moved Miller-2 from 217 to 214 and Miller-4 from 236 to 237.
 Over the 720 design replies of each case the replay raised FM0 at 250 kHz from 676 to 681 and
-Miller-2 from 645 to 689. Miller-4 at 250 kHz and the 40 kHz cases get no replay, so they differ
-between columns only by their seeds. The held-out set gave 228 and 230, inside the spread of the
-design sets. At 0.5 the replay gave 123, 176 and 170 (indices 0 to 239) and 128, 180 and 167
-(2000 to 2239) for FM0, Miller-2 and Miller-4 at 250 kHz, against 114, 139 and 170 before, and
-every 40 kHz reply decoded.
+Miller-2 from 645 to 683 (689 with a margin of 1). Miller-4 at 250 kHz and the 40 kHz cases get
+no replay, so they differ between columns only by their seeds. At 0.5 the replay gave 120, 168
+and 170 of the replies 0 to 239 for FM0, Miller-2 and Miller-4 at 250 kHz, against 114, 139 and
+170 before, and every 40 kHz reply decoded.
 
-The parameters were swept on the design sets. ``REPLAY_PILOT`` from 2 to 8 at a depth of 96
-gave totals of FM0 and Miller-2 over the 720 replies between 1,331 and 1,370, best at 3 and 4,
-while the replays in noise fall from one per 110 samples of Miller-2 noise at 4 to one per 680
-at 8. A depth of 64 lost against 96 and 104, and a pass 1 shift of 6 beat 4, 5 and 7. Taking
-the engine's state whatever its pilot count, or only its timing with the live count and signs
-kept, lost replies against no replay (Miller-4 fell to 0 and to 199 of 240), because a pass 2
-that starts late in the pilot builds a shorter count than the live loop has.
+The parameters were swept on the design sets with a margin of 1. ``REPLAY_PILOT`` from 2 to 8 at
+a depth of 96 gave totals of FM0 and Miller-2 over the 720 replies between 1,331 and 1,370, best
+at 3 and 4, while the replays in noise fall from one per 110 samples of Miller-2 noise at 4 to
+one per 680 at 8. A depth of 64 lost against 96 and 104, and a pass 1 shift of 6 beat 4, 5 and
+7. Taking the engine's state whatever its pilot count, or only its timing with the live count and
+signs kept, lost replies against no replay (Miller-4 fell to 0 and to 199 of 240), because a
+pass 2 that starts late in the pilot builds a shorter count than the live loop has.
 
-No case gave a false reply in 2 s of noise alone. In that time the engine ran 4,694 replays on
-FM0 250 kHz noise and 17,571 on Miller-2 250 kHz noise, and none on the other cases, which never
-ask. Longer noise runs of 24 s at 250 kHz set
-the search thresholds earlier. In FM0, a pilot count of 6 with a score of 44, and pilot pairs
-counted whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8 gave 8.
-With the thresholds above and no replay, 60 s of noise gave none on either.
+=================  ===========  ===================  ===================
+Case               2 s          60 s                 60 s, no replay
+=================  ===========  ===================  ===================
+FM0 250 kHz        0            2                    2
+FM0 40 kHz         0            0                    no request
+Miller-2 250 kHz   0            1                    1
+Miller-4 250 kHz   0            0                    no request
+Miller-8 40 kHz    0            0                    no request
+=================  ===========  ===================  ===================
 
-The check of 60 s of noise alone per case with the replay had not finished when these figures
-were taken.
+The table gives the false replies in noise alone, with a margin of 2. The 60 s runs with a margin
+of 1 gave the same counts. In 2 s the engine ran 4,663 replays on FM0 250 kHz noise and 17,444 on
+Miller-2 250 kHz noise, and none on the other cases, which never ask. Earlier noise runs of 24 s
+at 250 kHz set the search thresholds. In FM0, a pilot count of 6 with a score of 44, and pilot
+pairs counted whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8
+gave 8. With the thresholds above, the offset limit at 6.25% and no replay, 60 s of noise gave
+none on either. So the false replies come with the wider offset limit and not with the replay,
+because the model gives the same counts without the replay. False replies in noise at 250 kHz
+are open.
 
 At 0.34 the 250 kHz cases still lose 1% to 7% of replies, while the same samples decode every
 reply with the true chip boundaries (see the loss breakdown below). Of the 18 FM0 replies lost on
@@ -544,19 +576,20 @@ both ends of the tolerance:
 ===================  ==========  ==========  ==========  ==========
 Case                 -10%, 0.34  +10%, 0.34  -10%, 0.05  +10%, 0.05
 ===================  ==========  ==========  ==========  ==========
-FM0 250 kHz          209         149         239         198
-Miller-2 250 kHz     124         168         181         210
+FM0 250 kHz          206         147         239         198
+Miller-2 250 kHz     108         162         181         211
 Miller-4 250 kHz     57          68          170         157
 FM0 40 kHz           240         240         240         240
 Miller-8 40 kHz      238         240         240         240
 ===================  ==========  ==========  ==========  ==========
 
-With both ends in one run of 240 at 0.34 the live loop alone gives 143, 48 and 64 replies for
-FM0, Miller-2 and Miller-4 at 250 kHz, and with the replay 178, 152 and 64. So the unit does not
-capture a 10% offset at 250 kHz, even on a clean signal. The search's phase gain alone cannot
-hold the chip against 10% long enough for the Miller alignment and the pilot count to form, and
-the frequency loop runs only once the half-bits look like pilot. The 40 kHz cases, with a
-tolerance of 4%, decode at 10% as well. This stays open.
+With -10% and +10% alternating over the same indices at 0.34 the live loop alone gives 143, 48
+and 64 replies for FM0, Miller-2 and Miller-4 at 250 kHz, and the unit with the replay 175, 139
+and 64. So the unit does not capture a 10% offset at
+250 kHz, even on a clean signal. The search's phase gain alone cannot hold the chip against 10%
+long enough for the Miller alignment and the pilot count to form, and the frequency loop runs
+only once the half-bits look like pilot. The 40 kHz cases, with a tolerance of 4%, decode at 10%
+as well. This stays open.
 
 0.5 in these units is a complex noise RMS of 0.75 of the tag amplitude, beyond the stated
 worst case. 0.15 is about the noise of the bench's workload. The rates depend on the channel
@@ -564,12 +597,12 @@ response: with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz 
 only 88 of 112 at 0.3 in the earlier version. The unit has not been run on a netlist, nor
 behind the RTL of the filter bank and the channel unit.
 
-A synthesis of the unit alone at the slow corner gives 7,788 cells (1,564 registers) against
-the 4,500 planned, with the clock met by 0.01 ns in the synthesis estimate. That figure says
-little by itself, because synthesis spends any time to spare on smaller cells. Asked to keep 6%
-of the period free, it meets the clock with 0.54 ns to spare in 7,809 cells. The version
-before, with history writes and no input stage, gave 7,833 cells, the hard-decision search
-7,580, and the first version, with the loop state of all 16 channels in flops, 12,700.
+The synthesis estimate of the whole chip misses the clock by 0.010 ns, on the paths from the
+ADC data pads to the falling-edge capture flops, as it did before the history and replay were
+added (58,397 cells, same flow) and as it does at the higher effort. The estimate names no path
+of the timing unit. In the netlist's own timing report, which reads about 1.1 ns short over the
+whole chip in both versions, the unit's worst path runs from the chip sum to the chip magnitude
+in the live loop (-1.09 ns, -1.19 ns before). The unit alone has not been synthesized again.
 
 In the placement of the whole chip before the input stage and the configuration copy were
 added, the unit's failing paths all started at the channel unit's output flops or went through
@@ -612,7 +645,7 @@ boundary and one extrapolated back, or the back extrapolation alone). On the ``r
 raised FM0 from 220 to 226 to 228 and Miller-2 from 217 to 218 to 220. On the second set it
 gained nothing (227, 214 and 223 to 224), because it cannot help a reply whose preamble is
 never found. Running the frequency loop through the whole search, without the history, gave
-210, 210 and 234 on the ``rates.py`` set. The replay itself has not been run yet. A perfect
-frequency and phase seeded early in the pilot gave 228 (FM0) and 235 (Miller-2) in the earlier
-trials, so the replay alone is not expected to reach every reply, and the remaining FM0 losses
-are timing errors in the data.
+210, 210 and 234 on the ``rates.py`` set. A perfect frequency and phase seeded early in the
+pilot gave 228 (FM0) and 235 (Miller-2) in the earlier trials. The replay as built gives 222 and
+227 on the same set, so it comes close to that bound in Miller-2, and the remaining FM0 losses
+are mostly timing errors in the data.

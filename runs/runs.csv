@@ -24,3 +24,5 @@ drc-4,c662075 (not kept),DRC of the fill with cut strips,,,,,density clean; 2954
 drc-5,388258a (not kept),DRC of the fill on the grid,,,,,clean,,,,first-full-pass.rst,"Metal2 38.96%; Pad.fR noted"
 full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the committed state,+0.31,0.00,+0.08,,clean (705 Pad.fR inside the kit's cells noted),1363562,71420,52.2 (sign-off) / 52.5 (own),first-full-pass.rst,"SIGNOFF PASS; every figure equal to full-2; IR 0.80%; 86.8 mW; LVS clean; runs/signoff.csv written"
 antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"
+synth-replay,e3d5e3c,synthesis,-0.010 (estimate),,,,,2481803,66959,56.1 (estimated),timing-replay.rst,"flat, three engines, timing unit with history and replay"
+synth-replay-units,e3d5e3c,synthesis by unit,,,,,,,67574,,timing-replay.rst,"timing unit 16,668"

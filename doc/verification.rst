@@ -441,6 +441,18 @@ gets a 35-bit record with a bad CRC where a 32-bit one was due, and ``LONGEST_CL
 reaches 20,561 cycles). With channel 5 alone on bin 6, the mutant on channel 14
 survived.
 
+With the timing unit's history and replay engine the drawn mutants changed, and the check
+caught 23 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed). Seven of
+the twelve survivors are in the timing unit: a bit of the live loop's half-bit value, the history
+pointer row that a channel's write selects and the hand-back's choice stuck at keeping the live
+state (all modules), and the live loop's pilot-count flag, the engine's round-robin pick, a bit
+of one channel's fill count and the PROJ0 enable term below (control logic). The chip bench
+decodes the same bits with or without the replay, so none of its runs sees the replay's
+mutants, while the unit testbench compares every metric word with the model. Runs that make the
+replay visible at the pins are listed as still to be written in `Timing unit <timing.rst>`_
+(section Verification). The table below is of the draw before the
+replay.
+
 .. list-table:: Survivors
    :header-rows: 1
    :widths: 40 60

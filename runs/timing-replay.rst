@@ -76,6 +76,8 @@ Miller-2 at 250 kHz, the same with and without the replay, so they come with the
 limit of 64,000 cells (sign-off's size check passes at 63,682 logic cells against 96,000) and
 has not been placed, so the utilization of about 56% is an estimate. The unit-level runs of the
 replay listed in the specification and a chip-level run of 16 simultaneous replies are still to
-be written. Coverage of the chip bench (sign-off's coverage check) left no new line of the timing
+be written. The mutant check (sign-off's, design and mutants only) caught 23 of 30 mutants
+against 26 needed and 15 of 20 in control logic. Seven of the twelve survivors are in the timing
+unit, four of them in the replay. Coverage of the chip bench (sign-off's coverage check) left no new line of the timing
 unit uncovered: its five misses are the metric saturation, the sample counts at 15 and the chip
 magnitude limit, now in ``timing_loop.sv``.

@@ -404,9 +404,9 @@ and holds 498 rows of 3.78 um. After placement and setup repair the cells take
 netlist would have filled to about 76%.
 
 The die outline is fixed now. With the timing unit's history and replay engine the flat
-netlist holds 66,959 cells and 0.119 mm2 more cell area, so the placed design is expected at
-about 56.1%, inside the 5 points that the floorplan check allows but above the 52% target. That
-figure is an estimate from synthesis, and the chip has not been placed with this version.
+netlist holds 66,959 cells, and after placement and setup repair the cells take 1.439 mm2, so
+the placed design measures 56.6% (cells and macros of 1.926 mm2, run place-replay). That is
+inside the 5 points that the floorplan check allows but above the 52% target.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.

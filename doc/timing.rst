@@ -379,10 +379,10 @@ The engine's control and the per-channel pointers came out at about three times 
 The chip is now above the specification's limit of 64,000 cells, and sign-off's size check allows
 1.5 times that limit (96,000).
 
-The die is fixed at 2,605 um. The synthesized cell area grows by 0.119 mm2, about 0.121 mm2
-once placed, so the placed design would measure about (1.787 + 0.121) / 3.402 = 56.1% against
-the 52% target, inside the 5 points that the floorplan check allows. We report the figure and
-keep the die. The chip has not been placed with this version.
+The die is fixed at 2,605 um. The synthesized cell area grows by 0.119 mm2, and the placed
+design measures 56.6% against the 52% target (cells and macros of 1.926 mm2 over 3.402 mm2 of
+core less the monitor square), inside the 5 points that the floorplan check allows. We report
+the figure and keep the die.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -604,10 +604,12 @@ of the timing unit. In the netlist's own timing report, which reads about 1.1 ns
 whole chip in both versions, the unit's worst path runs from the chip sum to the chip magnitude
 in the live loop (-1.09 ns, -1.19 ns before). The unit alone has not been synthesized again.
 
-In the placement of the whole chip before the input stage and the configuration copy were
-added, the unit's failing paths all started at the channel unit's output flops or went through
-the configuration registers (up to 1.59 ns short). Those paths now end in a flop with no logic
-in front. The chip has not been placed again with this version.
+In the placement of the whole chip with the replay, 45 of the 72 endpoints that fail before
+setup repair are in the unit. The worst run from the captured channel number through the port's
+address choice (2.30 ns short) and from step 1 through the configuration choice into the live
+loop (2.20 ns short). Setup repair meets every path, and the chip's worst setup slack after it
+is +0.67 ns, against +0.78 ns before the replay. Hold is not repaired at that stage (-0.70 ns
+before the clock tree, -0.69 ns before).
 
 Where replies are lost at 250 kHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,3 +26,5 @@ full-3,4f9a65f,full sign-off on the sealed and filled GDS rebuilt from the commi
 antenna-1,4f9a65f layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,first-full-pass.rst,"31 rules, 25 min on one core"
 synth-replay,e3d5e3c,synthesis,-0.010 (estimate),,,,,2481803,66959,56.1 (estimated),timing-replay.rst,"flat, three engines, timing unit with history and replay"
 synth-replay-units,e3d5e3c,synthesis by unit,,,,,,,67574,,timing-replay.rst,"timing unit 16,668"
+place-replay,0ec31f7,detailed placement before repair,-2.30,-218.82,-0.70 (no tree),,not run,1926063,,56.6 (die 2605 um),timing-replay.rst,timing unit's port address and configuration choice fail before repair
+place-replay-repaired,0ec31f7,detailed placement after setup repair,+0.67,0.00,-0.70 (no tree),,not run,1926063,,56.6,timing-replay.rst,met; floorplan and scan targets met

@@ -69,12 +69,18 @@ and all bench runs pass. The held-out set was not run again after that change.
    * - estimate of the layout
      - clock missed by 0.010 ns (ADC pad to falling-edge flop)
      - the same path and figure
+   * - placement, setup after repair
+     - +0.78 ns (place-2)
+     - +0.67 ns (place-replay)
+   * - utilization, placed
+     - 52.6%
+     - 56.6%
 
 What failed or stays open: 60 s of noise alone gave 2 false replies in FM0 at 250 kHz and 1 in
 Miller-2 at 250 kHz, the same with and without the replay, so they come with the offset limit of
 12.5%. A 10% offset at 250 kHz is not captured. The chip is above the specification's
-limit of 64,000 cells (sign-off's size check passes at 63,682 logic cells against 96,000) and
-has not been placed, so the utilization of about 56% is an estimate. The unit-level runs of the
+limit of 64,000 cells (sign-off's size check passes at 63,682 logic cells against 96,000), and
+the placed utilization is 56.6% against 52%. The layout was not taken past placement. The unit-level runs of the
 replay listed in the specification and a chip-level run of 16 simultaneous replies are still to
 be written. The mutant check (sign-off's, design and mutants only) caught 23 of 30 mutants
 against 26 needed and 15 of 20 in control logic. Seven of the twelve survivors are in the timing

@@ -80,7 +80,9 @@ What failed or stays open: 60 s of noise alone gave 2 false replies in FM0 at 25
 Miller-2 at 250 kHz, the same with and without the replay, so they come with the offset limit of
 12.5%. A 10% offset at 250 kHz is not captured. The chip is above the specification's
 limit of 64,000 cells (sign-off's size check passes at 63,682 logic cells against 96,000), and
-the placed utilization is 56.6% against 52%. The layout was not taken past placement. The unit-level runs of the
+the placed utilization is 56.6% against 52%. The placed netlist was proved equal to the RTL by
+the equivalence checker, and sign-off's early run on the placed DEF passes. The layout was not
+taken past placement, so the gate-level scan flush and four-state reset runs were not repeated. The unit-level runs of the
 replay listed in the specification and a chip-level run of 16 simultaneous replies are still to
 be written. The mutant check (sign-off's, design and mutants only) caught 23 of 30 mutants
 against 26 needed and 15 of 20 in control logic. Seven of the twelve survivors are in the timing

@@ -115,9 +115,10 @@ are also the ones in which the host's coefficient writes reach COEF.
      -
      - 478
    * - timing unit
-     - 16 projected samples, preamble search, branch metrics
+     - 16 projected samples into the history, preamble search, a replay engine
+       with its own chip loop, branch metrics
      - one sample per 8 cycles
-     - 8,263
+     - 16,668 with the history and replay (8,224 before)
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
@@ -138,7 +139,9 @@ are also the ones in which the host's coefficient writes reach COEF.
 
 The cell counts come from the whole chip synthesized with its modules kept and three
 engines, 59,035 in all (``make units`` on the RTL after the channel unit stopped
-storing constant and copied bits). The plan had put the chip at about 32,000 cells
+storing constant and copied bits), before the timing unit gained its history and
+replay engine, which took that unit from 8,224 to 16,668 cells and the chip to 66,959
+flat. The plan had put the chip at about 32,000 cells
 with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the parameter that
 moves the size most, to be set to the count nearest 32,000. Every count lies far above
 it (62,255 cells with four engines and 65,410 with five, runs synth-e4-units and
@@ -216,17 +219,24 @@ of its I/Q scatter with a CORDIC and projects each sample onto that axis
 (`Channel unit <channel.rst>`_). The timing unit recovers each tag's own link
 frequency, finds the preamble and forms FM0 or Miller branch metrics
 (`Timing unit <timing.rst>`_). At 1 MS/s a 250 kHz FM0 bit is 4 samples and a 40 kHz
-Miller-8 bit is 200, so correlations accumulate as samples arrive and the preamble
-search works on the stream without reading history back. The loop state of every
-channel lives in PROJ between samples. Replies carry up to 128 data bits. A longer
+Miller-8 bit is 200, so correlations accumulate as samples arrive. Every sample is
+also kept in a 112-sample history of its channel in PROJ, and the unit reads the
+stored pilot back to estimate a tag's link frequency and search it again when the
+live loop sees a pilot begin. The loop state of every channel lives in PROJ beside
+its history between samples. Replies carry up to 128 data bits. A longer
 reply is cut after 128 trellis steps and flagged in its record.
 
 The chip must decode every reply at the worst stated noise, a tag at twice the noise
 RMS in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do
 not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at
-250 kHz in 220 and Miller-2 at 250 kHz in 217, and most of the losses are missed
-preambles and loop slips early in a reply. The 40 kHz cases decode every reply, and
-no false reply was seen in noise alone. This is open, and the cases are tabulated in
+250 kHz in 220 and Miller-2 at 250 kHz in 217 without the replay, although the same
+samples decode every reply with the true chip timing. Most of those losses were missed
+preambles after the loop slipped chips in the pilot at an offset of 5%. With the replay of
+the stored pilot the model decodes 222 and 227 of the same replies, and an earlier version
+of the replay decoded 228 and 230 of a set held out from the design. The 40 kHz cases
+decode every reply. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
+at FM0 250 kHz and 1 at Miller-2 250 kHz, and the unit does not capture a link-frequency
+offset of 10% at 250 kHz. These are open, and the cases are tabulated in
 `Timing unit <timing.rst>`_ (section Verification).
 
 
@@ -343,29 +353,29 @@ Memories
      - 96 fixed slots, up to 40 for path metrics
    * - PROJ0, PROJ1
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - timing loop state
-     - 32 words a channel, of which words 28 to 30 hold the state and 0 to 27 are free
-     - at most 48 reads and 48 writes, both together
+     - projected sample history and timing loop state
+     - 32 words a channel: 112 samples in words 0 to 27 (4 a word), loop state in
+       words 28 to 30
+     - at most 8 accesses in 8 cycles on the port the two macros share: 3 state
+       reads, a one-lane masked history write, 3 state writes, a replay read
    * - SURV0, SURV1
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - decisions, then the decoded reply
      - 8 steps of 4 bits a word, 32 words a channel
      - a masked write a step, 16 reads and 5 writes a traceback, 5 reads a record
 
-The requirements list a projected sample history in the two 256x64 macros. The timing
-unit as built keeps none. PROJ holds three loop-state words of each channel (words 28
-to 30 of its 32), because the preamble search works on the stream and nothing read the
-history back. A read-back confirmation of the preamble was tried in the model and
-gained about 2% of replies at the worst stated noise at the cost of false replies, so
-it was not built, and words 0 to 27 stay free for one. This is a departure from the
-requirements and stays open until it is accepted.
+PROJ holds the projected sample history that the requirements list, 112 samples of
+each channel in words 0 to 27 of its 32, written one 16-bit lane at a time with the bit
+mask. The loop state stays in words 28 to 30, because STATE is full and the loop state
+of 16 channels in flops cost about 4,500 cells more. The history and its replay are
+specified in `Timing unit <timing.rst>`_.
 
 Every macro sits behind a wrapper (``sram_64x64``, ``sram_256x64``, ``sram_256x32``)
 that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-output of
 these macros is about 5.2 ns of the 7.352 ns period, so read data goes straight into a
 flop placed at the macro's pin edge. Contents are not reset. STATE is swept after a
-reset, the filter waits for 256 new samples, the timing unit reads no PROJ word it has
-not written since the reset, and the receive path stays disabled until the host has
+reset, the filter waits for 256 new samples, the timing unit reads no PROJ word or
+history sample it has not written since the reset, and the receive path stays disabled until the host has
 loaded COEF.
 
 The STATE budget per frame is as follows. The channel unit uses 6 of every 8 cycles
@@ -430,6 +440,11 @@ and holds 498 rows of 3.78 um. After placement and setup repair the cells take
 3.402 mm2 of core less the monitor square, run place-2). The earlier sizing for
 32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
 netlist would have filled to about 76%.
+
+The die outline is fixed now. With the timing unit's history and replay engine the flat
+netlist holds 66,959 cells, and after placement and setup repair the cells take 1.439 mm2, so
+the placed design measures 56.6% (cells and macros of 1.926 mm2, run place-replay). That is
+inside the 5 points that the floorplan check allows but above the 52% target.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.

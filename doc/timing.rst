@@ -14,11 +14,15 @@ half-bit is one chip. A Miller-M half-bit is M chips with the subcarrier taken o
 the sign (-1)^k of chip k.
 
 One unit serves all 16 channels. Samples arrive at most one per 8 cycles. Each is registered on
-arrival and then runs through a fixed sequence of 13 cycles. A channel's loop state lives in
-three words of its PROJ between samples, and only its mode and the configuration of its current
-reply are kept in flops. The reference model is ``model/timing.py``. It holds the same
-arithmetic bit for bit, and the testbench compares the two word for word.
-
+arrival, written into its channel's history in PROJ and run through the chip loop, whose state
+lives in three words of the channel's PROJ between samples. When the live search sees a pilot
+begin, a replay engine with its own copy of the chip loop estimates the channel's link frequency
+over the stored samples and runs the search again over them, so that the half-bit alignment and
+the pilot count are built with the right frequency from the start. The live loop keeps running
+meanwhile, and a later sample of the channel takes the engine's state only if it is better.
+Only the mode, the configuration of the current reply and the history pointers of a channel are
+kept in flops. The reference model is ``model/timing.py``. It holds the same arithmetic bit for
+bit, and the testbench compares the two word for word.
 
 Operation
 ---------
@@ -51,8 +55,9 @@ The phase moves by the error shifted right by 2 while searching and by 3 while t
 half-bits look like pilot or a reply is under way. The frequency offset integrates the error
 shifted right by ``5 + 8 - L`` while the pilot shows and by ``6 + 8 - L`` in a reply, where
 ``L`` is the position of the leading one of ``blf``. That makes the frequency gain nearly the
-same for every link frequency. The offset is held within ``blf << 6`` (6.25%), and while the
-search sees nothing it leaks back to zero by 1/8 at every chip.
+same for every link frequency. The offset is held within ``blf << 7`` (12.5%), and while the
+search sees nothing it leaks back to zero by 1/8 at every chip. The replay engine's passes do
+not leak.
 
 ``E`` is an average of ``|chip|`` that rises by 1/4 and falls by 1/8 of the difference at every
 chip. It is frozen during a reply, so the metric scale stays the same for every bit.
@@ -107,6 +112,100 @@ and the score threshold leaves room for no more than one strong error. The confi
 (encoding, link frequency, length) is taken from the registers whenever the search sees no
 pilot, so a reply keeps the configuration that held when its pilot began.
 
+Acquisition over the stored pilot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The live loop pulls in a frequency offset only once the half-bits look like pilot, and in Miller
+that needs the half-bit alignment first. At an offset of 5% the search's phase gain leaves the
+loop about a fifth of a chip behind, so noise makes it slip a chip every 10 to 20 chips. Every
+slip breaks the alignment and the pilot count, and the pilot is over before the frequency loop
+has run. Most replies lost at 250 kHz are lost this way (see Verification). Letting the
+frequency loop run during the whole search makes it worse, because the offset then wanders in
+noise. So the frequency is estimated over the stored samples once a pilot has started, and the
+search is run again over them with that estimate.
+
+The engine serves one channel at a time. Its passes start at sample ``W - REPLAY_DEPTH``,
+where ``W`` is the number of the channel's samples written when the engine takes it:
+
+1. Estimate. The chip loop starts from zero state and runs over the ``REPLAY_DEPTH`` samples up
+   to ``W - 1`` with the search's phase gain (shift 2), its frequency loop on at every
+   transition with the shift ``ESTIMATE_SHIFT + 8 - L``, no leak and no preamble detection.
+2. Search. The chip loop starts again from zero state with the offset that pass 1 ended on and
+   runs the live search without the leak, from the same oldest sample up to sample
+   ``W + REPLAY_LAG - 2``, reading the samples that arrive meanwhile as they are written.
+
+Sample ``W + REPLAY_LAG - 1`` of the channel is the hand-back sample. In cycle 6 it takes the
+engine's whole loop state in place of the state read from PROJ when the engine's pilot count is
+at least ``REPLAY_MARGIN`` higher than the live one, and keeps its own otherwise. It then runs
+through the loop and writes back as every sample does. So every sample enters the live loop
+exactly once, and it always starts from the state after the channel's previous sample,
+whichever loop produced it. An assertion checks that the engine has taken exactly the samples
+before the hand-back sample.
+
+The hand-back comes at a fixed count of the channel's samples and not as soon as pass 2 catches
+up, so that the outcome depends on the order of the samples alone and not on the cycles they
+arrive in. The model then needs no cycle timing. The lag has to cover the engine's worst case,
+which the following budget derives.
+
+==================  ===========  =====================================================
+Parameter           Value        Set by
+==================  ===========  =====================================================
+``REPLAY_PILOT``    4            decode rate and requests in noise (Verification)
+``REPLAY_DEPTH``    96           decode rate, and at most 104 so that no stored sample
+                                 is overwritten before pass 2 reads it
+``ESTIMATE_SHIFT``  6            decode rate
+``REPLAY_LAG``      17           the engine's worst case below
+``REPLAY_MARGIN``   2            the chip testbench's miller run (see Verification)
+==================  ===========  =====================================================
+
+Requests
+~~~~~~~~
+
+A channel asks for a replay at the write-back of a sample that raises its pilot count from below
+``REPLAY_PILOT`` to ``REPLAY_PILOT`` or more, if it is still searching, its fill count is at least
+``REPLAY_DEPTH`` and its half-bit is at most 4 samples (``4 * blf >= 250 << encoding``, which
+admits FM0 from 126 kHz and Miller-2 at 250 kHz). The pass 2 pilot count needs about 18
+half-bits before it starts, and a longer half-bit leaves too few of the stored samples to count
+on. Miller-4 at 250 kHz and every case at 40 kHz are searched by the live loop alone, as before.
+
+A request sets the channel's bit in a pending mask of 16 bits. In cycle 7 of every live sample,
+when the engine is free and the mask is not empty, the engine takes the next pending channel
+after the one it served last, clears its bit and latches its write count and its configuration
+from the registers. A sample in cycle 7 is already in the history, so it counts in ``W`` when it
+belongs to the channel taken. A pending bit is also cleared when the live loop finds the preamble
+or the channel goes idle, and a channel being served asks for nothing.
+
+The replay is dropped and the live state kept when pass 2 finds the preamble, when the live
+loop finds it first (the engine is then free after that write-back), when the channel goes idle,
+on ``clear``, and as a time-out when the engine has not taken every sample before the hand-back
+sample by its cycle 6. The live loop runs through a replay as it always does, so a dropped
+replay costs nothing but the engine's time.
+
+Engine timing
+~~~~~~~~~~~~~
+
+The engine issues a sample to its loop every 8 cycles on its own count, with no link to the live
+arrivals, and reads the history in PROJ cycles that the live path leaves free, one word for 4
+samples. Its read data goes from the macro into the engine's word buffer through the 2:1
+choice of macro, which is set by a flop for the whole replay, and the live path's read flops
+ignore an engine read. It takes the samples of pass 2 that have not yet arrived as soon as they
+are written, from a new read of their word. Over ``D`` = ``REPLAY_DEPTH`` samples the two passes need
+``2 * 8 * D`` cycles plus about 3 cycles a word to wait for a free port cycle, 9 cycles a sample
+in all. A channel's samples come one a frame, and with the spare cycles of a frame spent at random
+the sample ``k`` frames after the start can come as early as ``136 * k - 128`` cycles after it.
+Pass 2 is level with the arrivals when ``18 * D + 9 * k <= 136 * k - 128``, which for
+``D = 96`` is sample ``W + 15``, so the lag of 17 leaves one sample spare. In the usual spacing
+of 136 cycles the engine is level at about ``W + 13``.
+
+A replay holds the engine for ``REPLAY_LAG`` samples of its channel, 17 frames. With 16 channels
+replying at once at 250 kHz the requests come at about the same sample, and the window from a
+request to the end of the preamble is about 30 samples in FM0 and 88 in Miller-2. So one FM0
+reply or five Miller-2 replies get their replay before their preamble ends, in the order of the
+pending mask, and the others are searched by the live loop alone. Requests raised in noise take
+the engine too (at ``REPLAY_PILOT`` = 4 about one per 430 samples of FM0 noise and one per 110 of
+Miller-2 noise), so in a busy portal a reply may find the engine taken. We accept that, because
+the live loop alone decodes as well as the unit without history.
+
 Data bits and metric words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -147,11 +246,13 @@ Cycle    Work
 0        sample and channel number registered at the input
 1        sample captured, mode of the channel read, configuration registered
 2 to 4   state words read from PROJ (skipped for an idle channel)
-6        state assembled from the read words, configuration chosen
+5        sample written into its history lane, after the reads
+6        state assembled from the read words or taken from the engine, configuration chosen
+7        engine may take the next pending channel
 7 to 13  chip halves, phase, chip sums, error, ratio, half-bit, metric
 13       metric word out (``metric_valid`` in cycle 14)
 14       mode and configuration written, state to the write buffer
-15 on    three state writes in free cycles
+15 on    three state writes in the free cycles of the next slot
 =======  ========================================================================
 
 The channel unit and the configuration registers are placed far from the timing unit, so
@@ -160,52 +261,128 @@ nothing in front, and in cycle 1 the channel's encoding, link frequency and leng
 from the registers into the unit's own flops. The choice in cycle 6 between that copy and the
 configuration of the reply under way is then made among local flops.
 
-All accesses go through one port shared by the two macros. State reads take fixed cycles, and
-the state writes fill the free cycles after them. With samples at least 8 cycles apart a frame
-needs at most 48 reads and 48 writes, and the write buffer is always empty before the next
-sample needs it (an assertion checks both spacing and buffer). Read data lands in flops on
-clocks gated by the read of the cycle before, with no logic in front.
+The chip loop of cycles 6 to 14 is one module (``timing_loop``), placed twice: once for the live
+samples and once in the replay engine. The engine's copy keeps its channel's state in its own
+working registers between samples and issues the next sample in the cycle its last one writes
+back, so consecutive engine samples are 8 cycles apart. Its metric output is left open.
+
+History layout
+~~~~~~~~~~~~~~
 
 Channel ``c`` owns words ``(c >> 1) * 32`` to ``+31`` of ``PROJ[c mod 2]``:
 
 =========  ============================================================================
 Words      Content
 =========  ============================================================================
-0 to 27    unused
+0 to 27    history, 112 samples, 4 samples a word
 28 to 30   loop state (192 bits: phase, offset, chip halves and their sample counts,
            decisions, amplitude, half-bit sum or FM0 weak flags, Miller alignment, and the
            search window or the first half-bit, bit count and polarity of the reply)
 31         unused
 =========  ============================================================================
 
-PROJ holds only the loop state. Every write is a whole word, so the bit mask is tied high.
-State words are read only when the channel's mode is not idle, and the mode leaves idle only
-through a write-back, so no word is read before it has been written since the last clear.
+Sample ``n`` of a channel, counted from the channel's write pointer, goes into word
+``(n >> 2) mod 28``, lane ``n mod 4``, which is bits ``16 * lane + 15`` to ``16 * lane``. Every
+history write is a single lane with the bit mask set on those 16 bits only, so the other three
+samples of the word are kept without a read. The write pointer (0 to 111) and a fill count of the
+samples written since the channel left idle (saturating at 112) are kept per channel in flops
+beside the mode and configuration. The state words stay in PROJ because STATE is full (the
+channel unit and the decoder use all of it) and the loop state of all 16 channels in flops
+was 12,700 cells for the unit.
 
-The memory was planned to keep the last 128 samples of each channel for a preamble search that
-reads them back. We keep no history, because the search works on the stream as the samples
-arrive and nothing reads the samples back. Writing them cost 16 writes a frame and a wide
-multiplexer on the write data. Words 0 to 27 stay free for a search that does read back.
+The history wraps after 112 samples, and a write always replaces the oldest sample. Both passes
+start at the write pointer minus ``REPLAY_DEPTH``, which is never more than the fill count, so a
+replay never reads a sample written before the channel last left idle. Pass 1 takes at most
+``9 * 96`` = 864 cycles, in which at most 7 new samples of the channel arrive, and a sample that
+pass 2 still needs is overwritten only by the 16th one. After that pass 2 reads at 17 samples a
+frame against one written, so it is never overtaken. In the last word a replay reads, the lanes
+at and after the write pointer are not used.
 
-A read-back was tried in the model before the history was dropped. When the pattern matched
-with too low a pilot count, or missed it by one point (FM0) or one half-bit (Miller), the
-newest 128 samples were correlated with the pilot tail and preamble at the loop's rate and
-phase, and the reply was started when the correlation reached a set share of the one expected
-from ``E``. The trial read the samples at once, with none of the latency that the PROJ port
-would add, and it was not kept. Over the 240 replies a case of ``rates.py`` at 0.34, with the
-same seeds and shares of 0.85 down to 0.6:
+PROJ port budget
+~~~~~~~~~~~~~~~~
 
-=================  ==========  ==========================  =============================
-Case               Now         With the read-back          False replies in 2 s of noise
-=================  ==========  ==========================  =============================
-FM0 250 kHz        220         222 to 225                  1 to 5
-Miller-2 250 kHz   217         219 to 221                  0
-Miller-4 250 kHz   236         236                         0
-=================  ==========  ==========================  =============================
+All accesses go through one port shared by the two macros, one access a cycle, and each comes
+from a flop. Samples arrive at most one per 8 cycles, so the budget is counted in one 8-cycle
+slot:
 
-About half of the Miller-2 replies that it started decoded wrong, because the loop had slipped
-a chip in the pilot before the preamble. The gain is about 2% at most and costs false replies
-in FM0, so the read-back was not built.
+==========================  =====  ==================================================
+Access                      Count  When
+==========================  =====  ==================================================
+state reads                 3      from the cycle after capture (none while idle)
+history write (one lane)    1      right after the reads
+state writes                3      from the write buffer, in the next free cycles
+replay history read         1      in any cycle left free, lowest priority
+==========================  =====  ==================================================
+
+The live path needs at most 7 of the 8 cycles, so the engine finds at least one free cycle a
+slot, against one read for 4 samples. An assertion checks the sample spacing and that the write
+buffer is empty when the next sample loads it, and the testbench checks that no cycle carries two
+accesses.
+
+Datapath reset, BIST and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clear`` puts every channel in idle, drops any sample under way, stops the replay engine and
+clears every fill count and the pending mask. No PROJ access is made while ``clear`` is asserted. A channel that
+leaves idle starts with a fill count of zero, so after a ``clear`` its history is empty even
+though the words still hold older samples, and the first sample of an idle channel starts from
+zero state instead of reading PROJ. Memory BIST holds the receive path in the same datapath
+reset, so the unit makes no access while BIST owns the port, and BIST may leave any pattern in
+PROJ.
+
+A reply whose pilot count reaches ``REPLAY_PILOT`` within 96 samples after the channel left idle
+finds a fill count below ``REPLAY_DEPTH``. Its channel asks for no replay and is searched by the
+live loop alone.
+
+A channel whose ``channel_enable`` bit goes low, or whose configuration changes, while one of its
+samples is in flight completes that sample with the mode and configuration registered in cycle
+1, and the write-back in cycle 14 then leaves the channel in idle (enable low) or keeps the
+reply's own configuration (configuration change in a reply). A channel whose enable goes low
+has its replay dropped at once, and its pending bit and fill count cleared.
+
+Link-frequency capture range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop holds the frequency offset within ``blf << 7``, which is 12.5% of the nominal link
+frequency. The tag's link-frequency tolerance is given in Table 6.9 (Tag-to-Interrogator link
+frequencies), section 6.3.1.3.3, of *EPC Radio-Frequency Identity Protocols Generation-2 UHF
+RFID Protocol for Communications at 860 MHz to 960 MHz* (also ISO/IEC 18000-63). Over the link
+frequencies the chip supports (40 to 250 kHz) the widest tolerance in that table is 10% (250 kHz
+with a divide ratio of 64/3 or 8), and at 40 kHz it is 4%, so the range covers the tolerance at
+every supported link frequency. The tolerances of 12% to 22% in the table belong to link
+frequencies above 250 kHz, which the chip does not support. The figures above were taken from the
+table as we know it and have not been checked against the standard here.
+
+The offset field of 15 bits holds ``125 << 7`` = 16,000, so the wider limit needs no wider field.
+The limit equals the tolerance plus 2.5%, so there is no margin beyond a tag's variation within a
+reply. The decode rate at offsets of -10% and +10% is under Verification.
+
+Size
+~~~~
+
+The second copy of the chip loop is most of the cost. In the chip synthesized with its modules
+kept, the unit takes 16,668 cells against 8,224 without history and replay, and the flat chip
+grows from 58,397 to 66,959 cells (13,954 registers, 1,025 more) in the same flow. We had
+estimated 13,700 for the unit. By module:
+
+========================================  ======
+Part                                      Cells
+========================================  ======
+live chip loop                            5,797
+engine's chip loop (no metric logic)      4,885
+port, write and read buffers, choice      3,395
+modes, configuration, history pointers    1,369
+engine control, word buffer, mask         1,216
+========================================  ======
+
+The engine's control and the per-channel pointers came out at about three times our estimate.
+The chip is now above the specification's limit of 64,000 cells, and sign-off's size check allows
+1.5 times that limit (96,000).
+
+The die is fixed at 2,605 um. The synthesized cell area grows by 0.119 mm2, and the placed
+design measures 56.6% against the 52% target (cells and macros of 1.926 mm2 over 3.402 mm2 of
+core less the monitor square), inside the 5 points that the floorplan check allows. We report
+the figure and keep the die.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -213,9 +390,9 @@ Number formats
 ======================  ==============  ==================================================
 Quantity                Format          Note
 ======================  ==============  ==================================================
-Projected sample        16-bit signed   from the channel unit
+Projected sample        16-bit signed   from the channel unit, 4 a history word
 Chip phase              20-bit signed   256000 per chip
-Frequency offset        15-bit signed   limit ``blf << 6``
+Frequency offset        15-bit signed   limit ``blf << 7``
 Chip halves             20-bit signed   up to 11 samples
 Chip amplitude ``E``    20-bit          average of ``|chip|``
 Error ratio             10-bit signed   8 fraction bits
@@ -257,9 +434,12 @@ complex noise RMS of half the tag amplitude in the channel's 1 MHz leaves about 
 axis, because the prototype's noise bandwidth is 0.9 MHz, so 0.34 stands for the stated worst
 case. The testbench drives the samples frame by frame (136 cycles, one sample per 8 cycles),
 keeps PROJ in the kit's SRAM model, and checks every metric word against the model and every
-PROJ access (whole words 28 to 30 only, no read of an unwritten word, nothing during ``clear``,
-at most 100 reads a frame). A second script decodes the logged metric words with the decoder's
-model and compares the bits with those sent.
+PROJ access: state reads and writes are whole words 28 to 30, history writes are one 16-bit lane
+of words 0 to 27 with only that lane's mask bits set, history reads are in words 0 to 27, no word
+or lane is read before it has been written since the last ``clear``, nothing is accessed during
+``clear``, and no cycle carries two accesses. The model is stepped sample by sample in the order
+the testbench drives them, which is all the replay's outcome depends on. A second script decodes
+the logged metric words with the decoder's model and compares the bits with those sent.
 
 =========  ======================================================  ==========  =============
 Run        Content                                                 Metrics     Replies
@@ -277,45 +457,139 @@ control    as control, with samples at random spacing of 8 cycles  match       3
 +jitter    or more
 =========  ======================================================  ==========  =============
 
-A wrong expected word makes the testbench fail, as ``run.sh`` checks at the end. The access
-check was run once on the unit as it was with history writes, and failed on each of them. The
-runs also pass in our four-state simulator.
+Every run above matches the model word for word with the history and the replay in place. The
+model counts the replays of each run (started, state taken, state kept, dropped) as 37, 10, 26,
+0 in clean, 58, 6, 52, 0 in control, 19, 0, 17, 1 in fm0, 241, 42, 198, 0 in miller and 104, 17,
+87, 0 in noise, so no FM0 reply of the fm0 run takes the engine's state. A wrong
+expected word makes the testbench fail, as ``run.sh`` checks at the end. The access check was
+run once on the unit with a history write mask of two lanes and failed on 36,000 writes. All six
+runs also pass in our four-state simulator. The chip testbench's twelve runs pass in sign-off's
+bench check with the unit in place, and its coverage leaves five points of the unit uncovered:
+the 13-bit metric saturation, the sample counts at 15 and the chip magnitude limit, all in
+``timing_loop`` and all uncovered before the replay was added.
 
 The two replies lost in the miller run are listed in ``tests/units/timing/listed_misses.txt``
 (channel 1 reply 1, Miller-2 at +5%, and channel 6 reply 0, Miller-4 at -5%, both preambles
 not found). The reply check prints them as listed and fails on any other miss, wrong or extra
 reply. Both are still run.
 
+Tests of the replay
+~~~~~~~~~~~~~~~~~~~
+
+The runs below are still to be written, at unit level in ``tests/units/timing`` and at chip
+level in the chip testbench. Every unit run compares every metric word with the model and
+keeps the access check and the unit's assertions live, so a listed outcome comes on top of
+those.
+
+==================  ============================================================  ================================================
+Run                 Stimulus                                                      Outcome
+==================  ============================================================  ================================================
+replay_handback     FM0 250 kHz at -5% on channel 4 alone, noise 0.34, 20         each reply with a replay has its hand-back at
+                    replies, some with a second channel's sample 8 cycles before  the 17th sample after the start, the
+                    the hand-back sample                                          exactly-once assertion stays quiet
+replay_drop         FM0 250 kHz replies whose request comes less than 17 samples  the replay is dropped, no state is taken, the
+                    before the preamble ends, and Miller-2 replies whose pass 2   live loop decodes the reply as the model does
+                    finds the preamble
+replay_slow         Miller-4 and Miller-8 at 40 kHz, Miller-4 at 250 kHz, FM0 at  no request is ever pending
+                    124 kHz and below
+replay_16           16 channels with FM0 250 kHz replies starting in one frame,   requests served in channel order after the last
+                    then 16 with Miller-2 250 kHz replies                         served, 1 FM0 and 5 Miller-2 replays handed back
+                                                                                  before their preambles end
+replay_sparse       1, 2 and 4 channels, with ``+jitter``                         no time-out (the assertion stays quiet)
+replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's  no access during ``clear``, the engine free and
+                    cycles, enable low on the served and on a pending channel     the mask clear after it, the next request served
+                                                                                  from the following sample
+replay_fill         a reply starting 40 samples after the channel is enabled      no request, no history read before its write
+replay_capture      offsets of -10% and +10% at 250 kHz, noise 0.05 and 0.34      decode counts as the model gives them
+chip replay_16      chip testbench, 16 simultaneous Miller-4 and Miller-2         every reply decoded or listed, no record lost
+                    250 kHz replies at the stated noise
+==================  ============================================================  ================================================
+
+The access check must also be seen to fail on a history write with two lanes in its mask and on a
+history read of a lane not yet written.
+
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude
-2000), and then runs 2 s of noise alone through each case. The table compares the unit with
-hard-decision search (pilot counts of 12 and 16, reply frequency gain ``8 + 8 - L``) and the
-present one.
+2000), and then runs noise alone through each case. ``--first`` sets the first reply index and
+``--offsets`` the offsets. The replay's parameters were chosen on indices 0 to 239, 500 to 739 and
+1000 to 1239 and then frozen, and indices 2000 to 2239 were run once after that. The chip
+testbench then showed the need for ``REPLAY_MARGIN``, which was 1 in that run, so the held-out
+column is of the unit with a margin of 1 and has not been run again. The table is at 0.34.
 
-===================  =============  =============  =============  =============
-Case                 0.34, before   0.34, now      0.5, before    0.5, now
-===================  =============  =============  =============  =============
-FM0 250 kHz          207            220            97             114
-FM0 40 kHz           240            240            239            240
-Miller-2 250 kHz     208            217            136            139
-Miller-4 250 kHz     235            236            167            170
-Miller-8 40 kHz      240            240            240            240
-===================  =============  =============  =============  =============
+===================  ============  ==========  ============  ============  =============
+Case                 No replay,    Replay,     Replay,       Replay,       Margin 1,
+                     0 to 239      0 to 239    500 to 739    1000 to 1239  2000 to 2239
+===================  ============  ==========  ============  ============  =============
+FM0 250 kHz          220           222         231           228           228
+FM0 40 kHz           240           240         240           240           240
+Miller-2 250 kHz     214           227         229           227           230
+Miller-4 250 kHz     237           237         238           223           223
+Miller-8 40 kHz      240           240         240           240           240
+===================  ============  ==========  ============  ============  =============
 
-No case gave a false reply in noise alone, before or now. Longer noise runs of 24 s at 250 kHz
-set the thresholds. In FM0, a pilot count of 6 with a score of 44, and pilot pairs counted
-whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8 gave 8. With
-the thresholds above, 60 s of noise gave none on either.
+"No replay" is this model with ``REPLAY_PILOT`` out of reach. It differs from the unit before
+only in the offset limit, which moved Miller-2 from 217 to 214 and Miller-4 from 236 to 237.
+Over the 720 design replies of each case the replay raised FM0 at 250 kHz from 676 to 681 and
+Miller-2 from 645 to 683 (689 with a margin of 1). Miller-4 at 250 kHz and the 40 kHz cases get
+no replay, so they differ between columns only by their seeds. At 0.5 the replay gave 120, 168
+and 170 of the replies 0 to 239 for FM0, Miller-2 and Miller-4 at 250 kHz, against 114, 139 and
+170 before, and every 40 kHz reply decoded.
 
-At 0.34 the 250 kHz cases still lose 2% to 10% of replies. A run of 720 replies a case
-(``rates.py --noise 0.34 --count 720``) gave 27 missed and 27 wrong of the FM0 replies at
-250 kHz and 61 missed and 5 wrong of the Miller-2 replies. Most wrong replies have one to five
-bits wrong, and a few slip a chip early in a long reply. The loop's frequency estimate at the
-start of the data is off by about 0.9% RMS at 0.34 and still by 0.6% on a clean signal, because
-the pilot is short for the loop to settle. The Miller-2 misses are almost all at -5% and +5%,
-where the loop slips a chip during the pilot before the half-bit alignment has formed, and the
-frequency loop only runs once the half-bits look like pilot. Changes to the loop gains, the
-amplitude average, the error limit and the Miller alignment counter gave no gain in our runs.
+The parameters were swept on the design sets with a margin of 1. ``REPLAY_PILOT`` from 2 to 8 at
+a depth of 96 gave totals of FM0 and Miller-2 over the 720 replies between 1,331 and 1,370, best
+at 3 and 4, while the replays in noise fall from one per 110 samples of Miller-2 noise at 4 to
+one per 680 at 8. A depth of 64 lost against 96 and 104, and a pass 1 shift of 6 beat 4, 5 and
+7. Taking the engine's state whatever its pilot count, or only its timing with the live count and
+signs kept, lost replies against no replay (Miller-4 fell to 0 and to 199 of 240), because a
+pass 2 that starts late in the pilot builds a shorter count than the live loop has.
+
+=================  ===========  ===================  ===================
+Case               2 s          60 s                 60 s, no replay
+=================  ===========  ===================  ===================
+FM0 250 kHz        0            2                    2
+FM0 40 kHz         0            0                    no request
+Miller-2 250 kHz   0            1                    1
+Miller-4 250 kHz   0            0                    no request
+Miller-8 40 kHz    0            0                    no request
+=================  ===========  ===================  ===================
+
+The table gives the false replies in noise alone, with a margin of 2. The 60 s runs with a margin
+of 1 gave the same counts. In 2 s the engine ran 4,663 replays on FM0 250 kHz noise and 17,444 on
+Miller-2 250 kHz noise, and none on the other cases, which never ask. Earlier noise runs of 24 s
+at 250 kHz set the search thresholds. In FM0, a pilot count of 6 with a score of 44, and pilot
+pairs counted whether weak or not, gave 11 false replies, and Miller-2 with a pilot count of 8
+gave 8. With the thresholds above, the offset limit at 6.25% and no replay, 60 s of noise gave
+none on either. So the false replies come with the wider offset limit and not with the replay,
+because the model gives the same counts without the replay. False replies in noise at 250 kHz
+are open.
+
+At 0.34 the 250 kHz cases still lose 1% to 7% of replies, while the same samples decode every
+reply with the true chip boundaries (see the loss breakdown below). Of the 18 FM0 replies lost on
+indices 0 to 239, 14 decode wrongly, which is timing error in the data that the replay does not
+touch. Of the 13 Miller-2 losses, 9 are missed preambles. We have not broken these down by
+cause with the replay in place. So the gap to the perfect-timing bound is now mostly the data
+tracking in FM0 and the acquisition in Miller-2.
+
+Link-frequency offsets of -10% and +10%, 240 replies each from index 0, give the capture range at
+both ends of the tolerance:
+
+===================  ==========  ==========  ==========  ==========
+Case                 -10%, 0.34  +10%, 0.34  -10%, 0.05  +10%, 0.05
+===================  ==========  ==========  ==========  ==========
+FM0 250 kHz          206         147         239         198
+Miller-2 250 kHz     108         162         181         211
+Miller-4 250 kHz     57          68          170         157
+FM0 40 kHz           240         240         240         240
+Miller-8 40 kHz      238         240         240         240
+===================  ==========  ==========  ==========  ==========
+
+With -10% and +10% alternating over the same indices at 0.34 the live loop alone gives 143, 48
+and 64 replies for FM0, Miller-2 and Miller-4 at 250 kHz, and the unit with the replay 175, 139
+and 64. So the unit does not capture a 10% offset at
+250 kHz, even on a clean signal. The search's phase gain alone cannot hold the chip against 10%
+long enough for the Miller alignment and the pilot count to form, and the frequency loop runs
+only once the half-bits look like pilot. The 40 kHz cases, with a tolerance of 4%, decode at 10%
+as well. This stays open.
 
 0.5 in these units is a complex noise RMS of 0.75 of the tag amplitude, beyond the stated
 worst case. 0.15 is about the noise of the bench's workload. The rates depend on the channel
@@ -323,14 +597,57 @@ response: with a 330 kHz Kaiser low-pass in place of the prototype, the 250 kHz 
 only 88 of 112 at 0.3 in the earlier version. The unit has not been run on a netlist, nor
 behind the RTL of the filter bank and the channel unit.
 
-A synthesis of the unit alone at the slow corner gives 7,788 cells (1,564 registers) against
-the 4,500 planned, with the clock met by 0.01 ns in the synthesis estimate. That figure says
-little by itself, because synthesis spends any time to spare on smaller cells. Asked to keep 6%
-of the period free, it meets the clock with 0.54 ns to spare in 7,809 cells. The version
-before, with history writes and no input stage, gave 7,833 cells, the hard-decision search
-7,580, and the first version, with the loop state of all 16 channels in flops, 12,700.
+The synthesis estimate of the whole chip misses the clock by 0.010 ns, on the paths from the
+ADC data pads to the falling-edge capture flops, as it did before the history and replay were
+added (58,397 cells, same flow) and as it does at the higher effort. The estimate names no path
+of the timing unit. In the netlist's own timing report, which reads about 1.1 ns short over the
+whole chip in both versions, the unit's worst path runs from the chip sum to the chip magnitude
+in the live loop (-1.09 ns, -1.19 ns before). The unit alone has not been synthesized again.
 
-In the placement of the whole chip before the input stage and the configuration copy were
-added, the unit's failing paths all started at the channel unit's output flops or went through
-the configuration registers (up to 1.59 ns short). Those paths now end in a flop with no logic
-in front. The chip has not been placed again with this version.
+In the placement of the whole chip with the replay, 45 of the 72 endpoints that fail before
+setup repair are in the unit. The worst run from the captured channel number through the port's
+address choice (2.30 ns short) and from step 1 through the configuration choice into the live
+loop (2.20 ns short). Setup repair meets every path, and the chip's worst setup slack after it
+is +0.67 ns, against +0.78 ns before the replay. Hold is not repaired at that stage (-0.70 ns
+before the clock tree, -0.69 ns before).
+
+Where replies are lost at 250 kHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history and replay were chosen from a breakdown of the replies that the model of the unit
+as built loses at 0.34. A reply counts as missed with a pilot slip when the loop's chip ends
+during the pilot and preamble do not step by exactly one chip of the true timing. A wrong reply
+counts as a data slip when they do not step by one in the data, and as timing error when there
+is no slip and the same samples decode correctly with the true chip boundaries. Two sets of 240
+replies a case were run, the cases of ``rates.py`` and a second set drawn the same way from
+indices 1000 to 1239, which was not used to choose the design.
+
+=====================  ================  ================  ================
+Outcome                FM0 250 kHz       Miller-2 250 kHz  Miller-4 250 kHz
+=====================  ================  ================  ================
+decoded                220 / 227         217 / 214         236 / 223
+missed, pilot slip     3 / 2             17 / 20           4 / 12
+missed, no slip        4 / 6             2 / 1             0 / 2
+wrong, data slip       2 / 3             1 / 1             0 / 2
+wrong, timing error    11 / 2            3 / 2             0 / 1
+wrong, start off       0 / 0             0 / 2             0 / 0
+wrong, noise alone     0 / 0             0 / 0             0 / 0
+perfect timing         240 / 240         240 / 240         240 / 240
+=====================  ================  ================  ================
+
+Each cell gives the ``rates.py`` set first and the second set after the slash. With the true
+chip boundaries every reply decodes, and it still does with a random error of 10% of a chip
+added to every boundary, so at the stated worst noise the decode rate is limited by the timing
+alone. The Miller pilot slips fall almost all at offsets of -5% and +5%, where the loop slips
+again and again through the whole pilot.
+
+A delayed decision was tried on the model's own chip ends: each chip taken from the samples
+between boundaries smoothed over the 8 chips on either side (a line fit, an average of the live
+boundary and one extrapolated back, or the back extrapolation alone). On the ``rates.py`` set it
+raised FM0 from 220 to 226 to 228 and Miller-2 from 217 to 218 to 220. On the second set it
+gained nothing (227, 214 and 223 to 224), because it cannot help a reply whose preamble is
+never found. Running the frequency loop through the whole search, without the history, gave
+210, 210 and 234 on the ``rates.py`` set. A perfect frequency and phase seeded early in the
+pilot gave 228 (FM0) and 235 (Miller-2) in the earlier trials. The replay as built gives 222 and
+227 on the same set, so it comes close to that bound in Miller-2, and the remaining FM0 losses
+are mostly timing errors in the data.

@@ -514,6 +514,18 @@ names, and one that overwrites them hands it a later one (ramp sample 55 where 3
 Each survivor was applied by hand to a scratch copy of the RTL and run through the
 chip testbench and the unit benches. Sign-off counts the chip testbench alone.
 
+With the timing unit's history and replay engine the drawn mutants changed, and the check
+caught 23 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed). Seven of
+the twelve survivors are in the timing unit: a bit of the live loop's half-bit value, the history
+pointer row that a channel's write selects and the hand-back's choice stuck at keeping the live
+state (all modules), and the live loop's pilot-count flag, the engine's round-robin pick, a bit
+of one channel's fill count and the PROJ0 enable term below (control logic). The chip bench
+decodes the same bits with or without the replay, so none of its runs sees the replay's
+mutants, while the unit testbench compares every metric word with the model. Runs that make the
+replay visible at the pins are listed as still to be written in `Timing unit <timing.rst>`_
+(section Verification). The table below is of the draw before the
+replay.
+
 .. list-table:: Survivors
    :header-rows: 1
    :widths: 34 40 26

@@ -34,3 +34,7 @@ clock-b,f0fbc74 + tree B (not kept),routed; sign-off slack clocks electrical,+0.
 clock-c,f0fbc74 + tree C (not kept),routed; sign-off slack clocks electrical,+0.70,0.00,+0.03,,,,,,clock-tree.rst,"2600 buffers, 12 levels; hold below full-3"
 clock-d,f0fbc74 + tree D (not kept),routed; sign-off slack clocks electrical,+0.88,0.00,+0.06,,,,,,clock-tree.rst,"2538 buffers, 15 levels; hold below full-3"
 clock-e,f0fbc74 + tree E (not kept),routed; sign-off slack clocks electrical,+0.56,0.00,+0.08,,,,,,clock-tree.rst,"2827 buffers, 15 levels, clock 14.1 mW, 1278 hold cells; fast hold +0.076 below full-3's +0.081"
+synth-replay,e3d5e3c,synthesis,-0.010 (estimate),,,,,2481803,66959,56.1 (estimated),timing-replay.rst,"flat, three engines, timing unit with history and replay"
+synth-replay-units,e3d5e3c,synthesis by unit,,,,,,,67574,,timing-replay.rst,"timing unit 16,668"
+place-replay,0ec31f7,detailed placement before repair,-2.30,-218.82,-0.70 (no tree),,not run,1926063,,56.6 (die 2605 um),timing-replay.rst,timing unit's port address and configuration choice fail before repair
+place-replay-repaired,0ec31f7,detailed placement after setup repair,+0.67,0.00,-0.70 (no tree),,not run,1926063,,56.6,timing-replay.rst,met; floorplan and scan targets met

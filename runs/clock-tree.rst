@@ -415,6 +415,33 @@ behind ``clk_core``'s root buffer it fails as it should:
 
    clock_report: FAIL: 2 misses
 
+Tree E on the layout with the replay engine
+-------------------------------------------
+
+Once the timing unit's history and replay engine had added about 8,500 cells, the
+closest of the five routed trials, E (skew bound 0.3 ns, leaf slew 130 ps, leaves of
+8, inverters allowed), was routed again beside the kept tree on commit 57667e5, both
+from the same placement, and read by sign-off's slack, clocks and electrical checks.
+The kept tree was better in setup and in hold, so it stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup WNS, slow (ns)
+     - Hold WNS (ns)
+     - Run
+   * - kept (skew bound 0.2 ns)
+     - +0.617
+     - +0.086
+     - main-1
+   * - E
+     - +0.536
+     - +0.074
+     - clock-e2
+
+The clock power of these two layouts was not measured.
+
 Not checked
 -----------
 

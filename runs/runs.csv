@@ -38,3 +38,5 @@ synth-replay,e3d5e3c,synthesis,-0.010 (estimate),,,,,2481803,66959,56.1 (estimat
 synth-replay-units,e3d5e3c,synthesis by unit,,,,,,,67574,,timing-replay.rst,"timing unit 16,668"
 place-replay,0ec31f7,detailed placement before repair,-2.30,-218.82,-0.70 (no tree),,not run,1926063,,56.6 (die 2605 um),timing-replay.rst,timing unit's port address and configuration choice fail before repair
 place-replay-repaired,0ec31f7,detailed placement after setup repair,+0.67,0.00,-0.70 (no tree),,not run,1926063,,56.6,timing-replay.rst,met; floorplan and scan targets met
+main-1,57667e5,flow to the sealed GDS with the replay engine; sign-off slack clocks electrical,+0.62,0.00,+0.09,,,,,56.3 (own),clock-tree.rst,"equivalence with the RTL proved, scan flush and four-state reset pass, floorplan targets met"
+clock-e2,57667e5 + tree E (not kept),routed; sign-off slack clocks electrical,+0.54,0.00,+0.07,,,,,,clock-tree.rst,"setup and hold below the kept tree, so not kept"

@@ -38,7 +38,7 @@ FLOW_NAMES = [
     (re.compile(r"clkbuf_\w+$"), "tree", {"buffer", "inverter"}),
     (re.compile(r"hold\d+$"), "hold", {"buffer", "delay"}),
     (re.compile(r"(load_slew|max_cap|fanout)\d+$"), "rule_buffer", {"buffer", "delay"}),
-    (re.compile(r"rebuffer\d+$"), "setup_buffer", {"buffer", "inverter"}),
+    (re.compile(r"rebuffer\d+$"), "setup_buffer", {"buffer", "inverter", "delay"}),
     (re.compile(r"remap\d+$"), "setup_logic", {"logic", "inverter", "buffer"}),
     (re.compile(r"ANTENNA_\w+$"), "antenna", {"antenna"}),
     (re.compile(r"FILLER_\w+$"), "filler", {"filler"}),

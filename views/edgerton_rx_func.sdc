@@ -97,871 +97,871 @@ set_output_delay 0.0000 -clock [get_clocks {host_clk}] -min -add_delay [get_port
 set_output_delay 8.0000 -clock [get_clocks {host_clk}] -max -add_delay [get_ports {host_tx_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP__7532}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP__7529}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP__7533}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP__7530}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP__7534}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP__7531}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP__7535}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP__7532}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP__7536}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP__7533}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP__7537}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP__7534}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP__7538}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP__7535}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP__7539}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP__7536}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP__7540}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP__7537}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP__7541}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP__7538}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP__7542}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP__7539}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP__7543}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP__7540}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP__7544}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP__7541}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP__7545}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP__7542}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP__7546}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP__7543}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP__7547}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP__7544}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP__7548}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP__7545}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP__7549}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP__7546}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP__7550}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP__7547}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP__7551}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP__7548}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP__7552}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP__7549}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP__7553}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP__7550}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP__7554}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP__7551}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP__7555}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP__7552}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP__7556}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP__7553}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP__7557}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP__7554}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP__7558}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP__7555}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP__7559}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP__7556}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP__7560}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP__7557}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP__7561}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP__7558}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP__7562}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP__7559}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP__7563}]]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP__7560}]]\
     -to [get_clocks {host_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP__88}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP__85}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP__89}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP__86}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP__90}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP__87}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP__91}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP__88}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP__92}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP__89}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP__93}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP__90}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP__94}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP__91}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP__95}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP__92}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP__96}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP__93}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP__97}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP__94}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP__98}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP__95}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP__99}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP__96}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP__100}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP__97}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP__101}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP__98}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP__102}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP__99}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP__103}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP__100}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP__104}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP__101}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP__105}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP__102}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP__106}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP__103}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP__107}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP__104}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP__108}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP__105}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP__109}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP__106}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP__110}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP__107}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP__111}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP__108}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP__112}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP__109}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP__113}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP__110}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP__114}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP__111}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP__115}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP__112}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP__116}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP__113}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP__117}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP__114}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP__118}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP__115}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP__119}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP__116}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP__120}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP__117}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP__121}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP__118}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP__122}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP__119}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP__123}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP__120}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP__124}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP__121}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP__125}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP__122}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP__126}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP__123}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP__127}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP__124}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP__128}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP__125}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP__129}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP__126}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP__130}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP__127}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP__131}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP__128}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP__132}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP__129}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP__133}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP__130}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP__134}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP__131}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP__135}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP__132}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP__136}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP__133}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP__137}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP__134}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP__138}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP__135}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP__139}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP__136}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP__140}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP__137}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP__141}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP__138}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP__142}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP__139}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP__143}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP__140}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP__144}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP__141}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP__145}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP__142}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP__146}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP__143}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP__147}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP__144}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP__148}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP__145}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP__149}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP__146}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP__150}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP__147}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP__151}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP__148}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP__152}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP__149}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP__153}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP__150}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP__154}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP__151}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP__155}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP__152}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP__156}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP__153}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP__157}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP__154}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP__158}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP__155}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP__159}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP__156}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP__160}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP__157}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP__161}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP__158}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP__162}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP__159}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP__163}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP__160}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP__164}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP__161}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP__165}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP__162}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP__166}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP__163}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP__167}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP__164}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP__168}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP__165}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP__169}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP__166}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP__170}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP__167}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP__171}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP__168}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP__172}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP__169}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP__173}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP__170}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP__174}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP__171}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP__175}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP__172}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP__176}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP__173}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP__177}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP__174}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP__178}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP__175}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP__179}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP__176}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP__180}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP__177}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP__181}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP__178}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP__182}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP__179}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP__183}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP__180}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP__184}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP__181}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP__185}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP__182}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP__186}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP__183}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP__187}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP__184}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP__188}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP__185}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP__189}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP__186}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP__190}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP__187}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP__191}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP__188}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP__192}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP__189}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP__193}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP__190}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP__194}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP__191}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP__195}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP__192}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP__196}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP__193}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP__197}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP__194}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP__198}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP__195}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP__199}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP__196}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP__200}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP__197}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP__201}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP__198}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP__202}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP__199}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP__203}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP__200}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP__204}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP__201}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP__205}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP__202}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP__206}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP__203}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP__207}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP__204}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP__208}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP__205}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP__209}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP__206}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP__210}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP__207}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP__211}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP__208}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP__212}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP__209}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP__213}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP__210}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP__214}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP__211}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP__215}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP__212}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP__216}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP__213}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP__217}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP__214}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP__218}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP__215}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP__219}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP__216}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP__220}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP__217}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP__221}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP__218}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP__222}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP__219}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP__223}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP__220}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP__224}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP__221}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP__225}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP__222}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP__226}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP__223}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP__227}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP__224}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP__228}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP__225}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP__229}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP__226}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP__230}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP__227}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP__231}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP__228}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP__232}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP__229}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP__233}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP__230}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP__234}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP__231}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP__235}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP__232}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP__236}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP__233}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP__237}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP__234}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP__238}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP__235}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP__239}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP__236}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP__240}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP__237}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP__241}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP__238}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP__242}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP__239}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP__243}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP__240}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP__244}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP__241}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP__245}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP__242}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP__246}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP__243}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP__247}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP__244}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP__248}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP__245}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP__249}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP__246}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP__250}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP__247}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP__251}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP__248}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP__252}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP__249}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP__253}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP__250}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP__254}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP__251}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP__255}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP__252}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP__256}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP__253}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP__257}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP__254}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP__258}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP__255}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP__259}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP__256}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP__260}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP__257}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP__261}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP__258}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP__262}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP__259}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP__263}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP__260}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP__264}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP__261}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP__265}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP__262}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP__266}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP__263}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP__267}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP__264}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP__268}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP__265}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP__269}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP__266}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP__270}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP__267}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP__271}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP__268}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP__272}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP__269}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP__273}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP__270}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP__274}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP__271}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP__275}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP__272}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP__276}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP__273}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP__277}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP__274}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP__278}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP__275}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP__279}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP__276}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP__7320}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP__7317}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP__7321}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP__7318}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP__7322}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP__7319}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP__7323}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP__7320}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP__7324}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP__7321}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP__7325}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP__7322}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP__7326}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP__7323}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP__7327}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP__7324}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP__7328}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP__7325}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP__7329}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP__7326}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP__7330}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP__7327}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP__7331}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP__7328}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP__7332}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP__7329}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP__7333}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP__7330}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP__7334}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP__7331}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP__7335}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP__7332}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP__7336}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP__7333}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP__7337}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP__7334}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP__7338}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP__7335}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP__7339}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP__7336}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP__7340}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP__7337}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP__7341}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP__7338}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP__7342}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP__7339}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP__7343}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP__7340}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP__7344}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP__7341}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP__7345}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP__7342}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP__7346}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP__7343}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP__7347}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP__7344}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP__7348}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP__7345}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP__7349}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP__7346}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP__7350}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP__7347}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP__7351}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP__7348}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP__7352}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP__7349}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP__7353}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP__7350}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP__7354}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP__7351}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP__7355}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP__7352}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP__7356}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP__7353}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP__7357}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP__7354}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP__7358}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP__7355}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP__7359}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP__7356}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP__7360}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP__7357}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP__7361}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP__7358}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP__7362}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP__7359}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP__7363}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP__7360}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP__7364}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP__7361}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP__7365}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP__7362}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP__7366}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP__7363}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP__7367}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP__7364}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP__7368}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP__7365}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP__7369}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP__7366}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP__7370}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP__7367}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP__7371}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP__7368}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP__7372}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP__7369}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP__7373}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP__7370}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP__7374}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP__7371}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP__7375}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP__7372}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP__7376}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP__7373}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP__7377}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP__7374}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP__7378}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP__7375}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP__7379}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP__7376}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP__7380}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP__7377}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP__7381}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP__7378}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP__7382}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP__7379}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP__7383}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP__7380}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP__7384}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP__7381}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP__7385}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP__7382}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP__7386}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP__7383}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP__7387}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP__7384}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP__7388}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP__7385}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP__7389}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP__7386}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP__7390}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP__7387}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP__7391}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP__7388}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP__7392}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP__7389}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP__7393}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP__7390}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP__7394}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP__7391}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP__7395}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP__7392}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP__7396}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP__7393}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP__7397}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP__7394}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP__7398}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP__7395}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP__7399}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP__7396}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP__7400}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP__7397}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP__7401}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP__7398}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP__7402}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP__7399}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP__7403}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP__7400}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP__7404}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP__7401}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP__7405}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP__7402}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP__7406}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP__7403}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP__7407}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP__7404}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP__7408}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP__7405}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP__7409}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP__7406}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP__7410}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP__7407}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP__7411}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP__7408}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP__7412}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP__7409}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP__7413}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP__7410}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP__7414}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP__7411}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP__7415}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP__7412}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP__7416}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP__7413}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP__7417}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP__7414}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP__7418}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP__7415}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP__7419}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP__7416}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP__7420}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP__7417}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP__7421}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP__7418}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP__7422}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP__7419}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP__7423}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP__7420}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP__7424}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP__7421}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP__7425}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP__7422}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP__7426}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP__7423}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP__7427}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP__7424}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP__7428}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP__7425}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP__7429}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP__7426}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP__7430}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP__7427}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP__7431}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP__7428}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP__7432}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP__7429}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP__7433}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP__7430}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP__7434}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP__7431}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP__7435}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP__7432}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP__7436}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP__7433}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP__7437}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP__7434}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP__7438}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP__7435}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP__7439}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP__7436}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP__7440}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP__7437}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP__7441}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP__7438}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP__7442}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP__7439}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP__7443}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP__7440}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP__7444}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP__7441}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP__7445}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP__7442}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP__7446}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP__7443}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP__7447}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP__7444}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP__7448}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP__7445}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP__7449}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP__7446}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP__7450}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP__7447}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP__7451}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP__7448}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP__7452}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP__7449}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP__7453}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP__7450}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP__7454}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP__7451}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP__7455}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP__7452}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP__7456}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP__7453}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP__7457}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP__7454}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP__7458}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP__7455}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP__7459}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP__7456}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP__7460}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP__7457}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP__7461}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP__7458}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP__7462}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP__7459}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP__7463}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP__7460}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP__7464}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP__7461}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP__7465}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP__7462}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP__7466}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP__7463}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP__7467}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP__7464}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP__7468}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP__7465}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP__7469}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP__7466}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP__7470}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP__7467}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP__7471}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP__7468}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP__7472}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP__7469}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP__7473}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP__7470}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP__7474}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP__7471}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP__7475}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP__7472}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP__7476}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP__7473}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP__7477}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP__7474}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP__7478}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP__7475}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP__7479}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP__7476}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP__7480}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP__7477}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP__7481}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP__7478}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP__7482}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP__7479}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP__7483}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP__7480}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP__7484}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP__7481}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP__7485}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP__7482}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP__7486}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP__7483}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP__7487}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP__7484}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP__7488}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP__7485}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP__7489}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP__7486}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP__7490}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP__7487}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP__7491}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP__7488}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP__7492}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP__7489}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP__7493}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP__7490}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP__7494}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP__7491}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP__7495}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP__7492}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP__7496}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP__7493}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP__7497}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP__7494}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP__7498}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP__7495}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP__7499}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP__7496}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP__7500}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP__7497}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP__7501}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP__7498}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP__7502}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP__7499}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP__7503}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP__7500}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP__7504}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP__7501}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP__7505}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP__7502}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP__7506}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP__7503}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP__7507}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP__7504}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP__7508}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP__7505}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP__7509}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP__7506}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP__7510}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP__7507}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP__7511}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP__7508}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP__7512}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP__7509}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP__7513}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP__7510}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP__7514}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP__7511}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP__7515}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP__7512}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP__7516}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP__7513}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP__7517}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP__7514}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP__7518}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP__7515}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP__7519}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP__7516}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP__7520}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP__7517}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP__7521}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP__7518}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP__7522}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP__7519}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP__7523}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP__7520}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP__7524}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP__7521}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP__7525}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP__7522}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP__7526}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP__7523}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP__7527}]]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP__7524}]]\
     -to [get_clocks {clk_core}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {bist_start}]\
@@ -1009,871 +1009,871 @@ set_max_delay -ignore_clock_latency\
            [get_pins {scan_lockup_2_1/Q}]] 7.0000
 set_false_path -hold\
     -from [list [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP__7532}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][0]$_DFFE_PP__7529}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP__7533}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][1]$_DFFE_PP__7530}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP__7534}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][2]$_DFFE_PP__7531}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP__7535}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[0][3]$_DFFE_PP__7532}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP__7536}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][0]$_DFFE_PP__7533}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP__7537}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][1]$_DFFE_PP__7534}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP__7538}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][2]$_DFFE_PP__7535}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP__7539}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[1][3]$_DFFE_PP__7536}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP__7540}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][0]$_DFFE_PP__7537}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP__7541}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][1]$_DFFE_PP__7538}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP__7542}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][2]$_DFFE_PP__7539}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP__7543}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[2][3]$_DFFE_PP__7540}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP__7544}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][0]$_DFFE_PP__7541}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP__7545}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][1]$_DFFE_PP__7542}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP__7546}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][2]$_DFFE_PP__7543}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP__7547}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[3][3]$_DFFE_PP__7544}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP__7548}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][0]$_DFFE_PP__7545}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP__7549}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][1]$_DFFE_PP__7546}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP__7550}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][2]$_DFFE_PP__7547}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP__7551}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[4][3]$_DFFE_PP__7548}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP__7552}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][0]$_DFFE_PP__7549}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP__7553}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][1]$_DFFE_PP__7550}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP__7554}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][2]$_DFFE_PP__7551}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP__7555}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[5][3]$_DFFE_PP__7552}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP__7556}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][0]$_DFFE_PP__7553}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP__7557}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][1]$_DFFE_PP__7554}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP__7558}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][2]$_DFFE_PP__7555}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP__7559}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[6][3]$_DFFE_PP__7556}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP__7560}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][0]$_DFFE_PP__7557}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP__7561}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][1]$_DFFE_PP__7558}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP__7562}]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][2]$_DFFE_PP__7559}]\
            [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP__7563}]]\
+           [get_cells {u_core.u_host.u_transmit_fifo.words[7][3]$_DFFE_PP__7560}]]\
     -to [get_clocks {host_clk}]
 set_false_path -hold\
     -from [list [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP__88}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][0]$_DFFE_PP__85}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP__89}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][10]$_DFFE_PP__86}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP__90}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][11]$_DFFE_PP__87}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP__91}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][12]$_DFFE_PP__88}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP__92}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][13]$_DFFE_PP__89}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP__93}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][14]$_DFFE_PP__90}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP__94}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][15]$_DFFE_PP__91}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP__95}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][16]$_DFFE_PP__92}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP__96}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][17]$_DFFE_PP__93}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP__97}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][18]$_DFFE_PP__94}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP__98}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][19]$_DFFE_PP__95}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP__99}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][1]$_DFFE_PP__96}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP__100}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][20]$_DFFE_PP__97}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP__101}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][21]$_DFFE_PP__98}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP__102}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][22]$_DFFE_PP__99}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP__103}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][23]$_DFFE_PP__100}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP__104}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][2]$_DFFE_PP__101}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP__105}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][3]$_DFFE_PP__102}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP__106}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][4]$_DFFE_PP__103}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP__107}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][5]$_DFFE_PP__104}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP__108}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][6]$_DFFE_PP__105}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP__109}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][7]$_DFFE_PP__106}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP__110}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][8]$_DFFE_PP__107}]\
            [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP__111}]\
+           [get_cells {u_core.u_capture.u_fifo.words[0][9]$_DFFE_PP__108}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP__112}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][0]$_DFFE_PP__109}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP__113}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][10]$_DFFE_PP__110}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP__114}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][11]$_DFFE_PP__111}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP__115}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][12]$_DFFE_PP__112}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP__116}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][13]$_DFFE_PP__113}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP__117}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][14]$_DFFE_PP__114}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP__118}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][15]$_DFFE_PP__115}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP__119}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][16]$_DFFE_PP__116}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP__120}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][17]$_DFFE_PP__117}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP__121}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][18]$_DFFE_PP__118}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP__122}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][19]$_DFFE_PP__119}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP__123}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][1]$_DFFE_PP__120}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP__124}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][20]$_DFFE_PP__121}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP__125}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][21]$_DFFE_PP__122}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP__126}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][22]$_DFFE_PP__123}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP__127}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][23]$_DFFE_PP__124}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP__128}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][2]$_DFFE_PP__125}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP__129}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][3]$_DFFE_PP__126}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP__130}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][4]$_DFFE_PP__127}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP__131}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][5]$_DFFE_PP__128}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP__132}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][6]$_DFFE_PP__129}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP__133}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][7]$_DFFE_PP__130}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP__134}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][8]$_DFFE_PP__131}]\
            [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP__135}]\
+           [get_cells {u_core.u_capture.u_fifo.words[1][9]$_DFFE_PP__132}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP__136}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][0]$_DFFE_PP__133}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP__137}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][10]$_DFFE_PP__134}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP__138}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][11]$_DFFE_PP__135}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP__139}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][12]$_DFFE_PP__136}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP__140}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][13]$_DFFE_PP__137}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP__141}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][14]$_DFFE_PP__138}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP__142}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][15]$_DFFE_PP__139}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP__143}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][16]$_DFFE_PP__140}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP__144}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][17]$_DFFE_PP__141}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP__145}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][18]$_DFFE_PP__142}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP__146}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][19]$_DFFE_PP__143}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP__147}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][1]$_DFFE_PP__144}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP__148}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][20]$_DFFE_PP__145}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP__149}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][21]$_DFFE_PP__146}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP__150}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][22]$_DFFE_PP__147}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP__151}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][23]$_DFFE_PP__148}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP__152}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][2]$_DFFE_PP__149}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP__153}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][3]$_DFFE_PP__150}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP__154}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][4]$_DFFE_PP__151}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP__155}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][5]$_DFFE_PP__152}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP__156}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][6]$_DFFE_PP__153}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP__157}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][7]$_DFFE_PP__154}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP__158}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][8]$_DFFE_PP__155}]\
            [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP__159}]\
+           [get_cells {u_core.u_capture.u_fifo.words[2][9]$_DFFE_PP__156}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP__160}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][0]$_DFFE_PP__157}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP__161}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][10]$_DFFE_PP__158}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP__162}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][11]$_DFFE_PP__159}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP__163}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][12]$_DFFE_PP__160}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP__164}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][13]$_DFFE_PP__161}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP__165}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][14]$_DFFE_PP__162}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP__166}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][15]$_DFFE_PP__163}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP__167}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][16]$_DFFE_PP__164}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP__168}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][17]$_DFFE_PP__165}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP__169}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][18]$_DFFE_PP__166}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP__170}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][19]$_DFFE_PP__167}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP__171}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][1]$_DFFE_PP__168}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP__172}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][20]$_DFFE_PP__169}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP__173}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][21]$_DFFE_PP__170}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP__174}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][22]$_DFFE_PP__171}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP__175}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][23]$_DFFE_PP__172}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP__176}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][2]$_DFFE_PP__173}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP__177}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][3]$_DFFE_PP__174}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP__178}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][4]$_DFFE_PP__175}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP__179}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][5]$_DFFE_PP__176}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP__180}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][6]$_DFFE_PP__177}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP__181}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][7]$_DFFE_PP__178}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP__182}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][8]$_DFFE_PP__179}]\
            [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP__183}]\
+           [get_cells {u_core.u_capture.u_fifo.words[3][9]$_DFFE_PP__180}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP__184}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][0]$_DFFE_PP__181}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP__185}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][10]$_DFFE_PP__182}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP__186}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][11]$_DFFE_PP__183}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP__187}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][12]$_DFFE_PP__184}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP__188}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][13]$_DFFE_PP__185}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP__189}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][14]$_DFFE_PP__186}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP__190}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][15]$_DFFE_PP__187}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP__191}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][16]$_DFFE_PP__188}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP__192}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][17]$_DFFE_PP__189}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP__193}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][18]$_DFFE_PP__190}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP__194}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][19]$_DFFE_PP__191}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP__195}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][1]$_DFFE_PP__192}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP__196}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][20]$_DFFE_PP__193}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP__197}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][21]$_DFFE_PP__194}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP__198}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][22]$_DFFE_PP__195}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP__199}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][23]$_DFFE_PP__196}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP__200}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][2]$_DFFE_PP__197}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP__201}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][3]$_DFFE_PP__198}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP__202}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][4]$_DFFE_PP__199}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP__203}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][5]$_DFFE_PP__200}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP__204}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][6]$_DFFE_PP__201}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP__205}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][7]$_DFFE_PP__202}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP__206}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][8]$_DFFE_PP__203}]\
            [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP__207}]\
+           [get_cells {u_core.u_capture.u_fifo.words[4][9]$_DFFE_PP__204}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP__208}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][0]$_DFFE_PP__205}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP__209}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][10]$_DFFE_PP__206}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP__210}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][11]$_DFFE_PP__207}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP__211}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][12]$_DFFE_PP__208}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP__212}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][13]$_DFFE_PP__209}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP__213}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][14]$_DFFE_PP__210}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP__214}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][15]$_DFFE_PP__211}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP__215}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][16]$_DFFE_PP__212}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP__216}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][17]$_DFFE_PP__213}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP__217}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][18]$_DFFE_PP__214}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP__218}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][19]$_DFFE_PP__215}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP__219}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][1]$_DFFE_PP__216}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP__220}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][20]$_DFFE_PP__217}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP__221}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][21]$_DFFE_PP__218}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP__222}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][22]$_DFFE_PP__219}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP__223}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][23]$_DFFE_PP__220}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP__224}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][2]$_DFFE_PP__221}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP__225}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][3]$_DFFE_PP__222}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP__226}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][4]$_DFFE_PP__223}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP__227}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][5]$_DFFE_PP__224}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP__228}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][6]$_DFFE_PP__225}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP__229}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][7]$_DFFE_PP__226}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP__230}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][8]$_DFFE_PP__227}]\
            [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP__231}]\
+           [get_cells {u_core.u_capture.u_fifo.words[5][9]$_DFFE_PP__228}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP__232}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][0]$_DFFE_PP__229}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP__233}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][10]$_DFFE_PP__230}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP__234}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][11]$_DFFE_PP__231}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP__235}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][12]$_DFFE_PP__232}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP__236}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][13]$_DFFE_PP__233}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP__237}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][14]$_DFFE_PP__234}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP__238}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][15]$_DFFE_PP__235}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP__239}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][16]$_DFFE_PP__236}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP__240}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][17]$_DFFE_PP__237}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP__241}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][18]$_DFFE_PP__238}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP__242}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][19]$_DFFE_PP__239}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP__243}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][1]$_DFFE_PP__240}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP__244}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][20]$_DFFE_PP__241}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP__245}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][21]$_DFFE_PP__242}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP__246}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][22]$_DFFE_PP__243}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP__247}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][23]$_DFFE_PP__244}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP__248}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][2]$_DFFE_PP__245}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP__249}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][3]$_DFFE_PP__246}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP__250}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][4]$_DFFE_PP__247}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP__251}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][5]$_DFFE_PP__248}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP__252}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][6]$_DFFE_PP__249}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP__253}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][7]$_DFFE_PP__250}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP__254}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][8]$_DFFE_PP__251}]\
            [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP__255}]\
+           [get_cells {u_core.u_capture.u_fifo.words[6][9]$_DFFE_PP__252}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP__256}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][0]$_DFFE_PP__253}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP__257}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][10]$_DFFE_PP__254}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP__258}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][11]$_DFFE_PP__255}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP__259}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][12]$_DFFE_PP__256}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP__260}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][13]$_DFFE_PP__257}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP__261}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][14]$_DFFE_PP__258}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP__262}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][15]$_DFFE_PP__259}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP__263}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][16]$_DFFE_PP__260}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP__264}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][17]$_DFFE_PP__261}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP__265}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][18]$_DFFE_PP__262}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP__266}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][19]$_DFFE_PP__263}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP__267}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][1]$_DFFE_PP__264}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP__268}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][20]$_DFFE_PP__265}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP__269}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][21]$_DFFE_PP__266}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP__270}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][22]$_DFFE_PP__267}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP__271}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][23]$_DFFE_PP__268}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP__272}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][2]$_DFFE_PP__269}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP__273}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][3]$_DFFE_PP__270}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP__274}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][4]$_DFFE_PP__271}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP__275}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][5]$_DFFE_PP__272}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP__276}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][6]$_DFFE_PP__273}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP__277}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][7]$_DFFE_PP__274}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP__278}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][8]$_DFFE_PP__275}]\
            [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP__279}]\
+           [get_cells {u_core.u_capture.u_fifo.words[7][9]$_DFFE_PP__276}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP__7320}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][0]$_DFFE_PP__7317}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP__7321}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][10]$_DFFE_PP__7318}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP__7322}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][11]$_DFFE_PP__7319}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP__7323}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][12]$_DFFE_PP__7320}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP__7324}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][13]$_DFFE_PP__7321}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP__7325}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][14]$_DFFE_PP__7322}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP__7326}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][15]$_DFFE_PP__7323}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP__7327}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][16]$_DFFE_PP__7324}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP__7328}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][17]$_DFFE_PP__7325}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP__7329}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][18]$_DFFE_PP__7326}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP__7330}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][19]$_DFFE_PP__7327}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP__7331}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][1]$_DFFE_PP__7328}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP__7332}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][20]$_DFFE_PP__7329}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP__7333}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][21]$_DFFE_PP__7330}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP__7334}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][22]$_DFFE_PP__7331}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP__7335}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][23]$_DFFE_PP__7332}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP__7336}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][24]$_DFFE_PP__7333}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP__7337}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][25]$_DFFE_PP__7334}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP__7338}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][2]$_DFFE_PP__7335}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP__7339}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][3]$_DFFE_PP__7336}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP__7340}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][4]$_DFFE_PP__7337}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP__7341}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][5]$_DFFE_PP__7338}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP__7342}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][6]$_DFFE_PP__7339}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP__7343}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][7]$_DFFE_PP__7340}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP__7344}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][8]$_DFFE_PP__7341}]\
            [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP__7345}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[0][9]$_DFFE_PP__7342}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP__7346}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][0]$_DFFE_PP__7343}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP__7347}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][10]$_DFFE_PP__7344}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP__7348}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][11]$_DFFE_PP__7345}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP__7349}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][12]$_DFFE_PP__7346}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP__7350}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][13]$_DFFE_PP__7347}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP__7351}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][14]$_DFFE_PP__7348}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP__7352}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][15]$_DFFE_PP__7349}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP__7353}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][16]$_DFFE_PP__7350}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP__7354}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][17]$_DFFE_PP__7351}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP__7355}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][18]$_DFFE_PP__7352}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP__7356}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][19]$_DFFE_PP__7353}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP__7357}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][1]$_DFFE_PP__7354}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP__7358}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][20]$_DFFE_PP__7355}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP__7359}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][21]$_DFFE_PP__7356}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP__7360}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][22]$_DFFE_PP__7357}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP__7361}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][23]$_DFFE_PP__7358}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP__7362}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][24]$_DFFE_PP__7359}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP__7363}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][25]$_DFFE_PP__7360}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP__7364}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][2]$_DFFE_PP__7361}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP__7365}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][3]$_DFFE_PP__7362}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP__7366}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][4]$_DFFE_PP__7363}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP__7367}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][5]$_DFFE_PP__7364}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP__7368}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][6]$_DFFE_PP__7365}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP__7369}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][7]$_DFFE_PP__7366}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP__7370}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][8]$_DFFE_PP__7367}]\
            [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP__7371}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[1][9]$_DFFE_PP__7368}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP__7372}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][0]$_DFFE_PP__7369}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP__7373}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][10]$_DFFE_PP__7370}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP__7374}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][11]$_DFFE_PP__7371}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP__7375}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][12]$_DFFE_PP__7372}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP__7376}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][13]$_DFFE_PP__7373}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP__7377}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][14]$_DFFE_PP__7374}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP__7378}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][15]$_DFFE_PP__7375}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP__7379}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][16]$_DFFE_PP__7376}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP__7380}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][17]$_DFFE_PP__7377}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP__7381}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][18]$_DFFE_PP__7378}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP__7382}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][19]$_DFFE_PP__7379}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP__7383}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][1]$_DFFE_PP__7380}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP__7384}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][20]$_DFFE_PP__7381}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP__7385}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][21]$_DFFE_PP__7382}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP__7386}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][22]$_DFFE_PP__7383}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP__7387}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][23]$_DFFE_PP__7384}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP__7388}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][24]$_DFFE_PP__7385}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP__7389}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][25]$_DFFE_PP__7386}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP__7390}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][2]$_DFFE_PP__7387}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP__7391}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][3]$_DFFE_PP__7388}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP__7392}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][4]$_DFFE_PP__7389}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP__7393}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][5]$_DFFE_PP__7390}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP__7394}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][6]$_DFFE_PP__7391}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP__7395}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][7]$_DFFE_PP__7392}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP__7396}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][8]$_DFFE_PP__7393}]\
            [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP__7397}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[2][9]$_DFFE_PP__7394}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP__7398}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][0]$_DFFE_PP__7395}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP__7399}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][10]$_DFFE_PP__7396}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP__7400}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][11]$_DFFE_PP__7397}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP__7401}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][12]$_DFFE_PP__7398}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP__7402}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][13]$_DFFE_PP__7399}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP__7403}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][14]$_DFFE_PP__7400}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP__7404}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][15]$_DFFE_PP__7401}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP__7405}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][16]$_DFFE_PP__7402}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP__7406}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][17]$_DFFE_PP__7403}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP__7407}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][18]$_DFFE_PP__7404}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP__7408}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][19]$_DFFE_PP__7405}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP__7409}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][1]$_DFFE_PP__7406}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP__7410}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][20]$_DFFE_PP__7407}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP__7411}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][21]$_DFFE_PP__7408}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP__7412}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][22]$_DFFE_PP__7409}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP__7413}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][23]$_DFFE_PP__7410}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP__7414}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][24]$_DFFE_PP__7411}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP__7415}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][25]$_DFFE_PP__7412}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP__7416}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][2]$_DFFE_PP__7413}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP__7417}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][3]$_DFFE_PP__7414}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP__7418}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][4]$_DFFE_PP__7415}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP__7419}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][5]$_DFFE_PP__7416}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP__7420}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][6]$_DFFE_PP__7417}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP__7421}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][7]$_DFFE_PP__7418}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP__7422}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][8]$_DFFE_PP__7419}]\
            [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP__7423}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[3][9]$_DFFE_PP__7420}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP__7424}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][0]$_DFFE_PP__7421}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP__7425}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][10]$_DFFE_PP__7422}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP__7426}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][11]$_DFFE_PP__7423}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP__7427}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][12]$_DFFE_PP__7424}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP__7428}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][13]$_DFFE_PP__7425}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP__7429}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][14]$_DFFE_PP__7426}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP__7430}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][15]$_DFFE_PP__7427}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP__7431}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][16]$_DFFE_PP__7428}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP__7432}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][17]$_DFFE_PP__7429}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP__7433}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][18]$_DFFE_PP__7430}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP__7434}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][19]$_DFFE_PP__7431}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP__7435}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][1]$_DFFE_PP__7432}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP__7436}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][20]$_DFFE_PP__7433}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP__7437}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][21]$_DFFE_PP__7434}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP__7438}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][22]$_DFFE_PP__7435}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP__7439}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][23]$_DFFE_PP__7436}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP__7440}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][24]$_DFFE_PP__7437}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP__7441}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][25]$_DFFE_PP__7438}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP__7442}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][2]$_DFFE_PP__7439}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP__7443}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][3]$_DFFE_PP__7440}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP__7444}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][4]$_DFFE_PP__7441}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP__7445}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][5]$_DFFE_PP__7442}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP__7446}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][6]$_DFFE_PP__7443}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP__7447}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][7]$_DFFE_PP__7444}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP__7448}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][8]$_DFFE_PP__7445}]\
            [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP__7449}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[4][9]$_DFFE_PP__7446}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP__7450}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][0]$_DFFE_PP__7447}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP__7451}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][10]$_DFFE_PP__7448}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP__7452}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][11]$_DFFE_PP__7449}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP__7453}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][12]$_DFFE_PP__7450}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP__7454}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][13]$_DFFE_PP__7451}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP__7455}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][14]$_DFFE_PP__7452}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP__7456}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][15]$_DFFE_PP__7453}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP__7457}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][16]$_DFFE_PP__7454}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP__7458}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][17]$_DFFE_PP__7455}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP__7459}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][18]$_DFFE_PP__7456}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP__7460}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][19]$_DFFE_PP__7457}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP__7461}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][1]$_DFFE_PP__7458}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP__7462}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][20]$_DFFE_PP__7459}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP__7463}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][21]$_DFFE_PP__7460}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP__7464}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][22]$_DFFE_PP__7461}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP__7465}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][23]$_DFFE_PP__7462}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP__7466}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][24]$_DFFE_PP__7463}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP__7467}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][25]$_DFFE_PP__7464}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP__7468}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][2]$_DFFE_PP__7465}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP__7469}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][3]$_DFFE_PP__7466}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP__7470}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][4]$_DFFE_PP__7467}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP__7471}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][5]$_DFFE_PP__7468}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP__7472}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][6]$_DFFE_PP__7469}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP__7473}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][7]$_DFFE_PP__7470}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP__7474}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][8]$_DFFE_PP__7471}]\
            [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP__7475}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[5][9]$_DFFE_PP__7472}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP__7476}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][0]$_DFFE_PP__7473}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP__7477}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][10]$_DFFE_PP__7474}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP__7478}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][11]$_DFFE_PP__7475}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP__7479}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][12]$_DFFE_PP__7476}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP__7480}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][13]$_DFFE_PP__7477}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP__7481}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][14]$_DFFE_PP__7478}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP__7482}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][15]$_DFFE_PP__7479}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP__7483}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][16]$_DFFE_PP__7480}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP__7484}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][17]$_DFFE_PP__7481}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP__7485}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][18]$_DFFE_PP__7482}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP__7486}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][19]$_DFFE_PP__7483}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP__7487}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][1]$_DFFE_PP__7484}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP__7488}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][20]$_DFFE_PP__7485}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP__7489}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][21]$_DFFE_PP__7486}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP__7490}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][22]$_DFFE_PP__7487}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP__7491}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][23]$_DFFE_PP__7488}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP__7492}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][24]$_DFFE_PP__7489}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP__7493}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][25]$_DFFE_PP__7490}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP__7494}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][2]$_DFFE_PP__7491}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP__7495}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][3]$_DFFE_PP__7492}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP__7496}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][4]$_DFFE_PP__7493}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP__7497}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][5]$_DFFE_PP__7494}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP__7498}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][6]$_DFFE_PP__7495}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP__7499}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][7]$_DFFE_PP__7496}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP__7500}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][8]$_DFFE_PP__7497}]\
            [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP__7501}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[6][9]$_DFFE_PP__7498}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP__7502}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][0]$_DFFE_PP__7499}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP__7503}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][10]$_DFFE_PP__7500}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP__7504}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][11]$_DFFE_PP__7501}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP__7505}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][12]$_DFFE_PP__7502}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP__7506}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][13]$_DFFE_PP__7503}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP__7507}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][14]$_DFFE_PP__7504}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP__7508}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][15]$_DFFE_PP__7505}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP__7509}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][16]$_DFFE_PP__7506}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP__7510}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][17]$_DFFE_PP__7507}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP__7511}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][18]$_DFFE_PP__7508}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP__7512}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][19]$_DFFE_PP__7509}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP__7513}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][1]$_DFFE_PP__7510}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP__7514}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][20]$_DFFE_PP__7511}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP__7515}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][21]$_DFFE_PP__7512}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP__7516}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][22]$_DFFE_PP__7513}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP__7517}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][23]$_DFFE_PP__7514}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP__7518}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][24]$_DFFE_PP__7515}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP__7519}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][25]$_DFFE_PP__7516}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP__7520}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][2]$_DFFE_PP__7517}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP__7521}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][3]$_DFFE_PP__7518}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP__7522}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][4]$_DFFE_PP__7519}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP__7523}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][5]$_DFFE_PP__7520}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP__7524}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][6]$_DFFE_PP__7521}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP__7525}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][7]$_DFFE_PP__7522}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP__7526}]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][8]$_DFFE_PP__7523}]\
            [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP_}]\
-           [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP__7527}]]\
+           [get_cells {u_core.u_host.u_command_fifo.words[7][9]$_DFFE_PP__7524}]]\
     -to [get_clocks {clk_core}]
 set_false_path -hold\
     -from [list [get_ports {bist_start}]\

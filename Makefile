@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
 all: place
 
 # Build folder
@@ -267,9 +267,24 @@ equivalence: $(EQUIVALENCE_NETLIST)
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(FLOW_RESULTS)/3_place.def
 
-# The views come first, since sign-off compares the committed ones with them
+# The views come first, since sign-off compares the committed ones with them.
+# The project's own checks of the same layout run beside the sign-off command,
+# and the current density reads its IR analysis once it has ended. The run is
+# named after the commit unless SIGNOFF_RUN says otherwise.
+OWN_CHECKS_LOG = $(BUILD)/own_checks.log
+own-checks: $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-flush reset-x check-floorplan antenna-strict
+
 signoff: views
-	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	signoff run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
+	wait $$own; own_status=$$?; \
+	tail -n 12 $(OWN_CHECKS_LOG); \
+	commit=$$(git rev-parse --short HEAD); \
+	$(MAKE) --no-print-directory current-density SIGNOFF_RUN=$(or $(SIGNOFF_RUN),signoff-$$commit) SIGNOFF_COMMIT=$$commit; \
+	density_status=$$?; \
+	echo "sign-off exit $$status, own checks exit $$own_status, current density exit $$density_status"; \
+	[ $$status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$density_status -eq 0 ]
 
 # Current density, the supply maps and the power by group, from the last full
 # sign-off run. Its report.json names neither the run nor the commit, so both are

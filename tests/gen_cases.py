@@ -10,8 +10,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import adc  # noqa: E402
+import channel as channel_model  # noqa: E402
+import decoder  # noqa: E402
+import pfb  # noqa: E402
 import prototype  # noqa: E402
 import tag  # noqa: E402
+import timing  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 BANNER = "// Written by tests/gen_cases.py, do not edit\n"
@@ -95,6 +99,7 @@ class Stimulus:
         signal, gain = adc.composite(channels, self.count, noise_rms,
                                      self.seed, peak, quantile, bandwidth)
         words = adc.adc_words(signal)
+        self.words = words
         for channel in channels:
             for reply in channel.replies:
                 assert reply.end + 32 * US < self.count, self.name
@@ -107,6 +112,72 @@ class Stimulus:
         peak = int(np.max(np.abs(np.concatenate([signal.real, signal.imag]))))
         print(f"{path.name}: {self.count} samples, peak {peak}, "
               f"clipped {adc.clipped(signal)}, gain {gain:.3f}")
+
+
+# The chip's filter bank closes its frames on the stream samples that the model's frames
+# close on when it starts at this sample. Its channel unit starts from the lead loop, so
+# a few projected samples still differ by an LSB or so after 4 ms.
+CHIP_SKIP = 29
+
+
+def signed12(values):
+    values = np.asarray(values) & 0xFFF
+    return np.where(values >= 2048, values - 4096, values).tolist()
+
+
+def model_replies(run, replay=True, skip=0):
+    """Decoded bits of each reply of a run, through the models of every unit of the chip.
+
+    The chip's frames may start a few samples away from the model's, so skip drops that many
+    ADC samples first. With replay false the timing unit never asks for a replay.
+    """
+    words = np.asarray(run.stimulus.words[skip:])
+    bins = [0] * 16
+    enable = 0
+    unit = timing.TimingUnit()
+    for number, (word, length, _, _) in run.configs.items():
+        bins[number] = word & 31
+        enable |= 1 << number
+        unit.configure(number, (word >> 5 & 3, word >> 8, length))
+    frames = pfb.channelize(signed12(words >> 12), signed12(words), bins, enable)
+    channels = channel_model.ChannelUnit()
+    found = {number: [] for number in run.configs}
+    current = {number: [] for number in run.configs}
+    kept = timing.REPLAY_PILOT
+    if not replay:
+        timing.REPLAY_PILOT = 32
+    try:
+        for frame in frames:
+            for number, sample_i, sample_q in frame:
+                word = unit.step(number, channels.push(number, sample_i, sample_q))
+                if word is None:
+                    continue
+                if word >> decoder.FIRST_BIT & 1:
+                    current[number] = []
+                current[number].append(word)
+                if word >> decoder.LAST_BIT & 1:
+                    found[number].append(decoder.decode(current[number]))
+    finally:
+        timing.REPLAY_PILOT = kept
+    return found, unit.replays
+
+
+def check_run(run, replay=True, skip=0):
+    """Outcome of every expected record: decoded, missed or wrong, in the order of the records."""
+    found, replays = model_replies(run, replay, skip)
+    channels = list(run.stimulus.channels.values())
+    outcomes = []
+    for record in adc.expected_records(run.mapping, channels):
+        if record.end >= run.stop:
+            continue
+        bits = record.reply.data[:adc.RECORD_BITS]
+        decoded = found[record.channel]
+        if bits in decoded:
+            decoded.remove(bits)
+            outcomes.append((record, "decoded"))
+        else:
+            outcomes.append((record, "missed or wrong"))
+    return outcomes, replays
 
 
 def config_word(bin_index, encoding, nominal_khz):
@@ -220,6 +291,17 @@ def fm0():
     run.write()
 
 
+# A third wave of Miller-2 replies at 250 kHz, in the time that the Miller-8 pilots leave
+# free, as (channel, offset, start in us). Channel 6 at +5% is the reply that only the
+# history decides. The live loop alone slips chips through its pilot at that offset and
+# never holds the Miller half-bit alignment long enough to count 14 pilot half-bits, so
+# the preamble is missed. The replay's pass 1 estimates the offset over the 96 stored
+# samples and its pass 2 hands back a pilot count at least 2 above the live one, which
+# finds the preamble. The set was picked with --check, on which every reply of the run
+# decodes with the replay and this one is lost with REPLAY_PILOT out of reach.
+HISTORY_REPLIES = [(6, 0.05, 1837.5), (7, -0.05, 2610.4), (3, -0.05, 3395.2)]
+
+
 def miller():
     stimulus = Stimulus("miller", 4840, seed=3)
     offsets = [-0.05, 0.0, 0.05]
@@ -232,6 +314,9 @@ def miller():
     for number in range(8, 16):
         stimulus.reply(2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_OFFSET,
                        SLOW_LENGTH, LEAD + stimulus.random.uniform(0, 10), 1.0, 16.0 - number)
+    for number, offset, start_us in HISTORY_REPLIES:
+        stimulus.reply((2 * number + 17) % 32, tag.MILLER2, 250, offset, 64, start_us,
+                       1.0, 1.0 + number)
     stimulus.write(noise_rms=0.5, peak=1700)
 
     run = Run("miller", stimulus, stop_us=4804)
@@ -359,6 +444,9 @@ def mixed():
         stimulus.reply(2 * number + 1, tag.FM0, 250, offsets[number], 128, None,
                        1.0, 1.0 + number % 8, end_us=830)
     stimulus.reply(31, tag.FM0, 250, 0.0, 32, 680, 1.0, 4.0)
+    # a short reply that starts with the others, so that all 16 channels ask for the
+    # replay within a few samples of each other
+    stimulus.reply(31, tag.FM0, 250, 0.02, 32, 242, 1.0, 4.0)
     stimulus.write(noise_rms=0.5, peak=1700)
 
     run = Run("mixed", stimulus, stop_us=892)
@@ -378,8 +466,27 @@ def coefficients():
         handle.write("\n")
 
 
+def check(names):
+    """Decode the named runs through the models with and without the replay."""
+    runs = []
+    Run.write = lambda run: runs.append(run)
+    for name in names:
+        globals()[name]()
+    for run in runs:
+        with_replay, replays = check_run(run, True, CHIP_SKIP)
+        without, _ = check_run(run, False, CHIP_SKIP)
+        print(f"{run.name}: replays {replays}")
+        for (record, outcome), (_, alone) in zip(with_replay, without):
+            print(f"  channel {record.channel:2d} at {record.reply.start / US:7.1f} us, "
+                  f"{record.reply.link_frequency / 1e3:5.1f} kHz: replay {outcome}, "
+                  f"live loop alone {alone}")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
+    if sys.argv[1:2] == ["--check"]:
+        check(sys.argv[2:])
+        return
     coefficients()
     workload()
     fm0()

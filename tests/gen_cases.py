@@ -177,7 +177,8 @@ def check_run(run, replay=True, skip=0):
             outcomes.append((record, "decoded"))
         else:
             outcomes.append((record, "missed or wrong"))
-    return outcomes, replays
+    extra = sum(len(left) for left in found.values())
+    return outcomes, replays, extra
 
 
 def config_word(bin_index, encoding, nominal_khz):
@@ -332,13 +333,19 @@ def miller():
 # step. A 250 kHz reply is smoothed too much by the filter bank to get there. On bin 24
 # the clipping harmonics fall on bins 8 and 24 alone, and the covariance's size does not
 # depend on where the chip's frames start.
+#
+# The third reply gives chip sums between 2^14 and 2^15, so bit 14 carries most of each
+# positive half-bit. With that bit of the half-bit value stuck at 0 the positive half-bits
+# turn weak and the reply is lost. This was seen on the RTL at amplitudes of 1300 and
+# 1700 but not at 1500 or 1600, so the amplitude must not be moved without a new check.
 def strong():
-    stimulus = Stimulus("strong", 1190, seed=4)
+    stimulus = Stimulus("strong", 1820, seed=4)
     stimulus.reply(7, tag.FM0, 250, 0.0, 128, LEAD, amplitude=1800.0, carrier_ratio=0.1)
     stimulus.reply(24, tag.FM0, 80, 0.0, 8, 815, amplitude=4000.0, carrier_ratio=0.02)
+    stimulus.reply(7, tag.FM0, 250, 0.0, 128, 1175, amplitude=1300.0, carrier_ratio=0.1)
     stimulus.write(noise_rms=0.0, bandwidth=None)
 
-    run = Run("strong", stimulus, stop_us=1160)
+    run = Run("strong", stimulus, stop_us=1790)
     run.channel(3, 7, tag.FM0, 250, 128)
     run.channel(4, 24, tag.FM0, 80, 8)
     run.write()
@@ -473,9 +480,10 @@ def check(names):
     for name in names:
         globals()[name]()
     for run in runs:
-        with_replay, replays = check_run(run, True, CHIP_SKIP)
-        without, _ = check_run(run, False, CHIP_SKIP)
-        print(f"{run.name}: replays {replays}")
+        with_replay, replays, extra = check_run(run, True, CHIP_SKIP)
+        without, _, extra_alone = check_run(run, False, CHIP_SKIP)
+        print(f"{run.name}: replays {replays}, extra records {extra} with the replay, "
+              f"{extra_alone} without")
         for (record, outcome), (_, alone) in zip(with_replay, without):
             print(f"  channel {record.channel:2d} at {record.reply.start / US:7.1f} us, "
                   f"{record.reply.link_frequency / 1e3:5.1f} kHz: replay {outcome}, "

@@ -171,8 +171,128 @@ def noise_run():
     return run
 
 
+def replay_handback_run():
+    """Channel 4 alone with replies, and channel 3 in noise, whose sample comes 8 cycles earlier."""
+    run = Run('replay_handback', 4500, 6)
+    run.channel(3, Channel(0, 250, 16))
+    channel = run.channel(4, Channel(0, 250, 16))
+    start = 250.0
+    for number in range(20):
+        end = channel.reply(-0.05, run.bits(16), 1 - 2 * (number % 2), start + run.rng.uniform(0, 1))
+        start = end + 60
+    return run
+
+
+def replay_drop_run():
+    """Six FM0 replies and then six Miller-2 replies that start in one frame, so that the later
+    requests of each wave are served too late for their hand-back."""
+    run = Run('replay_drop', 1500, 7)
+    for number in range(6):
+        channel = run.channel(number, Channel(0, 250, 16))
+        channel.reply((-0.05, 0.05)[number % 2], run.bits(16), 1, 250.0 + run.rng.uniform(0, 1))
+    for number in range(6, 12):
+        channel = run.channel(number, Channel(1, 250, 16))
+        channel.reply((-0.05, 0.05)[number % 2], run.bits(16), 1, 600.0 + run.rng.uniform(0, 1))
+    return run
+
+
+def replay_slow_run():
+    """Only cases whose half-bit is longer than 4 samples."""
+    run = Run('replay_slow', 5300, 8)
+    plan = [(2, 40, 4), (3, 40, 1), (2, 250, 16), (0, 124, 16), (0, 100, 16), (0, 60, 16), (0, 40, 16)]
+    for number, (encoding, khz, length) in enumerate(plan):
+        channel = run.channel(number, Channel(encoding, khz, length))
+        for offset in (-0.05, 0.05):
+            start = 220 + run.rng.uniform(0, 20) if not channel.replies else end + 60
+            end = channel.reply(offset, run.bits(length), 1, start)
+            if end + 60 + signals.reply_end_us(encoding, khz, [0] * length, 0) > run.duration_us - 40:
+                break
+    return run
+
+
+def replay_16_run():
+    """16 FM0 replies starting in one frame, then 16 Miller-2 replies starting in one frame."""
+    run = Run('replay_16', 1100, 9)
+    for number in range(16):
+        channel = run.channel(number, Channel(0, 250, 16))
+        channel.reply((-0.05, 0.0, 0.05)[number % 3], run.bits(16), 1, 250.0 + run.rng.uniform(0, 1))
+        run.config_changes.append((450 + number, number, (1, BLF_CODE[250], 16)))
+        second = Channel(1, 250, 16)
+        second.reply((-0.05, 0.0, 0.05)[number % 3], run.bits(16), 1, 600.0 + run.rng.uniform(0, 1))
+        channel.replies += second.replies
+    return run
+
+
+def replay_sparse_run():
+    """One channel, then two, then four, for the testbench's +jitter spacing."""
+    run = Run('replay_sparse', 3600, 10)
+    for number in range(4):
+        channel = run.channel(number, Channel((0, 1)[number % 2], 250, 16))
+        first = (0, 1200, 2400, 2400)[number]
+        if first:
+            run.enable_off[number] = (0, first)
+        start = first + 220
+        while True:
+            bits = run.bits(16)
+            end = signals.reply_end_us(channel.encoding, 250 * 1.05, bits, start)
+            if end + 60 > run.duration_us:
+                break
+            channel.reply((-0.05, 0.05)[len(channel.replies) % 2], bits, 1, start + run.rng.uniform(0, 1))
+            start = end + 80
+    return run
+
+
+def replay_reset_run():
+    """clear while a replay is in its first pass, its second pass and at its hand-back, and
+    enable low on the channel being served and on a pending one."""
+    run = Run('replay_reset', 3000, 11)
+    channel = run.channel(0, Channel(0, 250, 16))
+    # The request comes about 8 us into a reply, and the hand-back 17 us after that.
+    for start, clear_after in ((900, 11), (1300, 18), (1700, 25)):
+        channel.reply(-0.05, run.bits(16), 1, start + 0.3)
+        run.clears.append(start + clear_after)
+    # Channels 1 and 2 stay in Miller-4, which never asks, until their replies are due
+    for number in (1, 2):
+        channel = run.channel(number, Channel(2, 250, 16))
+        run.config_changes.append((2100 + number, number, (0, BLF_CODE[250], 16)))
+        second = Channel(0, 250, 16)
+        second.reply(0.05, run.bits(16), 1, 2200.3)
+        channel.replies += second.replies
+    run.enable_off[1] = (2216, 2222)
+    run.enable_off[2] = (2214, 2218)
+    return run
+
+
+def replay_fill_run():
+    """A reply 40 samples after its channel is enabled, too soon for a full history."""
+    run = Run('replay_fill', 1200, 12)
+    for number, encoding in ((0, 0), (1, 1)):
+        channel = run.channel(number, Channel(encoding, 250, 16))
+        run.enable_off[number] = (0, 500)
+        channel.reply(0.05, run.bits(16), 1, 540.0)
+    return run
+
+
+def replay_capture_run():
+    """Offsets of -10% and +10% at 250 kHz, at the clean and at the stated noise."""
+    run = Run('replay_capture', 1900, 13)
+    number = 0
+    for noise in (CLEAN_NOISE, STATED_NOISE):
+        for encoding in (0, 1):
+            for offset in (-0.10, 0.10):
+                channel = run.channel(number, Channel(encoding, 250, 16, noise=noise))
+                start = 220 + run.rng.uniform(0, 20)
+                for index in range(4):
+                    start = channel.reply(offset, run.bits(16), 1 - 2 * (index % 2), start) + 60
+                number += 1
+    return run
+
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
-        'noise': noise_run}
+        'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
+        'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
+        'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
+        'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run}
 
 
 def blf_code(khz):
@@ -240,7 +360,8 @@ def generate(run, outdir):
             interrupted |= bool(window) and window[0] <= end_us and window[1] >= start_us
             replies[str(number)].append({'bits': list(map(int, bits)), 'start_us': start_us,
                                          'end_us': end_us, 'decodable': not interrupted})
-    description = {'replies': replies, 'clears': run.clears,
+    description = {'replies': replies, 'clears': run.clears, 'replays': unit.replays,
+                   'configs': {str(k): [c.encoding, c.nominal_khz] for k, c in run.channels.items()},
                    'enable_off': {str(k): v for k, v in run.enable_off.items()},
                    'config_changes': run.config_changes, 'events': len(events),
                    'frames': run.duration_us}

@@ -148,6 +148,14 @@ module timing_unit_tb;
                     $display("ERROR: PROJ%0d history read of word %02x with no lane written since clear", macro, addr);
                     errors++;
                 end
+                // The engine uses the lanes below request_lanes of the word it reads
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (dut.port_engine && lane < int'(dut.u_replay.request_lanes) && !written[macro][addr][lane]) begin
+                        $display("ERROR: PROJ%0d history read of word %02x lane %0d, not written since clear or enable",
+                                 macro, addr, lane);
+                        errors++;
+                    end
+                end
             end else if (state) begin
                 if (written[macro][addr] != 4'hF) begin
                     $display("ERROR: PROJ%0d read of word %02x not written since clear", macro, addr);
@@ -194,6 +202,14 @@ module timing_unit_tb;
                 written[1][i] = 4'd0;
             end
         end else begin
+            // A channel's history restarts when it is disabled
+            for (int c = 0; c < 16; c++) begin
+                if (!channel_enable[c]) begin
+                    for (int w = 0; w < 28; w++) begin
+                        written[c % 2][{3'(c / 2), 5'(w)}] = 4'd0;
+                    end
+                end
+            end
             if (proj0_men && proj1_men) begin
                 $display("ERROR: both PROJ macros accessed in one cycle");
                 errors++;
@@ -205,6 +221,60 @@ module timing_unit_tb;
                 check_access(1, proj1_addr, proj1_wen, proj1_ren, proj1_bm);
             end
         end
+    end
+
+    // Replay engine events, for the comparison with the model's counts. The hand-back must
+    // come at the 17th sample of the channel after the one in which the engine took it.
+    int samples_seen [16];
+    int served_written = 0;
+    int replay_started = 0;
+    int replay_taken = 0;
+    int replay_handed = 0;
+    int pending_cycles = 0;
+    bit clear_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (proj_valid) begin
+            samples_seen[proj_channel] <= samples_seen[proj_channel] + 1;
+        end
+        for (int c = 0; c < 16; c++) begin
+            if (clear || !channel_enable[c]) begin
+                samples_seen[c] <= 0;
+            end
+        end
+        if (dut.u_replay.pending != '0) begin
+            pending_cycles++;
+        end
+        if (dut.u_replay.take) begin
+            replay_started++;
+            served_written = samples_seen[dut.u_replay.chosen];
+            $display("REPLAY take %0d at sample %0d, pending %04x, last served %0d, %0.1f", dut.u_replay.chosen,
+                     served_written, dut.u_replay.pending, dut.u_replay.served_last, $realtime / 1000.0);
+        end
+        if (dut.release_engine) begin
+            replay_handed++;
+            if (dut.engine_take) begin
+                replay_taken++;
+            end
+            $display("REPLAY handback %0d at sample %0d, state %s, %0.1f", dut.u_replay.channel,
+                     samples_seen[dut.u_replay.channel], dut.engine_take ? "taken" : "kept", $realtime / 1000.0);
+            if (samples_seen[dut.u_replay.channel] != served_written + 17) begin
+                $display("ERROR: hand-back at sample %0d of channel %0d, 17 after %0d expected",
+                         samples_seen[dut.u_replay.channel], dut.u_replay.channel, served_written);
+                errors++;
+            end
+        end
+
+        // After a clear the engine is free and no request is pending
+        if (clear_seen && !clear) begin
+            $display("REPLAY after clear: busy %0d, pending %04x, %0.1f", dut.u_replay.busy, dut.u_replay.pending,
+                     $realtime / 1000.0);
+            if (dut.u_replay.busy || dut.u_replay.pending != '0) begin
+                $display("ERROR: replay engine busy or requests pending after clear");
+                errors++;
+            end
+        end
+        clear_seen <= clear;
     end
 
     // Stimulus
@@ -300,6 +370,8 @@ module timing_unit_tb;
         end
         $display("state writes %0d, history writes %0d, history reads %0d, at most %0d PROJ reads in a frame",
                  state_writes, history_writes, history_reads, max_reads_per_frame);
+        $display("REPLAYS started %0d, handed back %0d, taken %0d, pending in %0d cycles",
+                 replay_started, replay_handed, replay_taken, pending_cycles);
         if (max_reads_per_frame > 100) begin
             $display("ERROR: too many PROJ reads in a frame");
             errors++;

@@ -292,7 +292,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - The hand-back sample takes the engine's state in cycle 6 in place of the state read
        from PROJ and then runs and writes back as usual. The live loop is never frozen, so
        the state it replaces is always the one after the previous sample.
-     - the exactly-once assertion in every unit run, and the replay_handback run
+     - the exactly-once assertion in every unit run, the hand-back count in
+       ``check_replay.py`` (every unit run), and the replay_handback unit run
    * - H2
      - A replay dropped at FM0 250 kHz because pass 2 found the preamble first. The live
        loop had been frozen for 14.5 samples, resumed 0.25 chip off with 7 half-bits missing,
@@ -300,7 +301,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - serious
      - The live loop keeps its own slots and accesses through a replay. A dropped replay
        leaves the live state as it is.
-     - the replay_drop run
+     - the replay_drop unit run, and the mixed run of the chip testbench (14 replays
+       dropped in the model)
    * - H3
      - Miller-8 at 40 kHz. The history holds 1.12 half-bits, so a pass 2 restarted from zero
        can count at most 13 - ``REPLAY_PILOT`` pilot half-bits against 14 needed, and every
@@ -309,7 +311,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - A replay is asked for only when a half-bit is at most 4 samples (FM0 from 126 kHz,
        Miller-2 at 250 kHz), and its state is taken only when its pilot count is at least 2
        above the live one. Seeding the timing alone was measured and lost replies.
-     - the replay_slow run, and the 40 kHz and Miller-4 rows of the decode rates
+     - the replay_slow unit run (no request pending in any cycle), and the 40 kHz and
+       Miller-4 rows of the decode rates
    * - H4
      - 16 simultaneous replies at 250 kHz. One engine whose requests were dropped while busy
        served at most 2 of 16 FM0 and 7 of 16 Miller-2 replies, and a channel that tracked
@@ -318,7 +321,9 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - Requests set a pending mask served round robin. One replay takes 17 samples of its
        channel, so 1 FM0 and 5 Miller-2 replies of 16 get theirs in time. The others are
        searched by the live loop alone, which decodes as the unit without history did.
-     - the replay_16 unit run and the chip replay_16 run
+     - the replay_16 unit run, whose stated hand-backs do not hold and are listed
+       (1 FM0 and 1 Miller-2 of 16 each, against 1 and 5), and the chip testbench's
+       mixed run (16 FM0 replies at 250 kHz starting together)
    * - H5
      - 4 samples a frame. Pass 2 ran one engine sample per live arrival and took 65 us, past
        the FM0 window. With one sample a frame it never caught up and held the engine until
@@ -328,7 +333,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
        PROJ cycles. The hand-back is the 17th sample of the channel after the start, derived
        from the engine's worst case, and an engine that is not level with it by then is
        dropped (time-out).
-     - the replay_sparse run and the time-out assertion in every unit run
+     - the replay_sparse unit run with ``+jitter``, and the time-out assertion in
+       every unit run
    * - H6
      - Utilization. 2,100 more cells at 22.2 um2 gave 53.9% against 52%, and the plan did
        not re-size.
@@ -343,7 +349,8 @@ deliver samples. The fixes are in `Timing unit <timing.rst>`_.
      - minor
      - Both passes start at the write pointer minus ``REPLAY_DEPTH`` (96), and a request
        needs a fill count of at least that.
-     - the access check in every unit run, and the replay_fill and replay_reset runs
+     - the lane-level access check in every unit run (seen to fail on an engine that
+       uses lanes not yet written), and the replay_fill and replay_reset unit runs
    * - H8
      - The size ceiling of 64,000 cells was cited from nowhere.
      - minor

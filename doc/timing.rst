@@ -476,10 +476,10 @@ reply. Both are still run.
 Tests of the replay
 ~~~~~~~~~~~~~~~~~~~
 
-The runs below are still to be written, at unit level in ``tests/units/timing`` and at chip
-level in the chip testbench. Every unit run compares every metric word with the model and
-keeps the access check and the unit's assertions live, so a listed outcome comes on top of
-those.
+The runs below are specified for the replay. The unit runs are in ``tests/units/timing`` and
+the chip run is folded into the chip testbench's mixed run. Every unit run compares every
+metric word with the model and keeps the access check and the unit's assertions live, so a
+listed outcome comes on top of those.
 
 ==================  ============================================================  ================================================
 Run                 Stimulus                                                      Outcome
@@ -505,8 +505,50 @@ chip replay_16      chip testbench, 16 simultaneous Miller-4 and Miller-2       
                     250 kHz replies at the stated noise
 ==================  ============================================================  ================================================
 
-The access check must also be seen to fail on a history write with two lanes in its mask and on a
-history read of a lane not yet written.
+The testbench prints every replay event (the engine taking a channel, each hand-back and the
+state after each ``clear``), and ``check_replay.py`` compares the number of replays started and
+of states taken with the model and checks the outcome stated for the run. In every run the
+hand-back must come at the 17th sample of the channel after the one in which the engine took
+it, and no channel may be taken with fewer than 96 samples since its last ``clear`` or enable.
+The access check is also held to the history layout lane by lane. An engine read of a word must
+find every lane it uses (those below its ``request_lanes``) written since the last ``clear`` or
+since its channel was enabled. On a scratch copy of the RTL in which the engine claims all four
+lanes of every word it reads, the check failed once in control and twice in noise, with
+``PROJ1 history read of word 54 lane 3, not written since clear or enable``.
+
+All 14 runs of ``run.sh`` pass on the RTL, with every metric word equal to the model's, and
+with the misses below listed:
+
+==================  =========  ==============  ====================================================
+Run                 Replies    Replays (model  Outcome
+                               = RTL: started,
+                               taken)
+==================  =========  ==============  ====================================================
+replay_handback     18 of 20   33, 9           31 hand-backs, each at the 17th sample. Channel 3 (noise) is
+                                               driven 8 cycles before channel 4. The model without the replay
+                                               decodes 17
+replay_drop         11 of 12   62, 5           the FM0 wave has 10 replays served and 2 handed back, the
+                                               Miller-2 wave 11 and 1, so the others were dropped. Without
+                                               the replay the model also decodes 11
+replay_slow         12 of 12   0, 0            no request pending in any cycle
+replay_16           28 of 32   47, 4           served in turn after the last served, but 1 FM0 and 1 Miller-2
+                                               hand-back, not 1 and 5 (listed). Requests raised in noise
+                                               before the waves hold the engine. Without the replay the model
+                                               decodes 29: channel 13's Miller-2 reply turns wrong (2 bit
+                                               errors) with the engine's state
+replay_sparse       26 of 26   42, 8           no time-out (run with ``+jitter`` only)
+replay_reset        none due   11, 0           one ``clear`` fell 2.9 us after the engine took channel 0 (pass
+                                               1), engine free and mask clear after every ``clear``. The
+                                               ``clear`` in pass 2 and at the hand-back and the disables of a
+                                               served and a pending channel missed their replays (no request
+                                               came before them), so they are not covered yet
+replay_fill         2 of 2     4, 0            channel 0's FM0 reply asks for nothing. Channel 1's Miller-2
+                                               reply is taken at its 105th sample, 65 us into its pilot, once
+                                               its fill count has reached 96, so the stated outcome does not
+                                               hold for it (listed). No read of an unwritten lane
+replay_capture      24 of 32   61, 11          24 decoded as in the model (listed misses). Without the
+                                               replay the model decodes 18
+==================  =========  ==============  ====================================================
 
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude

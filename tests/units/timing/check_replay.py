@@ -101,6 +101,11 @@ def main():
             if last:
                 frames = time - last[-1][4]
                 notes.append(f'clear {frames:.1f} us after the engine took channel {last[-1][0]}')
+    if run == 'replay_fill':
+        for channel, written, _, _, time in takes:
+            for reply in description['replies'][str(channel)]:
+                if reply['start_us'] <= time <= reply['end_us']:
+                    failures.append(f'channel {channel} taken during its reply, at its sample {written}')
     if run == 'replay_handback' and not handbacks:
         failures.append('no hand-back')
 

@@ -334,18 +334,20 @@ def miller():
 # the clipping harmonics fall on bins 8 and 24 alone, and the covariance's size does not
 # depend on where the chip's frames start.
 #
-# The third reply gives chip sums between 2^14 and 2^15, so bit 14 carries most of each
-# positive half-bit. With that bit of the half-bit value stuck at 0 the positive half-bits
-# turn weak and the reply is lost. This was seen on the RTL at amplitudes of 1300 and
-# 1700 but not at 1500 or 1600, so the amplitude must not be moved without a new check.
+# The third reply, also at 80 kHz, gives chip sums between 2^14 and 2^15, so bit 14 carries
+# most of each positive half-bit. With that bit of the half-bit value stuck at 0 the positive
+# half-bits turn weak, the preamble score stays low and the reply is lost. On the RTL this
+# held from amplitude 560 to 640 and not at 720. Below about 500 the reply is lost even
+# without the fault, because the chip amplitude average still follows the strong reply
+# before it, so the amplitude must not be moved without a new check.
 def strong():
-    stimulus = Stimulus("strong", 1820, seed=4)
+    stimulus = Stimulus("strong", 1580, seed=4)
     stimulus.reply(7, tag.FM0, 250, 0.0, 128, LEAD, amplitude=1800.0, carrier_ratio=0.1)
     stimulus.reply(24, tag.FM0, 80, 0.0, 8, 815, amplitude=4000.0, carrier_ratio=0.02)
-    stimulus.reply(7, tag.FM0, 250, 0.0, 128, 1175, amplitude=1300.0, carrier_ratio=0.1)
+    stimulus.reply(24, tag.FM0, 80, 0.0, 8, 1175, amplitude=600.0, carrier_ratio=0.02)
     stimulus.write(noise_rms=0.0, bandwidth=None)
 
-    run = Run("strong", stimulus, stop_us=1790)
+    run = Run("strong", stimulus, stop_us=1550)
     run.channel(3, 7, tag.FM0, 250, 128)
     run.channel(4, 24, tag.FM0, 80, 8)
     run.write()

@@ -66,12 +66,15 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
      - 4.84 ms
      - channels 0 to 7 on bins 17 to 31 with two 64-bit Miller-2 replies at 250 kHz
        and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 1-bit
-       Miller-8 reply at 40 kHz and +5%
+       Miller-8 reply at 40 kHz and +5%. Three more 64-bit Miller-2 replies (channel 6
+       at +5% from 1838 us, channel 7 at -5% from 2610 us, channel 3 at -5% from 3395
+       us) fill the time that the Miller-8 pilots leave free
    * - strong
-     - 1.19 ms
+     - 1.58 ms
      - one 128-bit FM0 reply at 250 kHz on bin 7, amplitude 1800 with a carrier of
        180, no noise, then from 815 us eight bits of FM0 at 80 kHz on bin 24 that
-       drive the ADC about 6 dB into clipping
+       drive the ADC about 6 dB into clipping, and from 1175 us eight more bits of
+       FM0 at 80 kHz on bin 24 at amplitude 600
    * - traffic
      - 1.00 ms
      - six channels in three waves of replies (FM0 at 200 and 250 kHz, one Miller-2
@@ -86,7 +89,8 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
    * - mixed
      - 0.92 ms
      - 15 channels with 128-bit FM0 replies at 250 kHz that end together at 830 us,
-       and channel 15 with a 32-bit reply from 680 us to 884 us
+       and channel 15 with a 32-bit reply at +2% that starts with them (242 us) and a
+       second one from 680 us to 884 us
 
 The Miller-8 replies at 40 kHz take 200 us a bit, so the pilot alone lasts 3.2 ms. To
 keep the twelve runs inside 40 s of Verilator time, these replies carry one data bit
@@ -214,12 +218,16 @@ receiving, and checks ``STATUS`` on the way.
      - FM0 at 40 and 250 kHz with -5%, 0 and +5% offsets, truncation
    * - miller
      - miller
-     - 24 replies exact
-     - Miller 2 at 250 kHz and Miller 8 at 40 kHz with -5%, 0 and +5% offsets
+     - 27 replies exact, among them channel 6's third reply, which only the timing
+       unit's replay decodes
+     - Miller 2 at 250 kHz and Miller 8 at 40 kHz with -5%, 0 and +5% offsets, the
+       sample history and replay
    * - strong
      - strong
-     - one full-scale reply exact with one channel enabled, so the engines are idle
-     - R3 (saturated branch metrics over 128 steps), R8
+     - three replies exact with at most one channel in a reply, so the engines are
+       idle
+     - R3 (saturated branch metrics over 128 steps), R8, FM0 chip sums between 2^14
+       and 2^15 in the timing unit
    * - config
      - traffic
      - reset values, read-back of every channel register, ``ID`` write ignored,
@@ -280,9 +288,10 @@ receiving, and checks ``STATUS`` on the way.
      - R6, BIST in mid-traffic
    * - mixed
      - mixed
-     - 15 replies ending together while channel 15 is in mid-reply, all 16 exact and
-       ``QUEUE_OVERFLOWS`` 0
-     - R7 and the allocator's order (ordinary metrics before last steps)
+     - 16 replies starting within 36 us, then 15 ending together while channel 15 is
+       in mid-reply, all 17 exact and ``QUEUE_OVERFLOWS`` 0
+     - R7, the allocator's order (ordinary metrics before last steps), review item
+       H4 (replays requested on every channel at once)
 
 The bin-6 channels in the config run follow three rules of the interface. A reply
 whose channel is disabled while it is under way promises no record, a reply that
@@ -295,6 +304,45 @@ slot instead, the cut reply's slot would never be freed and the third reply woul
 dropped. The decoder keeps this state for each channel separately, and a fault can
 sit in one channel's copy alone, so the sequence runs on ten channels at once (two
 channels may map the same bin). Channels 0 to 4 and 6 carry the other tests.
+
+
+Replies that only the history decides
+-------------------------------------
+
+Most replies decode with or without the timing unit's replay, so a run that only
+checks records says little about it. ``tests/gen_cases.py --check RUN ...`` runs a
+set's ADC samples through the models of the filter bank, the channel unit, the timing
+unit and the decoder, once as built and once with ``REPLAY_PILOT`` out of reach, and
+prints the outcome of every expected record both ways. The chip's frames start where
+the model's do when the model skips the first 29 stream samples. We found that offset
+by printing the projected samples of a scratch copy of the bench and comparing them
+with the model. The channel unit still differs from the model by an LSB in a few
+percent of the samples after 4 ms, because the chip starts it on the lead loop, so
+the model only ranks candidates and the RTL decides.
+
+We drew third-wave Miller-2 replies for the miller run at -5% and +5% and kept a set
+of three for which every reply of the run decodes with the replay and one is lost
+without it. It is channel 6 at +5% (262.5 kHz), from 1838 us. The live loop alone lets
+the chip slip through the pilot at this offset, so the Miller half-bit alignment does
+not hold long enough to count 14 pilot half-bits and the preamble is missed. The
+replay's first pass estimates the offset over the 96 stored samples, and its second
+pass hands back a pilot count at least 2 above the live one, which then finds the
+preamble. About one candidate set in ten had such a reply in the model. Of four such
+sets tried on the RTL, this one passed as built and failed with the replay disabled,
+two passed both ways, and one lost a reply even with the replay. With every history word read as zero (the planted fault below)
+or with the hand-back's pilot-count compare stuck at 0, the miller run fails with
+
+.. code-block:: text
+
+   ERROR at 5157.915 us: reply on channel 6 from sample 29400 to 39885 never arrived
+
+The sign-off configuration holds this as a planted fault
+(``tests/faults/replay_history_zero.patch``). ``signoff run --only faults -j 3``
+passes with both faults caught (219 s).
+
+In the mixed run all 16 channels start an FM0 reply at 250 kHz within 36 us, so the
+requests meet in the pending mask. The model starts 21 replays in that run, hands 7 back
+(3 of them taken) and drops 14, and every record must still be exact.
 
 
 Power window
@@ -465,6 +513,17 @@ load and the 200 us of carrier that a channel needs before its first reply. Repl
 the Miller-8 replies at 40 kHz by ones at 80 kHz would save about 2.3 ms, but the bench
 would then no longer run the longest bit that the interface allows, so we kept them.
 
+The replies added for the timing unit's replay lengthen only the strong run, from 1212 us to
+1602 us of simulated time. The miller run's new replies lie in the time that its Miller-8
+pilots already took, and the mixed run's in the time of the others. In the bench check of
+the mutant run on commit c2cb091 the twelve runs took 17.0 s together (sign-off's
+``rtl_simulation_s``, against 16.6 s before on the same machine), with 4.8 s for miller,
+1.4 s for strong and 1.0 s for mixed.
+
+The coverage check on commit c2cb091 (``--only coverage -j 3``, 90 s) gives lines 99.245%
+(2,366 of 2,384) and branches 98.807% (1,077 of 1,090). The timing unit's uncovered points are
+the five in ``timing_loop`` named in `Timing unit <timing.rst>`_.
+
 The shorter stimulus leaves the coverage unchanged. The coverage check on commit
 14dd08b (``--only coverage -j 3``, 93 s) gives lines 99.187% (2,195 of 2,213) and
 branches 98.705% (991 of 1,004), with the exclusions of the sign-off configuration.
@@ -515,16 +574,18 @@ Each survivor was applied by hand to a scratch copy of the RTL and run through t
 chip testbench and the unit benches. Sign-off counts the chip testbench alone.
 
 With the timing unit's history and replay engine the drawn mutants changed, and the check
-caught 23 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed). Seven of
-the twelve survivors are in the timing unit: a bit of the live loop's half-bit value, the history
-pointer row that a channel's write selects and the hand-back's choice stuck at keeping the live
-state (all modules), and the live loop's pilot-count flag, the engine's round-robin pick, a bit
-of one channel's fill count and the PROJ0 enable term below (control logic). The chip bench
-decodes the same bits with or without the replay, so none of its runs sees the replay's
-mutants, while the unit testbench compares every metric word with the model. Runs that make the
-replay visible at the pins are listed as still to be written in `Timing unit <timing.rst>`_
-(section Verification). The table below is of the draw before the
-replay.
+caught 23 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed). The
+chip bench then decoded the same bits with or without the replay. With the history-decided
+reply in the miller run, the strong run's 80 kHz reply and the mixed run's sixteenth reply
+(see Stimulus and Replies that only the history decides), the check on commit c2cb091 (``--only
+bench,mutants -j 3``, 716 s for the mutants on 3 cores) caught 25 of 30 and 17 of 20. The
+miller run catches the hand-back's pilot-count compare stuck at 0 and the round-robin pick with
+``served_last[3]`` inverted, and the strong run catches bit 14 of the live loop's half-bit value
+stuck at 0. The general set is one short of its bar. Its timing survivor makes channel 7's
+history pointer step on channel 3's writes, which only a channel 7 reply that the replay alone
+decides could show, and the control survivors in the timing unit are the live loop's
+``pilot_zero`` enable, bit 0 of channel 12's fill count and the PROJ0 enable term (see the
+mutant run record). The table below is of the draw before the replay.
 
 .. list-table:: Survivors
    :header-rows: 1

@@ -139,3 +139,100 @@ the chip bench and the unit benches.
 The sign-off count is made with the chip bench alone, so the general set keeps no
 margin (26 of 26 needed). Two of its four survivors cannot be caught by any test, and
 the other two are caught only by the channel unit bench.
+
+
+With the replay at the pins
+---------------------------
+
+With the history and replay in the timing unit the draw changed, and the check caught 23 of 30
+over all modules and 15 of 20 in control logic. Three of the seven general survivors were in the
+timing unit, because every reply of the chip bench decoded the same with or without the replay.
+We added a Miller-2 reply that only the replay decodes to the miller run, a reply with FM0 chip
+sums between 2^14 and 2^15 to the strong run, and a reply on channel 15 of the mixed run that
+starts with the other fifteen (see `Verification <../doc/verification.rst>`_). Each timing
+survivor was first applied by hand to a scratch copy of the RTL and run through the chip bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant
+     - By hand
+     - Sign-off's check
+   * - hand-back's pilot-count compare stuck at 0 (``timing_unit.sv:380``)
+     - miller fails, channel 6's reply never arrives
+     - caught by miller
+   * - bit 14 of the live loop's half-bit value stuck at 0 (``timing_loop.sv:390``)
+     - strong fails from a zero and from an all-ones start
+     - caught by strong
+   * - round-robin pick with ``served_last[3]`` inverted (``timing_replay.sv:55``)
+     - not tried
+     - caught by miller
+   * - history row of channel 7 selected by channel 3's writes
+       (``timing_state.sv:71``, bit 2 of the constant)
+     - not tried
+     - survives
+
+A first try at the half-bit mutant used a 128-bit FM0 reply at 250 kHz and amplitude 1300. It
+failed the strong run on a scratch bench started from zeros, but the mutant check starts the
+RTL from all ones and the run passed there. FM0 chip sums at 250 kHz spread too much with the
+pattern for the bit to decide every preamble half-bit. An 8-bit reply at 80 kHz, with six or
+seven samples a chip, fails the run from both starts at amplitudes of 560 to 640 and passes at
+720, so we used 600. Below about 500 the reply is lost even on the correct RTL, because the chip
+amplitude average still follows the strong reply before it.
+
+The mutant check was then run with ``signoff run signoff/edgerton_rx.toml --only
+bench,mutants -j 3`` on commit c2cb091.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 171 s
+   OPEN  mutants      1 of 2 items passed, 716 s
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   note: survivor 20 (all): rtl/timing_state.sv:71: bit 2 of a constant inverted in 'read_channel == 4'(c)', in the logic of u_core.u_timing.u_state.g_row[7].history_row
+   note: survivor 91 (control): rtl/timing_loop.sv:427: 'step[4] && chip_end' inverted ..., in the logic of u_core.u_timing.u_loop.pilot_zero
+   note: survivor 100 (control): rtl/timing_state.sv:73: u_core.u_timing.u_state.g_row[12].fill_value[0] inverted
+   note: survivor 109 (control): rtl/timing_unit.sv:212: u_core.u_timing.input_channel[0] stuck at 0 in '!input_channel[0]', in the logic of u_core.u_timing.port_men0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All (of 30)
+     - Control (of 20)
+     - Time
+   * - with the replay
+     - 0ec31f7
+     - 23
+     - 15
+     - not recorded
+   * - history-decided reply, strong reply at 250 kHz
+     - 53a5e74
+     - 24
+     - 17
+     - 12.4 min, 3 cores
+   * - strong reply at 80 kHz
+     - c2cb091
+     - 25
+     - 17
+     - 11.9 min, 3 cores
+
+The general set is still one short of the bar (26). Its other four survivors are the older ones
+above (carrier-free saturation, twiddle, two CORDIC bits). The channel 7 mutant makes channel 7's
+history pointer and fill count step on channel 3's history writes instead of its own. Every chip
+run that enables channel 7 also enables channel 3, so the pointer still steps once a frame. By
+our reading of the RTL, which was not simulated with this mutant, the difference is that it
+steps 32 cycles before channel 7's sample is written, so the replay's
+second pass reads channel 7's newest lane before the write and takes a sample from 112 samples
+earlier. That changes the engine's state only in the last few samples of pass 2, and only a
+channel 7 reply that the replay alone decides would show it at the pins. The miller run's
+history-decided reply is on channel 6. Finding one on channel 7 (or a run with channel 7 enabled
+and channel 3 not) is the next step. The unit bench's lane-level access check should fail on
+this mutant, but that was not run.
+
+Of the control survivors, the inverted ``step[4] && chip_end`` in the logic of ``pilot_zero``
+and the fill count's bit 0 on channel 12 were not analysed. For the fill count, the request
+compare is against 96, which is even, so swapping 2k and 2k+1 does not change it, and we expect
+only the saturation at 112 to differ. The PROJ0 enable term is the same survivor as before.

@@ -316,9 +316,10 @@ unit and the decoder, once as built and once with ``REPLAY_PILOT`` out of reach,
 prints the outcome of every expected record both ways. The chip's frames start where
 the model's do when the model skips the first 29 stream samples. We found that offset
 by printing the projected samples of a scratch copy of the bench and comparing them
-with the model. The channel unit still differs from the model by an LSB in a few
-percent of the samples after 4 ms, because the chip starts it on the lead loop, so
-the model only ranks candidates and the RTL decides.
+with the model. Because the chip starts its channel unit on the lead loop, the
+projected samples still differ from the model's in 48 of the last 3,000 of channel 2 in
+the miller run, and in most samples of the noise-free strong run. So the model only
+ranks candidates and the RTL decides.
 
 We drew third-wave Miller-2 replies for the miller run at -5% and +5% and kept a set
 of three for which every reply of the run decodes with the replay and one is lost
@@ -329,8 +330,9 @@ replay's first pass estimates the offset over the 96 stored samples, and its sec
 pass hands back a pilot count at least 2 above the live one, which then finds the
 preamble. About one candidate set in ten had such a reply in the model. Of four such
 sets tried on the RTL, this one passed as built and failed with the replay disabled,
-two passed both ways, and one lost a reply even with the replay. With every history word read as zero (the planted fault below)
-or with the hand-back's pilot-count compare stuck at 0, the miller run fails with
+two passed both ways, and one lost a reply even with the replay. With every history
+word read as zero (the planted fault below) or with the hand-back's pilot-count compare
+stuck at 0, the miller run fails with
 
 .. code-block:: text
 
@@ -338,7 +340,8 @@ or with the hand-back's pilot-count compare stuck at 0, the miller run fails wit
 
 The sign-off configuration holds this as a planted fault
 (``tests/faults/replay_history_zero.patch``). ``signoff run --only faults -j 3``
-passes with both faults caught (219 s).
+passes with both faults caught, on commit 9394499 (219 s) and again on commit b5b44f6
+(226 s).
 
 In the mixed run all 16 channels start an FM0 reply at 250 kHz within 36 us, so the
 requests meet in the pending mask. The model starts 21 replays in that run, hands 7 back
@@ -582,10 +585,12 @@ bench,mutants -j 3``, 716 s for the mutants on 3 cores) caught 25 of 30 and 17 o
 miller run catches the hand-back's pilot-count compare stuck at 0 and the round-robin pick with
 ``served_last[3]`` inverted, and the strong run catches bit 14 of the live loop's half-bit value
 stuck at 0. The general set is one short of its bar. Its timing survivor makes channel 7's
-history pointer step on channel 3's writes, which only a channel 7 reply that the replay alone
-decides could show, and the control survivors in the timing unit are the live loop's
-``pilot_zero`` enable, bit 0 of channel 12's fill count and the PROJ0 enable term (see the
-mutant run record). The table below is of the draw before the replay.
+history pointer step on channel 3's writes. With the history-decided reply moved to channel 7
+on a scratch copy it trips the timing unit's hand-back assertion, but the records at the pins
+stay exact, so the mutant check, which leaves assertions out, cannot count it. The control
+survivors in the timing unit are the live loop's ``pilot_zero`` enable, bit 0 of channel 12's
+fill count and the PROJ0 enable term (see the mutant run record). The table below is of the
+draw before the replay.
 
 .. list-table:: Survivors
    :header-rows: 1

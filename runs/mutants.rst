@@ -222,15 +222,17 @@ bench,mutants -j 3`` on commit c2cb091.
 The general set is still one short of the bar (26). Its other four survivors are the older ones
 above (carrier-free saturation, twiddle, two CORDIC bits). The channel 7 mutant makes channel 7's
 history pointer and fill count step on channel 3's history writes instead of its own. Every chip
-run that enables channel 7 also enables channel 3, so the pointer still steps once a frame. By
-our reading of the RTL, which was not simulated with this mutant, the difference is that it
-steps 32 cycles before channel 7's sample is written, so the replay's
-second pass reads channel 7's newest lane before the write and takes a sample from 112 samples
-earlier. That changes the engine's state only in the last few samples of pass 2, and only a
-channel 7 reply that the replay alone decides would show it at the pins. The miller run's
-history-decided reply is on channel 6. Finding one on channel 7 (or a run with channel 7 enabled
-and channel 3 not) is the next step. The unit bench's lane-level access check should fail on
-this mutant, but that was not run.
+run that enables channel 7 also enables channel 3, so the pointer still steps once a frame, but
+32 cycles before channel 7's own sample is written. We tried it by hand on a scratch copy of the
+RTL with the miller run's channels 6 and 7 swapped between bins 29 and 31, so that the
+history-decided reply lands on channel 7 (that run passes on the correct RTL and fails with the
+replay disabled). With the RTL's assertions in, the run stops at the unit's hand-back check
+(``hand-back sample is not the next after the engine's last`` at 1906.6 us). Without them, as
+the mutant check runs the RTL, the run passes, so the changed replay still decodes the reply.
+The assertion is thus the only check that sees this mutant, and the mutant check does not count
+assertions. The unit bench's clean, miller and replay_16 runs, which enable channels 3 and 7,
+pass on it. A chip run that enables channel 7 but not channel 3 would stop channel 7's history
+altogether, but none of the twelve does, and we have not added one.
 
 Of the control survivors, the inverted ``step[4] && chip_end`` in the logic of ``pilot_zero``
 and the fill count's bit 0 on channel 12 were not analysed. For the fill count, the request

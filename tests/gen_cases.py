@@ -116,7 +116,8 @@ class Stimulus:
 
 # The chip's filter bank closes its frames on the stream samples that the model's frames
 # close on when it starts at this sample. Its channel unit starts from the lead loop, so
-# a few projected samples still differ by an LSB or so after 4 ms.
+# some projected samples still differ from the model's (about 2% late in the miller run,
+# most of them in the noise-free strong run), and only the RTL can confirm a choice.
 CHIP_SKIP = 29
 
 

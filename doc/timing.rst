@@ -541,7 +541,9 @@ replay_reset        none due   11, 0           one ``clear`` fell 2.9 us after t
                                                1), engine free and mask clear after every ``clear``. The
                                                ``clear`` in pass 2 and at the hand-back and the disables of a
                                                served and a pending channel missed their replays (no request
-                                               came before them), so they are not covered yet
+                                               came before them), so they are not covered yet.
+                                               That the next request is served from the following
+                                               sample is not checked
 replay_fill         2 of 2     4, 0            channel 0's FM0 reply asks for nothing. Channel 1's Miller-2
                                                reply is taken at its 105th sample, 65 us into its pilot, once
                                                its fill count has reached 96, so the stated outcome does not
@@ -549,6 +551,14 @@ replay_fill         2 of 2     4, 0            channel 0's FM0 reply asks for no
 replay_capture      24 of 32   61, 11          24 decoded as in the model (listed misses). Without the
                                                replay the model decodes 18
 ==================  =========  ==============  ====================================================
+
+``run.sh`` takes about 25 s for all 14 runs with one build job. The chip run is folded into the
+chip testbench's mixed run, with 16 FM0 replies at 250 kHz that start within 36 us and every
+record exact. It has no Miller-2 or Miller-4 wave on all 16 channels, because Miller-4 at 250
+kHz never asks for a replay and the workload run already holds 16 of those. Eight Miller-2
+replies start together in the first wave of the miller run, which also holds a reply that
+only the replay decodes (see `Verification <verification.rst>`_, section Replies that only
+the history decides).
 
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude

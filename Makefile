@@ -272,12 +272,13 @@ early: $(FLOW_RESULTS)/3_place.def
 # and the current density reads its IR analysis once it has ended. The run is
 # named after the commit unless SIGNOFF_RUN says otherwise.
 OWN_CHECKS_LOG = $(BUILD)/own_checks.log
+SIGNOFF_ARGS ?=
 own-checks: $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-flush reset-x check-floorplan antenna-strict
 
 signoff: views
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	wait $$own; own_status=$$?; \
 	tail -n 12 $(OWN_CHECKS_LOG); \
 	commit=$$(git rev-parse --short HEAD); \

@@ -40,3 +40,6 @@ place-replay,0ec31f7,detailed placement before repair,-2.30,-218.82,-0.70 (no tr
 place-replay-repaired,0ec31f7,detailed placement after setup repair,+0.67,0.00,-0.70 (no tree),,not run,1926063,,56.6,timing-replay.rst,met; floorplan and scan targets met
 main-1,57667e5,flow to the sealed GDS with the replay engine; sign-off slack clocks electrical,+0.62,0.00,+0.09,,,,,56.3 (own),clock-tree.rst,"equivalence with the RTL proved, scan flush and four-state reset pass, floorplan targets met"
 clock-e2,57667e5 + tree E (not kept),routed; sign-off slack clocks electrical,+0.54,0.00,+0.07,,,,,,clock-tree.rst,"setup and hold below the kept tree, so not kept"
+full-4,3f46f0b,full sign-off with --record on the layout with the replay engine,+0.62,0.00,+0.09,,clean,1506433,80710,56.3 (sign-off),closure.rst,"SIGNOFF OPEN: 30 passed, mutants 23 of 30 open (bench before its replay runs); IR 0.88%; 91.4 mW; LVS clean; bench 18.4 s"
+antenna-2,3f46f0b layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,closure.rst,"31 rules, one core"
+rates-3000,35c5293 model,decode rates on held-out indices 3000 to 3239 at 0.34,,,,,,,,,closure.rst,"FM0 250 kHz 233, Miller-2 226, Miller-4 235, 40 kHz 240 and 240 of 240"

@@ -114,6 +114,7 @@ module edgerton_rx_tb;
   logic [7:0]  later_length [0:15];
   int          cut_sample [0:15][0:1];
   bit          cut_done [0:15][0:1];
+  int          cut_length [0:15];
   logic [15:0] enable_mask;
 
   logic [127:0] reply_data [0:MAX_REPLIES-1];
@@ -600,6 +601,7 @@ module edgerton_rx_tb;
       cut_sample[channel][1] = line[127:96];
       cut_done[channel][0] = 1'b0;
       cut_done[channel][1] = 1'b0;
+      cut_length[channel] = line[159:128];
     end
 
     for (int index = 0; index < reply_count; index++) begin
@@ -861,6 +863,7 @@ module edgerton_rx_tb;
 
   task automatic run_plain();
     start_run();
+    cut_channels(stop_sample);
     wait_stream(stop_sample);
     drain(300000.0);
     final_checks();
@@ -868,9 +871,11 @@ module edgerton_rx_tb;
 
   // Channels disabled for 5 us in the middle of a reply, at the samples their set-up
   // names, up to the given sample. A cut that comes late would miss the part of the
-  // reply it is meant for, so it fails the run.
+  // reply it is meant for, so it fails the run. A channel whose set-up gives a cut length
+  // stays disabled for that many stream samples instead.
   task automatic cut_channels(int limit);
     int          next;
+    int          length;
     logic [15:0] cut;
     forever begin
       next = limit;
@@ -883,18 +888,24 @@ module edgerton_rx_tb;
         break;
 
       cut = '0;
+      length = 0;
       for (int channel = 0; channel < 16; channel++)
         for (int slot = 0; slot < 2; slot++)
           if (cut_sample[channel][slot] == next) begin
             cut[channel] = 1'b1;
             cut_done[channel][slot] = 1'b1;
+            if (cut_length[channel] > length)
+              length = cut_length[channel];
           end
       wait_stream(next);
       if (stream_index > next + 32)
         error($sformatf("channel cut at sample %0d came at sample %0d", next, stream_index));
       host_write(REG_CHANNEL_ENABLE, enable_mask & ~cut);
       host_flush();
-      #(5000.0);
+      if (length == 0)
+        #(5000.0);
+      else
+        wait_stream(next + length);
       host_write(REG_CHANNEL_ENABLE, enable_mask);
       host_flush();
     end

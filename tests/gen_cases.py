@@ -136,7 +136,7 @@ def model_replies(run, replay=True, skip=0):
     bins = [0] * 16
     enable = 0
     unit = timing.TimingUnit()
-    for number, (word, length, _, _) in run.configs.items():
+    for number, (word, length, *_) in run.configs.items():
         bins[number] = word & 31
         enable |= 1 << number
         unit.configure(number, (word >> 5 & 3, word >> 8, length))
@@ -199,16 +199,19 @@ class Run:
         self.flagger = lambda record: EXPECT
 
     def channel(self, number, bin_index, encoding, nominal_khz, length,
-                first_us=0.0, last_us=1e9, later=None, cuts_us=()):
+                first_us=0.0, last_us=1e9, later=None, cuts_us=(), cut_length_us=0.0):
+        """A cut disables the channel for 5 us, or for cut_length_us when that is given."""
         assert len(cuts_us) <= 2
         self.configs[number] = (config_word(bin_index, encoding, nominal_khz),
-                                length, later, [samples(time) for time in cuts_us])
+                                length, later, [samples(time) for time in cuts_us],
+                                samples(cut_length_us))
         self.mapping.append((number, bin_index, samples(first_us), samples(last_us)))
 
     def cut(self, record):
         """A reply whose channel is disabled while it is under way."""
-        cuts = self.configs[record.channel][3]
-        return any(record.start <= cut <= record.end for cut in cuts)
+        cuts, length = self.configs[record.channel][3:]
+        length = length or samples(5)
+        return any(record.start <= cut + length and cut <= record.end for cut in cuts)
 
     def write(self):
         channels = list(self.stimulus.channels.values())
@@ -227,12 +230,13 @@ class Run:
         for number in range(16):
             entry = 0
             if number in self.configs:
-                word, length, later, cuts = self.configs[number]
+                word, length, later, cuts, cut_length = self.configs[number]
                 entry = 1 << 24 | length << 16 | word
                 if later is not None:
                     entry |= 1 << 56 | later[1] << 48 | later[0] << 32
                 for slot, cut in enumerate(cuts):
                     entry |= cut << (64 + 32 * slot)
+                entry |= cut_length << 128
             lines.append(entry)
         for record in records:
             words = record.words
@@ -294,14 +298,21 @@ def fm0():
 
 
 # A third wave of Miller-2 replies at 250 kHz, in the time that the Miller-8 pilots leave
-# free, as (channel, offset, start in us). Channel 6 at +5% is the reply that only the
+# free, as (bin, offset, start in us). The +5% reply on bin 29 is the one that only the
 # history decides. The live loop alone slips chips through its pilot at that offset and
 # never holds the Miller half-bit alignment long enough to count 14 pilot half-bits, so
 # the preamble is missed. The replay's pass 1 estimates the offset over the 96 stored
 # samples and its pass 2 hands back a pilot count at least 2 above the live one, which
 # finds the preamble. The set was picked with --check, on which every reply of the run
 # decodes with the replay and this one is lost with REPLAY_PILOT out of reach.
-HISTORY_REPLIES = [(6, 0.05, 1837.5), (7, -0.05, 2610.4), (3, -0.05, 3395.2)]
+HISTORY_REPLIES = [(29, 0.05, 1837.5), (31, -0.05, 2610.4), (23, -0.05, 3395.2)]
+
+# Channels 6 and 7 trade bins, so the history-decided reply is on channel 7. Channel 3
+# is disabled from before that reply until after it. Each channel's history row must
+# then step on its own samples alone, because the replay on channel 7 reads back the
+# pilot from a row that channel 3 leaves idle.
+MILLER_BINS = (17, 19, 21, 23, 25, 27, 31, 29)
+MILLER_IDLE_US = (1760.0, 800.0)
 
 
 def miller():
@@ -316,14 +327,18 @@ def miller():
     for number in range(8, 16):
         stimulus.reply(2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_OFFSET,
                        SLOW_LENGTH, LEAD + stimulus.random.uniform(0, 10), 1.0, 16.0 - number)
-    for number, offset, start_us in HISTORY_REPLIES:
-        stimulus.reply((2 * number + 17) % 32, tag.MILLER2, 250, offset, 64, start_us,
-                       1.0, 1.0 + number)
+    for bin_index, offset, start_us in HISTORY_REPLIES:
+        stimulus.reply(bin_index, tag.MILLER2, 250, offset, 64, start_us, 1.0)
     stimulus.write(noise_rms=0.5, peak=1700)
 
     run = Run("miller", stimulus, stop_us=4804)
+    idle_start, idle_length = MILLER_IDLE_US
     for number in range(8):
-        run.channel(number, (2 * number + 17) % 32, tag.MILLER2, 250, 64)
+        if number == 3:
+            run.channel(number, MILLER_BINS[number], tag.MILLER2, 250, 64,
+                        cuts_us=(idle_start,), cut_length_us=idle_length)
+        else:
+            run.channel(number, MILLER_BINS[number], tag.MILLER2, 250, 64)
     for number in range(8, 16):
         run.channel(number, 2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_LENGTH)
     run.write()

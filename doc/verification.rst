@@ -66,9 +66,10 @@ or Q value in 10,000 clips (peaks near 2047). The other runs are scaled to a pea
      - 4.84 ms
      - channels 0 to 7 on bins 17 to 31 with two 64-bit Miller-2 replies at 250 kHz
        and offsets of -5%, 0 and +5%, channels 8 to 15 on bins 1 to 15 with one 1-bit
-       Miller-8 reply at 40 kHz and +5%. Three more 64-bit Miller-2 replies (channel 6
-       at +5% from 1838 us, channel 7 at -5% from 2610 us, channel 3 at -5% from 3395
-       us) fill the time that the Miller-8 pilots leave free
+       Miller-8 reply at 40 kHz and +5%. Channels 6 and 7 take bins 31 and 29. Three
+       more 64-bit Miller-2 replies (channel 7 at +5% from 1838 us, channel 6 at -5%
+       from 2610 us, channel 3 at -5% from 3395 us) fill the time that the Miller-8
+       pilots leave free. Channel 3 is disabled from 1760 us to 2560 us
    * - strong
      - 1.58 ms
      - one 128-bit FM0 reply at 250 kHz on bin 7, amplitude 1800 with a carrier of
@@ -218,8 +219,8 @@ receiving, and checks ``STATUS`` on the way.
      - FM0 at 40 and 250 kHz with -5%, 0 and +5% offsets, truncation
    * - miller
      - miller
-     - 27 replies exact, among them channel 6's third reply, which only the timing
-       unit's replay decodes
+     - 27 replies exact, among them channel 7's third reply, which only the timing
+       unit's replay decodes, while channel 3 is disabled
      - Miller 2 at 250 kHz and Miller 8 at 40 kHz with -5%, 0 and +5% offsets, the
        sample history and replay
    * - strong
@@ -323,7 +324,7 @@ ranks candidates and the RTL decides.
 
 We drew third-wave Miller-2 replies for the miller run at -5% and +5% and kept a set
 of three for which every reply of the run decodes with the replay and one is lost
-without it. It is channel 6 at +5% (262.5 kHz), from 1838 us. The live loop alone lets
+without it. It is the reply on bin 29 at +5% (262.5 kHz), from 1838 us. The live loop alone lets
 the chip slip through the pilot at this offset, so the Miller half-bit alignment does
 not hold long enough to count 14 pilot half-bits and the preamble is missed. The
 replay's first pass estimates the offset over the 96 stored samples, and its second
@@ -331,17 +332,34 @@ pass hands back a pilot count at least 2 above the live one, which then finds th
 preamble. About one candidate set in ten had such a reply in the model. Of four such
 sets tried on the RTL, this one passed as built and failed with the replay disabled,
 two passed both ways, and one lost a reply even with the replay. With every history
-word read as zero (the planted fault below) or with the hand-back's pilot-count compare
-stuck at 0, the miller run fails with
+word read as zero (the planted fault below) the miller run fails with
 
 .. code-block:: text
 
-   ERROR at 5157.915 us: reply on channel 6 from sample 29400 to 39885 never arrived
+   ERROR at 5157.915 us: reply on channel 7 from sample 29400 to 39885 never arrived
 
-The sign-off configuration holds this as a planted fault
-(``tests/faults/replay_history_zero.patch``). ``signoff run --only faults -j 3``
+The hand-back's pilot-count compare stuck at 0 gave the same error while the reply was
+still on channel 6. The sign-off configuration holds the zeroed history as a planted
+fault (``tests/faults/replay_history_zero.patch``). ``signoff run --only faults -j 3``
 passes with both faults caught, on commit 9394499 (219 s) and again on commit b5b44f6
-(226 s).
+(226 s). With the reply on channel 7, ``--only design,bench,faults -j 2`` passes on
+commit 0146d57 (bench 102 s, faults 126 s).
+
+The reply is decoded on channel 7, and channel 3 is disabled while it is stored and
+replayed (1760 us to 2560 us, a cut of its own length in the case file). The history
+pointer and fill count of each channel must step on that channel's own writes, and a
+fault that lets channel 7's row step on channel 3's writes (the constant 7 read as 3)
+hides when both channels are enabled together, because the row then still steps once a
+frame. With channel 3 disabled the row stands still, every sample of channel 7 lands on
+one lane and the replay reads no pilot. On a scratch copy of the RTL with that fault,
+run without assertions as the mutant check runs it, the miller run fails with the same
+error as above (5157.915 us, channel 7). With assertions it stops earlier, at the timing
+unit's ``replay engine not level at its hand-back sample``, because the engine waits for a
+sample that its pointer never reaches. Channel 3 has no reply from 1707 us to 3395 us, so
+the idle time cuts none of its replies, and 835 us of carrier precede its third reply. We
+did not rerun ``--check`` for the new channel map, because the model decodes each bin on
+its own and the map changes only the order of channels 6 and 7 in a frame. The RTL
+passes the run as built.
 
 In the mixed run all 16 channels start an FM0 reply at 250 kHz within 36 us, so the
 requests meet in the pending mask. The model starts 21 replays in that run, hands 7 back
@@ -584,13 +602,17 @@ reply in the miller run, the strong run's 80 kHz reply and the mixed run's sixte
 bench,mutants -j 3``, 716 s for the mutants on 3 cores) caught 25 of 30 and 17 of 20. The
 miller run catches the hand-back's pilot-count compare stuck at 0 and the round-robin pick with
 ``served_last[3]`` inverted, and the strong run catches bit 14 of the live loop's half-bit value
-stuck at 0. The general set is one short of its bar. Its timing survivor makes channel 7's
-history pointer step on channel 3's writes. With the history-decided reply moved to channel 7
-on a scratch copy it trips the timing unit's hand-back assertion, but the records at the pins
-stay exact, so the mutant check, which leaves assertions out, cannot count it. The control
-survivors in the timing unit are the live loop's ``pilot_zero`` enable, bit 0 of channel 12's
-fill count and the PROJ0 enable term (see the mutant run record). The table below is of the
-draw before the replay.
+stuck at 0. The general set was then one short of its bar, and its timing survivor made
+channel 7's history pointer step on channel 3's writes. While both channels are enabled the
+pointer still steps once a frame and the records stay exact. With channel 7's reply and
+channel 3's idle time in the miller run (see Replies that only the history decides), the
+check on commit 0146d57 (``--only bench,mutants -j 3``, 730 s for the mutants on 3 cores)
+catches that mutant in the miller run and reaches 26 of 30 (26 needed) and 16 of 20 (14
+needed). The control set lost the round-robin pick with ``served_last[3]`` inverted, which
+the miller run no longer catches, and we have not found out why. The other control survivors
+in the timing unit are the live loop's ``pilot_zero`` enable, bit 0 of channel 12's fill count
+and the PROJ0 enable term (see the mutant run record). The table below is of the draw before
+the replay.
 
 .. list-table:: Survivors
    :header-rows: 1

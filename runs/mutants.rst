@@ -170,8 +170,8 @@ survivor was first applied by hand to a scratch copy of the RTL and run through 
      - caught by miller
    * - history row of channel 7 selected by channel 3's writes
        (``timing_state.sv:71``, bit 2 of the constant)
-     - not tried
-     - survives
+     - passes, see below. With channel 3 disabled around channel 7's reply, miller fails
+     - survives, then caught by miller (see Channel 7's history row)
 
 A first try at the half-bit mutant used a 128-bit FM0 reply at 250 kHz and amplitude 1300. It
 failed the strong run on a scratch bench started from zeros, but the mutant check starts the
@@ -238,3 +238,66 @@ Of the control survivors, the inverted ``step[4] && chip_end`` in the logic of `
 and the fill count's bit 0 on channel 12 were not analysed. For the fill count, the request
 compare is against 96, which is even, so swapping 2k and 2k+1 does not change it, and we expect
 only the saturation at 112 to differ. The PROJ0 enable term is the same survivor as before.
+
+
+Channel 7's history row
+-----------------------
+
+The channel 7 mutant needs a run in which channel 7 is enabled and channel 3 is not. The row
+of channel 7 then never steps, so every sample of channel 7 is written to one lane, its fill
+count stays where it was, and a replay on channel 7 reads back no pilot. In the miller run,
+channels 6 and 7 now trade bins 29 and 31, so the history-decided reply is on channel 7, and
+channel 3 is disabled from 1760 us to 2560 us, which covers that reply and none of channel 3's
+own. The bench's cut of a channel now takes a length of its own, and plain runs take cuts.
+
+On a scratch copy of the RTL with the mutant, run without assertions as the mutant check runs
+it, the miller run fails with
+
+.. code-block:: text
+
+   ERROR at 5157.915 us: reply on channel 7 from sample 29400 to 39885 never arrived
+
+With assertions it stops at ``replay engine not level at its hand-back sample`` (1866.6 us),
+because the engine waits for a sample that the stalled pointer never reaches. The correct RTL
+passes ``signoff run signoff/edgerton_rx.toml --only design,bench,faults -j 2`` on commit
+0146d57 (bench 102 s, faults 126 s, with the planted zero-history fault now failing on channel
+7). The mutant check then ran with ``--only bench,mutants -j 3`` on the same commit.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 188 s
+   FAIL  mutants      2 of 3 items passed, 730 s
+           fail pending/all: nothing fails under the pending row edgerton_rx:mutants:all: remove the row
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   note: survivor 94 (control): rtl/timing_replay.sv:55: u_core.u_timing.u_replay.served_last[3] inverted in 'served_last + 4'(turn)', ...
+
+The only failure was the pending row, which is now removed. The draw is the same as on commit
+c2cb091, and mutant 20 is caught by the miller run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All (of 30)
+     - Control (of 20)
+     - Time
+   * - strong reply at 80 kHz
+     - c2cb091
+     - 25
+     - 17
+     - 11.9 min, 3 cores
+   * - channel 7's reply with channel 3 idle
+     - 0146d57
+     - 26
+     - 16
+     - 12.2 min, 3 cores
+
+The general set reaches its bar with no margin. Its survivors are the four older ones
+(carrier-free saturation, twiddle, two CORDIC bits). The control set lost one catch: the
+round-robin pick with ``served_last[3]`` inverted, which the miller run caught on commit
+c2cb091, now survives. The swap of channels 6 and 7 and channel 3's idle time change which
+requests meet in the pending mask, and we have not analysed which pick the old run relied on. The control set still passes (16 against 14 needed). The twelve runs took 19.1 s of
+simulation in the mutant check's bench (sign-off's ``rtl_simulation_s``, 17.0 s on commit
+c2cb091), with 5.2 s for miller in the bench run of commit 0146d57.

@@ -134,7 +134,7 @@ to_ns = "power_to_ns"
 patch = "tests/faults/stuck_memory_bit.patch"
 fails = "bench:run/test=bist"
 
-# The replay engine reads every history word as zero, so the Miller-2 reply on channel 6
+# The replay engine reads every history word as zero, so the Miller-2 reply on channel 7
 # of the miller run, which only the replay decodes, never arrives.
 [[fault]]
 patch = "tests/faults/replay_history_zero.patch"

@@ -609,7 +609,8 @@ channel 3's idle time in the miller run (see Replies that only the history decid
 check on commit 0146d57 (``--only bench,mutants -j 3``, 730 s for the mutants on 3 cores)
 catches that mutant in the miller run and reaches 26 of 30 (26 needed) and 16 of 20 (14
 needed). The control set lost the round-robin pick with ``served_last[3]`` inverted, which
-the miller run no longer catches, and we have not found out why. The other control survivors
+the miller run no longer catches. We have not reproduced that mutant by hand (see the mutant
+run record). The other control survivors
 in the timing unit are the live loop's ``pilot_zero`` enable, bit 0 of channel 12's fill count
 and the PROJ0 enable term (see the mutant run record). The table below is of the draw before
 the replay.

@@ -297,7 +297,13 @@ c2cb091, and mutant 20 is caught by the miller run.
 The general set reaches its bar with no margin. Its survivors are the four older ones
 (carrier-free saturation, twiddle, two CORDIC bits). The control set lost one catch: the
 round-robin pick with ``served_last[3]`` inverted, which the miller run caught on commit
-c2cb091, now survives. The swap of channels 6 and 7 and channel 3's idle time change which
-requests meet in the pending mask, and we have not analysed which pick the old run relied on. The control set still passes (16 against 14 needed). The twelve runs took 19.1 s of
+c2cb091, now survives. We did not reproduce it by hand. On scratch copies of the RTL, run
+without assertions from the bench's own start, bit 3 inverted in the chosen channel alone
+(so the engine serves channel c + 8 for a request on c) fails the miller run with the old and
+the new case file alike (the history-decided reply never arrives). Bit 3 inverted in both the
+pending index and the chosen channel (a round robin that starts from the other half) passes
+with both files. The drawn mutant is probably narrower than either, one of the sixteen adders
+of the unrolled loop, and which pick the old run relied on is not known. The control set still
+passes (16 against 14 needed). The twelve runs took 19.1 s of
 simulation in the mutant check's bench (sign-off's ``rtl_simulation_s``, 17.0 s on commit
 c2cb091), with 5.2 s for miller in the bench run of commit 0146d57.

@@ -565,19 +565,28 @@ here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 b
 2000), and then runs noise alone through each case. ``--first`` sets the first reply index and
 ``--offsets`` the offsets. The replay's parameters were chosen on indices 0 to 239, 500 to 739 and
 1000 to 1239 and then frozen, and indices 2000 to 2239 were run once after that. The chip
-testbench then showed the need for ``REPLAY_MARGIN``, which was 1 in that run, so the held-out
-column is of the unit with a margin of 1 and has not been run again. The table is at 0.34.
+testbench then showed the need for ``REPLAY_MARGIN``, which was 1 in that run, so that column
+is of the unit with a margin of 1. The final model, with a margin of 2 (commit 35c5293), was
+then run once on a fresh set, indices 3000 to 3239, with
+``rates.py --noise 0.34 --count 240 --first 3000 --seconds 0 --workers 3``. No parameter was
+changed after that run. The table is at 0.34.
 
-===================  ============  ==========  ============  ============  =============
-Case                 No replay,    Replay,     Replay,       Replay,       Margin 1,
-                     0 to 239      0 to 239    500 to 739    1000 to 1239  2000 to 2239
-===================  ============  ==========  ============  ============  =============
-FM0 250 kHz          220           222         231           228           228
-FM0 40 kHz           240           240         240           240           240
-Miller-2 250 kHz     214           227         229           227           230
-Miller-4 250 kHz     237           237         238           223           223
-Miller-8 40 kHz      240           240         240           240           240
-===================  ============  ==========  ============  ============  =============
+===================  ==========  ========  ==========  ============  ==========  ==========
+Case                 No replay,  Replay,   Replay,     Replay,       Margin 1,   Final,
+                     0 to 239    0 to 239  500 to 739  1000 to 1239  2000 to     3000 to
+                                                                     2239        3239
+===================  ==========  ========  ==========  ============  ==========  ==========
+FM0 250 kHz          220         222       231         228           228         233
+FM0 40 kHz           240         240       240         240           240         240
+Miller-2 250 kHz     214         227       229         227           230         226
+Miller-4 250 kHz     237         237       238         223           223         235
+Miller-8 40 kHz      240         240       240         240           240         240
+===================  ==========  ========  ==========  ============  ==========  ==========
+
+On the fresh set the final model missed 6 FM0 replies at 250 kHz and decoded 1 wrongly,
+missed 14 Miller-2 replies, and missed 4 Miller-4 replies and decoded 1 wrongly. Those 26
+losses of 720 lie within the 22 to 42 of the three design sets. The fresh set was run once and
+has not been broken down by cause.
 
 "No replay" is this model with ``REPLAY_PILOT`` out of reach. It differs from the unit before
 only in the offset limit, which moved Miller-2 from 217 to 214 and Miller-4 from 236 to 237.
@@ -615,7 +624,7 @@ none on either. So the false replies come with the wider offset limit and not wi
 because the model gives the same counts without the replay. False replies in noise at 250 kHz
 are open.
 
-At 0.34 the 250 kHz cases still lose 1% to 7% of replies, while the same samples decode every
+At 0.34 the 250 kHz cases still lose 1% to 7% of replies (2% to 6% on the fresh set), while the same samples decode every
 reply with the true chip boundaries (see the loss breakdown below). Of the 18 FM0 replies lost on
 indices 0 to 239, 14 decode wrongly, which is timing error in the data that the replay does not
 touch. Of the 13 Miller-2 losses, 9 are missed preambles. We have not broken these down by

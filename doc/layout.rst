@@ -38,6 +38,44 @@ placement on and what each step left behind.
 Each stage keeps a stamp with a hash of its inputs, so a stage runs again only when
 the contents of its scripts or of an earlier stage change.
 
+The figures below are those of the layout of commit 3f46f0b, the RTL with the timing
+unit's history and replay engine, unless another run is named. Sign-off run full-4 read
+that layout, and the final build from a clean checkout gave a byte-identical DEF and
+netlist. Its verdict is SIGNOFF OPEN: 30 checks pass, and the mutant check alone fails,
+with 23 of 30 mutants caught in that run (see `Verification <verification.rst>`_ for
+the bench as it stands now).
+
+.. list-table:: The layout in sign-off run full-4 (commit 3f46f0b)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - die, core
+     - 2,605 um (6,786,025 um2), 1,883 um
+   * - utilization
+     - 56.26% by sign-off (whole core), 56.3% by our floorplan check
+   * - standard cells, synthesized and routed
+     - 66,448 by sign-off's count, 80,710 placed and routed
+   * - registers
+     - 13,887
+   * - setup slack, slow corner
+     - +0.617 ns in func and bist, +1.332 ns in shift
+   * - setup slack, fast corner
+     - +3.131 ns in func and bist, +4.887 ns in shift
+   * - hold slack, every mode
+     - +0.220 ns slow, +0.086 ns fast
+   * - power at the workload
+     - 91.36 mW (typical corner, SRAMs estimated)
+   * - static drop at the workload
+     - VDD 0.875% (10.5 mV), VSS 0.787% (9.44 mV), against 1.6%
+   * - current density at 1.25 times
+     - worst 61.1% of the allowed current (Metal1 cell pin), grid worst 48.3% (TopVia1)
+   * - routing
+     - 0 violations, 0 of 81,213 nets open
+   * - DRC, LVS
+     - 0 violations with every deck, LVS clean
+
 
 Clock trees
 -----------
@@ -57,48 +95,84 @@ the port budgets.
      - Latency
      - Skew
    * - ``clk_core``
-     - 12,429
-     - 3,015
+     - 13,387
+     - 3,240
      - 17
-     - 1.88 to 2.46 ns
-     - 0.59 ns
+     - 2.05 to 2.60 ns
+     - 0.55 ns
    * - ``adc_clk``
      - 239
-     - 53
-     - 10
-     - 1.31 to 1.88 ns
-     - 0.57 ns
+     - 48
+     - 7
+     - 1.02 to 1.59 ns
+     - 0.58 ns
    * - ``host_clk``
      - 282
-     - 70
-     - 8
-     - 1.03 to 1.58 ns
-     - 0.55 ns
+     - 49
+     - 7
+     - 1.27 to 1.78 ns
+     - 0.52 ns
 
 Most of the skew that the builder reports is the clock gates, which it taps about
 1.5 ns before the last register so that their outputs arrive with the rest. The
 registers themselves spread less. ``make clock-report`` times the routed layout one
-corner at a time, without the derates, and on sign-off's parasitics the 12,420
-register and SRAM clock pins of ``clk_core`` see their clock between 1.81 and 2.08 ns
-at the slow corner (mean 1.97 ns) and between 0.78 and 0.93 ns at the fast one. The
-earliest of them are SRAM clock pins, so the memories hang on the register tree and
-not on a tree of their own. Sign-off's clock check, which holds every register on a
-port path within 2% of the period or 300 ps of the mean arrival, passes for all three
-clocks.
+corner at a time, without the derates, on parasitics that it extracts with the kit's
+rules. On the layout of 3f46f0b it gave:
 
-Two thirds of the ``clk_core`` registers sit behind the 101 clock gates, and the
-builder pads the free registers until they arrive with the gated ones. Leaner trees,
-with buffers in place of inverter pairs and fuller leaves, took out up to 655 buffers
-and 6 levels and a fifth of the clock power, but each left less hold at the SRAM inputs,
-so the tree stays as it is (run record Clock tree of clk_core).
+.. list-table:: Clock latency at the routed sinks (ns, ``make clock-report``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow, min to max
+     - Slow mean
+     - Slow skew
+     - Fast, min to max
+     - Fast skew
+   * - ``clk_core``
+     - 13,378
+     - 1.922 to 2.121
+     - 2.032
+     - 0.200
+     - 0.876 to 0.999
+     - 0.123
+   * - ``adc_clk``
+     - 238
+     - 0.946 to 1.028
+     - 0.989
+     - 0.082
+     - 0.410 to 0.443
+     - 0.033
+   * - ``host_clk``
+     - 281
+     - 1.149 to 1.216
+     - 1.204
+     - 0.067
+     - 0.500 to 0.546
+     - 0.045
+
+The earliest ``clk_core`` and ``host_clk`` sinks are the gates of the two lockup
+latches. The SRAM clock pins hang on the register tree and not on a tree of their own. Sign-off's clock
+check, which holds every register on a port path within 2% of the period or 300 ps of
+the mean arrival, passes for all three clocks. In full-4 the worst port skew is
+0.558 ns on ``adc_clk`` against its 1.875 ns, and the worst clock slew 61.7 ps against
+150 ps.
+
+Many of the ``clk_core`` registers sit behind the 103 clock gates, and the builder pads
+the free registers until they arrive with the gated ones. Leaner trees, with buffers in
+place of inverter pairs and fuller leaves, took out up to 655 buffers and 6 levels and a
+fifth of the clock power on the full-3 layout, but each left less hold at the SRAM
+inputs. The closest of them, tree E, was routed again on the layout with the replay
+engine and lost in setup (+0.536 against +0.617 ns) and in hold (+0.074 against
++0.086 ns), so no new tree was kept (run record Clock tree of clk_core).
 
 The stage runs with the flow's own repair switched off. ``flow/cts.tcl`` reads the
 constraints again with the trees marked as built and the clocks propagated, because
 the port budgets count from the clock at its pin, and then repairs setup and hold at
 the slow and fast corners together. The hold margin of 0.1 ns covers the SRAMs, whose
 hold times at the fast corner grow with the slew at their clock pins. In the build that
-sign-off run full-3 read (commit 4f9a65f) the repair added 617 buffers for setup and
-1,299 delay cells for hold.
+sign-off run full-4 read (commit 3f46f0b) the repair added 32 buffers for setup and
+1,589 delay cells for hold.
 
 
 Routing
@@ -110,10 +184,11 @@ tracks miss that grid, which made the router jog onto every pin. Global routing 
 the capacity of Metal2 by 65% and of Metal3 by 50%, where pin access crowds, and of
 Metal4 and Metal5 by 15%. The placer keeps the platform's lighter setting.
 
-Global routing ends with a small overflow (3 tracks on 3 gcell edges in the last run),
-which detailed routing absorbs. The repair at global route adds 352 buffers and 209 delay cells, and
-the antenna repair 4 diodes. Detailed routing closes with no marker from the router's
-checker. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) fill the rows
+Global routing ends with a small overflow (36 tracks on 31 gcell edges for 3f46f0b),
+which detailed routing absorbs. The repair at global route adds 361 buffers and 155
+delay cells, and the antenna repair there 2 diodes. Detailed routing found 167 nets over
+an antenna rule, which took 181 jumpers and 7 diodes, and it closes with no marker from
+the router's checker. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) fill the rows
 afterwards. The kit's decap cells are left out, because they break the Metal1 rules,
 and the wide fillers come first because their poly counts towards GatPoly density,
 which fill cannot add over cells.
@@ -160,20 +235,24 @@ traces back in it while the filter still takes full-scale noise. Averaged over t
 whole run the tracebacks would hardly show. The power is taken in the functional mode
 at the typical corner (1.20 V, 25 C), with extracted parasitics and without glitches.
 
-``make power-groups SIGNOFF_RUN=full-3 SIGNOFF_COMMIT=4f9a65f`` reads the run's
+``make power-groups SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b`` reads the run's
 ``report.json`` and printed:
 
 .. code-block:: text
 
-   Sign-off run full-3, commit 4f9a65f, power window 2716.706 to 2740.315 us (23,609 ns)
+   Sign-off run full-4, commit 3f46f0b, power window 2716.706 to 2740.315 us (23,609 ns)
 
    group             mW   share
-   clock          17.09   19.7%
-   registers      41.33   47.6%
-   logic          10.47   12.1%
-   SRAMs          14.87   17.1%  estimate, from the kit's Liberty model of the macros
-   pads            2.99    3.4%
-   total          86.75  100.0%
+   clock          17.26   18.9%
+   registers      43.23   47.3%
+   logic          11.08   12.1%
+   SRAMs          16.80   18.4%  estimate, from the kit's Liberty model of the macros
+   pads            2.99    3.3%
+   total          91.36  100.0%
+
+On the full-3 layout (commit 4f9a65f) the same window gave 86.75 mW. The layout with the
+replay engine draws 4.6 mW more, most of it in the registers (1.9 mW) and the SRAMs
+(1.9 mW).
 
 The clock group holds the cells of the clock trees, and the flops' own clock pins
 count with the registers. The SRAM figure rests on the kit's Liberty model of each
@@ -189,61 +268,67 @@ apart, fed at the pin shapes of the five core supply pads of each net (VDD on
 TopMetal2, VSS on TopMetal1), with ideal supplies. IOVDD and IOVSS feed no logic and
 are not analysed. Its ``ir`` folder holds, for each net, the node voltages
 (``VDD.voltage.csv``), the current in every resistor of the grid
-(``VDD.current.csv``), and the OpenROAD script and log. The log of full-3 shows the
+(``VDD.current.csv``), and the OpenROAD script and log. The log of full-4 shows the
 load and the worst drop of each net:
 
 .. code-block:: text
 
    Net              : VDD
-   Total power      : 8.38e-02 W
-   Worstcase IR drop: 9.57e-03 V
-   Percentage drop  : 0.80 %
+   Total power      : 8.84e-02 W
+   Worstcase IR drop: 1.05e-02 V
+   Percentage drop  : 0.88 %
 
    Net              : VSS
-   Total power      : 8.38e-02 W
-   Worstcase IR drop: 8.77e-03 V
-   Percentage drop  : 0.73 %
+   Total power      : 8.84e-02 W
+   Worstcase IR drop: 9.44e-03 V
+   Percentage drop  : 0.79 %
+
+Sign-off reports 0.875% (10.5 mV) on VDD and 0.787% (9.44 mV) on VSS, a little over
+half the limit.
 
 The specification's drop limit of 2% at 1.25 times the workload is 1.6% at the
 folder's 1.0 times, because the static drop is linear in the load, and sign-off
 judges it there. The current-density limit has no such check, so
 ``scripts/current_density.py`` multiplies every current in the folder by 1.25 before
 it holds the segment to 70% of the technology LEF's DC limit (per um of width, or per
-cut for a via). ``make current-density`` on full-3 judged every segment:
+cut for a via). ``make current-density`` on full-4 judged every segment:
 
 .. code-block:: text
 
    Current density at 1.25 times the workload's current against 70% of DCCURRENTDENSITY
-   Sign-off run full-3, commit 4f9a65f, power window 2716.706 to 2740.315 us
-   VDD: 456150 segments read, 456150 judged, 0 of no length left out
-   VSS: 446482 segments read, 446482 judged, 0 of no length left out
+   Sign-off run full-4, commit 3f46f0b, power window 2716.706 to 2740.315 us
+   VDD: 491721 segments read, 491721 judged, 0 of no length left out
+   VSS: 480076 segments read, 480076 judged, 0 of no length left out
 
    layer             limit    items   over   worst
-   Metal1          1 mA/um  782903      0  48.5%
-   Via1          0.4 mA/cut  13700      0  21.7%
-   Metal2          2 mA/um    2677      0   2.6%
-   Via2          0.4 mA/cut  15460      0  21.7%
-   Metal3          2 mA/um    4112      0   0.8%
-   Via3          0.4 mA/cut  15460      0  21.7%
-   Metal4          2 mA/um    4975      0   7.9%
-   Via4          0.4 mA/cut  18557      0  21.7%
-   Metal5          2 mA/um    6552      0  13.0%
-   TopVia1       1.4 mA/cut  14040      0  46.0%
-   TopMetal1      15 mA/um   12286      0  21.6%
+   Metal1          1 mA/um  852029      0  61.1%
+   Via1          0.4 mA/cut  13739      0  20.2%
+   Metal2          2 mA/um    2677      0   3.0%
+   Via2          0.4 mA/cut  15460      0  20.2%
+   Metal3          2 mA/um    4112      0   1.0%
+   Via3          0.4 mA/cut  15460      0  20.2%
+   Metal4          2 mA/um    4975      0   8.2%
+   Via4          0.4 mA/cut  18557      0  20.2%
+   Metal5          2 mA/um    6552      0  13.7%
+   TopVia1       1.4 mA/cut  14040      0  48.3%
+   TopMetal1      15 mA/um   12286      0  22.4%
    TopVia2        10 mA/cut   1812      0  14.6%
-   TopMetal2      16 mA/um   10098      0   9.2%
+   TopMetal2      16 mA/um   10098      0   9.0%
 
-   current density: PASS: 0 of 902632 items over, 0 not judged
+   current density: PASS: 0 of 971797 items over, 0 not judged
 
-The shares in the last column are of the allowed current (70% of the limit). The
-worst Metal1 items are cells' own supply pins, and the worst grid items are the
-TopVia1 arrays where the SRAM straps meet TopMetal1.
+The shares in the last column are of the allowed current (70% of the limit), so no
+item is over. The worst Metal1 items are cells' own supply pins (0.111 mA in a pin
+0.26 um wide, 61.1%, against 48.5% on the full-3 layout), and the worst grid items are
+the TopVia1 arrays where the SRAM straps meet TopMetal1 (48.3%).
 
 ``make power-maps`` draws the maps below from the same folder. Each names its run,
 commit and window, its load (1.0 times for the drop, 1.25 times for the current
 density), its limit and its worst figure. Because the SRAMs draw their Liberty power
 at their LEF pins, and the analysis sees nothing of the grid inside them, the figures
-are marked as estimates.
+are marked as estimates. The maps shown here are still those of sign-off run full-3
+(commit 4f9a65f, VDD 0.80% and VSS 0.73%, worst current 48.5%). They have not been
+redrawn from full-4, whose figures are given above.
 
 .. list-table::
    :widths: 50 50
@@ -257,8 +342,8 @@ are marked as estimates.
      - .. image:: images/vss_current_density.png
           :width: 330
 
-The maps will be drawn again from the final sign-off run with the same command
-(``make power-maps SIGNOFF_RUN=RUN SIGNOFF_COMMIT=COMMIT MAPS_DIR=doc/images``). The
+The maps of full-4 are drawn with the same command
+(``make power-maps SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b MAPS_DIR=doc/images``). The
 drop is known only at the typical corner, because that is the corner sign-off
 reads.
 
@@ -274,12 +359,22 @@ and extracts again after each round, and undoes a round that makes things worse.
 stage always starts from the flow's ``5_3_fillcell.odb`` and writes its result in place
 of ``5_route.odb``, so the final stage takes it up.
 
-In that build the routed database went into the stage with hold misses of up to
-0.77 ns at the STATE memory's data pins at the slow corner, which the repairs on
-estimated wires had not seen. The stage added 309 delay cells and left no hold miss in
-either mode. The stage's closing report shows setup misses on the reset pin's paths,
-because after the repair the session times input ports from the trees' mean arrival;
-sign-off, which reads the constraints afresh, finds none.
+On the layout of 3f46f0b the routed database went into the stage with a worst hold
+slack of -0.706 ns on the stage's own extraction, which the repairs on estimated wires
+had not seen. The largest misses in its report are at the STATE memory's data pins
+(-0.62 ns at the slow corner and -0.25 ns at the fast one). The stage ran two rounds:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack 0.782, total 0.000, hold slack -0.706, pins at or over limits 111.
+   [INFO RCX-0911] Round 1 kept: setup slack 0.782, total 0.000, hold slack 0.095, pins at or over limits 108.
+   [INFO RCX-0970] The rounds end short of the target (limits), since the repairs of round 2 changed nothing.
+
+The first round added 6 buffers and 347 delay cells and left no hold miss in either
+mode. The second found nothing to repair. The pins still over their library's slew or
+load limit are led by the scan output pads, whose board side drives the 10 pF of the
+port budget. Sign-off holds the output pads' board side to their delay tables, and its
+electrical check passes.
 
 
 GDS
@@ -305,28 +400,47 @@ The flow's final stage merges the cells', pads' and memories' layouts into
   hold no metal. Squares alone left Metal2 at 31.7% of the die against the 35%
   minimum on the routed layout, and 20 windows of the core under 25%. With the
   strips and the pads the density rules pass, and with the two further combs the
-  worst 800 um window of Metal2 holds 28.1% against the 25% minimum (Metal2 40% of
-  the die).
+  worst 800 um window of Metal2 held 28.1% against the 25% minimum on the full-3
+  layout (Metal2 40% of the die, run fill-margin). On the layout of 3f46f0b the fill
+  took 455 s, and the density rules pass in sign-off run full-4.
 
 Sign-off reads an OpenROAD database written from the final DEF with every LEF, the
 pads' and bond pads' included. Its reader of a DEF is given only the kit's cell and
 memory LEFs, and OpenROAD cannot read the router's own database.
 
 
+DRC, LVS and antennas
+---------------------
+
+In sign-off run full-4 the sealed and filled GDS of 3f46f0b is clean in DRC with every
+deck, the kit's rules, its extra rules and the density rules (863 KLayout rules, 0
+violations). LVS is clean as well, comparing 212,708 instances, 81,220 nets and 43
+ports, with no open or short. Both take the kit's SRAMs, pads, corner cells and I/O
+fillers as black boxes. DRC notes and does not count 705 Pad.fR markers inside them,
+where a bond pad meets its I/O cell.
+
+Sign-off's antenna check passes on the router's view. Because that view holds no gate
+area for the inputs of the bond pads and output pads, ``make antenna-strict`` also runs
+the kit's antenna rules on the final GDS with a diode credited only where it is joined.
+On the GDS of 3f46f0b (run antenna-2) it gave no marker in 31 rules.
+
+
 Scan
 ----
 
-The 12,929 scan flops form three chains of 4,309, 4,310 and 4,310 flops. Chain 2 runs
+The 13,887 scan flops form three chains of 4,629 flops each. Chain 2 runs
 through the core, host and ADC domains with lockup latches ``scan_lockup_2_0`` and
 ``scan_lockup_2_1``. A synchronizer's first stage is always followed in its chain by
 the flop it feeds, wherever that flop lies, so no chain or segment ends on it. The
 first stitch ended the host segment on the host's ready synchronizer, and sign-off's
-crossing check failed it. ``scan_en`` reaches all 12,929 scan enables through a tree of
-2,203 buffers and inverters, 22 levels deep, with at most 8 loads each.
+crossing check failed it. ``scan_en`` reaches every scan enable through a tree of
+buffers and inverters with at most 8 loads each (on the full-3 layout, 2,203 cells
+22 levels deep).
 
 ``make scan-flush`` traces the chains in the final netlist from ``scan_in`` to
 ``scan_out`` and shifts twice each chain's length of random bits through them in the
-four-state simulator, with one capture cycle in between. ``make reset-x`` starts the
+four-state simulator, with one capture cycle in between. On the final netlist of
+3f46f0b every chain returned its 9,275 bits as shifted in. ``make reset-x`` starts the
 netlist from unknown values and checks that no control output is unknown once reset has
 acted. Both run in under 15 s, and both have been seen to fail on broken copies of the
 netlist (a cut chain link, a swapped pair of flop inputs, a removed lockup latch, and a

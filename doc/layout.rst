@@ -445,3 +445,14 @@ netlist from unknown values and checks that no control output is unknown once re
 acted. Both run in under 15 s, and both have been seen to fail on broken copies of the
 netlist (a cut chain link, a swapped pair of flop inputs, a removed lockup latch, and a
 ``bist_done`` flop without its reset).
+
+
+Sign-off and our own checks
+---------------------------
+
+``make signoff`` builds the hand-off views, then runs the sign-off command and our own
+checks side by side: the scan flush, the four-state reset, the floorplan check and the
+strict antenna rules, all on the final netlist and GDS. When sign-off is done it judges
+the current density of that run at 1.25 times. The target fails if any of the three
+fails. The own checks write their log to ``build/own_checks.log``, and the last lines of
+it are printed with the result.

@@ -10,7 +10,7 @@ each channel's mode over the same link. The ADC, the local oscillator and the
 transmitters stay on the board.
 
 The chip is built in IHP SG13G2 as one flat level, ``edgerton_rx``, with a 57-pad
-ring, eight single-port SRAMs and about 58,100 standard cells with three Viterbi
+ring, eight single-port SRAMs and about 66,400 standard cells with three Viterbi
 engines. We keep it flat because a whole layout takes minutes at this size, and a
 hardened core would only add an interface budget, a split of the IR-drop limit and
 abstract views. What is seen at the pins and registers is specified in
@@ -96,97 +96,99 @@ are also the ones in which the host's coefficient writes reach COEF.
    * - ADC capture
      - 16 I/Q pairs into the FIFO (``adc_clk``)
      -
-     - 998
+     - 1,001
    * - polyphase filter
      - 32 branches of 8 taps, 512 real multiply-accumulates on four 12x16
        multipliers
      - 128 of 136
-     - 6,456
+     - 6,424
    * - FFT
      - 32-point transform, (-1)^k on odd frames, selection of up to 16 bins
      - 128, pipelined behind the filter
-     - 10,404
+     - 10,392
    * - channel unit
      - 16 channel samples, 8 cycles each, 6 of them with a STATE access
      - 128 of 136
-     - 7,251
+     - 7,267
    * - STATE port
      - channel unit's slots, the decoder's register slice, the sweep
      -
-     - 478
+     - 475
    * - timing unit
      - 16 projected samples into the history, preamble search, a replay engine
        with its own chip loop, branch metrics
      - one sample per 8 cycles
-     - 16,668 with the history and replay (8,224 before)
+     - 16,483 (8,264 without the history and replay)
    * - decoder
      - 16 queues of 2 metric words, one 16-way pick a cycle, crossbar, three
        engines (add-compare-select, traceback, CRC-16)
      -
-     - 18,008
+     - 17,996
    * - host link
      - nibble receiver and transmitter, registers, statistics
      -
-     - 5,185
+     - 4,973
    * - memory BIST
      - March C- over all eight macros
      -
-     - 1,263
-   * - resets, synchronizers, pad glue
+     - 1,208
+   * - resets, synchronizers, pad glue, SRAM wrappers
      -
      -
-     - 729
+     - 703
 
-The cell counts come from the whole chip synthesized with its modules kept and three
-engines, 59,035 in all (``make units`` on the RTL after the channel unit stopped
-storing constant and copied bits), before the timing unit gained its history and
-replay engine, which took that unit from 8,224 to 16,668 cells and the chip to 66,959
-flat. The plan had put the chip at about 32,000 cells
-with four engines and asked for ``NUM_ENGINES`` (3 to 6 allowed), the parameter that
-moves the size most, to be set to the count nearest 32,000. Every count lies far above
-it (62,255 cells with four engines and 65,410 with five, runs synth-e4-units and
-synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about 3,000 cells. The
-estimates were low mainly in the decoder's queues, which keep their metric words in
-flops, the FFT's delay lines and slot registers, the timing unit's per-channel loop
-state and the channel unit's 16-entry input buffer.
+The cell counts come from the chip of commit 3f46f0b synthesized with its modules
+kept and three engines, 66,922 in all, as the cell account records them. The channel
+unit no longer stores its constant and copied bits, and the timing unit holds its
+history and replay engine, which took that unit from 8,264 to 16,483 cells.
 
-The flat netlist that the layout takes holds 58,060 standard cells, 12,862 of them
-registers, beside the 57 pads and 8 SRAMs. Layout adds about 16,400 cells to that,
-which the cell account (run record "Cell account from synthesis to the routed chip")
-follows class by class. For the layout of sign-off run full-3, which still had the
-channel unit's old registers, 58,332 synthesized cells became 71,420:
+The requirements put the chip at about 32,000 instances with four engines, and the
+plan asked for ``NUM_ENGINES`` (3 to 6 allowed), the parameter that moves the size
+most, to be set to the count nearest 32,000. The measured chip is about twice that
+estimate. Sign-off counts 66,448 synthesized cells (every instance but the supply pads
+and SRAMs) and 63,108 without buffers and ties, against the specification's 64,000,
+and its size check allows 1.5 times that. Every engine count lay far above 32,000 even
+before the replay engine (62,255 cells with four engines and 65,410 with five, runs
+synth-e4-units and synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about
+3,000 cells. The estimate was low mainly in the decoder's queues, which keep their
+metric words in flops, the FFT's delay lines and slot registers, the timing unit's
+history pointers and second chip loop, and the channel unit's 16-entry input buffer.
 
-.. list-table:: Cells from synthesis to the routed chip (full-3 layout)
+The flat netlist that the layout takes holds 66,409 standard cells, 13,887 of them
+registers, beside the 57 pads and 8 SRAMs. Layout adds 18,427 cells to that, which the
+cell account (run record "Cell account from synthesis to the routed chip") follows class
+by class. For the layout of commit 3f46f0b, which sign-off run full-4 read, 66,409
+synthesized cells became 80,710:
+
+.. list-table:: Cells from synthesis to the routed chip (3f46f0b layout)
    :header-rows: 1
    :widths: 60 20
 
    * - Step
      - Cells
    * - synthesized standard cells
-     - 58,332
+     - 66,409
    * - buffers of synthesis removed at the floorplan
-     - -2,950
+     - -3,299
    * - inverters, gates and ties removed by repair
-     - -393
+     - -827
    * - ties, one for each reset-less register and SRAM pin, merged at placement
-     - +2,438
+     - +2,443
    * - slew, load and fan-out buffers (scan enable, resets, enables)
-     - +6,494
+     - +7,221
    * - setup-repair buffers and rebuilt gates
-     - +2,508
+     - +3,297
    * - clock-tree buffers and inverters
-     - +3,151
+     - +3,350
    * - hold cells
-     - +1,823
+     - +2,102
    * - antenna diodes, lockup latches, scan tail gates
-     - +17
+     - +14
    * - routed standard cells
-     - 71,420
+     - 80,710
 
-The ties come from the kit, whose only flip-flops have a reset pin, so the 9,181
-registers without a reset tie ``RESET_B`` high, and from 744 constant SRAM pins.
-The planned ceiling of 64,000 applies to the synthesized netlist, which sign-off
-counts without buffers and ties.
+The ties come from the kit, whose only flip-flops have a reset pin, so every register
+without a reset ties ``RESET_B`` high, and from the constant SRAM pins.
 
 A frame moves through the units as a pipeline. The filter starts its 128-cycle read
 sequence once the word with the frame's last sample is written, and the frame's 32
@@ -232,9 +234,10 @@ not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 a
 250 kHz in 220 and Miller-2 at 250 kHz in 217 without the replay, although the same
 samples decode every reply with the true chip timing. Most of those losses were missed
 preambles after the loop slipped chips in the pilot at an offset of 5%. With the replay of
-the stored pilot the model decodes 222 and 227 of the same replies, and an earlier version
-of the replay decoded 228 and 230 of a set held out from the design. The 40 kHz cases
-decode every reply. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
+the stored pilot the final model (commit 35c5293) decodes 222, 227 and 237 of the same
+replies for FM0, Miller-2 and Miller-4 at 250 kHz. Run once on a fresh set held out from
+the design (replies 3000 to 3239) it decodes 233, 226 and 235. The 40 kHz cases decode
+every reply in both sets. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
 at FM0 250 kHz and 1 at Miller-2 250 kHz, and the unit does not capture a link-frequency
 offset of 10% at 250 kHz. These are open, and the cases are tabulated in
 `Timing unit <timing.rst>`_ (section Verification).
@@ -435,16 +438,18 @@ because the sign-off figure counts the whole core.
      - 2,605 um
 
 The core runs from 361.44 um to 2,244.00 um in x, which is 3,922 sites of 0.48 um,
-and holds 498 rows of 3.78 um. After placement and setup repair the cells take
-1.300 mm2, so the placed design measures 52.6% (cells and macros of 1.787 mm2 over
+and holds 498 rows of 3.78 um. When the die was sized, the cells took 1.300 mm2 after
+placement and setup repair, so the placed design measured 52.6% (cells and macros of 1.787 mm2 over
 3.402 mm2 of core less the monitor square, run place-2). The earlier sizing for
 32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
 netlist would have filled to about 76%.
 
-The die outline is fixed now. With the timing unit's history and replay engine the flat
-netlist holds 66,959 cells, and after placement and setup repair the cells take 1.439 mm2, so
-the placed design measures 56.6% (cells and macros of 1.926 mm2, run place-replay). That is
-inside the 5 points that the floorplan check allows but above the 52% target.
+The die outline is fixed now. Its area of 6,786,025 um2 is a locked goal of sign-off,
+which the chip must not exceed. With the timing unit's history and replay engine the flat netlist holds
+66,409 standard cells. The routed layout of commit 3f46f0b measures 56.3% by our floorplan
+check, and sign-off, which counts the whole core, gives 56.26% (1.506 mm2 of cells and
+0.487 mm2 of macros over 3.544 mm2, run full-4). That is inside the 5 points that the
+floorplan check allows but above the 52% target.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.
@@ -530,11 +535,12 @@ window's start and end, and the sign-off configuration takes its power window fr
 them.
 
 The grid was sized before synthesis for about 60 mW in the core, and the tables below
-keep those estimates. On the routed layout (sign-off run full-3) the workload draws
-86.8 mW, of which 17.1 mW is the clock, and the static drop is 9.6 mV (0.80%) on VDD
-and 8.8 mV (0.73%) on VSS, half the limit, so the uniform straps stay. The worst
-current density is a cell's own Metal1 supply pin at 48.5% of the allowed current, and
-the worst grid item the TopVia1 arrays where the SRAM straps meet TopMetal1, at 46%.
+keep those estimates. On the routed layout of commit 3f46f0b (sign-off run full-4) the
+workload draws 91.4 mW, of which 17.3 mW is the clock, and the static drop is 10.5 mV
+(0.875%) on VDD and 9.44 mV (0.787%) on VSS, a little over half the limit, so the
+uniform straps stay. The worst current density at 1.25 times is a cell's own Metal1
+supply pin at 61.1% of the allowed current, and the worst grid item the TopVia1 arrays
+where the SRAM straps meet TopMetal1, at 48.3%.
 Most of the drop lies in the TopMetal mesh and the ring: on the placed database,
 halving the resistance of the rails or of the via stacks moved the worst drop by under
 10%, and TopMetal straps twice as wide lowered it by a quarter, so wider straps are the
@@ -634,8 +640,8 @@ Every flop is a scan flop. Three chains of balanced length are stitched by locat
 after global placement, with each clock domain's flops contiguous, the ADC's
 falling-edge flops at the head of their segment, a lockup latch wherever a chain passes
 from one domain to another, and no chain ending on a synchronizer's first stage. The
-12,929 flops make chains of about 4,310 flops each (run place-2), which take 172 us
-to shift at 25 MHz. In shift the tester drives all three clock pins with one waveform.
+13,887 flops make three chains of 4,629 flops on the layout of 3f46f0b, which take
+185 us to shift at 25 MHz. In shift the tester drives all three clock pins with one waveform.
 ``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
 ``scan_out`` is gated by ``test_mode``, so it is constant in func and bist.
 
@@ -657,8 +663,10 @@ within about 5% of the period (-0.37 ns) before a trial netlist is accepted. Wit
 flops and 0.22 ns of uncertainty a core path has room for about 18 gate levels. In run
 place-2, without a clock tree, the slow corner read -2.65 ns before setup repair, on
 the unbuffered fan-out of the metric queues' read pointers, and +0.78 ns worst slack
-after it. These paths are
-fixed by the architecture and closed in the RTL first:
+after it. The routed layout of 3f46f0b has +0.617 ns of setup in func and bist and
++1.332 ns in shift at the slow corner, and +0.086 ns of hold at the fast corner in every
+mode (sign-off run full-4). These paths are fixed by the architecture and closed in the
+RTL first:
 
 - SRAM read data straight into a flop at the macro (5.2 ns of 7.352 ns)
 - the one-cycle add-compare-select
@@ -719,13 +727,13 @@ Main sizes and margins
      - one entry
    * - core and die
      - 1.771 mm2 at 52% less the monitor square
-     - 1,883 um core, 2,605 um die, 52.6% as placed
+     - 1,883 um core, 2,605 um die, 56.3% as routed (full-4)
    * - static drop
      - 2% / 1.25 = 1.6%, 19.2 mV
-     - about 12 mV at 60 mW, 16 mV at 80 mW (estimate)
+     - 10.5 mV (0.875%) at 91.4 mW (full-4, SRAMs estimated)
    * - current density
      - 70% of the LEF limit at 1.25 times
-     - about 2 times or more on every layer (estimate)
+     - worst 61.1% of the allowed current (full-4, SRAMs estimated)
 
 
 Verification

@@ -9,7 +9,7 @@ functions and the register map are in `Interface <interface.rst>`_, and the posi
 of every pad and bond pad is in the `Pinout <pinout.rst>`_.
 
 The layout runs to a sealed and filled GDS. Unless another run is named, the figures
-below are those of the routed design of commit 4f9a65f, which sign-off run full-3
+below are those of the routed design of commit 3f46f0b, which sign-off run full-4
 read, and `Physical design <layout.rst>`_ describes how it was built.
 
 
@@ -100,8 +100,8 @@ Supplies
 Timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD, with the I/O
 library at 3.0 V and 3.6 V at those corners. The core grid is fed only from the ten
 core supply pads, through a core ring on TopMetal1 and TopMetal2. At the workload the
-core grid carries 83.8 mW, about 70 mA from VDD, and the worst static drop is half its
-limit (see Physical design, sections Power at the workload and Static drop and current
+core grid carries 88.4 mW, about 74 mA from VDD, and the worst static drop is 0.875% on
+VDD and 0.787% on VSS, a little over half the limit of 1.6% (see Physical design, sections Power at the workload and Static drop and current
 density). The core has no decap cells, because the kit's decap cells break its
 Metal1 rules, so the decoupling of VDD is left to the package and the board.
 
@@ -210,7 +210,7 @@ and loads every output with 10 pF.
      - shift clock
      - settle within 30 ns of the rising edge
 
-Sign-off run full-3 found no port path short of these budgets in any mode at the
+Sign-off run full-4 found no port path short of these budgets in any mode at the
 slow, typical or fast corner. The 10 pF lies above the output pads' Liberty limit of
 0.7 pF to 2.6 pF but inside their delay tables, which reach 10 pF to 30 pF, so
 sign-off holds the load to the tables' range and does not judge the slew on the 11
@@ -248,8 +248,8 @@ There are three chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flop is a 
 flop. The flops are taken in the order core, host link and ADC (its falling-edge
 flops first), each domain by location, and cut into three chains of equal length. A
 lockup latch sits wherever a chain passes from one clock to another, and no chain
-ends on a synchronizer's first stage. The 12,929 flops give chains of 4,309, 4,310
-and 4,310 flops, and chain 2 carries the two lockup latches ``scan_lockup_2_0`` and
+ends on a synchronizer's first stage. The 13,887 flops give three chains of 4,629
+flops, and chain 2 carries the two lockup latches ``scan_lockup_2_0`` and
 ``scan_lockup_2_1``. ``make scan-chains`` traces them in the final netlist and writes
 their order to ``build/gates/chains.txt``. No test patterns are delivered with the
 chip. A tester checks the chains with a flush as follows.
@@ -261,7 +261,7 @@ chip. A tester checks the chains with a flush as follows.
 #. Change each ``scan_in[k]`` between 1 ns and 10 ns after a rising edge and strobe
    ``scan_out[k]`` from 30 ns after it.
 #. Every bit must come out on ``scan_out[k]`` exactly as many cycles after it went in
-   as the chain has flops (4,309, 4,310 and 4,310), not inverted. A lockup latch adds
+   as the chain has flops (4,629), not inverted. A lockup latch adds
    no cycle.
 #. To capture, hold ``scan_en`` low for one clock cycle with ``test_mode`` still 1,
    and then shift out.
@@ -287,7 +287,7 @@ BIST
 while ``rst_n`` is released, because a pin that is already high when the core leaves
 reset counts as a rising edge and starts a run.
 
-In sign-off run full-3 the testbench's BIST run saw ``bist_done`` rise 5,775 core
+In sign-off run full-4 the testbench's BIST run saw ``bist_done`` rise 5,775 core
 cycles after ``bist_start`` (the count includes the synchronizer), with ``bist_fail``
 low and ``STATUS`` reading 0x0028 (BIST done, coefficients lost). The same figures
 came from the synthesized and the final netlist, each from four start states. On a
@@ -373,17 +373,17 @@ that take that edge, they read as follows (ns, the least and the most arrival).
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk_core``
-     - 1.47 to 1.72
-     - 0.97 to 1.16
-     - 0.68 to 0.84
+     - 1.63 to 1.83
+     - 1.07 to 1.22
+     - 0.76 to 0.88
    * - ``adc_clk``
-     - 0.97 to 1.04
-     - 0.66 to 0.70
-     - 0.48 to 0.50
+     - 0.67 to 0.73
+     - 0.44 to 0.48
+     - 0.30 to 0.33
    * - ``host_clk``
-     - 0.62 to 0.70
-     - 0.42 to 0.48
-     - 0.30 to 0.34
+     - 0.85 to 0.92
+     - 0.56 to 0.61
+     - 0.38 to 0.43
 
 The platform's RC rules hold a single model, so the SPEF files of the two corners carry
 the same extraction, and only their names differ. Sign-off extracts its corners afresh
@@ -394,11 +394,13 @@ bounds are written out register by register.
 netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
 ``edgerton_rx.odb``. The SPEF there is the router's single nominal extraction. The full
 sign-off run writes the IR-drop analysis at the workload under
-``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-3
-SIGNOFF_COMMIT=4f9a65f`` draws the IR-drop and current-density maps of VDD and VSS
+``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-4
+SIGNOFF_COMMIT=3f46f0b`` draws the IR-drop and current-density maps of VDD and VSS
 from it, and each map names its run, commit, power window, load, limit and worst
-figure. The maps of full-3 are in Physical design, section Static drop and current
-density.
+figure. ``make current-density`` judges the same folder at 1.25 times, and for full-4
+it found no item over, the worst at 61.1% of the allowed current. The maps in Physical
+design, section Static drop and current density, are still those of sign-off run full-3
+(commit 4f9a65f) and have not been redrawn from full-4.
 
 
 Not checked

@@ -42,8 +42,8 @@ The figures below are those of the layout of commit 3f46f0b, the RTL with the ti
 unit's history and replay engine, unless another run is named. Sign-off run full-4 read
 that layout, and the final build from a clean checkout gave a byte-identical DEF and
 netlist. Its verdict is SIGNOFF OPEN: 30 checks pass, and the mutant check alone fails,
-with 23 of 30 mutants caught in that run (see `Verification <verification.rst>`_ for
-the bench as it stands now).
+with 23 of 30 mutants caught in that run. The bench has since gained the replay's runs
+and catches 25 of 30, and 17 of 20 control mutants (see `Verification <verification.rst>`_).
 
 .. list-table:: The layout in sign-off run full-4 (commit 3f46f0b)
    :header-rows: 1
@@ -55,8 +55,9 @@ the bench as it stands now).
      - 2,605 um (6,786,025 um2), 1,883 um
    * - utilization
      - 56.26% by sign-off (whole core), 56.3% by our floorplan check
-   * - standard cells, synthesized and routed
-     - 66,448 by sign-off's count, 80,710 placed and routed
+   * - cells, synthesized and routed
+     - 66,448 synthesized by sign-off's count (signal pads included), 63,108 without
+       buffers and ties, 80,710 standard cells routed
    * - registers
      - 13,887
    * - setup slack, slow corner
@@ -152,9 +153,9 @@ rules. On the layout of 3f46f0b it gave:
      - 0.045
 
 The earliest ``clk_core`` and ``host_clk`` sinks are the gates of the two lockup
-latches. The SRAM clock pins hang on the register tree and not on a tree of their own. Sign-off's clock
-check, which holds every register on a port path within 2% of the period or 300 ps of
-the mean arrival, passes for all three clocks. In full-4 the worst port skew is
+latches. The SRAM clock pins hang on the register tree and not on a tree of their own.
+Sign-off's clock check, which holds every register on a port path within 2% of the
+period or 300 ps of the mean arrival, passes for all three clocks. In full-4 the worst port skew is
 0.558 ns on ``adc_clk`` against its 1.875 ns, and the worst clock slew 61.7 ps against
 150 ps.
 

@@ -403,7 +403,9 @@ The flow's final stage merges the cells', pads' and memories' layouts into
   strips and the pads the density rules pass, and with the two further combs the
   worst 800 um window of Metal2 held 28.1% against the 25% minimum on the full-3
   layout (Metal2 40% of the die, run fill-margin). On the layout of 3f46f0b the fill
-  took 455 s, and the density rules pass in sign-off run full-4.
+  took 455 s and drew 1.783 mm2 of Metal2 fill (26.3% of the die, against 27.4% on the
+  full-3 layout), and the density rules pass in sign-off run full-4. The worst Metal2
+  window of that GDS was not measured on its own.
 
 Sign-off reads an OpenROAD database written from the final DEF with every LEF, the
 pads' and bond pads' included. Its reader of a DEF is given only the kit's cell and

@@ -54,7 +54,7 @@ and catches 25 of 30, and 17 of 20 control mutants (see `Verification <verificat
    * - die, core
      - 2,605 um (6,786,025 um2), 1,883 um
    * - utilization
-     - 56.26% by sign-off (whole core), 56.3% by our floorplan check
+     - 56.26% by sign-off (whole core), 56.3% by our floorplan check of the placed design
    * - cells, synthesized and routed
      - 66,448 synthesized by sign-off's count (signal pads included), 63,108 without
        buffers and ties, 80,710 standard cells routed

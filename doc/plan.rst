@@ -446,9 +446,10 @@ netlist would have filled to about 76%.
 
 The die outline is fixed now. Its area of 6,786,025 um2 is a locked goal of sign-off,
 which the chip must not exceed. With the timing unit's history and replay engine the flat netlist holds
-66,409 standard cells. The routed layout of commit 3f46f0b measures 56.3% by our floorplan
-check, and sign-off, which counts the whole core, gives 56.26% (1.506 mm2 of cells and
-0.487 mm2 of macros over 3.544 mm2, run full-4). That is inside the 5 points that the
+66,409 standard cells. On the build of commit 3f46f0b our floorplan check measures 56.3%
+on the placed design (cells of 1.427 mm2 and macros of 0.487 mm2 over 3.402 mm2 of core
+less the monitor square). Sign-off, which counts the whole core and the routed cells,
+gives 56.26% (1.506 mm2 of cells and 0.487 mm2 of macros over 3.544 mm2, run full-4). That is inside the 5 points that the
 floorplan check allows but above the 52% target.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
@@ -510,12 +511,13 @@ east side. The crossbar's path to STATE is the only long bus and has a register
 slice. It carries the path-metric reads, which come before the metric enters the
 crossbar, and the path-metric stores.
 
-In run place-2 the cell density of every band lies between 42% and 51%.
+On the placed design of 3f46f0b the cell density of every band lies between 47% and
+54%, the decoder band being the densest (42% to 51% in run place-2).
 
 The monitor square is 376.5 um on a side at the northeast corner of the core. No core
 metal crosses it, and no core supply pad sits in the northern fifth of the east side
-or the eastern fifth of the north side. The floorplan check of run place-2 found no
-instance and no supply shape inside it.
+or the eastern fifth of the north side. The floorplan check of the placed design of
+3f46f0b found no instance and no supply shape inside it.
 
 
 Power
@@ -727,7 +729,7 @@ Main sizes and margins
      - one entry
    * - core and die
      - 1.771 mm2 at 52% less the monitor square
-     - 1,883 um core, 2,605 um die, 56.3% as routed (full-4)
+     - 1,883 um core, 2,605 um die, 56.3% as placed (3f46f0b)
    * - static drop
      - 2% / 1.25 = 1.6%, 19.2 mV
      - 10.5 mV (0.875%) at 91.4 mW (full-4, SRAMs estimated)

@@ -100,10 +100,11 @@ Supplies
 Timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD, with the I/O
 library at 3.0 V and 3.6 V at those corners. The core grid is fed only from the ten
 core supply pads, through a core ring on TopMetal1 and TopMetal2. At the workload the
-core grid carries 88.4 mW, about 74 mA from VDD, and the worst static drop is 0.875% on
-VDD and 0.787% on VSS, a little over half the limit of 1.6% (see Physical design, sections Power at the workload and Static drop and current
-density). The core has no decap cells, because the kit's decap cells break its
-Metal1 rules, so the decoupling of VDD is left to the package and the board.
+core grid carries 88.4 mW, about 74 mA from VDD, and the worst static drop is 0.875%
+on VDD and 0.787% on VSS, a little over half the limit of 1.6% (see Physical design,
+sections Power at the workload and Static drop and current density). The core has no
+decap cells, because the kit's decap cells break its Metal1 rules, so the decoupling
+of VDD is left to the package and the board.
 
 
 Clocks

@@ -142,17 +142,17 @@ kept and three engines, 66,922 in all, as the cell account records them. The cha
 unit no longer stores its constant and copied bits, and the timing unit holds its
 history and replay engine, which took that unit from 8,264 to 16,483 cells.
 
-The requirements put the chip at about 32,000 instances with four engines, and the
-plan asked for ``NUM_ENGINES`` (3 to 6 allowed), the parameter that moves the size
-most, to be set to the count nearest 32,000. The measured chip is about twice that
-estimate. Sign-off counts 66,448 synthesized cells (every instance but the supply pads
-and SRAMs) and 63,108 without buffers and ties, against the specification's 64,000,
-and its size check allows 1.5 times that. Every engine count lay far above 32,000 even
-before the replay engine (62,255 cells with four engines and 65,410 with five, runs
-synth-e4-units and synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about
-3,000 cells. The estimate was low mainly in the decoder's queues, which keep their
-metric words in flops, the FFT's delay lines and slot registers, the timing unit's
-history pointers and second chip loop, and the channel unit's 16-entry input buffer.
+The requirements put the chip at about 32,000 instances with four engines, and we were
+to set ``NUM_ENGINES`` (3 to 6 allowed), the parameter that moves the size most, to the
+count that came nearest 32,000. The measured chip is about twice that estimate. Sign-off
+counts 66,448 synthesized cells (every instance but the supply pads and SRAMs) and
+63,108 without buffers and ties, against the specification's 64,000, and its size check
+allows 1.5 times that. Every engine count lay far above 32,000 even before the replay
+engine (62,255 cells with four engines and 65,410 with five, runs synth-e4-units and
+synth-e5-units), so ``NUM_ENGINES`` is 3. One engine costs about 3,000 cells. The
+estimate was low mainly in the decoder's queues, which keep their metric words in flops,
+the FFT's delay lines and slot registers, the timing unit's history pointers and second
+chip loop, and the channel unit's 16-entry input buffer.
 
 The flat netlist that the layout takes holds 66,409 standard cells, 13,887 of them
 registers, beside the 57 pads and 8 SRAMs. Layout adds 18,427 cells to that, which the
@@ -228,19 +228,19 @@ live loop sees a pilot begin. The loop state of every channel lives in PROJ besi
 its history between samples. Replies carry up to 128 data bits. A longer
 reply is cut after 128 trellis steps and flagged in its record.
 
-The chip must decode every reply at the worst stated noise, a tag at twice the noise
-RMS in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do
-not meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at
-250 kHz in 220 and Miller-2 at 250 kHz in 217 without the replay, although the same
-samples decode every reply with the true chip timing. Most of those losses were missed
-preambles after the loop slipped chips in the pilot at an offset of 5%. With the replay of
-the stored pilot the final model (commit 35c5293) decodes 222, 227 and 237 of the same
-replies for FM0, Miller-2 and Miller-4 at 250 kHz. Run once on a fresh set held out from
-the design (replies 3000 to 3239) it decodes 233, 226 and 235. The 40 kHz cases decode
-every reply in both sets. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
+The chip must decode every reply at the worst stated noise, a tag at twice the noise RMS
+in its channel (0.34 in the timing unit's projected units). The 250 kHz cases do not
+meet this yet. Over 240 replies a case the timing unit's model decodes FM0 at 250 kHz in
+220 and Miller-2 at 250 kHz in 217 without the replay, although the same samples decode
+every reply with the true chip timing. Most of those losses were missed preambles after
+the loop slipped chips in the pilot at an offset of 5%. With the replay of the stored
+pilot the final model (commit 35c5293) decodes 222, 227 and 237 of the same replies for
+FM0, Miller-2 and Miller-4 at 250 kHz. Run once on a fresh set held out from the design
+(replies 3000 to 3239) it decodes 233, 226 and 235. The 40 kHz cases decode every reply
+in both sets. With the offset limit at 12.5%, 60 s of noise alone gave 2 false replies
 at FM0 250 kHz and 1 at Miller-2 250 kHz, and the unit does not capture a link-frequency
-offset of 10% at 250 kHz. These are open, and the cases are tabulated in
-`Timing unit <timing.rst>`_ (section Verification).
+offset of 10% at 250 kHz. These are open, and the cases are tabulated in `Timing unit
+<timing.rst>`_ (section Verification).
 
 
 Decoder scheduling
@@ -378,8 +378,8 @@ that ties A_DLY to 1 and brings out the BIST port. The slow-corner clock-to-outp
 these macros is about 5.2 ns of the 7.352 ns period, so read data goes straight into a
 flop placed at the macro's pin edge. Contents are not reset. STATE is swept after a
 reset, the filter waits for 256 new samples, the timing unit reads no PROJ word or
-history sample it has not written since the reset, and the receive path stays disabled until the host has
-loaded COEF.
+history sample it has not written since the reset, and the receive path stays disabled
+until the host has loaded COEF.
 
 The STATE budget per frame is as follows. The channel unit uses 6 of every 8 cycles
 for its 16 channels (3 reads and 3 writes a channel sample), which is 96 slots in its
@@ -437,20 +437,21 @@ because the sign-off figure counts the whole core.
    * - die, with about 361 um a side for pads, bond pads and seal ring
      - 2,605 um
 
-The core runs from 361.44 um to 2,244.00 um in x, which is 3,922 sites of 0.48 um,
-and holds 498 rows of 3.78 um. When the die was sized, the cells took 1.300 mm2 after
-placement and setup repair, so the placed design measured 52.6% (cells and macros of 1.787 mm2 over
-3.402 mm2 of core less the monitor square, run place-2). The earlier sizing for
-32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
-netlist would have filled to about 76%.
+The core runs from 361.44 um to 2,244.00 um in x, which is 3,922 sites of 0.48 um, and
+holds 498 rows of 3.78 um. When the die was sized, the cells took 1.300 mm2 after
+placement and setup repair, so the placed design measured 52.6% (cells and macros of
+1.787 mm2 over 3.402 mm2 of core less the monitor square, run place-2). The earlier
+sizing for 32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the
+synthesized netlist would have filled to about 76%.
 
 The die outline is fixed now. Its area of 6,786,025 um2 is a locked goal of sign-off,
-which the chip must not exceed. With the timing unit's history and replay engine the flat netlist holds
-66,409 standard cells. On the build of commit 3f46f0b our floorplan check measures 56.3%
-on the placed design (cells of 1.427 mm2 and macros of 0.487 mm2 over 3.402 mm2 of core
-less the monitor square). Sign-off, which counts the whole core and the routed cells,
-gives 56.26% (1.506 mm2 of cells and 0.487 mm2 of macros over 3.544 mm2, run full-4). That is inside the 5 points that the
-floorplan check allows but above the 52% target.
+which the chip must not exceed. With the timing unit's history and replay engine the
+flat netlist holds 66,409 standard cells. On the build of commit 3f46f0b our floorplan
+check measures 56.3% on the placed design (cells of 1.427 mm2 and macros of 0.487 mm2
+over 3.402 mm2 of core less the monitor square). Sign-off, which counts the whole core
+and the routed cells, gives 56.26% (1.506 mm2 of cells and 0.487 mm2 of macros over
+3.544 mm2, run full-4). That is inside the 5 points that the floorplan check allows but
+above the 52% target.
 
 The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
 and the longest side (south, 18 pads of 80 um) needs 1,440 um.
@@ -642,10 +643,10 @@ Every flop is a scan flop. Three chains of balanced length are stitched by locat
 after global placement, with each clock domain's flops contiguous, the ADC's
 falling-edge flops at the head of their segment, a lockup latch wherever a chain passes
 from one domain to another, and no chain ending on a synchronizer's first stage. The
-13,887 flops make three chains of 4,629 flops on the layout of 3f46f0b, which take
-185 us to shift at 25 MHz. In shift the tester drives all three clock pins with one waveform.
-``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
-``scan_out`` is gated by ``test_mode``, so it is constant in func and bist.
+13,887 flops make three chains of 4,629 flops on the layout of 3f46f0b, which take 185
+us to shift at 25 MHz. In shift the tester drives all three clock pins with one
+waveform. ``test_mode`` bypasses the reset synchronizers and forces the clock gates on,
+and ``scan_out`` is gated by ``test_mode``, so it is constant in func and bist.
 
 BIST runs March C- over all eight macros through their BIST ports, macros of one size
 in parallel, in 5,772 cycles (42.4 us). A rising ``bist_start`` puts the receive path into

@@ -363,19 +363,13 @@ of ``5_route.odb``, so the final stage takes it up.
 On the layout of 3f46f0b the routed database went into the stage with a worst hold
 slack of -0.706 ns on the stage's own extraction, which the repairs on estimated wires
 had not seen. The largest misses in its report are at the STATE memory's data pins
-(-0.62 ns at the slow corner and -0.25 ns at the fast one). The stage ran two rounds:
-
-.. code-block:: text
-
-   [INFO RCX-0910] Routed: setup slack 0.782, total 0.000, hold slack -0.706, pins at or over limits 111.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.782, total 0.000, hold slack 0.095, pins at or over limits 108.
-   [INFO RCX-0970] The rounds end short of the target (limits), since the repairs of round 2 changed nothing.
-
-The first round added 6 buffers and 347 delay cells and left no hold miss in either
-mode. The second found nothing to repair. The pins still over their library's slew or
-load limit are led by the scan output pads, whose board side drives the 10 pF of the
-port budget. Sign-off holds the output pads' board side to their delay tables, and its
-electrical check passes.
+(-0.62 ns at the slow corner and -0.25 ns at the fast one). The stage ran two rounds.
+The first round added 6 buffers and 347 delay cells and was kept, with +0.782 ns of
+setup and +0.095 ns of hold, and no hold miss was left in either mode. The second
+round found nothing to repair, so the stage stopped there. The pins still over their
+library's slew or load limit are led by the scan output pads, whose board side drives
+the 10 pF of the port budget. Sign-off holds the output pads' board side to their
+delay tables, and its electrical check passes.
 
 
 GDS

@@ -34,6 +34,10 @@ placement on and what each step left behind.
    * - ``gds``
      - ``scripts/seal_ring.py``, ``scripts/fill.py``
      - ``edgerton_rx.gds`` with seal ring and fill
+   * - ``views``, ``pinout``
+     - ``scripts/views.tcl``, ``scripts/pinout.py``
+     - hand-off views (LEF, Liberty, netlists, SPEF, SDC, committed in part to
+       ``views/``) and the `Pinout <pinout.rst>`_, see `Integration notes <integration.rst>`_
 
 Each stage keeps a stamp with a hash of its inputs, so a stage runs again only when
 the contents of its scripts or of an earlier stage change.

@@ -520,9 +520,9 @@ All 14 runs of ``run.sh`` pass on the RTL, with every metric word equal to the m
 with the misses below listed:
 
 ==================  =========  ==============  ====================================================
-Run                 Replies    Replays (model  Outcome
-                               = RTL: started,
-                               taken)
+Run                 Replies    Replays         Outcome
+                               started,
+                               taken
 ==================  =========  ==============  ====================================================
 replay_handback     18 of 20   33, 9           31 hand-backs, each at the 17th sample. Channel 3 (noise) is
                                                driven 8 cycles before channel 4. The model without the replay

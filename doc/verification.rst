@@ -570,7 +570,9 @@ follows.
      - ``unexpected record on channel 14`` and ``REPLIES_DROPPED (31) reads 0000,
        expected 0001``
    * - the bin-6 cuts moved to 400 us, inside the coefficient reload
-     - ``channel cut at sample 6400 came at sample 7477`` Against a stand-in chip, the runs also failed when the aborted bit
+     - ``channel cut at sample 6400 came at sample 7477``
+
+Against a stand-in chip, the runs also failed when the aborted bit
 was withheld, when the first sample was taken one edge early, and when
 ``host_rx_ready`` ignored a full command buffer.
 

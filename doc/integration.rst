@@ -400,8 +400,7 @@ SIGNOFF_COMMIT=3f46f0b`` draws the IR-drop and current-density maps of VDD and V
 from it, and each map names its run, commit, power window, load, limit and worst
 figure. ``make current-density`` judges the same folder at 1.25 times, and for full-4
 it found no item over, the worst at 61.1% of the allowed current. The maps in Physical
-design, section Static drop and current density, are still those of sign-off run full-3
-(commit 4f9a65f) and have not been redrawn from full-4.
+design, section Static drop and current density, are those of full-4.
 
 
 Not checked

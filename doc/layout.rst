@@ -331,9 +331,9 @@ the TopVia1 arrays where the SRAM straps meet TopMetal1 (48.3%).
 commit and window, its load (1.0 times for the drop, 1.25 times for the current
 density), its limit and its worst figure. Because the SRAMs draw their Liberty power
 at their LEF pins, and the analysis sees nothing of the grid inside them, the figures
-are marked as estimates. The maps shown here are still those of sign-off run full-3
-(commit 4f9a65f, VDD 0.80% and VSS 0.73%, worst current 48.5%). They have not been
-redrawn from full-4, whose figures are given above.
+are marked as estimates. The maps shown here are those of sign-off run full-4 (commit
+3f46f0b), drawn with ``make power-maps SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b
+MAPS_DIR=doc/images``.
 
 .. list-table::
    :widths: 50 50

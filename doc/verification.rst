@@ -421,7 +421,9 @@ of 3.5 to 5.6 on the 15 cores, and now, on commit 14dd08b with a load average of
 11.1. The wall times of single runs vary by about 20% from one check to the next, so
 only the totals and the simulated times should be compared. Run alone one after the
 other on the same machine, the old set took 19.5 s and 21.0 s and the new one 16.6 s
-twice.
+twice. In the bench check of sign-off run full-4 (layout of commit 3f46f0b, before the
+replay's replies were added), which again shared the machine with the rest of its run,
+the twelve runs took 18.4 s together.
 
 .. list-table::
    :header-rows: 1

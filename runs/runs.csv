@@ -43,3 +43,4 @@ clock-e2,57667e5 + tree E (not kept),routed; sign-off slack clocks electrical,+0
 full-4,3f46f0b,full sign-off with --record on the layout with the replay engine,+0.62,0.00,+0.09,,clean,1506433,80710,56.3 (sign-off),closure.rst,"SIGNOFF OPEN: 30 passed, mutants 23 of 30 open (bench before its replay runs); IR 0.88%; 91.4 mW; LVS clean; bench 18.4 s"
 antenna-2,3f46f0b layout,antenna rules of the kit's deck with a diode credited only where joined,,,,,0 antenna markers,,,,closure.rst,"31 rules, one core"
 rates-3000,35c5293 model,decode rates on held-out indices 3000 to 3239 at 0.34,,,,,,,,,closure.rst,"FM0 250 kHz 233, Miller-2 226, Miller-4 235, 40 kHz 240 and 240 of 240"
+full-5,1c229a8 (clean checkout),make signoff --record; stopped in the sign-off step for full-6,,,,,,,,,closure.rst,"final DEF and netlist byte for byte equal to full-4; mutants would have stayed at 25 of 30"

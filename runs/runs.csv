@@ -45,3 +45,4 @@ antenna-2,3f46f0b layout,antenna rules of the kit's deck with a diode credited o
 rates-3000,35c5293 model,decode rates on held-out indices 3000 to 3239 at 0.34,,,,,,,,,closure.rst,"FM0 250 kHz 233, Miller-2 226, Miller-4 235, 40 kHz 240 and 240 of 240"
 full-5,1c229a8 (clean checkout),make signoff --record; stopped in the sign-off step for full-6,,,,,,,,,closure.rst,"final DEF and netlist byte for byte equal to full-4; mutants would have stayed at 25 of 30"
 release-1,ddd7522 (clean checkout),signoff run --release -j 4 beside full-6; stopped after 15 minutes,,,,,,,,,closure.rst,"stopped to keep memory for full-6 (36 of 47 GB in use); lock, rebuilt, design, equiv, placement, crossings and antenna had passed; no verdict"
+full-6,ddd7522 (clean checkout),make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.62,0.00,+0.09,,clean,1506433,80710,56.3 (sign-off),closure.rst,"SIGNOFF PASS: 32 passed, frozen and levels not applicable; record held to full-4; mutants 26 of 30 and 16 of 20; bench 18.3 s; own checks pass"

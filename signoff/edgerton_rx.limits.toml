@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; the ceiling is twice that
+# Planned size with three engines and the sample history, as measured at synthesis
+# (about 63,000 logic cells); the first estimate of 32,000 was corrected
 cells = 64000
 
 # Corners: slow 1.08 V 125 C with max RC, typical, fast 1.32 V -40 C with min RC
@@ -103,7 +104,10 @@ max = 300
 figure = "bench_clear_cycles"
 max = 1800
 
-# Outline at RTL freeze: 52% core utilization gives a 2,605 um square die
+# Outline after the history change: the placed cells and macros (1.915 mm2) at 52%
+# of the core less the monitor square give a core of about 1,959 um and a square die
+# of about 2,681 um; the window is 53% (2,662 um) to 51% (2,700 um)
 [[goal]]
 figure = "die_area_um2"
-max = 6786025
+min = 7086244
+max = 7290000

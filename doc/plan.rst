@@ -418,50 +418,80 @@ because the sign-off figure counts the whole core.
 
    * - Item
      - Value
-   * - standard cells of the scan netlist (58,499 cells, run synth-e3)
-     - 1.284 mm2
+   * - standard cells of the scan netlist at the floorplan (66,409 synthesized cells
+       and their ties)
+     - 1.415 mm2
+   * - standard cells after placement and setup repair
+     - 1.430 mm2
    * - 4 x 64x64 (784.48 x 64.36 um)
      - 0.202 mm2
    * - 2 x 256x64 (784.48 x 118.78 um)
      - 0.186 mm2
    * - 2 x 256x32 (416.64 x 118.78 um)
      - 0.099 mm2
-   * - cells and macros
-     - 1.771 mm2
+   * - placed cells and macros
+     - 1.917 mm2
    * - usable core at 52%
-     - 3.406 mm2
+     - 3.687 mm2
    * - core side s, with 0.96 s^2 usable
-     - 1,883 um
+     - 1,960 um, taken as 1,958 um
    * - monitor square, s / 5
-     - 376.5 um
+     - 391.6 um
    * - die, with about 361 um a side for pads, bond pads and seal ring
-     - 2,605 um
+     - 2,681 um
 
-The core runs from 361.44 um to 2,244.00 um in x, which is 3,922 sites of 0.48 um, and
-holds 498 rows of 3.78 um. When the die was sized, the cells took 1.300 mm2 after
-placement and setup repair, so the placed design measured 52.6% (cells and macros of
-1.787 mm2 over 3.402 mm2 of core less the monitor square, run place-2). The earlier
-sizing for 32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the
-synthesized netlist would have filled to about 76%.
+The core runs from 361.44 um to 2,319.36 um in x, which is 4,079 sites of 0.48 um, and
+holds 518 rows of 3.78 um from 362.88 um to 2,320.92 um in y. On the placed design
+(commit of the resized outline, run resize-1) the floorplan check measures 52.1%: cells
+of 1.430 mm2 and macros of 0.487 mm2 over 3.680 mm2 of core less the monitor square.
+The check allows 1 point either side of 52%.
 
-The die outline is fixed now. Its area of 6,786,025 um2 is a locked goal of sign-off,
-which the chip must not exceed. With the timing unit's history and replay engine the
-flat netlist holds 66,409 standard cells. On the build of commit 3f46f0b our floorplan
-check measures 56.3% on the placed design (cells of 1.427 mm2 and macros of 0.487 mm2
-over 3.402 mm2 of core less the monitor square). Sign-off, which counts the whole core
-and the routed cells, gives 56.26% (1.506 mm2 of cells and 0.487 mm2 of macros over
-3.544 mm2, run full-4). That is inside the 5 points that the floorplan check allows but
-above the 52% target.
+The die was first sized at 2,605 um (core 1,883 um) for the netlist of the RTL freeze,
+whose placed cells took 1.300 mm2 (52.6%). The timing unit's history and replay engine
+then added about 8,000 cells, which filled that core to 56.3%, so the die was sized
+again from the netlist above. The earlier sizing for the requirements' estimate of
+32,000 cells gave a core of 1,560 um and a die of 2,280 um, which the synthesized
+netlist would have filled to about 82%. The estimate was corrected to the measured
+count: three Viterbi engines are the fewest that the requirements accept, and with them
+and the history the flat netlist holds 66,409 cells, about twice the estimate.
 
-The die is not pad-limited. Between the 180 um corner cells each side has 2,245 um,
-and the longest side (south, 18 pads of 80 um) needs 1,440 um.
+The die area of 7,187,761 um2 lies inside the window of 7,086,244 to 7,290,000 um2
+(2,662 to 2,700 um square) that the specification gives for 53% to 51%.
+
+The die is not pad-limited. The I/O rows run from 320 um to 2,361 um on each side
+(the 180 um corner cells inside a 140 um bond pad and seal ring margin), 2,041 um. The
+pads of each stretch are spread evenly, so each pair of neighbours has filler between
+them:
+
+.. list-table:: Pad pitch on each side
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Side
+     - Pads
+     - Pitch
+   * - west
+     - 17
+     - 120.1 um
+   * - south
+     - 18
+     - 113.4 um
+   * - east, up to the monitor square's southern edge (1,929.3 um)
+     - 14
+     - 114.9 um
+   * - east, beside the monitor square
+     - 2 (IO supply)
+     - 215.8 um
+   * - north, up to 1,929.3 um, the same distance as on the east side
+     - 6
+     - 268.2 um
 
 All macros are unrotated (R0 with pins down, or MX with pins up) and face the logic
 they serve. Metal1 to Metal4 are blocked over them and Metal5 runs east-west, so no
 signal crosses a macro from south to north. The six 784 um macros form one column on
 the west side, 40 um in from the core edge so that the ADC bus has a channel. Their
 heights and the three bands add up to the core height exactly (257 um of 64-word
-macros, 238 um of PROJ, 6 um of gaps and 1,381 um of bands). The two back-to-back
+macros, 238 um of PROJ, 6 um of gaps and 1,457 um of bands). The two back-to-back
 pairs keep 3 um between them for DRC. The bands share what the macros leave in the
 planned proportion of 250 to 300 to 515.
 
@@ -475,7 +505,7 @@ planned proportion of 250 to 300 to 515.
    * - HIST0 at the south edge
      - MX
      - the MAC band above
-   * - MAC band, about 324 um
+   * - MAC band, about 342 um
      -
      -
    * - HIST1
@@ -484,7 +514,7 @@ planned proportion of 250 to 300 to 515.
    * - COEF, back to back with HIST1
      - MX
      - the FFT and coefficient band above
-   * - FFT and coefficient band, about 389 um
+   * - FFT and coefficient band, about 410 um
      -
      -
    * - STATE
@@ -493,7 +523,7 @@ planned proportion of 250 to 300 to 515.
    * - PROJ1, back to back with STATE
      - MX
      - the timing band above
-   * - timing band, about 668 um
+   * - timing band, about 705 um
      -
      -
    * - PROJ0 at the north edge
@@ -502,7 +532,7 @@ planned proportion of 250 to 300 to 515.
 
 East of the column, past a 36 um channel, the channel unit sits in the south-east
 next to the FFT band and STATE's pins. The decoder (queues, allocator, crossbar and
-engines) fills a band of about 471 um (a quarter of the core height) in the east
+engines) fills a band of about 490 um (a quarter of the core height) in the east
 part between SURV1 below it (MX) and SURV0 above it (R0). Both banks are centred
 east of the column, so SURV0 reaches under the monitor square, and its top edge is
 kept 40 um below the square. The host link sits along the east edge beside its
@@ -512,13 +542,14 @@ east side. The crossbar's path to STATE is the only long bus and has a register
 slice. It carries the path-metric reads, which come before the metric enters the
 crossbar, and the path-metric stores.
 
-On the placed design of 3f46f0b the cell density of every band lies between 47% and
-54%, the decoder band being the densest (42% to 51% in run place-2).
+On the placed design of the resized outline (run resize-1) the cell density of every
+band lies between 42% and 55%, the decoder band being the densest (47% to 54% on the
+2,605 um die of 3f46f0b).
 
-The monitor square is 376.5 um on a side at the northeast corner of the core. No core
+The monitor square is 391.6 um on a side at the northeast corner of the core. No core
 metal crosses it, and no core supply pad sits in the northern fifth of the east side
 or the eastern fifth of the north side. The floorplan check of the placed design of
-3f46f0b found no instance and no supply shape inside it.
+run resize-1 found no instance and no supply shape inside it.
 
 
 Power

@@ -25,12 +25,13 @@ export CORNERS = slow fast
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
 
 # Floorplan
-# The core holds the scan netlist (1.284 mm2 of cells with three engines) and the
-# memories (0.487 mm2) at 52% of its area less the monitor square, which gives
-# 1,883 um on a side: 498 rows of 3.78 um and 3,922 sites of 0.48 um. The die
-# adds about 40 um to the pads and 320 um of pad, bond pad and seal ring a side.
-export DIE_AREA = 0 0 2605 2605
-export CORE_AREA = 361.44 362.88 2244.00 2245.32
+# The core holds the placed cells after setup repair (1.427 mm2 with three engines and
+# the timing history) and the memories (0.487 mm2) at 52% of its area less the monitor
+# square, which gives 1,958 um on a side: 518 rows of 3.78 um and 4,079 sites of
+# 0.48 um. The die adds about 40 um to the pads and 320 um of pad, bond pad and seal
+# ring a side.
+export DIE_AREA = 0 0 2681 2681
+export CORE_AREA = 361.44 362.88 2319.36 2320.92
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export DONT_BUFFER_PORTS = 1

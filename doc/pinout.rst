@@ -1,7 +1,7 @@
 Pinout
 ======
 
-Edgerton-RX has 57 pads on a 2,605 um die: 17 on the west side, 18 on the south, 16 on
+Edgerton-RX has 57 pads on a 2,681 um die: 17 on the west side, 18 on the south, 16 on
 the east and 6 on the north. 39 of them carry signals and 18 are supply pads. Pads are
 numbered counter-clockwise from the north end of the west side, so pad 1 is the
 northernmost pad of the west side and the last pad sits at the west end of the north
@@ -10,8 +10,8 @@ sides and from west to east on the south and north sides. Coordinates are the ce
 the bond pads in um, with the origin at the south-west corner of the die.
 
 The process monitor keeps the northeast corner of the core, and its own pads go on the
-stretches of the ring beside it: the north side east of x = 1,867.5 um and the east side
-north of y = 1,868.8 um. No core supply pad sits in these stretches. The only pads there
+stretches of the ring beside it: the north side east of x = 1,927.8 um and the east side
+north of y = 1,929.3 um. No core supply pad sits in these stretches. The only pads there
 (``IOVDD`` and ``IOVSS`` on the east side) are marked in the note column.
 
 This page and ``doc/pinout.csv`` are generated from
@@ -36,7 +36,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 17
      - 105.0
-     - 2,227.0
+     - 2,301.0
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - ground
@@ -46,7 +46,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 16
      - 105.0
-     - 2,112.0
+     - 2,181.0
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - power
@@ -56,7 +56,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 15
      - 105.0
-     - 1,996.0
+     - 2,061.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[11]``
      - in
@@ -66,7 +66,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 14
      - 105.0
-     - 1,880.0
+     - 1,941.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[10]``
      - in
@@ -76,7 +76,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 13
      - 105.0
-     - 1,765.0
+     - 1,821.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[9]``
      - in
@@ -86,7 +86,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 12
      - 105.0
-     - 1,649.0
+     - 1,701.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[8]``
      - in
@@ -96,7 +96,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 11
      - 105.0
-     - 1,534.0
+     - 1,581.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[7]``
      - in
@@ -106,7 +106,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 10
      - 105.0
-     - 1,418.0
+     - 1,461.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[6]``
      - in
@@ -116,7 +116,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 9
      - 105.0
-     - 1,303.0
+     - 1,341.0
      - ``sg13g2_IOPadIn``
      - ``adc_clk``
      - in
@@ -126,7 +126,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 8
      - 105.0
-     - 1,187.0
+     - 1,220.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[5]``
      - in
@@ -136,7 +136,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 7
      - 105.0
-     - 1,071.0
+     - 1,100.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[4]``
      - in
@@ -146,7 +146,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 6
      - 105.0
-     - 956.0
+     - 980.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[3]``
      - in
@@ -156,7 +156,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 5
      - 105.0
-     - 840.0
+     - 860.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[2]``
      - in
@@ -166,7 +166,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 4
      - 105.0
-     - 725.0
+     - 740.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[1]``
      - in
@@ -176,7 +176,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 3
      - 105.0
-     - 609.0
+     - 620.0
      - ``sg13g2_IOPadIn``
      - ``adc_data[0]``
      - in
@@ -186,7 +186,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 2
      - 105.0
-     - 493.0
+     - 500.0
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - ground
@@ -196,7 +196,7 @@ the function texts come from ``doc/pin_functions.csv``.
      - west
      - 1
      - 105.0
-     - 378.0
+     - 380.0
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - power
@@ -205,7 +205,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 18
      - south
      - 1
-     - 375.0
+     - 377.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``rst_n``
@@ -215,7 +215,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 19
      - south
      - 2
-     - 484.0
+     - 490.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``test_mode``
@@ -225,7 +225,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 20
      - south
      - 3
-     - 593.0
+     - 603.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``scan_en``
@@ -235,7 +235,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 21
      - south
      - 4
-     - 702.0
+     - 717.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``scan_in[0]``
@@ -245,7 +245,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 22
      - south
      - 5
-     - 811.0
+     - 830.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``scan_in[1]``
@@ -255,7 +255,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 23
      - south
      - 6
-     - 920.0
+     - 944.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``scan_in[2]``
@@ -265,7 +265,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 24
      - south
      - 7
-     - 1,030.0
+     - 1,057.0
      - 105.0
      - ``sg13g2_IOPadVdd``
      - ``VDD``
@@ -275,7 +275,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 25
      - south
      - 8
-     - 1,139.0
+     - 1,170.0
      - 105.0
      - ``sg13g2_IOPadVss``
      - ``VSS``
@@ -285,7 +285,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 26
      - south
      - 9
-     - 1,248.0
+     - 1,284.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``clk_core``
@@ -295,7 +295,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 27
      - south
      - 10
-     - 1,357.0
+     - 1,397.0
      - 105.0
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
@@ -305,7 +305,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 28
      - south
      - 11
-     - 1,466.0
+     - 1,511.0
      - 105.0
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
@@ -315,7 +315,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 29
      - south
      - 12
-     - 1,575.0
+     - 1,624.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``bist_start``
@@ -325,7 +325,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 30
      - south
      - 13
-     - 1,685.0
+     - 1,737.0
      - 105.0
      - ``sg13g2_IOPadOut16mA``
      - ``bist_done``
@@ -335,7 +335,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 31
      - south
      - 14
-     - 1,794.0
+     - 1,851.0
      - 105.0
      - ``sg13g2_IOPadOut16mA``
      - ``bist_fail``
@@ -345,7 +345,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 32
      - south
      - 15
-     - 1,903.0
+     - 1,964.0
      - 105.0
      - ``sg13g2_IOPadOut4mA``
      - ``scan_out[0]``
@@ -355,7 +355,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 33
      - south
      - 16
-     - 2,012.0
+     - 2,078.0
      - 105.0
      - ``sg13g2_IOPadOut4mA``
      - ``scan_out[1]``
@@ -365,7 +365,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 34
      - south
      - 17
-     - 2,121.0
+     - 2,191.0
      - 105.0
      - ``sg13g2_IOPadOut4mA``
      - ``scan_out[2]``
@@ -375,7 +375,7 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 35
      - south
      - 18
-     - 2,230.0
+     - 2,304.0
      - 105.0
      - ``sg13g2_IOPadIn``
      - ``host_clk``
@@ -385,8 +385,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 36
      - east
      - 1
-     - 2,500.0
-     - 375.0
+     - 2,576.0
+     - 377.0
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - power
@@ -395,8 +395,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 37
      - east
      - 2
-     - 2,500.0
-     - 486.0
+     - 2,576.0
+     - 492.0
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - ground
@@ -405,8 +405,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 38
      - east
      - 3
-     - 2,500.0
-     - 597.0
+     - 2,576.0
+     - 607.0
      - ``sg13g2_IOPadIn``
      - ``host_tx_ready``
      - in
@@ -415,8 +415,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 39
      - east
      - 4
-     - 2,500.0
-     - 707.0
+     - 2,576.0
+     - 722.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_tx_valid``
      - out
@@ -425,8 +425,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 40
      - east
      - 5
-     - 2,500.0
-     - 818.0
+     - 2,576.0
+     - 837.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_tx_data[0]``
      - out
@@ -435,8 +435,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 41
      - east
      - 6
-     - 2,500.0
-     - 928.0
+     - 2,576.0
+     - 952.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_tx_data[1]``
      - out
@@ -445,8 +445,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 42
      - east
      - 7
-     - 2,500.0
-     - 1,039.0
+     - 2,576.0
+     - 1,067.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_tx_data[2]``
      - out
@@ -455,8 +455,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 43
      - east
      - 8
-     - 2,500.0
-     - 1,150.0
+     - 2,576.0
+     - 1,182.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_tx_data[3]``
      - out
@@ -465,8 +465,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 44
      - east
      - 9
-     - 2,500.0
-     - 1,260.0
+     - 2,576.0
+     - 1,297.0
      - ``sg13g2_IOPadOut16mA``
      - ``host_rx_ready``
      - out
@@ -475,8 +475,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 45
      - east
      - 10
-     - 2,500.0
-     - 1,371.0
+     - 2,576.0
+     - 1,412.0
      - ``sg13g2_IOPadIn``
      - ``host_rx_valid``
      - in
@@ -485,8 +485,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 46
      - east
      - 11
-     - 2,500.0
-     - 1,482.0
+     - 2,576.0
+     - 1,527.0
      - ``sg13g2_IOPadIn``
      - ``host_rx_data[0]``
      - in
@@ -495,8 +495,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 47
      - east
      - 12
-     - 2,500.0
-     - 1,592.0
+     - 2,576.0
+     - 1,642.0
      - ``sg13g2_IOPadIn``
      - ``host_rx_data[1]``
      - in
@@ -505,8 +505,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 48
      - east
      - 13
-     - 2,500.0
-     - 1,703.0
+     - 2,576.0
+     - 1,757.0
      - ``sg13g2_IOPadIn``
      - ``host_rx_data[2]``
      - in
@@ -515,8 +515,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 49
      - east
      - 14
-     - 2,500.0
-     - 1,813.0
+     - 2,576.0
+     - 1,872.0
      - ``sg13g2_IOPadIn``
      - ``host_rx_data[3]``
      - in
@@ -525,8 +525,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 50
      - east
      - 15
-     - 2,500.0
-     - 1,973.0
+     - 2,576.0
+     - 2,037.0
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - power
@@ -535,8 +535,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 51
      - east
      - 16
-     - 2,500.0
-     - 2,181.0
+     - 2,576.0
+     - 2,253.0
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - ground
@@ -545,8 +545,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 52
      - north
      - 6
-     - 1,740.0
-     - 2,500.0
+     - 1,795.0
+     - 2,576.0
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - ground
@@ -555,8 +555,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 53
      - north
      - 5
-     - 1,482.0
-     - 2,500.0
+     - 1,527.0
+     - 2,576.0
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - power
@@ -565,8 +565,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 54
      - north
      - 4
-     - 1,223.0
-     - 2,500.0
+     - 1,259.0
+     - 2,576.0
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - ground
@@ -575,8 +575,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 55
      - north
      - 3
-     - 965.0
-     - 2,500.0
+     - 991.0
+     - 2,576.0
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - power
@@ -585,8 +585,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 56
      - north
      - 2
-     - 707.0
-     - 2,500.0
+     - 722.0
+     - 2,576.0
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - ground
@@ -595,8 +595,8 @@ the function texts come from ``doc/pin_functions.csv``.
    * - 57
      - north
      - 1
-     - 449.0
-     - 2,500.0
+     - 454.0
+     - 2,576.0
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - power

@@ -9,25 +9,25 @@ END UNITS
 MACRO edgerton_rx
   FOREIGN edgerton_rx 0 0 ;
   CLASS BLOCK ;
-  SIZE 2605 BY 2605 ;
+  SIZE 2681 BY 2681 ;
   PIN IOVDD
     DIRECTION INPUT ;
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 2077 140 2147 ;
+        RECT  70 2146 140 2216 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1322 70 1392 140 ;
+        RECT  1362 70 1432 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  930 2465 1000 2535 ;
+        RECT  956 2541 1026 2611 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2465 1938 2535 2008 ;
+        RECT  2541 2002 2611 2072 ;
     END
   END IOVDD
   PIN IOVSS
@@ -35,19 +35,19 @@ MACRO edgerton_rx
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 2192 140 2262 ;
+        RECT  70 2266 140 2336 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1431 70 1501 140 ;
+        RECT  1476 70 1546 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1188 2465 1258 2535 ;
+        RECT  1224 2541 1294 2611 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2465 2146 2535 2216 ;
+        RECT  2541 2218 2611 2288 ;
     END
   END IOVSS
   PIN VDD
@@ -55,23 +55,23 @@ MACRO edgerton_rx
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2285 361 2323.5 389 ;
+        RECT  2361 363 2399.5 391 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  435 2285 463 2323.5 ;
+        RECT  440 2361 468 2399.5 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1468 2285 1496 2323.5 ;
+        RECT  1513 2361 1541 2399.5 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1016 281.5 1044 320 ;
+        RECT  1043 281.5 1071 320 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  281.5 364 320 392 ;
+        RECT  281.5 366 320 394 ;
     END
   END VDD
   PIN VSS
@@ -79,23 +79,23 @@ MACRO edgerton_rx
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2285 472 2305 500 ;
+        RECT  2361 478 2381 506 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT  693 2285 721 2305 ;
+        RECT  708 2361 736 2381 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT  1726 2285 1754 2305 ;
+        RECT  1781 2361 1809 2381 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT  1125 300 1153 320 ;
+        RECT  1156 300 1184 320 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT  300 479 320 507 ;
+        RECT  300 486 320 514 ;
     END
   END VSS
   PIN adc_clk
@@ -103,7 +103,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1268 140 1338 ;
+        RECT  70 1306 140 1376 ;
     END
   END adc_clk
   PIN adc_data[0]
@@ -111,7 +111,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 574 140 644 ;
+        RECT  70 585 140 655 ;
     END
   END adc_data[0]
   PIN adc_data[10]
@@ -119,7 +119,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1845 140 1915 ;
+        RECT  70 1906 140 1976 ;
     END
   END adc_data[10]
   PIN adc_data[11]
@@ -127,7 +127,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1961 140 2031 ;
+        RECT  70 2026 140 2096 ;
     END
   END adc_data[11]
   PIN adc_data[1]
@@ -135,7 +135,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 690 140 760 ;
+        RECT  70 705 140 775 ;
     END
   END adc_data[1]
   PIN adc_data[2]
@@ -143,7 +143,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 805 140 875 ;
+        RECT  70 825 140 895 ;
     END
   END adc_data[2]
   PIN adc_data[3]
@@ -151,7 +151,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 921 140 991 ;
+        RECT  70 945 140 1015 ;
     END
   END adc_data[3]
   PIN adc_data[4]
@@ -159,7 +159,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1036 140 1106 ;
+        RECT  70 1065 140 1135 ;
     END
   END adc_data[4]
   PIN adc_data[5]
@@ -167,7 +167,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1152 140 1222 ;
+        RECT  70 1185 140 1255 ;
     END
   END adc_data[5]
   PIN adc_data[6]
@@ -175,7 +175,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1383 140 1453 ;
+        RECT  70 1426 140 1496 ;
     END
   END adc_data[6]
   PIN adc_data[7]
@@ -183,7 +183,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1499 140 1569 ;
+        RECT  70 1546 140 1616 ;
     END
   END adc_data[7]
   PIN adc_data[8]
@@ -191,7 +191,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1614 140 1684 ;
+        RECT  70 1666 140 1736 ;
     END
   END adc_data[8]
   PIN adc_data[9]
@@ -199,7 +199,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  70 1730 140 1800 ;
+        RECT  70 1786 140 1856 ;
     END
   END adc_data[9]
   PIN bist_done
@@ -207,7 +207,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1650 70 1720 140 ;
+        RECT  1702 70 1772 140 ;
     END
   END bist_done
   PIN bist_fail
@@ -215,7 +215,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1759 70 1829 140 ;
+        RECT  1816 70 1886 140 ;
     END
   END bist_fail
   PIN bist_start
@@ -223,7 +223,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1540 70 1610 140 ;
+        RECT  1589 70 1659 140 ;
     END
   END bist_start
   PIN clk_core
@@ -231,7 +231,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1213 70 1283 140 ;
+        RECT  1249 70 1319 140 ;
     END
   END clk_core
   PIN host_clk
@@ -239,7 +239,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2195 70 2265 140 ;
+        RECT  2269 70 2339 140 ;
     END
   END host_clk
   PIN host_rx_data[0]
@@ -247,7 +247,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1447 2535 1517 ;
+        RECT  2541 1492 2611 1562 ;
     END
   END host_rx_data[0]
   PIN host_rx_data[1]
@@ -255,7 +255,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1557 2535 1627 ;
+        RECT  2541 1607 2611 1677 ;
     END
   END host_rx_data[1]
   PIN host_rx_data[2]
@@ -263,7 +263,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1668 2535 1738 ;
+        RECT  2541 1722 2611 1792 ;
     END
   END host_rx_data[2]
   PIN host_rx_data[3]
@@ -271,7 +271,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1778 2535 1848 ;
+        RECT  2541 1837 2611 1907 ;
     END
   END host_rx_data[3]
   PIN host_rx_ready
@@ -279,7 +279,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1225 2535 1295 ;
+        RECT  2541 1262 2611 1332 ;
     END
   END host_rx_ready
   PIN host_rx_valid
@@ -287,7 +287,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1336 2535 1406 ;
+        RECT  2541 1377 2611 1447 ;
     END
   END host_rx_valid
   PIN host_tx_data[0]
@@ -295,7 +295,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 783 2535 853 ;
+        RECT  2541 802 2611 872 ;
     END
   END host_tx_data[0]
   PIN host_tx_data[1]
@@ -303,7 +303,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 893 2535 963 ;
+        RECT  2541 917 2611 987 ;
     END
   END host_tx_data[1]
   PIN host_tx_data[2]
@@ -311,7 +311,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1004 2535 1074 ;
+        RECT  2541 1032 2611 1102 ;
     END
   END host_tx_data[2]
   PIN host_tx_data[3]
@@ -319,7 +319,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 1115 2535 1185 ;
+        RECT  2541 1147 2611 1217 ;
     END
   END host_tx_data[3]
   PIN host_tx_ready
@@ -327,7 +327,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 562 2535 632 ;
+        RECT  2541 572 2611 642 ;
     END
   END host_tx_ready
   PIN host_tx_valid
@@ -335,7 +335,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2465 672 2535 742 ;
+        RECT  2541 687 2611 757 ;
     END
   END host_tx_valid
   PIN rst_n
@@ -343,7 +343,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  340 70 410 140 ;
+        RECT  342 70 412 140 ;
     END
   END rst_n
   PIN scan_en
@@ -351,7 +351,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  558 70 628 140 ;
+        RECT  568 70 638 140 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -359,7 +359,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  667 70 737 140 ;
+        RECT  682 70 752 140 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -367,7 +367,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  776 70 846 140 ;
+        RECT  795 70 865 140 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -375,7 +375,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  885 70 955 140 ;
+        RECT  909 70 979 140 ;
     END
   END scan_in[2]
   PIN scan_out[0]
@@ -383,7 +383,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1868 70 1938 140 ;
+        RECT  1929 70 1999 140 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -391,7 +391,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  1977 70 2047 140 ;
+        RECT  2043 70 2113 140 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -399,7 +399,7 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  2086 70 2156 140 ;
+        RECT  2156 70 2226 140 ;
     END
   END scan_out[2]
   PIN test_mode
@@ -407,24 +407,24 @@ MACRO edgerton_rx
     USE SIGNAL ;
     PORT
       LAYER Metal5 ;
-        RECT  449 70 519 140 ;
+        RECT  455 70 525 140 ;
     END
   END test_mode
   OBS
     LAYER Metal1 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER Metal2 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER Metal3 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER Metal4 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER Metal5 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER TopMetal1 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
     LAYER TopMetal2 ;
-     RECT  70 70 2535 2535 ;
+     RECT  70 70 2611 2611 ;
   END
 END edgerton_rx
 END LIBRARY

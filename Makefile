@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
 all: place
 
 # Build folder
@@ -303,6 +303,10 @@ power-maps:
 power-groups:
 	python3 scripts/power_groups.py $(SIGNOFF_DIR)/report.json $(signoff_run)
 
+# Excerpts of the worst setup and hold paths, for the hand-off
+worst-paths:
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_DIR) $(signoff_run) --out runs/worst-paths-excerpts.rst
+
 # Cell account by class and unit, from the synthesized netlist to the routed layout
 ACCOUNT_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
 ACCOUNT_UNITS ?= $(SYNTH_DIR)/units/$(TOP).units.v
@@ -331,6 +335,7 @@ script-tests:
 	sh tests/cell_account/run.sh
 	sh tests/pinout/run.sh
 	sh tests/clock_report/run.sh
+	sh tests/worst_paths/run.sh
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

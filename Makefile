@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths fill-windows cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
 all: place
 
 # Build folder
@@ -336,6 +336,12 @@ script-tests:
 	sh tests/pinout/run.sh
 	sh tests/clock_report/run.sh
 	sh tests/worst_paths/run.sh
+	sh tests/fill_windows/run.sh
+
+# Lowest 800 um fill windows of the final GDS, with the kit's density deck and its window
+# minimum raised to 40% (about 25 minutes on one core)
+fill-windows: $(FLOW_RESULTS)/$(TOP).gds
+	python3 scripts/fill_windows.py --gds $< --top $(TOP) --out $(BUILD)/fill_windows
 
 # Antenna rules on the final GDS with a diode credited only where it is joined
 # (about 25 minutes on one core)

@@ -51,6 +51,16 @@ DEVICE_OBSTACLES = {
 }
 DEVICE_FILL_SPACE = 1.2
 
+# Activ fill inside the monitor square
+# The square that a hard placement blockage keeps for the process monitor is a
+# fifth of the core edge on a side, and the deck's 800 um windows step by 400 um,
+# so one window always holds the whole square: a quarter of it with no cell. On
+# the 2,681 um die that window reached 22.9% of Activ against the minimum of 25%,
+# since the pad ring lies almost wholly outside it. Activ fill alone therefore
+# goes into the square, on the fill datatype, so that it can be taken out with
+# the monitor's placement; GatPoly and every metal keep out of it, as before.
+DEVICE_IN_BLOCKAGES = ["Activ"]
+
 # Metal fill
 # Squares keep 0.45 um from every wire, via cover and pin, just above the
 # kit's 0.42 um, and 0.5 um from each other. The smallest squares fit between
@@ -300,7 +310,8 @@ def fill_tile(tile):
             shapes = shapes_near(layer_indexes(number, [datatype]), read, inside_cells=False)
             if not shapes.is_empty():
                 blocked += shapes.sized(int(round(space / dbu)))
-        blocked += plan["blocked"].sized(int(round(DEVICE_OUTLINE_SPACE / dbu)))
+        if name not in DEVICE_IN_BLOCKAGES:
+            blocked += plan["blocked"].sized(int(round(DEVICE_OUTLINE_SPACE / dbu)))
         allowed[name] = area - blocked
     owned, _ = place(allowed, DEVICE_PASSES, tile, ext, {"Activ": 0, "GatPoly": 1}, DEVICE_FILL_SPACE)
     for name, layer in DEVICE_LAYERS.items():
@@ -396,8 +407,8 @@ def main():
 
     # Blockages in the DEF
     # A hard placement blockage is space kept for other layout (the process
-    # monitor), so it gets no fill on any layer, and fill keeps the same
-    # distance from its edge as from a macro.
+    # monitor), so it gets no fill on any layer but Activ (see above), and fill
+    # keeps the same distance from its edge as from a macro.
     blocked = db.Region()
     for box in hard_boxes:
         blocked.insert(box.to_itype(dbu))

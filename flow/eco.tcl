@@ -45,6 +45,14 @@ eco_report $reports/5_4_eco_before.rpt
 # Fillers come out so that new and resized cells find room, and go back after.
 remove_fillers
 source $::env(ECO_REPAIR_TCL)
+
+# Antenna margin
+# The router's own antenna count passed a net into an SRAM's BIST address pin that
+# sign-off's count, on the database written from the final DEF, put at 254 against
+# the limit of 200: the two read the wires next to the macro's Metal2 pin
+# differently (172 against 254). Every net above 80% of the limit by the router's
+# count therefore gets a metal bridge, or a diode where no bridge serves.
+repair_antennas -ratio_margin 20
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

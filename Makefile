@@ -182,11 +182,13 @@ view_session = mkdir -p $(VIEWS)/work && env PLATFORM_DIR=$(KIT_DIR) LAYOUT_ODB=
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl
 	$(call view_session,layout,slow_1p08V_125C,,layout)
 
-# The extraction writes the date into the SPEF header, which is blanked so that two
-# builds give equal files.
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/func.sdc
+# The extraction writes the date into the SPEF header, which is blanked, and the
+# timing model writer gives a pin's arcs in an order that changes from one session to
+# the next, which is sorted, so that two builds give equal files.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/func.sdc scripts/liberty_order.py
 	$(call view_session,model,$*,,model_$*)
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(VIEWS)/$(TOP)_$*.spef
+	python3 scripts/liberty_order.py $(VIEWS)/$(TOP)_$*.lib
 
 $(VIEWS)/$(TOP)_%.sdc: $(FLOW_RESULTS)/$(TOP).odb scripts/views.tcl constraints/%.sdc constraints/func.sdc
 	$(call view_session,sdc,slow_1p08V_125C,$*,sdc_$*)
@@ -337,6 +339,7 @@ script-tests:
 	sh tests/clock_report/run.sh
 	sh tests/worst_paths/run.sh
 	sh tests/fill_windows/run.sh
+	sh tests/liberty_order/run.sh
 
 # Lowest 800 um fill windows of the final GDS, with the kit's density deck and its window
 # minimum raised to 40% (about 25 minutes on one core)

@@ -43,7 +43,7 @@ def rule_copies(kit, out, threshold):
         changed, count = re.subn(r'("MFil_h"\s*:\s*)[0-9.]+', lambda match: match.group(1) + f"{threshold / 100.0:.2f}", text)
         if count != 1:
             raise Failure(f"{source}: {count} MFil_h entries, not one")
-        path = os.path.join(out, f"rules{number}.json")
+        path = os.path.abspath(os.path.join(out, f"rules{number}.json"))
         with open(path, "w") as handle:
             handle.write(changed)
         paths.append(path)
@@ -52,7 +52,8 @@ def rule_copies(kit, out, threshold):
 
 def run_deck(kit, gds, top, out, threshold):
     default, modified = rule_copies(kit, out, threshold)
-    report = os.path.join(out, "density.lyrdb")
+    # The deck takes a relative report path from the input's folder, so every path is absolute
+    report = os.path.abspath(os.path.join(out, "density.lyrdb"))
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", os.path.join(kit, DECK), "-rd", f"input={os.path.abspath(gds)}",
@@ -79,6 +80,15 @@ def read_report(path):
         raise Failure(f"{path}: no items section")
     windows = {layer: [] for layer in range(1, 6)}
     others = {}
+    # A window rule's description states the minimum it was run with, so that a deck
+    # that fell back to the kit's own values is seen
+    minima = {}
+    categories = root.find("categories")
+    for category in (categories.findall("category") if categories is not None else []):
+        name = (category.findtext("name") or "").strip()
+        found = re.search(r"\[%\]\s*:\s*([\d.]+)", category.findtext("description") or "")
+        if WINDOW_RULE.match(name) and found:
+            minima[name] = float(found.group(1))
     for item in items.findall("item"):
         category = (item.findtext("category") or "").strip().strip("'")
         match = WINDOW_RULE.match(category)
@@ -91,7 +101,7 @@ def read_report(path):
         if not box or not ratio:
             raise Failure(f"{path}: a {category} window without its box or coverage")
         windows[int(match.group(1))].append((float(ratio.group(1)), tuple(float(value) for value in box.groups())))
-    return windows, others
+    return windows, others, minima
 
 
 def main():
@@ -111,7 +121,10 @@ def main():
             kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout")
             os.makedirs(args.out, exist_ok=True)
             report = run_deck(kit, args.gds, args.top, args.out, args.threshold)
-        windows, others = read_report(report)
+        windows, others, minima = read_report(report)
+        wrong = {name: value for name, value in minima.items() if abs(value - args.threshold) > 0.01}
+        if wrong:
+            raise Failure(f"window rules ran with minima other than {args.threshold:.0f}%: {wrong}")
     except Failure as failure:
         print(f"fill_windows: FAIL {failure}", file=sys.stderr)
         return 1

@@ -12,6 +12,8 @@ sed '0,/ratio_percent     : 28.800/s///' "$here/report.lyrdb" > "$work/no_ratio.
 sed 's/<category>.M3Fil.h.<\/category>/<category>'"'"'M3.j'"'"'<\/category>/' "$here/report.lyrdb" > "$work/other.lyrdb"
 # A window under the kit's minimum of 25%
 sed 's/ratio_percent     : 27.070/ratio_percent     : 24.900/' "$here/report.lyrdb" > "$work/under.lyrdb"
+# A deck that ran with the kit's own window minimum
+sed 's/chip area \[%\]: 40.00/chip area [%]: 25.00/' "$here/report.lyrdb" > "$work/kit_minimum.lyrdb"
 # A cut-off file
 head -c 600 "$here/report.lyrdb" > "$work/cut.lyrdb"
 
@@ -37,6 +39,7 @@ expect no_ratio 1 "without its box or coverage" "$work/no_ratio.lyrdb"
 expect other 1 "FAIL M3.j: 1 markers" "$work/other.lyrdb"
 expect under 1 "FAIL 1 windows under the kit's minimum" "$work/under.lyrdb"
 expect cut 1 "unreadable" "$work/cut.lyrdb"
+expect kit_minimum 1 "minima other than 40%" "$work/kit_minimum.lyrdb"
 expect missing 1 "missing" "$work/none.lyrdb"
 
 [ "$failures" -eq 0 ] || { echo "$failures failed"; exit 1; }

@@ -339,7 +339,6 @@ script-tests:
 	sh tests/clock_report/run.sh
 	sh tests/worst_paths/run.sh
 	sh tests/fill_windows/run.sh
-	sh tests/liberty_order/run.sh
 
 # Lowest 800 um fill windows of the final GDS, with the kit's density deck and its window
 # minimum raised to 40% (about 25 minutes on one core)

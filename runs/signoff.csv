@@ -6,7 +6,7 @@ edgerton_rx,bench_traceback_cycles,152
 edgerton_rx,cell_area_um2,1.50552e+06
 edgerton_rx,core_area_um2,3.83369e+06
 edgerton_rx,die_area_um2,7.18776e+06
-edgerton_rx,excepted_endpoints,3190
+edgerton_rx,excepted_endpoints,3194
 edgerton_rx,exceptions,24
 edgerton_rx,hold_slack_ns,0.054651
 edgerton_rx,max_delays_ns,7

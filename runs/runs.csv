@@ -46,3 +46,14 @@ rates-3000,35c5293 model,decode rates on held-out indices 3000 to 3239 at 0.34,,
 full-5,1c229a8 (clean checkout),make signoff --record; stopped in the sign-off step for full-6,,,,,,,,,closure.rst,"final DEF and netlist byte for byte equal to full-4; mutants would have stayed at 25 of 30"
 release-1,ddd7522 (clean checkout),signoff run --release -j 4 beside full-6; stopped after 15 minutes,,,,,,,,,closure.rst,"stopped to keep memory for full-6 (36 of 47 GB in use); lock, rebuilt, design, equiv, placement, crossings and antenna had passed; no verdict"
 full-6,ddd7522 (clean checkout),make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.62,0.00,+0.09,,clean,1506433,80710,56.3 (sign-off),closure.rst,"SIGNOFF PASS: 32 passed, frozen and levels not applicable; record held to full-4; mutants 26 of 30 and 16 of 20; bench 18.3 s; own checks pass"
+resize-1,ffcb78a,"flow from the floorplan to the sealed GDS on the 2,681 um outline (router's own timing)",+0.66 (after the tree),0.00,+0.10,"7 gcell edges over the adjusted capacity, all with free tracks",0 router violations,,,52.1 (own),resize.rst,floorplan and scan targets met with the band narrowed to 1 point
+resize-pre,resize-1 layout,"sign-off placement, routing, slack and power with --record",+0.547,0.00,+0.055,,0 router violations,1505517,81423,51.98 (sign-off),resize.rst,"passed; figures written to runs/signoff.csv; 91.3 mW"
+full-7,a61d389 (clean checkout),make signoff; stopped after 14 minutes,,,,,,,,,resize.rst,stopped so that the release's pending rows could name the decode-rate cause; final DEF and netlist equal to resize-1
+density-2,resize-1 GDS,kit's density deck with the metal window minimum raised to 40%,,,,,AFil.g2: 1 window at 22.9%,,,,resize.rst,"the window over the monitor square, which took no fill; lowest metal windows 26.6% (Metal1), 27.0%, 26.1%, 27.0%, 30.8%"
+full-8,49b3d37 (clean checkout),make signoff; stopped after 7 minutes,,,,,,,,,resize.rst,stopped when density-2 found the Activ window
+resize-2,5fc0948,make gds: seal ring and fill with Activ fill in the monitor square,,,,,,,,,resize.rst,Activ fill 0.413 mm2 (0.350 before)
+full-9,5fc0948 (clean checkout),make signoff; stopped after 55 minutes in its DRC,+0.547,0.00,+0.055,,density deck: no marker,,,,resize.rst,"rebuilt failed (order of the reset's arcs in the typical Liberty view) and antenna failed (one net into PROJ0, 254 against 200); 26 other checks passed, LVS and IR among them"
+resize-3,3bf0dd6,"make gds from the ECO stage with the antenna margin, make views-commit; sign-off antenna, rebuilt, routing and slack",+0.547,0.00,+0.055,,0 router violations,,,,resize.rst,"passed; 65 nets bridged"
+density-3,3bf0dd6 GDS,make fill-windows: kit's density deck with the metal window minimum raised to 40%,,,,,no marker of another rule,,,,resize.rst,"lowest windows Metal1 26.64% (over the monitor square), Metal2 27.00%, Metal3 26.09%, Metal4 26.97%, Metal5 30.81%"
+full-10,3bf0dd6 (clean checkout),make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.547,0.00,+0.055,,clean,1505517,81423,51.98 (sign-off),resize.rst,"SIGNOFF FAIL on the record alone (excepted endpoints 3,194 against the recorded 3,190); 31 passed; IR 0.86%; 91.3 mW; bench 22.8 s; own checks pass"
+record-exc,3bf0dd6 layout,sign-off exceptions check with --record,,,,,,,,,resize.rst,"excepted endpoints 3,194 written to runs/signoff.csv (commit 424af64)"

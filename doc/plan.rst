@@ -571,12 +571,12 @@ window's start and end, and the sign-off configuration takes its power window fr
 them.
 
 The grid was sized before synthesis for about 60 mW in the core, and the tables below
-keep those estimates. On the routed layout of commit 3f46f0b (sign-off run full-4) the
-workload draws 91.4 mW, of which 17.3 mW is the clock, and the static drop is 10.5 mV
-(0.875%) on VDD and 9.44 mV (0.787%) on VSS, a little over half the limit, so the
+keep those estimates. On the routed layout of commit 3bf0dd6 (sign-off run full-10) the
+workload draws 91.3 mW, of which 17.4 mW is the clock, and the static drop is 10.3 mV
+(0.861%) on VDD and 9.64 mV (0.803%) on VSS, a little over half the limit, so the
 uniform straps stay. The worst current density at 1.25 times is a cell's own Metal1
-supply pin at 61.1% of the allowed current, and the worst grid item the TopVia1 arrays
-where the SRAM straps meet TopMetal1, at 48.3%.
+supply pin at 54.5% of the allowed current, and the worst grid item a TopVia1 array at
+28.3% (61.1% and 48.3% on the 2,605 um die).
 Most of the drop lies in the TopMetal mesh and the ring: on the placed database,
 halving the resistance of the rails or of the via stacks moved the worst drop by under
 10%, and TopMetal straps twice as wide lowered it by a quarter, so wider straps are the
@@ -767,10 +767,10 @@ Main sizes and margins
      - 1,958 um core, 2,681 um die, 52.1% as placed (3bf0dd6)
    * - static drop
      - 2% / 1.25 = 1.6%, 19.2 mV
-     - 10.5 mV (0.875%) at 91.4 mW (full-4, SRAMs estimated)
+     - 10.3 mV (0.861%) at 91.3 mW (full-10, SRAMs estimated)
    * - current density
      - 70% of the LEF limit at 1.25 times
-     - worst 61.1% of the allowed current (full-4, SRAMs estimated)
+     - worst 54.5% of the allowed current (full-10, SRAMs estimated)
 
 
 Verification

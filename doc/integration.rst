@@ -1,16 +1,17 @@
 Integration notes
 =================
 
-Edgerton-RX is a complete die in IHP SG13G2, a 2,605 um square with a 57-pad ring
-around a 1,883 um core and one flat digital level with eight SRAM macros inside. It
+Edgerton-RX is a complete die in IHP SG13G2, a 2,681 um square with a 57-pad ring
+around a 1,958 um core and one flat digital level with eight SRAM macros inside. It
 runs from a 1.2 V core supply and a 3.3 V I/O supply. The board provides the ADC,
 its forwarded clock, the 136 MHz core clock, the host and its 50 MHz clock. Pin
 functions and the register map are in `Interface <interface.rst>`_, and the position
 of every pad and bond pad is in the `Pinout <pinout.rst>`_.
 
 The layout runs to a sealed and filled GDS. Unless another run is named, the figures
-below are those of the routed design of commit 3f46f0b, which sign-off run full-4
-read, and `Physical design <layout.rst>`_ describes how it was built.
+below are those of the routed design of commit 3bf0dd6 on the 2,681 um die, which
+sign-off run full-10 read, and `Physical design <layout.rst>`_ describes how it was
+built.
 
 
 Pad ring and bonding
@@ -50,13 +51,12 @@ with the same table as ``doc/pinout.csv``.
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS, all in the western four fifths
 
 Every pad has its own bond pad (``bondpad_70x70``, 70 um square), placed 70 um inside
-the die edge. The bond pads are 115 um to 116 um apart on the west side and 109 um to
-110 um on the south side. On the east side they are 110 um to 111 um apart up to
-``host_rx_data[3]``, and the IOVDD and IOVSS pads in the northern fifth follow 160 um
-and 208 um further on. The six on the north side are 258 um to 259 um apart. The seal
-ring lies
-32.2 um to 36.4 um inside the die edge. Every VDD and VSS pad must be bonded, because
-the drop and current-density figures assume all ten.
+the die edge. The bond pads are 120 um to 121 um apart on the west side and 113 um to
+114 um on the south side. On the east side they are 115 um apart up to
+``host_rx_data[3]``, and the IOVDD and IOVSS pads in the northern fifth follow 165 um
+and 216 um further on. The six on the north side are 268 um to 269 um apart. The seal
+ring lies 32.2 um to 36.4 um inside the die edge. Every VDD and VSS pad must be bonded,
+because the drop and current-density figures assume all ten.
 
 
 Supplies
@@ -98,13 +98,13 @@ Supplies
      - the I/O cells
 
 Timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD, with the I/O
-library at 3.0 V and 3.6 V at those corners. The core grid is fed only from the ten
-core supply pads, through a core ring on TopMetal1 and TopMetal2. At the workload the
-core grid carries 88.4 mW, about 74 mA from VDD, and the worst static drop is 0.875%
-on VDD and 0.787% on VSS, a little over half the limit of 1.6% (see Physical design,
-sections Power at the workload and Static drop and current density). The core has no
-decap cells, because the kit's decap cells break its Metal1 rules, so the decoupling
-of VDD is left to the package and the board.
+library at 3.0 V and 3.6 V at those corners. The core grid is fed only from the ten core
+supply pads, through a core ring on TopMetal1 and TopMetal2. At the workload the core
+grid carries 88.3 mW, about 74 mA from VDD, and the worst static drop is 0.861% (10.3
+mV) on VDD and 0.803% (9.64 mV) on VSS, a little over half the limit of 1.6% (see
+Physical design, sections Power at the workload and Static drop and current density).
+The core has no decap cells, because the kit's decap cells break its Metal1 rules, so
+the decoupling of VDD is left to the package and the board.
 
 
 Clocks
@@ -211,7 +211,7 @@ and loads every output with 10 pF.
      - shift clock
      - settle within 30 ns of the rising edge
 
-Sign-off run full-4 found no port path short of these budgets in any mode at the
+Sign-off run full-10 found no port path short of these budgets in any mode at the
 slow, typical or fast corner. The 10 pF lies above the output pads' Liberty limit of
 0.7 pF to 2.6 pF but inside their delay tables, which reach 10 pF to 30 pF, so
 sign-off holds the load to the tables' range and does not judge the slew on the 11
@@ -288,26 +288,31 @@ BIST
 while ``rst_n`` is released, because a pin that is already high when the core leaves
 reset counts as a rising edge and starts a run.
 
-In sign-off run full-4 the testbench's BIST run saw ``bist_done`` rise 5,775 core
-cycles after ``bist_start`` (the count includes the synchronizer), with ``bist_fail``
-low and ``STATUS`` reading 0x0028 (BIST done, coefficients lost). The same figures
-came from the synthesized and the final netlist, each from four start states. On a
-tester the count can be a cycle longer, because ``bist_start`` is asynchronous to
-``clk_core``.
+In sign-off run full-10 the testbench's BIST run saw ``bist_done`` rise 5,775 core
+cycles after ``bist_start`` (the count includes the synchronizer), as on the 2,605 um
+die, with ``bist_fail`` low and ``STATUS`` reading 0x0028 (BIST done, coefficients
+lost). The same figures came from the synthesized and the final netlist, each from four
+start states. On a tester the count can be a cycle longer, because ``bist_start`` is
+asynchronous to ``clk_core``.
 
 
 Monitor square
 --------------
 
-The northeast corner of the core is kept free for a process monitor with its own
-pads. The square is a fifth of the core edge, 376.5 um on a side, in die coordinates
-from (1,867.5, 1,867.9) to (2,244.0, 2,245.3). Its south edge sits 0.6 um above a
-row boundary, so it is 377.4 um high. No core metal of any layer crosses it, and the
-core ring and the grid are notched around it. The floorplan check of the placed
-design finds no instance and no supply shape inside it. No core supply pad sits in
-the northern fifth of the east side or the eastern fifth of the north side. The only
-pads in those stretches are the east side's IOVDD and IOVSS, so the rest of them is
-free for the monitor's pads.
+The northeast corner of the core is kept free for a process monitor with its own pads.
+The square is a fifth of the core edge, 391.6 um on a side, in die coordinates from
+(1,927.68, 1,928.40) to (2,319.36, 2,320.92). Its west edge lies on a site boundary and
+its south edge 0.6 um above a row boundary, so it is 391.7 um wide and 392.5 um high. No
+core metal of any layer crosses it, and the core ring and the grid are notched around
+it. The square holds Activ fill (layer 1, datatype 22, squares of 5.0 and 1.4 um) and
+nothing else, because one of the kit's 800 um density windows always holds the whole
+square, and without fill there that window fell under the Activ minimum of 25%. The fill
+is to be taken out of the square when the monitor is placed, and the monitor's own
+layout then has to bring that window's Activ to the minimum. The floorplan check of the
+placed design finds no instance and no supply shape inside it. No core supply pad sits
+in the northern fifth of the east side or the eastern fifth of the north side. The only
+pads in those stretches are the east side's IOVDD and IOVSS, so the rest of them is free
+for the monitor's pads.
 
 
 Hand-off views
@@ -334,9 +339,9 @@ from the same database give identical files.
        the ``make gds`` output
    * - ``edgerton_rx.lef``
      - yes
-     - abstract of the die: the 2,605 um outline, the 39 signal pins on Metal5 and the
-       four supply pins on TopMetal2 at their bond pads, and every layer from Metal1 to
-       TopMetal2 blocked over the die
+     - abstract of the die: the 2,681 um outline, the 39 signal pins on Metal5 and the
+       four supply pins at their bond pads (VSS on TopMetal1, the other three on
+       TopMetal2), and every layer from Metal1 to TopMetal2 blocked over the die
    * - ``edgerton_rx_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
      - yes
@@ -374,33 +379,34 @@ that take that edge, they read as follows (ns, the least and the most arrival).
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk_core``
-     - 1.63 to 1.83
-     - 1.07 to 1.22
-     - 0.76 to 0.88
+     - 1.47 to 1.74
+     - 1.00 to 1.18
+     - 0.70 to 0.86
    * - ``adc_clk``
-     - 0.67 to 0.73
-     - 0.44 to 0.48
-     - 0.30 to 0.33
+     - 0.74 to 0.82
+     - 0.49 to 0.54
+     - 0.33 to 0.37
    * - ``host_clk``
-     - 0.85 to 0.92
-     - 0.56 to 0.61
-     - 0.38 to 0.43
+     - 0.69 to 0.79
+     - 0.47 to 0.54
+     - 0.33 to 0.39
 
 The platform's RC rules hold a single model, so the SPEF files of the two corners carry
 the same extraction, and only their names differ. Sign-off extracts its corners afresh
-and does not read them. The shift constraints run to 3.9 MB because their crossing
+and does not read them. The shift constraints run to 4.3 MB because their crossing
 bounds are written out register by register.
 
 ``make gds`` writes the final GDS (``edgerton_rx.gds``, sealed and filled), DEF,
 netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
 ``edgerton_rx.odb``. The SPEF there is the router's single nominal extraction. The full
 sign-off run writes the IR-drop analysis at the workload under
-``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-4
-SIGNOFF_COMMIT=3f46f0b`` draws the IR-drop and current-density maps of VDD and VSS
+``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-10
+SIGNOFF_COMMIT=3bf0dd6`` draws the IR-drop and current-density maps of VDD and VSS
 from it, and each map names its run, commit, power window, load, limit and worst
-figure. ``make current-density`` judges the same folder at 1.25 times, and for full-4
-it found no item over, the worst at 61.1% of the allowed current. The maps in Physical
-design, section Static drop and current density, are those of full-4.
+figure. ``make current-density`` judges the same folder at 1.25 times, and for full-10
+it found no item over, the worst at 54.5% of the allowed current (a cell's Metal1
+supply pin). The maps in Physical design, section Static drop and current density, are
+those of full-10.
 
 
 Not checked

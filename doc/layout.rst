@@ -42,42 +42,48 @@ placement on and what each step left behind.
 Each stage keeps a stamp with a hash of its inputs, so a stage runs again only when
 the contents of its scripts or of an earlier stage change.
 
-The figures below are those of the layout of commit 3f46f0b, the RTL with the timing
-unit's history and replay engine, unless another run is named. Sign-off run full-4 read
-that layout, and the final build from a clean checkout gave a byte-identical DEF and
-netlist. Its verdict is SIGNOFF OPEN: 30 checks pass, and the mutant check alone fails,
-with 23 of 30 mutants caught in that run. The bench has since gained the replay's runs
-and catches 25 of 30, and 17 of 20 control mutants (see `Verification <verification.rst>`_).
+The figures below are those of the layout of commit 3bf0dd6 on the 2,681 um die, the RTL
+with the timing unit's history and replay engine, unless another run is named. The die
+was sized again for 52% from the 2,605 um of the earlier layouts (run record Die resized
+for 52%). Sign-off run full-10 built that layout with ``make signoff`` from a clean
+checkout into an empty build folder, and its final DEF and netlist are byte for byte
+those of the build whose stage logs are quoted here. Its verdict is SIGNOFF FAIL, with
+31 checks passed and the record check alone failed. That check counts 3,194 endpoints
+under the constraints' exceptions against the 3,190 that ``runs/signoff.csv`` held from
+the 2,605 um layout (run resize-pre recorded only the placement, routing, slack and
+power figures). Commit 424af64 renews that count, and sign-off run full-11 rebuilt the
+same layout from it. The mutant check caught 26 of 30 mutants and 16 of 20 control mutants
+(see `Verification <verification.rst>`_).
 
-.. list-table:: The layout in sign-off run full-4 (commit 3f46f0b)
+.. list-table:: The layout in sign-off run full-10 (commit 3bf0dd6)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - die, core
-     - 2,605 um (6,786,025 um2), 1,883 um
+     - 2,681 um (7,187,761 um2), 1,958 um
    * - utilization
-     - 56.26% by sign-off (whole core), 56.3% by our floorplan check of the placed design
+     - 51.98% by sign-off (whole core), 52.1% by our floorplan check of the placed design
    * - cells, synthesized and routed
      - 66,448 synthesized by sign-off's count (signal pads included), 63,108 without
-       buffers and ties, 80,710 standard cells routed
+       buffers and ties, 81,423 standard cells routed
    * - registers
      - 13,887
    * - setup slack, slow corner
-     - +0.617 ns in func and bist, +1.332 ns in shift
+     - +0.547 ns in func and bist, +1.318 ns in shift
    * - setup slack, fast corner
-     - +3.131 ns in func and bist, +4.887 ns in shift
+     - +2.969 ns in func and bist, +4.844 ns in shift
    * - hold slack, every mode
-     - +0.220 ns slow, +0.086 ns fast
+     - +0.230 ns slow, +0.055 ns fast
    * - power at the workload
-     - 91.36 mW (typical corner, SRAMs estimated)
+     - 91.31 mW (typical corner, SRAMs estimated)
    * - static drop at the workload
-     - VDD 0.875% (10.5 mV), VSS 0.787% (9.44 mV), against 1.6%
+     - VDD 0.861% (10.3 mV), VSS 0.803% (9.64 mV), against 1.6%
    * - current density at 1.25 times
-     - worst 61.1% of the allowed current (Metal1 cell pin), grid worst 48.3% (TopVia1)
+     - worst 54.5% of the allowed current (Metal1 cell pin), grid worst 28.3% (TopVia1)
    * - routing
-     - 0 violations, 0 of 81,213 nets open
+     - 0 violations, 0 of 81,928 nets open
    * - DRC, LVS
      - 0 violations with every deck, LVS clean
 
@@ -101,28 +107,28 @@ the port budgets.
      - Skew
    * - ``clk_core``
      - 13,387
-     - 3,240
-     - 17
-     - 2.05 to 2.60 ns
-     - 0.55 ns
+     - 3,196
+     - 16
+     - 1.87 to 2.46 ns
+     - 0.59 ns
    * - ``adc_clk``
      - 239
-     - 48
-     - 7
-     - 1.02 to 1.59 ns
-     - 0.58 ns
+     - 56
+     - 9
+     - 1.08 to 1.65 ns
+     - 0.57 ns
    * - ``host_clk``
      - 282
-     - 49
+     - 51
      - 7
-     - 1.27 to 1.78 ns
-     - 0.52 ns
+     - 1.15 to 1.71 ns
+     - 0.55 ns
 
 Most of the skew that the builder reports is the clock gates, which it taps about
 1.5 ns before the last register so that their outputs arrive with the rest. The
 registers themselves spread less. ``make clock-report`` times the routed layout one
 corner at a time, without the derates, on parasitics that it extracts with the kit's
-rules. On the layout of 3f46f0b it gave:
+rules. On the layout of 3bf0dd6 (sign-off run full-10) it gave:
 
 .. list-table:: Clock latency at the routed sinks (ns, ``make clock-report``)
    :header-rows: 1
@@ -136,48 +142,51 @@ rules. On the layout of 3f46f0b it gave:
      - Fast skew
    * - ``clk_core``
      - 13,378
-     - 1.922 to 2.121
-     - 2.032
-     - 0.200
-     - 0.876 to 0.999
-     - 0.123
+     - 1.769 to 2.038
+     - 1.912
+     - 0.270
+     - 0.819 to 0.978
+     - 0.158
    * - ``adc_clk``
      - 238
-     - 0.946 to 1.028
-     - 0.989
-     - 0.082
-     - 0.410 to 0.443
-     - 0.033
+     - 1.021 to 1.118
+     - 1.088
+     - 0.096
+     - 0.446 to 0.485
+     - 0.039
    * - ``host_clk``
      - 281
-     - 1.149 to 1.216
-     - 1.204
-     - 0.067
-     - 0.500 to 0.546
-     - 0.045
+     - 0.990 to 1.080
+     - 1.072
+     - 0.090
+     - 0.450 to 0.508
+     - 0.058
 
-The earliest ``clk_core`` and ``host_clk`` sinks are the gates of the two lockup
-latches. The SRAM clock pins hang on the register tree and not on a tree of their own.
-Sign-off's clock check, which holds every register on a port path within 2% of the
-period or 300 ps of the mean arrival, passes for all three clocks. In full-4 the worst port skew is
-0.558 ns on ``adc_clk`` against its 1.875 ns, and the worst clock slew 61.7 ps against
-150 ps.
+The earliest ``host_clk`` sink is the gate of the lockup latch ``scan_lockup_2_1``, and
+the earliest ``clk_core`` sinks are SRAM clock pins (SURV1 at the slow corner, COEF at
+the fast one). The SRAM clock pins hang on the register tree and not on a tree of their
+own. On the 2,605 um die of 3f46f0b the slow skew of ``clk_core`` was 0.200 ns, with a
+lockup latch earliest. Sign-off's clock check, which holds every register on a port path
+within 2% of the period or 300 ps of the mean arrival, passes for all three clocks. In
+full-10 the worst port skew is 0.527 ns on ``adc_clk`` against its 1.875 ns, and the
+worst clock slew 61.0 ps against 150 ps.
 
 Many of the ``clk_core`` registers sit behind the 103 clock gates, and the builder pads
 the free registers until they arrive with the gated ones. Leaner trees, with buffers in
 place of inverter pairs and fuller leaves, took out up to 655 buffers and 6 levels and a
 fifth of the clock power on the full-3 layout, but each left less hold at the SRAM
-inputs. The closest of them, tree E, was routed again on the layout with the replay
-engine and lost in setup (+0.536 against +0.617 ns) and in hold (+0.074 against
-+0.086 ns), so no new tree was kept (run record Clock tree of clk_core).
+inputs. The closest of them, tree E, was routed again on the 2,605 um layout with the
+replay engine (3f46f0b) and lost in setup (+0.536 against +0.617 ns) and in hold
+(+0.074 against +0.086 ns), so no new tree was kept (run record Clock tree of
+clk_core).
 
 The stage runs with the flow's own repair switched off. ``flow/cts.tcl`` reads the
 constraints again with the trees marked as built and the clocks propagated, because
 the port budgets count from the clock at its pin, and then repairs setup and hold at
 the slow and fast corners together. The hold margin of 0.1 ns covers the SRAMs, whose
 hold times at the fast corner grow with the slew at their clock pins. In the build that
-sign-off run full-4 read (commit 3f46f0b) the repair added 32 buffers for setup and
-1,589 delay cells for hold.
+sign-off run full-10 read (commit 3bf0dd6) the repair added 92 buffers for setup and
+1,470 delay cells for hold, against 32 and 1,589 on the 2,605 um die of 3f46f0b.
 
 
 Routing
@@ -189,14 +198,16 @@ tracks miss that grid, which made the router jog onto every pin. Global routing 
 the capacity of Metal2 by 65% and of Metal3 by 50%, where pin access crowds, and of
 Metal4 and Metal5 by 15%. The placer keeps the platform's lighter setting.
 
-Global routing ends with a small overflow (36 tracks on 31 gcell edges for 3f46f0b),
-which detailed routing absorbs. The repair at global route adds 361 buffers and 155
-delay cells, and the antenna repair there 2 diodes. Detailed routing found 167 nets over
-an antenna rule, which took 181 jumpers and 7 diodes, and it closes with no marker from
-the router's checker. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) fill the rows
-afterwards. The kit's decap cells are left out, because they break the Metal1 rules,
-and the wide fillers come first because their poly counts towards GatPoly density,
-which fill cannot add over cells.
+Global routing ends with a small overflow (7 tracks on 7 gcell edges for 3bf0dd6 after
+its repairs, every edge with free tracks left), which detailed routing absorbs. The
+repair at global route adds 347 buffers for slew and load, 847 buffers for setup and 232
+delay cells for hold, and the antenna repair there 2 diodes. Detailed routing found 155
+nets over an antenna rule, which took 164 jumpers and 5 diodes, and then one more net,
+which took a jumper, and it closes with no marker from the router's checker. The ECO
+stage repairs antennas once more, with a margin (section ECO stage). Filler cells
+(``sg13g2_fill_8`` down to ``sg13g2_fill_1``) fill the rows afterwards. The kit's decap
+cells are left out, because they break the Metal1 rules, and the wide fillers come first
+because their poly counts towards GatPoly density, which fill cannot add over cells.
 
 The signal ports sit on the bond pads. The bond pads bring their pin out on every layer
 from Metal2 to TopMetal2, and the flow puts the port on the top one, so the pad ring
@@ -240,24 +251,25 @@ traces back in it while the filter still takes full-scale noise. Averaged over t
 whole run the tracebacks would hardly show. The power is taken in the functional mode
 at the typical corner (1.20 V, 25 C), with extracted parasitics and without glitches.
 
-``make power-groups SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b`` reads the run's
+``make power-groups SIGNOFF_RUN=full-10 SIGNOFF_COMMIT=3bf0dd6`` reads the run's
 ``report.json`` and printed:
 
 .. code-block:: text
 
-   Sign-off run full-4, commit 3f46f0b, power window 2716.706 to 2740.315 us (23,609 ns)
+   Sign-off run full-10, commit 3bf0dd6, power window 2716.706 to 2740.315 us (23,609 ns)
 
    group             mW   share
-   clock          17.26   18.9%
-   registers      43.23   47.3%
-   logic          11.08   12.1%
-   SRAMs          16.80   18.4%  estimate, from the kit's Liberty model of the macros
+   clock          17.36   19.0%
+   registers      43.24   47.4%
+   logic          10.92   12.0%
+   SRAMs          16.81   18.4%  estimate, from the kit's Liberty model of the macros
    pads            2.99    3.3%
-   total          91.36  100.0%
+   total          91.31  100.0%
 
-On the full-3 layout (commit 4f9a65f) the same window gave 86.75 mW. The layout with the
-replay engine draws 4.6 mW more, most of it in the registers (1.9 mW) and the SRAMs
-(1.9 mW).
+On the 2,605 um die of 3f46f0b (full-4) the same window gave 91.36 mW, with 17.26 mW in
+the clock and 11.08 mW in the logic, so the larger die changes the total by less than
+0.1 mW. On the full-3 layout (commit 4f9a65f), before the replay engine, it gave
+86.75 mW.
 
 The clock group holds the cells of the clock trees, and the flops' own clock pins
 count with the registers. The SRAM figure rests on the kit's Liberty model of each
@@ -273,66 +285,70 @@ apart, fed at the pin shapes of the five core supply pads of each net (VDD on
 TopMetal2, VSS on TopMetal1), with ideal supplies. IOVDD and IOVSS feed no logic and
 are not analysed. Its ``ir`` folder holds, for each net, the node voltages
 (``VDD.voltage.csv``), the current in every resistor of the grid
-(``VDD.current.csv``), and the OpenROAD script and log. The log of full-4 shows the
+(``VDD.current.csv``), and the OpenROAD script and log. The log of full-10 shows the
 load and the worst drop of each net:
 
 .. code-block:: text
 
    Net              : VDD
-   Total power      : 8.84e-02 W
-   Worstcase IR drop: 1.05e-02 V
-   Percentage drop  : 0.88 %
+   Total power      : 8.83e-02 W
+   Worstcase IR drop: 1.03e-02 V
+   Percentage drop  : 0.86 %
 
    Net              : VSS
-   Total power      : 8.84e-02 W
-   Worstcase IR drop: 9.44e-03 V
-   Percentage drop  : 0.79 %
+   Total power      : 8.83e-02 W
+   Worstcase IR drop: 9.64e-03 V
+   Percentage drop  : 0.80 %
 
-Sign-off reports 0.875% (10.5 mV) on VDD and 0.787% (9.44 mV) on VSS, a little over
-half the limit.
+Sign-off reports 0.861% (10.3 mV) on VDD, worst at (1,113.6, 1,296.1) um, and 0.803%
+(9.64 mV) on VSS, worst at (1,081.0, 1,292.5) um, a little over half the limit. Both
+points lie near the middle of the core. On the 2,605 um die of 3f46f0b the drop was
+0.875% (10.5 mV) on VDD and 0.787% (9.44 mV) on VSS (full-4).
 
 The specification's drop limit of 2% at 1.25 times the workload is 1.6% at the
 folder's 1.0 times, because the static drop is linear in the load, and sign-off
 judges it there. The current-density limit has no such check, so
 ``scripts/current_density.py`` multiplies every current in the folder by 1.25 before
 it holds the segment to 70% of the technology LEF's DC limit (per um of width, or per
-cut for a via). ``make current-density`` on full-4 judged every segment:
+cut for a via). ``make current-density`` on full-10 judged every segment:
 
 .. code-block:: text
 
    Current density at 1.25 times the workload's current against 70% of DCCURRENTDENSITY
-   Sign-off run full-4, commit 3f46f0b, power window 2716.706 to 2740.315 us
-   VDD: 491721 segments read, 491721 judged, 0 of no length left out
-   VSS: 480076 segments read, 480076 judged, 0 of no length left out
+   Sign-off run full-10, commit 3bf0dd6, power window 2716.706 to 2740.315 us
+   VDD: 503738 segments read, 503738 judged, 0 of no length left out
+   VSS: 492713 segments read, 492713 judged, 0 of no length left out
 
    layer             limit    items   over   worst
-   Metal1          1 mA/um  852029      0  61.1%
-   Via1          0.4 mA/cut  13739      0  20.2%
-   Metal2          2 mA/um    2677      0   3.0%
-   Via2          0.4 mA/cut  15460      0  20.2%
-   Metal3          2 mA/um    4112      0   1.0%
-   Via3          0.4 mA/cut  15460      0  20.2%
-   Metal4          2 mA/um    4975      0   8.2%
-   Via4          0.4 mA/cut  18557      0  20.2%
-   Metal5          2 mA/um    6552      0  13.7%
-   TopVia1       1.4 mA/cut  14040      0  48.3%
-   TopMetal1      15 mA/um   12286      0  22.4%
-   TopVia2        10 mA/cut   1812      0  14.6%
-   TopMetal2      16 mA/um   10098      0   9.0%
+   Metal1          1 mA/um  868408      0  54.5%
+   Via1          0.4 mA/cut  14849      0  15.6%
+   Metal2          2 mA/um    2785      0   2.7%
+   Via2          0.4 mA/cut  16672      0  15.6%
+   Metal3          2 mA/um    4234      0   0.8%
+   Via3          0.4 mA/cut  16672      0  15.6%
+   Metal4          2 mA/um    5061      0   4.8%
+   Via4          0.4 mA/cut  19805      0  15.6%
+   Metal5          2 mA/um    6666      0  11.0%
+   TopVia1       1.4 mA/cut  15179      0  28.3%
+   TopMetal1      15 mA/um   13330      0  27.2%
+   TopVia2        10 mA/cut   1901      0  12.6%
+   TopMetal2      16 mA/um   10889      0   9.8%
 
-   current density: PASS: 0 of 971797 items over, 0 not judged
+   current density: PASS: 0 of 996451 items over, 0 not judged
 
 The shares in the last column are of the allowed current (70% of the limit), so no
-item is over. The worst Metal1 items are cells' own supply pins (0.111 mA in a pin
-0.26 um wide, 61.1%, against 48.5% on the full-3 layout), and the worst grid items are
-the TopVia1 arrays where the SRAM straps meet TopMetal1 (48.3%).
+item is over. The worst Metal1 items are cells' own supply pins (0.099 mA in a pin
+0.26 um wide, 54.5%, against 61.1% on the 2,605 um die of 3f46f0b). The worst grid
+items are TopVia1 arrays of VSS over the west macro column (28.3%, against 48.3% at
+the SRAM straps on the 2,605 um die) and a TopMetal1 piece 1.34 um wide at the north
+edge of the core (27.2%).
 
 ``make power-maps`` draws the maps below from the same folder. Each names its run,
 commit and window, its load (1.0 times for the drop, 1.25 times for the current
 density), its limit and its worst figure. Because the SRAMs draw their Liberty power
 at their LEF pins, and the analysis sees nothing of the grid inside them, the figures
-are marked as estimates. The maps shown here are those of sign-off run full-4 (commit
-3f46f0b), drawn with ``make power-maps SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b
+are marked as estimates. The maps shown here are those of sign-off run full-10 (commit
+3bf0dd6), drawn with ``make power-maps SIGNOFF_RUN=full-10 SIGNOFF_COMMIT=3bf0dd6
 MAPS_DIR=doc/images``.
 
 .. list-table::
@@ -347,9 +363,7 @@ MAPS_DIR=doc/images``.
      - .. image:: images/vss_current_density.png
           :width: 330
 
-The maps of full-4 are drawn with the same command
-(``make power-maps SIGNOFF_RUN=full-4 SIGNOFF_COMMIT=3f46f0b MAPS_DIR=doc/images``). The
-drop is known only at the typical corner, because that is the corner sign-off
+The drop is known only at the typical corner, because that is the corner sign-off
 reads.
 
 ECO stage
@@ -364,16 +378,28 @@ and extracts again after each round, and undoes a round that makes things worse.
 stage always starts from the flow's ``5_3_fillcell.odb`` and writes its result in place
 of ``5_route.odb``, so the final stage takes it up.
 
-On the layout of 3f46f0b the routed database went into the stage with a worst hold
-slack of -0.706 ns on the stage's own extraction, which the repairs on estimated wires
-had not seen. The largest misses in its report are at the STATE memory's data pins
-(-0.62 ns at the slow corner and -0.25 ns at the fast one). The stage ran two rounds.
-The first round added 6 buffers and 347 delay cells and was kept, with +0.782 ns of
-setup and +0.095 ns of hold, and no hold miss was left in either mode. The second
-round found nothing to repair, so the stage stopped there. The pins still over their
+On the layout of 3bf0dd6 the routed database went into the stage with a worst hold
+slack of -0.485 ns on the stage's own extraction, which the repairs on estimated wires
+had not seen. The largest misses in its report are at the BIST address pins of HIST0
+and HIST1 (-0.54 ns at the slow corner and -0.24 ns at the fast one). The stage ran
+its two rounds. The first round added 10 buffers on 5 nets and 153 delay cells and was
+kept, with +0.383 ns of setup and +0.089 ns of hold, and no hold miss was left in
+either mode. The second round added 2 buffers on 2 nets, found no hold miss and was
+kept with the same slacks. On the 2,605 um die of 3f46f0b the stage had started from
+-0.706 ns of hold, and its second round had changed nothing. The pins still over their
 library's slew or load limit are led by the scan output pads, whose board side drives
 the 10 pF of the port budget. Sign-off holds the output pads' board side to their
 delay tables, and its electrical check passes.
+
+The stage ends with one more antenna repair, ``repair_antennas -ratio_margin 20``, so
+that every net above 80% of a limit by the router's own count gets a metal bridge, or
+a diode where no bridge serves. The margin is needed because sign-off counts the
+antennas on the database written from the final DEF and reads the wires at a macro's
+Metal2 pin differently. In run full-9, on the 2,681 um layout without the margin, its
+antenna check put one net into PROJ0's ``A_BIST_ADDR[3]`` at a cumulative ratio of 254
+against 200, where the router had counted 172. With the margin the stage bridged 65
+nets (65 jumpers), and sign-off's antenna check passes in full-10. The bridges left
+the slack and the wire length unchanged at the reported precision.
 
 
 GDS
@@ -393,17 +419,47 @@ The flow's final stage merges the cells', pads' and memories' layouts into
   direction, cut into pieces of 4.5 um and kept as rectangles on the 5 nm grid.
   Metal2 is combed twice more, upright half a pitch over and then across, which takes
   the channels that the first strips miss.
-  Fill stays out of the seal ring, the bond pads and the monitor square, and puts no
-  Activ or GatPoly over a cell. It goes over the pads' and I/O fillers' own metal
-  with its spacing, and over the SRAMs on Metal5 and the TopMetal layers, where they
-  hold no metal. Squares alone left Metal2 at 31.7% of the die against the 35%
-  minimum on the routed layout, and 20 windows of the core under 25%. With the
-  strips and the pads the density rules pass, and with the two further combs the
-  worst 800 um window of Metal2 held 28.1% against the 25% minimum on the full-3
-  layout (Metal2 40% of the die, run fill-margin). On the layout of 3f46f0b the fill
-  took 455 s and drew 1.783 mm2 of Metal2 fill (26.3% of the die, against 27.4% on the
-  full-3 layout), and the density rules pass in sign-off run full-4. The worst Metal2
-  window of that GDS was not measured on its own.
+  Fill stays out of the seal ring and the bond pads, and puts no Activ or GatPoly
+  over a cell. It goes over the pads' and I/O fillers' own metal with its spacing,
+  and over the SRAMs on Metal5 and the TopMetal layers, where they hold no metal.
+  The monitor square takes Activ fill alone, on the fill datatype 22, so that it can
+  be taken out when the monitor is placed. GatPoly and every metal keep out of the
+  square, so no core metal crosses it. The Activ fill is there because one 800 um
+  window of the density rules always holds the whole square, and on the 2,681 um die
+  the pad ring lies almost wholly outside that window. Without fill in the square its
+  Activ fell to 22.9% against the kit's 25% (run density-2).
+
+On the layout of the first full pass, squares alone left Metal2 at 31.7% of the die
+against the 35% minimum, and 20 windows of the core under 25%. With the strips and the
+pads the density rules pass, and with the two further combs the worst 800 um window of
+Metal2 held 28.1% against the 25% minimum on the full-3 layout (Metal2 40% of the die,
+run fill-margin). On the layout of 3bf0dd6 the fill took 532 s and drew 1.979 mm2 of
+Metal2 fill (27.5% of the die, against 26.3% on the 2,605 um die of 3f46f0b), and the
+density rules pass in sign-off run full-10. ``make fill-windows`` lists the lowest
+800 um windows of each metal with the kit's density deck. On the same layout's GDS
+(run density-3) they are:
+
+.. list-table:: Lowest 800 um window of each metal, against the kit's minimum of 25%
+   :header-rows: 1
+
+   * - Layer
+     - Lowest window
+     - Lower left corner
+   * - Metal1
+     - 26.64%
+     - (1,600, 1,600) um, over the monitor square
+   * - Metal2
+     - 27.00%
+     - (1,200, 1,200) um
+   * - Metal3
+     - 26.09%
+     - (1,200, 1,200) um
+   * - Metal4
+     - 26.97%
+     - (1,200, 1,200) um
+   * - Metal5
+     - 30.81%
+     - (1,200, 1,200) um
 
 Sign-off reads an OpenROAD database written from the final DEF with every LEF, the
 pads' and bond pads' included. Its reader of a DEF is given only the kit's cell and
@@ -413,17 +469,18 @@ memory LEFs, and OpenROAD cannot read the router's own database.
 DRC, LVS and antennas
 ---------------------
 
-In sign-off run full-4 the sealed and filled GDS of 3f46f0b is clean in DRC with every
-deck, the kit's rules, its extra rules and the density rules (863 KLayout rules, 0
-violations). LVS is clean as well, comparing 212,708 instances, 81,220 nets and 43
+In sign-off run full-10 the sealed and filled GDS of 3bf0dd6 is clean in DRC with
+every deck, the kit's rules, its extra rules and the density rules (863 KLayout rules,
+0 violations). LVS is clean as well, comparing 232,374 instances, 81,935 nets and 43
 ports, with no open or short. Both take the kit's SRAMs, pads, corner cells and I/O
 fillers as black boxes. DRC notes and does not count 705 Pad.fR markers inside them,
 where a bond pad meets its I/O cell.
 
-Sign-off's antenna check passes on the router's view. Because that view holds no gate
-area for the inputs of the bond pads and output pads, ``make antenna-strict`` also runs
-the kit's antenna rules on the final GDS with a diode credited only where it is joined.
-On the GDS of 3f46f0b (run antenna-2) it gave no marker in 31 rules.
+Sign-off's antenna check passes on the router's view, after the ECO stage's repair
+with a margin (section ECO stage). Because that view holds no gate area for the inputs
+of the bond pads and output pads, ``make antenna-strict`` also runs the kit's antenna
+rules on the final GDS with a diode credited only where it is joined. On the GDS of
+3bf0dd6, in the own checks of full-10, it gave no marker in 31 rules.
 
 
 Scan
@@ -441,11 +498,11 @@ buffers and inverters with at most 8 loads each (on the full-3 layout, 2,203 cel
 ``make scan-flush`` traces the chains in the final netlist from ``scan_in`` to
 ``scan_out`` and shifts twice each chain's length of random bits through them in the
 four-state simulator, with one capture cycle in between. On the final netlist of
-3f46f0b every chain returned its 9,275 bits as shifted in. ``make reset-x`` starts the
-netlist from unknown values and checks that no control output is unknown once reset has
-acted. Both run in under 15 s, and both have been seen to fail on broken copies of the
-netlist (a cut chain link, a swapped pair of flop inputs, a removed lockup latch, and a
-``bist_done`` flop without its reset).
+3bf0dd6, in the own checks of full-10, every chain returned its 9,275 bits as shifted
+in. ``make reset-x`` starts the netlist from unknown values and checks that no control
+output is unknown once reset has acted. Both run in under 15 s, and both have been seen
+to fail on broken copies of the netlist (a cut chain link, a swapped pair of flop
+inputs, a removed lockup latch, and a ``bist_done`` flop without its reset).
 
 
 Sign-off and our own checks

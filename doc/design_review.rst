@@ -208,7 +208,8 @@ with the case that was checked for it, and the plan was updated to match.
        planned 32,000. In the planned 1,560 um core the netlist would fill about 76%.
      - serious
      - ``NUM_ENGINES`` is 3, the count nearest 32,000. The core is sized again at 52%
-       from the scan netlist (1,883 um, die 2,605 um). The clear bound for three
+       from the scan netlist (1,883 um, die 2,605 um), and again after the timing
+       history (1,958 um, die 2,681 um). The clear bound for three
        engines is 1,800 cycles.
      - runs synth-e3-units and place-2 (52.6%), the workload run (894 cycles) and the
        decoder's end16_e3 unit run (907)

@@ -379,10 +379,11 @@ The engine's control and the per-channel pointers came out at about three times 
 The chip is now above the specification's limit of 64,000 cells, and sign-off's size check allows
 1.5 times that limit (96,000).
 
-The die is fixed at 2,605 um. The synthesized cell area grows by 0.119 mm2, and the placed
-design measures 56.6% against the 52% target (cells and macros of 1.926 mm2 over 3.402 mm2 of
-core less the monitor square), inside the 5 points that the floorplan check allows. We report
-the figure and keep the die.
+On the 2,605 um die the synthesized cell area grew by 0.119 mm2, and the placed design
+measured 56.6% against the 52% target (cells and macros of 1.926 mm2 over 3.402 mm2 of core
+less the monitor square). The die was therefore sized again for 52% from the placed netlist:
+2,681 um with a 1,958 um core, on which the floorplan check measures 52.1% and allows 1 point
+(specification, section Floorplan).
 
 Number formats
 ~~~~~~~~~~~~~~

@@ -423,7 +423,8 @@ only the totals and the simulated times should be compared. Run alone one after 
 other on the same machine, the old set took 19.5 s and 21.0 s and the new one 16.6 s
 twice. In the bench check of sign-off run full-4 (layout of commit 3f46f0b, before the
 replay's replies were added), which again shared the machine with the rest of its run,
-the twelve runs took 18.4 s together.
+the twelve runs took 18.4 s together, and 22.8 s in sign-off run full-10 (the 2,681 um
+layout of commit 3bf0dd6).
 
 .. list-table::
    :header-rows: 1

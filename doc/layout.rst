@@ -51,9 +51,10 @@ those of the build whose stage logs are quoted here. Its verdict is SIGNOFF FAIL
 31 checks passed and the record check alone failed. That check counts 3,194 endpoints
 under the constraints' exceptions against the 3,190 that ``runs/signoff.csv`` held from
 the 2,605 um layout (run resize-pre recorded only the placement, routing, slack and
-power figures). Commit 424af64 renews that count, and sign-off run full-11 rebuilt the
-same layout from it. The mutant check caught 26 of 30 mutants and 16 of 20 control mutants
-(see `Verification <verification.rst>`_).
+power figures). Commit 424af64 renews that count, and sign-off run full-12 (commit
+6ec4756) rebuilt the same layout with the same figures: every timing, power, drop, cell
+and wire-length figure in its report equals full-10's. The mutant check caught 26 of 30
+mutants and 16 of 20 control mutants (see `Verification <verification.rst>`_).
 
 .. list-table:: The layout in sign-off run full-10 (commit 3bf0dd6)
    :header-rows: 1

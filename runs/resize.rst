@@ -101,7 +101,15 @@ Runs
   new layout. The exceptions check was run again with ``--record`` on the same layout
   (commit 424af64), which wrote 3,194.
 - full-11 (commit 424af64): ``make signoff`` on a clean checkout into an empty build
-  folder, which differs from full-10 only in the record.
+  folder. It was cut off with its machine before its verdict, and its build was lost.
+- full-12 (commit 6ec4756, which differs from 424af64 in documents and run records
+  only): ``make signoff`` on a clean checkout into an empty build folder, with 10
+  threads. SIGNOFF PASS, 32 checks passed, ``frozen`` and ``levels`` not applicable; own
+  checks and current density passed (worst 54.5%, Metal1 pin); every figure of its
+  report equals full-10's.
+- release-2: ``signoff run signoff/edgerton_rx.toml --release -j 10`` on the build of
+  full-12, alone on the machine. SIGNOFF PASS under the release bars (report marked
+  release), 32 checks passed, in 49 minutes.
 
 Before and after
 ----------------

@@ -57,3 +57,6 @@ resize-3,3bf0dd6,"make gds from the ECO stage with the antenna margin, make view
 density-3,3bf0dd6 GDS,make fill-windows: kit's density deck with the metal window minimum raised to 40%,,,,,no marker of another rule,,,,resize.rst,"lowest windows Metal1 26.64% (over the monitor square), Metal2 27.00%, Metal3 26.09%, Metal4 26.97%, Metal5 30.81%"
 full-10,3bf0dd6 (clean checkout),make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.547,0.00,+0.055,,clean,1505517,81423,51.98 (sign-off),resize.rst,"SIGNOFF FAIL on the record alone (excepted endpoints 3,194 against the recorded 3,190); 31 passed; IR 0.86%; 91.3 mW; bench 22.8 s; own checks pass"
 record-exc,3bf0dd6 layout,sign-off exceptions check with --record,,,,,,,,,resize.rst,"excepted endpoints 3,194 written to runs/signoff.csv (commit 424af64)"
+full-11,424af64 (clean checkout),make signoff,,,,,,,,,resize.rst,"cut off with its machine before its verdict; build lost"
+full-12,6ec4756 (clean checkout),make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.547,0.00,+0.055,,clean,1505517,81423,51.98 (sign-off),resize.rst,"SIGNOFF PASS, 32 passed; figures equal full-10's; own checks and current density pass"
+release-2,6ec4756 (build of full-12),signoff run --release,+0.547,0.00,+0.055,,clean,1505517,81423,51.98 (sign-off),resize.rst,"SIGNOFF PASS under the release bars, 32 passed"

@@ -219,11 +219,13 @@ with the case that was checked for it, and the plan was updated to match.
        raised FM0 at 250 kHz from 220 to at most 225 of 240 replies at 0.34 noise and
        gave 1 to 5 false replies in 2 s of noise.
      - minor
-     - PROJ holds three loop-state words a channel (words 28 to 30) and no history.
-       This departs from the requirements' list of what the SRAMs hold and stays open
-       until it is accepted.
-     - timing unit bench, which fails on any PROJ access outside words 28 to 30 or of
-       an unwritten word
+     - Superseded by the sample history. PROJ first held only three loop-state words
+       a channel (words 28 to 30), which departed from the requirements' list of what
+       the SRAMs hold. It now also holds 112 projected samples a channel (words 0 to
+       27), which the replay engine reads back, so the departure is closed. Row H7 of
+       the review of the history and replay covers the history's layout and fill.
+     - the lane-level access check of the timing unit bench (row H7), which fails on
+       any PROJ access to a word or lane not written since the last ``clear``
    * - C3
      - Decoder path to STATE. The first placement found -1.77 ns on the path from the
        metric queues to the crossbar's STATE address. With a register slice in the

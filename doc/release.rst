@@ -133,3 +133,5 @@ Known limitations
   layout keeps a margin of 20% by the router's count.
 - The order of the two supplies at power-up is not stated by the kit and was not
   simulated.
+- The layout holds no spare cells, so no later fix can be made in metal alone. Every
+  change after release places new cells and so changes the base layers.

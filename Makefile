@@ -15,8 +15,9 @@ STAMPS = $(BUILD)/stamps
 
 include tools/tools.mk
 include tools/gatesim.mk
+include eco/eco.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route eco finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths fill-windows cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route repair finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths fill-windows cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
 all: place
 
 # Build folder
@@ -209,7 +210,7 @@ place: $(FLOW_RESULTS)/3_place.def
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
-eco: $(FLOW_RESULTS)/5_4_eco.odb
+repair: $(FLOW_RESULTS)/5_4_eco.odb
 finish: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/$(TOP).odb
 
 # Picture of the placed chip

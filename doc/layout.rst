@@ -24,7 +24,7 @@ placement on and what each step left behind.
    * - ``route``
      - ``flow/route.mk``, ``flow/global_route.tcl``
      - global and detailed routing, antenna repair, filler cells
-   * - ``eco``
+   * - ``repair``
      - ``flow/eco.tcl``
      - repair on extracted parasitics in the functional and shift modes
    * - ``finish``

@@ -172,8 +172,42 @@ A request sets the channel's bit in a pending mask of 16 bits. In cycle 7 of eve
 when the engine is free and the mask is not empty, the engine takes the next pending channel
 after the one it served last, clears its bit and latches its write count and its configuration
 from the registers. A sample in cycle 7 is already in the history, so it counts in ``W`` when it
-belongs to the channel taken. A pending bit is also cleared when the live loop finds the preamble
-or the channel goes idle, and a channel being served asks for nothing.
+belongs to the channel taken. A pending bit is also cleared when the live loop finds the
+preamble, when the channel goes idle, and at a write-back of its channel that leaves a searching
+channel's pilot count below ``REPLAY_PILOT``. So a request lasts only as long as the pilot count
+that raised it, and a channel being served asks for nothing. Release 1.0 has the old rule, in
+which a pending bit waited for the engine whatever the pilot count did after the request.
+
+Noise alone raises the pilot count to ``REPLAY_PILOT`` by chance, and the count falls again a
+few half-bits later. In the model one channel of noise alone is replayed 4,663 times in 2 s of
+FM0 at 250 kHz and 17,444 times in 2 s of Miller-2 at 250 kHz, once in about 430 and 115
+samples. Under the old rule such a request waited in the mask and held the engine for 17 frames
+when its turn came, long after its count had gone. With noise alone on all 16 channels the
+engine was busy 60% of the time in FM0 and 99.9% in Miller-2, and a reply's request waited
+behind up to 15 stale ones. With the expiry the engine serves only requests whose count still
+stands, and it is busy 44% and 93% of the time (``rates.py --busy 0.1``, with ``--requests-1-0``
+for the old rule). In Miller-2 the live requests of 16 noise channels still come about once in 7
+frames, more than an engine that holds a channel for 17 can serve, so the engine stays busy
+there. What the rule removes is the queue of stale requests: a reply now competes with live
+requests only. With each of the 720 design replies (see Verification) on channel 0 and noise
+alone on channels 1 to 15 under the same configuration (``rates.py --portal``), the unit decodes
+685 FM0 and 670 Miller-2 replies at 250 kHz, against 682 and 651 with the old rule, 676 and 645
+without the replay, and 681 and 683 with each reply alone.
+
+A reply whose live loop slips keeps its request while its count stays at ``REPLAY_PILOT`` or
+more. A slip that takes the count below that ends the request, and the reply asks again when its
+count rises through ``REPLAY_PILOT``, so its replay starts from the later pilot. A channel alone
+is taken in cycle 7 of its next sample, before any later write-back of its own, so the expiry
+never acts on it, and the decode rates of single replies are those of release 1.0: 681, 683 and
+698 of the 720 design replies of FM0, Miller-2 and Miller-4 at 250 kHz.
+
+Two other rules were measured and not taken (``runs/replay-requests.rst``). Dropping a served
+replay at a write-back that leaves its channel's pilot count at 0, or below 2, 3 or 4, frees the
+engine sooner in noise, but it also drops the replays of replies whose live count slipped, which
+are the ones the replay is for. FM0 fell from 681 to 678 at every level, and Miller-2 fell to
+682 and 676 at levels 3 and 4. With the expiry in place, the drop gained nothing more in the
+portal above. A ``REPLAY_PILOT`` of 5 or 6 cuts the requests in noise (1,608 and 555 replays in
+2 s of FM0 noise, 10,895 and 6,772 in Miller-2) but decodes 679 and 667 Miller-2 replies.
 
 The replay is dropped and the live state kept when pass 2 finds the preamble, when the live
 loop finds it first (the engine is then free after that write-back), when the channel goes idle,
@@ -201,10 +235,27 @@ A replay holds the engine for ``REPLAY_LAG`` samples of its channel, 17 frames. 
 replying at once at 250 kHz the requests come at about the same sample, and the window from a
 request to the end of the preamble is about 30 samples in FM0 and 88 in Miller-2. So one FM0
 reply or five Miller-2 replies get their replay before their preamble ends, in the order of the
-pending mask, and the others are searched by the live loop alone. Requests raised in noise take
-the engine too (at ``REPLAY_PILOT`` = 4 about one per 430 samples of FM0 noise and one per 110 of
-Miller-2 noise), so in a busy portal a reply may find the engine taken. We accept that, because
-the live loop alone decodes as well as the unit without history.
+pending mask, and the others are searched by the live loop alone. In the model over the samples
+of the unit run replay_16, with the old rule and with the new, 1 FM0 and 6 Miller-2 replays
+taken on a reply's pilot (at least 18 FM0 or 19 Miller-2 half-bits into the reply, so that the
+pilot count's window holds only the reply) are handed back before that reply's preamble ends.
+The estimate is one short in Miller-2 for two reasons. Back to back, the engine hands back every
+16 frames and only now and then after 17, because it takes the next channel in the frame of a
+hand-back. And a replay need not wait for a request raised by the reply's own pilot: any replay
+taken once the reply's first 19 half-bits are stored covers its pilot, which leaves about 90
+samples for the takes. The shortfall listed for the unit run (1 and 1, see Verification) comes
+from its check and not from the engine. ``check_replay.py`` matches only the hand-backs that the
+testbench prints as ``taken``, because Verilator pads ``kept`` with a space to the width of
+``taken`` and the check's pattern allows one space before the word. It also counts over 250 to
+450 us and 600 to 1000 us, which takes in replays of noise after the preambles. Counting every
+hand-back over those spans, the model gives 5 and 15 with the old rule and 2 and 16 with the
+new.
+
+Requests raised in noise take the engine too (about one per 430 samples of FM0 noise and one per
+115 of Miller-2 noise at ``REPLAY_PILOT`` = 4). They now expire with their pilot count (see
+Requests), but with noise on all 16 channels the engine is still busy 44% of the time in FM0
+and 93% in Miller-2. So in a busy portal a reply may still find the engine taken. We accept
+that, because the live loop alone decodes as well as the unit without history.
 
 Data bits and metric words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -545,8 +545,10 @@ replay_drop         FM0 250 kHz replies whose request comes less than 17 samples
 replay_slow         Miller-4 and Miller-8 at 40 kHz, Miller-4 at 250 kHz, FM0 at  no request is ever pending
                     124 kHz and below
 replay_16           16 channels with FM0 250 kHz replies starting in one frame,   requests served in channel order after the last
-                    then 16 with Miller-2 250 kHz replies                         served, 1 FM0 and 5 Miller-2 replays handed back
-                                                                                  before their preambles end
+                    then 16 with Miller-2 250 kHz replies                         served, at least 1 FM0 and 5 Miller-2 replays
+                                                                                  taken 18 FM0 or 19 Miller-2 half-bits or more
+                                                                                  into a reply and handed back before its
+                                                                                  preamble ends
 replay_sparse       1, 2 and 4 channels, with ``+jitter``                         no time-out (the assertion stays quiet)
 replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's  no access during ``clear``, the engine free and
                     cycles, enable low on the served and on a pending channel     the mask clear after it, the next request served

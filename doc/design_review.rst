@@ -190,7 +190,7 @@ outputs.
 Changes after the plan
 ----------------------
 
-Building the design changed the architecture in six places. Each change is listed
+Building the design changed the architecture in seven places. Each change is listed
 with the case that was checked for it, and the plan was updated to match.
 
 .. list-table:: Changes after the plan
@@ -268,6 +268,19 @@ with the case that was checked for it, and the plan was updated to match.
      - sign-off's crossing check, which failed the reset scheme in sign-off run
        full-1 and passes in full-3 (commit 4f9a65f); the reset_core run, which raises
        ``test_mode`` during a reset and fails on a bypass that releases the reset
+   * - C7
+     - Replay requests raised in noise. In release 1.0 a pending request waited for the
+       engine whatever its pilot count did next, so with noise on all 16 channels the
+       engine was busy 60% of the time in FM0 and 99.9% in Miller-2 at 250 kHz, and a
+       reply on one channel among 15 of noise decoded 651 of 720 Miller-2 replies
+       against 683 alone.
+     - serious
+     - Release 1.1, as an ECO: a pending request expires at a write-back of its channel
+       that leaves the pilot count below ``REPLAY_PILOT`` (two cells, no flop). Busy
+       44% and 93%, 670 of 720 Miller-2 replies in the same case. Its own review is
+       below (rows E1 to E8).
+     - the timing unit's replay_busy run, the run record Replay requests that expire
+       with their pilot count, and sign-off of the 1.1 configuration
 
 
 Review of the timing unit's history and replay
@@ -374,3 +387,92 @@ empties the write buffer. The capture range was measured at -10% and +10% and is
 stated. The engine takes its channel's configuration from the registers when it starts, and
 the cycle 6 choice among the live state, the engine's state and a fresh start is in the
 synthesized count.
+
+
+Review of the request expiry
+----------------------------
+
+The change of release 1.1 went through the same kind of review before its RTL was written. The
+reviewer got the requirements, the timing unit's specification with the change, and a page
+describing the change, and worked the cases below through the written rules. No case lost a
+reply or corrupted a state. The fixes are in `Timing unit <timing.rst>`_.
+
+.. list-table:: Review of the request expiry
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Miller-2 on one channel whose count slips while it is served. The text said
+       that the expiry never acts on a channel alone, and it left open which count the
+       hand-back sample's request compares with when the engine's state is taken.
+     - minor
+     - A served channel asks for nothing until its hand-back sample, whose count before
+       the sample is that of the state chosen in cycle 6. With a free engine a request
+       is taken before the channel's next write-back, so the expiry acts only on a
+       channel that waits. The single-reply rates were measured again with the expiry
+       (681, 683 and 698 of 720, as in 1.0).
+     - the model's design sets with the expiry (run record Replay requests that expire
+       with their pilot count), and every unit run, which matches the model's replay
+       counts and words
+   * - E2
+     - replay_16 after a long stretch of noise. Worked through the rules, the hand-backs
+       before the preambles end range over 1 to 2 FM0 and 4 to 6 Miller-2 with the time
+       of the first take, so the stated 1 and 5 was not what the rules give, and the
+       text gave two causes for the shortfall of 1 and 1 listed in 1.0.
+     - minor
+     - The run now checks the model's count for its stimulus (1 FM0 and 6 Miller-2,
+       with either rule) over replays taken on a reply's pilot. The 1.0 shortfall came
+       from ``check_replay.py``, whose pattern missed the padded ``kept`` lines.
+     - the replay_16 unit run
+   * - E3
+     - replay_fill. A Miller-2 reply that starts 40 samples after its channel is enabled
+       reaches a pilot count of 4 after its fill count has reached 96, and then asks as
+       usual, so "no request" could not hold.
+     - minor
+     - The outcome is now no request below a fill count of 96, which every unit run
+       checks on each take. The stated rule was corrected, not the design.
+     - the replay_fill unit run and the take check of every unit run
+   * - E4
+     - A replay taken at a fill count of 96 to 98 after a ``clear``, with the write
+       pointer's lane not 0. The lanes of its first word below the start lane were not
+       written since the ``clear``. The replay does not use them, but the specification
+       named unused lanes only in the last word.
+     - minor
+     - The history layout now states that the lanes below the start lane of the first
+       word are not used. This is release 1.0 text, and no unit run takes a replay in
+       that window yet.
+     - open: no run covers it
+   * - E5
+     - The engine takes its configuration from the registers at the take, while the live
+       loop keeps the one under which its pilot began. A register change while a request
+       is pending could run the passes under another encoding.
+     - note
+     - Not shown as a fault. The expiry shortens the time a request waits. The behaviour
+       is that of release 1.0.
+     - none
+   * - E6
+     - The order within one cycle of a take and a ``clear`` or a falling enable of the
+       channel taken was not stated.
+     - note
+     - ``clear`` wins over the take. A falling enable in the cycle of the take drops the
+       replay in the next cycle, so the engine is not held.
+     - the replay_reset unit run, which does not reach that cycle
+   * - E7
+     - The hand-back deadline assumes the channels' fixed order within a frame, which the
+       unit's ports do not state.
+     - note
+     - The channel unit delivers the channels in a fixed order every 136 cycles, and the
+       time-out assertion of every unit run holds the deadline.
+     - the time-out assertion, and the replay_sparse run with ``+jitter``
+   * - E8
+     - The chip replay_16 row of the test table named a wave of 16 Miller-4 and Miller-2
+       replies that the chip bench does not hold, and the Requests text cited a run record
+       by its file name.
+     - minor
+     - Both corrected in the specification.
+     - none needed

@@ -175,7 +175,9 @@ from the registers. A sample in cycle 7 is already in the history, so it counts 
 belongs to the channel taken. A pending bit is also cleared when the live loop finds the
 preamble, when the channel goes idle, and at a write-back of its channel that leaves a searching
 channel's pilot count below ``REPLAY_PILOT``. So a request lasts only as long as the pilot count
-that raised it, and a channel being served asks for nothing. Release 1.0 has the old rule, in
+that raised it. A channel being served asks for nothing until its hand-back sample, whose count
+before the sample is that of the state chosen in cycle 6, the engine's or the stored one. From
+that sample's write-back on it asks and expires like any other. Release 1.0 has the old rule, in
 which a pending bit waited for the engine whatever the pilot count did after the request.
 
 Noise alone raises the pilot count to ``REPLAY_PILOT`` by chance, and the count falls again a
@@ -196,12 +198,14 @@ without the replay, and 681 and 683 with each reply alone.
 
 A reply whose live loop slips keeps its request while its count stays at ``REPLAY_PILOT`` or
 more. A slip that takes the count below that ends the request, and the reply asks again when its
-count rises through ``REPLAY_PILOT``, so its replay starts from the later pilot. A channel alone
-is taken in cycle 7 of its next sample, before any later write-back of its own, so the expiry
-never acts on it, and the decode rates of single replies are those of release 1.0: 681, 683 and
-698 of the 720 design replies of FM0, Miller-2 and Miller-4 at 250 kHz.
+count rises through ``REPLAY_PILOT``. Both passes then start from the write count of the later
+take. With a free engine a request is taken in cycle 7 of the channel's next sample, before any
+later write-back of its own, so the expiry acts only on a channel that waits for the engine. The
+decode rates of single replies were measured again with the expiry and are those of release 1.0:
+681, 683 and 698 of the 720 design replies of FM0, Miller-2 and Miller-4 at 250 kHz.
 
-Two other rules were measured and not taken (``runs/replay-requests.rst``). Dropping a served
+Two other rules were measured and not taken (run record Replay requests that expire with their
+pilot count). Dropping a served
 replay at a write-back that leaves its channel's pilot count at 0, or below 2, 3 or 4, frees the
 engine sooner in noise, but it also drops the replays of replies whose live count slipped, which
 are the ones the replay is for. FM0 fell from 681 to 678 at every level, and Miller-2 fell to
@@ -233,9 +237,13 @@ of 136 cycles the engine is level at about ``W + 13``.
 
 A replay holds the engine for ``REPLAY_LAG`` samples of its channel, 17 frames. With 16 channels
 replying at once at 250 kHz the requests come at about the same sample, and the window from a
-request to the end of the preamble is about 30 samples in FM0 and 88 in Miller-2. So one FM0
+request to the end of the preamble is about 30 samples in FM0 and 88 in Miller-2. So about one FM0
 reply or five Miller-2 replies get their replay before their preamble ends, in the order of the
-pending mask, and the others are searched by the live loop alone. In the model over the samples
+pending mask, and the others are searched by the live loop alone. The exact count depends on when
+the engine first takes a wave reply: noise can still raise a request on a reply's channel until
+the pilot count's window holds the reply alone, and an engine busy with noise frees up to 17
+frames later. Worked through the rules, a first take early in the window gives 2 FM0 and 6
+Miller-2 hand-backs and a late one 1 and 4. In the model over the samples
 of the unit run replay_16, with the old rule and with the new, 1 FM0 and 6 Miller-2 replays
 taken on a reply's pilot (at least 18 FM0 or 19 Miller-2 half-bits into the reply, so that the
 pilot count's window holds only the reply) are handed back before that reply's preamble ends.
@@ -243,8 +251,9 @@ The estimate is one short in Miller-2 for two reasons. Back to back, the engine 
 16 frames and only now and then after 17, because it takes the next channel in the frame of a
 hand-back. And a replay need not wait for a request raised by the reply's own pilot: any replay
 taken once the reply's first 19 half-bits are stored covers its pilot, which leaves about 90
-samples for the takes. The shortfall listed for the unit run (1 and 1, see Verification) comes
-from its check and not from the engine. ``check_replay.py`` matches only the hand-backs that the
+samples for the takes. The unit run therefore checks the model's count for its stimulus, 1 and
+6, with both rules. Release 1.0 listed a shortfall of 1 and 1 for this run, which came from its
+check and not from the engine. ``check_replay.py`` matches only the hand-backs that the
 testbench prints as ``taken``, because Verilator pads ``kept`` with a space to the width of
 ``taken`` and the check's pattern allows one space before the word. It also counts over 250 to
 450 us and 600 to 1000 us, which takes in replays of noise after the preambles. Counting every
@@ -347,7 +356,10 @@ replay never reads a sample written before the channel last left idle. Pass 1 ta
 ``9 * 96`` = 864 cycles, in which at most 7 new samples of the channel arrive, and a sample that
 pass 2 still needs is overwritten only by the 16th one. After that pass 2 reads at 17 samples a
 frame against one written, so it is never overtaken. In the last word a replay reads, the lanes
-at and after the write pointer are not used.
+at and after the write pointer are not used, and in the first word the lanes below the start
+lane are not used. Since 96 is a multiple of 4, the start lane is the write pointer's lane, so
+after a ``clear`` the first word of a replay taken at a fill count of 96 to 98 holds lanes below it
+that were not written since.
 
 PROJ port budget
 ~~~~~~~~~~~~~~~~
@@ -381,9 +393,11 @@ zero state instead of reading PROJ. Memory BIST holds the receive path in the sa
 reset, so the unit makes no access while BIST owns the port, and BIST may leave any pattern in
 PROJ.
 
-A reply whose pilot count reaches ``REPLAY_PILOT`` within 96 samples after the channel left idle
-finds a fill count below ``REPLAY_DEPTH``. Its channel asks for no replay and is searched by the
-live loop alone.
+A pilot count that rises through ``REPLAY_PILOT`` within 96 samples after the channel left idle
+finds a fill count below ``REPLAY_DEPTH`` and raises no request. A later rise through
+``REPLAY_PILOT``, once the fill count has reached 96, asks as usual. A Miller-2 pilot at 250 kHz
+needs about 65 samples to reach a count of 4, so a Miller-2 reply that starts 40 samples after
+its channel is enabled asks once the fill count has reached 96.
 
 A channel whose ``channel_enable`` bit goes low, or whose configuration changes, while one of its
 samples is in flight completes that sample with the mode and configuration registered in cycle
@@ -545,15 +559,16 @@ replay_drop         FM0 250 kHz replies whose request comes less than 17 samples
 replay_slow         Miller-4 and Miller-8 at 40 kHz, Miller-4 at 250 kHz, FM0 at  no request is ever pending
                     124 kHz and below
 replay_16           16 channels with FM0 250 kHz replies starting in one frame,   requests served in channel order after the last
-                    then 16 with Miller-2 250 kHz replies                         served, at least 1 FM0 and 5 Miller-2 replays
-                                                                                  taken 18 FM0 or 19 Miller-2 half-bits or more
-                                                                                  into a reply and handed back before its
-                                                                                  preamble ends
+                    then 16 with Miller-2 250 kHz replies                         served, 1 FM0 and 6 Miller-2 replays (the
+                                                                                  model's count) taken 18 FM0 or 19 Miller-2
+                                                                                  half-bits or more into a reply and handed back
+                                                                                  before its preamble ends
 replay_sparse       1, 2 and 4 channels, with ``+jitter``                         no time-out (the assertion stays quiet)
 replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's  no access during ``clear``, the engine free and
                     cycles, enable low on the served and on a pending channel     the mask clear after it, the next request served
                                                                                   from the following sample
-replay_fill         a reply starting 40 samples after the channel is enabled      no request, no history read before its write
+replay_fill         a reply starting 40 samples after the channel is enabled      no request below a fill count of 96, no history
+                                                                                  read before its write
 replay_capture      offsets of -10% and +10% at 250 kHz, noise 0.05 and 0.34      decode counts as the model gives them
 chip replay_16      chip testbench, 16 simultaneous Miller-4 and Miller-2         every reply decoded or listed, no record lost
                     250 kHz replies at the stated noise

@@ -47,3 +47,137 @@ $(ECO_DIR)/synth/$(TOP).v: $(STAMPS)/eco-synth $(ECO_SRC)/design.json
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: eco-sources eco-synth
+
+# The ECO on the routed 1.0 database
+# The stage starts from a copy of the 1.0 final database as make builds it,
+# in a flow variant of its own, and the flow's final report and GDS merge then
+# write the 1.1 database, DEF, netlist and parasitics as they did for 1.0.
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_FLOW_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/$(TOP)/eco
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(ECO_FLOW) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath eco/layout/config.mk) WORK_HOME=$(abspath $(ECO_FLOW)) \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
+ECO_LAYOUT_HASH := $(FINISH_HASH)-$(call hash,$(sort $(wildcard eco/layout/*.tcl)) eco/layout/config.mk \
+	constraints/func.sdc constraints/shift.sdc constraints/bist.sdc)
+
+$(STAMPS)/eco-layout: FORCE | $(BUILD)/.exists
+	$(call stamp,$(ECO_LAYOUT_HASH))
+
+$(ECO_FLOW_RESULTS)/6_1_fill.odb: $(STAMPS)/eco-layout $(FLOW_RESULTS)/6_final.def
+	rm -rf $(ECO_FLOW) $(ECO_LAYOUT)
+	mkdir -p $(ECO_FLOW_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/6_0_start.sdc
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/layout/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		> $(ECO_FLOW)/eco.log 2>&1 || { tail -n 30 $(ECO_FLOW)/eco.log; exit 1; }
+	test -f $@
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_FLOW_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_FLOW_RESULTS)/6_final.*
+	$(ECO_FLOW_MAKE) do-6_report do-gds > $(ECO_FLOW)/finish.log 2>&1 || { tail -n 30 $(ECO_FLOW)/finish.log; exit 1; }
+	mkdir -p $(ECO_LAYOUT)
+	cp $(ECO_FLOW_RESULTS)/6_final.def $(ECO_FLOW_RESULTS)/6_final.v $(ECO_FLOW_RESULTS)/6_final.spef $(ECO_LAYOUT)/
+
+# Seal ring, fill and the database that sign-off reads, as for 1.0
+$(ECO_LAYOUT)/$(TOP)_sealed.gds: $(ECO_LAYOUT)/6_final.def scripts/seal_ring.py
+	python3 scripts/seal_ring.py --gds $(ECO_FLOW_RESULTS)/6_final.gds --def $< --out $@ \
+		> $(ECO_LAYOUT)/seal_ring.log 2>&1 || { cat $(ECO_LAYOUT)/seal_ring.log; exit 1; }
+
+$(ECO_LAYOUT)/$(TOP).gds: $(ECO_LAYOUT)/$(TOP)_sealed.gds scripts/fill.py
+	python3 scripts/fill.py --gds $< --def $(ECO_LAYOUT)/6_final.def --out $@ --threads 4 \
+		> $(ECO_LAYOUT)/fill.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/fill.log; exit 1; }
+
+$(ECO_LAYOUT)/$(TOP).odb: $(ECO_LAYOUT)/6_final.def scripts/final_database.tcl
+	env PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_ODB=$(abspath $@) \
+		openroad -exit scripts/final_database.tcl > $(ECO_LAYOUT)/final_database.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/final_database.log; exit 1; }
+
+eco-layout: $(ECO_LAYOUT)/$(TOP).gds $(ECO_LAYOUT)/$(TOP).odb
+
+# What the ECO changed against the 1.0 layout, and pictures around each new cell
+eco-compare: $(ECO_LAYOUT)/6_final.def
+	python3 eco/layout/compare_def.py $(FLOW_RESULTS)/6_final.def $< --keep-placement --report $(ECO_LAYOUT)/compare_def.txt
+
+eco-picture: $(ECO_LAYOUT)/6_final.def
+	mkdir -p $(ECO_LAYOUT)/pictures
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) LAYOUT_DEF=$< LAYOUT_PICTURES=$(abspath $(ECO_LAYOUT)/pictures) \
+		PICTURE_MARGIN=15 PICTURE_RESOLUTION=0.04 openroad -exit eco/layout/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+
+# Equivalence of the 1.1 netlist with the patched RTL, with the patched
+# synthesis' stages as hints
+eco-equivalence: $(ECO_LAYOUT)/6_final.v $(ECO_DIR)/synth/$(TOP).v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_LAYOUT)/6_final.v \
+		SYNTH_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth EQUIVALENCE_DIR=$(ECO_DIR)/equivalence
+
+# All of 1.1
+eco: eco-layout eco-views
+
+.PHONY: eco eco-layout eco-compare eco-picture eco-equivalence
+
+# Hand-off views of 1.1
+# The same sessions as for 1.0, on the ECO's database. The first line of each
+# view names the target that wrote it.
+ECO_VIEWS = $(ECO_DIR)/views
+eco_view_session = mkdir -p $(ECO_VIEWS)/work && env PLATFORM_DIR=$(KIT_DIR) LAYOUT_ODB=$(ECO_LAYOUT)/$(TOP).odb \
+	VIEW_DIR=$(ECO_VIEWS) VIEW_WORK=$(ECO_VIEWS)/work VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	openroad -threads 1 -exit scripts/views.tcl > $(ECO_VIEWS)/work/$(4).log 2>&1 || { tail -n 20 $(ECO_VIEWS)/work/$(4).log; exit 1; }
+eco_view_name = sed -i '1s/make views/make eco-views/' $(1)
+
+$(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP)_power.v &: $(ECO_LAYOUT)/$(TOP).odb scripts/views.tcl
+	$(call eco_view_session,layout,slow_1p08V_125C,,layout)
+	$(call eco_view_name,$(ECO_VIEWS)/$(TOP).lef)
+
+$(ECO_VIEWS)/$(TOP)_%.lib $(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_LAYOUT)/$(TOP).odb scripts/views.tcl constraints/func.sdc scripts/liberty_order.py
+	$(call eco_view_session,model,$*,,model_$*)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(ECO_VIEWS)/$(TOP)_$*.spef
+	python3 scripts/liberty_order.py $(ECO_VIEWS)/$(TOP)_$*.lib
+	$(call eco_view_name,$(ECO_VIEWS)/$(TOP)_$*.lib)
+
+$(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO_LAYOUT)/$(TOP).odb scripts/views.tcl constraints/%.sdc constraints/func.sdc
+	$(call eco_view_session,sdc,slow_1p08V_125C,$*,sdc_$*)
+	$(call eco_view_name,$(ECO_VIEWS)/$(TOP)_$*.sdc)
+
+$(ECO_VIEWS)/$(TOP).gds: $(ECO_LAYOUT)/$(TOP).gds
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+ECO_VIEW_TEXT = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
+
+# The abstract of 1.1 is committed only where it differs from that of 1.0
+eco-views-commit: eco-views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEW_TEXT)) views/eco/
+	sed '1s/make eco-views/make views/' $(ECO_VIEWS)/$(TOP).lef | cmp -s - views/$(TOP).lef \
+		&& echo "the abstract equals that of 1.0" || cp $(ECO_VIEWS)/$(TOP).lef views/eco/
+
+.PHONY: eco-views eco-views-commit
+
+# Own checks of the 1.1 layout
+# The same scripts as for 1.0, on the ECO's netlist and GDS, each into a folder
+# of its own so that both layouts can be checked side by side. The floorplan
+# check reads a placed DEF, and the ECO keeps the placement of 1.0, which
+# sign-off's frozen check holds it to.
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)_eco
+eco-own-checks: $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/$(TOP).gds
+	$(MAKE) --no-print-directory scan-flush reset-x NETLIST=$(ECO_LAYOUT)/6_final.v GATES_DIR=$(ECO_DIR)/gates
+	python3 scripts/antenna_strict.py --gds $(ECO_LAYOUT)/$(TOP).gds --top $(TOP) --out $(ECO_DIR)/antenna
+
+eco-current-density:
+	python3 scripts/current_density.py $(ECO_SIGNOFF_DIR)/ir $(signoff_run) --report $(ECO_SIGNOFF_DIR)/current_density.rpt
+
+# Sign-off of 1.1 beside that of 1.0
+ECO_OWN_CHECKS_LOG = $(ECO_DIR)/own_checks.log
+eco-signoff: eco-views
+	$(MAKE) --no-print-directory eco-own-checks > $(ECO_OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	wait $$own; own_status=$$?; \
+	tail -n 12 $(ECO_OWN_CHECKS_LOG); \
+	commit=$$(git rev-parse --short HEAD); \
+	$(MAKE) --no-print-directory eco-current-density SIGNOFF_RUN=$(or $(SIGNOFF_RUN),signoff-$$commit)-eco SIGNOFF_COMMIT=$$commit; \
+	density_status=$$?; \
+	echo "1.1 sign-off exit $$status, own checks exit $$own_status, current density exit $$density_status"; \
+	[ $$status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$density_status -eq 0 ]
+
+.PHONY: eco-own-checks eco-current-density eco-signoff

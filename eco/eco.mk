@@ -105,10 +105,19 @@ eco-picture: $(ECO_LAYOUT)/6_final.def
 		PICTURE_MARGIN=15 PICTURE_RESOLUTION=0.04 openroad -exit eco/layout/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
 
 # Equivalence of the 1.1 netlist with the patched RTL, with the patched
-# synthesis' stages as hints
+# synthesis' stages as hints. The steps of make equivalence are repeated here
+# with the ECO's files, since calling it with another synthesis folder would
+# make the 1.0 layout depend on the patched netlist.
+ECO_EQUIVALENCE_DIR = $(ECO_DIR)/equivalence
 eco-equivalence: $(ECO_LAYOUT)/6_final.v $(ECO_DIR)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_LAYOUT)/6_final.v \
-		SYNTH_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth EQUIVALENCE_DIR=$(ECO_DIR)/equivalence
+	rm -rf $(ECO_EQUIVALENCE_DIR)
+	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
+	$(call equivalence_reference,$(ECO_EQUIVALENCE_DIR)/in/ref.v,$(ECO_RTL)) > $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1 \
+		|| { tail -n 20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(call equivalence_netlist,$(ECO_LAYOUT)/6_final.v,$(ECO_EQUIVALENCE_DIR)/in/net.v)
+	$(call equivalence_stages,$(ECO_DIR)/synth/stages,$(ECO_EQUIVALENCE_DIR)/in/stages)
+	echo "$$equivalence_job" > $(ECO_EQUIVALENCE_DIR)/job.yaml
+	$(call check_equivalence,$(ECO_EQUIVALENCE_DIR))
 
 # All of 1.1
 eco: eco-layout eco-views
@@ -117,7 +126,8 @@ eco: eco-layout eco-views
 
 # Hand-off views of 1.1
 # The same sessions as for 1.0, on the ECO's database. The first line of each
-# view names the target that wrote it.
+# timing model and constraint file names the target that wrote it. The abstract
+# keeps 1.0's first line, so that an unchanged abstract is the same file.
 ECO_VIEWS = $(ECO_DIR)/views
 eco_view_session = mkdir -p $(ECO_VIEWS)/work && env PLATFORM_DIR=$(KIT_DIR) LAYOUT_ODB=$(ECO_LAYOUT)/$(TOP).odb \
 	VIEW_DIR=$(ECO_VIEWS) VIEW_WORK=$(ECO_VIEWS)/work VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
@@ -126,7 +136,6 @@ eco_view_name = sed -i '1s/make views/make eco-views/' $(1)
 
 $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP)_power.v &: $(ECO_LAYOUT)/$(TOP).odb scripts/views.tcl
 	$(call eco_view_session,layout,slow_1p08V_125C,,layout)
-	$(call eco_view_name,$(ECO_VIEWS)/$(TOP).lef)
 
 $(ECO_VIEWS)/$(TOP)_%.lib $(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_LAYOUT)/$(TOP).odb scripts/views.tcl constraints/func.sdc scripts/liberty_order.py
 	$(call eco_view_session,model,$*,,model_$*)
@@ -149,8 +158,8 @@ eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
 eco-views-commit: eco-views
 	mkdir -p views/eco
 	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEW_TEXT)) views/eco/
-	sed '1s/make eco-views/make views/' $(ECO_VIEWS)/$(TOP).lef | cmp -s - views/$(TOP).lef \
-		&& echo "the abstract equals that of 1.0" || cp $(ECO_VIEWS)/$(TOP).lef views/eco/
+	cmp -s $(ECO_VIEWS)/$(TOP).lef views/$(TOP).lef && echo "the abstract equals that of 1.0" \
+		|| cp $(ECO_VIEWS)/$(TOP).lef views/eco/
 
 .PHONY: eco-views eco-views-commit
 

@@ -559,10 +559,10 @@ replay_drop         FM0 250 kHz replies whose request comes less than 17 samples
 replay_slow         Miller-4 and Miller-8 at 40 kHz, Miller-4 at 250 kHz, FM0 at  no request is ever pending
                     124 kHz and below
 replay_16           16 channels with FM0 250 kHz replies starting in one frame,   requests served in channel order after the last
-                    then 16 with Miller-2 250 kHz replies                         served, 1 FM0 and 6 Miller-2 replays (the
-                                                                                  model's count) taken 18 FM0 or 19 Miller-2
-                                                                                  half-bits or more into a reply and handed back
-                                                                                  before its preamble ends
+                    then 16 with Miller-2 250 kHz replies                         served, at least 1 FM0 and 5 Miller-2 replays
+                                                                                  taken 18 FM0 or 19 Miller-2 half-bits or more
+                                                                                  into a reply and handed back before its
+                                                                                  preamble ends (the model gives 1 and 6)
 replay_sparse       1, 2 and 4 channels, with ``+jitter``                         no time-out (the assertion stays quiet)
 replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's  no access during ``clear``, the engine free and
                     cycles, enable low on the served and on a pending channel     the mask clear after it, the next request served
@@ -570,8 +570,12 @@ replay_reset        ``clear`` in pass 1, in pass 2 and in the hand-back sample's
 replay_fill         a reply starting 40 samples after the channel is enabled      no request below a fill count of 96, no history
                                                                                   read before its write
 replay_capture      offsets of -10% and +10% at 250 kHz, noise 0.05 and 0.34      decode counts as the model gives them
-chip replay_16      chip testbench, 16 simultaneous Miller-4 and Miller-2         every reply decoded or listed, no record lost
-                    250 kHz replies at the stated noise
+replay_busy         noise alone on all 16 channels, 30,000 frames in FM0 and      busy share and replay counts as in the model,
+                    then 30,000 in Miller-2 at 250 kHz (release 1.1)              no channel pending whose last write-back left
+                                                                                  it out of search or below ``REPLAY_PILOT``
+chip replay_16      chip testbench's mixed run (release 1.1), 16 Miller-2 and     every reply decoded or listed, no record lost
+                    Miller-4 250 kHz replies starting together after 485 us of
+                    noise on every channel
 ==================  ============================================================  ================================================
 
 The testbench prints every replay event (the engine taking a channel, each hand-back and the
@@ -621,13 +625,53 @@ replay_capture      24 of 32   61, 11          24 decoded as in the model (liste
                                                replay the model decodes 18
 ==================  =========  ==============  ====================================================
 
-``run.sh`` takes about 25 s for all 14 runs with one build job. The chip run is folded into the
+With the request expiry of release 1.1 (the patched copy that ``make eco-sources`` writes), all 15
+runs pass, with every metric word, replay count and busy count equal to the model's. The new
+replay_busy run gives the engine busy in 202,821 of 480,000 samples in FM0 (42.3%) and 453,493
+of 480,000 in Miller-2 (94.5%), against 57.8% and 99.6% for 1.0's RTL on the same noise. The
+testbench fails a run in which a channel is pending after a write-back that left its pilot count
+below ``REPLAY_PILOT``. On a scratch copy with 1.0's request logic, replay_busy failed with
+``channel 14 pending with pilot count 3``. The outcomes that change are these:
+
+==================  =========  ======================================================================
+Run                 Replies    Outcome with the expiry
+==================  =========  ======================================================================
+replay_16           27 of 32   1 FM0 and 6 Miller-2 replays taken on a reply's pilot and handed back
+                               before its preamble ends, as in the model. Channel 2's Miller-2 reply
+                               is now lost (listed): a replay of noise hands its state to the channel
+                               27 us before the reply starts. 1.0's requests and the live loop alone
+                               decode it
+replay_drop         11 of 12   no Miller-2 replay is dropped any more (listed). Requests now expire,
+                               so the engine serves each replay of the wave to its hand-back, and
+                               pass 2 finds no preamble under either rule
+replay_sparse       25 of 26   channel 3's first Miller-2 reply is lost (listed): its first request
+                               expires when the live count slips, and its second replay's state is
+                               kept. 1.0's requests keep the first request and decode it
+replay_capture      24 of 32   as the model, with three other replies lost and three others decoded
+replay_fill         2 of 2     channel 1's Miller-2 reply is taken at its 105th sample, with a fill
+                               count over 96, as the corrected outcome allows
+replay_busy         none due   as above
+==================  =========  ======================================================================
+
+``run.sh`` takes about 25 s for all 14 runs of 1.0 with one build job, and about 80 s for the 15 of
+1.1, most of it replay_busy. The chip run is folded into the
 chip testbench's mixed run, with 16 FM0 replies at 250 kHz that start within 36 us and every
 record exact. It has no Miller-2 or Miller-4 wave on all 16 channels, because Miller-4 at 250
 kHz never asks for a replay and the workload run already holds 16 of those. Eight Miller-2
 replies start together in the first wave of the miller run, which also holds a reply that
 only the replay decodes (see `Verification <verification.rst>`_, section Replies that only
 the history decides).
+
+In release 1.1 the mixed run holds a wave of 16 replies at 250 kHz that start together after
+485 us of noise on every channel, three in four of them Miller-2 at -5% or +5% and the others
+Miller-4. The chip decodes all 16 (``bench_wave_decoded``, 12 of 12 in Miller-2), and with 1.0's
+timing unit it loses channel 12's reply. This seed is not typical. Over seeds 9 to 24 of the same
+wave, run through the timing model from the chip's own projected samples (which the RTL matched
+in every seed run), the expiry lost a reply in 7 seeds, 1.0's requests in 3 and the live loop
+alone in 6. In the miller run the expiry also loses channel 7's first two replies, which 1.0
+decodes: a replay of noise hands the channel an offset of +4.5% 24 us before a reply at -5%, and
+the live loop then holds a high pilot count through both. Both are listed, and they stand
+against the portal figures under Requests, where one reply among 15 noise channels gains.
 
 ``tests/units/timing/rates.py`` measures the model alone over many single replies, 240 per case
 here with offsets of -5%, 0 and +5%, both polarities and lengths of 16 and 128 bits (amplitude

@@ -307,3 +307,28 @@ of the unrolled loop, and which pick the old run relied on is not known. The con
 passes (16 against 14 needed). The twelve runs took 19.1 s of
 simulation in the mutant check's bench (sign-off's ``rtl_simulation_s``, 17.0 s on commit
 c2cb091), with 5.2 s for miller in the bench run of commit 0146d57.
+
+
+Release 1.1
+-----------
+
+Sign-off's mutant check on the 1.1 configuration (run mutants-eco, the patched copy with the
+request expiry and its benches) caught 26 of 30 in all and 17 of 20 in control logic, in 17
+minutes on 4 cores. Its survivors are the older ones (carrier-free compare, twiddle, two CORDIC
+bits, the PROJ0 enable term) and the two in the logic that the expiry touches.
+
+The round-robin survivor (``timing_replay.sv:57``) inverts ``served_last[3]`` in the adder of one
+turn of the unrolled loop, turn 9. When the nearest pending channel lies exactly 9 after the last
+served, the engine replays ``served_last + 1``, which did not ask, for 17 frames. On a hand copy
+built as sign-off builds it, the same change in turn 4 fails the mixed run (channel 4) and in
+turn 1 passes. In the timing model fed with the chip's projected samples, turn 9 changed a decode
+in only one of the seeds and wave times tried, and never where the two request rules also differ.
+
+The fill-count survivor (``g_row[12].fill_value[0]``) is wider than the reason given above. The
+inverted bit also feeds the increment, the compare with 112 and the hold, so bit 0 toggles in
+every cycle while the count holds, and the count moves by 2, 1 or 0 a sample with the parity of
+the cycle in which the sample arrives. A hand copy that inverts the bit without the toggle fails
+the new mixed run. The drawn mutant survives because channel 12's count happens to be 96 or more
+when its reply asks. A search over wave times from 640 to 800 us found no stimulus that keeps the
+difference between the two rules and catches either mutant, so both stay survivors and are
+listed in ``signoff/pending``.

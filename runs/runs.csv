@@ -63,3 +63,4 @@ release-2,6ec4756 (build of full-12),signoff run --release,+0.547,0.00,+0.055,,c
 requests-study,62cdd36 model,"replay request rules in the model (expiry, drops, REPLAY_PILOT 5 and 6)",,,,,,,,,replay-requests.rst,"expiry below REPLAY_PILOT chosen: engine busy in noise on 16 channels 44% FM0 and 93% Miller-2 (60% and 99.9% in 1.0), design sets 681 683 698 as 1.0, portal 685 and 670 (682 and 651)"
 rates-4000,62cdd36 model,decode rates of 1.1 on fresh indices 4000 to 4239 at 0.34,,,,,,,,,replay-requests.rst,"FM0 229, Miller-2 232, Miller-4 231 of 240; offsets of -10% and +10%: 159, 130, 66"
 noise-60-expiry,62cdd36 model,60 s of noise alone with the expiry,,,,,,,,,replay-requests.rst,"2 false replies in FM0 and 1 in Miller-2 at 250 kHz, as in 1.0"
+mutants-eco,926754c,sign-off mutants on the 1.1 configuration,,,,,,,,,mutants.rst,"26 of 30 and 17 of 20 caught; survivors in the changed logic: round-robin turn 9, fill count bit 0 of channel 12"

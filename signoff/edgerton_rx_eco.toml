@@ -8,13 +8,15 @@ odb = "build/eco/layout/edgerton_rx.odb"
 def = "build/eco/layout/6_final.def"
 gds = "build/eco/layout/edgerton_rx.gds"
 
-# What the ECO keeps of the 1.0 layout
+# What the ECO keeps of the 1.0 layout, against the database that sign-off read
+# for 1.0 (written from the 1.0 final DEF with every LEF, the pads' included)
 # The two new cells take free sites, where the filler cells around them were
 # removed or swapped for narrower ones, and the fillers go back after routing.
+# None of that moves, resizes or removes a cell of the start, and no flop is
+# added, so nothing needs an exception.
 [frozen]
-start = "build/layout/results/ihp-sg13g2/edgerton_rx/base/6_final.def"
+start = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "FILLER_*"]
 reason = "the ECO adds two logic cells (eco_pilot_high and eco_pending_clear) in free sites next to the replay engine's pending flops, and the filler cells of those sites are removed or resized to make room; no flop is added, and no other cell is moved, resized or removed"
 
 # Targets of the change, on the chip testbench's mixed run, in which 16 Miller-2 and

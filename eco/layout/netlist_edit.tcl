@@ -120,8 +120,10 @@ proc eco_cell {master name} {
     odb::dbInst_create [ord::get_db_block] $cell eco_$name
 }
 
+# Nets take a name of their own, since a Verilog reader refuses a wire and a cell
+# of one name
 proc eco_net {name} {
-    odb::dbNet_create [ord::get_db_block] eco_$name
+    odb::dbNet_create [ord::get_db_block] eco_net_$name
 }
 
 proc attach {inst pin net} {

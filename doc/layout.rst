@@ -515,3 +515,26 @@ strict antenna rules, all on the final netlist and GDS. When sign-off is done it
 the current density of that run at 1.25 times. The target fails if any of the three
 fails. The own checks write their log to ``build/own_checks.log``, and the last lines of
 it are printed with the result.
+
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the replay engine's pending-clear logic by script on the 1.0 final
+database, as the router's flow variant ``eco`` (``eco/layout``). The stage starts from a copy
+of ``6_final.odb`` and ``6_final.sdc`` as ``make`` builds them, reads the functional, shift and
+BIST constraints as three modes with a slow and a fast scene each, and takes the fillers out.
+The edit (``eco/layout/edit.tcl``) finds its nets from register names, checks their logic
+over every register value, and adds two cells named ``eco_*`` with nets named ``eco_net_*``.
+The new cells go into free sites next to their fan-in and fan-out with every other cell
+locked. Only the touched nets are routed again (``global_route -start_incremental``, their
+wires destroyed, ``-end_incremental``, ``detailed_route``), and a repair runs only when a path
+through them fails, with every cell and net off those paths kept as they are. A new flop, had
+the change needed one, would go on the nearest ``clk_core`` leaf with room under the fanout
+limit and into its domain's scan chain after its nearest flop. The fillers then go back, and
+the flow's final report and GDS merge, the seal ring, the fill and the sign-off database
+follow as for 1.0.
+
+The run record ECO of release 1.1 on the routed 1.0 database gives the figures. Sign-off's
+``frozen`` check holds the result to the 1.0 database: ports, pins, their order, the outline,
+the placement of every 1.0 cell and the clock tree.

@@ -779,3 +779,29 @@ A bin change without disabling the channel is not run, because the interface say
 that the carrier estimate then takes milliseconds to move. In the RTL a reply 230 us
 after such a change was indeed lost, while the same run passes with the channel
 disabled around the change as the interface asks.
+
+
+Release 1.1
+-----------
+
+Release 1.1 runs the same bench, patched (``eco/chip-bench.patch``), on the patched copy of the
+sources that ``make eco-sources`` writes. The bench reads its case files from beside its own
+copy, so that the copy's cases, written again from the patched model, are the ones it runs.
+Two runs change. The mixed run now holds a wave of 16 replies at 250 kHz that start together
+after 485 us of noise on every channel, three in four of them Miller-2 at -5% or +5% and the
+others Miller-4, so that requests raised in noise meet the wave. It prints the wave's decoded
+replies as ``FIGURE wave_decoded`` (16 of 16) and ``FIGURE wave_miller2_decoded`` (12 of 12),
+which the 1.1 configuration's goals hold. With 1.0's timing unit the same run loses channel
+12's reply (15 and 11). The 16 simultaneous FM0 replies of 1.0's mixed run are no longer in the
+chip bench, and the timing unit's replay_16 run keeps that wave. In the miller run, channel 7's
+first two replies are listed, because the expiry loses both: a replay of noise hands the
+channel an offset of +4.5% 24 us before its first reply at -5%.
+
+The wave's seed is not typical. Over seeds 9 to 24 of the same wave, run through the timing
+model from the chip's own projected samples, the expiry lost a reply in 7 seeds, 1.0's requests
+in 3 and the live loop alone in 6. The RTL decoded as many replies as that model in all 16 seeds
+with the expiry. This stands in ``signoff/pending``.
+
+In sign-off's bench check on the patched copy (CI's dry run on commit c07f2e5, under load from
+other runs) the twelve runs passed and took 42 s together, over the 40 s at which sign-off notes
+that the gate-level and mutant checks slow down. 1.0's bench took 48 s under similar load.

@@ -120,7 +120,7 @@ eco-equivalence: $(ECO_LAYOUT)/6_final.v $(ECO_DIR)/synth/$(TOP).v
 	$(call check_equivalence,$(ECO_EQUIVALENCE_DIR))
 
 # All of 1.1
-eco: eco-layout eco-views
+eco: eco-synth eco-layout eco-views
 
 .PHONY: eco eco-layout eco-compare eco-picture eco-equivalence
 

@@ -1,5 +1,145 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change in the timing unit, made as an ECO on the routed 1.0
+database: a pending replay request now expires at a write-back of its channel that leaves the
+pilot count below ``REPLAY_PILOT``. In 1.0 a request raised by chance in noise waited in the
+pending mask until the engine took it, and then held the engine for 17 frames, so with noise on
+many channels a reply's request waited behind stale ones. With noise alone on all 16 channels the
+engine is now busy 42% of the time in FM0 and 95% in Miller-2 at 250 kHz (58% and 99.6% in 1.0,
+the timing unit's replay_busy run), and one reply among 15 channels of noise decodes 685 FM0 and
+670 Miller-2 of 720 replies (682 and 651 in 1.0, model). Single replies decode as in 1.0. The
+specification (Timing unit, section Requests) gives the reasoning, the run record Replay requests
+that expire with their pilot count the candidates, and the design review (rows C7 and E1 to E8)
+the review of the change.
+
+The change also costs replies. In a wave of 16 Miller-2 and Miller-4 replies after noise, over
+16 seeds, the expiry lost a reply in 7 seeds and 1.0's requests in 3, and the chip bench's miller
+run loses two replies that 1.0 decodes. Both stand in the open items.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The 1.0 sources are unchanged, so ``make gds`` and ``make views`` still build release 1.0. The
+RTL, model and test changes of 1.1 are patches in ``eco/``, which ``make eco-sources`` applies to a
+copy of the sources in ``build/eco/src``. ``make eco`` synthesizes that copy (the reference for
+equivalence), runs the ECO stage of ``eco/layout`` on the 1.0 final database as make builds it,
+then the flow's final report and GDS merge, the seal ring, the fill and the database that
+sign-off reads, and writes the 1.1 hand-off views into ``build/eco/views``. Its configuration is
+``signoff/edgerton_rx_eco.toml``, with the same locked limits, a ``[frozen]`` table against the 1.0
+database that sign-off reads and goals on the chip bench's mixed run.
+
+Sign-off
+~~~~~~~~
+
+Sign-off run eco-2 (``make eco-signoff`` on commit 28fb8d8, 8 threads) passed every check that had ended when this was written, two hours in: lock, rebuilt (the 1.1 views), design, size, structure, equiv, rtl, crossings, frozen, placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power, ir, bench, coverage, gatesim, mutants (26 of 30 and 17 of 20) and LVS. DRC was still running its extra rules on one core, and goals, faults and the record had not yet run, so the run has no verdict yet and the current density, which reads the end of the run, is not yet computed.
+
+The release run of the 1.1 configuration and ``make signoff`` of both releases on a clean checkout
+into an empty build folder were not made: the latter takes a little over three hours, and
+they are the next step (Open items).
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 against 1.0, both from sign-off (runs full-12 and eco-2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - cells added, removed, resized, moved
+     - the start
+     - 2, 0, 0, 0
+   * - nets rerouted
+     - the start
+     - 13 (the 8 touched, 2 of them new, and 5 neighbours the router moved)
+   * - setup at slow: func and bist, shift
+     - +0.547 ns, +1.318 ns
+     - +0.547 ns, +1.318 ns
+   * - setup at fast: func and bist, shift
+     - +2.969 ns, +4.844 ns
+     - +2.969 ns, +4.844 ns
+   * - hold at slow and at fast, every mode
+     - +0.230 ns, +0.055 ns
+     - +0.230 ns, +0.055 ns
+   * - power at the workload
+     - 91.31 mW
+     - 91.32 mW
+   * - static IR drop, VDD and VSS
+     - 0.861%, 0.803%
+     - 0.86% (10.3 mV), 0.80% (9.6 mV)
+   * - current density, worst item at 1.25 times
+     - 54.5% of the allowed current
+     - not yet computed (run eco-2 had not ended)
+
+The paths through the changed nets keep +1.82 ns of setup at the slow corner and +0.25 ns of
+hold at the fast one (the ECO stage's own extraction), so no repair ran and the worst paths of
+the chip are those of 1.0.
+
+The picture shows ``eco_pending_clear`` (highlighted) among the timing unit's registers, drawn by
+``make eco-picture`` from the ECO's DEF that run eco-2 read (commit 28fb8d8).
+
+.. image:: images/eco_pending_clear.png
+   :width: 420
+   :alt: The ECO's clear cell among its neighbours
+
+Views
+~~~~~
+
+``make eco-views`` writes the 1.1 views into ``build/eco/views/`` with the same sessions as 1.0,
+and ``make eco-views-commit`` copies the Liberty and SDC views into ``views/eco/``. The abstract
+LEF of 1.1 equals that of 1.0 byte for byte, since the ECO keeps the outline, the pins and the
+blockages, so it is not committed twice. Sign-off's ``rebuilt`` check compares the committed 1.1
+views with a fresh build. The SDC views equal 1.0's but for their first line, and the Liberty
+views differ from 1.0's in a few timing figures only. The GDS, netlists and SPEF are built,
+not committed.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - replies at the worst stated noise, 250 kHz
+     - FM0 229, Miller-2 232, Miller-4 231 of 240 on fresh indices 4000 to 4239, against
+       every reply (model, run rates-4000)
+   * - false replies in noise alone
+     - 2 in 60 s of FM0 and 1 in 60 s of Miller-2 noise at 250 kHz, as in 1.0
+   * - link-frequency offset of 10% at 250 kHz
+     - partly captured: 159 FM0, 130 Miller-2 and 66 Miller-4 of 240 at 0.34 (fresh
+       indices)
+   * - waves of 16 replies after noise
+     - over 16 seeds the expiry lost a reply in 7 and 1.0's requests in 3
+   * - replies that 1.0 decodes and 1.1 loses
+     - channel 7's first two replies of the chip bench's miller run, and five replies of
+       the timing unit's runs (replay_16, replay_sparse, replay_capture)
+   * - replay_drop's stated outcome
+     - no Miller-2 replay of its wave is dropped with the expiry
+   * - first history word after a ``clear``
+     - no unit run takes a replay at a fill count of 96 to 98 (design review E4)
+   * - mutants in the changed logic
+     - the round-robin pick of turn 9 and bit 0 of channel 12's fill count survive; the
+       check passes with 26 of 30 and 17 of 20
+   * - release of 1.1
+     - ``make signoff`` on a clean checkout into an empty build folder, then the release
+       run of the 1.1 configuration on that build, not yet made
+
+Release 1.0's figures for the same items are in its own section below. Its listed replay
+outcome of 1 and 1 hand-backs in replay_16 came from a fault of the unit's check, which counted
+only the hand-backs whose state was taken, and the outcome it stated for replay_fill was wrong
+by the rules (design review E2 and E3).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout built from commit 6ec4756: the sealed and filled GDS of the
 2,681 um die, with its hand-off views. The sign-off command passes it, in a full run
@@ -7,7 +147,7 @@ and in its release run. Some requirements that the command does not measure are 
 (Open items below), so the design is not signed off under the requirements' rule.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` on a clean checkout of commit 6ec4756 into an empty build folder
 (sign-off run full-12) rebuilt the chip from its RTL to the sealed GDS and ended in
@@ -35,7 +175,7 @@ full-12 and release-2. Commits after 424af64 and up to 6ec4756 change documents 
 records only.
 
 Targets
--------
+~~~~~~~
 
 The targets and their measured figures are the table in the README, each with its run
 and commit. The layout figures come from sign-off run full-10, whose layout full-12
@@ -44,7 +184,7 @@ its report equals full-10's. The worst paths are in the run record Worst paths o
 final layout.
 
 Views
------
+~~~~~
 
 ``make views`` builds every view from the final database into ``build/views/``, one
 OpenROAD session for each corner or mode, and ``make views-commit`` copies the text
@@ -89,7 +229,7 @@ listed in the `Pinout <pinout.rst>`_, and the `integration notes <integration.rs
 how to connect, clock, reset and test the chip.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure. Sign-off does not judge these rows,
 since their keys name none of its checks, so neither verdict above rests on them.
@@ -119,7 +259,7 @@ synthesis, and the planned size is now the measured count with three engines, th
 fewest that they accept.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Timing with crosstalk was not analysed, and the drop only at the typical corner.
 - DRC and LVS take the kit's SRAMs, pads and fillers as black boxes.

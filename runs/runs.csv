@@ -64,3 +64,7 @@ requests-study,62cdd36 model,"replay request rules in the model (expiry, drops, 
 rates-4000,62cdd36 model,decode rates of 1.1 on fresh indices 4000 to 4239 at 0.34,,,,,,,,,replay-requests.rst,"FM0 229, Miller-2 232, Miller-4 231 of 240; offsets of -10% and +10%: 159, 130, 66"
 noise-60-expiry,62cdd36 model,60 s of noise alone with the expiry,,,,,,,,,replay-requests.rst,"2 false replies in FM0 and 1 in Miller-2 at 250 kHz, as in 1.0"
 mutants-eco,926754c,sign-off mutants on the 1.1 configuration,,,,,,,,,mutants.rst,"26 of 30 and 17 of 20 caught; survivors in the changed logic: round-robin turn 9, fill count bit 0 of channel 12"
+eco-equivalence-1,214946e~1,first make eco-equivalence,,,,,,,,,eco-release-1.1.rst,"failed: called make equivalence with the patched synthesis folder, which rebuilt the 1.0 layout from the patched netlist; target rewritten, 1.0 layout rebuilt"
+eco-1,c07f2e5,sign-off of the 1.1 configuration,,,,,,,,,eco-release-1.1.rst,"stopped: the netlist reader refused a wire and a cell both named eco_pending_clear; nets renamed eco_net_*"
+eco-2,28fb8d8,sign-off of the 1.1 configuration (make eco-signoff),0.547,,0.055,,still running,,2 cells added,,eco-release-1.1.rst,"every check that had ended passed (DRC extra rules, goals, faults and record still running at landing); 91.32 mW, IR 0.86% and 0.80%; frozen: 2 added, 0 removed, resized or moved, 13 nets rerouted"
+ci-dry-c07f2e5,c07f2e5,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in 42 min beside two fills and a sign-off run; 1.1 lock, design and bench pass"

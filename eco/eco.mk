@@ -48,6 +48,24 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: eco-sources eco-synth
 
+# The request rules weighed in the timing model
+# The wave after noise over 96 seeds, from the chip testbench's projected samples,
+# and the portal's 720 FM0 and 720 Miller-2 replies, each under 1.0's requests, the
+# expiry below REPLAY_PILOT, the expiry at a pilot count of 0 and the live loop
+# alone. Takes about 20 minutes at 12 threads.
+ECO_RULES = $(abspath $(ECO_DIR)/rules)
+eco-rules: $(ECO_SRC)/design.json
+	rm -rf $(ECO_RULES)
+	mkdir -p $(ECO_RULES)
+	cd $(ECO_SRC) && python3 tests/units/timing/waves.py --workers $(THREADS) --work $(ECO_RULES)/waves \
+		> $(ECO_RULES)/waves.log
+	cd $(ECO_SRC) && python3 tests/units/timing/rates.py --noise 0.34 --count 240 --first 0 500 1000 \
+		--seconds 0 --portal --cases 'FM0 250 kHz' 'Miller-2 250 kHz' --rules 1.0 below zero none \
+		--workers $(THREADS) > $(ECO_RULES)/portal.log
+	cat $(ECO_RULES)/waves.log $(ECO_RULES)/portal.log
+
+.PHONY: eco-rules
+
 # The ECO on the routed 1.0 database
 # The stage starts from a copy of the 1.0 final database as make builds it,
 # in a flow variant of its own, and the flow's final report and GDS merge then

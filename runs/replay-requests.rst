@@ -14,7 +14,9 @@ subsections, and ``eco/model.patch`` puts the rule into ``model/timing.py`` and 
 ``--portal`` and ``--requests-1-0`` to ``tests/units/timing/rates.py``.
 
 The candidates were run in a scratch copy of the model with a switch for each rule, and its
-scripts for the busy share, replay_16 and the portal were not kept. The columns are: replays started in 2 s
+scripts for the busy share, replay_16 and the portal were not kept, so the figures of this first
+table can't be made again from the checkout. The second table below, which decided the rule,
+comes from committed commands only. The columns are: replays started in 2 s
 of noise alone on one channel (``rates.py --seconds 2``); the engine's busy share with noise
 alone on 16 channels, a sample of each in turn per frame, over 0.1 s of the study's own noise
 (the patched ``rates.py --busy`` draws other noise, see below); replay_16 from
@@ -93,3 +95,72 @@ reply 1 and now decodes channel 5's reply 2 and channel 7's replies 0 and 2. In 
 1.0 decoded that reply after a replay that was taken from a request of the reply's first
 samples, which now expires. The RTL, the testbench lists and ``check_replay.py`` were not changed
 and not run with the rule.
+
+Rules weighed on waves and on the portal
+----------------------------------------
+
+The first choice was made before any wave of replies after noise had been measured. A scratch
+run of 16 seeds of such a wave (seeds 9 to 24, on samples printed by a debug copy of the chip
+testbench, counting a channel as lost when none of its records decoded) then showed the expiry
+losing a reply in 7 seeds, 1.0's requests in 3 and the live loop alone in 6. Sixteen seeds can't
+tell those apart, and the debug bench was not kept. So the four rules were run again, with
+commands that the patched copy holds, on 96 seeds and on the portal:
+
+- ``tests/units/timing/waves.py`` builds the wave of ``tests/gen_cases.py`` (``wave_run``): 16
+  replies at 250 kHz that start within a sample of each other after 700 us of noise on every
+  channel, three channels in four in Miller-2 at -5% or +5% and the rest in Miller-4, channel
+  n on bin 2n + 1. For each seed it runs the chip testbench on the patched RTL under
+  ``wave_probe.sv``, which prints every projected sample that reaches the timing unit, and
+  decodes those samples with the timing model under each rule. The projected samples don't
+  depend on the timing unit, so every rule sees the same ones. Seeds are taken in order from
+  101, and none was chosen or dropped.
+- ``tests/units/timing/rates.py --rules`` runs each of the 720 design replies (indices 0 to 239,
+  500 to 739 and 1000 to 1239) on channel 0 with noise alone on channels 1 to 15 (``--portal``),
+  under every rule, so that the differences from 1.0 are paired reply by reply.
+
+The intervals are 95% intervals on the difference from 1.0, from the per-seed differences
+(Student's t, 95 degrees of freedom) for the waves and the per-reply differences (normal
+approximation) for the portal. "Expire below 4" is the rule of 1.1, "expire at 0" lets a request
+expire only at a pilot count of 0, and "no replay" is the live loop alone.
+
+=====================  ====================  ===================  ===================  ==========  ==========
+Rule                   Wave, 96 seeds,       Portal FM0,          Portal Miller-2,     Design      Busy, 16
+                       replies decoded       of 720               of 720               sets        FM0, M-2
+                       of 1,536
+=====================  ====================  ===================  ===================  ==========  ==========
+release 1.0            1,514                 682                  651                  681 683     59.9%
+                                                                                       698         99.9%
+expire below 4 (1.1)   1,515, +1             685, +3              670, +19             681 683     44.1%
+                       (-8.6 to +10.6)       (-1.4 to +7.4)       (+8.2 to +29.8)      698         93.3%
+expire at 0            1,514, 0              685, +3              665, +14             681 683     47.7%
+                       (-10.2 to +10.2)      (-1.4 to +7.4)       (+3.0 to +25.0)      698         97.8%
+no replay              1,518, +4             676, -6              645, -6              676 645     0
+                       (-4.4 to +12.4)       (-11.5 to -0.5)      (-16.4 to +4.4)      698
+=====================  ====================  ===================  ===================  ==========  ==========
+
+A reply was lost in 20 of the 96 seeds with 1.0's requests, 18 with the expiry below 4, 19 with
+the expiry at 0 and 16 with no replay. Of the Miller-2 replies, which are the ones that ask, 1.0
+decoded 1,130 of 1,152 and the expiry below 4 decoded 1,131. So in waves no rule differs from
+1.0 by more than chance allows, and the live loop alone is no better than the others beyond its
+interval either. In the portal the expiry below 4 gains 19 Miller-2 replies, with an interval
+clear of zero, and the other differences from 1.0 are within chance except the live loop's loss.
+The expiry below ``REPLAY_PILOT`` therefore stays: it makes no served case worse than 1.0 beyond
+the interval, and it makes the portal better. Expiry at 0 gains less in the portal and keeps
+the engine busier.
+
+Decoding the same 96 waves from the models' own projected samples (``waves.py --samples
+model``) gives 1,522, 1,521, 1,521 and 1,526 in the same order, each difference from 1.0 within
+its interval (-8.7 to +6.7 for the expiry). The per-seed outcomes differ from the chip's, since
+in noise a small change of sample decides which requests are raised, and the same holds between
+the chip bench's runs. Seed 9's wave, run under the name mixed, gets other samples from the first
+one on than under the name wave, because in the mixed run the bench leaves random gaps between
+the nibbles of its host commands, so the channels are enabled at other times.
+
+The commands, from ``build/eco/src`` after ``make eco-sources``:
+
+- ``python3 tests/units/timing/waves.py --first 101 --count 96 --workers 12`` (and ``--samples
+  model``), about 15 minutes with the testbench's build
+- ``python3 tests/units/timing/rates.py --noise 0.34 --count 240 --first 0 500 1000 --seconds 0
+  --portal --cases 'FM0 250 kHz' 'Miller-2 250 kHz' --rules 1.0 below zero none --workers 10``
+- the design sets and busy shares as before, with ``--requests-1-0``, ``--expire-below 1`` or
+  ``--no-replay`` for the other rules

@@ -787,21 +787,32 @@ Release 1.1
 Release 1.1 runs the same bench, patched (``eco/chip-bench.patch``), on the patched copy of the
 sources that ``make eco-sources`` writes. The bench reads its case files from beside its own
 copy, so that the copy's cases, written again from the patched model, are the ones it runs.
-Two runs change. The mixed run now holds a wave of 16 replies at 250 kHz that start together
-after 485 us of noise on every channel, three in four of them Miller-2 at -5% or +5% and the
-others Miller-4, so that requests raised in noise meet the wave. It prints the wave's decoded
-replies as ``FIGURE wave_decoded`` (16 of 16) and ``FIGURE wave_miller2_decoded`` (12 of 12),
-which the 1.1 configuration's goals hold. With 1.0's timing unit the same run loses channel
-12's reply (15 and 11). The 16 simultaneous FM0 replies of 1.0's mixed run are no longer in the
-chip bench, and the timing unit's replay_16 run keeps that wave. In the miller run, channel 7's
-first two replies are listed, because the expiry loses both: a replay of noise hands the
-channel an offset of +4.5% 24 us before its first reply at -5%.
+Every run of 1.0 is kept as it was. Sign-off allows twelve runs and 1.0 has twelve, so the wave
+after noise that the request rules were weighed on is the second part of the mixed run. Once
+1.0's mixed run has ended with all its checks, the bench clears the chip, loads the case
+``wave`` and runs it through the same checks as any plain run: 16 replies at 250 kHz that start
+within a sample of each other after 700 us of noise on every channel, three in four of them
+Miller-2 at -5% or +5% and the others Miller-4, at seed 101, the first of the 96 seeds of the
+run record Replay requests that expire with their pilot count. The run prints ``FIGURE
+mixed_decoded`` for its first part (17 of 17 with 1.1 and with 1.0), which the 1.1
+configuration's goal holds at 1.0's figure, and ``FIGURE wave_decoded`` and ``FIGURE
+wave_miller2_decoded`` for the wave (16 and 12 with 1.1). The wave is one case. The rules' effect
+on waves is the 96-seed figure of the run record, where the expiry decodes 1,515 of 1,536 replies
+and 1.0's requests 1,514. ``+test=wave`` runs the wave alone while working, and
+``tests/units/timing/waves.py`` builds the bench with ``wave_probe.sv`` on top to print the
+projected samples that reach the timing unit.
 
-The wave's seed is not typical. Over seeds 9 to 24 of the same wave, run through the timing
-model from the chip's own projected samples, the expiry lost a reply in 7 seeds, 1.0's requests
-in 3 and the live loop alone in 6. The RTL decoded as many replies as that model in all 16 seeds
-with the expiry. This stands in ``signoff/pending``.
+In the miller run, channel 7's first two replies are listed, because the expiry loses both: a
+replay of noise hands the channel an offset of +4.5% 24 us before its first reply at -5%.
 
-In sign-off's bench check on the patched copy (CI's dry run on commit c07f2e5, under load from
-other runs) the twelve runs passed and took 42 s together, over the 40 s at which sign-off notes
-that the gate-level and mutant checks slow down. 1.0's bench took 48 s under similar load.
+The replay engine's busy share, which the change lowers, can't be measured in this bench. No pin
+or register shows the engine's state, and a sign-off bench may not reach inside the design. The
+timing unit's replay_busy run measures it and holds it to the specification's limits (Timing
+unit, section Requests), and ``signoff/pending`` lists the gap.
+
+The wave makes the mixed run about 2.5 times as long in simulated time (2,377 us against 961
+us). In sign-off's bench check of the patched copy, under load from a layout build and two
+testbench builds beside it, the twelve runs passed and took 60 s together, over the 40 s at
+which sign-off notes that the gate-level and mutant checks slow down. The wave can't be
+shortened without changing what the rules were weighed on: its replies end 36 us before the
+stop. Before the change 1.0's bench took 18 s alone and 48 s under similar load.

@@ -1,7 +1,7 @@
 diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay.py
 --- a/tests/units/timing/check_replay.py
 +++ b/tests/units/timing/check_replay.py
-@@ -12,12 +12,18 @@
+@@ -12,12 +12,21 @@
  import sys
  
  REPLAY_DEPTH = 96
@@ -14,6 +14,9 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
 +PILOT_HALF_BITS = {0: 18, 1: 19}
 +PREAMBLE_HALF_BITS = {0: 36, 1: 44}
 +
++# Highest busy share of the engine, in percent, with noise alone on all 16 channels at 250 kHz
++BUSY_LIMIT = {'FM0': 47.0, 'Miller-2': 96.0}
++
  
  def events(log_path):
 -    takes, handbacks, clears = [], [], []
@@ -21,7 +24,7 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
      summary = None
      with open(log_path) as handle:
          for line in handle:
-@@ -25,16 +31,25 @@
+@@ -25,16 +34,25 @@
              if found:
                  channel, written, pending, last, time = found.groups()
                  takes.append((int(channel), int(written), int(pending, 16), int(last), float(time)))
@@ -49,7 +52,7 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
  
  
  def in_wave(time, wave):
-@@ -54,7 +69,7 @@
+@@ -54,7 +72,7 @@
      with open(replies_path) as handle:
          description = json.load(handle)
      model = description['replays']
@@ -58,7 +61,7 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
      failures = []
      notes = []
      if summary is None:
-@@ -70,6 +85,13 @@
+@@ -70,6 +88,19 @@
          if written < REPLAY_DEPTH:
              failures.append(f'channel {channel} taken at {time:.1f} us with {written} samples written')
      notes.append(f'{started} started, {handed} handed back, {taken} taken, model {model}')
@@ -66,13 +69,19 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
 +        failures.append(f'engine busy in {busy} samples between clears, model gives {description["busy"]}')
 +
 +    if run == 'replay_busy':
++        if len(busy) != 2:
++            failures.append(f'{len(busy)} busy counts in the log, 2 expected')
 +        for (samples, total), (model_samples, _), name in zip(busy, description['busy'], ('FM0', 'Miller-2')):
++            share = 100 * samples / max(total, 1)
 +            notes.append(f'{name} 250 kHz noise: engine busy in {samples} of {total} samples '
-+                         f'({100 * samples / max(total, 1):.1f}%), model {model_samples}')
++                         f'({share:.1f}%), model {model_samples}')
++            if total == 0 or share > BUSY_LIMIT[name]:
++                failures.append(f'{name} 250 kHz noise: engine busy {share:.1f}% of the time, '
++                                f'limit {BUSY_LIMIT[name]:.0f}%')
  
      if run == 'replay_slow':
          if pending_cycles:
-@@ -82,12 +104,24 @@
+@@ -82,12 +113,24 @@
              first = next(number for number in order if pending >> number & 1)
              if first != channel:
                  failures.append(f'channel {channel} served at {time:.1f} us, {first} was next in turn')
@@ -103,7 +112,7 @@ diff -ruN a/tests/units/timing/check_replay.py b/tests/units/timing/check_replay
      if run == 'replay_drop':
          for name, wave in (('FM0', FM0_WAVE), ('Miller-2', MILLER_WAVE)):
              served = sum(1 for *_, time in takes if in_wave(time, wave))
-@@ -105,7 +139,9 @@
+@@ -105,7 +148,9 @@
          for channel, written, _, _, time in takes:
              for reply in description['replies'][str(channel)]:
                  if reply['start_us'] <= time <= reply['end_us']:

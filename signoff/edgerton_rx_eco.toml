@@ -19,16 +19,13 @@ start = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO adds two logic cells (eco_pilot_high and eco_pending_clear) in free sites next to the replay engine's pending flops, and the filler cells of those sites are removed or resized to make room; no flop is added, and no other cell is moved, resized or removed"
 
-# Targets of the change, on the chip testbench's mixed run, in which 16 Miller-2 and
-# Miller-4 replies start together after a long stretch of noise on every channel.
-# Release 1.0's timing unit decodes 15 of them, 11 of the 12 Miller-2 ones.
+# The change must cost no reply of the chip testbench's mixed run, which release 1.0
+# decodes whole: 17 FM0 replies at 250 kHz, 16 of them starting within 36 us. The
+# engine's busy share, which the change lowers, reaches no pin or register, so it
+# has no goal here (the timing unit's replay_busy run holds it to its limits).
 [[goal]]
-figure = "bench_wave_decoded"
-min = 16
-
-[[goal]]
-figure = "bench_wave_miller2_decoded"
-min = 12
+figure = "bench_mixed_decoded"
+min = 17
 
 # Hand-off views of 1.1, written by make eco-views and copied into views/eco/ by
 # make eco-views-commit. The abstract is that of 1.0, since the ECO keeps the

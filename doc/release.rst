@@ -10,15 +10,19 @@ pilot count below ``REPLAY_PILOT``. In 1.0 a request raised by chance in noise w
 pending mask until the engine took it, and then held the engine for 17 frames, so with noise on
 many channels a reply's request waited behind stale ones. With noise alone on all 16 channels the
 engine is now busy 42% of the time in FM0 and 95% in Miller-2 at 250 kHz (58% and 99.6% in 1.0,
-the timing unit's replay_busy run), and one reply among 15 channels of noise decodes 685 FM0 and
-670 Miller-2 of 720 replies (682 and 651 in 1.0, model). Single replies decode as in 1.0. The
-specification (Timing unit, section Requests) gives the reasoning, the run record Replay requests
-that expire with their pilot count the candidates, and the design review (rows C7 and E1 to E8)
-the review of the change.
+the timing unit's replay_busy run), within the specification's limits of 47% and 96%. One reply
+among 15 channels of noise decodes 685 FM0 and 670 Miller-2 of 720 replies, against 682 and 651
+in 1.0 (model; the Miller-2 gain of 19 has a 95% interval of +8.2 to +29.8). In 96 waves of 16
+Miller-2 and Miller-4 replies after noise, decoded by the model from the chip's own projected
+samples, 1.1 decodes 1,515 of 1,536 replies and 1.0 1,514 (difference +1, interval -8.6 to
++10.6), so in waves the change neither gains nor loses beyond chance. Single replies decode as in
+1.0. The specification (Timing unit, section Requests) gives the reasoning and the limits, the
+run record Replay requests that expire with their pilot count the candidates and the 96-seed
+and portal figures of every rule weighed, and the design review (rows C7 and E1 to E8) the
+review of the change.
 
-The change also costs replies. In a wave of 16 Miller-2 and Miller-4 replies after noise, over
-16 seeds, the expiry lost a reply in 7 seeds and 1.0's requests in 3, and the chip bench's miller
-run loses two replies that 1.0 decodes. Both stand in the open items.
+The change still loses two replies of the chip bench's miller run and five of the timing unit's
+runs that 1.0 decodes. They stand in the open items.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -30,7 +34,10 @@ equivalence), runs the ECO stage of ``eco/layout`` on the 1.0 final database as 
 then the flow's final report and GDS merge, the seal ring, the fill and the database that
 sign-off reads, and writes the 1.1 hand-off views into ``build/eco/views``. Its configuration is
 ``signoff/edgerton_rx_eco.toml``, with the same locked limits, a ``[frozen]`` table against the 1.0
-database that sign-off reads and goals on the chip bench's mixed run.
+database that sign-off reads, and a goal that the chip bench's mixed run decodes its 17 replies
+as 1.0 does. The mixed run keeps 1.0's replies and then, after a power-on reset, runs one wave of
+16 replies after noise (seed 101, the first of the 96), which both releases decode whole. The
+engine's busy share reaches no pin, so it has no goal in sign-off.
 
 Sign-off
 ~~~~~~~~
@@ -117,8 +124,9 @@ Each stands in ``signoff/pending`` with its figure.
    * - link-frequency offset of 10% at 250 kHz
      - partly captured: 159 FM0, 130 Miller-2 and 66 Miller-4 of 240 at 0.34 (fresh
        indices)
-   * - waves of 16 replies after noise
-     - over 16 seeds the expiry lost a reply in 7 and 1.0's requests in 3
+   * - busy share of the replay engine on the chip
+     - not measured in sign-off, since no pin or register shows it; the timing unit's
+       replay_busy run holds it to 47% and 96% (42.3% and 94.5%)
    * - replies that 1.0 decodes and 1.1 loses
      - channel 7's first two replies of the chip bench's miller run, and five replies of
        the timing unit's runs (replay_16, replay_sparse, replay_capture)

@@ -68,3 +68,7 @@ eco-equivalence-1,214946e~1,first make eco-equivalence,,,,,,,,,eco-release-1.1.r
 eco-1,c07f2e5,sign-off of the 1.1 configuration,,,,,,,,,eco-release-1.1.rst,"stopped: the netlist reader refused a wire and a cell both named eco_pending_clear; nets renamed eco_net_*"
 eco-2,28fb8d8,sign-off of the 1.1 configuration (make eco-signoff),0.547,,0.055,,still running,,2 cells added,,eco-release-1.1.rst,"every check that had ended passed (DRC extra rules, goals, faults and record still running at landing); 91.32 mW, IR 0.86% and 0.80%; frozen: 2 added, 0 removed, resized or moved, 13 nets rerouted"
 ci-dry-c07f2e5,c07f2e5,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in 42 min beside two fills and a sign-off run; 1.1 lock, design and bench pass"
+waves-96,ff4541a,"wave of 16 replies after noise, seeds 101 to 196, timing model on the chip testbench's projected samples (waves.py)",,,,,,,,,replay-requests.rst,"decoded of 1,536: 1.0 1,514; expiry below 4 1,515 (+1, 95% interval -8.6 to +10.6); expiry at 0 1,514; no replay 1,518; expiry kept"
+waves-96-model,ff4541a,"the same waves from the models' own projected samples (waves.py --samples model)",,,,,,,,,replay-requests.rst,"1,522, 1,521, 1,521 and 1,526 in the same order, every difference within its interval"
+portal-rules,ff4541a,"720 FM0 and 720 Miller-2 design replies with noise on 15 channels, every rule, paired (rates.py --rules)",,,,,,,,,replay-requests.rst,"FM0 682, 685 (+3, -1.4 to +7.4), 685, 676; Miller-2 651, 670 (+19, +8.2 to +29.8), 665, 645; busy 59.9/99.9, 44.1/93.3, 47.7/97.8, 0"
+bench-eco-18,212b4a9,"sign-off lock, design, bench and goals of the 1.1 configuration with the mixed run restored and the wave as its second part",,,,,,,,,eco-release-1.1.rst,"bench 17 of 17 passed, 60 s under load; bench_mixed_decoded 17, wave 16 and 12; goals incomplete under --only (no layout figures)"

@@ -196,7 +196,7 @@ eco-current-density:
 
 # Sign-off of 1.1 beside that of 1.0
 ECO_OWN_CHECKS_LOG = $(ECO_DIR)/own_checks.log
-eco-signoff: eco-views
+eco-signoff: eco-synth eco-views
 	$(MAKE) --no-print-directory eco-own-checks > $(ECO_OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	wait $$own; own_status=$$?; \

@@ -42,16 +42,27 @@ engine's busy share reaches no pin, so it has no goal in sign-off.
 Sign-off
 ~~~~~~~~
 
-Sign-off run eco-2 (``make eco-signoff`` on commit 28fb8d8, 8 threads) passed every check that had ended when this was written, two hours in: lock, rebuilt (the 1.1 views), design, size, structure, equiv, rtl, crossings, frozen, placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power, ir, bench, coverage, gatesim, mutants (26 of 30 and 17 of 20) and LVS. DRC was still running its extra rules on one core, and goals, faults and the record had not yet run, so the run has no verdict yet and the current density, which reads the end of the run, is not yet computed.
+The release run of the 1.1 configuration (``signoff run signoff/edgerton_rx_eco.toml
+--release``, run release-3) read the build of a clean clone at commit f7d7064. It passed 32
+checks, among them frozen, equiv, rtl, slack, power, ir, DRC, LVS, bench, gatesim, coverage,
+mutants (26 of 30 and 16 of 20), goals and both planted faults, and it failed ``record``,
+because ``runs/signoff.csv`` had no row for the 1.1 configuration. So it ended in SIGNOFF FAIL,
+and 1.1 is not yet signed off. A release run may not record, so the rows were written by a run
+of their own (record-eco), and the next release run compares with them. A release run leaves
+out the kit's extra DRC rules, and they have not run to the end on 1.1.
 
-The release run of the 1.1 configuration and ``make signoff`` of both releases on a clean checkout
-into an empty build folder were not made: the latter takes a little over three hours, and
-they are the next step (Open items).
+``make signoff`` on that build ran both configurations side by side. It failed at once the first
+time, because the 1.1 half did not build the patched sources (fixed in f7d7064), and the second
+time the two runs filled the machine's 47 GB and the 1.1 run was stopped by the kernel after 32
+minutes. The 1.0 half was then stopped too, to give the machine to the release run, so release
+1.0 keeps the verdicts of full-12 and release-2. Its layout from this build equals full-12's
+byte for byte. The own checks of both layouts (scan flush, four-state reset, strict antenna
+rules) passed. The run record ECO of release 1.1 on the routed 1.0 database gives the details.
 
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Release 1.1 against 1.0, both from sign-off (runs full-12 and eco-2)
+.. list-table:: Release 1.1 against 1.0, both from sign-off (runs full-12 and release-3)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -81,7 +92,7 @@ What changed in the layout
      - 0.86% (10.3 mV), 0.80% (9.6 mV)
    * - current density, worst item at 1.25 times
      - 54.5% of the allowed current
-     - not yet computed (run eco-2 had not ended)
+     - 54.5% (release-3, commit f7d7064)
 
 The paths through the changed nets keep +1.82 ns of setup at the slow corner and +0.25 ns of
 hold at the fast one (the ECO stage's own extraction), so no repair ran and the worst paths of
@@ -135,11 +146,13 @@ Each stands in ``signoff/pending`` with its figure.
    * - first history word after a ``clear``
      - no unit run takes a replay at a fill count of 96 to 98 (design review E4)
    * - mutants in the changed logic
-     - the round-robin pick of turn 9 and bit 0 of channel 12's fill count survive; the
-       check passes with 26 of 30 and 17 of 20
+     - the round-robin pick of turn 9 and bit 0 of channel 12's fill count survive, and so
+       does 1.0's pilot-zero survivor, which the earlier 1.1 wave caught; the check
+       passes with 26 of 30 and 16 of 20 (release-3)
    * - release of 1.1
-     - ``make signoff`` on a clean checkout into an empty build folder, then the release
-       run of the 1.1 configuration on that build, not yet made
+     - release-3 failed only ``record`` (no row yet, now written); a release run that
+       reads the record, the kit's extra DRC rules on 1.1, and ``make signoff`` of both
+       releases with enough memory (the two side by side were stopped), not yet made
 
 Release 1.0's figures for the same items are in its own section below. Its listed replay
 outcome of 1 and 1 hand-backs in replay_16 came from a fault of the unit's check, which counted

@@ -86,7 +86,7 @@ sign-off run full-12 the 1.0 layout that ``make`` rebuilds the same.
      - 0.86% (10.3 mV), 0.80% (9.6 mV)
    * - current density, worst item at 1.25 times
      - 54.5% of the allowed current
-     - not yet computed (run eco-2 had not ended)
+     - 54.5% (release run release-3, commit f7d7064)
 
 The changed paths, from the stage's own extraction (``eco_changed_paths_final.rpt``):
 
@@ -104,7 +104,69 @@ flops), the four-state reset and the strict antenna rules (0 markers in 31 rules
 on the machine, against the 40 s at which sign-off notes that its gate-level and mutant checks
 slow down.
 
-Not run: ``make signoff`` of both releases on a clean checkout into an empty build folder, and the
-release run of the 1.1 configuration. The ECO stage's repair branch did not run on the real
-change, since no changed path failed; it was forced once on a trial edit with a hold margin of
-0.5 ns and added 40 hold buffers and one resize on the changed paths alone.
+The ECO stage's repair branch did not run on the real change, since no changed path failed; it
+was forced once on a trial edit with a hold margin of 0.5 ns and added 40 hold buffers and one
+resize on the changed paths alone.
+
+Release runs
+------------
+
+A clean clone of commit 23e2284 with an empty build folder rebuilt the 1.0 layout and views
+(``make views``, 10 threads, 38 minutes). The committed views and the final DEF came out byte
+for byte as before, and so did the ECO's DEF from ``make eco-layout eco-views``. The clone was
+then brought to commit f79f47e, whose changes lie outside the 1.0 sources and the ECO's layout
+scripts, so make kept those stages by their inputs' content.
+
+``make signoff`` (run full-13, 10 threads) started both configurations side by side. The 1.1
+half failed at once, because ``eco-signoff`` did not build the patched sources it reads; commit
+f7d7064 makes it depend on ``eco-synth``, and the run was started again. The second time the two
+sign-off runs, their own checks and a CI dry run beside them filled the machine's 47 GB, and the
+kernel stopped the 1.1 run after 32 minutes (lock, rebuilt, design, size, structure, placement,
+antenna, crossings, grid, frozen, bench, equiv, parasitics, electrical, corners, slack and routing
+had passed). The CI dry run was stopped, and so was the 1.0 half after 47 minutes, with 22 checks
+passed (every check up to routing and coverage, DRC and the checks after it not reached), to give
+the machine to the release run of 1.1. So ``make signoff`` of both releases has no verdict on this
+commit, and release 1.0's verdicts remain those of full-12 and release-2, on a layout that this
+build reproduced byte for byte. Under the same load both benches took 46 s.
+
+The own checks that ``make signoff`` starts beside the two runs went on to the end on both
+layouts: the scan flush through all three chains (13,887 flops), the four-state reset and the
+strict antenna rules (0 markers in 31 rules) passed on 1.0 and on 1.1, and the floorplan check
+on 1.0.
+
+The release run of the 1.1 configuration (``signoff run signoff/edgerton_rx_eco.toml --release
+-j 10`` on the same build, run release-3, 78 minutes alone) passed 32 checks and failed one,
+``record``, because ``runs/signoff.csv`` had no row for the 1.1 configuration yet. So it ended in
+SIGNOFF FAIL, and release 1.1 is not yet signed off. Sign-off refuses ``--record`` in a release
+run, so the rows were written by a run of their own on the same build (run record-eco, ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``). The next release run
+compares with them.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 745 s
+   PASS  bench        17 of 17 items passed, 650 s
+           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 3264 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 3486 s
+   PASS  lvs          27 of 27 items passed, 4108 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 478 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for edgerton_rx_eco: run once with --record, and commit it
+   SIGNOFF FAIL edgerton_rx_eco (not signed off): 32 passed; failed: record; not applicable: levels
+
+Its figures equal eco-2's: setup +0.547 ns and hold +0.055 ns, 91.32 mW, IR drop 0.861% on VDD
+(10.3 mV) and 0.803% on VSS, 2 cells added and 13 nets rerouted, and ``bench_mixed_decoded`` 17
+against the goal of 17. The current density from that run (``make eco-current-density
+SIGNOFF_RUN=release-3 SIGNOFF_COMMIT=f7d7064``) has no item over: the worst is a cell's Metal1
+supply pin at 54.5% of the allowed current and the worst grid item a TopVia1 array at 28.3%, as
+in 1.0. The mutant check caught 26 of 30 and 16 of 20 in control logic. Its control survivors
+are those of 1.0 (the pilot-zero condition in ``timing_loop.sv:427``, the round-robin turn 9, channel
+12's fill count and the PROJ0 enable term). The earlier 1.1 bench caught the first of them with its
+traded-bin wave at seed 9, which the bench no longer holds.
+
+Not run on 1.1 to the end: the kit's extra DRC rules, which the release run leaves out by rule
+and which the stopped plain runs never reached. They ran clean on 1.0 in full-12, and the ECO
+adds two cells in sites of removed fillers. A release run that reads the record is the next step.

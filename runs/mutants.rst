@@ -332,3 +332,9 @@ the new mixed run. The drawn mutant survives because channel 12's count happens 
 when its reply asks. A search over wave times from 640 to 800 us found no stimulus that keeps the
 difference between the two rules and catches either mutant, so both stay survivors and are
 listed in ``signoff/pending``.
+
+The bench was then changed to keep 1.0's mixed run whole and to run the wave of seed 101, with
+channel n on bin 2n + 1, as its second part. In release run release-3 the check caught 26 of 30
+and 16 of 20 in control logic. The control survivors are now those of release 1.0 (91, 94, 100
+and 109): the pilot-zero condition of ``timing_loop.sv:427``, which the traded-bin wave of seed 9
+had caught, survives again. No run aimed at it has been added yet.

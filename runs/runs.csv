@@ -72,3 +72,6 @@ waves-96,ff4541a,"wave of 16 replies after noise, seeds 101 to 196, timing model
 waves-96-model,ff4541a,"the same waves from the models' own projected samples (waves.py --samples model)",,,,,,,,,replay-requests.rst,"1,522, 1,521, 1,521 and 1,526 in the same order, every difference within its interval"
 portal-rules,ff4541a,"720 FM0 and 720 Miller-2 design replies with noise on 15 channels, every rule, paired (rates.py --rules)",,,,,,,,,replay-requests.rst,"FM0 682, 685 (+3, -1.4 to +7.4), 685, 676; Miller-2 651, 670 (+19, +8.2 to +29.8), 665, 645; busy 59.9/99.9, 44.1/93.3, 47.7/97.8, 0"
 bench-eco-18,212b4a9,"sign-off lock, design, bench and goals of the 1.1 configuration with the mixed run restored and the wave as its second part",,,,,,,,,eco-release-1.1.rst,"bench 17 of 17 passed, 60 s under load; bench_mixed_decoded 17, wave 16 and 12; goals incomplete under --only (no layout figures)"
+full-13,f7d7064 (clean clone),"make signoff: 1.0 and 1.1 side by side, own checks on both layouts",,,,,,,,,eco-release-1.1.rst,"stopped: the two runs and a CI dry run filled 47 GB and the kernel stopped the 1.1 run after 32 min (17 checks passed); 1.0 stopped after 47 min with 22 passed; own checks passed on both layouts; layouts byte for byte as before"
+release-3,f7d7064 (build of full-13),signoff run of the 1.1 configuration --release,+0.547,0.00,+0.055,,clean (extra rules left out by rule),1.5055e+06,,,eco-release-1.1.rst,"SIGNOFF FAIL: 32 passed, record failed (no row for the 1.1 configuration); goals, faults, frozen pass; mutants 26 of 30 and 16 of 20; current density 54.5% worst item"
+ci-dry-f7d7064,f7d7064,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in about 57 min beside the release run; 1.1 lock, design and bench pass"

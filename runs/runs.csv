@@ -75,3 +75,4 @@ bench-eco-18,212b4a9,"sign-off lock, design, bench and goals of the 1.1 configur
 full-13,f7d7064 (clean clone),"make signoff: 1.0 and 1.1 side by side, own checks on both layouts",,,,,,,,,eco-release-1.1.rst,"stopped: the two runs and a CI dry run filled 47 GB and the kernel stopped the 1.1 run after 32 min (17 checks passed); 1.0 stopped after 47 min with 22 passed; own checks passed on both layouts; layouts byte for byte as before"
 release-3,f7d7064 (build of full-13),signoff run of the 1.1 configuration --release,+0.547,0.00,+0.055,,clean (extra rules left out by rule),1.5055e+06,,,eco-release-1.1.rst,"SIGNOFF FAIL: 32 passed, record failed (no row for the 1.1 configuration); goals, faults, frozen pass; mutants 26 of 30 and 16 of 20; current density 54.5% worst item"
 ci-dry-f7d7064,f7d7064,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in about 57 min beside the release run; 1.1 lock, design and bench pass"
+record-eco,f7d7064 (build of full-13),"signoff run of the 1.1 configuration --only bench,size,placement,routing,power,slack,constrained,exceptions --record",+0.547,,+0.055,,,1.50554e+06,,,eco-release-1.1.rst,"8 passed; 20 figures of the 1.1 configuration written to runs/signoff.csv, equal to release-3's"

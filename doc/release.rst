@@ -48,8 +48,10 @@ checks, among them frozen, equiv, rtl, slack, power, ir, DRC, LVS, bench, gatesi
 mutants (26 of 30 and 16 of 20), goals and both planted faults, and it failed ``record``,
 because ``runs/signoff.csv`` had no row for the 1.1 configuration. So it ended in SIGNOFF FAIL,
 and 1.1 is not yet signed off. A release run may not record, so the rows were written by a run
-of their own (record-eco), and the next release run compares with them. A release run leaves
-out the kit's extra DRC rules, and they have not run to the end on 1.1.
+of their own (record-eco, commit f4df563). Release run release-4 on the same build then ended
+in SIGNOFF PASS under the release bars, with 33 checks passed, record among them (22 of 22), and
+``levels`` not applicable. A release run leaves out the kit's extra DRC rules, and they have not
+run to the end on 1.1.
 
 ``make signoff`` on that build ran both configurations side by side. It failed at once the first
 time, because the 1.1 half did not build the patched sources (fixed in f7d7064), and the second
@@ -150,9 +152,9 @@ Each stands in ``signoff/pending`` with its figure.
        does 1.0's pilot-zero survivor, which the earlier 1.1 wave caught; the check
        passes with 26 of 30 and 16 of 20 (release-3)
    * - release of 1.1
-     - release-3 failed only ``record`` (no row yet, now written); a release run that
-       reads the record, the kit's extra DRC rules on 1.1, and ``make signoff`` of both
-       releases with enough memory (the two side by side were stopped), not yet made
+     - release-4 passes (release-3 had failed only ``record``, which had no row); the
+       kit's extra DRC rules on 1.1 and ``make signoff`` of both releases with enough
+       memory (the two side by side were stopped) not yet made
 
 Release 1.0's figures for the same items are in its own section below. Its listed replay
 outcome of 1 and 1 hand-backs in replay_16 came from a fault of the unit's check, which counted

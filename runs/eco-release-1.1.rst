@@ -139,8 +139,10 @@ The release run of the 1.1 configuration (``signoff run signoff/edgerton_rx_eco.
 ``record``, because ``runs/signoff.csv`` had no row for the 1.1 configuration yet. So it ended in
 SIGNOFF FAIL, and release 1.1 is not yet signed off. Sign-off refuses ``--record`` in a release
 run, so the rows were written by a run of their own on the same build (run record-eco, ``--only
-bench,size,placement,routing,power,slack,constrained,exceptions --record``). The next release run
-compares with them.
+bench,size,placement,routing,power,slack,constrained,exceptions --record``, commit f4df563).
+Release run release-4 on the same build (``--release -j 8``, started beside the recording run,
+80 minutes) read them and ended in ``SIGNOFF PASS edgerton_rx_eco: 33 passed; not applicable:
+levels``, with ``record`` 22 of 22 and the same figures.
 
 .. code-block:: text
 
@@ -169,4 +171,4 @@ traded-bin wave at seed 9, which the bench no longer holds.
 
 Not run on 1.1 to the end: the kit's extra DRC rules, which the release run leaves out by rule
 and which the stopped plain runs never reached. They ran clean on 1.0 in full-12, and the ECO
-adds two cells in sites of removed fillers. A release run that reads the record is the next step.
+adds two cells in sites of removed fillers.

@@ -76,3 +76,4 @@ full-13,f7d7064 (clean clone),"make signoff: 1.0 and 1.1 side by side, own check
 release-3,f7d7064 (build of full-13),signoff run of the 1.1 configuration --release,+0.547,0.00,+0.055,,clean (extra rules left out by rule),1.5055e+06,,,eco-release-1.1.rst,"SIGNOFF FAIL: 32 passed, record failed (no row for the 1.1 configuration); goals, faults, frozen pass; mutants 26 of 30 and 16 of 20; current density 54.5% worst item"
 ci-dry-f7d7064,f7d7064,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in about 57 min beside the release run; 1.1 lock, design and bench pass"
 record-eco,f7d7064 (build of full-13),"signoff run of the 1.1 configuration --only bench,size,placement,routing,power,slack,constrained,exceptions --record",+0.547,,+0.055,,,1.50554e+06,,,eco-release-1.1.rst,"8 passed; 20 figures of the 1.1 configuration written to runs/signoff.csv, equal to release-3's"
+release-4,f7d7064 (build of full-13),signoff run of the 1.1 configuration --release after the record,+0.547,0.00,+0.055,,clean (extra rules left out by rule),1.50554e+06,,,eco-release-1.1.rst,"SIGNOFF PASS: 33 passed, levels not applicable; record 22 of 22; mutants 26 of 30 and 16 of 20"

@@ -278,9 +278,7 @@ SIGNOFF_ARGS ?=
 own-checks: $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-flush reset-x check-floorplan antenna-strict
 
-# Release 1.1 is signed off beside 1.0, from its own configuration (eco/eco.mk).
-signoff: views eco-views
-	$(MAKE) --no-print-directory eco-signoff > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
+signoff: views
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	wait $$own; own_status=$$?; \
@@ -288,10 +286,8 @@ signoff: views eco-views
 	commit=$$(git rev-parse --short HEAD); \
 	$(MAKE) --no-print-directory current-density SIGNOFF_RUN=$(or $(SIGNOFF_RUN),signoff-$$commit) SIGNOFF_COMMIT=$$commit; \
 	density_status=$$?; \
-	wait $$eco; eco_status=$$?; \
-	tail -n 20 $(ECO_DIR)/signoff.log; \
-	echo "sign-off exit $$status, own checks exit $$own_status, current density exit $$density_status, 1.1 exit $$eco_status"; \
-	[ $$status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$density_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	echo "sign-off exit $$status, own checks exit $$own_status, current density exit $$density_status"; \
+	[ $$status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$density_status -eq 0 ]
 
 # Current density, the supply maps and the power by group, from the last full
 # sign-off run. Its report.json names neither the run nor the commit, so both are
@@ -360,8 +356,6 @@ tools-present:
 
 ci: tools-present | $(BUILD)/.exists
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS)
 	$(MAKE) script-tests
 	$(MAKE) gds
 	$(MAKE) equivalence
@@ -370,6 +364,3 @@ ci: tools-present | $(BUILD)/.exists
 	$(MAKE) check-floorplan
 
 FORCE:
-
-# Release 1.1, an ECO on this layout
-include eco/eco.mk

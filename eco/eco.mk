@@ -1,5 +1,8 @@
 # Release 1.1: the replay request change, made as an ECO on the routed 1.0 database
-# The 1.0 sources stay as they are. The patches in eco/ are applied to a copy of
+# These targets run at commit 65d99e4, whose Makefile includes this file. The
+# sources now hold the change, so the patches no longer apply to them, and nothing
+# here is part of the build or of CI.
+# There the 1.0 sources stay as they are: the patches in eco/ are applied to a copy of
 # them in the build folder, and everything of 1.1 is built from that copy.
 
 ECO_DIR = $(BUILD)/eco

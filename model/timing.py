@@ -25,8 +25,8 @@ FREQUENCY_SHIFT_SEARCH = 5
 FREQUENCY_SHIFT_DATA = 6
 
 
-# Replay of the stored samples: request at this pilot count, passes over this many samples,
-# hand-back at the REPLAY_LAG-th sample of the channel after the engine takes it
+# Replay of the stored samples: request at this pilot count (expiring below it), passes over this
+# many samples, hand-back at the REPLAY_LAG-th sample of the channel after the engine takes it
 REPLAY_PILOT = 4
 REPLAY_DEPTH = 96
 REPLAY_LAG = 17
@@ -360,6 +360,11 @@ def replay(history, start, end, config):
 class TimingUnit:
     """All 16 channels and the replay engine, stepped sample by sample in arrival order."""
 
+    # A pending request expires at a write-back of its channel that leaves the pilot count below
+    # this level. REPLAY_PILOT is the rule of release 1.1; 0 gives release 1.0's requests, which
+    # wait until taken whatever the pilot count, and 1 lets them expire at a count of 0 alone.
+    expire_below = REPLAY_PILOT
+
     def __init__(self):
         self.channels = [ChannelTiming() for _ in range(16)]
         self.configs = [(0, 0, 0)] * 16
@@ -433,6 +438,10 @@ class TimingUnit:
               and replay_allowed(channel.encoding, channel.blf)
               and not (self.served and self.served[0] == number)):
             self.pending |= 1 << number
+        elif channel.pilot < self.expire_below:
+            # A request expires when its channel's pilot count falls below REPLAY_PILOT again
+            # before the engine takes it (release 1.0 kept it until taken, data or idle)
+            self.pending &= ~(1 << number)
         return word
 
 

@@ -1,9 +1,10 @@
-// Replay engine of the timing unit. Channels whose pilot has begun wait in a pending mask and are
-// taken round robin. For the channel taken, its own chip loop runs twice over the stored samples
-// from 96 before the write pointer: once to estimate the link frequency and once to search again
-// with that estimate, following the new samples as they are written. The 17th sample of the
-// channel after the start is the hand-back sample, which may take the engine's state in place of
-// its own. History words are read in PROJ cycles that the live path leaves free.
+// Replay engine of the timing unit. Channels whose pilot has begun wait in a pending mask, as long
+// as their pilot count stands, and are taken round robin. For the channel taken, its own chip loop
+// runs twice over the stored samples from 96 before the write pointer: once to estimate the link
+// frequency and once to search again with that estimate, following the new samples as they are
+// written. The 17th sample of the channel after the start is the hand-back sample, which may take
+// the engine's state in place of its own. History words are read in PROJ cycles that the live
+// path leaves free.
 
 module timing_replay (
     input  logic             clk,
@@ -18,6 +19,7 @@ module timing_replay (
     input  logic             capture,
     input  logic [3:0]       capture_channel,
     input  logic             request,
+    input  logic             expire,
     input  logic             live_data,
     input  logic [3:0]       live_channel,
     input  logic             release_engine,
@@ -67,7 +69,7 @@ module timing_replay (
             pending <= '0;
         end else begin
             for (int c = 0; c < 16; c++) begin
-                if (!channel_enable[c] || (live_data && live_channel == 4'(c))) begin
+                if (!channel_enable[c] || ((live_data || expire) && live_channel == 4'(c))) begin
                     pending[c] <= 1'b0;
                 end else if (request && live_channel == 4'(c) && !(busy && channel == 4'(c))) begin
                     pending[c] <= 1'b1;

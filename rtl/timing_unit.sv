@@ -401,6 +401,7 @@ module timing_unit (
     logic [4:0]  pilot_before;
     logic        deep_enough;
     logic        request;
+    logic        expire;
     logic        allowed;
     logic        live_data;
 
@@ -440,6 +441,10 @@ module timing_unit (
                      && (final_state[23:19] >= REPLAY_PILOT) && deep_enough && allowed;
     assign live_data = write_back && (mode != MODE_SEARCH);
 
+    // A request lasts only while the pilot count that raised it stands, so that requests raised
+    // in noise do not wait in the mask and take the engine long after their count has fallen
+    assign expire = write_back && (mode == MODE_SEARCH) && (final_state[23:19] < REPLAY_PILOT);
+
     timing_replay u_replay (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -453,6 +458,7 @@ module timing_unit (
         .capture          (capture),
         .capture_channel  (input_channel),
         .request          (request),
+        .expire           (expire),
         .live_data        (live_data),
         .live_channel     (row_channel),
         .release_engine   (release_engine),

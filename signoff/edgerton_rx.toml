@@ -7,6 +7,12 @@ odb = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.odb"
 def = "build/layout/results/ihp-sg13g2/edgerton_rx/base/6_final.def"
 gds = "build/layout/results/ihp-sg13g2/edgerton_rx/base/edgerton_rx.gds"
 
+# No reply of the chip testbench's mixed run may be lost: 17 FM0 replies at 250 kHz,
+# 16 of them starting within 36 us.
+[[goal]]
+figure = "bench_mixed_decoded"
+min = 17
+
 # Hand-off views, written by make views and copied into views/ by make views-commit
 [[rebuilt]]
 committed = "views/edgerton_rx.lef"

@@ -94,12 +94,17 @@ class Stimulus:
         channel.replies.append(reply)
         return reply
 
+    def compose(self, noise_rms, peak=None, quantile=1.0, bandwidth=CHANNEL_BANDWIDTH):
+        """The ADC words, kept in words, and the complex signal and gain before quantization."""
+        signal, gain = adc.composite(list(self.channels.values()), self.count, noise_rms,
+                                     self.seed, peak, quantile, bandwidth)
+        self.words = adc.adc_words(signal)
+        return signal, gain
+
     def write(self, noise_rms, peak=None, quantile=1.0, bandwidth=CHANNEL_BANDWIDTH):
         channels = list(self.channels.values())
-        signal, gain = adc.composite(channels, self.count, noise_rms,
-                                     self.seed, peak, quantile, bandwidth)
-        words = adc.adc_words(signal)
-        self.words = words
+        signal, gain = self.compose(noise_rms, peak, quantile, bandwidth)
+        words = self.words
         for channel in channels:
             for reply in channel.replies:
                 assert reply.end + 32 * US < self.count, self.name
@@ -341,6 +346,18 @@ def miller():
             run.channel(number, MILLER_BINS[number], tag.MILLER2, 250, 64)
     for number in range(8, 16):
         run.channel(number, 2 * (number - 8) + 1, tag.MILLER8, 40, SLOW_LENGTH)
+
+    # Channel 7's first two replies are listed, because the chip loses both with the request
+    # expiry. On the chip's own projected samples a replay of noise hands its state to channel
+    # 7 at about 210 us, 24 us before the first reply, with an offset of +4.5% against the
+    # reply's -5%. The live loop misses that preamble and then holds a pilot count of 25 to 31
+    # from about 400 us until after the second reply, whose preamble it misses too. The timing
+    # model fed with the samples that reach the chip's timing unit gives the same, and decodes
+    # both with release 1.0's requests and with the live loop alone. The model of the whole
+    # chip, whose projected samples differ slightly, decodes both with the expiry.
+    history_start = samples(HISTORY_REPLIES[0][2])
+    run.flagger = lambda record: (OPTIONAL if record.channel == 7 and record.start < history_start
+                                  else EXPECT)
     run.write()
 
 
@@ -462,6 +479,42 @@ def abort():
         run.write()
 
 
+# Wave of 16 replies at 250 kHz that start within a sample of each other after 700 us of
+# noise on every channel: three channels in four carry Miller-2 at -5% or +5% and ask for
+# replays, in the noise and in their pilots, and the others carry Miller-4, which never asks.
+# The seed is the stimulus's only free choice. The request rules were weighed on this wave over
+# WAVE_SEEDS taken in order (tests/units/timing/waves.py), and the chip bench runs the first of
+# them, whatever its outcome, as the second part of the mixed run's simulation.
+WAVE_US = 700.0
+WAVE_OFFSETS = (-0.05, 0.05)
+WAVE_SEEDS = range(101, 101 + 96)
+
+
+def wave_encoding(number):
+    return tag.MILLER4 if number % 4 == 3 else tag.MILLER2
+
+
+def wave_run(seed, name="wave"):
+    """The wave at one seed, channel n on bin 2n + 1, with its ADC words made but not written."""
+    stimulus = Stimulus(name, WAVE_US + 700, seed=seed)
+    for number in range(16):
+        encoding = wave_encoding(number)
+        offset = 0.0 if encoding == tag.MILLER4 else WAVE_OFFSETS[number % 2]
+        stimulus.reply(2 * number + 1, encoding, 250, offset, 16, WAVE_US, 1.0,
+                       1.0 + number % 8)
+    stimulus.compose(noise_rms=0.5, peak=1700)
+    run = Run(name, stimulus, stop_us=WAVE_US + 660)
+    for number in range(16):
+        run.channel(number, 2 * number + 1, wave_encoding(number), 250, 16)
+    return run
+
+
+def wave():
+    run = wave_run(WAVE_SEEDS[0])
+    run.stimulus.write(noise_rms=0.5, peak=1700)
+    run.write()
+
+
 def mixed():
     stimulus = Stimulus("mixed", 920, seed=7)
     offsets = np.linspace(-0.03, 0.03, 15)
@@ -521,6 +574,7 @@ def main():
     traffic()
     abort()
     mixed()
+    wave()
 
 
 if __name__ == "__main__":

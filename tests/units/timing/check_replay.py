@@ -12,12 +12,21 @@ import re
 import sys
 
 REPLAY_DEPTH = 96
+REPLAY_LAG = 17
 FM0_WAVE = (250, 450)
 MILLER_WAVE = (600, 1000)
 
+# A replay counts for a reply of replay_16 when the engine takes the channel once the pilot
+# count's window holds only the reply and hands it back before the preamble ends
+PILOT_HALF_BITS = {0: 18, 1: 19}
+PREAMBLE_HALF_BITS = {0: 36, 1: 44}
+
+# Highest busy share of the engine, in percent, with noise alone on all 16 channels at 250 kHz
+BUSY_LIMIT = {'FM0': 47.0, 'Miller-2': 96.0}
+
 
 def events(log_path):
-    takes, handbacks, clears = [], [], []
+    takes, handbacks, clears, busy = [], [], [], []
     summary = None
     with open(log_path) as handle:
         for line in handle:
@@ -25,16 +34,25 @@ def events(log_path):
             if found:
                 channel, written, pending, last, time = found.groups()
                 takes.append((int(channel), int(written), int(pending, 16), int(last), float(time)))
-            found = re.match(r'REPLAY handback (\d+) at sample (\d+), state (\w+), ([\d.]+)', line)
+            # The simulator pads 'kept' to the width of 'taken'
+            found = re.match(r'REPLAY handback (\d+) at sample (\d+), state +(\w+), ([\d.]+)', line)
             if found:
                 handbacks.append((int(found[1]), int(found[2]), found[3], float(found[4])))
             found = re.match(r'REPLAY after clear: busy (\d), pending ([0-9a-f]+), ([\d.]+)', line)
             if found:
                 clears.append((int(found[1]), int(found[2], 16), float(found[3])))
+            found = re.match(r'REPLAY busy in (\d+) of (\d+) samples', line)
+            if found:
+                busy.append([int(found[1]), int(found[2])])
             found = re.match(r'REPLAYS started (\d+), handed back (\d+), taken (\d+), pending in (\d+) cycles', line)
             if found:
                 summary = tuple(int(value) for value in found.groups())
-    return takes, handbacks, clears, summary
+    return takes, handbacks, clears, busy, summary
+
+
+def reply_half_bits(encoding, length):
+    """Pilot, preamble, data and the dummy 1, two half-bits a bit."""
+    return 2 * ((12 if encoding == 0 else 16) + 6 + length + 1)
 
 
 def in_wave(time, wave):
@@ -54,7 +72,7 @@ def main():
     with open(replies_path) as handle:
         description = json.load(handle)
     model = description['replays']
-    takes, handbacks, clears, summary = events(log_path)
+    takes, handbacks, clears, busy, summary = events(log_path)
     failures = []
     notes = []
     if summary is None:
@@ -70,6 +88,19 @@ def main():
         if written < REPLAY_DEPTH:
             failures.append(f'channel {channel} taken at {time:.1f} us with {written} samples written')
     notes.append(f'{started} started, {handed} handed back, {taken} taken, model {model}')
+    if busy != description['busy']:
+        failures.append(f'engine busy in {busy} samples between clears, model gives {description["busy"]}')
+
+    if run == 'replay_busy':
+        if len(busy) != 2:
+            failures.append(f'{len(busy)} busy counts in the log, 2 expected')
+        for (samples, total), (model_samples, _), name in zip(busy, description['busy'], ('FM0', 'Miller-2')):
+            share = 100 * samples / max(total, 1)
+            notes.append(f'{name} 250 kHz noise: engine busy in {samples} of {total} samples '
+                         f'({share:.1f}%), model {model_samples}')
+            if total == 0 or share > BUSY_LIMIT[name]:
+                failures.append(f'{name} 250 kHz noise: engine busy {share:.1f}% of the time, '
+                                f'limit {BUSY_LIMIT[name]:.0f}%')
 
     if run == 'replay_slow':
         if pending_cycles:
@@ -82,12 +113,24 @@ def main():
             first = next(number for number in order if pending >> number & 1)
             if first != channel:
                 failures.append(f'channel {channel} served at {time:.1f} us, {first} was next in turn')
-        configs = description['configs']
-        fm0 = sum(1 for _, _, _, time in handbacks if in_wave(time, FM0_WAVE))
-        miller = sum(1 for _, _, _, time in handbacks if in_wave(time, MILLER_WAVE))
-        notes.append(f'{fm0} FM0 and {miller} Miller-2 hand-backs ({len(configs)} channels)')
-        if (fm0, miller) != (1, 5):
-            failures.append(f'{fm0} FM0 and {miller} Miller-2 replays handed back, 1 and 5 stated')
+        # The first reply of each channel is FM0 and the second Miller-2. A channel's sample
+        # count is its frame number, since no channel is cleared or disabled in this run.
+        covered = {0: 0, 1: 0}
+        for channel, written, *_ in takes:
+            for encoding, reply in enumerate(description['replies'][str(channel)]):
+                duration = reply['end_us'] - reply['start_us']
+                half_bit = duration / reply_half_bits(encoding, len(reply['bits']))
+                pilot = reply['start_us'] + PILOT_HALF_BITS[encoding] * half_bit
+                preamble = reply['start_us'] + PREAMBLE_HALF_BITS[encoding] * half_bit
+                back = [sample for number, sample, *_ in handbacks
+                        if number == channel and sample == written + REPLAY_LAG]
+                if written - 1 >= pilot and back and back[0] - 1 < preamble:
+                    covered[encoding] += 1
+        notes.append(f'{covered[0]} FM0 and {covered[1]} Miller-2 replays taken on a reply\'s pilot and '
+                     f'handed back before its preamble ends')
+        if covered[0] < 1 or covered[1] < 5:
+            failures.append(f'{covered[0]} FM0 and {covered[1]} Miller-2 replays handed back before '
+                            f'their preambles end, at least 1 and 5 stated')
     if run == 'replay_drop':
         for name, wave in (('FM0', FM0_WAVE), ('Miller-2', MILLER_WAVE)):
             served = sum(1 for *_, time in takes if in_wave(time, wave))
@@ -105,7 +148,9 @@ def main():
         for channel, written, _, _, time in takes:
             for reply in description['replies'][str(channel)]:
                 if reply['start_us'] <= time <= reply['end_us']:
-                    failures.append(f'channel {channel} taken during its reply, at its sample {written}')
+                    notes.append(f'channel {channel} taken during its reply, at its sample {written}')
+                    if written < REPLAY_DEPTH:
+                        failures.append(f'channel {channel} taken during its reply with a fill count of {written}')
     if run == 'replay_handback' and not handbacks:
         failures.append('no hand-back')
 

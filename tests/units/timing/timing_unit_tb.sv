@@ -6,7 +6,7 @@ module timing_unit_tb;
 
     localparam int FRAME_CYCLES = 136;
     localparam int SAMPLE_CYCLES = 8;
-    localparam int MAX_EVENTS = 1 << 18;
+    localparam int MAX_EVENTS = 1 << 21;
     localparam int MAX_METRICS = 1 << 14;
 
     logic clk = 1'b0;
@@ -277,6 +277,56 @@ module timing_unit_tb;
         clear_seen <= clear;
     end
 
+    // Request expiry: a channel stays pending only while its last write-back left it searching
+    // with a pilot count of REPLAY_PILOT or more
+    localparam int REPLAY_PILOT = 4;
+    logic [4:0] pilot_count [16];
+    bit         searching [16];
+    int         expiry_errors = 0;
+
+    always @(posedge clk) begin
+        for (int c = 0; c < 16; c++) begin
+            if (dut.u_replay.pending[c] && !(searching[c] && pilot_count[c] >= 5'(REPLAY_PILOT))) begin
+                if (expiry_errors < 10 && searching[c]) begin
+                    $display("ERROR: channel %0d pending with pilot count %0d, %0.1f", c, pilot_count[c],
+                             $realtime / 1000.0);
+                end else if (expiry_errors < 10) begin
+                    $display("ERROR: channel %0d pending out of search, %0.1f", c, $realtime / 1000.0);
+                end
+                expiry_errors++;
+            end
+        end
+        if (clear) begin
+            for (int c = 0; c < 16; c++) begin
+                searching[c] <= 1'b0;
+            end
+        end else if (dut.write_back) begin
+            pilot_count[dut.row_channel] <= dut.final_state[23:19];
+            searching[dut.row_channel] <= (dut.mode == 2'd1);
+        end
+    end
+
+    // Busy share of the engine: samples after whose write-back a replay is still under way, out
+    // of the samples driven, from one clear to the next as the model counts them. A sample still
+    // in flight when clear rises is counted as driven, because the model steps it.
+    int busy_samples = 0;
+    int busy_total = 0;
+
+    always @(posedge clk) begin
+        if (clear && !clear_seen) begin
+            $display("REPLAY busy in %0d of %0d samples, %0.1f", busy_samples, busy_total, $realtime / 1000.0);
+            busy_samples = 0;
+            busy_total = 0;
+        end else if (!clear) begin
+            if (proj_valid) begin
+                busy_total++;
+            end
+            if (dut.write_back && dut.u_replay.busy && !dut.u_replay.dropped) begin
+                busy_samples++;
+            end
+        end
+    end
+
     // Stimulus
     task automatic run_events();
         int index = 0;
@@ -372,6 +422,11 @@ module timing_unit_tb;
                  state_writes, history_writes, history_reads, max_reads_per_frame);
         $display("REPLAYS started %0d, handed back %0d, taken %0d, pending in %0d cycles",
                  replay_started, replay_handed, replay_taken, pending_cycles);
+        $display("REPLAY busy in %0d of %0d samples, %0.1f", busy_samples, busy_total, $realtime / 1000.0);
+        if (expiry_errors > 0) begin
+            $display("ERROR: a request pending below its pilot count in %0d channel cycles", expiry_errors);
+            errors++;
+        end
         if (max_reads_per_frame > 100) begin
             $display("ERROR: too many PROJ reads in a frame");
             errors++;
@@ -384,9 +439,9 @@ module timing_unit_tb;
         $finish;
     end
 
-    // Watchdog: the longest run is under 9 ms of samples
+    // Watchdog: the longest run is 60 ms of samples
     initial begin
-        #12ms;
+        #70ms;
         $display("ERROR: watchdog");
         $display("BENCH FAIL");
         $finish;

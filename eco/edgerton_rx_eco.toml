@@ -1,4 +1,5 @@
 # Release 1.1: the replay request change as an ECO on the routed 1.0 database
+# Runs at commit 65d99e4, as signoff/edgerton_rx_eco.toml there; outside the build now.
 include = "signoff/edgerton_rx.limits.toml"
 design = "build/eco/src/design.json"
 

@@ -31,7 +31,8 @@ an engine.
    * - ``record_reader``
      - list of finished records and the record stream
 
-``NUM_ENGINES`` is 4 by default and every value from 3 to 6 is tested.
+The chip builds three engines (``NUM_ENGINES`` is 4 by default in the module), and every value
+from 3 to 6 is tested.
 
 
 Ports

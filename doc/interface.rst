@@ -179,9 +179,10 @@ Miller 2, 4 or 8 on each channel.
 
 A channel must carry the carrier alone for at least 200 us after it is enabled (or
 after the receive path starts) before its first reply, because the carrier estimate
-needs that time to settle. The chip must then decode every reply whose tag amplitude
-is at least twice the RMS noise in its channel's 1 MHz, with the ADC driven up to full
-scale (peaks near +/-2047 and rare clipping), as in the workload.
+needs that time to settle. Two replies of one channel are at least 40 us apart. The chip
+must then decode every reply whose tag amplitude is at least twice the RMS noise in its
+channel's 1 MHz, with the ADC driven up to full scale (peaks near +/-2047 and rare
+clipping), as in the workload.
 
 
 Host link

@@ -165,13 +165,12 @@ later, so a testbench must accept the count given or one more.
      - reads 0 from the start of ``clear`` until the first sample after it reaches
        the core, then that sample's I, sign-extended
 
-For example, with both clocks already running and a datapath reset written through
-``CONTROL[1]``, ``clear`` fell 73 core cycles after the write was taken in a
-chip-level run. ``core_ready`` rises one cycle later, ``host_rx_ready`` follows 40 to
-60 ns after that, and the first sample is the I on the third ``adc_clk`` rising edge,
-between 125 and 190 ns after ``core_ready`` rises. In the unit testbench the first nibble after
-``rst_n`` was taken 31 ``host_clk`` edges after ``rst_n`` rose, because the stand-in's
-72-cycle datapath reset set the pace.
+``clear`` rises at the core edge after the one that takes a ``CONTROL[1]`` write and
+falls at the 74th, and ``core_ready`` rises one cycle later. With both clocks already
+running, ``host_rx_ready`` follows 40 to 60 ns after that, and the first sample is the
+I on the third ``adc_clk`` rising edge, between 125 and 190 ns after ``core_ready``
+rises. In the unit testbench the first nibble after ``rst_n`` was taken 31 ``host_clk``
+edges after ``rst_n`` rose, because the stand-in's 72-cycle datapath reset set the pace.
 
 A reset of one domain alone happens when its clock is not running while ``rst_n`` is
 released, because its reset synchronizer then cannot release. The ADC domain in reset

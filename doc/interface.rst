@@ -573,13 +573,13 @@ count given or one more.
        and that pair and any still in the FIFO are dropped in the core
 
 A host that presents a packet from the first cycle after ``rst_n`` rises therefore
-loses nothing, because it holds the first nibble until it is taken. As an example,
-with all clocks running, a datapath reset written through ``CONTROL[1]`` ended 73
-core cycles after the write was taken in a chip-level run, and the ready level rose a
-cycle later. ``host_rx_ready`` rises 40 ns to 60 ns after that,
-and the first sample is the I of the third ``adc_clk`` rising edge, 125 ns to 190 ns
-after the ready level rises. ``FIRST_SAMPLE_I`` shows that sample's I, so a testbench
-can tell which sample it was.
+loses nothing, because it holds the first nibble until it is taken. A ``CONTROL[1]``
+write is followed by 9 cycles of datapath reset and the 64-cycle sweep, which ends at
+the 74th core edge after the edge that takes the write, and the ready level rises one
+edge later. With all clocks running, ``host_rx_ready`` rises 40 ns to 60 ns after
+that, and the first sample is the I of the third ``adc_clk`` rising edge, 125 ns to
+190 ns after the ready level rises. ``FIRST_SAMPLE_I`` shows that sample's I, so a
+testbench can tell which sample it was.
 
 A ``rst_n`` pulse in mid-traffic cuts any packet under way in either direction. The
 host discards a partial packet that it was receiving, and a partial command that it

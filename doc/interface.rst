@@ -478,8 +478,11 @@ whose clock is not running stays in reset. A clock that stops after its domain h
 left reset freezes that domain without resetting it. The ADC FIFO holds eight sample
 pairs, so if ``clk_core`` stops while ``adc_clk`` runs, the FIFO keeps the eight oldest
 pairs and drops the later ones, and the core takes the kept pairs first when
-``clk_core`` runs again. While ``rst_n`` is low,
-``host_rx_ready``, ``host_tx_valid``, ``bist_done``, ``bist_fail`` and ``scan_out`` are 0.
+``clk_core`` runs again. ``clk_core`` may stop only while the receive path is stopped
+(``CONTROL[0]`` clear, for example by a write of 0x0002 first), because the kept pairs
+then reach the filter one a cycle, faster than its history can take them. While
+``rst_n`` is low, ``host_rx_ready``, ``host_tx_valid``, ``bist_done``, ``bist_fail``
+and ``scan_out`` are 0.
 
 When the core leaves reset it holds the receive path in datapath reset and then runs
 a 64-cycle sweep that clears the STATE memory. The other memories are not cleared.

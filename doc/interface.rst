@@ -480,9 +480,11 @@ pairs, so if ``clk_core`` stops while ``adc_clk`` runs, the FIFO keeps the eight
 pairs and drops the later ones, and the core takes the kept pairs first when
 ``clk_core`` runs again. ``clk_core`` may stop only while the receive path is stopped
 (``CONTROL[0]`` clear, for example by a write of 0x0002 first), because the kept pairs
-then reach the filter one a cycle, faster than its history can take them. While
-``rst_n`` is low, ``host_rx_ready``, ``host_tx_valid``, ``bist_done``, ``bist_fail``
-and ``scan_out`` are 0.
+then reach the filter one a cycle, faster than its history can take them. If
+``adc_clk`` stops while the receive path runs, the host restarts the path with a
+datapath reset (0x0003 to ``CONTROL``) once the clock runs again, and the 200 us of
+carrier alone count from there. While ``rst_n`` is low, ``host_rx_ready``,
+``host_tx_valid``, ``bist_done``, ``bist_fail`` and ``scan_out`` are 0.
 
 When the core leaves reset it holds the receive path in datapath reset and then runs
 a 64-cycle sweep that clears the STATE memory. The other memories are not cleared.

@@ -673,6 +673,10 @@ must accept either outcome.
    * - counters
      - ``CONTROL[2]`` and a counted event in the same cycle
      - the clear wins and the event is lost
+   * - counters
+     - ``CONTROL[2]`` write and the command right behind it
+     - a command taken in the cycle after the write reads the counters before the
+       clear, and an unknown opcode counted in that cycle is lost
    * - coefficients
      - ``COEF_DATA`` write and BIST
      - a write still waiting for its COEF cycle when BIST starts is dropped, and one

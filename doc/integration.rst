@@ -265,9 +265,14 @@ chip. A tester checks the chains with a flush as follows.
    as the chain has flops (4,629), not inverted. A lockup latch adds
    no cycle.
 #. To capture, hold ``scan_en`` low for one clock cycle with ``test_mode`` still 1,
-   and then shift out.
+   pulse only one of the three clocks in that cycle and hold the other two low, and
+   then shift out. Each domain needs a capture of its own, because with two clocks
+   pulsing together the paths between their domains act as paths of one clock, which
+   no mode times for hold.
 
-``make scan-flush`` runs this on the final netlist in the simulator without delays.
+``make scan-flush`` runs steps 1 to 4 on the final netlist in the simulator without
+delays. Its capture cycle pulses all three clocks and checks only that ``scan_en`` low
+selects the functional inputs.
 
 BIST
 ~~~~

@@ -16,7 +16,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/gatesim.mk
 
-.PHONY: all tools-present sim synth units floorplan place cts grt route repair finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths fill-windows cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff FORCE
+.PHONY: all tools-present sim synth units floorplan place cts grt route repair finish scan-chains scan-flush reset-x current-density power-maps power-groups worst-paths fill-windows cell-account clock-report script-tests antenna-strict gds views views-commit pinout picture check-floorplan equivalence early ci own-checks signoff power-window FORCE
 all: place
 
 # Build folder
@@ -350,6 +350,11 @@ fill-windows: $(FLOW_RESULTS)/$(TOP).gds
 ANTENNA_DIR = $(BUILD)/antenna
 antenna-strict: $(FLOW_RESULTS)/$(TOP).gds
 	python3 scripts/antenna_strict.py --gds $< --top $(TOP) --out $(ANTENNA_DIR)
+
+# Share of the workload run's power window in which the engines trace back together, from the
+# chip testbench under a probe of the engines' phases (about 10 minutes, most of it the build)
+power-window: | $(BUILD)/.exists
+	python3 tests/power_window/window.py --work $(BUILD)/power_window --threads $(THREADS)
 
 tools-present:
 	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done

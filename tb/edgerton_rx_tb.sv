@@ -13,6 +13,7 @@ module edgerton_rx_tb;
   localparam real HOST_PERIOD = 20.0;
   localparam real HOST_INPUT_DELAY = 8.0;
   localparam real HOST_SAMPLE_DELAY = 19.0;
+  localparam real RECORD_LATENCY = 22.0;
 
   // reply flags from the case files
   localparam int EXPECT = 1;
@@ -863,7 +864,7 @@ module edgerton_rx_tb;
       wave_figures();
     if (test_name == "workload") begin
       $display("FIGURE clear_cycles %0d", clear);
-      power_window(clear);
+      power_window(clear, traceback);
     end
   endtask
 
@@ -899,21 +900,17 @@ module edgerton_rx_tb;
     $display("FIGURE wave_miller2_decoded %0d", miller2_decoded);
   endtask
 
-  // The power window holds the tracebacks of the whole group of replies. It opens when
-  // the first of their last data bits has ended at the ADC pins, since no traceback can
-  // start before that, and closes at the header of the last record, which leaves only
-  // after every traceback has ended. The stream must still carry the stimulus then, not
-  // the loop of its last 32 samples.
-  task automatic power_window(logic [15:0] clear);
-    int      first_end;
+  // The power window is the stretch in which the engines trace back together: from the end of
+  // the first traceback to the start of the last. The first traceback ends RECORD_LATENCY core
+  // cycles before the header of the first record reaches the host pins, since the link is idle
+  // then. LONGEST_CLEAR runs from the first traceback's start to the last one's end, and every
+  // traceback of the group takes about LONGEST_TRACEBACK, so the window is LONGEST_CLEAR less
+  // two tracebacks long.
+  task automatic power_window(logic [15:0] clear, logic [15:0] traceback);
     realtime from_time;
     realtime to_time;
-    first_end = stop_sample;
-    for (int index = 0; index < reply_count; index++)
-      if (reply_flag[index] == EXPECT && reply_data_end[index] < first_end)
-        first_end = reply_data_end[index];
-    from_time = sample_time(first_end);
-    to_time = last_record_time;
+    from_time = first_record_time - RECORD_LATENCY * core_period;
+    to_time = from_time + (real'(clear) - 2.0 * real'(traceback)) * core_period;
     $display("power window from %0.3f us to %0.3f us, first record at %0.3f us, LONGEST_CLEAR %0.3f us",
              from_time / 1000.0, to_time / 1000.0, first_record_time / 1000.0,
              clear * core_period / 1000.0);

@@ -215,6 +215,14 @@ class ChannelUnit:
         self.seen_current = 0
         self.seen_previous = 0
 
+    def stop(self):
+        """Receive path stopped. The filter bank counts its samples from zero when it runs again,
+        which turns the channel on bin b by a multiple of b/32 of a turn, so every channel
+        restarts at its next sample as after a clear, with STATE kept."""
+        self.last_channel = NUM_CHANNELS - 1
+        self.seen_current = 0
+        self.seen_previous = 0
+
     def push(self, channel, sample_i, sample_q):
         """One sample from the filter bank. Returns the projected sample."""
         if channel <= self.last_channel:
@@ -229,12 +237,15 @@ class ChannelUnit:
 
 def run(frames, unit=None):
     """Whole run: `frames` is a list of frames, each a list of (channel, i, q) or the string
-    'clear'. Returns the list of (channel, projection) in output order."""
+    'clear' or 'stop'. Returns the list of (channel, projection) in output order."""
     unit = unit if unit is not None else ChannelUnit()
     outputs = []
     for frame in frames:
         if frame == "clear":
             unit.clear()
+            continue
+        if frame == "stop":
+            unit.stop()
             continue
         for channel, sample_i, sample_q in frame:
             outputs.append((channel, unit.push(channel, sample_i, sample_q)))

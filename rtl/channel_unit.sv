@@ -8,6 +8,7 @@ module channel_unit (
     input  logic        rst_n,
     input  logic        clear,
     input  logic        scan_en,
+    input  logic        receive_enable,
     input  logic        channel_valid,
     input  logic [3:0]  channel_index,
     input  logic [15:0] channel_i,
@@ -103,13 +104,28 @@ module channel_unit (
     logic [3:0]  last_channel;
     logic [15:0] seen_current;
     logic [15:0] seen_previous;
+    logic        stopped;
     logic        new_frame;
     logic        restart;
 
     // A channel that had no sample in the previous frame was just enabled, so its STATE words
-    // are stale and the sample starts the estimates afresh.
+    // are stale and the sample starts the estimates afresh. The filter bank sends no frame while
+    // the receive path is stopped and counts its samples from zero after it, which turns the
+    // channel on bin b by a multiple of b/32 of a turn. So the first sample after a stop opens
+    // a frame with no channel seen before it, as after a clear, and STATE is kept.
     assign new_frame = head_channel <= last_channel;
-    assign restart = new_frame ? !seen_current[head_channel] : !seen_previous[head_channel];
+    assign restart = stopped || (new_frame ? !seen_current[head_channel] : !seen_previous[head_channel]);
+
+    // On the free clock, since the gate is shut while the unit waits for the filter bank
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stopped <= 1'b0;
+        end else if (!receive_enable) begin
+            stopped <= 1'b1;
+        end else if (start) begin
+            stopped <= 1'b0;
+        end
+    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -122,8 +138,8 @@ module channel_unit (
             seen_previous <= '0;
         end else if (start) begin
             last_channel <= head_channel;
-            if (new_frame) begin
-                seen_previous <= seen_current;
+            if (new_frame || stopped) begin
+                seen_previous <= stopped ? '0 : seen_current;
                 seen_current <= 16'(1) << head_channel;
             end else begin
                 seen_current <= seen_current | (16'(1) << head_channel);

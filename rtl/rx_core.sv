@@ -459,24 +459,25 @@ module rx_core #(
 
     // Channel unit and its STATE port
     channel_unit u_channel (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .clear         (clear_channel),
-        .scan_en       (gate_test_enable),
-        .channel_valid (channel_valid),
-        .channel_index (channel_index),
-        .channel_i     (channel_i),
-        .channel_q     (channel_q),
-        .state_req     (ch_req),
-        .state_we      (ch_we),
-        .state_addr    (ch_addr),
-        .state_wdata   (ch_wdata),
-        .state_bm      (ch_bm),
-        .state_rdata   (ch_rdata),
-        .state_rvalid  (ch_rvalid),
-        .proj_valid    (proj_valid),
-        .proj_channel  (proj_channel),
-        .proj_sample   (proj_sample)
+        .clk            (clk_core),
+        .rst_n          (core_rst_n),
+        .clear          (clear_channel),
+        .scan_en        (gate_test_enable),
+        .receive_enable (receive_enable),
+        .channel_valid  (channel_valid),
+        .channel_index  (channel_index),
+        .channel_i      (channel_i),
+        .channel_q      (channel_q),
+        .state_req      (ch_req),
+        .state_we       (ch_we),
+        .state_addr     (ch_addr),
+        .state_wdata    (ch_wdata),
+        .state_bm       (ch_bm),
+        .state_rdata    (ch_rdata),
+        .state_rvalid   (ch_rvalid),
+        .proj_valid     (proj_valid),
+        .proj_channel   (proj_channel),
+        .proj_sample    (proj_sample)
     );
 
     state_port u_state_port (

@@ -14,6 +14,7 @@ module channel_unit_tb;
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic datapath_reset = 1'b0;
+    logic receive_enable = 1'b1;
     logic clear;
 
     always #3.676 clk = ~clk;
@@ -55,24 +56,25 @@ module channel_unit_tb;
     assign clear = datapath_reset || sweep_busy;
 
     channel_unit dut (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .clear         (clear),
-        .scan_en       (1'b0),
-        .channel_valid (channel_valid),
-        .channel_index (channel_index),
-        .channel_i     (channel_i),
-        .channel_q     (channel_q),
-        .state_req     (state_req),
-        .state_we      (state_we),
-        .state_addr    (state_addr),
-        .state_wdata   (state_wdata),
-        .state_bm      (state_bm),
-        .state_rdata   (state_rdata),
-        .state_rvalid  (state_rvalid),
-        .proj_valid    (proj_valid),
-        .proj_channel  (proj_channel),
-        .proj_sample   (proj_sample)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clear          (clear),
+        .scan_en        (1'b0),
+        .receive_enable (receive_enable),
+        .channel_valid  (channel_valid),
+        .channel_index  (channel_index),
+        .channel_i      (channel_i),
+        .channel_q      (channel_q),
+        .state_req      (state_req),
+        .state_we       (state_we),
+        .state_addr     (state_addr),
+        .state_wdata    (state_wdata),
+        .state_bm       (state_bm),
+        .state_rdata    (state_rdata),
+        .state_rvalid   (state_rvalid),
+        .proj_valid     (proj_valid),
+        .proj_channel   (proj_channel),
+        .proj_sample    (proj_sample)
     );
 
     state_port u_state_port (

@@ -6,6 +6,7 @@ module channel_unit_tb;
 
     localparam int FRAME_CYCLES = 136;
     localparam int CLEAR_AFTER_CYCLES = 20;
+    localparam int STOP_LIMIT_CYCLES = 16 * FRAME_CYCLES;
     localparam int MAX_SAMPLES = 32768;
     localparam int SETTLE_SAMPLES = 48;
     localparam int BLOCK_SAMPLES = 16;
@@ -133,6 +134,7 @@ module channel_unit_tb;
     string       scenario;
     int          seed;
     int          max_gap;
+    int          replies_expected;
     longint      limit_cycles;
 
     // Bookkeeping
@@ -325,6 +327,21 @@ module channel_unit_tb;
         end
     end
 
+    // Receive stop of a random length. It starts once every sample pushed has come out, so
+    // each one was taken while the receive path ran, as in the model.
+    task automatic stop_receive();
+        int length;
+        while (received < pushed) begin
+            @(posedge clk);
+        end
+        length = $urandom_range(1, STOP_LIMIT_CYCLES);
+        $display("receive stop of %0d cycles after %0d samples", length, pushed);
+        @(negedge clk);
+        receive_enable = 1'b0;
+        repeat (length) @(negedge clk);
+        receive_enable = 1'b1;
+    endtask
+
     // Stimulus changes on the falling edge. Verilator runs a process that resumes on the
     // rising edge before the gated clock of the channel unit, which then sees the new value.
     task automatic push(input logic [39:0] entry);
@@ -379,6 +396,9 @@ module channel_unit_tb;
         if (!$value$plusargs("max_gap=%d", max_gap)) begin
             max_gap = 2;
         end
+        if (!$value$plusargs("replies=%d", replies_expected)) begin
+            replies_expected = -1;
+        end
         void'($urandom(seed));
         for (int i = 0; i < MAX_SAMPLES; i++) begin
             stimulus[i] = '1;
@@ -396,6 +416,11 @@ module channel_unit_tb;
             $finish;
         end
         limit_cycles = longint'(sample_count) * FRAME_CYCLES + 20000;
+        for (int i = 0; i < sample_count; i++) begin
+            if (stimulus[i][38]) begin
+                limit_cycles += STOP_LIMIT_CYCLES + FRAME_CYCLES;
+            end
+        end
         for (int c = 0; c < 16; c++) begin
             segment_reply[c] = 0;
             close_segment(c);
@@ -412,6 +437,9 @@ module channel_unit_tb;
 
         index = 0;
         while (index < sample_count) begin
+            if (stimulus[index][38]) begin
+                stop_receive();
+            end
             frame_start = cycle;
             do begin
                 push(stimulus[index]);
@@ -442,6 +470,10 @@ module channel_unit_tb;
 
         $display("projections %0d of %0d pushed, %0d dropped by clear", received - dropped, pushed, dropped);
         $display("replies checked %0d, failed %0d", replies_checked, replies_failed);
+        if (replies_expected >= 0 && replies_checked != replies_expected) begin
+            $display("ERROR: %0d replies checked, %0d expected", replies_checked, replies_expected);
+            errors++;
+        end
         $display("decoder reads %0d writes %0d, longest wait %0d cycles", decoder_reads, decoder_writes, decoder_wait_max);
         if (decoder_wait_max > DECODER_WAIT_LIMIT) begin
             $display("ERROR: decoder waited %0d cycles", decoder_wait_max);

@@ -70,6 +70,7 @@ class Channel:
         self.encoding = encoding
         self.blf = blf_khz * (1 + rng.uniform(-0.05, 0.05))
         self.replies = []
+        self.turn = 1
 
     def add_reply(self, rng, start_us, length):
         bits = [rng.randint(0, 1) for _ in range(length)]
@@ -91,7 +92,7 @@ class Channel:
 
     def sample(self, rng, n):
         tag = sum(self.level(n - 1 + (k + 0.5) / SUBSAMPLES) for k in range(SUBSAMPLES)) / SUBSAMPLES
-        value = self.carrier + self.amplitude * self.tag_phase * tag
+        value = (self.carrier + self.amplitude * self.tag_phase * tag) * self.turn
         value += complex(rng.gauss(0, self.noise), rng.gauss(0, self.noise))
         sample_i = channel.saturate(round(value.real), 16)
         sample_q = channel.saturate(round(value.imag), 16)
@@ -105,9 +106,13 @@ class NoiseChannel(Channel):
         return rng.randint(-32768, 32767), rng.randint(-32768, 32767), 0
 
 
-def build(seed, frames, channels_spec, clear_frame=None, disable=None, noise_channels=()):
+def build(seed, frames, channels_spec, clear_frame=None, disable=None, noise_channels=(), stop=None):
     """channels_spec: list of (index, encoding, blf_khz, amplitude, carrier_ratio, noise_ratio,
-    [(start_us, length), ...])."""
+    [(start_us, length), ...]).
+
+    stop: (first_frame, end_frame, offset, bins) stops the receive path from first_frame to
+    end_frame. The filter bank then counts its samples from zero, offset samples away from
+    where it left off, which turns the channel on bin b by offset * b / 32 of a turn."""
     rng = random.Random(seed)
     channels = {}
     for index, encoding, blf, amplitude, ratio, noise, replies in channels_spec:
@@ -121,6 +126,12 @@ def build(seed, frames, channels_spec, clear_frame=None, disable=None, noise_cha
     for frame in range(frames):
         if frame == clear_frame:
             schedule.append("clear")
+        if stop and stop[0] <= frame < stop[1]:
+            continue
+        if stop and frame == stop[1]:
+            schedule.append("stop")
+            for index, bin_index in stop[3].items():
+                channels[index].turn = cmath.exp(2j * math.pi * stop[2] * bin_index / 32)
         samples = []
         for index in sorted(channels):
             if disable and index in disable and disable[index][0] <= frame < disable[index][1]:
@@ -159,6 +170,13 @@ def scenario(name):
             (15, 1, 160, 2500, 5, 0.5, [(250, 24)]),
         ]
         return build(3, 700, spec, noise_channels=(0,))
+    if name == "stop":
+        spec = [
+            (2, 1, 250, 150, 3, 0.015, [(160, 12), (760, 12)]),
+            (7, 0, 250, 150, 3, 0.015, [(230, 18), (750, 18)]),
+            (11, 0, 250, 150, 3, 0.015, [(220, 18), (750, 18)]),
+        ]
+        return build(4, 1080, spec, stop=(457, 565, 9, {2: 13, 7: 27, 11: 0}))
     raise ValueError(name)
 
 
@@ -168,16 +186,17 @@ def write(name, directory):
     outputs = channel.run(schedule, unit)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, f"{name}_in.hex"), "w") as handle:
-        # One line a sample: flags (bit 1 clear before it, bit 0 first of frame), channel, I, Q
-        pending_clear = False
+        # One line a sample: flags (bit 2 receive stop before it, bit 1 clear before it, bit 0
+        # first of frame), channel, I, Q
+        pending = 0
         for frame in schedule:
-            if frame == "clear":
-                pending_clear = True
+            if frame in ("clear", "stop"):
+                pending |= 2 if frame == "clear" else 4
                 continue
             for number, (index, sample_i, sample_q) in enumerate(frame):
-                flags = (2 if pending_clear and number == 0 else 0) | (1 if number == 0 else 0)
+                flags = (pending | 1) if number == 0 else 0
                 handle.write(f"{flags:x}{index:x}{sample_i & 0xFFFF:04x}{sample_q & 0xFFFF:04x}\n")
-            pending_clear = False
+            pending = 0
     with open(os.path.join(directory, f"{name}_out.hex"), "w") as handle:
         # One line a sample: reply number + 1 (0 outside a reply), true level sign, channel, projection
         for (index, proj), (_, _, level, reply) in zip(outputs, truth):
@@ -196,7 +215,7 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--scenario", action="append", default=None)
     arguments = parser.parse_args()
-    for name in arguments.scenario or ["mixed", "restart", "extremes"]:
+    for name in arguments.scenario or ["mixed", "restart", "extremes", "stop"]:
         write(name, arguments.directory)
 
 

@@ -20,11 +20,12 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
     || { tail -20 "$work/build.log"; exit 1; }
 
 status=0
-for run in "mixed 1 2" "mixed 2 0" "restart 3 2" "restart 4 5" "extremes 5 1"; do
+# Scenario, seed, largest gap between samples and the replies to check
+for run in "mixed 1 2 16" "mixed 2 0 16" "restart 3 2 5" "restart 4 5 5" "extremes 5 1 3" "stop 6 2 6" "stop 7 4 6"; do
     set -- $run
     log="$work/$1_seed$2.log"
     timeout 120 "$work/obj/channel_unit_tb" +verilator+quiet +vectors="$work/vectors" +scenario="$1" \
-        +seed="$2" +max_gap="$3" > "$log" 2>&1 || true
+        +seed="$2" +max_gap="$3" +replies="$4" > "$log" 2>&1 || true
     result=$(grep "^BENCH" "$log" | tail -n 1)
     echo "$1 seed $2: $result"
     [ "$result" = "BENCH PASS" ] || status=1

@@ -100,11 +100,22 @@ sets the carrier estimate to the sample itself and the covariance to zero, and i
 carrier-free sample is zero. The estimate then behaves as a running mean, which is exact to
 within noise after a few samples, and reaches the steady shift at sample 256.
 
-A channel that is enabled after the unit has run keeps stale STATE words. The unit therefore
-watches the order of the channels: a channel number that is not above the previous one starts a
-new frame, and a channel that had no sample in the previous frame restarts as if its count were
-zero. A frame in which no channel is enabled at all is not seen, so a channel re-enabled after
-such a gap continues from its old estimates.
+A channel restarts its estimates as if its count were zero when its STATE words are stale.
+That is the case at its first sample after any of these:
+
+- a frame without a sample of the channel, which is how a newly enabled channel shows. The unit
+  watches the order of the channels, and a channel number that is not above the previous one
+  starts a new frame.
+- a stop of the receive path (``receive_enable`` low, which is ``CONTROL[0]`` cleared or the
+  coefficients not valid). The filter bank sends no frame during the stop and counts its
+  samples from zero after it, which turns the channel on bin b by a multiple of b/32 of a
+  turn, and the carrier estimate would take milliseconds to follow. The unit forgets every
+  channel seen while ``receive_enable`` is low, so a sample taken during the stop restarts its
+  channel as well.
+- ``clear``, which also empties STATE through the sweep that follows it.
+
+A frame in which no channel is enabled at all is not seen, so with the receive path running, a
+channel re-enabled after such a gap continues from its old estimates.
 
 Choice of constants
 ~~~~~~~~~~~~~~~~~~~
@@ -167,28 +178,29 @@ later. The carrier datapath is also shared, with I one cycle ahead of Q.
 Interfaces
 ----------
 
-=================  ===  =====  ==========================================================
-Port               Dir  Width  Function
-=================  ===  =====  ==========================================================
-``clk``            in   1      core clock
-``rst_n``          in   1      asynchronous reset, active low
-``clear``          in   1      datapath reset, synchronous, active high
-``scan_en``        in   1      test enable of the clock gates
-``channel_valid``  in   1      one sample from the filter bank
-``channel_index``  in   4      its channel
-``channel_i``      in   16     I, two's complement
-``channel_q``      in   16     Q, two's complement
-``state_req``      out  1      STATE request, always granted
-``state_we``       out  1      write
-``state_addr``     out  6      word address
-``state_wdata``    out  64     write data
-``state_bm``       out  64     write bit mask
-``state_rdata``    in   64     read data, valid with ``state_rvalid``
-``state_rvalid``   in   1      read data valid, two cycles after the request
-``proj_valid``     out  1      one projected sample
-``proj_channel``   out  4      its channel
-``proj_sample``    out  16     projected sample, two's complement
-=================  ===  =====  ==========================================================
+==================  ===  =====  ==========================================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================================
+``clk``             in   1      core clock
+``rst_n``           in   1      asynchronous reset, active low
+``clear``           in   1      datapath reset, synchronous, active high
+``scan_en``         in   1      test enable of the clock gates
+``receive_enable``  in   1      receive path running, low restarts every channel
+``channel_valid``   in   1      one sample from the filter bank
+``channel_index``   in   4      its channel
+``channel_i``       in   16     I, two's complement
+``channel_q``       in   16     Q, two's complement
+``state_req``       out  1      STATE request, always granted
+``state_we``        out  1      write
+``state_addr``      out  6      word address
+``state_wdata``     out  64     write data
+``state_bm``        out  64     write bit mask
+``state_rdata``     in   64     read data, valid with ``state_rvalid``
+``state_rvalid``    in   1      read data valid, two cycles after the request
+``proj_valid``      out  1      one projected sample
+``proj_channel``    out  4      its channel
+``proj_sample``     out  16     projected sample, two's complement
+==================  ===  =====  ==========================================================
 
 While ``clear`` is high the unit empties its buffer, drops the samples in flight and makes no
 STATE request. A request or a projection issued in the cycle before ``clear`` rose is still
@@ -286,10 +298,11 @@ gaps, and checks:
 - the STATE words of every channel at the end of the run against the model,
 - that the sign of the projection follows the tag level after the first 48 samples of a reply,
   in at least 90% of samples, with no 16-sample block of the opposite polarity,
+- that every reply of the run was checked in this way, against the count that ``run.sh`` gives,
 - a decoder stand-in that reads and writes the path-metric words at random, checking its read
   data, its longest wait and that the channel unit never addresses those words.
 
-``run.sh`` builds the testbench in Verilator and runs it five times. The scenarios are:
+``run.sh`` builds the testbench in Verilator and runs it seven times. The scenarios are:
 
 mixed
    16 channels, FM0 and Miller-2, 4 and 8 at 40 to 250 kHz, tags of 150 to 3000 with carriers
@@ -300,9 +313,16 @@ restart
 extremes
    a channel of full-scale noise (every saturation and the largest covariance scale), a carrier
    near full scale with a tag of 3900, and a tag of 40.
+stop
+   channels 2, 7 and 11 on bins 13, 27 and 0, with a carrier of 450 and tags of 150, one reply
+   on each before and after a receive stop. The testbench holds ``receive_enable`` low for a
+   random 1 to 2,176 cycles once every sample has come out, and the generator turns each
+   channel from then on as a filter bank that restarts 9 samples away does (by 9b/32 of a
+   turn on bin b).
 
-The gap is the largest random gap between samples of a burst, in cycles. The same five runs
-pass in the team's four-state simulator.
+The gap is the largest random gap between samples of a burst, in cycles. The first five runs
+also passed in the team's four-state simulator on the testbench without the stop runs, which
+have only run in Verilator.
 
 =========  ====  ===  =======  =======  ==============  ======
 Scenario   Seed  Gap  Samples  Replies  Lowest          Result
@@ -313,20 +333,26 @@ mixed      2     0    19,200   16       97.9%           pass
 restart    3     2    3,260    5        98.8%           pass
 restart    4     5    3,260    5        98.8%           pass
 extremes   5     1    2,800    3        98.8%           pass
+stop       6     2    2,916    6        100%            pass
+stop       7     4    2,916    6        100%            pass
 =========  ====  ===  =======  =======  ==============  ======
 
 In the restart runs the datapath reset drops 2 or 3 samples that were in the buffer or in
-flight, and the rest match. The decoder stand-in waited at most 6 cycles in every run.
+flight, and the rest match. The stops lasted 1,062 and 1,660 cycles. The decoder stand-in
+waited at most 6 cycles in every run.
 
 The checks were each seen to fail on a bad input: a projection one step off, one STATE bit
-flipped, and true levels inverted halfway through every reply. The assertions were seen to
+flipped, true levels inverted halfway through every reply, and a count of 7 replies for the
+stop run. The stop runs fail on a unit that keeps its estimates across a stop, where the
+second replies of channels 2 and 7 are not recovered (93 of 182 and 45 of 84 samples agree)
+and that of channel 11, whose bin 0 is not turned, is. The assertions were seen to
 fire on a unit that requests in 7 of 8 cycles, a port that ignores the channel's request, a
 port that returns read data a cycle late, a frame that repeats a channel at once, and a frame
 of 22 samples, which overflows the buffer.
 
-The synthesized netlist of the unit, flat and with the kit's cell models, passed the same five
+The synthesized netlist of the unit, flat and with the kit's cell models, passed the first five
 runs in the four-state simulator, from an unknown start, before the gate enables became flops.
-The current RTL passes the five runs in Verilator, and the netlist runs have not been repeated.
+The current RTL passes the seven runs in Verilator, and the netlist runs have not been repeated.
 
 Size and timing
 ---------------
@@ -336,6 +362,8 @@ clock by the synthesis estimate of layout. With the gate enables as flops the fl
 7,415 cells and 0.03 ns to spare, and its latest path runs from the phase counter into the
 rotation CORDIC. The figures are estimates before placement. The table below was taken
 before that change and keeps the module boundaries, and the flat netlist then had 7,209 cells.
+These figures predate the receive stop, which adds 4 cells (one flop) in the chip's synthesis
+with the modules kept (``make units``), where the unit has 7,269 cells.
 
 ==================  =======  ====================================================
 Module              Cells    Note

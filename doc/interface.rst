@@ -655,8 +655,9 @@ must accept either outcome.
    * - receive enable
      - ``CONTROL[0]`` cleared during traffic
      - the filter drops samples from then on and refills its history when the bit is
-       set again, replies under way are lost or corrupted, so the host clears it with a
-       datapath reset in one write (0x0002)
+       set again, and every channel restarts its carrier and axis estimates. Replies
+       under way are lost or corrupted, so the host clears it with a datapath reset in
+       one write (0x0002)
    * - datapath reset
      - ``CONTROL[1]`` written while a record is being sent
      - the record is finished with zero data and the aborted bit, unsent records are
@@ -674,7 +675,8 @@ must accept either outcome.
 
 
 A channel restarts its carrier and axis estimates when it has had no sample for a
-frame. To move a channel to another bin, the host therefore clears its
+frame, and every channel restarts them when ``CONTROL[0]`` has been cleared since its
+last sample. To move a channel to another bin, the host therefore clears its
 ``CHANNEL_ENABLE`` bit, writes ``CHANNEL_CONFIG``, and sets the bit again at least
 2 us later, so that at least one whole frame passes without it. The 200 us of carrier
 alone before the first reply then count from the new enable. A frame in which no

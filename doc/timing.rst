@@ -303,8 +303,17 @@ Bits       Field                            Value
 
 ``sat13`` saturates to -4096..4095. For example, a Miller-4 channel with
 ``E`` = 3000 (leading one at 11) shifts its half-bits by 5, so a clean bit of 8 chips of 3000
-gives ``c1 + c2`` = 24000 / 32 = 750. After the last bit the channel searches again and
-ignores the dummy 1.
+gives ``c1 + c2`` = 24000 / 32 = 750. After bit ``CHANNEL_LENGTH`` the channel searches again,
+and the dummy 1 passes through the search.
+
+A reply longer than 128 bits ends its metric words at bit 128, but the channel is not free until
+the reply is over. It goes into a fourth mode (tail) and follows the remaining data bits and the
+dummy 1 with the loop as in the data, sending no metric words, and searches again only after the
+dummy 1. The rest of the reply is not searched, because in FM0 a run of data-0 bits looks like a
+pilot and the preamble score can pass in the data. Such a false reply would run for 128 steps and
+cover the preamble of the next reply. The bit count is 7 bits wide, so it restarts at 0 with bit
+129, and the tail ends at a count of ``CHANNEL_LENGTH - 128`` (127 for a length of 255). The
+configuration is kept through the tail, as in the rest of the reply.
 
 A channel whose ``channel_enable`` bit is low is held in idle, and ``clear`` puts every channel
 in idle and drops any sample under way. The first sample of an idle channel starts from zero

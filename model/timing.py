@@ -6,6 +6,8 @@ PHASE_HALF = 128000
 MODE_IDLE = 0
 MODE_SEARCH = 1
 MODE_DATA = 2
+# Data bits after the cut at MAX_STEPS, followed to the dummy 1 without metric words
+MODE_TAIL = 3
 
 # Pilot tail and preamble as half-bit signs, oldest first (1 = positive)
 FM0_PATTERN = [1, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1]
@@ -277,15 +279,25 @@ class ChannelTiming:
             self.bit_half = 1
             return None
         self.bit_half = 0
+        if self.mode == MODE_TAIL:
+            self.bit_count += 1
+            if self.bit_count > self.length:
+                self.end_reply()
+            return None
         word = self.metric(self.first_metric, value)
         self.bit_count += 1
-        if word >> 53 & 1:
-            self.mode = MODE_SEARCH
-            self.window = 0
-            self.pilot = 0
-            self.confidence = 0
-            self.half_sum = 0
+        if word >> 57 & 1:
+            self.mode = MODE_TAIL
+        elif word >> 53 & 1:
+            self.end_reply()
         return word
+
+    def end_reply(self):
+        self.mode = MODE_SEARCH
+        self.window = 0
+        self.pilot = 0
+        self.confidence = 0
+        self.half_sum = 0
 
     @staticmethod
     def score(signs, weak):

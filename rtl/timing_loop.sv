@@ -27,6 +27,7 @@ module timing_loop (
 
     localparam logic [1:0] MODE_SEARCH = 2'd1;
     localparam logic [1:0] MODE_DATA = 2'd2;
+    localparam logic [1:0] MODE_TAIL = 2'd3;
 
     // Chip phase in units of 1/256000 chip, so that the nominal step is blf << 10
     localparam int PHASE_PERIOD = 256000;
@@ -305,6 +306,8 @@ module timing_loop (
     logic [6:0]         bit_count;
     logic               last_step;
     logic               truncated;
+    logic               in_tail;
+    logic [7:0]         bit_target;
     logic [1:0]         start_state;
     logic signed [24:0] metric_sum;
     logic signed [24:0] metric_difference;
@@ -312,7 +315,10 @@ module timing_loop (
     logic [5:0]         flags;
 
     assign bit_count = row.shared[30:24];
-    assign last_step = (8'(bit_count) + 8'd1 == length) || (bit_count == 7'd127);
+    // The bit count wraps to 0 at the cut, so the tail ends on the dummy 1 at count length - 128
+    assign in_tail = (mode == MODE_TAIL);
+    assign bit_target = in_tail ? {1'b1, bit_count} : 8'(bit_count) + 8'd1;
+    assign last_step = (bit_target == length) || (bit_count == 7'd127);
     assign truncated = (bit_count == 7'd127) && (length > 8'd128);
 
     always_comb begin
@@ -506,14 +512,16 @@ module timing_loop (
                     row.shared[23:0] <= half_shifted;
                     row.shared[31] <= 1'b1;
                 end else begin
-                    emit <= 1'b1;
+                    emit <= !in_tail;
                     metric_sum <= 25'($signed(row.shared[23:0])) + 25'(half_shifted);
                     metric_difference <= 25'($signed(row.shared[23:0])) - 25'(half_shifted);
                     flags <= {truncated && last_step, (bit_count == 7'd0) ? start_state : 2'd0, miller, last_step,
                               bit_count == 7'd0};
                     row.shared[31] <= 1'b0;
                     row.shared[30:24] <= bit_count + 7'd1;
-                    if (last_step) begin
+                    if (truncated && !in_tail) begin
+                        mode <= MODE_TAIL;
+                    end else if (last_step) begin
                         mode <= MODE_SEARCH;
                         row.shared <= '0;
                         row.half_sum <= '0;

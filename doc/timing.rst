@@ -528,31 +528,37 @@ of words 0 to 27 with only that lane's mask bits set, history reads are in words
 or lane is read before it has been written since the last ``clear``, nothing is accessed during
 ``clear``, and no cycle carries two accesses. The model is stepped sample by sample in the order
 the testbench drives them, which is all the replay's outcome depends on. A second script decodes
-the logged metric words with the decoder's model and compares the bits with those sent.
+the logged metric words with the decoder's model and compares the bits with those sent. It also
+fails a reply whose record starts before the reply does, and a reply longer than 128 bits when
+any metric word of its channel comes after its cut and up to 60 us after its end.
 
-=========  ======================================================  ==========  =============
-Run        Content                                                 Metrics     Replies
-=========  ======================================================  ==========  =============
-clean      16 channels, all encodings, 40 to 250 kHz, offsets      match       51 of 51
-           -5%, 0, +5%, amplitudes 150 to 20000, noise 0.05
-control    cut at 128 bits, enable low and ``clear`` in a reply,    match       34 of 34
-           configuration change in a reply, 1- and 2-bit replies
-fm0        FM0 at 250 kHz (16 and 64 bits), 124 kHz (128 bits),    match       16 of 16
-           40 kHz (16 bits), noise 0.34
-miller     Miller-2 and Miller-4 at 250 kHz (64 and 128 bits,      match       22 of 24
-           two replies each), Miller-8 at 40 kHz, noise 0.34
-noise      noise only, RMS 2000                                    match       no false reply
-control    as control, with samples at random spacing of 8 cycles  match       34 of 34
-+jitter    or more
-=========  ======================================================  ==========  =============
+==============  ======================================================  ==========  =============
+Run             Content                                                 Metrics     Replies
+==============  ======================================================  ==========  =============
+clean           16 channels, all encodings, 40 to 250 kHz, offsets      match       51 of 51
+                -5%, 0, +5%, amplitudes 150 to 20000, noise 0.05
+control         cut at 128 bits, enable low and ``clear`` in a reply,   match       34 of 34
+                configuration change in a reply, 1- and 2-bit replies
+fm0             FM0 at 250 kHz (16 and 64 bits), 124 kHz (128 bits),    match       16 of 16
+                40 kHz (16 bits), noise 0.34
+miller          Miller-2 and Miller-4 at 250 kHz (64 and 128 bits,      match       22 of 24
+                two replies each), Miller-8 at 40 kHz, noise 0.34
+noise           noise only, RMS 2000                                    match       no false reply
+long_replies    two 255-bit FM0 replies at 250 kHz 150 us apart on      match       10 of 10
+                channels 0 to 3 (length 255), two 140-bit Miller-2
+                replies on channel 5 (length 140), noise 0.05
+control+jitter  as control, with samples at random spacing of 8 cycles  match       34 of 34
+                or more
+==============  ======================================================  ==========  =============
 
 Every run above matches the model word for word with the history and the replay in place. The
 model counts the replays of each run (started, state taken, state kept, dropped) as 37, 10, 26,
 0 in clean, 58, 6, 52, 0 in control, 19, 0, 17, 1 in fm0, 241, 42, 198, 0 in miller and 104, 17,
 87, 0 in noise, so no FM0 reply of the fm0 run takes the engine's state. A wrong
 expected word makes the testbench fail, as ``run.sh`` checks at the end. The access check was
-run once on the unit with a history write mask of two lanes and failed on 36,000 writes. All six
-runs also pass in our four-state simulator. The chip testbench's twelve runs pass in sign-off's
+run once on the unit with a history write mask of two lanes and failed on 36,000 writes. The six
+runs other than long_replies also pass in our four-state simulator, and long_replies has been run
+in Verilator only. The chip testbench's twelve runs pass in sign-off's
 bench check with the unit in place, and its coverage leaves five points of the unit uncovered:
 the 13-bit metric saturation, the sample counts at 15 and the chip magnitude limit, all in
 ``timing_loop`` and all uncovered before the replay was added.

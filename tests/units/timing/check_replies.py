@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Decode the metric words of a testbench log and compare them with the replies sent.
 
-Usage: check_replies.py LOG REPLIES_JSON [LISTED]. Exits 1 on any missed, wrong or extra reply
-that LISTED (lines of run name and failure, as printed) does not name.
+Usage: check_replies.py LOG REPLIES_JSON [LISTED]. Exits 1 on any missed, wrong or extra reply,
+record started before its reply or word sent after a reply's cut that LISTED (lines of run name
+and failure, as printed) does not name.
 """
 
 import json
@@ -19,9 +20,12 @@ MAX_STEPS = 128
 
 
 def segments(log_path):
-    """Complete replies per channel as (end time in us, words), and the count cut short."""
+    """Complete replies per channel as (end time in us, words, start time in us), the times of
+    every word per channel, and the count cut short."""
     open_words = {}
+    open_start = {}
     complete = {}
+    times = {}
     cut = 0
     with open(log_path) as handle:
         for line in handle:
@@ -30,17 +34,20 @@ def segments(log_path):
             _, channel, word, time_us = line.split()
             channel = int(channel)
             word = int(word, 16)
+            times.setdefault(channel, []).append(float(time_us))
             if word & FIRST:
                 if open_words.get(channel):
                     cut += 1
                 open_words[channel] = []
+                open_start[channel] = float(time_us)
             if channel not in open_words:
                 raise SystemExit(f'channel {channel}: metric word before the first step')
             open_words[channel].append(word)
             if word & LAST:
-                complete.setdefault(channel, []).append((float(time_us), open_words.pop(channel)))
+                complete.setdefault(channel, []).append((float(time_us), open_words.pop(channel),
+                                                         open_start[channel]))
     cut += sum(1 for words in open_words.values() if words)
-    return complete, cut
+    return complete, times, cut
 
 
 def listed_failures(path, run):
@@ -61,7 +68,7 @@ def main():
     listed = listed_failures(sys.argv[3] if len(sys.argv) > 3 else None, run)
     with open(replies_path) as handle:
         description = json.load(handle)
-    complete, cut = segments(log_path)
+    complete, times, cut = segments(log_path)
     good = 0
     failures = []
     for channel, replies in sorted(description['replies'].items(), key=lambda item: int(item[0])):
@@ -77,7 +84,7 @@ def main():
                 failures.append(f'channel {channel} reply {number}: MISS')
                 continue
             found.remove(match[0])
-            words = match[0][1]
+            end_us, words, start_us = match[0]
             bits = decoder.decode(words)
             truncated = bool(words[-1] & TRUNCATED)
             if bits == sent and truncated == (len(reply['bits']) > MAX_STEPS):
@@ -85,11 +92,20 @@ def main():
             else:
                 errors = sum(a != b for a, b in zip(bits, sent)) + abs(len(bits) - len(sent))
                 failures.append(f'channel {channel} reply {number}: WRONG ({errors} bit errors)')
-        for time_us, words in found:
+            if start_us <= reply['start_us']:
+                failures.append(f'channel {channel} reply {number}: STARTED at {start_us:.0f} us, '
+                                f'before the reply')
+
+            # After the cut the channel follows the reply to its end and sends nothing
+            if len(reply['bits']) > MAX_STEPS:
+                tail = [time for time in times[int(channel)] if end_us < time <= reply['end_us'] + 60]
+                if tail:
+                    failures.append(f'channel {channel} reply {number}: {len(tail)} words after the cut')
+        for time_us, words, _ in found:
             failures.append(f'channel {channel}: EXTRA reply of {len(words)} steps ending at {time_us:.0f} us')
     for channel in complete:
         if str(channel) not in description['replies']:
-            for time_us, words in complete[channel]:
+            for time_us, words, _ in complete[channel]:
                 failures.append(f'channel {channel}: EXTRA reply of {len(words)} steps ending at {time_us:.0f} us')
     expected = sum(reply['decodable'] for replies in description['replies'].values() for reply in replies)
     known = [line for line in failures if line in listed]

@@ -302,12 +302,26 @@ def replay_busy_run():
     return run
 
 
+def long_replies_run():
+    """Two 255-bit FM0 replies 150 us apart on channels of length 255, each cut at 128 steps,
+    and a pair of 140-bit Miller-2 replies."""
+    run = Run('long_replies', 3100, 19)
+    for number, first in ((0, 231.2), (1, 244.6), (2, 252.1), (3, 238.75)):
+        channel = run.channel(number, Channel(0, 250, 255, noise=CLEAN_NOISE))
+        end = channel.reply(0.0, run.bits(255), 1, first)
+        channel.reply(0.0, run.bits(255), 1 - 2 * (number % 2), end + 150)
+    channel = run.channel(5, Channel(1, 250, 140, noise=CLEAN_NOISE))
+    end = channel.reply(0.0, run.bits(140), 1, 240.3)
+    channel.reply(0.0, run.bits(140), -1, end + 150)
+    return run
+
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
         'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
         'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
         'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
         'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run,
-        'replay_busy': replay_busy_run}
+        'replay_busy': replay_busy_run, 'long_replies': long_replies_run}
 
 
 def blf_code(khz):

@@ -67,7 +67,8 @@ def main():
     for channel, replies in sorted(description['replies'].items(), key=lambda item: int(item[0])):
         found = list(complete.get(int(channel), []))
         for number, reply in enumerate(replies):
-            sent = reply['bits'][:MAX_STEPS]
+            length = reply.get('length', len(reply['bits']))
+            sent = reply['bits'][:min(length, MAX_STEPS)]
             match = [item for item in found if reply['start_us'] < item[0] <= reply['end_us'] + 60]
             if not reply['decodable']:
                 for item in match:
@@ -80,7 +81,7 @@ def main():
             words = match[0][1]
             bits = decoder.decode(words)
             truncated = bool(words[-1] & TRUNCATED)
-            if bits == sent and truncated == (len(reply['bits']) > MAX_STEPS):
+            if bits == sent and truncated == (length > MAX_STEPS):
                 good += 1
             else:
                 errors = sum(a != b for a, b in zip(bits, sent)) + abs(len(bits) - len(sent))

@@ -23,6 +23,9 @@ import timing  # noqa: E402
 STATED_NOISE = 0.34
 CLEAN_NOISE = 0.05
 
+# Carrier alone leaves about 3 LSB of projected noise on a tag of 2000
+CARRIER_NOISE = 0.0014
+
 FRAME_SAMPLE = 0x0
 FRAME_END = 0x1
 CONFIG = 0x2
@@ -59,6 +62,8 @@ class Run:
         self.enable_off = {}
         self.config_changes = []
         self.clears = []
+        # Replies decoded at another length than they were sent with, by channel and reply
+        self.decoded = {}
 
     def bits(self, length):
         return tag.random_payload(self.rng, length)
@@ -302,12 +307,51 @@ def replay_busy_run():
     return run
 
 
+def config_write_run():
+    """Length, encoding and link frequency written in carrier alone shortly before a reply, and
+    a length written in the preamble of a reply."""
+    run = Run('config_write', 5300, 29)
+    # Channel 3: Miller-4 length 16 to 38, written 0.84 ms after a reply and 40 us before the next
+    channel = run.channel(3, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.0, run.bits(16), 1, 220.4)
+    run.config_changes.append((int(end) + 840, 3, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), -1, int(end) + 880.3)
+    # Channel 4: the same, 3 ms after the reply and 300 us before the next
+    channel = run.channel(4, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.02, run.bits(16), 1, 230.7)
+    run.config_changes.append((int(end) + 3000, 4, (2, BLF_CODE[250], 38)))
+    channel.reply(0.02, run.bits(38), 1, int(end) + 3300.5)
+    # Channel 5: Miller-2 to Miller-4 at 40 us before a Miller-4 reply
+    channel = run.channel(5, Channel(1, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(-0.02, run.bits(16), -1, 240.2)
+    run.config_changes.append((int(end) + 840, 5, (2, BLF_CODE[250], 16)))
+    second = Channel(2, 250, 16)
+    second.reply(0.0, run.bits(16), 1, int(end) + 880.6)
+    channel.replies += second.replies
+    # Channel 6: Miller-4 at 250 to 124 kHz at 40 us before a reply at 124 kHz
+    channel = run.channel(6, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.0, run.bits(16), 1, 250.8)
+    run.config_changes.append((int(end) + 840, 6, (2, BLF_CODE[124], 16)))
+    second = Channel(2, 124, 16)
+    second.reply(0.0, run.bits(16), -1, int(end) + 880.1)
+    channel.replies += second.replies
+    # Channel 7: the length written three bits into the preamble of a 38-bit reply, which keeps
+    # 16, and the next reply taking 38. A Miller-4 bit at 250 kHz is 16 us.
+    channel = run.channel(7, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    start = 260.5
+    end = channel.reply(0.0, run.bits(38), 1, start)
+    run.decoded[(7, 0)] = 16
+    run.config_changes.append((int(start) + (16 + 3) * 16, 7, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), 1, end + 100.2)
+    return run
+
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
         'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
         'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
         'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
         'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run,
-        'replay_busy': replay_busy_run}
+        'replay_busy': replay_busy_run, 'config_write': config_write_run}
 
 
 def blf_code(khz):
@@ -381,13 +425,14 @@ def generate(run, outdir):
     replies = {}
     for number, channel in run.channels.items():
         replies[str(number)] = []
-        for encoding, link_khz, bits, _, start_us in channel.replies:
+        for index, (encoding, link_khz, bits, _, start_us) in enumerate(channel.replies):
             end_us = signals.reply_end_us(encoding, link_khz, bits, start_us)
             window = run.enable_off.get(number)
             interrupted = any(start_us <= frame <= end_us for frame in run.clears)
             interrupted |= bool(window) and window[0] <= end_us and window[1] >= start_us
             replies[str(number)].append({'bits': list(map(int, bits)), 'start_us': start_us,
-                                         'end_us': end_us, 'decodable': not interrupted})
+                                         'end_us': end_us, 'decodable': not interrupted,
+                                         'length': run.decoded.get((number, index), len(bits))})
     description = {'replies': replies, 'clears': run.clears, 'replays': unit.replays,
                    'configs': {str(k): [c.encoding, c.nominal_khz] for k, c in run.channels.items()},
                    'enable_off': {str(k): v for k, v in run.enable_off.items()},

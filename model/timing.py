@@ -110,13 +110,25 @@ class ChannelTiming:
 
     def step(self, sample, encoding, blf, length):
         """Take one sample with the live configuration; return a metric word or None."""
+        self.take(encoding, blf, length)
+        return self.advance(sample)
+
+    def hold_level(self):
+        return PILOT_NEEDED_MILLER if self.encoding != 0 else PILOT_NEEDED_FM0
+
+    def take(self, encoding, blf, length):
+        """Take the registers' configuration before a sample; True when the search restarts."""
         if self.mode == MODE_IDLE:
             self.restart(encoding, blf, length)
-        if self.mode == MODE_SEARCH and self.pilot == 0:
-            self.encoding = encoding
-            self.blf = blf
-            self.length = length
-        return self.advance(sample)
+            return False
+        if self.mode != MODE_SEARCH or self.pilot >= self.hold_level():
+            return False
+        if (encoding, blf) != (self.encoding, self.blf):
+            # The loop's phase, frequency, amplitude and alignment belong to the old bit rate
+            self.restart(encoding, blf, length)
+            return True
+        self.length = length
+        return False
 
     def advance(self, sample):
         """One sample under the configuration held."""
@@ -368,6 +380,7 @@ class TimingUnit:
     def __init__(self):
         self.channels = [ChannelTiming() for _ in range(16)]
         self.configs = [(0, 0, 0)] * 16
+        self.held = [(0, 0, 0)] * 16
         self.history = [[] for _ in range(16)]
         self.pending = 0
         self.served = None
@@ -397,13 +410,14 @@ class TimingUnit:
         history = self.history[number]
         index = len(history)
         history.append(sample)
+        restarted = channel.take(*self.configs[number])
 
         # Hand-back in cycle 6
         if self.served and self.served[0] == number and index == self.served[2]:
             _, start, end, config = self.served
             self.served = None
             state = replay(history, start, end, config)
-            if state is None or channel.mode != MODE_SEARCH:
+            if state is None or channel.mode != MODE_SEARCH or restarted:
                 self.replays['dropped'] += 1
             else:
                 taken = state.pilot >= channel.pilot + REPLAY_MARGIN
@@ -422,14 +436,15 @@ class TimingUnit:
             self.served_last = chosen
             written = len(self.history[chosen])
             self.served = (chosen, written - REPLAY_DEPTH, written + REPLAY_LAG - 1,
-                           self.configs[chosen])
+                           self.held[chosen])
             self.replays['started'] += 1
 
         before = channel.pilot if channel.mode == MODE_SEARCH else 0
-        word = channel.step(sample, *self.configs[number])
+        word = channel.advance(sample)
+        self.held[number] = (channel.encoding, channel.blf, channel.length)
 
         # Requests and drops after the write-back
-        if channel.mode != MODE_SEARCH:
+        if channel.mode != MODE_SEARCH or restarted:
             self.pending &= ~(1 << number)
             if self.served and self.served[0] == number:
                 self.served = None

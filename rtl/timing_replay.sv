@@ -12,15 +12,13 @@ module timing_replay (
     input  logic             clear,
     input  logic             scan_en,
     input  logic [15:0]      channel_enable,
-    input  logic [15:0][1:0] channel_encoding,
-    input  logic [15:0][7:0] channel_blf,
-    input  logic [15:0][7:0] channel_length,
+    input  logic [17:0]      engine_config,
     input  logic             start_slot,
     input  logic             capture,
     input  logic [3:0]       capture_channel,
     input  logic             request,
     input  logic             expire,
-    input  logic             live_data,
+    input  logic             live_drop,
     input  logic [3:0]       live_channel,
     input  logic             release_engine,
     input  logic [6:0]       pointer,
@@ -69,7 +67,7 @@ module timing_replay (
             pending <= '0;
         end else begin
             for (int c = 0; c < 16; c++) begin
-                if (!channel_enable[c] || ((live_data || expire) && live_channel == 4'(c))) begin
+                if (!channel_enable[c] || ((live_drop || expire) && live_channel == 4'(c))) begin
                     pending[c] <= 1'b0;
                 end else if (request && live_channel == 4'(c) && !(busy && channel == 4'(c))) begin
                     pending[c] <= 1'b1;
@@ -91,7 +89,7 @@ module timing_replay (
     logic        found;
     logic [7:0]  issued;
     logic [4:0]  arrivals;
-    logic [17:0] engine_config;
+    logic [17:0] loop_config;
     logic        issue;
     logic        dropped;
     logic [6:0]  first_position;
@@ -110,7 +108,7 @@ module timing_replay (
 
     assign buffer_hit = buffer_valid && (buffer_word == position[6:2]) && ({1'b0, position[1:0]} < buffer_lanes);
     assign written = (position != pointer);
-    assign dropped = clear || !channel_enable[channel] || (live_data && live_channel == channel);
+    assign dropped = clear || !channel_enable[channel] || (live_drop && live_channel == channel);
 
     always_comb begin
         case (position[1:0])
@@ -170,7 +168,8 @@ module timing_replay (
             end
             if (starting) begin
                 starting <= 1'b0;
-                engine_config <= {channel_encoding[channel], channel_blf[channel], channel_length[channel]};
+                // The configuration that the live loop holds, so that a hand-back never mixes two
+                loop_config <= engine_config;
                 first_position <= (pointer >= HISTORY - (HISTORY - REPLAY_DEPTH))
                                   ? pointer - REPLAY_DEPTH : pointer + (HISTORY - REPLAY_DEPTH);
                 position <= (pointer >= HISTORY - (HISTORY - REPLAY_DEPTH))
@@ -245,7 +244,7 @@ module timing_replay (
         .load         (issue),
         .start_row    (start_state),
         .start_mode   (start_mode),
-        .start_config (engine_config),
+        .start_config (loop_config),
         .sample       (buffer_sample),
         .estimate     (!second_pass),
         .hold_offset  (1'b1),

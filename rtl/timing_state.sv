@@ -19,7 +19,8 @@ module timing_state (
     output logic [6:0]  history_pointer,
     output logic [6:0]  history_fill,
     input  logic [3:0]  engine_channel,
-    output logic [6:0]  engine_pointer
+    output logic [6:0]  engine_pointer,
+    output logic [17:0] engine_config
 );
 
     localparam logic [6:0] HISTORY = 7'd112;
@@ -95,6 +96,7 @@ module timing_state (
     assign history_pointer = pointers[read_channel];
     assign history_fill = fills[read_channel];
     assign engine_pointer = pointers[engine_channel];
+    assign engine_config = configs[engine_channel];
 
     assign read_mode = modes[read_channel];
     assign read_config = configs[read_channel];

@@ -48,6 +48,11 @@ module timing_unit (
     // The hand-back sample takes the engine's state only when its pilot count is this much higher
     localparam int REPLAY_MARGIN = 2;
 
+    // A searching channel takes the registers' configuration below the pilot count that its
+    // preamble needs, and holds it from there on
+    localparam logic [4:0] PILOT_NEEDED_FM0 = 5'd6;
+    localparam logic [4:0] PILOT_NEEDED_MILLER = 5'd14;
+
     // Input stage. The channel unit is placed far from here, so its sample goes into flops
     // before anything decodes the channel number.
     logic        input_valid;
@@ -113,6 +118,7 @@ module timing_unit (
     logic [6:0]   history_fill;
     logic [3:0]   engine_channel;
     logic [6:0]   engine_pointer;
+    logic [17:0]  engine_config;
 
     timing_state u_state (
         .clk             (clk),
@@ -133,7 +139,8 @@ module timing_unit (
         .history_pointer (history_pointer),
         .history_fill    (history_fill),
         .engine_channel  (engine_channel),
-        .engine_pointer  (engine_pointer)
+        .engine_pointer  (engine_pointer),
+        .engine_config   (engine_config)
     );
 
     // PROJ access port, shared by both macros: one access a cycle. State reads come first,
@@ -372,16 +379,33 @@ module timing_unit (
     logic         engine_busy;
     logic         engine_take;
     logic         release_engine;
+    logic         open_config;
+    logic         restart;
+    logic         open_now;
+    logic [4:0]   pilot_needed;
 
     assign step_one = cycle[5];
     assign idle = (read_mode == MODE_IDLE);
     assign read_state = {read_word, read_buffer[1], read_buffer[0]};
     assign release_engine = step_one && handback;
-    assign engine_take = release_engine && engine_level && (read_mode == MODE_SEARCH)
+    assign engine_take = release_engine && engine_level && (read_mode == MODE_SEARCH) && !restart
                          && ({1'b0, engine_state[23:19]} >= {1'b0, read_state[23:19]} + 6'(REPLAY_MARGIN));
 
+    // Configuration choice, made in cycle 4 from the first state word so that step 1 sees flops.
+    // A new encoding or link frequency restarts the search from zero state, because the stored
+    // loop state belongs to the old bit rate. A new length alone is taken as it is.
+    assign pilot_needed = (read_config[17:16] != 2'd0) ? PILOT_NEEDED_MILLER : PILOT_NEEDED_FM0;
+    assign open_now = (read_mode == MODE_SEARCH) && (read_buffer[0][23:19] < pilot_needed);
+
+    always_ff @(posedge clk) begin
+        if (cycle[4]) begin
+            open_config <= open_now;
+            restart <= open_now && (host_config[17:8] != read_config[17:8]);
+        end
+    end
+
     always_comb begin
-        if (idle) begin
+        if (idle || restart) begin
             start_state = '0;
         end else if (engine_take) begin
             start_state = engine_state;
@@ -389,10 +413,7 @@ module timing_unit (
             start_state = read_state;
         end
         start_mode = idle ? MODE_SEARCH : read_mode;
-        start_config = read_config;
-        if (idle || (read_mode == MODE_SEARCH && start_state[23:19] == 5'd0)) begin
-            start_config = host_config;
-        end
+        start_config = (idle || open_config) ? host_config : read_config;
     end
 
     // Live chip loop, and what the write-back needs of this sample
@@ -403,7 +424,8 @@ module timing_unit (
     logic        request;
     logic        expire;
     logic        allowed;
-    logic        live_data;
+    logic        live_drop;
+    logic        restarted;
 
     timing_loop u_loop (
         .clk          (clk),
@@ -431,6 +453,7 @@ module timing_unit (
             row_channel <= channel;
             pilot_before <= (start_mode == MODE_SEARCH) ? start_state[23:19] : 5'd0;
             deep_enough <= (history_fill >= REPLAY_DEPTH);
+            restarted <= restart;
         end
     end
 
@@ -439,7 +462,9 @@ module timing_unit (
     assign allowed = ({2'd0, loop_config[15:8], 2'd0} >= (12'd250 << loop_config[17:16]));
     assign request = write_back && (mode == MODE_SEARCH) && (pilot_before < REPLAY_PILOT)
                      && (final_state[23:19] >= REPLAY_PILOT) && deep_enough && allowed;
-    assign live_data = write_back && (mode != MODE_SEARCH);
+
+    // A restarted search drops its channel's replay and request as a reply does
+    assign live_drop = write_back && (mode != MODE_SEARCH || restarted);
 
     // A request lasts only while the pilot count that raised it stands, so that requests raised
     // in noise do not wait in the mask and take the engine long after their count has fallen
@@ -451,15 +476,13 @@ module timing_unit (
         .clear            (clear),
         .scan_en          (scan_en),
         .channel_enable   (channel_enable),
-        .channel_encoding (channel_encoding),
-        .channel_blf      (channel_blf),
-        .channel_length   (channel_length),
+        .engine_config    (engine_config),
         .start_slot       (cycle[7]),
         .capture          (capture),
         .capture_channel  (input_channel),
         .request          (request),
         .expire           (expire),
-        .live_data        (live_data),
+        .live_drop        (live_drop),
         .live_channel     (row_channel),
         .release_engine   (release_engine),
         .pointer          (engine_pointer),

@@ -452,9 +452,10 @@ reply or corrupted a state. The fixes are in `Timing unit <timing.rst>`_.
        loop keeps the one under which its pilot began. A register change while a request
        is pending could run the passes under another encoding.
      - note
-     - Not shown as a fault. The expiry shortens the time a request waits. The behaviour
-       is that of release 1.0.
-     - none
+     - The engine now takes the configuration that the channel's live loop holds, and a
+       new encoding or link frequency restarts the live search and drops its replay
+       (Timing unit, section Configuration changes).
+     - the config_write unit run, whose channel 5 restarts while it is served
    * - E6
      - The order within one cycle of a take and a ``clear`` or a falling enable of the
        channel taken was not stated.

@@ -646,9 +646,16 @@ must accept either outcome.
        a reply under way is corrupted, and the channel's carrier estimate takes
        milliseconds to move to the new bin unless the channel restarts (see below)
    * - channel mode
-     - encoding, link frequency or length written during a reply
-     - taken only while the channel sees no pilot, so a reply keeps the settings that
-       held when its pilot began
+     - encoding, link frequency or length written while the channel searches or
+       during a reply
+     - taken at the channel's next sample while it searches with a pilot count below
+       the count its preamble needs, which a reply's pilot reaches at about its last
+       bit. A reply keeps the settings that held from that point of its pilot on, and a
+       later write waits for the end of the reply. A new encoding or link frequency
+       restarts the channel's search, so a reply whose pilot has begun may be lost. In
+       carrier alone a write is nearly always taken within a few samples, but noise
+       that follows the pilot's rhythm can hold it for some hundred microseconds
+       (see the timing unit's document, section Configuration changes)
    * - channel enable
      - ``CHANNEL_ENABLE`` bit cleared during a reply
      - the reply under way is lost or corrupted, no record is promised

@@ -108,9 +108,37 @@ of its half-bits are strong. A wrong-sign pair still lowers it by two. The weak 
 last 18 half-bits are kept in the half-bit sum, which FM0 does not otherwise use.
 
 A window one or more half-bits early or late differs from the pattern in at least two places,
-and the score threshold leaves room for no more than one strong error. The configuration
-(encoding, link frequency, length) is taken from the registers whenever the search sees no
-pilot, so a reply keeps the configuration that held when its pilot began.
+and the score threshold leaves room for no more than one strong error.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+A searching channel takes its encoding, link frequency and length from the registers at every
+sample while its stored pilot count is below the count that its preamble needs, 6 in FM0 and
+14 in Miller. From that count on it holds them until the reply ends, or until the count falls
+below it again. A pilot raises the count by one a half-bit once its half-bits fill the newest
+16 and the one (FM0) or two (Miller) before them, so a 12-bit FM0 pilot reaches 6 at its 23rd
+half-bit and a 16-bit Miller pilot reaches 14 at its 32nd. A reply therefore keeps the settings that held at
+about the last bit of its pilot. A Miller-4 reply at 250 kHz, for example, takes a new length
+written up to about 256 us after its pilot began and keeps the old one when the write comes
+later.
+
+A new encoding or link frequency restarts the search from zero state, as a channel leaving idle
+does, because the stored phase, offset, amplitude and half-bit alignment belong to the old bit
+rate. The restart also drops the channel's replay and its pending request at the write-back,
+and a hand-back sample that restarts does not take the engine's state. A new length alone is
+taken without a restart, since the search does not use it. Both choices are registered in
+cycle 4 from the first state word and the held configuration, so that step 1 selects on flops.
+
+Noise raises the count as well, and in Miller it can stay at 14 or more for a while when the
+noise happens to follow the pilot's rhythm, so a write is taken within a time that is short
+but has no fixed bound. Over 0.8 s of the bench's carrier-alone samples per case (about 3 LSB
+on a tag of 2000), a write waited more than 40 us in 0.14% of cases in Miller-4 at 250 kHz
+(381 us at most) and in 0.045% in Miller-2 (245 us at most), and never in FM0 at 250 kHz (20
+us at most). At a noise RMS of 1.0 the longest waits were 90 us in Miller-4 and 70 us in
+Miller-2 at 250 kHz, and 3.9 ms in Miller-4 at 40 kHz, whose half-bit is 50 samples. Taking
+the configuration only at a count of 0 made a write in carrier alone wait more than 40 us in
+about 44% of cases in Miller-4 at 250 kHz.
 
 Acquisition over the stored pilot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +198,8 @@ on. Miller-4 at 250 kHz and every case at 40 kHz are searched by the live loop a
 
 A request sets the channel's bit in a pending mask of 16 bits. In cycle 7 of every live sample,
 when the engine is free and the mask is not empty, the engine takes the next pending channel
-after the one it served last, clears its bit and latches its write count and its configuration
-from the registers. A sample in cycle 7 is already in the history, so it counts in ``W`` when it
+after the one it served last, clears its bit and latches its write count and the configuration
+that the channel's live loop holds. A sample in cycle 7 is already in the history, so it counts in ``W`` when it
 belongs to the channel taken. A pending bit is also cleared when the live loop finds the
 preamble, when the channel goes idle, and at a write-back of its channel that leaves a searching
 channel's pilot count below ``REPLAY_PILOT``. So a request lasts only as long as the pilot count
@@ -553,6 +581,28 @@ The two replies lost in the miller run are listed in ``tests/units/timing/listed
 not found). The reply check prints them as listed and fails on any other miss, wrong or extra
 reply. Both are still run.
 
+Configuration written before a reply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The config_write run holds five channels in carrier alone (noise 0.0014, about 3 LSB), each
+with a write near its replies. The reply check takes the length that a reply is decoded at from
+the stimulus where it differs from the bits sent.
+
+=======  ==================================================================  ====================
+Channel  Write                                                               Reply after it
+=======  ==================================================================  ====================
+3        Miller-4 at 250 kHz, length 16 to 38, 0.84 ms after a reply         38 bits
+         and 40 us before a 38-bit reply
+4        the same, 3 ms after a reply and 300 us before the next             38 bits
+5        Miller-2 to Miller-4 at 250 kHz, 40 us before a Miller-4 reply      16 bits, Miller-4
+6        Miller-4 from 250 to 124 kHz, 40 us before a reply at 124 kHz       16 bits, 124 kHz
+7        length 16 to 38, three bits into the preamble of a 38-bit reply     16 bits, then 38 in
+                                                                             the next reply
+=======  ==================================================================  ====================
+
+Channel 5's write restarts the search while the engine serves the channel, so the run also
+drops a replay at a restart, and the busy count holds that drop to the model's.
+
 Tests of the replay
 ~~~~~~~~~~~~~~~~~~~
 
@@ -669,6 +719,12 @@ replay_fill         2 of 2     channel 1's Miller-2 reply is taken at its 105th 
                                count over 96, as the corrected outcome allows
 replay_busy         none due   as above
 ==================  =========  ======================================================================
+
+With the configuration rule of Configuration changes all 16 runs pass, with every metric word,
+replay count and busy count equal to the model's, and config_write decodes 10 of 10. replay_16
+now decodes 31 of 32, as the model does without the replay, with 39 replays started and 3
+states taken. Its channels restart their search when they switch from FM0 to Miller-2 between
+the waves, and only channel 9's Miller-2 reply is lost (listed). The other runs are unchanged.
 
 ``run.sh`` takes about 25 s for all 14 runs of 1.0 with one build job, and about 80 s for the 15 of
 1.1, most of it replay_busy. The chip run is folded into the

@@ -62,6 +62,8 @@ class Run:
         self.enable_off = {}
         self.config_changes = []
         self.clears = []
+        # Pilot tones running into a reply, by channel
+        self.tones = {}
         # Replies decoded at another length than they were sent with, by channel and reply
         self.decoded = {}
 
@@ -346,12 +348,36 @@ def config_write_run():
     return run
 
 
+def config_bound_run():
+    """A write held off by a long pilot tone, taken within the bound, and a write made after a
+    pilot has reached its count, which the slowest preamble keeps to its reply's end."""
+    run = Run('config_bound', 21400, 31)
+    # Channel 3: Miller-4 at 250 kHz, 3.52 ms of pilot tone running into a 38-bit reply, with the
+    # length raised from 16 to 38 400 us into the tone
+    channel = run.channel(3, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    channel.reply(0.0, run.bits(16), 1, 220.4)
+    start = 4800.6
+    run.tones[3] = [(2, 250.0, 220, -1, start)]
+    run.config_changes.append((int(start) - 220 * 16 + 400, 3, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), -1, start)
+    # Channel 4: Miller-8 at 40 kHz and -4%, the length raised in the pilot's last bit, after
+    # the count has reached 14. The reply keeps 16 and the next one takes 38.
+    channel = run.channel(4, Channel(3, 40, 16, noise=CARRIER_NOISE))
+    start = 200.3
+    end = channel.reply(-0.04, run.bits(16), 1, start)
+    bit_us = 8e3 / (40 * 0.96)
+    run.config_changes.append((int(start + 15.5 * bit_us), 4, (3, BLF_CODE[40], 38)))
+    channel.reply(0.0, run.bits(38), -1, end + 150.2)
+    return run
+
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
         'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
         'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
         'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
         'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run,
-        'replay_busy': replay_busy_run, 'config_write': config_write_run}
+        'replay_busy': replay_busy_run, 'config_write': config_write_run,
+        'config_bound': config_bound_run}
 
 
 def blf_code(khz):
@@ -362,7 +388,8 @@ def generate(run, outdir):
     streams = {}
     for number, channel in run.channels.items():
         streams[number] = signals.channel_samples(channel.replies, run.duration_us,
-                                                  channel.amplitude, channel.noise, run.rng)
+                                                  channel.amplitude, channel.noise, run.rng,
+                                                  run.tones.get(number, ()))
     config = {number: (channel.encoding, blf_code(channel.nominal_khz), channel.length)
               for number, channel in run.channels.items()}
     unit = timing.TimingUnit()

@@ -14,6 +14,11 @@ MILLER_PATTERN = [0, 0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 0]
 PILOT_NEEDED_FM0 = 6
 PILOT_NEEDED_MILLER = 14
 
+# A write held off by the pilot count is taken anyway after five ticks of a shared epoch of
+# 2^16 core cycles. The age is 0 while a channel does not wait, 1 plus the ticks while it does.
+EPOCH_CYCLES = 1 << 16
+AGE_OVERDUE = 6
+
 # FM0 pattern score: 16 half-bits, 0 to 3 each, inverted pattern at the low end
 SCORE_NEEDED = 43
 
@@ -116,12 +121,12 @@ class ChannelTiming:
     def hold_level(self):
         return PILOT_NEEDED_MILLER if self.encoding != 0 else PILOT_NEEDED_FM0
 
-    def take(self, encoding, blf, length):
+    def take(self, encoding, blf, length, overdue=False):
         """Take the registers' configuration before a sample; True when the search restarts."""
         if self.mode == MODE_IDLE:
             self.restart(encoding, blf, length)
             return False
-        if self.mode != MODE_SEARCH or self.pilot >= self.hold_level():
+        if self.mode != MODE_SEARCH or (self.pilot >= self.hold_level() and not overdue):
             return False
         if (encoding, blf) != (self.encoding, self.blf):
             # The loop's phase, frequency, amplitude and alignment belong to the old bit rate
@@ -381,6 +386,7 @@ class TimingUnit:
         self.channels = [ChannelTiming() for _ in range(16)]
         self.configs = [(0, 0, 0)] * 16
         self.held = [(0, 0, 0)] * 16
+        self.ages = [0] * 16
         self.history = [[] for _ in range(16)]
         self.pending = 0
         self.served = None
@@ -389,6 +395,10 @@ class TimingUnit:
 
     def configure(self, number, config):
         self.configs[number] = config
+
+    def tick(self):
+        """One tick of the epoch, which the caller places among the samples by core cycle."""
+        self.ages = [age + (0 < age < AGE_OVERDUE) for age in self.ages]
 
     def disable(self, number):
         self.channels[number].disable()
@@ -410,7 +420,10 @@ class TimingUnit:
         history = self.history[number]
         index = len(history)
         history.append(sample)
-        restarted = channel.take(*self.configs[number])
+        restarted = channel.take(*self.configs[number], overdue=self.ages[number] == AGE_OVERDUE)
+        waiting = (channel.mode == MODE_SEARCH
+                   and (channel.encoding, channel.blf, channel.length) != self.configs[number])
+        self.ages[number] = max(self.ages[number], 1) if waiting else 0
 
         # Hand-back in cycle 6
         if self.served and self.served[0] == number and index == self.served[2]:

@@ -53,6 +53,12 @@ module timing_unit (
     localparam logic [4:0] PILOT_NEEDED_FM0 = 5'd6;
     localparam logic [4:0] PILOT_NEEDED_MILLER = 5'd14;
 
+    // A write that the pilot count holds off is taken anyway once its channel has waited through
+    // five ticks of a shared epoch of 2^16 cycles, 1.93 to 2.41 ms. That is longer than the
+    // slowest preamble after the count (Miller-8 at 40 kHz), so a reply under way keeps its
+    // settings. The age is 0 while the channel does not wait, else 1 plus the ticks seen.
+    localparam logic [2:0] AGE_OVERDUE = 3'd6;
+
     // Input stage. The channel unit is placed far from here, so its sample goes into flops
     // before anything decodes the channel number.
     logic        input_valid;
@@ -382,7 +388,11 @@ module timing_unit (
     logic         open_config;
     logic         restart;
     logic         open_now;
+    logic         take_now;
+    logic         waiting;
     logic [4:0]   pilot_needed;
+    logic [15:0][2:0] ages;
+    logic [15:0][2:0] aged;
 
     assign step_one = cycle[5];
     assign idle = (read_mode == MODE_IDLE);
@@ -391,16 +401,48 @@ module timing_unit (
     assign engine_take = release_engine && engine_level && (read_mode == MODE_SEARCH) && !restart
                          && ({1'b0, engine_state[23:19]} >= {1'b0, read_state[23:19]} + 6'(REPLAY_MARGIN));
 
-    // Configuration choice, made in cycle 4 from the first state word so that step 1 sees flops.
-    // A new encoding or link frequency restarts the search from zero state, because the stored
-    // loop state belongs to the old bit rate. A new length alone is taken as it is.
+    // Configuration choice, made in cycle 4 from the first state word and the channel's age so
+    // that step 1 sees flops. A new encoding or link frequency restarts the search from zero
+    // state, because the stored loop state belongs to the old bit rate. A new length alone is
+    // taken as it is.
     assign pilot_needed = (read_config[17:16] != 2'd0) ? PILOT_NEEDED_MILLER : PILOT_NEEDED_FM0;
-    assign open_now = (read_mode == MODE_SEARCH) && (read_buffer[0][23:19] < pilot_needed);
+    assign open_now = (read_buffer[0][23:19] < pilot_needed);
+    assign take_now = (read_mode == MODE_SEARCH) && (open_now || aged[channel] == AGE_OVERDUE);
+    assign waiting = (read_mode == MODE_SEARCH) && !take_now && (host_config != read_config);
 
     always_ff @(posedge clk) begin
         if (cycle[4]) begin
-            open_config <= open_now;
-            restart <= open_now && (host_config[17:8] != read_config[17:8]);
+            open_config <= take_now;
+            restart <= take_now && (host_config[17:8] != read_config[17:8]);
+        end
+    end
+
+    // Wait bound: the epoch tick is registered to keep the counter's carry off the choice
+    logic [15:0] epoch;
+    logic        epoch_tick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch <= '0;
+            epoch_tick <= 1'b0;
+        end else begin
+            epoch <= epoch + 16'd1;
+            epoch_tick <= &epoch;
+        end
+    end
+
+    // A tick in the cycle of a channel's choice counts before the choice
+    for (genvar c = 0; c < 16; c++) begin : g_age
+        assign aged[c] = ages[c] + 3'(epoch_tick && ages[c] != 3'd0 && ages[c] != AGE_OVERDUE);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ages[c] <= '0;
+            end else if (cycle[4] && channel == 4'(c)) begin
+                ages[c] <= !waiting ? 3'd0 : (aged[c] == 3'd0) ? 3'd1 : aged[c];
+            end else begin
+                ages[c] <= aged[c];
+            end
         end
     end
 

@@ -33,6 +33,16 @@ CLEAR = 0x3
 
 BLF_CODE = {250: 125, 124: 62, 100: 50, 60: 30, 40: 20}
 
+# Bench cycles: a frame is 136, a sample 8 and a clear 5. The epoch counter runs from reset,
+# which is released 5 cycles before the bench's cycle 0, and a sample's configuration choice is
+# registered 6 cycles after the bench drives it, so the k-th tick counts before the sample driven
+# at cycle c when c >= k * EPOCH_CYCLES - 10. Runs with +jitter move samples within their frame,
+# so a tick may then fall on the other side of a sample than the model places it.
+FRAME_CYCLES = 136
+SAMPLE_CYCLES = 8
+CLEAR_CYCLES = 5
+TICK_LEAD = 10
+
 # Frames of each configuration in the engine's busy run. Three seeds of 20,000 frames gave
 # figures within one point of each other.
 BUSY_FRAMES = 30000
@@ -407,9 +417,12 @@ def generate(run, outdir):
     busy = []
     busy_samples = 0
     samples = 0
+    next_tick = timing.EPOCH_CYCLES - TICK_LEAD
 
     for frame in range(run.duration_us):
+        cycle = frame * FRAME_CYCLES
         if frame in run.clears:
+            cycle += CLEAR_CYCLES
             events.append(CLEAR << 28)
             unit.clear()
             busy.append([busy_samples, samples])
@@ -432,7 +445,11 @@ def generate(run, outdir):
                 continue
             sample = int(streams[number][frame])
             events.append(FRAME_SAMPLE << 28 | number << 24 | (sample & 0xFFFF))
+            while next_tick <= cycle:
+                unit.tick()
+                next_tick += timing.EPOCH_CYCLES
             word = unit.step(number, sample)
+            cycle += SAMPLE_CYCLES
             busy_samples += unit.served is not None
             samples += 1
             if word is not None:

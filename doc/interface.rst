@@ -651,11 +651,12 @@ must accept either outcome.
      - taken at the channel's next sample while it searches with a pilot count below
        the count its preamble needs, which a reply's pilot reaches at about its last
        bit. A reply keeps the settings that held from that point of its pilot on, and a
-       later write waits for the end of the reply. A new encoding or link frequency
-       restarts the channel's search, so a reply whose pilot has begun may be lost. In
-       carrier alone a write is nearly always taken within a few samples, but noise
-       that follows the pilot's rhythm can hold it for some hundred microseconds
-       (see the timing unit's document, section Configuration changes)
+       later write waits for the end of the reply. A write that the count holds off in
+       search is taken after 1.93 to 2.41 ms of waiting (262,144 to 327,680 cycles) plus
+       one sample, which is longer than the slowest preamble. A new encoding or link
+       frequency restarts the channel's search, so a reply whose pilot has begun when the
+       write is taken is lost (see the timing unit's document, section Configuration
+       changes)
    * - channel enable
      - ``CHANNEL_ENABLE`` bit cleared during a reply
      - the reply under way is lost or corrupted, no record is promised

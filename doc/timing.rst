@@ -118,27 +118,41 @@ sample while its stored pilot count is below the count that its preamble needs, 
 14 in Miller. From that count on it holds them until the reply ends, or until the count falls
 below it again. A pilot raises the count by one a half-bit once its half-bits fill the newest
 16 and the one (FM0) or two (Miller) before them, so a 12-bit FM0 pilot reaches 6 at its 23rd
-half-bit and a 16-bit Miller pilot reaches 14 at its 32nd. A reply therefore keeps the settings that held at
-about the last bit of its pilot. A Miller-4 reply at 250 kHz, for example, takes a new length
-written up to about 256 us after its pilot began and keeps the old one when the write comes
-later.
+half-bit and a 16-bit Miller pilot reaches 14 at about its 32nd. A reply therefore keeps the
+settings that held at about the last bit of its pilot. A Miller-4 reply at 250 kHz, for
+example, takes a new length written up to about 256 us after its pilot began and keeps the old
+one when the write comes later.
+
+The count can also stay at its level with no preamble behind it, on a long pilot tone or in
+noise that follows the pilot's rhythm. At a noise RMS of 1.0 in Miller-4 at 40 kHz the count
+rule alone held a write for up to 3.9 ms. A write held off that long is taken anyway. The unit
+keeps one free-running epoch counter of 16 bits, which ticks every 65,536 cycles (481.9 us), and
+a 3-bit age for each channel. At each sample the channel is waiting when it searches, its held
+configuration differs from the registers' and the count does not let it take them. A waiting
+channel's age starts at 1 and every tick adds one, up to 6, and the age returns to 0 at the
+first sample that is not waiting. A channel whose age has reached 6 takes the configuration at
+its next sample as if the count were low. A write thus waits between four and five epochs
+(262,144 to 327,680 cycles, 1,927.5 to 2,409.4 us), plus one sample. A tick in the cycle of a
+channel's choice counts before it.
+
+The shortest of these waits must be longer than any preamble that follows a count already at its
+level, so that a reply keeps its settings from that point of its pilot on. The slowest is
+Miller-8 at 40 kHz, whose half-bit is 100 samples. In the config_bound run at -4% its count
+reached 14 at the pilot's 30th half-bit and the preamble was found 14 half-bits later, 1,458 us
+on. A write that noise holds off from before a pilot began can still be taken inside that reply.
+The reply is then decoded at the new length, or lost if the write restarts the search. In
+carrier alone the count rule takes nearly every write within a few samples (over 0.8 s of the
+bench's carrier-alone samples, 0.14% of writes in Miller-4 at 250 kHz waited more than 40 us,
+and none more than 381 us), so the bound matters only in strong noise or on a tone.
 
 A new encoding or link frequency restarts the search from zero state, as a channel leaving idle
 does, because the stored phase, offset, amplitude and half-bit alignment belong to the old bit
 rate. The restart also drops the channel's replay and its pending request at the write-back,
-and a hand-back sample that restarts does not take the engine's state. A new length alone is
-taken without a restart, since the search does not use it. Both choices are registered in
-cycle 4 from the first state word and the held configuration, so that step 1 selects on flops.
-
-Noise raises the count as well, and in Miller it can stay at 14 or more for a while when the
-noise happens to follow the pilot's rhythm, so a write is taken within a time that is short
-but has no fixed bound. Over 0.8 s of the bench's carrier-alone samples per case (about 3 LSB
-on a tag of 2000), a write waited more than 40 us in 0.14% of cases in Miller-4 at 250 kHz
-(381 us at most) and in 0.045% in Miller-2 (245 us at most), and never in FM0 at 250 kHz (20
-us at most). At a noise RMS of 1.0 the longest waits were 90 us in Miller-4 and 70 us in
-Miller-2 at 250 kHz, and 3.9 ms in Miller-4 at 40 kHz, whose half-bit is 50 samples. Taking
-the configuration only at a count of 0 made a write in carrier alone wait more than 40 us in
-about 44% of cases in Miller-4 at 250 kHz.
+and a hand-back sample that restarts does not take the engine's state. A reply whose pilot has
+begun when the restart comes is lost, since the search needs a whole pilot again. A new length
+alone is taken without a restart, since the search does not use it. Both choices are
+registered in cycle 4 from the first state word, the held configuration and the channel's age,
+so that step 1 selects on flops.
 
 Acquisition over the stored pilot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,6 +617,16 @@ Channel  Write                                                               Rep
 Channel 5's write restarts the search while the engine serves the channel, so the run also
 drops a replay at a restart, and the busy count holds that drop to the model's.
 
+The config_bound run checks the wait bound on two channels in carrier alone. Channel 3 (Miller-4
+at 250 kHz) gets 3.52 ms of pilot tone that runs on into a 38-bit reply, and its length is
+raised from 16 to 38 at 400 us into the tone. The count stays at its level from the write to the
+preamble, so the reply decodes at 38 bits only if the bound takes the write. The model takes it
+2,175 us after the write. Channel 4 (Miller-8 at 40 kHz, -4%) gets the same write in the last
+bit of its pilot, after its count has reached 14. Its reply must keep 16 bits and the next one
+is decoded at 38. The epoch ticks are placed among the model's samples by the bench's cycle
+count. With ``+jitter`` a tick can fall on the other side of a sample than the model places it,
+which is harmless because no channel of control or replay_sparse ever waits.
+
 Tests of the replay
 ~~~~~~~~~~~~~~~~~~~
 
@@ -720,8 +744,9 @@ replay_fill         2 of 2     channel 1's Miller-2 reply is taken at its 105th 
 replay_busy         none due   as above
 ==================  =========  ======================================================================
 
-With the configuration rule of Configuration changes all 16 runs pass, with every metric word,
-replay count and busy count equal to the model's, and config_write decodes 10 of 10. replay_16
+With the configuration rule of Configuration changes and its wait bound all 17 runs pass, with
+every metric word, replay count and busy count equal to the model's. config_write decodes 10 of
+10 and config_bound 4 of 4. replay_16
 now decodes 31 of 32, as the model does without the replay, with 39 replays started and 3
 states taken. Its channels restart their search when they switch from FM0 to Miller-2 between
 the waves, and only channel 9's Miller-2 reply is lost (listed). The other runs are unchanged.

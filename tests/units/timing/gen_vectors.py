@@ -23,12 +23,25 @@ import timing  # noqa: E402
 STATED_NOISE = 0.34
 CLEAN_NOISE = 0.05
 
+# Carrier alone leaves about 3 LSB of projected noise on a tag of 2000
+CARRIER_NOISE = 0.0014
+
 FRAME_SAMPLE = 0x0
 FRAME_END = 0x1
 CONFIG = 0x2
 CLEAR = 0x3
 
 BLF_CODE = {250: 125, 124: 62, 100: 50, 60: 30, 40: 20}
+
+# Bench cycles: a frame is 136, a sample 8 and a clear 5. The epoch counter runs from reset,
+# which is released 5 cycles before the bench's cycle 0, and a sample's configuration choice is
+# registered 6 cycles after the bench drives it, so the k-th tick counts before the sample driven
+# at cycle c when c >= k * EPOCH_CYCLES - 10. Runs with +jitter move samples within their frame,
+# so a tick may then fall on the other side of a sample than the model places it.
+FRAME_CYCLES = 136
+SAMPLE_CYCLES = 8
+CLEAR_CYCLES = 5
+TICK_LEAD = 10
 
 # Frames of each configuration in the engine's busy run. Three seeds of 20,000 frames gave
 # figures within one point of each other.
@@ -59,6 +72,10 @@ class Run:
         self.enable_off = {}
         self.config_changes = []
         self.clears = []
+        # Pilot tones running into a reply, by channel
+        self.tones = {}
+        # Replies decoded at another length than they were sent with, by channel and reply
+        self.decoded = {}
 
     def bits(self, length):
         return tag.random_payload(self.rng, length)
@@ -316,12 +333,75 @@ def long_replies_run():
     return run
 
 
+def config_write_run():
+    """Length, encoding and link frequency written in carrier alone shortly before a reply, and
+    a length written in the preamble of a reply."""
+    run = Run('config_write', 5300, 29)
+    # Channel 3: Miller-4 length 16 to 38, written 0.84 ms after a reply and 40 us before the next
+    channel = run.channel(3, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.0, run.bits(16), 1, 220.4)
+    run.config_changes.append((int(end) + 840, 3, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), -1, int(end) + 880.3)
+    # Channel 4: the same, 3 ms after the reply and 300 us before the next
+    channel = run.channel(4, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.02, run.bits(16), 1, 230.7)
+    run.config_changes.append((int(end) + 3000, 4, (2, BLF_CODE[250], 38)))
+    channel.reply(0.02, run.bits(38), 1, int(end) + 3300.5)
+    # Channel 5: Miller-2 to Miller-4 at 40 us before a Miller-4 reply
+    channel = run.channel(5, Channel(1, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(-0.02, run.bits(16), -1, 240.2)
+    run.config_changes.append((int(end) + 840, 5, (2, BLF_CODE[250], 16)))
+    second = Channel(2, 250, 16)
+    second.reply(0.0, run.bits(16), 1, int(end) + 880.6)
+    channel.replies += second.replies
+    # Channel 6: Miller-4 at 250 to 124 kHz at 40 us before a reply at 124 kHz
+    channel = run.channel(6, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    end = channel.reply(0.0, run.bits(16), 1, 250.8)
+    run.config_changes.append((int(end) + 840, 6, (2, BLF_CODE[124], 16)))
+    second = Channel(2, 124, 16)
+    second.reply(0.0, run.bits(16), -1, int(end) + 880.1)
+    channel.replies += second.replies
+    # Channel 7: the length written three bits into the preamble of a 38-bit reply, which keeps
+    # 16, and the next reply taking 38. A Miller-4 bit at 250 kHz is 16 us.
+    channel = run.channel(7, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    start = 260.5
+    end = channel.reply(0.0, run.bits(38), 1, start)
+    run.decoded[(7, 0)] = 16
+    run.config_changes.append((int(start) + (16 + 3) * 16, 7, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), 1, end + 100.2)
+    return run
+
+
+def config_bound_run():
+    """A write held off by a long pilot tone, taken within the bound, and a write made after a
+    pilot has reached its count, which the slowest preamble keeps to its reply's end."""
+    run = Run('config_bound', 21400, 31)
+    # Channel 3: Miller-4 at 250 kHz, 3.52 ms of pilot tone running into a 38-bit reply, with the
+    # length raised from 16 to 38 400 us into the tone
+    channel = run.channel(3, Channel(2, 250, 16, noise=CARRIER_NOISE))
+    channel.reply(0.0, run.bits(16), 1, 220.4)
+    start = 4800.6
+    run.tones[3] = [(2, 250.0, 220, -1, start)]
+    run.config_changes.append((int(start) - 220 * 16 + 400, 3, (2, BLF_CODE[250], 38)))
+    channel.reply(0.0, run.bits(38), -1, start)
+    # Channel 4: Miller-8 at 40 kHz and -4%, the length raised in the pilot's last bit, after
+    # the count has reached 14. The reply keeps 16 and the next one takes 38.
+    channel = run.channel(4, Channel(3, 40, 16, noise=CARRIER_NOISE))
+    start = 200.3
+    end = channel.reply(-0.04, run.bits(16), 1, start)
+    bit_us = 8e3 / (40 * 0.96)
+    run.config_changes.append((int(start + 15.5 * bit_us), 4, (3, BLF_CODE[40], 38)))
+    channel.reply(0.0, run.bits(38), -1, end + 150.2)
+    return run
+
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
         'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
         'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
         'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
         'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run,
-        'replay_busy': replay_busy_run, 'long_replies': long_replies_run}
+        'replay_busy': replay_busy_run, 'long_replies': long_replies_run,
+        'config_write': config_write_run, 'config_bound': config_bound_run}
 
 
 def blf_code(khz):
@@ -332,7 +412,8 @@ def generate(run, outdir):
     streams = {}
     for number, channel in run.channels.items():
         streams[number] = signals.channel_samples(channel.replies, run.duration_us,
-                                                  channel.amplitude, channel.noise, run.rng)
+                                                  channel.amplitude, channel.noise, run.rng,
+                                                  run.tones.get(number, ()))
     config = {number: (channel.encoding, blf_code(channel.nominal_khz), channel.length)
               for number, channel in run.channels.items()}
     unit = timing.TimingUnit()
@@ -350,9 +431,12 @@ def generate(run, outdir):
     busy = []
     busy_samples = 0
     samples = 0
+    next_tick = timing.EPOCH_CYCLES - TICK_LEAD
 
     for frame in range(run.duration_us):
+        cycle = frame * FRAME_CYCLES
         if frame in run.clears:
+            cycle += CLEAR_CYCLES
             events.append(CLEAR << 28)
             unit.clear()
             busy.append([busy_samples, samples])
@@ -375,7 +459,11 @@ def generate(run, outdir):
                 continue
             sample = int(streams[number][frame])
             events.append(FRAME_SAMPLE << 28 | number << 24 | (sample & 0xFFFF))
+            while next_tick <= cycle:
+                unit.tick()
+                next_tick += timing.EPOCH_CYCLES
             word = unit.step(number, sample)
+            cycle += SAMPLE_CYCLES
             busy_samples += unit.served is not None
             samples += 1
             if word is not None:
@@ -395,13 +483,14 @@ def generate(run, outdir):
     replies = {}
     for number, channel in run.channels.items():
         replies[str(number)] = []
-        for encoding, link_khz, bits, _, start_us in channel.replies:
+        for index, (encoding, link_khz, bits, _, start_us) in enumerate(channel.replies):
             end_us = signals.reply_end_us(encoding, link_khz, bits, start_us)
             window = run.enable_off.get(number)
             interrupted = any(start_us <= frame <= end_us for frame in run.clears)
             interrupted |= bool(window) and window[0] <= end_us and window[1] >= start_us
             replies[str(number)].append({'bits': list(map(int, bits)), 'start_us': start_us,
-                                         'end_us': end_us, 'decodable': not interrupted})
+                                         'end_us': end_us, 'decodable': not interrupted,
+                                         'length': run.decoded.get((number, index), len(bits))})
     description = {'replies': replies, 'clears': run.clears, 'replays': unit.replays,
                    'configs': {str(k): [c.encoding, c.nominal_khz] for k, c in run.channels.items()},
                    'enable_off': {str(k): v for k, v in run.enable_off.items()},

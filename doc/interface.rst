@@ -669,7 +669,8 @@ must accept either outcome.
    * - receive enable
      - ``CONTROL[0]`` cleared during traffic
      - the filter drops samples from then on and refills its history when the bit is
-       set again, and every channel restarts its carrier and axis estimates. Replies
+       set again, and every channel restarts its carrier and axis estimates and its
+       timing search. Replies
        under way are lost or corrupted, so the host clears it with a datapath reset in
        one write (0x0002)
    * - datapath reset

@@ -358,8 +358,10 @@ cover the preamble of the next reply. The bit count is 7 bits wide, so it restar
 configuration is kept through the tail, as in the rest of the reply.
 
 A channel whose ``channel_enable`` bit is low is held in idle, and ``clear`` puts every channel
-in idle and drops any sample under way. The first sample of an idle channel starts from zero
-state instead of reading PROJ.
+in idle and drops any sample under way. A stop of the receive path (``receive_enable`` low) holds
+every channel in idle as a low enable does, so that a reply cut by the stop does not keep its
+channel in data mode after the restart and no replay reads samples from before it. The first
+sample of an idle channel starts from zero state instead of reading PROJ.
 
 
 Schedule and memory
@@ -543,6 +545,7 @@ Port                                   Dir    Meaning
 ``scan_en``                            in     test enable of the clock gates
 ``proj_valid``, ``proj_channel``       in     one sample, at least 8 cycles after the previous
 ``proj_sample``                        in     16-bit signed
+``receive_enable``                     in     receive path running, low holds every channel idle
 ``channel_enable``                     in     low holds a channel idle
 ``channel_encoding``                   in     0 FM0, 1 to 3 Miller 2, 4, 8
 ``channel_blf``                        in     nominal link frequency in 2 kHz units, 20 to 125
@@ -589,6 +592,9 @@ noise           noise only, RMS 2000                                    match   
 long_replies    two 255-bit FM0 replies at 250 kHz 150 us apart on      match       10 of 10
                 channels 0 to 3 (length 255), two 140-bit Miller-2
                 replies on channel 5 (length 140), noise 0.05
+stop            receive path stopped for 90 us while FM0 and Miller-2   match       4 of 4 after
+                replies of length 128 and 64 run, their tags falling                the stop
+                silent, and replies from 200 us after the restart
 control+jitter  as control, with samples at random spacing of 8 cycles  match       34 of 34
                 or more
 ==============  ======================================================  ==========  =============

@@ -424,6 +424,11 @@ class TimingUnit:
         for number in range(16):
             self.disable(number)
 
+    def stop(self):
+        """A stop of the receive path, which acts as a disable of every channel."""
+        for number in range(16):
+            self.disable(number)
+
     def fill(self, number):
         return min(len(self.history[number]), HISTORY)
 

@@ -518,6 +518,7 @@ module rx_core #(
         .proj_valid       (proj_valid),
         .proj_channel     (proj_channel),
         .proj_sample      (proj_sample),
+        .receive_enable   (receive_enable),
         .channel_enable   (channel_enable),
         .channel_encoding (channel_encoding),
         .channel_blf      (channel_blf),

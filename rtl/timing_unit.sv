@@ -12,6 +12,7 @@ module timing_unit (
     input  logic             proj_valid,
     input  logic [3:0]       proj_channel,
     input  logic [15:0]      proj_sample,
+    input  logic             receive_enable,
     input  logic [15:0]      channel_enable,
     input  logic [15:0][1:0] channel_encoding,
     input  logic [15:0][7:0] channel_blf,
@@ -126,12 +127,19 @@ module timing_unit (
     logic [6:0]   engine_pointer;
     logic [17:0]  engine_config;
 
+    // A stop of the receive path acts as a disable of every channel, so that a reply cut by it
+    // does not hold its channel in data mode after the restart, and no replay reads samples from
+    // before the stop
+    logic [15:0]  enabled;
+
+    assign enabled = channel_enable & {16{receive_enable}};
+
     timing_state u_state (
         .clk             (clk),
         .rst_n           (rst_n),
         .clear           (clear),
         .scan_en         (scan_en),
-        .channel_enable  (channel_enable),
+        .channel_enable  (enabled),
         .read_channel    (channel),
         .read_mode       (read_mode),
         .read_config     (read_config),
@@ -517,7 +525,7 @@ module timing_unit (
         .rst_n            (rst_n),
         .clear            (clear),
         .scan_en          (scan_en),
-        .channel_enable   (channel_enable),
+        .channel_enable   (enabled),
         .engine_config    (engine_config),
         .start_slot       (cycle[7]),
         .capture          (capture),

@@ -30,6 +30,7 @@ FRAME_SAMPLE = 0x0
 FRAME_END = 0x1
 CONFIG = 0x2
 CLEAR = 0x3
+RECEIVE = 0x4
 
 BLF_CODE = {250: 125, 124: 62, 100: 50, 60: 30, 40: 20}
 
@@ -72,6 +73,8 @@ class Run:
         self.enable_off = {}
         self.config_changes = []
         self.clears = []
+        # Stops of the receive path, as (first frame, first frame after it)
+        self.stops = []
         # Pilot tones running into a reply, by channel
         self.tones = {}
         # Replies decoded at another length than they were sent with, by channel and reply
@@ -395,13 +398,33 @@ def config_bound_run():
     return run
 
 
+
+def stop_run():
+    """The receive path stopped during replies and in carrier alone, and replies from 200 us
+    after the restart."""
+    run = Run('stop', 1900, 37)
+    run.stops.append((420, 510))
+    # Channels 2 and 7: FM0 of length 128 whose tags stop at the stop, after about 30 bits
+    for number, first in ((2, 231.4), (7, 226.9)):
+        channel = run.channel(number, Channel(0, 250, 128, noise=CLEAN_NOISE))
+        channel.reply(0.0, run.bits(30), 1, first)
+        channel.reply(0.0, run.bits(128), -1, 710.3 + number)
+    # Channel 11: Miller-2 of length 64 whose tag stops 16 bits in, just after the restart
+    channel = run.channel(11, Channel(1, 250, 64, noise=CLEAN_NOISE))
+    channel.reply(0.02, run.bits(16), 1, 228.6)
+    channel.reply(-0.02, run.bits(64), -1, 712.8)
+    # Channel 5: carrier alone across the stop
+    channel = run.channel(5, Channel(0, 250, 32, noise=CLEAN_NOISE))
+    channel.reply(0.0, run.bits(32), 1, 715.1)
+    return run
+
 RUNS = {'fm0': fm0_run, 'miller': miller_run, 'clean': clean_run, 'control': control_run,
         'noise': noise_run, 'replay_handback': replay_handback_run, 'replay_drop': replay_drop_run,
         'replay_slow': replay_slow_run, 'replay_16': replay_16_run,
         'replay_sparse': replay_sparse_run, 'replay_reset': replay_reset_run,
         'replay_fill': replay_fill_run, 'replay_capture': replay_capture_run,
         'replay_busy': replay_busy_run, 'long_replies': long_replies_run,
-        'config_write': config_write_run, 'config_bound': config_bound_run}
+        'config_write': config_write_run, 'config_bound': config_bound_run, 'stop': stop_run}
 
 
 def blf_code(khz):
@@ -443,6 +466,11 @@ def generate(run, outdir):
             busy_samples = 0
             samples = 0
         config.update(changes.get(frame, {}))
+        stopped = any(first <= frame < after for first, after in run.stops)
+        if any(frame in (first, after) for first, after in run.stops):
+            events.append(RECEIVE << 28 | int(not stopped))
+            if stopped:
+                unit.stop()
         for number in range(16):
             window = run.enable_off.get(number)
             want = number in run.channels and not (window and window[0] <= frame < window[1])
@@ -455,7 +483,7 @@ def generate(run, outdir):
                 if not want:
                     unit.disable(number)
         for number in sorted(run.channels):
-            if not enabled[number]:
+            if not enabled[number] or stopped:
                 continue
             sample = int(streams[number][frame])
             events.append(FRAME_SAMPLE << 28 | number << 24 | (sample & 0xFFFF))
@@ -488,13 +516,14 @@ def generate(run, outdir):
             window = run.enable_off.get(number)
             interrupted = any(start_us <= frame <= end_us for frame in run.clears)
             interrupted |= bool(window) and window[0] <= end_us and window[1] >= start_us
+            interrupted |= any(first <= end_us and after >= start_us for first, after in run.stops)
             replies[str(number)].append({'bits': list(map(int, bits)), 'start_us': start_us,
                                          'end_us': end_us, 'decodable': not interrupted,
                                          'length': run.decoded.get((number, index), len(bits))})
     description = {'replies': replies, 'clears': run.clears, 'replays': unit.replays,
                    'configs': {str(k): [c.encoding, c.nominal_khz] for k, c in run.channels.items()},
                    'enable_off': {str(k): v for k, v in run.enable_off.items()},
-                   'config_changes': run.config_changes, 'busy': busy, 'events': len(events),
+                   'config_changes': run.config_changes, 'stops': run.stops, 'busy': busy, 'events': len(events),
                    'frames': run.duration_us}
     with open(os.path.join(outdir, f'{run.name}.replies.json'), 'w') as handle:
         json.dump(description, handle)

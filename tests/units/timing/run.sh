@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${WORK:-$root/build/timing/unit}
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-runs=${*:-"clean control fm0 miller noise replay_handback replay_drop replay_slow replay_16 replay_sparse replay_reset replay_fill replay_capture replay_busy long_replies config_write config_bound"}
+runs=${*:-"clean control fm0 miller noise replay_handback replay_drop replay_slow replay_16 replay_sparse replay_reset replay_fill replay_capture replay_busy long_replies config_write config_bound stop"}
 mkdir -p "$work"
 
 python3 "$here/gen_vectors.py" "$work/vectors" $runs

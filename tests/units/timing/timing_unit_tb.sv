@@ -15,6 +15,7 @@ module timing_unit_tb;
     logic proj_valid = 1'b0;
     logic [3:0] proj_channel = '0;
     logic [15:0] proj_sample = '0;
+    logic receive_enable = 1'b1;
     logic [15:0] channel_enable = '0;
     logic [15:0][1:0] channel_encoding = '0;
     logic [15:0][7:0] channel_blf = '0;
@@ -37,6 +38,7 @@ module timing_unit_tb;
         .proj_valid       (proj_valid),
         .proj_channel     (proj_channel),
         .proj_sample      (proj_sample),
+        .receive_enable   (receive_enable),
         .channel_enable   (channel_enable),
         .channel_encoding (channel_encoding),
         .channel_blf      (channel_blf),
@@ -376,6 +378,9 @@ module timing_unit_tb;
                     channel_encoding[event_word[27:24]] <= event_word[17:16];
                     channel_blf[event_word[27:24]] <= event_word[15:8];
                     channel_length[event_word[27:24]] <= event_word[7:0];
+                end
+                4'h4: begin
+                    receive_enable <= event_word[0];
                 end
                 4'h3: begin
                     clear <= 1'b1;

@@ -150,11 +150,12 @@ broken a reply, a port rule or a sign-off limit.
        a 2 ms run), so grid sizing, IR drop and current density would pass on too low
        a current.
      - serious
-     - The power window is the part of the workload run in which every engine traces
-       back while the filter processes full-scale noise. The bench prints its start
-       and end as ``FIGURE`` lines, and the sign-off power window uses them.
-     - workload run, and the sign-off power, IR-drop and current-density checks,
-       which have not been run yet
+     - The power window is the stretch of the workload run in which the engines trace
+       back together, from the end of the first traceback to the start of the last,
+       while the filter processes full-scale noise. The bench prints its start and end
+       as ``FIGURE`` lines, and the sign-off power window uses them.
+     - workload run, ``make power-window`` (two or more engines trace back in 95.9% of
+       the window), and the sign-off power, IR-drop and current-density checks
    * - S3
      - BIST overwrote unsent replies, which the host then received as valid records,
        and the transmitter could read a bank next to an A_BIST_EN change. A host

@@ -246,10 +246,10 @@ Power at the workload
 Sign-off's power check runs the testbench's workload run on the final netlist and
 averages the power over the window that the run prints (``power_from_ns`` and
 ``power_to_ns``, which ``[power]`` in the sign-off configuration takes as its
-``from_ns`` and ``to_ns``). The window opens when the first reply of the group has
-ended at the ADC pins and closes at the header of the last record, so every engine
-traces back in it while the filter still takes full-scale noise. Averaged over the
-whole run the tracebacks would hardly show. The power is taken in the functional mode
+``from_ns`` and ``to_ns``). The window runs from the end of the first traceback of the
+group to the start of the last, so the engines trace back together in it while the
+filter still takes full-scale noise (`verification <verification.rst>`_, section Power
+window). Averaged over the whole run the tracebacks would hardly show. The power is taken in the functional mode
 at the typical corner (1.20 V, 25 C), with extracted parasitics and without glitches.
 
 ``make power-groups SIGNOFF_RUN=full-10 SIGNOFF_COMMIT=3bf0dd6`` reads the run's

@@ -370,8 +370,8 @@ Power window
 ------------
 
 Sign-off judges the power grid, IR drop and current density over a window of the
-workload run in which every engine traces back while the filter bank still works on
-the full-scale input. The 16 replies end within 1 us of each other, and their
+workload run in which the engines trace back together while the filter bank still works
+on the full-scale input. The 16 replies end within 1 us of each other, and their
 tracebacks take about 7 us, well under 1% of the run, so an average over the whole run
 would hide them. The bench marks the window with two figures in ns of simulated time.
 
@@ -382,25 +382,27 @@ would hide them. The bench marks the window with two figures in ns of simulated 
    * - Figure
      - Event
    * - ``power_from_ns``
-     - I edge at the ADC pins of the sample in which the earliest of the 16 last
-       data bits ends. No last step can reach the decoder before it, so no traceback
-       starts earlier
+     - end of the first traceback, placed 22 core cycles (``RECORD_LATENCY``) before
+       the header nibble of the first record at the host pins. The link is idle then,
+       and a probe of the chip gives 20.5 to 22.4 cycles from a status write to its
+       header on an idle link in the workload, fm0 and mixed runs
    * - ``power_to_ns``
-     - header nibble of the last record at the host pins. A record leaves only after
-       its traceback has ended, so every traceback lies inside the window
+     - start of the last traceback, ``LONGEST_CLEAR`` less twice ``LONGEST_TRACEBACK``
+       after ``power_from_ns``. ``LONGEST_CLEAR`` runs from the first traceback's start
+       to the last one's end, and each of the 16 equal Miller-4 replies takes about
+       ``LONGEST_TRACEBACK`` to trace back
 
-Both ends are pin events, so the window does not rest on the latency of the receive
-path, which the interface leaves open. The workload stimulus runs to 2720 us of stream
-time, about 27 us past the window, so the ADC carries the full-scale composite
-throughout and not the 32-sample loop that follows the stop. The bench fails the run
-if the window ends after the stop or holds no record.
+The workload stimulus runs to 2720 us of stream time, past the window, so the ADC
+carries the full-scale composite throughout and not the 32-sample loop that follows the
+stop. The bench fails the run if the window is empty or ends after the stop.
 
-On the current RTL the window runs from 2716.7 us to 2740.3 us of simulated time
-(23.6 us). The first record leaves 11.3 us after the window opens, and
-``LONGEST_CLEAR`` (894 cycles, 6.6 us) says that the tracebacks take a little over a
-quarter of the window, starting shortly before that record. Before them lies the
-latency of the receive path and after them the link sending the last records, both
-with the filter bank running on the noise.
+On the current RTL the window runs from 2727.853 us to 2732.191 us of simulated time
+(4.34 us). ``make power-window`` builds the chip testbench under a probe of the three
+engines' phases (``tests/power_window``) and measures the window: two or more engines
+trace back in 95.9% of it and all three in 78.0%, and the tracebacks of the group run
+from 2726.847 us to 2733.331 us. The probe fails below 90%, as it does on the window of
+the first release, from the first reply's last data bit at the ADC pins to the last
+record's header (23.6 us, 22.7%).
 
 
 
@@ -567,7 +569,8 @@ follows.
 
    * - Scratch change
      - Result
-   * - workload stop moved from 2720 us to 2688 us
+   * - workload stop moved from 2720 us to 2688 us, with the window of the first
+       release (to the last record's header)
      - ``power window ends at 2740.735 us, after the stimulus stops at 2736.019 us``
    * - channel 14's third reply in the config run marked as dropped
      - ``unexpected record on channel 14`` and ``REPLIES_DROPPED (31) reads 0000,

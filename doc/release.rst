@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is laid out again from the RTL. It keeps release 1.1's request expiry, whose
+patches are now part of the sources, and mends three faults that lost or corrupted replies on
+legal input:
+
+- A reply longer than 128 bits is followed to its last data bit and its dummy bit after the
+  cut, without metric words, and the channel searches again only then. Before, the rest of the
+  reply was searched as carrier, and a false preamble in its data gave a phantom record that
+  covered the next reply.
+- A stop of the receive path (``CONTROL[0]`` cleared and set again) restarts every channel's
+  carrier and axis estimates and its timing search, as a newly enabled channel does. Before,
+  every channel but those on bin 0 went on from estimates that the filter bank's restart had
+  turned, and lost its replies for milliseconds.
+- A mode write is taken at the channel's next sample while it searches below the pilot count
+  that its preamble needs, and in any case within 2.41 ms while it has found no preamble. A new
+  encoding or link frequency restarts the search. Before, a write was taken only at a pilot
+  count of exactly 0, which carrier alone can avoid for 0.4 ms at a time, so the next reply
+  could keep the old settings.
+
+The interface (Where requests meet, channel mode and receive enable) and the timing and channel
+units' documents state the rules as built. Each fix has a unit run that fails on the RTL before
+it and passes after it (long_replies, stop and config_write with config_bound in the timing
+unit's bench, stop in the channel unit's), and the run record Receive-path fixes and the power
+window of release 1.2 gives their output.
+
+The workload run's power window now holds only the stretch in which the engines trace back
+together, from the end of the first traceback to the start of the last (4.34 us, two or more
+engines tracing back in 95.9% of it by ``make power-window``). Before, it ran from the first
+reply's last data bit at the ADC pins to the last record at the host pins (23.6 us), and the
+tracebacks filled about a quarter of it. Over the narrower window the chip draws 102.0 mW in
+place of 91.3 mW, and both grid margins still hold.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make gds`` builds release 1.2 from the sources, and ``make signoff`` signs it off with one
+configuration, ``signoff/edgerton_rx.toml``, which holds the goal that the chip bench's mixed
+run decodes its 17 replies. The ECO of release 1.1 stays in ``eco/`` (its patches, its stage
+on the 1.0 database, its make targets and its sign-off configuration) for the record. It is no
+longer part of the build or of CI, and it runs at commit 65d99e4.
+
+.. list-table:: Release 1.2 against 1.1, both from sign-off (runs record-14 and release-4)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - setup at slow: func and bist, shift
+     - +0.547 ns, +1.318 ns
+     - +0.358 ns, +1.177 ns
+   * - setup at fast: func and bist, shift
+     - +2.969 ns, +4.844 ns
+     - +3.074 ns, +4.831 ns
+   * - hold at slow and at fast, every mode
+     - +0.230 ns, +0.055 ns
+     - +0.245 ns, +0.076 ns
+   * - synthesized cells, logic cells as sign-off counts them, registers
+     - 66,448, 63,108, 13,887 in 1.0, and the ECO's 2 cells
+     - 67,195, 63,866, 13,956
+   * - power at the workload, over its window
+     - 91.32 mW over 23.6 us
+     - 101.97 mW over 4.34 us
+   * - static IR drop, VDD and VSS (limit 1.6%)
+     - 0.86%, 0.80%
+     - 0.98% (11.8 mV), 0.90% (10.7 mV)
+   * - current density at 1.25 times, worst item and worst grid item (limit 70%)
+     - 54.5%, 28.3%
+     - 55.8% (a Metal1 supply pin), 31.7% (TopMetal1)
+
+The worst setup path is now in the host's register read (`worst paths
+<../runs/worst-paths.rst>`_), and the new logic is not on it. The logic cells are 134 under the
+specification's 64,000; the mode-write bound's epoch counter and 48 age flops are most of the
+growth.
+
 Release 1.1
 -----------
 

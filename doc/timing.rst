@@ -600,9 +600,9 @@ control+jitter  as control, with samples at random spacing of 8 cycles  match   
 ==============  ======================================================  ==========  =============
 
 Every run above matches the model word for word with the history and the replay in place. The
-model counts the replays of each run (started, state taken, state kept, dropped) as 37, 10, 26,
-0 in clean, 58, 6, 52, 0 in control, 19, 0, 17, 1 in fm0, 241, 42, 198, 0 in miller and 104, 17,
-87, 0 in noise, so no FM0 reply of the fm0 run takes the engine's state. A wrong
+model counts the replays of each run (started, state taken, state kept, dropped) as 37, 11, 25,
+0 in clean, 55, 6, 49, 0 in control, 16, 0, 14, 1 in fm0, 212, 28, 183, 0 in miller and 83, 9,
+74, 0 in noise, so no FM0 reply of the fm0 run takes the engine's state. A wrong
 expected word makes the testbench fail, as ``run.sh`` checks at the end. The access check was
 run once on the unit with a history write mask of two lanes and failed on 36,000 writes. The six
 runs other than long_replies also pass in our four-state simulator, and long_replies has been run
@@ -772,8 +772,8 @@ now decodes 31 of 32, as the model does without the replay, with 39 replays star
 states taken. Its channels restart their search when they switch from FM0 to Miller-2 between
 the waves, and only channel 9's Miller-2 reply is lost (listed). The other runs are unchanged.
 
-``run.sh`` takes about 25 s for all 14 runs of 1.0 with one build job, and about 80 s for the 15 of
-1.1, most of it replay_busy. The chip run is folded into the
+``run.sh`` takes about 25 s for the 14 runs of release 1.0 with one build job, and about 2
+minutes for the 18 runs of release 1.2, most of it replay_busy. The chip run is folded into the
 chip testbench's mixed run, with 16 FM0 replies at 250 kHz that start within 36 us and every
 record exact. It has no Miller-2 or Miller-4 wave on all 16 channels, because Miller-4 at 250
 kHz never asks for a replay and the workload run already holds 16 of those. Eight Miller-2

@@ -77,3 +77,8 @@ release-3,f7d7064 (build of full-13),signoff run of the 1.1 configuration --rele
 ci-dry-f7d7064,f7d7064,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in about 57 min beside the release run; 1.1 lock, design and bench pass"
 record-eco,f7d7064 (build of full-13),"signoff run of the 1.1 configuration --only bench,size,placement,routing,power,slack,constrained,exceptions --record",+0.547,,+0.055,,,1.50554e+06,,,eco-release-1.1.rst,"8 passed; 20 figures of the 1.1 configuration written to runs/signoff.csv, equal to release-3's"
 release-4,f7d7064 (build of full-13),signoff run of the 1.1 configuration --release after the record,+0.547,0.00,+0.055,,clean (extra rules left out by rule),1.50554e+06,,,eco-release-1.1.rst,"SIGNOFF PASS: 33 passed, levels not applicable; record 22 of 22; mutants 26 of 30 and 16 of 20"
+power-window-1,0084c0d,make power-window: chip bench under the engines' probe,,,,,,,,,receive-fixes.rst,"window 2727.853 to 2732.191 us; two or more engines tracing back 95.9%, all three 78.0%; the first release's window gives 22.7% and fails"
+units-24,c292daf,"timing unit run.sh (18 runs and control with jitter) and channel unit run.sh (7 runs) on the merged RTL",,,,,,,,,receive-fixes.rst,"all pass; long_replies 10 of 10, config_write 10 of 10, config_bound 4 of 4, stop 4 of 4 (before: 8, 8, 3 and 1); channel unit stop seeds 6 and 7 pass (before: BENCH FAIL)"
+layout-14,c292daf,make gds: flow from synthesis to the sealed and filled GDS on the same floorplan,,,,,,,80770,,receive-fixes.rst,"67,221 cells from synthesis; the flow's own estimate after the repair stage +0.617 ns setup and +0.090 ns hold; a clean clone of 35ec2da gave the same DEF and netlist byte for byte"
+record-14,cf2afc0 (working build of layout-14),"signoff run --only bench,size,placement,routing,power,ir,slack,electrical,constrained,exceptions --record",+0.358,0.00,+0.076,,no marker (routing check),1.50499e+06,80770,,receive-fixes.rst,"10 passed; 20 figures written to runs/signoff.csv; power 101.97 mW over 4.34 us; IR 0.98% and 0.90%; current density 55.8% (make current-density); logic cells 63,866"
+ci-dry-cf2afc0,cf2afc0,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in 44 min beside record-14; lock, design, bench, coverage and mutants pass, the flow, equivalence, scan flush, four-state reset, early run and floorplan check pass"

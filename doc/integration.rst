@@ -405,13 +405,13 @@ bounds are written out register by register.
 netlist and SPEF to ``build/layout/results/ihp-sg13g2/edgerton_rx/base/``, together with
 ``edgerton_rx.odb``. The SPEF there is the router's single nominal extraction. The full
 sign-off run writes the IR-drop analysis at the workload under
-``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=full-10
-SIGNOFF_COMMIT=3bf0dd6`` draws the IR-drop and current-density maps of VDD and VSS
+``build/signoff/edgerton_rx/ir``. ``make power-maps SIGNOFF_RUN=record-14
+SIGNOFF_COMMIT=cf2afc0`` draws the IR-drop and current-density maps of VDD and VSS
 from it, and each map names its run, commit, power window, load, limit and worst
-figure. ``make current-density`` judges the same folder at 1.25 times, and for full-10
-it found no item over, the worst at 54.5% of the allowed current (a cell's Metal1
+figure. ``make current-density`` judges the same folder at 1.25 times, and for record-14
+it found no item over, the worst at 55.8% of the allowed current (a cell's Metal1
 supply pin). The maps in Physical design, section Static drop and current density, are
-those of full-10.
+those of record-14.
 
 
 Not checked

@@ -42,21 +42,16 @@ placement on and what each step left behind.
 Each stage keeps a stamp with a hash of its inputs, so a stage runs again only when
 the contents of its scripts or of an earlier stage change.
 
-The figures below are those of the layout of commit 3bf0dd6 on the 2,681 um die, the RTL
-with the timing unit's history and replay engine, unless another run is named. The die
-was sized again for 52% from the 2,605 um of the earlier layouts (run record Die resized
-for 52%). Sign-off run full-10 built that layout with ``make signoff`` from a clean
-checkout into an empty build folder, and its final DEF and netlist are byte for byte
-those of the build whose stage logs are quoted here. Its verdict is SIGNOFF FAIL, with
-31 checks passed and the record check alone failed. That check counts 3,194 endpoints
-under the constraints' exceptions against the 3,190 that ``runs/signoff.csv`` held from
-the 2,605 um layout (run resize-pre recorded only the placement, routing, slack and
-power figures). Commit 424af64 renews that count, and sign-off run full-12 (commit
-6ec4756) rebuilt the same layout with the same figures: every timing, power, drop, cell
-and wire-length figure in its report equals full-10's. The mutant check caught 26 of 30
-mutants and 16 of 20 control mutants (see `Verification <verification.rst>`_).
+The table gives the layout of release 1.2, built from the RTL of commit cf2afc0 on the
+2,681 um die with the floorplan, scripts and settings of release 1.0. The die was sized for
+52% from the 2,605 um of the earlier layouts (run record Die resized for 52%). The figures
+come from sign-off run record-14, which read that build, and from the current-density check
+on its IR analysis. A clean clone built the same final DEF and netlist byte for byte. The
+stage logs, clock trees and repair counts quoted in the sections after it are those of the
+release 1.0 layout of commit 3bf0dd6 (sign-off runs full-10 and full-12), which the same
+scripts built from an RTL that differs in the timing unit and the channel unit only.
 
-.. list-table:: The layout in sign-off run full-10 (commit 3bf0dd6)
+.. list-table:: The layout of release 1.2 in sign-off run record-14 (commit cf2afc0)
    :header-rows: 1
    :widths: 50 50
 
@@ -64,29 +59,26 @@ mutants and 16 of 20 control mutants (see `Verification <verification.rst>`_).
      - Value
    * - die, core
      - 2,681 um (7,187,761 um2), 1,958 um
-   * - utilization
-     - 51.98% by sign-off (whole core), 52.1% by our floorplan check of the placed design
-   * - cells, synthesized and routed
-     - 66,448 synthesized by sign-off's count (signal pads included), 63,108 without
-       buffers and ties, 81,423 standard cells routed
+   * - cells, synthesized and placed
+     - 67,195 synthesized by sign-off's count (signal pads included), 63,866 without
+       buffers and ties, 80,770 standard cells placed
    * - registers
-     - 13,887
+     - 13,956
    * - setup slack, slow corner
-     - +0.547 ns in func and bist, +1.318 ns in shift
+     - +0.358 ns in func and bist, +1.177 ns in shift
    * - setup slack, fast corner
-     - +2.969 ns in func and bist, +4.844 ns in shift
+     - +3.074 ns in func and bist, +4.831 ns in shift
    * - hold slack, every mode
-     - +0.230 ns slow, +0.055 ns fast
+     - +0.245 ns slow, +0.076 ns fast
    * - power at the workload
-     - 91.31 mW (typical corner, SRAMs estimated)
+     - 101.97 mW over the window in which the engines trace back together (typical
+       corner, SRAMs estimated)
    * - static drop at the workload
-     - VDD 0.861% (10.3 mV), VSS 0.803% (9.64 mV), against 1.6%
+     - VDD 0.983% (11.8 mV), VSS 0.896% (10.7 mV), against 1.6%
    * - current density at 1.25 times
-     - worst 54.5% of the allowed current (Metal1 cell pin), grid worst 28.3% (TopVia1)
+     - worst 55.8% of the allowed current (Metal1 cell pin), grid worst 31.7% (TopMetal1)
    * - routing
-     - 0 violations, 0 of 81,928 nets open
-   * - DRC, LVS
-     - 0 violations with every deck, LVS clean
+     - 0 violations, 0 of 81,276 signal nets open
 
 
 Clock trees
@@ -252,25 +244,26 @@ filter still takes full-scale noise (`verification <verification.rst>`_, section
 window). Averaged over the whole run the tracebacks would hardly show. The power is taken in the functional mode
 at the typical corner (1.20 V, 25 C), with extracted parasitics and without glitches.
 
-``make power-groups SIGNOFF_RUN=full-10 SIGNOFF_COMMIT=3bf0dd6`` reads the run's
+``make power-groups SIGNOFF_RUN=record-14 SIGNOFF_COMMIT=cf2afc0`` reads the run's
 ``report.json`` and printed:
 
 .. code-block:: text
 
-   Sign-off run full-10, commit 3bf0dd6, power window 2716.706 to 2740.315 us (23,609 ns)
+   Sign-off run record-14, commit cf2afc0, power window 2727.853 to 2732.191 us (4,338 ns)
 
    group             mW   share
-   clock          17.36   19.0%
-   registers      43.24   47.4%
-   logic          10.92   12.0%
-   SRAMs          16.81   18.4%  estimate, from the kit's Liberty model of the macros
-   pads            2.99    3.3%
-   total          91.31  100.0%
+   clock          18.90   18.5%
+   registers      49.60   48.6%
+   logic          11.17   11.0%
+   SRAMs          17.32   17.0%  estimate, from the kit's Liberty model of the macros
+   pads            4.99    4.9%
+   total         101.97  100.0%
 
-On the 2,605 um die of 3f46f0b (full-4) the same window gave 91.36 mW, with 17.26 mW in
-the clock and 11.08 mW in the logic, so the larger die changes the total by less than
-0.1 mW. On the full-3 layout (commit 4f9a65f), before the replay engine, it gave
-86.75 mW.
+The window of release 1.0, which ran from the first reply's last data bit at the ADC pins
+to the last record at the host pins (23.6 us), gave 91.31 mW on the layout of 3bf0dd6,
+with 43.24 mW in the registers and 2.99 mW in the pads. The narrower window holds the
+tracebacks for most of its length and no longer the quiet stretches before and after them,
+which is where the 10.7 mW more comes from.
 
 The clock group holds the cells of the clock trees, and the flops' own clock pins
 count with the registers. The SRAM figure rests on the kit's Liberty model of each
@@ -286,70 +279,69 @@ apart, fed at the pin shapes of the five core supply pads of each net (VDD on
 TopMetal2, VSS on TopMetal1), with ideal supplies. IOVDD and IOVSS feed no logic and
 are not analysed. Its ``ir`` folder holds, for each net, the node voltages
 (``VDD.voltage.csv``), the current in every resistor of the grid
-(``VDD.current.csv``), and the OpenROAD script and log. The log of full-10 shows the
+(``VDD.current.csv``), and the OpenROAD script and log. The log of record-14 shows the
 load and the worst drop of each net:
 
 .. code-block:: text
 
    Net              : VDD
-   Total power      : 8.83e-02 W
-   Worstcase IR drop: 1.03e-02 V
-   Percentage drop  : 0.86 %
+   Total power      : 9.70e-02 W
+   Worstcase IR drop: 1.18e-02 V
+   Percentage drop  : 0.98 %
 
    Net              : VSS
-   Total power      : 8.83e-02 W
-   Worstcase IR drop: 9.64e-03 V
-   Percentage drop  : 0.80 %
+   Total power      : 9.70e-02 W
+   Worstcase IR drop: 1.07e-02 V
+   Percentage drop  : 0.90 %
 
-Sign-off reports 0.861% (10.3 mV) on VDD, worst at (1,113.6, 1,296.1) um, and 0.803%
-(9.64 mV) on VSS, worst at (1,081.0, 1,292.5) um, a little over half the limit. Both
-points lie near the middle of the core. On the 2,605 um die of 3f46f0b the drop was
-0.875% (10.5 mV) on VDD and 0.787% (9.44 mV) on VSS (full-4).
+Sign-off reports 0.983% (11.8 mV) on VDD, worst at (1,199.4, 1,318.9) um, and 0.896%
+(10.7 mV) on VSS, worst at (1,247.5, 1,315.2) um, under two thirds of the limit. Both
+points lie near the middle of the core. Over the window of release 1.0 the drop was
+0.861% (10.3 mV) on VDD and 0.803% (9.64 mV) on VSS (full-10).
 
 The specification's drop limit of 2% at 1.25 times the workload is 1.6% at the
 folder's 1.0 times, because the static drop is linear in the load, and sign-off
 judges it there. The current-density limit has no such check, so
 ``scripts/current_density.py`` multiplies every current in the folder by 1.25 before
 it holds the segment to 70% of the technology LEF's DC limit (per um of width, or per
-cut for a via). ``make current-density`` on full-10 judged every segment:
+cut for a via). ``make current-density`` on record-14 judged every segment:
 
 .. code-block:: text
 
    Current density at 1.25 times the workload's current against 70% of DCCURRENTDENSITY
-   Sign-off run full-10, commit 3bf0dd6, power window 2716.706 to 2740.315 us
-   VDD: 503738 segments read, 503738 judged, 0 of no length left out
-   VSS: 492713 segments read, 492713 judged, 0 of no length left out
+   Sign-off run record-14, commit cf2afc0, power window 2727.853 to 2732.191 us
+   VDD: 503158 segments read, 503158 judged, 0 of no length left out
+   VSS: 492313 segments read, 492313 judged, 0 of no length left out
 
    layer             limit    items   over   worst
-   Metal1          1 mA/um  868408      0  54.5%
-   Via1          0.4 mA/cut  14849      0  15.6%
-   Metal2          2 mA/um    2785      0   2.7%
-   Via2          0.4 mA/cut  16672      0  15.6%
+   Metal1          1 mA/um  867443      0  55.8%
+   Via1          0.4 mA/cut  14834      0  16.0%
+   Metal2          2 mA/um    2785      0   2.6%
+   Via2          0.4 mA/cut  16672      0  16.0%
    Metal3          2 mA/um    4234      0   0.8%
-   Via3          0.4 mA/cut  16672      0  15.6%
-   Metal4          2 mA/um    5061      0   4.8%
-   Via4          0.4 mA/cut  19805      0  15.6%
-   Metal5          2 mA/um    6666      0  11.0%
-   TopVia1       1.4 mA/cut  15179      0  28.3%
-   TopMetal1      15 mA/um   13330      0  27.2%
-   TopVia2        10 mA/cut   1901      0  12.6%
-   TopMetal2      16 mA/um   10889      0   9.8%
+   Via3          0.4 mA/cut  16672      0  16.0%
+   Metal4          2 mA/um    5061      0   5.3%
+   Via4          0.4 mA/cut  19805      0  16.0%
+   Metal5          2 mA/um    6666      0  12.1%
+   TopVia1       1.4 mA/cut  15179      0  31.3%
+   TopMetal1      15 mA/um   13330      0  31.7%
+   TopVia2        10 mA/cut   1901      0  14.3%
+   TopMetal2      16 mA/um   10889      0  10.8%
 
-   current density: PASS: 0 of 996451 items over, 0 not judged
+   current density: PASS: 0 of 995471 items over, 0 not judged
 
 The shares in the last column are of the allowed current (70% of the limit), so no
-item is over. The worst Metal1 items are cells' own supply pins (0.099 mA in a pin
-0.26 um wide, 54.5%, against 61.1% on the 2,605 um die of 3f46f0b). The worst grid
-items are TopVia1 arrays of VSS over the west macro column (28.3%, against 48.3% at
-the SRAM straps on the 2,605 um die) and a TopMetal1 piece 1.34 um wide at the north
-edge of the core (27.2%).
+item is over. The worst Metal1 items are cells' own supply pins (0.092 mA in a pin
+0.235 um wide, 55.8%, against 54.5% over the window of release 1.0). The worst grid
+items are a TopMetal1 piece 1.34 um wide at the north edge of the core (31.7%) and
+TopVia1 arrays (31.3%), against 27.2% and 28.3% over the old window.
 
 ``make power-maps`` draws the maps below from the same folder. Each names its run,
 commit and window, its load (1.0 times for the drop, 1.25 times for the current
 density), its limit and its worst figure. Because the SRAMs draw their Liberty power
 at their LEF pins, and the analysis sees nothing of the grid inside them, the figures
-are marked as estimates. The maps shown here are those of sign-off run full-10 (commit
-3bf0dd6), drawn with ``make power-maps SIGNOFF_RUN=full-10 SIGNOFF_COMMIT=3bf0dd6
+are marked as estimates. The maps shown here are those of sign-off run record-14 (commit
+cf2afc0), drawn with ``make power-maps SIGNOFF_RUN=record-14 SIGNOFF_COMMIT=cf2afc0
 MAPS_DIR=doc/images``.
 
 .. list-table::

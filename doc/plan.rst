@@ -564,19 +564,20 @@ to 70% of the technology LEF's DC limit at 1.25 times the workload's current, fr
 each pad to the cell rails.
 
 The workload is the bench's sustained run with full-scale noise at the ADC and all 16
-channels holding 250 kHz Miller-4 replies. Its power is averaged over a window in
-which every engine traces back while the filter processes full-scale noise, because
-over the whole run tracebacks take only about 0.4% of the time. The bench prints the
+channels holding 250 kHz Miller-4 replies. Its power is averaged over the window in
+which the engines trace back together, from the end of the first traceback to the start
+of the last, while the filter processes full-scale noise, because over the whole run
+tracebacks take only about 0.4% of the time. The bench prints the
 window's start and end, and the sign-off configuration takes its power window from
 them.
 
 The grid was sized before synthesis for about 60 mW in the core, and the tables below
-keep those estimates. On the routed layout of commit 3bf0dd6 (sign-off run full-10) the
-workload draws 91.3 mW, of which 17.4 mW is the clock, and the static drop is 10.3 mV
-(0.861%) on VDD and 9.64 mV (0.803%) on VSS, a little over half the limit, so the
-uniform straps stay. The worst current density at 1.25 times is a cell's own Metal1
-supply pin at 54.5% of the allowed current, and the worst grid item a TopVia1 array at
-28.3% (61.1% and 48.3% on the 2,605 um die).
+keep those estimates. On the routed layout of release 1.2 (commit cf2afc0, sign-off run
+record-14) the workload draws 102.0 mW over that window, of which 18.9 mW is the clock,
+and the static drop is 11.8 mV (0.983%) on VDD and 10.7 mV (0.896%) on VSS, under two
+thirds of the limit, so the uniform straps stay. The worst current density at 1.25 times
+is a cell's own Metal1 supply pin at 55.8% of the allowed current, and the worst grid
+item a TopMetal1 strap at 31.7%.
 Most of the drop lies in the TopMetal mesh and the ring: on the placed database,
 halving the resistance of the rails or of the via stacks moved the worst drop by under
 10%, and TopMetal straps twice as wide lowered it by a quarter, so wider straps are the
@@ -699,10 +700,11 @@ within about 5% of the period (-0.37 ns) before a trial netlist is accepted. Wit
 flops and 0.22 ns of uncertainty a core path has room for about 18 gate levels. In run
 place-2, without a clock tree, the slow corner read -2.65 ns before setup repair, on
 the unbuffered fan-out of the metric queues' read pointers, and +0.78 ns worst slack
-after it. The routed layout of 3bf0dd6 on the 2,681 um die has +0.547 ns of setup in
-func and bist and +1.318 ns in shift at the slow corner, and +0.055 ns of hold at the
-fast corner in every mode (sign-off run full-10). On the 2,605 um die of 3f46f0b they
-were +0.617, +1.332 and +0.086 ns. These paths are fixed by the architecture and closed in the
+after it. The routed layout of release 1.2 (cf2afc0) on the 2,681 um die has +0.358 ns of
+setup in func and bist and +1.177 ns in shift at the slow corner, and +0.076 ns of hold at
+the fast corner in every mode (sign-off run record-14). Release 1.0's layout of 3bf0dd6 had
++0.547, +1.318 and +0.055 ns, and on the 2,605 um die of 3f46f0b they were +0.617, +1.332
+and +0.086 ns. These paths are fixed by the architecture and closed in the
 RTL first:
 
 - SRAM read data straight into a flop at the macro (5.2 ns of 7.352 ns)
@@ -767,10 +769,10 @@ Main sizes and margins
      - 1,958 um core, 2,681 um die, 52.1% as placed (3bf0dd6)
    * - static drop
      - 2% / 1.25 = 1.6%, 19.2 mV
-     - 10.3 mV (0.861%) at 91.3 mW (full-10, SRAMs estimated)
+     - 11.8 mV (0.983%) at 102.0 mW (record-14, SRAMs estimated)
    * - current density
      - 70% of the LEF limit at 1.25 times
-     - worst 54.5% of the allowed current (full-10, SRAMs estimated)
+     - worst 55.8% of the allowed current (record-14, SRAMs estimated)
 
 
 Verification

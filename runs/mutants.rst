@@ -338,3 +338,31 @@ channel n on bin 2n + 1, as its second part. In release run release-3 the check 
 and 16 of 20 in control logic. The control survivors are now those of release 1.0 (91, 94, 100
 and 109): the pilot-zero condition of ``timing_loop.sv:427``, which the traded-bin wave of seed 9
 had caught, survives again. No run aimed at it has been added yet.
+
+
+Release 1.2
+-----------
+
+Sign-off's mutant check on the sources of release 1.2, with the three receive-path fixes in
+the RTL, caught 26 of 30 in all and 16 of 20 in control logic (run so-ci-final, the sources of
+cf2afc0, in 28 minutes on 4 cores beside other runs, and the CI dry run of cf2afc0). The
+survivors are those of release 1.1's release run, at the lines where the changed files now
+hold them:
+
+.. code-block:: text
+
+   note: survivor 3 (all): rtl/channel_unit.sv:267: u_core.u_channel.error[14] stuck at 0 in 'value > 17'sd32767' ...
+   note: survivor 13 (all): rtl/pfb_twiddle.sv:126: bit 8 of the value after '2'd2: imag_sum <= 36'sd8192 + product;' inverted ...
+   note: survivor 26 (all): rtl/cordic_rotate.sv:39: u_core.u_channel.u_rotate.load stuck at 0 ...
+   note: survivor 28 (all): rtl/cordic_vector.sv:56: u_core.u_channel.u_vector.x_shifted[0] stuck at 1 ...
+   note: survivor 91 (control): rtl/timing_loop.sv:433: 'step[4] && chip_end' inverted ... u_core.u_timing.u_loop.pilot_zero
+   note: survivor 94 (control): rtl/timing_replay.sv:55: u_core.u_timing.u_replay.served_last[3] inverted ...
+   note: survivor 100 (control): rtl/timing_state.sv:74: u_core.u_timing.u_state.g_row[12].fill_value[0] inverted ...
+   note: survivor 109 (control): rtl/timing_unit.sv:233: u_core.u_timing.input_channel[0] stuck at 0 ...
+
+One mutant was drawn into the new logic, ``'idle || restart'`` stuck at 0 in the timing unit's
+start state (``timing_unit.sv:458``), and the fm0 run caught it. The chip bench never stops the
+receive path, writes a channel mode in carrier alone or sends a reply longer than 128 bits, so a
+mutant of the channel unit's ``stopped`` flop, of the timing loop's tail mode or of the
+mode-write bound would most likely survive it. The unit runs long_replies, stop, config_write and config_bound are the tests
+of that logic.

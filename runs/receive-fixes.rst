@@ -129,3 +129,25 @@ All 18 runs of the timing unit's ``run.sh`` pass on the merged RTL, with every m
 replay count and busy count equal to the model's, and the wrong expected word still fails. All
 seven runs of the channel unit pass. The chip testbench's twelve runs pass, through sign-off's
 bench check, and the chip's case files written from the changed model equal the committed ones.
+
+Not checked, and weaknesses found
+---------------------------------
+
+- The chip testbench has no run for the three fixes, since sign-off takes twelve runs and
+  release 1.1 already folds two cases into the mixed run. The tests are unit runs, which drive
+  the units' own ports. The chip bench never clears ``CONTROL[0]`` during traffic, writes a mode
+  in carrier alone or sends a reply longer than 128 bits, so a mutant in that logic would most
+  likely survive sign-off's mutant check.
+- The new unit runs have run in Verilator only, not in the four-state simulator.
+- ``run.sh`` of the timing unit with a single run name in an empty work folder fails, because its
+  check of a wrong expected word needs the clean run's vectors. Give ``clean`` with it.
+- With every channel disabled, the filter bank sends no frame, so a channel enabled again keeps
+  its old carrier estimates. The interface states this and tells the host to use a datapath
+  reset to move the only enabled channel.
+- The mode-write bound is 2.41 ms, set by the slowest preamble (Miller-8 at 40 kHz). A write that
+  noise holds off can take that long at any link frequency. The 0.14% of writes that waited more
+  than 40 us in Miller-4 at 250 kHz in carrier alone, and 3.9 ms in Miller-4 at 40 kHz at a noise
+  RMS of 1.0, were measured on the model before the bound was added, not again after it.
+- The 22-cycle record latency that places the power window was read from a probe of the chip in
+  three runs (20.5 to 22.4 cycles on an idle link). It depends on the phase of ``host_clk``, so
+  the window can open up to about one host-clock period late.

@@ -150,4 +150,4 @@ Not checked, and weaknesses found
   RMS of 1.0, were measured on the model before the bound was added, not again after it.
 - The 22-cycle record latency that places the power window was read from a probe of the chip in
   three runs (20.5 to 22.4 cycles on an idle link). It depends on the phase of ``host_clk``, so
-  the window can open up to about one host-clock period late.
+  the window can open early or late by up to about one host-clock period.

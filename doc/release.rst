@@ -78,6 +78,30 @@ The worst setup path is now in the host's register read (`worst paths
 specification's 64,000; the mode-write bound's epoch counter and 48 age flops are most of the
 growth.
 
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean clone of commit 35ec2da, into an empty build folder, built the
+chip from its RTL to the sealed GDS. The clone was then brought to commit 2945218, which adds
+the committed views and the record and leaves every build input as it was, so no stage ran
+again, and ``make signoff`` ran the sign-off (run full-14). It ended in SIGNOFF PASS, with 32
+checks passed, DRC with the kit's extra rules among them, and ``frozen`` and ``levels`` not
+applicable. The project's own checks (scan flush, four-state reset, floorplan and scan targets,
+strict antenna rules and current density) passed with it. Every figure of its report equals
+that of the recording run record-14, which read the same layout from the working build. The
+release run, ``signoff run signoff/edgerton_rx.toml --release`` on the same build (run
+release-5), ended in SIGNOFF PASS under the release bars with the same 32 checks passed. The
+two ran side by side and took 2 hours 43 minutes and 1 hour 53 minutes, most of full-14 in the
+extra DRC rules on one core.
+
+Open items
+~~~~~~~~~~
+
+The open items of release 1.1 below stand for 1.2, with its figures in ``signoff/pending``,
+except that replay_16's channel 2 now decodes, so the request expiry loses four replies of the
+timing unit's runs and two of the chip bench's miller run. The tests of the three fixes are
+unit runs, and the chip bench does not reach their logic.
+
 Release 1.1
 -----------
 

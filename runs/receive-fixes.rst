@@ -130,6 +130,49 @@ replay count and busy count equal to the model's, and the wrong expected word st
 seven runs of the channel unit pass. The chip testbench's twelve runs pass, through sign-off's
 bench check, and the chip's case files written from the changed model equal the committed ones.
 
+Layout and sign-off
+-------------------
+
+``make gds`` laid the chip out again on the floorplan of release 1.0 (run layout-14). The
+recording run record-14 read that build and wrote the new figures into ``runs/signoff.csv``.
+A clean clone of 35ec2da built the same final DEF and netlist byte for byte, and after it was
+brought to 2945218 (views and record) ``make signoff`` ran the full sign-off on it (full-14),
+beside the release run on the same build (release-5).
+
+.. code-block:: text
+
+   full-14    SIGNOFF PASS edgerton_rx: 32 passed; not applicable: frozen, levels
+              sign-off exit 0, own checks exit 0, current density exit 0
+   release-5  SIGNOFF PASS edgerton_rx: 32 passed; not applicable: frozen, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-4)
+     - Release 1.2 (full-14)
+   * - setup at slow, func and bist
+     - +0.547 ns
+     - +0.358 ns
+   * - hold at fast, every mode
+     - +0.055 ns
+     - +0.076 ns
+   * - logic cells as sign-off counts them
+     - 63,108 and 2
+     - 63,866
+   * - power at the workload
+     - 91.32 mW over 23.6 us
+     - 101.97 mW over 4.34 us
+   * - static drop, VDD and VSS
+     - 0.86%, 0.80%
+     - 0.98%, 0.90%
+   * - current density at 1.25 times, worst item
+     - 54.5%
+     - 55.8%
+
+The new worst setup path is the host's register read from the command FIFO, which none of the
+fixes touches. Both grid margins hold over the narrower window, so the grid was not changed.
+
 Not checked, and weaknesses found
 ---------------------------------
 

@@ -82,3 +82,5 @@ units-24,c292daf,"timing unit run.sh (18 runs and control with jitter) and chann
 layout-14,c292daf,make gds: flow from synthesis to the sealed and filled GDS on the same floorplan,,,,,,,80770,,receive-fixes.rst,"67,221 cells from synthesis; the flow's own estimate after the repair stage +0.617 ns setup and +0.090 ns hold; a clean clone of 35ec2da gave the same DEF and netlist byte for byte"
 record-14,cf2afc0 (working build of layout-14),"signoff run --only bench,size,placement,routing,power,ir,slack,electrical,constrained,exceptions --record",+0.358,0.00,+0.076,,no marker (routing check),1.50499e+06,80770,,receive-fixes.rst,"10 passed; 20 figures written to runs/signoff.csv; power 101.97 mW over 4.34 us; IR 0.98% and 0.90%; current density 55.8% (make current-density); logic cells 63,866"
 ci-dry-cf2afc0,cf2afc0,.ci/run on a fresh clone with an empty HOME,,,,,,,,,,"passed in 44 min beside record-14; lock, design, bench, coverage and mutants pass, the flow, equivalence, scan flush, four-state reset, early run and floorplan check pass"
+full-14,35ec2da (clean clone) brought to 2945218,make signoff: flow from synthesis to the sealed GDS; full sign-off and own checks,+0.358,0.00,+0.076,,clean (every deck and extra rules),1.50499e+06,80770,51.97 (sign-off),receive-fixes.rst,"SIGNOFF PASS, 32 passed, frozen and levels not applicable; own checks and current density (55.8%) pass; figures equal record-14's; 2 h 43 min beside release-5"
+release-5,2945218 (build of full-14),signoff run --release,+0.358,0.00,+0.076,,clean (extra rules left out by rule),1.50499e+06,80770,51.97 (sign-off),receive-fixes.rst,"SIGNOFF PASS under the release bars, 32 passed, record 22 of 22, mutants 26 of 30 and 16 of 20; 1 h 53 min beside full-14"
